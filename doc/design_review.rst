@@ -1,0 +1,170 @@
+Design review findings
+======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan alone. Each row
+gives the failing case, its severity, the fix or the reason for none, and
+the test or run that covers it. A case marked *planned* is covered by a run
+that is not built yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The two interleaved state updates share no feedback. With poles on
+       the unit circle and rounded coefficients, their difference grows on
+       a spectral radius above one and ends in saturation.
+     - high
+     - Pole radius ``r2 = 1 - 2^-12``. The state is kept in resonator
+       coordinates, where ``M_b`` is block-triangular, so its eigenvalues
+       are those of the rounded resonator blocks.
+     - Model run of 10^6 blocks at all 256 positions and both rates
+       (runs, R1 record); workload run of the testbench.
+   * - R2
+     - A swap in the middle of a two-block update leaves an error in one
+       chain, which adds up over a retune.
+     - high
+     - Ramp steps of at most 2^-12 on each base coefficient; the residue
+       decays with the pole radius and the specification bounds it.
+     - Model against the floating-point loop across a 20 MHz retune (runs,
+       R2 record); retune run of the testbench.
+   * - R3
+     - A switch restores a slot that was never written, or a half-written
+       one, or from the wrong memory.
+     - high
+     - A valid bit per slot, cleared by core reset and by the first word of
+       a save and set by the last; an invalid slot restarts cold; a switch
+       to the running rate does nothing.
+     - Switch run of the testbench (first switch cold, second resume, reset
+       during a save, same rate); gate-level runs *planned*.
+   * - R4
+     - A core reset can stop clk_core or give it a short pulse, because
+       the enable chains reset through a synchronizer on clk_core.
+     - high
+     - The enable chains have no reset. The select is forced to rate A
+       during core reset and changes only when the mux has settled (see
+       also S3 below). Both sources run during reset. core_rst_n lasts at
+       least 32 clk_b periods.
+     - Reset and switch runs of the testbench; four-state runs of the
+       simulator at minimum reset length *planned*.
+   * - R5
+     - The clk_ctl divider has no reset, so clk_ctl stays X and the AXI
+       slave can accept a transfer during core reset.
+     - high
+     - The synchronized core reset clears the divider; clk_ctl stops low in
+       core reset and starts in a known phase.
+     - Reset run of the testbench with accesses in the first cycle after
+       each reset; four-state reset run *planned*.
+   * - R6
+     - The band with separate 16 x 16 multipliers reaches about 126,000
+       cells for four bands, past one sign-off level.
+     - high
+     - Constant-coefficient products in carry-save trees, widths from the
+       model, NUM_BANDS set from the first synthesis.
+     - Trial synthesis of dsm_band, cell count per unit in the first
+       synthesis record, sign-off size check.
+   * - R7
+     - Two-clock loop stages at LVT need 1,050 to 1,250 ps against about
+       1,050 ps.
+     - medium
+     - Balanced stages, SLVT only on loop cones, SLVT share measured from
+       the first placement.
+     - Placed timing at SS in rate_a and rate_b; SLVT share in the
+       placement record.
+   * - R8
+     - Port registers of one clock can sit 51 ps from their own mean within
+       a 60 ps skew budget.
+     - high
+     - Port registers of each clock on a balanced branch, within 30 ps of
+       their mean.
+     - Sign-off clocks check and the skew script *planned* (clock tree).
+   * - R9
+     - A divider clocked at a leaf makes clk_ctl arrive about 494 ps late.
+     - medium
+     - The divider takes its clock from the clk_core trunk, and clk_ctl's
+       leaves are balanced to clk_core's.
+     - Insertion script after the tree *planned*.
+   * - N1
+     - The size limit in the locked limits is a ceiling of twice the
+       estimate.
+     - note
+     - Not changed. The size is held by the sizing rule at the first
+       synthesis.
+     - First synthesis record.
+   * - N2
+     - Skew, insertion, SLVT share and latency have no locked goals.
+     - note
+     - Not changed. The project's own scripts measure them.
+     - Own scripts *planned* (clock tree and routing).
+   * - N3
+     - The 3% drop could be split between the block and the chip grid.
+     - note
+     - Not changed. The block's own static drop is held to 3%.
+     - Sign-off drop check *planned*.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With a projection of two clocks after the state, the band sum over
+       all bands has no clock of its own in a four-clock loop.
+     - high
+     - The band's output words ``z_b(k)`` are computed in the same two-stage
+       update as the state, from ``x_b(k-2)``. The band sum has its own
+       clock, and the loop stays at four clocks.
+     - Placed timing of the decision path; loop latency in the
+       specification's pipeline table.
+   * - S2
+     - 12-bit look-ahead coefficients with 9 fraction bits round ``r2^4``
+       to exactly one at a carrier of fs/4.
+     - high
+     - Derived coefficients of 18 bits with 14 fraction bits.
+     - R1 model run, which asserts a spectral radius below one at every
+       position and both rates, including ``c = 0``.
+   * - S3
+     - A core reset during a switch forces the select while an enable chain
+       is half-way, and both gates pass a pulse.
+     - high
+     - The select changes, also when reset forces it, only after the mux
+       has settled; core_rst_n covers two complete handshakes.
+     - Switch run of the testbench with a core reset during the switch.
+   * - S4
+     - A snapshot of the last three blocks' decisions loses the decisions
+       that the restart needs.
+     - high
+     - The snapshot holds ``x_b(K-1)``, ``x_b(K)``, the inputs of blocks
+       ``K-1`` and ``K`` and the decisions of blocks ``K-4`` to ``K``,
+       and the resumed loop recomputes block ``K+1``.
+     - Model comparison of a paused and resumed loop against an
+       uninterrupted one; switch run of the testbench.
+   * - S5
+     - The front end and serializer do not receive clk_core, so a neighbor
+       cannot follow a rate switch.
+     - high
+     - clk_core is forwarded on clk_smp_out (north) and clk_ser_out (south).
+     - Testbench drives and samples these ports on the forwarded clocks.
+   * - S6
+     - The AXI registers reset synchronously on clk_ctl, which is stopped
+       during core reset, so the core can start with random control bits.
+     - high
+     - After the core reset releases, clk_ctl runs while the core and the
+       AXI side stay in reset for 8 more clk_ctl periods.
+     - Reset run of the testbench; four-state reset run *planned*.

@@ -1,0 +1,177 @@
+Canastero-DSM interface
+=======================
+
+This document gives every port, register and memory window of
+``canastero_dsm`` as seen from outside, and the outcome wherever two
+requests can meet on one address or resource. Times and sizes that you
+need for verification are given here once.
+
+Ports
+-----
+
+==================  =====  =======  ===========  ==========================================
+port                dir    width    clock        function
+==================  =====  =======  ===========  ==========================================
+clk_a               in     1        -            rate A source, 1,474.56 MHz
+clk_b               in     1        -            rate B source, 1,228.80 MHz
+clk_fab             in     1        -            observation bus clock, 983.04 MHz
+scan_clk            in     1        -            scan shift clock, 100 MHz
+core_rst_n          in     1        async        core reset, active low
+axi_aresetn         in     1        async        AXI slave reset, active low
+fab_rst_n           in     1        async        observation reset, active low
+test_mode           in     1        static       1 selects scan_clk for every tree
+scan_en             in     1        scan_clk     scan shift enable
+scan_in             in     32       scan_clk     scan chain inputs
+scan_out            out    32       scan_clk     scan chain outputs
+clk_smp_out         out    1        -            forwarded clk_core for the front end (north)
+smp_valid           in     1        clk_smp_out  sample block valid
+smp_ready           out    1        clk_smp_out  sample block accepted when high with valid
+smp_data            in     64       clk_smp_out  four samples, sample 0 in bits 15:0
+clk_ser_out         out    1        -            forwarded clk_core for the serializer (south)
+ser_valid           out    1        clk_ser_out  output word valid
+ser_data            out    4        clk_ser_out  decisions, bit j for sample j, 1 is +1
+clk_ctl_out         out    1        -            forwarded clk_ctl for AXI4-Lite
+axi_awvalid         in     1        clk_ctl_out  write address valid
+axi_awready         out    1        clk_ctl_out  write address ready
+axi_awaddr          in     16       clk_ctl_out  write byte address
+axi_awprot          in     3        clk_ctl_out  ignored
+axi_wvalid          in     1        clk_ctl_out  write data valid
+axi_wready          out    1        clk_ctl_out  write data ready
+axi_wdata           in     32       clk_ctl_out  write data
+axi_wstrb           in     4        clk_ctl_out  byte strobes (see below)
+axi_bvalid          out    1        clk_ctl_out  write response valid
+axi_bready          in     1        clk_ctl_out  write response ready
+axi_bresp           out    2        clk_ctl_out  OKAY (0) or SLVERR (2)
+axi_arvalid         in     1        clk_ctl_out  read address valid
+axi_arready         out    1        clk_ctl_out  read address ready
+axi_araddr          in     16       clk_ctl_out  read byte address
+axi_arprot          in     3        clk_ctl_out  ignored
+axi_rvalid          out    1        clk_ctl_out  read data valid
+axi_rready          in     1        clk_ctl_out  read data ready
+axi_rdata           out    32       clk_ctl_out  read data
+axi_rresp           out    2        clk_ctl_out  OKAY (0) or SLVERR (2)
+irq                 out    1        clk_ctl_out  interrupt, high while any enabled flag is set
+obs_in_valid        in     1        clk_fab      observation word valid
+obs_in_data         in     512      clk_fab      observation word
+obs_out_valid       out    1        clk_fab      observation word valid, two clocks later
+obs_out_data        out    512      clk_fab      observation word, two clocks later
+==================  =====  =======  ===========  ==========================================
+
+The sample port transfers a block in every clock in which ``smp_valid``
+and ``smp_ready`` are both high. ``smp_ready`` is high while the loop runs
+and the input stage is not stopped for a rate switch, and does not depend
+on ``smp_valid``. While the loop runs, a clock without a transfer gives a
+zero block (see the specification's input stage).
+
+``ser_valid`` is high in every clock that carries a block's decisions. The
+decisions of the block accepted at the port in clock ``t`` appear on
+``ser_data`` eight clocks later while the loop runs without a restart.
+
+The observation bus has no back-pressure. ``obs_out_*`` repeat
+``obs_in_*`` two clk_fab cycles later. During fab_rst_n and for the two
+cycles after it, ``obs_out_valid`` is low.
+
+AXI4-Lite slave
+---------------
+
+The slave takes one transfer at a time. When a read and a write are both
+waiting in the same cycle, the read goes first. A write takes effect in the
+cycle after both its address and its data have been accepted, before its
+response. Writes with ``axi_wstrb`` other than ``4'b1111`` write nothing
+and get SLVERR. An address outside the map, a write to a read-only
+register or window, and a read of a write-only location give SLVERR and
+leave every register unchanged. Addresses are word addresses: bits 1:0 of
+the address are ignored.
+
+Registers
+~~~~~~~~~
+
+==========  ================  ======  ===========  ==========================================
+address     name              access  reset        fields
+==========  ================  ======  ===========  ==========================================
+0x0000      ID                RO      0x43440100   bits 31:8 0x434401, bits 7:0 NUM_BANDS
+0x0004      CTRL              RW      0            0 RUN, 1 DITHER, 2 CAPTURE_ARM
+0x0008      STATUS            RO      0            0 RUNNING, 1 RATE (0 A, 1 B), 2 RAMP_BUSY,
+                                                   3 SWITCH_BUSY, 4 SAME_RATE, 5 CAPTURE_BUSY
+0x000C      IRQ_STATUS        W1C     0            0 SATURATION, 1 SWITCH_DONE, 2 CAPTURE_DONE,
+                                                   3 RAMP_DONE, 4 UNDERRUN
+0x0010      IRQ_ENABLE        RW      0            same bits as IRQ_STATUS
+0x0014      GAIN              RW      0x8000       15:0 input gain, unsigned Q1.15
+0x0018      R2                RW      0x3FFC       15:0 pole radius squared, Q2.14
+0x001C      YLIMIT            RW      0x80000      23:0 saturation limit of abs(Y), 17 fraction bits
+0x0020      SWITCH            RW      0            0 target rate; a write starts a switch
+0x0024      PLAN              RW      0            3:0 plan at rate A, 7:4 plan at rate B
+0x0028      BAND_EN           RW      all ones     NUM_BANDS-1:0 band enables
+0x002C      SAT_COUNT         RO      0            15:0 saturation events, saturating
+0x0030      UNDERRUN_COUNT    RO      0            31:0 zero blocks, saturating
+0x0034      CAP_LENGTH        RW      0x3FF        9:0 entries to capture, minus one
+0x0038      CAP_COUNT         RO      0            10:0 entries captured
+0x003C      SLOT_VALID        RO      0            15:0 rate A slots, 31:16 rate B slots
+0x0040+4b   CARRIER[b]        RW      0            7:0 position at rate A, 15:8 at rate B
+==========  ================  ======  ===========  ==========================================
+
+``b`` runs from 0 to NUM_BANDS-1. A write to CARRIER[b] whose field for
+the running rate is written (the whole word is written, so every write
+counts) requests a retune of band ``b`` to that position. Writes to the
+counters' addresses are read-only errors; the counters clear only on core
+reset and at each start of the loop.
+
+CTRL.RUN starts the loop from 0 to 1 with a cold start at block 0 and with
+the enabled bands of BAND_EN, and stops it from 1 to 0 at the next block
+(``smp_ready`` and ``ser_valid`` fall). BAND_EN, GAIN, R2 and the CARRIER
+positions are read at each start and at each switch; changes while the
+loop runs take effect only through a retune. CTRL.CAPTURE_ARM starts a
+capture from the next valid output word and clears itself when the capture
+ends.
+
+Memory windows
+~~~~~~~~~~~~~~
+
+===============  ======  ======================================================
+address          access  contents
+===============  ======  ======================================================
+0x2000-0x6FFF    RW      coefficient tables: ``0x2000 + 0x1000 b + 0x800 bank
+                         + 8 word + 4 half``; half 0 is bits 31:0 of the word
+0x8000-0xBFFF    RO      capture buffer: ``0x8000 + 16 entry + 4 lane``; lane 0
+                         is bits 31:0 of the entry
+0xC000-0xCFFF    RO      snapshot memories: ``0xC000 + 0x800 rate + 32 word + 4
+                         lane``; lane 0 is bits 31:0 of the 256-bit word
+===============  ======  ======================================================
+
+A write of half 0 of a coefficient word goes to a holding register. A write
+of half 1 writes the memory word with half 1 and the holding register. A
+read of either half reads the memory word. Bands at or above NUM_BANDS are
+outside the map.
+
+Contention
+----------
+
+================================================  ==================================================
+requests that meet                                outcome
+================================================  ==================================================
+AXI read and AXI write waiting in one cycle       the read is served first
+AXI write to a coefficient word and the           the coefficient unit's read is served first; the
+coefficient unit's read of that table             write lands one or more core clocks later, so the
+                                                  unit reads the old word
+AXI read of a coefficient table and the unit's    the unit first; the AXI read waits
+read
+AXI read of the capture buffer and a capture      the capture write first; the AXI read waits; the
+write                                             data is the memory word at the time of the read
+AXI read of a snapshot memory and a save or       the snapshot unit first; the AXI read waits
+restore
+two CARRIER writes to one band during a ramp      the later target replaces the earlier one
+CARRIER write during a rate switch                the position is stored at once; the retune starts
+                                                  after the switch
+SWITCH write during a ramp                        the switch starts when the ramp ends
+SWITCH write during a switch                      ignored; STATUS.SWITCH_BUSY is high
+SWITCH write to the running rate                  nothing happens; STATUS.SAME_RATE is set until the
+                                                  next SWITCH write
+CTRL.RUN cleared during a switch                  the switch completes, then the loop stops
+W1C write to IRQ_STATUS in the cycle a flag sets  the flag stays set
+saturation event and a ramp swap on one block     both act: the swap takes effect and the loop
+                                                  restarts 8 blocks later
+capture arm while a capture runs                  ignored
+================================================  ==================================================
+
+Order between the coefficient unit and AXI on one table is free in every
+other case: each access is atomic on the memory word.

@@ -1,0 +1,556 @@
+Canastero-DSM specification
+===========================
+
+Canastero-DSM is a concurrent bandpass delta-sigma modulator for one
+transmit chain. It takes four 16-bit composite samples per core clock and
+gives four one-bit decisions per core clock to the switching power
+amplifier's serializer: 5.90 GS/s at rate A (clk_a, 1,474.56 MHz) and
+4.92 GS/s at rate B (clk_b, 1,228.80 MHz). The block is built on ASAP7
+and signed off at SS, 0.63 V and 100 C. It is implemented flat, as one
+level named ``canastero_dsm``, because the decision loop joins every band
+in every clock.
+
+The number of bands is the parameter ``NUM_BANDS`` (2 to 5). Its value is
+set from the first synthesis so that the block comes nearest 80,000
+cells. The run record of the first synthesis gives the count and the
+choice.
+
+This document is the plan of the block. You find the ports, the registers
+and the address map in the interface specification, and the use of the
+block in a chip in the integration notes.
+
+Sample and loop notation
+------------------------
+
+A block is four consecutive samples. Block ``k`` holds samples ``4k`` to
+``4k+3``, and sample 0 of a block sits in ``smp_data[15:0]``. Blocks are
+counted from the start of the loop. The loop processes exactly one block in
+every core clock while it runs.
+
+``u[n]`` is the loop input of sample ``n``, a 10-bit signed integer with a
+weight of 2^-9 (so the input range is -1 to 1 - 2^-9). ``v[n]`` is the
+decision of sample ``n``, +1 or -1. In ``ser_data`` bit ``j`` is the
+decision of sample ``j`` of the block, 1 for +1 and 0 for -1.
+
+Per-sample loop
+---------------
+
+Each band ``b`` has two second-order resonators, A and B. The loop error
+is ``w[n] = u[n] - v[n]``.
+
+.. code-block:: text
+
+   a[n+1] = c1 a[n] - r2 a[n-1] + w[n]
+   ya[n]  = alpha1 a[n] + beta1 a[n-1]
+   b[n+1] = c2 b[n] - r2 b[n-1] + w[n] + ya[n]
+   yb[n]  = alpha2 b[n] + beta2 b[n-1]
+   y_b[n] = ya[n] + yb[n]
+
+   Y[n] = u[n] + sum over enabled bands of y_b[n]
+   v[n] = +1 if Y[n] >= 0, else -1
+
+   alpha1 = g1 c1     beta1 = -r2 g1 (2 - g1)
+   alpha2 = g2 c2     beta2 = -r2 g2 (2 - g2)
+
+With ``D_i(z) = z^2 - c_i z + r2`` and ``P_i(z) = z^2 - rho_i c_i z +
+rho_i^2 r2``, where ``rho_i = 1 - g_i``, the loop filter of one band is
+``L_b = P1 P2 / (D1 D2) - 1``. The signal transfer is one, and each band
+contributes the noise-transfer factor ``D1 D2 / (P1 P2)``: a pair of zeros
+on the resonator poles and a pair of poles at the radius ``rho`` times
+that of the zeros. ``c = 2 r cos(2 pi f / fs)`` with ``r2 = r^2``. The two
+resonators of a band sit 4 MHz below and 4 MHz above the band's carrier.
+
+The pole radius is just below one: ``r2 = 1 - 2^-12`` (the R2 register).
+The two interleaved state updates of the block form share no feedback, so
+any difference between them must decay on its own. It decays by the
+spectral radius of ``M_b``, which is ``r2^4`` (0.99902) before rounding.
+
+The base coefficients of a band are ``c1``, ``c2``, ``g1`` and ``g2``, each
+a 16-bit signed number with 14 fraction bits (Q2.14). They are one 64-bit
+word of a coefficient table: ``c1`` in bits 15:0, ``c2`` in 31:16, ``g1``
+in 47:32 and ``g2`` in 63:48. ``g1`` and ``g2`` lie between 0 and 0.03 in
+normal use (0.025 in the reference tables). With four bands the
+noise-transfer gains add up, and above about 0.03 the largest gain of the
+noise transfer passes 1.5, so the one-bit loop can saturate.
+
+State-space form
+~~~~~~~~~~~~~~~~
+
+The state of a band is ``x = (a[n], a[n-1], b[n], b[n-1])``. One sample
+step is ``x' = A x + B w`` and ``y_b = C x`` with
+
+.. code-block:: text
+
+   A = | c1      -r2    0    0   |     B = (1, 0, 1, 0)
+       | 1        0     0    0   |     C = (alpha1, beta1, alpha2, beta2)
+       | alpha1  beta1  c2  -r2  |
+       | 0        0     1    0   |
+
+``A`` is block lower-triangular, so the eigenvalues of every power of
+``A`` are those of its two resonator blocks, whatever the rounding of the
+coupling block.
+
+Derived set
+~~~~~~~~~~~
+
+The coefficient unit of each band computes its derived set from the base
+coefficients and R2:
+
+===========  =======================  =========  ===================================
+name         value                    count      format
+===========  =======================  =========  ===================================
+M            A^8                      12 nonzero 18-bit signed, 14 fraction bits
+EU[t]        A^t B, t = 0..7          32         18-bit signed, 14 fraction bits
+EV[t]        A^(12+t) B, t = 0..7     32         18-bit signed, 14 fraction bits
+PM[j]        C A^(8+j), j = 0..3      16         18-bit signed, 17 fraction bits
+HB[l]        C A^(l-1) B, l = 1..23   23         18-bit signed, 17 fraction bits
+===========  =======================  =========  ===================================
+
+The zero entries of ``M`` are rows 0 and 1, columns 2 and 3. ``HB`` is the
+impulse response of ``L_b``. The summed response used by the decision
+unit is ``HS[l] = sum over enabled bands of HB_b[l]`` for ``l = 1..15``,
+kept exactly (21-bit signed, 17 fraction bits).
+
+The expander computes the set with integer arithmetic that the reference
+model repeats exactly:
+
+* Taps. ``alpha_i = rnd(g_i c_i, 14)`` and ``beta_i = -rnd(r2 (g_i (2^15 -
+  g_i)), 28)``, where the operands are the Q2.14 integers, ``rnd(p, s) =
+  (p + 2^(s-1)) >> s`` with an arithmetic shift, and the taps are Q2.14.
+* Recursion. The expander runs the sample step ``x' = A x`` (no input) in
+  integers with 24 fraction bits, each product rounded to 24 fraction bits
+  with ``rnd(p, 14)``: ``a' = rnd(c1 a, 14) - rnd(r2 a1, 14)``, ``b' =
+  rnd(c2 b, 14) - rnd(r2 b1, 14) + rnd(alpha1 a, 14) + rnd(beta1 a1,
+  14)``, and ``y = rnd(alpha1 a, 14) + rnd(beta1 a1, 14) + rnd(alpha2 b,
+  14) + rnd(beta2 b1, 14)``.
+* Columns of M and rows of PM. From each unit state (value 2^24 in one
+  word) it runs 11 steps. The state after step 8 gives a column of ``M``,
+  and the outputs ``y`` of the states after steps 8 to 11 give the column
+  of ``PM``.
+* Input and decision vectors. From the state ``B`` (2^24 in words 0 and 2)
+  it runs 22 steps: the state after step ``t`` is ``A^t B``. The
+  output ``y`` of the state after step ``l - 1`` is ``HB[l]``, for ``l = 1
+  .. 23``.
+* Rounding to the stored formats. A value with 24 fraction bits is stored
+  as ``sat18(rnd(v, 10))`` for 14 fraction bits and ``sat18(rnd(v, 7))``
+  for 17, where ``sat18`` clamps to the 18-bit signed range.
+
+Block form
+----------
+
+The band state advances eight samples per update, and two updates are
+interleaved: ``x_b(k)`` is computed from ``x_b(k-2)``. ``x_b(k)`` holds the
+response to every input up to block ``k-1`` and to every decision up to
+block ``k-4``. ``z_b(k)`` holds the band's output over block ``k`` (four
+words, ``z_b(k)[j]`` for sample ``4k+j``) from every input up to block
+``k-3`` and every decision up to block ``k-4``. In integers:
+
+.. code-block:: text
+
+   x_b(k)[i] = sat20( rnd( sum_m M[i][m] x_b(k-2)[m]
+                         + sum_t EU[t][i] (32 u[4k-1-t])
+                         - sum_t EV[t][i] (2^14 v[4k-13-t]), 14 ) )
+
+   z_b(k)[j] = sat20( rnd( sum_m PM[j][m] x_b(k-2)[m]
+                         - sum_t HB[j+13+t] (2^14 v[4k-13-t]), 14 ) )
+
+with ``t = 0..7`` and ``m, i, j = 0..3``. ``x`` is 20-bit signed with 14
+fraction bits (range -32 to 32), ``z`` is 20-bit signed with 17 fraction
+bits (range -4 to 4), and ``sat20`` clamps to the 20-bit signed range.
+
+The decision unit forms the quantizer input with 17 fraction bits, exactly:
+
+.. code-block:: text
+
+   Y[4k+j] = 256 u[4k+j]
+           + sum over enabled bands of z_b(k)[j]
+           + rnd( sum_{l=1}^{8+j} HS[l] u[4k+j-l], 9 )
+           - sum_{l=1}^{12+j} HS[l] v[4k+j-l]
+
+   v[4k+j] = +1 if Y[4k+j] >= 0, else -1
+
+Only the input terms are rounded, once per sample. All other sums are
+exact.
+
+Restart
+~~~~~~~
+
+The loop restarts at a block ``k_r`` when it starts to run, after a
+saturation event and when a rate switch restores an invalid snapshot slot.
+From block ``k_r`` on, every input, decision and state of a block before
+``k_r`` counts as zero in the equations above. This is the cold start,
+and the reference model repeats it.
+
+A rate switch that restores a valid slot resumes instead: the loop goes on
+at the block after the one at which the target rate last stopped, with the
+history that the slot holds.
+
+Saturation monitor
+~~~~~~~~~~~~~~~~~~
+
+An event occurs in block ``k`` when any ``sat20`` of ``x_b(k)`` or
+``z_b(k)`` clamps, or when ``|Y[4k+j]| > YLIMIT`` for any ``j``. The loop
+then restarts at block ``k + 8``. Blocks ``k+1`` to ``k+7`` are computed
+normally, and events in them start no further restart. An event in block
+``k + 8`` itself starts a new restart. Every block with an event counts one
+in SAT_COUNT, and the monitor sets the saturation flag of IRQ_STATUS. A
+disabled band is not computed, holds the zero state and raises no event.
+
+Input stage
+-----------
+
+Each of the four lanes scales, saturates, dithers and requantizes its
+16-bit sample ``s`` (signed, Q1.15):
+
+.. code-block:: text
+
+   p = s * GAIN                       (GAIN unsigned, Q1.15; p is 32-bit signed)
+   d = lfsr[20:0] if dither is on, else 2^20
+   u = sat10( (p + d) >> 21 )         (33-bit sum, arithmetic shift; u in -512..511)
+
+Lane ``i`` has its own 23-bit Fibonacci LFSR with the feedback polynomial
+``x^23 + x^18 + 1``: each step shifts left by one and sets bit 0 to
+``lfsr[22] ^ lfsr[17]``. The LFSR of lane ``i`` starts at ``0x5A5A5A + i``
+after reset and at each start of the loop (CTRL.RUN from 0 to 1). A
+saturation restart or a rate switch does not reseed it. It takes eight steps for every
+accepted block, after it has given ``d`` for that block.
+
+A clock in which the loop runs and no block is accepted at the sample port
+(``smp_valid`` low) gives a zero block: ``u = 0`` in all four lanes, no
+LFSR step, and an increment of UNDERRUN_COUNT. The loop never stalls on
+an empty port, because the power amplifier needs a decision in every
+sample.
+
+Coefficient unit, ramp and swap
+-------------------------------
+
+Each band has two coefficient tables (banks) of 256 words, one for each
+rate: bank 0 serves rate A and bank 1 rate B. The bank of the running rate
+is the active table and the other one is the shadow table. Software writes
+either bank at any time. A carrier position is a table address.
+
+The live derived set of each band serves the loop, and a standby set
+takes the next one. A swap replaces the live set of every band and the
+decision unit's ``HS`` on the same block.
+
+Retune and ramp
+~~~~~~~~~~~~~~~
+
+A write to the running rate's position field of CARRIER[b] reads the
+table word at the new position (the target). The ramp then moves the live
+base coefficients to the target in steps, each of the four base
+coefficients by at most 4 (2^-12) per step, with ``next = live +
+clamp(target - live, -4, 4)``. Each step is a swap.
+
+Steps are timed by the block counter in periods of ``RAMP_PERIOD = 1024``
+blocks. A ramp that is requested in period ``n`` expands its first step
+during period ``n+1`` and swaps it in at the first block of period
+``n+2``. Each further step is expanded during one period and swapped in at
+the first block of the next. A request written within 16 blocks of the end
+of a period may be taken in that period or the next one. When the live
+coefficients equal the target, the ramp ends and sets the ramp flag of
+IRQ_STATUS. A new request during a ramp replaces its target, and the ramp
+goes on from the live coefficients.
+
+A swap changes ``M`` in the middle of the two-block update that spans it.
+The update leaves a residue of about ``(A_new^4 - A_old^4) x`` in one
+chain, which decays with the pole radius. The model's retune study bounds
+it.
+
+Rate switch
+-----------
+
+Software writes the target rate to SWITCH. A request for the running rate
+does nothing and sets SAME_RATE in STATUS. Otherwise the sequence is:
+
+#. The coefficient units expand the target rate's sets, from the target
+   bank at the target rate's CARRIER positions, into the standby buffers
+   while the loop runs.
+#. At a block boundary the input stage stops accepting samples
+   (``smp_ready`` falls). The loop finishes the last accepted block ``K``
+   and holds.
+#. The snapshot unit writes the loop state to the running rate's snapshot
+   memory at the slot of the running rate's plan (PLAN register). The
+   first word clears the slot's valid bit and the last word sets it.
+#. The clock mux changes source and the snapshot unit waits until the mux
+   reports that it has settled.
+#. The snapshot unit reads the target rate's slot from the other
+   snapshot memory. A valid slot resumes the loop with that history, an
+   invalid one restarts it cold.
+#. The coefficient sets swap, and the loop starts again. The input stage
+   accepts samples again.
+
+A switch request during a ramp waits until the ramp ends. A retune request
+during a switch is taken after the switch. Valid output returns within 64
+core clocks, counted from the last valid output word at the old rate.
+
+Snapshot slot
+~~~~~~~~~~~~~
+
+A slot is four 256-bit words, one 1024-bit vector with word ``w`` in bits
+``256w+255`` to ``256w``. It holds, after the last block ``K``:
+
+=============  ===========================================================
+bits           contents
+=============  ===========================================================
+160b+79:160b   ``x_b(K-1)[i]`` in bits ``160b+20i+19 : 160b+20i``
+160b+159:+80   ``x_b(K)[i]`` in bits ``160b+80+20i+19 : 160b+80+20i``
+879:800        ``u`` of blocks ``K-1`` and ``K``: sample ``t`` (0 to 7, 0 is
+               sample 0 of ``K-1``) in bits ``800+10t+9 : 800+10t``
+899:880        decisions of blocks ``K-4`` to ``K``: block ``K-4+i`` in bits
+               ``880+4i+3 : 880+4i``, bit ``j`` for sample ``j``
+1023:900       zero
+=============  ===========================================================
+
+Bands at or above NUM_BANDS and disabled bands hold zero. A decision
+that counts as zero (one from before a restart less than five blocks
+before the save) is saved as its bit and resumes as that decision. Slot ``p`` takes words ``4p`` to
+``4p+3`` of its memory, so each memory holds 16 plans. Each slot has a
+valid bit: core reset clears all 32, the first word of a save clears the
+slot's bit and the last word sets it. A resumed loop recomputes
+``x_b(K+1)`` and ``z_b(K+1)`` from this history with the target rate's
+live set.
+
+Output packer and capture
+-------------------------
+
+The output packer registers each block's four decisions into ``ser_data``
+with ``ser_valid`` high. ``ser_valid`` is high in every clock in which the
+loop gives a block, and low otherwise.
+
+When capture is armed, the packer also collects the output words, from
+the next valid one on, 32 to a 128-bit entry (word ``i`` of the entry in
+bits ``4i+3 : 4i``), and writes the entries in order to the capture
+buffer. The buffer is four 256x128 memories, 1,024 entries in all (entry
+``e`` in memory ``e >> 8`` at address ``e & 255``). Capture stops after
+the number of entries that CAP_CTRL gives and sets the capture flag.
+
+Loop pipeline
+-------------
+
+The decision of block ``k`` is registered at core clock edge ``k`` (edges
+counted in the loop's own time base while it runs). The stages are:
+
+=================  ===========================================================
+edge               result
+=================  ===========================================================
+k-7                sample block of block ``k`` accepted and registered at the
+                   port
+k-6, k-5           gain product (two stages)
+k-4                ``u`` of block ``k``: saturated, dithered, requantized
+k-3                ``x_b(k)`` and ``z_b(k)`` registered (band update stage 2)
+k-2                band sum: ``256 u + sum z + input terms`` and the terms of
+                   the decisions of block ``k-3``
+k-1                base: adds the terms of the decisions of block ``k-2``
+k                  decisions of block ``k``, by speculation on the earlier
+                   samples of the block, with the terms of block ``k-1``
+k+1                ``ser_data`` and ``ser_valid`` registered
+=================  ===========================================================
+
+Band update stage 1 for ``x_b(k)`` runs from edge ``k-5`` to ``k-4``. It
+starts from ``x_b(k-2)`` (registered at edge ``k-5``) and adds the input
+terms of blocks ``k-2`` and ``k-1`` and the decision terms of block
+``k-5``, in carry-save form. Stage 2 runs from edge ``k-4`` to ``k-3`` and
+adds the decision terms of block ``k-4``, which is registered at edge
+``k-4``, then rounds and saturates. A decision therefore reaches every
+band state one clock after it is made, and the decision of block ``k`` at
+edge ``k`` depends on the band state of edge ``k-3``, which depends on the
+decision of edge ``k-4``: the loop is four core clocks.
+
+The decision stage resolves the four samples of a block in one clock. For
+sample ``j`` and each of the ``2^j`` patterns of the block's earlier
+decisions, it evaluates the sign of ``base + (terms of block k-1) + (terms
+of the pattern)``, then selects with the earlier decisions in three
+levels. The terms of a pattern are constants of the live ``HS``, the
+thresholds, which the coefficient sequencer computes with each swap.
+
+Latency
+~~~~~~~
+
+=============================================  ============
+stage                                          core clocks
+=============================================  ============
+sample port register                           1
+gain multiply                                  2
+saturate, dither, requantize                   1
+band update and sums (waiting on the loop)     3
+decision                                       1
+output register (serializer port)              1
+total, sample to output (limit 14)             9
+decision loop (limit 4)                        4
+=============================================  ============
+
+A sample accepted at edge ``t`` is on ``ser_data`` after edge ``t + 8``,
+so the latency is nine clocks counted with the accepting register.
+
+Clocks
+------
+
+=============  ====================================  ==========  ==========  ========
+SDC clock      source                                rate_a      rate_b      shift
+=============  ====================================  ==========  ==========  ========
+clk_a          port clk_a                            678.17 ps   678.17 ps   -
+clk_b          port clk_b                            813.80 ps   813.80 ps   -
+clk_core       clock mux output, divide by 1         from clk_a  from clk_b  -
+clk_ctl        divider output gate, divide by 2      1,356.34    1,627.60    -
+clk_ctl_out    port clk_ctl_out                      as clk_ctl  as clk_ctl  -
+clk_smp_out    port clk_smp_out                      clk_core    clk_core    -
+clk_ser_out    port clk_ser_out                      clk_core    clk_core    -
+clk_fab        port clk_fab                          1,017.25    1,017.25    -
+scan_clk       port scan_clk                         -           -           10 ns
+=============  ====================================  ==========  ==========  ========
+
+clk_a and clk_b are exclusive. clk_fab is asynchronous to all other clocks
+and has no functional path to them. clk_ctl is clk_core divided by two and
+is timed with clk_core in both directions without exceptions.
+
+The front end and the serializer take their clock from the block:
+clk_smp_out (north edge) and clk_ser_out (south edge) forward clk_core,
+balanced to the mean arrival of the port registers they serve. During a
+rate switch they stop and restart with clk_core, so the neighbors follow
+the switch without a mux of their own.
+
+Clock mux
+~~~~~~~~~
+
+The clock mux gates clk_a and clk_b with integrated clock gates. The
+enable of each gate comes from a two-flop synchronizer in that clock's own
+domain, whose input is ``(select is this clock) and not (other enable)``.
+The enable chains have no reset. The two enables are synchronized back
+into the clk_core domain, and the mux is settled when the selected enable
+is on and the other one off.
+
+The select register is in the clk_core domain and changes only while the
+mux is settled. Its next value is rate A while the synchronized core reset
+is active, and otherwise the rate that the switch sequence asks for. A
+reset that arrives during a switch therefore waits for the switch to
+settle, then moves the select to rate A with a second complete handshake.
+clk_core never has a pulse shorter than the high phase of its source.
+
+At power-up the select and the enable chains hold any value. The chains
+follow the select within two edges of each source clock, so clk_core
+always starts. Both clk_a and clk_b must run during reset.
+
+In shift mode (``test_mode`` high) scan_clk replaces clk_a, clk_b and
+clk_fab ahead of every tree, including the mux's own synchronizers, the
+output of the mux is scan_clk, and the clk_ctl divider is bypassed.
+
+clk_ctl divider
+~~~~~~~~~~~~~~~
+
+The divider is one flop on clk_core that toggles. The synchronized core
+reset clears it, so clk_ctl and clk_ctl_out stop low during a core reset
+and start in a known phase: the first rising edge of clk_ctl follows the
+second rising edge of clk_core after the core reset's synchronizer
+releases.
+
+Resets
+------
+
+All resets are active low and are taken synchronously after two-flop
+synchronizers, because the kit's scan flop has no reset pin.
+
+==============  ===========  ==================================================
+reset           minimum      what it clears
+==============  ===========  ==================================================
+core_rst_n      32 periods   every register of the clk_core and clk_ctl domains
+                of clk_b     that needs a reset: loop, control registers,
+                (26.1 ns)    interrupt status and enables, AXI slave, slot
+                             valid bits, clock mux select
+axi_aresetn     4 periods    the AXI4-Lite slave: channel handshakes and any
+                of clk_ctl   transfer in progress
+fab_rst_n       4 periods    the valid bits of both observation stages
+                of clk_fab
+==============  ===========  ==================================================
+
+core_rst_n covers a switch in progress, the second mux handshake that moves
+the select to rate A, the synchronizer and the pipeline. When the core
+reset's synchronizer releases, clk_ctl starts, and the core and the AXI
+slave stay in reset together for 8 more periods of clk_ctl (16 core
+clocks). They then leave reset together, so the control registers are
+always cleared by a running clk_ctl before the core can read them. The
+block leaves reset idle at rate A.
+
+axi_aresetn alone resets only the slave: a transfer in progress is
+dropped and gets no response, and the control registers keep their
+values. It counts while clk_ctl runs; during a core reset the slave is held
+in reset anyway. fab_rst_n alone clears the observation stages' valid bits.
+
+No port accepts a transfer while the logic behind it is in reset:
+``smp_ready``, the AXI ready outputs, ``ser_valid`` and ``obs_out_valid``
+are low then.
+
+Scan
+----
+
+Every flop is a scan flop after the flop swap, in 32 chains grouped by
+clock tree, with ``scan_en`` on its own buffer tree. A chain that passes
+from one tree to another passes a lockup latch, and no chain ends on a
+synchronizer's first stage. The RTL holds the scan ports: ``scan_out`` is
+tied low until the chains are stitched. Clock gates have their test enable
+tied to ``scan_en``.
+
+Units
+-----
+
+=====================  ==========================================================
+unit                   function
+=====================  ==========================================================
+input_stage            sample port register, gain multiply (two stages),
+                       saturation, LFSR dither, requantization, zero blocks
+dsm_band (NUM_BANDS)   two coefficient tables (``sram_256x64``), coefficient
+                       unit (ramp, expander, live and standby derived sets),
+                       two-stage update of ``x_b`` and ``z_b``
+decision_unit          band sum, input terms, decision terms, speculation
+coef_sequencer         loop control (run, stop, restart, block counter), retune
+                       and ramp timing, ``HS`` and thresholds, the common swap
+saturation_monitor     clamp and limit events, restart request, event counter
+output_packer          ``ser_data`` and ``ser_valid`` registers
+capture_buffer         capture packing into four ``sram_256x128``, read port
+snapshot_unit          two ``sram_64x256``, slot valid bits, save and restore,
+                       rate switch sequence
+axi_csr                AXI4-Lite slave on clk_ctl, registers, memory bridge
+clock_reset            clock mux, clk_ctl divider with test bypass, test clock
+                       muxes, reset synchronizers and the core hold counter
+obs_pipeline           two clk_fab register stages of 513 bits
+=====================  ==========================================================
+
+SRAMs, clock gates, the clock mux and synchronizers are used only through
+the wrappers ``sram_256x64``, ``sram_64x256``, ``sram_256x128``,
+``clock_gate``, ``clock_mux`` and ``sync_2ff``. An SRAM wrapper's read data
+is valid in the clock after a read and is not used at any other time.
+
+Unit connections
+~~~~~~~~~~~~~~~~
+
+The registers of ``axi_csr`` are in the clk_ctl domain and are read by the
+clk_core units directly, since the two clocks are synchronous. A command
+from ``axi_csr`` is a pulse of one clk_ctl cycle, which the receiver turns
+into a pulse of one core clock by detecting its rising edge. An event
+towards ``axi_csr`` is a pulse of exactly two core clocks, so that one
+clk_ctl edge sees it. Status levels and counters are read as they are.
+
+Memory access from ``axi_csr`` to a unit on clk_core uses a four-phase
+handshake: ``req`` rises with the address and data stable, the unit serves
+it and raises ``ack`` with the read data, ``req`` falls, then ``ack``
+falls.
+
+The rate switch between ``snapshot_unit`` and the loop (``coef_sequencer``
+and the units it controls) is also a sequence of level handshakes:
+
+#. ``switch_prep_req`` rises with ``switch_prep_rate``. The coefficient
+   units expand the target sets into the standby buffers and the loop
+   raises ``switch_prep_done``.
+#. ``switch_stop_req`` rises. The loop stops accepting samples at the next
+   block boundary, drains, holds, and raises ``switch_stopped``. While it
+   is high, ``switch_state`` (1,024 bits) is the snapshot vector.
+#. The snapshot unit saves, moves ``sel_rate`` and waits for
+   ``mux_settled`` with the new source.
+#. ``switch_restart_req`` rises with ``switch_restore_valid`` and
+   ``switch_restore_state`` stable and ``rate`` at the new value. The loop
+   loads the history (or restarts cold), swaps the live sets and runs:
+   ``switch_stopped`` falls.
+#. The snapshot unit drops its three requests, and the loop drops
+   ``switch_prep_done``.
+
+When the loop is not running, a switch moves only the clock and the rate.
