@@ -1,0 +1,125 @@
+// Clocks and resets
+
+module clock_reset (
+  input  logic clk_a,
+  input  logic clk_b,
+  input  logic clk_fab,
+  input  logic scan_clk,
+  input  logic test_mode,
+  input  logic core_rst_n,
+  input  logic axi_aresetn,
+  input  logic fab_rst_n,
+  input  logic rate_request,
+  output logic clk_core,
+  output logic clk_ctl,
+  output logic clk_fab_root,
+  output logic core_rst,
+  output logic axi_rst,
+  output logic fab_rst,
+  output logic mux_settled
+);
+
+  logic clk_a_root;
+  logic clk_b_root;
+  logic core_rst_n_sync;
+  logic reset_active;
+  logic select;
+  logic settled;
+  logic ctl_divider;
+  logic [3:0] hold_count;
+  logic axi_aresetn_sync;
+  logic fab_rst_n_sync;
+
+  // Replace the source clocks in test mode
+  clock_select u_test_select_a (
+    .clk_0   (clk_a),
+    .clk_1   (scan_clk),
+    .select  (test_mode),
+    .clk_out (clk_a_root)
+  );
+
+  clock_select u_test_select_b (
+    .clk_0   (clk_b),
+    .clk_1   (scan_clk),
+    .select  (test_mode),
+    .clk_out (clk_b_root)
+  );
+
+  clock_select u_test_select_fab (
+    .clk_0   (clk_fab),
+    .clk_1   (scan_clk),
+    .select  (test_mode),
+    .clk_out (clk_fab_root)
+  );
+
+  // Synchronize the core reset
+  sync_2ff u_sync_core_rst (
+    .clk (clk_core),
+    .d   (core_rst_n),
+    .q   (core_rst_n_sync)
+  );
+
+  assign reset_active = ~core_rst_n_sync;
+
+  // Switch between the source clocks
+  clock_mux u_clock_mux (
+    .clk_a        (clk_a_root),
+    .clk_b        (clk_b_root),
+    .scan_clk     (scan_clk),
+    .test_mode    (test_mode),
+    .reset_active (reset_active),
+    .rate_request (rate_request),
+    .clk_core     (clk_core),
+    .select       (select),
+    .settled      (settled)
+  );
+
+  assign mux_settled = settled & (select == rate_request);
+
+  // Divide the core clock by two
+  always_ff @(posedge clk_core) begin
+    if (reset_active)
+      ctl_divider <= 1'b0;
+    else
+      ctl_divider <= ~ctl_divider;
+  end
+
+  // Bypass the divider in test mode
+  clock_select u_ctl_select (
+    .clk_0   (ctl_divider),
+    .clk_1   (clk_core),
+    .select  (test_mode),
+    .clk_out (clk_ctl)
+  );
+
+  // Hold the core and the AXI slave for 8 clk_ctl periods
+  always_ff @(posedge clk_core) begin
+    if (reset_active)
+      hold_count <= 4'd0;
+    else if (hold_count != 4'd15)
+      hold_count <= hold_count + 4'd1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    core_rst <= reset_active | (hold_count != 4'd15);
+  end
+
+  // Synchronize the AXI reset
+  sync_2ff u_sync_axi_rst (
+    .clk (clk_ctl),
+    .d   (axi_aresetn),
+    .q   (axi_aresetn_sync)
+  );
+
+  assign axi_rst = core_rst | ~axi_aresetn_sync;
+
+  // Synchronize the observation reset
+  sync_2ff u_sync_fab_rst (
+    .clk (clk_fab_root),
+    .d   (fab_rst_n),
+    .q   (fab_rst_n_sync)
+  );
+
+  assign fab_rst = ~fab_rst_n_sync;
+
+endmodule

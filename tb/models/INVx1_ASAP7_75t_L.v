@@ -1,0 +1,10 @@
+// Inverter model
+
+module INVx1_ASAP7_75t_L (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = ~A;
+
+endmodule

@@ -1,0 +1,11 @@
+// Two-input OR model
+
+module OR2x2_ASAP7_75t_L (
+  input  wire A,
+  input  wire B,
+  output wire Y
+);
+
+  assign Y = A | B;
+
+endmodule
