@@ -1,0 +1,178 @@
+// Band state or output word update
+
+module band_row #(
+  parameter int PRODUCTS = 4,
+  parameter int INPUT_TERMS = 1,
+  parameter int WIDTH = 41
+) (
+  input  logic                                clk,
+
+  input  logic [3:0][19:0]                    state,
+  input  logic [PRODUCTS-1:0][8:0][2:0]       product_digit,
+
+  input  logic [1:0][WIDTH-1:0]               input_terms,
+
+  input  logic [3:0]                          decision,
+  input  logic [3:0][17:0]                    early_coefficient,
+  input  logic                                early_valid,
+  input  logic [3:0][17:0]                    late_coefficient,
+  input  logic                                late_valid,
+
+  input  logic                                clear,
+  input  logic                                restore,
+  input  logic [19:0]                         restore_value,
+
+  output logic [19:0]                         value,
+  output logic                                clamp
+);
+
+  localparam int INPUT_ROWS = INPUT_TERMS * 2;
+  localparam int FIRST_COUNT = PRODUCTS * 9 + 1 + INPUT_ROWS + 5 + 1;
+  localparam int SECOND_COUNT = 2 + 5;
+
+  // Form the state products with the coefficients of this word
+  logic [FIRST_COUNT-1:0][WIDTH-1:0] first_operand;
+  logic [PRODUCTS-1:0][WIDTH-1:0]    product_correction;
+  logic [PRODUCTS-1:0]               negative_top;
+
+  for (genvar m = 0; m < PRODUCTS; m++) begin : g_product
+    logic [8:0][WIDTH-1:0] rows;
+
+    booth_rows #(
+      .DATA_WIDTH (20),
+      .DIGITS     (9),
+      .SHIFT      (0),
+      .WIDTH      (WIDTH)
+    ) u_rows (
+      .data         (state[m]),
+      .digit        (product_digit[m]),
+      .row          (rows),
+      .negative_top (negative_top[m]),
+      .correction   (product_correction[m])
+    );
+
+    for (genvar p = 0; p < 9; p++) begin : g_place
+      assign first_operand[9*m+p] = rows[p];
+    end
+  end
+
+  // Count the +1 of the top digits, which have no row above them
+  logic [2:0] top_count;
+
+  always_comb begin
+    top_count = '0;
+    for (int m = 0; m < PRODUCTS; m++) begin
+      top_count = top_count + 3'(negative_top[m]);
+    end
+  end
+
+  assign first_operand[PRODUCTS*9] = WIDTH'(top_count) << 16;
+
+  // Take the input terms
+  for (genvar w = 0; w < INPUT_ROWS; w++) begin : g_input
+    assign first_operand[PRODUCTS*9+1+w] = input_terms[w];
+  end
+
+  // Add the terms of the older decision block
+  logic [4:0][WIDTH-1:0] early_rows;
+  logic [WIDTH-1:0]      early_correction;
+
+  sign_rows #(
+    .COUNT      (4),
+    .COEF_WIDTH (18),
+    .SHIFT      (14),
+    .WIDTH      (WIDTH)
+  ) u_early (
+    .coefficient (early_coefficient),
+    .decision    (decision),
+    .valid       (early_valid),
+    .row         (early_rows),
+    .correction  (early_correction)
+  );
+
+  for (genvar t = 0; t < 5; t++) begin : g_early
+    assign first_operand[PRODUCTS*9+1+INPUT_ROWS+t] = early_rows[t];
+  end
+
+  // Fold the constant corrections of both stages and the rounding half into one word
+  logic [WIDTH-1:0] first_correction;
+  logic [WIDTH-1:0] late_correction;
+
+  always_comb begin
+    first_correction = early_correction + late_correction + (WIDTH'(1) << 13);
+    for (int m = 0; m < PRODUCTS; m++) begin
+      first_correction = first_correction + product_correction[m];
+    end
+  end
+
+  assign first_operand[FIRST_COUNT-1] = first_correction;
+
+  // Reduce the first stage to carry-save form
+  logic [1:0][WIDTH-1:0] first_sum;
+  logic [1:0][WIDTH-1:0] partial;
+
+  csa_tree #(
+    .COUNT   (FIRST_COUNT),
+    .WIDTH   (WIDTH),
+    .OUTPUTS (2)
+  ) u_first_tree (
+    .operand (first_operand),
+    .result  (first_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    partial <= first_sum;
+  end
+
+  // Add the terms of the newest decision block
+  logic [SECOND_COUNT-1:0][WIDTH-1:0] second_operand;
+  logic [4:0][WIDTH-1:0]              late_rows;
+
+  sign_rows #(
+    .COUNT      (4),
+    .COEF_WIDTH (18),
+    .SHIFT      (14),
+    .WIDTH      (WIDTH)
+  ) u_late (
+    .coefficient (late_coefficient),
+    .decision    (decision),
+    .valid       (late_valid),
+    .row         (late_rows),
+    .correction  (late_correction)
+  );
+
+  assign second_operand[0] = partial[0];
+  assign second_operand[1] = partial[1];
+
+  for (genvar t = 0; t < 5; t++) begin : g_late
+    assign second_operand[2+t] = late_rows[t];
+  end
+
+  logic [1:0][WIDTH-1:0] second_sum;
+
+  csa_tree #(
+    .COUNT   (SECOND_COUNT),
+    .WIDTH   (WIDTH),
+    .OUTPUTS (2)
+  ) u_second_tree (
+    .operand (second_operand),
+    .result  (second_sum)
+  );
+
+  // Round, saturate and register the word
+  logic [WIDTH-1:0]    total;
+  logic [WIDTH-15:0]   rounded;
+  logic                over;
+  logic [19:0]         limited;
+
+  assign total = second_sum[0] + second_sum[1];
+  assign rounded = total[WIDTH-1:14];
+  assign over = (rounded[WIDTH-15:19] != {(WIDTH - 33){rounded[19]}});
+  assign limited = over ? {rounded[WIDTH-15], {19{~rounded[WIDTH-15]}}} : rounded[19:0];
+
+  always_ff @(posedge clk) begin
+    value <= restore ? restore_value : (limited & {20{~clear}});
+    clamp <= over & ~restore;
+  end
+
+endmodule
