@@ -1,0 +1,1892 @@
+// Canastero-DSM top-level testbench
+
+`timescale 1ns / 1ps
+
+module canastero_dsm_tb;
+  import dsm_reference_pkg::*;
+
+  // Register map
+  localparam logic [15:0] AddrId = 16'h0000;
+  localparam logic [15:0] AddrCtrl = 16'h0004;
+  localparam logic [15:0] AddrStatus = 16'h0008;
+  localparam logic [15:0] AddrIrqStatus = 16'h000C;
+  localparam logic [15:0] AddrIrqEnable = 16'h0010;
+  localparam logic [15:0] AddrGain = 16'h0014;
+  localparam logic [15:0] AddrR2 = 16'h0018;
+  localparam logic [15:0] AddrYlimit = 16'h001C;
+  localparam logic [15:0] AddrSwitch = 16'h0020;
+  localparam logic [15:0] AddrPlan = 16'h0024;
+  localparam logic [15:0] AddrBandEnable = 16'h0028;
+  localparam logic [15:0] AddrSatCount = 16'h002C;
+  localparam logic [15:0] AddrUnderrunCount = 16'h0030;
+  localparam logic [15:0] AddrCapLength = 16'h0034;
+  localparam logic [15:0] AddrCapCount = 16'h0038;
+  localparam logic [15:0] AddrSlotValid = 16'h003C;
+  localparam logic [15:0] AddrCarrier = 16'h0040;
+
+  localparam int CtrlRun = 0;
+  localparam int CtrlDither = 1;
+  localparam int CtrlCaptureArm = 2;
+
+  localparam int StatusRunning = 0;
+  localparam int StatusRate = 1;
+  localparam int StatusRampBusy = 2;
+  localparam int StatusSwitchBusy = 3;
+  localparam int StatusSameRate = 4;
+  localparam int StatusCaptureBusy = 5;
+
+  localparam int FlagSaturation = 0;
+  localparam int FlagSwitchDone = 1;
+  localparam int FlagCaptureDone = 2;
+  localparam int FlagRampDone = 3;
+  localparam int FlagUnderrun = 4;
+
+  localparam logic [1:0] Okay = 2'b00;
+  localparam logic [1:0] SlaveError = 2'b10;
+
+  localparam real PeriodB = 0.81380;
+  localparam real PeriodFab = 1.01725;
+  localparam real PeriodScan = 10.0;
+  localparam real CoreResetLength = 32 * PeriodB;
+
+  typedef enum int {
+    PhaseIdle,
+    PhaseStarting,
+    PhaseRunning,
+    PhaseStopping,
+    PhaseSwitching,
+    PhaseReset
+  } loop_phase_t;
+
+  // Ports
+  logic clk_a = 1'b0;
+  logic clk_b = 1'b0;
+  logic clk_fab = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic axi_aresetn = 1'b0;
+  logic fab_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  wire [31:0] scan_out;
+  wire clk_smp_out;
+  logic smp_valid = 1'b0;
+  wire smp_ready;
+  logic [63:0] smp_data = '0;
+  wire clk_ser_out;
+  wire ser_valid;
+  wire [3:0] ser_data;
+  wire clk_ctl_out;
+  logic axi_awvalid = 1'b0;
+  wire axi_awready;
+  logic [15:0] axi_awaddr = '0;
+  logic [2:0] axi_awprot = '0;
+  logic axi_wvalid = 1'b0;
+  wire axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  wire axi_bvalid;
+  logic axi_bready = 1'b0;
+  wire [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  wire axi_arready;
+  logic [15:0] axi_araddr = '0;
+  logic [2:0] axi_arprot = '0;
+  wire axi_rvalid;
+  logic axi_rready = 1'b0;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  wire irq;
+  logic obs_in_valid = 1'b0;
+  logic [511:0] obs_in_data = '0;
+  wire obs_out_valid;
+  wire [511:0] obs_out_data;
+
+  canastero_dsm dut (
+    .clk_a(clk_a),
+    .clk_b(clk_b),
+    .clk_fab(clk_fab),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .axi_aresetn(axi_aresetn),
+    .fab_rst_n(fab_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .clk_smp_out(clk_smp_out),
+    .smp_valid(smp_valid),
+    .smp_ready(smp_ready),
+    .smp_data(smp_data),
+    .clk_ser_out(clk_ser_out),
+    .ser_valid(ser_valid),
+    .ser_data(ser_data),
+    .clk_ctl_out(clk_ctl_out),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awprot(axi_awprot),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arprot(axi_arprot),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .irq(irq),
+    .obs_in_valid(obs_in_valid),
+    .obs_in_data(obs_in_data),
+    .obs_out_valid(obs_out_valid),
+    .obs_out_data(obs_out_data)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_a = 0.67817;
+  real watchdog_ns = 15000.0;
+  int error_count = 0;
+  bit judging = 1'b0;
+  bit bench_ready = 1'b0;
+  bit trace = 1'b0;
+  logic last_ready = 1'b0;
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL %0.3f ns %s: %s", $realtime, test_name, message);
+    if (error_count >= 40) begin
+      $display("BENCH FAIL %0d errors, the run stops", error_count);
+      $finish;
+    end
+  endfunction
+
+  // Stop at once where the rest of the run could only time out
+  function automatic void fatal(string message);
+    fail(message);
+    $display("BENCH FAIL %0d errors, the run stops", error_count);
+    $finish;
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // Random numbers, one generator for each process
+  function automatic bit [31:0] next_random(ref bit [63:0] state);
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state[31:0] ^ state[63:32];
+  endfunction
+
+  bit [63:0] random_test = 64'h0123_4567_89AB_CDEF;
+  bit [63:0] random_samples = 64'h0F1E_2D3C_4B5A_6978;
+  bit [63:0] random_obs = 64'h1357_9BDF_2468_ACE0;
+
+  function automatic int random_below(int limit);
+    return int'(next_random(random_test) % limit);
+  endfunction
+
+  // Clock sources
+  initial begin : source_a
+    real edge_time;
+    edge_time = 0.0;
+    forever begin
+      edge_time += period_a / 2.0;
+      #(edge_time - $realtime);
+      clk_a = ~clk_a;
+    end
+  end
+
+  initial begin : source_b
+    real edge_time;
+    edge_time = 0.0;
+    forever begin
+      edge_time += PeriodB / 2.0;
+      #(edge_time - $realtime);
+      clk_b = ~clk_b;
+    end
+  end
+
+  initial begin : source_fab
+    real edge_time;
+    edge_time = 0.0;
+    forever begin
+      edge_time += PeriodFab / 2.0;
+      #(edge_time - $realtime);
+      clk_fab = ~clk_fab;
+    end
+  end
+
+  always #(PeriodScan / 2.0) scan_clk = ~scan_clk;
+
+  // Edge counters of the forwarded clocks
+  longint core_edges = 0;
+  longint ser_edges = 0;
+  longint ctl_edges = 0;
+  longint fab_cycle = 0;
+
+  always @(posedge clk_smp_out) core_edges++;
+  always @(posedge clk_ser_out) ser_edges++;
+  always @(posedge clk_ctl_out) ctl_edges++;
+  always @(posedge clk_fab) fab_cycle++;
+
+  // Pulse widths of the forwarded clocks
+  real min_pulse_core;
+  real min_pulse_ctl;
+  real shortest_core_pulse = 1.0e9;
+
+  realtime smp_last_edge = 0;
+  realtime ser_last_edge = 0;
+  realtime ctl_last_edge = 0;
+
+  always @(clk_smp_out) begin
+    if (judging && $realtime - smp_last_edge < min_pulse_core) begin
+      fail($sformatf("clk_smp_out pulse of %0.4f ns is shorter than clk_a's high phase", $realtime - smp_last_edge));
+    end
+    if (judging && $realtime - smp_last_edge < shortest_core_pulse) shortest_core_pulse = $realtime - smp_last_edge;
+    smp_last_edge = $realtime;
+  end
+
+  always @(clk_ser_out) begin
+    if (judging && $realtime - ser_last_edge < min_pulse_core) begin
+      fail($sformatf("clk_ser_out pulse of %0.4f ns is shorter than clk_a's high phase", $realtime - ser_last_edge));
+    end
+    ser_last_edge = $realtime;
+  end
+
+  always @(clk_ctl_out) begin
+    if (judging && $realtime - ctl_last_edge < min_pulse_ctl) begin
+      fail($sformatf("clk_ctl_out pulse of %0.4f ns is shorter than clk_a's high phase", $realtime - ctl_last_edge));
+    end
+    ctl_last_edge = $realtime;
+  end
+
+  // Period of the core clock
+  task automatic measure_core_period(output real period);
+    realtime first;
+    @(posedge clk_smp_out);
+    first = $realtime;
+    repeat (16) @(posedge clk_smp_out);
+    period = ($realtime - first) / 16.0;
+  endtask
+
+  // Reference model and register mirror
+  dsm_reference model;
+  int num_bands = 4;
+  bit [31:0] id_value;
+
+  bit [2:0] reg_ctrl;
+  bit [4:0] reg_irq_enable;
+  bit [15:0] reg_gain;
+  bit [15:0] reg_r2;
+  bit [23:0] reg_ylimit;
+  bit reg_switch;
+  bit [7:0] reg_plan;
+  bit [MaxBands-1:0] reg_band_enable;
+  bit [9:0] reg_cap_length;
+  bit [15:0] reg_carrier[MaxBands];
+
+  bit [63:0] table_word[MaxBands][2][256];
+  bit table_known[MaxBands][2][256];
+
+  int rate = 0;
+  bit switch_busy = 1'b0;
+  int switch_target = 0;
+  longint ramp_request_block = -1;
+
+  function automatic void reset_mirror();
+    reg_ctrl = '0;
+    reg_irq_enable = '0;
+    reg_gain = 16'h8000;
+    reg_r2 = 16'h3FFC;
+    reg_ylimit = 24'h080000;
+    reg_switch = 1'b0;
+    reg_plan = '0;
+    reg_band_enable = '0;
+    for (int b = 0; b < num_bands; b++) reg_band_enable[b] = 1'b1;
+    reg_cap_length = 10'h3FF;
+    for (int b = 0; b < MaxBands; b++) reg_carrier[b] = '0;
+    rate = 0;
+    switch_busy = 1'b0;
+  endfunction
+
+  function automatic bit [MaxBands-1:0] all_bands();
+    bit [MaxBands-1:0] mask;
+    mask = '0;
+    for (int b = 0; b < num_bands; b++) mask[b] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic bit [15:0] coefficient_address(int band, int bank, int word, int half);
+    return 16'(32'h2000 + 32'h1000 * band + 32'h800 * bank + 8 * word + 4 * half);
+  endfunction
+
+  // Reference coefficient word of a carrier position
+  function automatic int quantize(real value);
+    return int'($floor(value * 16384.0 + 0.5));
+  endfunction
+
+  function automatic bit [63:0] reference_word(int position, int word_rate);
+    real sample_hz;
+    real carrier_hz;
+    real radius;
+    int c1;
+    int c2;
+    int g;
+    sample_hz = (word_rate == 0) ? 4.0 * 1474.56e6 : 4.0 * 1228.80e6;
+    carrier_hz = 600.0e6 + 6.0e6 * position;
+    radius = $sqrt(16380.0 / 16384.0);
+    c1 = quantize(2.0 * radius * $cos(2.0 * 3.14159265358979 * (carrier_hz - 4.0e6) / sample_hz));
+    c2 = quantize(2.0 * radius * $cos(2.0 * 3.14159265358979 * (carrier_hz + 4.0e6) / sample_hz));
+    g = quantize(0.025);
+    return {16'(g), 16'(g), 16'(c2), 16'(c1)};
+  endfunction
+
+  function automatic bit [63:0] offset_word(bit [63:0] word, int d1, int d2, int d3, int d4);
+    bit [63:0] result;
+    result[15:0] = 16'(int'($signed(word[15:0])) + d1);
+    result[31:16] = 16'(int'($signed(word[31:16])) + d2);
+    result[47:32] = 16'(int'($signed(word[47:32])) + d3);
+    result[63:48] = 16'(int'($signed(word[63:48])) + d4);
+    return result;
+  endfunction
+
+  // Sample source
+  real tone_step[MaxBands];
+  real tone_phase[MaxBands];
+  int tone_count = 0;
+  real amplitude = 0.4;
+  bit source_on = 1'b0;
+  int bubble_percent = 0;
+  longint source_index = 0;
+
+  function automatic void set_tones(int positions[MaxBands], int count);
+    tone_count = count;
+    for (int b = 0; b < count; b++) begin
+      tone_step[b] = (600.0e6 + 6.0e6 * positions[b]) / (4.0 * 1474.56e6);
+      tone_phase[b] = 0.7 * b;
+    end
+  endfunction
+
+  function automatic bit [63:0] source_block(longint block_index);
+    bit [63:0] data;
+    for (int lane = 0; lane < 4; lane++) begin
+      real value;
+      real n;
+      int code;
+      n = real'(4 * block_index + lane);
+      value = 0.0;
+      for (int b = 0; b < tone_count; b++) value += $sin(2.0 * 3.14159265358979 * tone_step[b] * n + tone_phase[b]);
+      if (tone_count > 0) value = value / tone_count;
+      code = int'($floor(amplitude * 32767.0 * value + 0.5));
+      if (code > 32767) code = 32767;
+      if (code < -32768) code = -32768;
+      data[16 * lane +: 16] = 16'(code);
+    end
+    return data;
+  endfunction
+
+  // Loop bookkeeping
+  loop_phase_t loop_phase = PhaseIdle;
+  bit switch_stopped = 1'b0;
+  bit stop_after_switch = 1'b0;
+  bit switch_applied = 1'b0;
+  bit switch_with_loop = 1'b0;
+  longint switch_stop_block = -1;
+  int switch_count = 0;
+  longint blocks_taken = 0;
+  longint transfers = 0;
+
+  bit [15:0] start_gain;
+  bit start_dither;
+  bit [MaxBands-1:0] start_enables;
+  bit [15:0] start_r2;
+  bit [63:0] start_words[MaxBands];
+  bit [15:0] switch_gain;
+  bit [MaxBands-1:0] switch_enables;
+  bit [15:0] switch_r2;
+  bit [63:0] switch_words[MaxBands];
+  int switch_old_rate;
+  int switch_old_plan;
+  int switch_new_plan;
+
+  bit [3:0] expected_word[$];
+  longint expected_edge[$];
+  bit expected_first[$];
+  bit [3:0] stream[$];
+  longint words_checked = 0;
+  longint last_valid_ser_edge = -1;
+  int worst_switch_gap = 0;
+  bit first_after_switch = 1'b0;
+
+  function automatic bit [63:0] running_word(int band, int word_rate);
+    int position;
+    position = reg_carrier[band][8 * word_rate +: 8];
+    if (!table_known[band][word_rate][position]) begin
+      fail($sformatf("bench error: band %0d bank %0d position %0d was never loaded", band, word_rate, position));
+    end
+    return table_word[band][word_rate][position];
+  endfunction
+
+  function automatic void flush_expected(int allowed);
+    if (expected_word.size() > allowed) begin
+      fail($sformatf("%0d output words were never given", expected_word.size()));
+    end
+    expected_word.delete();
+    expected_edge.delete();
+    expected_first.delete();
+  endfunction
+
+  function automatic void apply_switch();
+    model.save(switch_old_rate, switch_old_plan);
+    model.configure(switch_gain, model.dither, switch_enables, switch_r2, switch_words);
+    void'(model.restore(switch_target, switch_new_plan));
+    rate = switch_target;
+    switch_applied = 1'b1;
+    switch_count++;
+  endfunction
+
+  // Sample port: drive on the falling edge, the transfer happens on the next rising edge
+  always @(negedge clk_smp_out) begin : sample_port
+    bit transfer;
+    bit [3:0] word;
+    if (source_on && (bubble_percent == 0 || next_random(random_samples) % 100 >= bubble_percent)) begin
+      smp_valid = 1'b1;
+      smp_data = source_block(source_index);
+    end else begin
+      smp_valid = 1'b0;
+      smp_data = {next_random(random_samples), next_random(random_samples)};
+    end
+    if (bench_ready) begin
+      if (trace && smp_ready !== last_ready) begin
+        note($sformatf("smp_ready %b at clock %0d, phase %s, model block %0d", smp_ready, core_edges, loop_phase.name(), model.block));
+      end
+      last_ready = smp_ready;
+      if (judging && $isunknown(smp_ready)) fail("smp_ready is unknown");
+      case (loop_phase)
+        PhaseIdle: begin
+          if (smp_ready === 1'b1) fail("smp_ready is high while the loop is idle");
+        end
+        PhaseStarting: begin
+          if (smp_ready === 1'b1) begin
+            model.start(start_gain, start_dither, start_enables, start_r2, start_words);
+            loop_phase = PhaseRunning;
+          end
+        end
+        PhaseRunning: begin
+          if (smp_ready !== 1'b1) fail("smp_ready fell while the loop runs");
+        end
+        PhaseStopping: begin
+          if (smp_ready !== 1'b1) loop_phase = PhaseIdle;
+        end
+        PhaseSwitching: begin
+          if (smp_ready !== 1'b1) begin
+            if (!switch_stopped) switch_stop_block = model.block;
+            switch_stopped = 1'b1;
+          end else if (switch_stopped) begin
+            apply_switch();
+            first_after_switch = 1'b1;
+            loop_phase = stop_after_switch ? PhaseStopping : PhaseRunning;
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (smp_ready === 1'b1 && loop_phase inside {PhaseRunning, PhaseStopping, PhaseSwitching}) begin
+        transfer = smp_valid;
+        word = model.process_block(transfer, smp_data);
+        expected_word.push_back(word);
+        expected_edge.push_back(core_edges);
+        expected_first.push_back(first_after_switch);
+        first_after_switch = 1'b0;
+        blocks_taken++;
+        if (transfer) begin
+          transfers++;
+          source_index++;
+        end
+      end
+    end
+  end
+
+  // Serializer port: compare every valid word with the model, in order
+  always @(negedge clk_ser_out) begin : serializer_port
+    if (bench_ready) begin
+      if (judging && $isunknown(ser_valid)) fail("ser_valid is unknown");
+      if (ser_valid === 1'b1) begin
+        if (expected_word.size() == 0) begin
+          fail($sformatf("ser_data %h given with no block in the loop", ser_data));
+        end else begin
+          bit [3:0] word;
+          longint accepted;
+          bit first;
+          word = expected_word.pop_front();
+          accepted = expected_edge.pop_front();
+          first = expected_first.pop_front();
+          if (ser_data !== word) begin
+            fail($sformatf("word %0d: ser_data %b, model %b", words_checked, ser_data, word));
+          end
+          if (core_edges - accepted != 9) begin
+            fail($sformatf("word %0d: latency %0d clocks, specified 8 after the accepting edge",
+                           words_checked, core_edges - accepted - 1));
+          end
+          if (first && last_valid_ser_edge >= 0) begin
+            int gap;
+            gap = int'(ser_edges - last_valid_ser_edge);
+            note($sformatf("valid output again %0d core clocks after the last word at the old rate", gap));
+            if (gap > worst_switch_gap) worst_switch_gap = gap;
+            if (gap > 64) fail($sformatf("switch gap of %0d core clocks, limit 64", gap));
+          end
+          words_checked++;
+        end
+        stream.push_back(ser_data);
+        last_valid_ser_edge = ser_edges;
+      end
+      if (loop_phase inside {PhaseRunning, PhaseSwitching} && expected_edge.size() > 0) begin
+        if (core_edges - expected_edge[0] > 9) begin
+          fail($sformatf("no ser_valid word for the block taken at clock %0d", expected_edge[0]));
+          void'(expected_word.pop_front());
+          void'(expected_edge.pop_front());
+          void'(expected_first.pop_front());
+        end
+      end
+    end
+  end
+
+  // AXI values seen just before each rising edge of clk_ctl_out
+  // Take them at the core clock's falling edge while clk_ctl_out is low: core registers change
+  // at the rising edge that clk_ctl_out shares, so that edge itself is not a safe sampling point.
+  logic pre_awready;
+  logic pre_wready;
+  logic pre_bvalid;
+  logic [1:0] pre_bresp;
+  logic pre_arready;
+  logic pre_rvalid;
+  logic [31:0] pre_rdata;
+  logic [1:0] pre_rresp;
+  logic pre_irq;
+  bit write_outstanding = 1'b0;
+  bit read_outstanding = 1'b0;
+  bit axi_reset_window = 1'b0;
+
+  always @(negedge clk_smp_out) begin : axi_sampler
+    if (clk_ctl_out === 1'b0) begin
+      pre_awready = axi_awready;
+      pre_wready = axi_wready;
+      pre_bvalid = axi_bvalid;
+      pre_bresp = axi_bresp;
+      pre_arready = axi_arready;
+      pre_rvalid = axi_rvalid;
+      pre_rdata = axi_rdata;
+      pre_rresp = axi_rresp;
+    end
+    pre_irq = irq;
+    if (judging && core_rst_n === 1'b1) begin
+      if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, irq})) begin
+        fail("an AXI control output or irq is unknown");
+      end
+      if (!axi_reset_window && axi_rvalid === 1'b1 && !read_outstanding) fail("axi_rvalid with no read");
+      if (!axi_reset_window && axi_bvalid === 1'b1 && !write_outstanding) fail("axi_bvalid with no write");
+    end
+  end
+
+  // AXI master tasks
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input bit take_response, output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    realtime start;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    response = 2'bxx;
+    start = $realtime;
+    @(negedge clk_ctl_out);
+    axi_awvalid <= 1'b1;
+    axi_awaddr <= address;
+    axi_awprot <= 3'(next_random(random_test));
+    axi_wvalid <= 1'b1;
+    axi_wdata <= data;
+    axi_wstrb <= strobe;
+    axi_bready <= take_response;
+    while (!(address_done && data_done)) begin
+      @(posedge clk_ctl_out);
+      if (axi_awvalid === 1'b1 && pre_awready === 1'b1) address_done = 1'b1;
+      if (axi_wvalid === 1'b1 && pre_wready === 1'b1) data_done = 1'b1;
+      if (address_done && data_done) write_outstanding = 1'b1;
+      @(negedge clk_ctl_out);
+      if (address_done) axi_awvalid <= 1'b0;
+      if (data_done) axi_wvalid <= 1'b0;
+      if ($realtime - start > 3000.0) fatal($sformatf("write to %h was not accepted", address));
+    end
+    if (!take_response) return;
+    forever begin
+      @(posedge clk_ctl_out);
+      if (pre_bvalid === 1'b1) begin
+        response = pre_bresp;
+        write_outstanding = 1'b0;
+        break;
+      end
+      if ($realtime - start > 3000.0) fatal($sformatf("write to %h got no response", address));
+    end
+    @(negedge clk_ctl_out);
+    axi_bready <= 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    realtime start;
+    response = 2'bxx;
+    data = 'x;
+    start = $realtime;
+    @(negedge clk_ctl_out);
+    axi_arvalid <= 1'b1;
+    axi_araddr <= address;
+    axi_arprot <= 3'(next_random(random_test));
+    axi_rready <= 1'b1;
+    forever begin
+      @(posedge clk_ctl_out);
+      if (pre_arready === 1'b1) begin
+        read_outstanding = 1'b1;
+        break;
+      end
+      if ($realtime - start > 3000.0) fatal($sformatf("read of %h was not accepted", address));
+    end
+    @(negedge clk_ctl_out);
+    axi_arvalid <= 1'b0;
+    forever begin
+      @(posedge clk_ctl_out);
+      if (pre_rvalid === 1'b1) begin
+        data = pre_rdata;
+        response = pre_rresp;
+        read_outstanding = 1'b0;
+        break;
+      end
+      if ($realtime - start > 3000.0) fatal($sformatf("read of %h got no data", address));
+    end
+    @(negedge clk_ctl_out);
+    axi_rready <= 1'b0;
+  endtask
+
+  // Register access with the side effects that the bench follows
+  task automatic before_write(input logic [15:0] address, input logic [31:0] data);
+    logic [15:0] word_address;
+    word_address = {address[15:2], 2'b00};
+    if (word_address == AddrCtrl) begin
+      if (data[CtrlRun] && !reg_ctrl[CtrlRun]) begin
+        start_gain = reg_gain;
+        start_dither = data[CtrlDither];
+        start_enables = reg_band_enable;
+        start_r2 = reg_r2;
+        for (int b = 0; b < MaxBands; b++) start_words[b] = (b < num_bands) ? running_word(b, rate) : '0;
+        flush_expected(10);
+        loop_phase = PhaseStarting;
+      end
+      if (!data[CtrlRun] && reg_ctrl[CtrlRun]) begin
+        if (loop_phase == PhaseSwitching) stop_after_switch = 1'b1;
+        else loop_phase = PhaseStopping;
+      end
+    end
+    if (word_address == AddrSwitch && !switch_busy) begin
+      if (int'(data[0]) != rate) begin
+        switch_busy = 1'b1;
+        switch_target = int'(data[0]);
+        switch_applied = 1'b0;
+        switch_stopped = 1'b0;
+        stop_after_switch = 1'b0;
+        switch_old_rate = rate;
+        switch_old_plan = reg_plan[4 * rate +: 4];
+        switch_new_plan = reg_plan[4 * switch_target +: 4];
+        switch_gain = reg_gain;
+        switch_enables = reg_band_enable;
+        switch_r2 = reg_r2;
+        switch_with_loop = (loop_phase == PhaseRunning);
+        if (switch_with_loop) begin
+          for (int b = 0; b < MaxBands; b++) switch_words[b] = (b < num_bands) ? running_word(b, switch_target) : '0;
+          loop_phase = PhaseSwitching;
+        end
+      end
+    end
+  endtask
+
+  task automatic after_write(input logic [15:0] address, input logic [31:0] data);
+    logic [15:0] word_address;
+    word_address = {address[15:2], 2'b00};
+    case (word_address)
+      AddrCtrl: reg_ctrl = data[2:0];
+      AddrIrqEnable: reg_irq_enable = data[4:0];
+      AddrGain: reg_gain = data[15:0];
+      AddrR2: reg_r2 = data[15:0];
+      AddrYlimit: begin
+        reg_ylimit = data[23:0];
+        model.ylimit = longint'(data[23:0]);
+      end
+      AddrSwitch: reg_switch = data[0];
+      AddrPlan: reg_plan = data[7:0];
+      AddrBandEnable: reg_band_enable = data[MaxBands-1:0] & all_bands();
+      AddrCapLength: reg_cap_length = data[9:0];
+      default: begin
+        if (word_address >= AddrCarrier && word_address < AddrCarrier + 4 * num_bands) begin
+          int band;
+          band = (word_address - AddrCarrier) / 4;
+          reg_carrier[band] = data[15:0];
+          if (loop_phase == PhaseRunning && !switch_busy) begin
+            int position;
+            position = data[8 * rate +: 8];
+            ramp_request_block = model.block;
+            if (ramp_request_block % RampPeriod < 24 || ramp_request_block % RampPeriod > RampPeriod - 40) begin
+              fail("bench error: retune request too close to a period boundary");
+            end
+            model.request_ramp(band, table_word[band][rate][position], ramp_request_block);
+          end
+        end
+      end
+    endcase
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    before_write(address, data);
+    axi_write(address, data, 4'hF, 1'b1, response);
+    if (response !== Okay) fail($sformatf("write of %h to %h: response %b, expected OKAY", data, address, response));
+    after_write(address, data);
+  endtask
+
+  task automatic reg_write_error(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [1:0] response;
+    axi_write(address, data, strobe, 1'b1, response);
+    if (response !== SlaveError) begin
+      fail($sformatf("write of %h to %h with strobes %b: response %b, expected SLVERR", data, address, strobe, response));
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== Okay) fail($sformatf("read of %h: response %b, expected OKAY", address, response));
+  endtask
+
+  task automatic reg_read_error(input logic [15:0] address);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== SlaveError) fail($sformatf("read of %h: response %b, expected SLVERR", address, response));
+  endtask
+
+  task automatic reg_check(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  task automatic reg_check_bit(input logic [15:0] address, input int position, input bit expected, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data[position] !== expected) fail($sformatf("%s reads %b, expected %b", name, data[position], expected));
+  endtask
+
+  function automatic logic [31:0] mirror_value(logic [15:0] address);
+    case (address)
+      AddrCtrl: return {29'b0, reg_ctrl};
+      AddrIrqEnable: return {27'b0, reg_irq_enable};
+      AddrGain: return {16'b0, reg_gain};
+      AddrR2: return {16'b0, reg_r2};
+      AddrYlimit: return {8'b0, reg_ylimit};
+      AddrSwitch: return {31'b0, reg_switch};
+      AddrPlan: return {24'b0, reg_plan};
+      AddrBandEnable: return 32'(reg_band_enable);
+      AddrCapLength: return {22'b0, reg_cap_length};
+      default: begin
+        if (address >= AddrCarrier && address < AddrCarrier + 4 * num_bands) begin
+          return {16'b0, reg_carrier[(address - AddrCarrier) / 4]};
+        end
+        return 'x;
+      end
+    endcase
+  endfunction
+
+  task automatic check_control_registers();
+    reg_check(AddrIrqEnable, mirror_value(AddrIrqEnable), "IRQ_ENABLE");
+    reg_check(AddrGain, mirror_value(AddrGain), "GAIN");
+    reg_check(AddrR2, mirror_value(AddrR2), "R2");
+    reg_check(AddrYlimit, mirror_value(AddrYlimit), "YLIMIT");
+    reg_check(AddrPlan, mirror_value(AddrPlan), "PLAN");
+    reg_check(AddrBandEnable, mirror_value(AddrBandEnable), "BAND_EN");
+    reg_check(AddrCapLength, mirror_value(AddrCapLength), "CAP_LENGTH");
+    for (int b = 0; b < num_bands; b++) begin
+      reg_check(16'(AddrCarrier + 4 * b), mirror_value(16'(AddrCarrier + 4 * b)), $sformatf("CARRIER[%0d]", b));
+    end
+  endtask
+
+  task automatic check_reset_values();
+    reg_check(AddrId, id_value, "ID");
+    reg_check(AddrCtrl, 32'h0, "CTRL");
+    reg_check(AddrStatus, 32'h0, "STATUS");
+    reg_check(AddrIrqStatus, 32'h0, "IRQ_STATUS");
+    reg_check(AddrSwitch, 32'h0, "SWITCH");
+    reg_check(AddrSatCount, 32'h0, "SAT_COUNT");
+    reg_check(AddrUnderrunCount, 32'h0, "UNDERRUN_COUNT");
+    reg_check(AddrCapCount, 32'h0, "CAP_COUNT");
+    reg_check(AddrSlotValid, 32'h0, "SLOT_VALID");
+    check_control_registers();
+  endtask
+
+  // Coefficient tables
+  task automatic coefficient_write(input int band, input int bank, input int word, input bit [63:0] value);
+    reg_write(coefficient_address(band, bank, word, 0), value[31:0]);
+    reg_write(coefficient_address(band, bank, word, 1), value[63:32]);
+    table_word[band][bank][word] = value;
+    table_known[band][bank][word] = 1'b1;
+  endtask
+
+  task automatic coefficient_check(input int band, input int bank, input int word);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(coefficient_address(band, bank, word, 0), low);
+    reg_read(coefficient_address(band, bank, word, 1), high);
+    if ({high, low} !== table_word[band][bank][word]) begin
+      fail($sformatf("coefficient band %0d bank %0d word %0d reads %h, expected %h",
+                     band, bank, word, {high, low}, table_word[band][bank][word]));
+    end
+  endtask
+
+  // Load a carrier plan: table words at each position and the CARRIER registers
+  task automatic load_plan(input int positions_a[MaxBands], input int positions_b[MaxBands]);
+    for (int b = 0; b < num_bands; b++) begin
+      coefficient_write(b, 0, positions_a[b], reference_word(positions_a[b], 0));
+      coefficient_write(b, 1, positions_b[b], reference_word(positions_b[b], 1));
+      reg_write(16'(AddrCarrier + 4 * b), {16'b0, 8'(positions_b[b]), 8'(positions_a[b])});
+    end
+  endtask
+
+  // Waits
+  task automatic wait_core(input int clocks);
+    repeat (clocks) @(negedge clk_smp_out);
+  endtask
+
+  task automatic wait_blocks(input longint count);
+    longint target;
+    target = blocks_taken + count;
+    while (blocks_taken < target) @(negedge clk_smp_out);
+  endtask
+
+  task automatic wait_model_block(input longint block_index);
+    while (model.block < block_index) @(negedge clk_smp_out);
+  endtask
+
+  task automatic wait_ctl(input int cycles);
+    repeat (cycles) @(negedge clk_ctl_out);
+  endtask
+
+  task automatic wait_phase(input loop_phase_t phase, input real limit_ns, input string what);
+    realtime start;
+    start = $realtime;
+    while (loop_phase != phase) begin
+      @(negedge clk_smp_out);
+      if ($realtime - start > limit_ns) fatal($sformatf("timed out waiting for %s", what));
+    end
+  endtask
+
+  task automatic wait_status(input int position, input bit value, input real limit_ns, input string what);
+    logic [31:0] data;
+    realtime start;
+    start = $realtime;
+    forever begin
+      reg_read(AddrStatus, data);
+      if (data[position] === value) return;
+      if ($realtime - start > limit_ns) fatal($sformatf("timed out waiting for %s", what));
+    end
+  endtask
+
+  task automatic check_irq(input bit expected, input string what);
+    wait_ctl(2);
+    @(negedge clk_smp_out);
+    if (pre_irq !== expected) fail($sformatf("irq is %b, expected %b (%s)", pre_irq, expected, what));
+  endtask
+
+  // Loop control
+  task automatic start_loop(input bit dither_on);
+    note("start the loop");
+    reg_write(AddrCtrl, {29'b0, 1'b0, dither_on, 1'b1});
+    wait_phase(PhaseRunning, 4000.0, "smp_ready after RUN");
+  endtask
+
+  task automatic stop_loop();
+    note("stop the loop");
+    reg_write(AddrCtrl, {30'b0, reg_ctrl[CtrlDither], 1'b0});
+    wait_phase(PhaseIdle, 200.0, "smp_ready to fall after RUN is cleared");
+    wait_core(16);
+  endtask
+
+  task automatic wait_switch_done(input real limit_ns);
+    wait_status(StatusSwitchBusy, 1'b0, limit_ns, "the end of the switch");
+    if (loop_phase == PhaseSwitching && !stop_after_switch) begin
+      wait_phase(PhaseRunning, 400.0, "smp_ready after the switch");
+    end
+    if (!switch_applied && switch_busy) begin
+      if (switch_with_loop) model.save(switch_old_rate, switch_old_plan);
+      if (loop_phase == PhaseSwitching) loop_phase = PhaseIdle;
+      rate = switch_target;
+    end
+    switch_busy = 1'b0;
+    reg_check_bit(AddrStatus, StatusRate, 1'(rate), "STATUS.RATE after the switch");
+  endtask
+
+  task automatic switch_rate(input int target);
+    note($sformatf("switch to rate %s", target ? "B" : "A"));
+    reg_write(AddrSwitch, 32'(target));
+  endtask
+
+  task automatic check_core_period(input int expected_rate);
+    real period;
+    real expected;
+    measure_core_period(period);
+    expected = expected_rate ? PeriodB : period_a;
+    if (period < expected * 0.99 || period > expected * 1.01) begin
+      fail($sformatf("core clock period %0.4f ns, expected %0.4f ns at rate %s", period, expected,
+                     expected_rate ? "B" : "A"));
+    end
+  endtask
+
+  // Snapshot memories
+  task automatic check_slot(input int slot_rate, input int plan);
+    bit [1023:0] vector;
+    logic [31:0] data;
+    for (int word = 0; word < 4; word++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        reg_read(16'(32'hC000 + 32'h800 * slot_rate + 32 * (4 * plan + word) + 4 * lane), data);
+        vector[256 * word + 32 * lane +: 32] = data;
+      end
+    end
+    if (vector !== model.slot_data[slot_rate][plan]) begin
+      for (int w = 0; w < 32; w++) begin
+        if (vector[32 * w +: 32] !== model.slot_data[slot_rate][plan][32 * w +: 32]) begin
+          fail($sformatf("snapshot rate %0d plan %0d bits %0d+: %h, model %h", slot_rate, plan, 32 * w,
+                         vector[32 * w +: 32], model.slot_data[slot_rate][plan][32 * w +: 32]));
+        end
+      end
+    end
+  endtask
+
+  // Resets
+  realtime core_reset_fall = 0;
+  realtime core_reset_rise = 0;
+  realtime axi_reset_fall = 0;
+  bit core_reset_window = 1'b0;
+  longint fab_reset_fall_cycle = -100;
+  longint fab_reset_rise_cycle = -100;
+
+  always @(negedge clk_smp_out) begin : core_reset_checks
+    if (judging && core_rst_n === 1'b0 && $realtime - core_reset_fall > 4.0) begin
+      if (smp_ready !== 1'b0) fail("smp_ready is not low in core reset");
+      if (ser_valid !== 1'b0) fail("ser_valid is not low in core reset");
+      if (clk_ctl_out !== 1'b0) fail("clk_ctl_out is not stopped low in core reset");
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) fail("an AXI ready is high in core reset");
+    end
+  end
+
+  task automatic core_reset(input real length);
+    note($sformatf("core reset for %0.3f ns", length));
+    loop_phase = PhaseReset;
+    core_reset_window = 1'b1;
+    core_reset_fall = $realtime;
+    core_rst_n = 1'b0;
+    #(length);
+    core_rst_n = 1'b1;
+    core_reset_rise = $realtime;
+    flush_expected(1000);
+    reset_mirror();
+    model.clear_slots();
+    reg_ctrl = '0;
+    loop_phase = PhaseIdle;
+    after_core_reset_access();
+    core_reset_window = 1'b0;
+  endtask
+
+  // Access in the first cycle after the core reset: accepted only when the hold ends
+  task automatic after_core_reset_access();
+    logic [31:0] data;
+    logic [1:0] response;
+    realtime accepted;
+    realtime hold;
+    axi_arvalid = 1'b1;
+    axi_araddr = AddrId;
+    axi_rready = 1'b1;
+    forever begin
+      @(posedge clk_ctl_out);
+      if (pre_arready === 1'b1) break;
+      if ($realtime - core_reset_rise > 200.0) fatal("no AXI read was accepted after the core reset");
+    end
+    accepted = $realtime;
+    read_outstanding = 1'b1;
+    @(negedge clk_ctl_out);
+    axi_arvalid <= 1'b0;
+    forever begin
+      @(posedge clk_ctl_out);
+      if (pre_rvalid === 1'b1) break;
+    end
+    read_outstanding = 1'b0;
+    data = pre_rdata;
+    response = pre_rresp;
+    @(negedge clk_ctl_out);
+    axi_rready <= 1'b0;
+    hold = accepted - core_reset_rise;
+    note($sformatf("first AXI read accepted %0.3f ns after core_rst_n rose", hold));
+    if (hold < 16 * period_a) fail("the AXI slave accepted a read before the 16-clock core hold ended");
+    if (response !== Okay || data !== id_value) fail($sformatf("ID after core reset: %h response %b", data, response));
+  endtask
+
+  task automatic axi_reset(input int cycles);
+    note($sformatf("AXI reset for %0d clk_ctl periods", cycles));
+    @(negedge clk_ctl_out);
+    axi_aresetn <= 1'b0;
+    axi_reset_window = 1'b1;
+    repeat (cycles) @(negedge clk_ctl_out);
+    axi_aresetn <= 1'b1;
+  endtask
+
+  // Checks while axi_aresetn acts and after it
+  task automatic axi_reset_checks(input int cycles);
+    int count;
+    count = 0;
+    repeat (cycles + 3) begin
+      @(posedge clk_ctl_out);
+      count++;
+      if (count >= 5 && (pre_arready === 1'b1 || pre_awready === 1'b1 || pre_wready === 1'b1)) begin
+        fail("an AXI ready is high in AXI reset");
+      end
+      if (count >= 5 && (pre_rvalid === 1'b1 || pre_bvalid === 1'b1)) fail("an AXI response is pending in AXI reset");
+    end
+  endtask
+
+  task automatic fab_reset(input int cycles);
+    note($sformatf("observation reset for %0d clk_fab periods", cycles));
+    @(negedge clk_fab);
+    fab_rst_n = 1'b0;
+    fab_reset_fall_cycle = fab_cycle;
+    repeat (cycles) @(negedge clk_fab);
+    fab_rst_n = 1'b1;
+    fab_reset_rise_cycle = fab_cycle;
+  endtask
+
+  // Observation bus: the output repeats the input two clk_fab cycles later
+  bit obs_on = 1'b0;
+  int obs_valid_percent = 50;
+  bit obs_history_valid[4];
+  logic [511:0] obs_history_data[4];
+  longint obs_words_checked = 0;
+
+  always @(negedge clk_fab) begin : observation_port
+    longint m;
+    bit strict;
+    bit quiet;
+    bit expected_valid;
+    logic [511:0] expected_data;
+    m = fab_cycle;
+    expected_valid = obs_history_valid[(m + 2) % 4];
+    expected_data = obs_history_data[(m + 2) % 4];
+    quiet = (m >= fab_reset_fall_cycle + 3) && (m <= fab_reset_rise_cycle + 2 || fab_rst_n === 1'b0);
+    strict = !quiet && (m >= fab_reset_rise_cycle + 4) && (fab_rst_n === 1'b1 || m <= fab_reset_fall_cycle + 1);
+    if (judging && m > 4) begin
+      if ($isunknown(obs_out_valid)) fail("obs_out_valid is unknown");
+      if (quiet && obs_out_valid !== 1'b0) fail("obs_out_valid is high in or right after fab_rst_n");
+      if (strict && obs_out_valid !== expected_valid) begin
+        fail($sformatf("obs_out_valid %b, expected %b", obs_out_valid, expected_valid));
+      end
+      if (obs_out_valid === 1'b1) begin
+        if (!expected_valid) fail("obs_out_valid high two cycles after an invalid input");
+        else if (obs_out_data !== expected_data) fail("obs_out_data differs from obs_in_data two cycles earlier");
+        else obs_words_checked++;
+      end
+    end
+    if (obs_on && next_random(random_obs) % 100 < obs_valid_percent) obs_in_valid = 1'b1;
+    else obs_in_valid = 1'b0;
+    for (int i = 0; i < 16; i++) obs_in_data[32 * i +: 32] = next_random(random_obs);
+    obs_history_valid[m % 4] = obs_in_valid;
+    obs_history_data[m % 4] = obs_in_data;
+  end
+
+  // Bring-up after power-on
+  task automatic bring_up();
+    logic [31:0] data;
+    logic [1:0] response;
+    #(CoreResetLength + 10.0);
+    core_rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    fab_rst_n = 1'b1;
+    fab_reset_rise_cycle = fab_cycle;
+    core_reset_rise = $realtime;
+    axi_read(AddrId, data, response);
+    id_value = data;
+    if (response !== Okay || data[31:8] !== 24'h434401 || data[7:0] < 2 || data[7:0] > 5) begin
+      fail($sformatf("ID reads %h with response %b", data, response));
+      num_bands = 4;
+    end else begin
+      num_bands = int'(data[7:0]);
+    end
+    note($sformatf("ID %h, %0d bands", data, num_bands));
+    model = new(num_bands);
+    reset_mirror();
+    for (int b = 0; b < MaxBands; b++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int word = 0; word < 256; word++) table_known[b][bank][word] = 1'b0;
+      end
+    end
+    bench_ready = 1'b1;
+    judging = 1'b1;
+  endtask
+
+  // Standard plans
+  int plan_a[MaxBands] = '{30, 85, 140, 195, 240};
+  int plan_b[MaxBands] = '{25, 70, 115, 160, 205};
+
+  task automatic standard_setup(input real level);
+    load_plan(plan_a, plan_b);
+    set_tones(plan_a, num_bands);
+    amplitude = level;
+  endtask
+
+  // Sustained workload
+  task automatic run_workload();
+    longint first_edge;
+    longint first_transfers;
+    longint clocks;
+    longint samples;
+    real per_clock;
+    realtime window_start;
+    standard_setup(0.4);
+    source_on = 1'b1;
+    obs_on = 1'b1;
+    obs_valid_percent = 100;
+    start_loop(1'b1);
+    wait_blocks(64);
+    window_start = $realtime;
+    first_edge = core_edges;
+    first_transfers = transfers;
+    wait_core(2048);
+    clocks = core_edges - first_edge;
+    samples = 4 * (transfers - first_transfers);
+    per_clock = real'(samples) / real'(clocks);
+    $display("FIGURE samples_per_clock %0.3f", per_clock);
+    $display("FIGURE steady_start_ns %0.3f", window_start);
+    $display("FIGURE steady_end_ns %0.3f", $realtime);
+    if (per_clock < 4.0) fail($sformatf("throughput %0.3f samples per clock, specified 4", per_clock));
+    reg_check(AddrUnderrunCount, 32'h0, "UNDERRUN_COUNT under full load");
+    stop_loop();
+    reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT");
+    reg_check(AddrUnderrunCount, 32'(model.underrun_count), "UNDERRUN_COUNT");
+    note($sformatf("%0d saturation events in the workload, %0d observation words checked",
+                   model.event_blocks, obs_words_checked));
+    obs_on = 1'b0;
+  endtask
+
+  // Bubbles and back-pressure
+  task automatic run_stalls();
+    logic [31:0] data;
+    standard_setup(0.35);
+    reg_write(AddrR2, 32'h3FF8);
+    reg_write(AddrGain, 32'h9000);
+    reg_write(AddrBandEnable, 32'(all_bands() & ~(1 << 1)));
+    reg_write(AddrIrqEnable, 32'h1 << FlagUnderrun);
+    source_on = 1'b1;
+    bubble_percent = 25;
+    start_loop(1'b1);
+    wait_blocks(500);
+    stop_loop();
+    reg_check(AddrUnderrunCount, 32'(model.underrun_count), "UNDERRUN_COUNT after bubbles");
+    reg_check_bit(AddrIrqStatus, FlagUnderrun, 1'b1, "IRQ_STATUS.UNDERRUN");
+    check_irq(1'b1, "underrun enabled");
+    reg_write(AddrIrqStatus, 32'h1 << FlagUnderrun);
+    reg_check_bit(AddrIrqStatus, FlagUnderrun, 1'b0, "IRQ_STATUS.UNDERRUN after W1C");
+    check_irq(1'b0, "underrun cleared");
+    bubble_percent = 50;
+    start_loop(1'b1);
+    reg_read(AddrUnderrunCount, data);
+    if (data > 32'(model.underrun_count)) fail("UNDERRUN_COUNT was not cleared at the start");
+    wait_blocks(300);
+    bubble_percent = 10;
+    switch_rate(1);
+    wait_switch_done(4000.0);
+    wait_blocks(300);
+    source_on = 1'b0;
+    wait_blocks(40);
+    source_on = 1'b1;
+    bubble_percent = 30;
+    wait_blocks(100);
+    stop_loop();
+    reg_check(AddrUnderrunCount, 32'(model.underrun_count), "UNDERRUN_COUNT at rate B");
+    reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT");
+  endtask
+
+  // Retune with a replaced target, a switch held by the ramp and a write racing the table read
+  task automatic run_retune();
+    logic [31:0] data;
+    bit [63:0] base;
+    int position_first;
+    int position_second;
+    longint done_block;
+    standard_setup(0.4);
+    position_first = plan_a[0] + 1;
+    position_second = plan_a[0] + 2;
+    base = table_word[0][0][plan_a[0]];
+    coefficient_write(0, 0, position_first, offset_word(base, 10, -6, 3, 0));
+    coefficient_write(0, 0, position_second, offset_word(base, 8, -6, 3, 0));
+    reg_write(AddrIrqEnable, 32'h1 << FlagRampDone);
+    source_on = 1'b1;
+    start_loop(1'b1);
+    wait_model_block(300);
+
+    note("retune band 0; the table word is rewritten at once and must not be used");
+    reg_write(AddrCarrier, {16'b0, 8'(plan_b[0]), 8'(position_first)});
+    coefficient_write(0, 0, position_first, offset_word(base, -100, 100, 0, 0));
+    reg_check_bit(AddrStatus, StatusRampBusy, 1'b1, "STATUS.RAMP_BUSY during the ramp");
+    wait_model_block(RampPeriod * 2 + 300);
+    if (model.swap_count != 1) fail($sformatf("model made %0d swaps by block %0d", model.swap_count, model.block));
+
+    note("replace the ramp's target");
+    reg_write(AddrCarrier, {16'b0, 8'(plan_b[0]), 8'(position_second)});
+    wait_model_block(RampPeriod * 2 + 500);
+    note("request a switch during the ramp");
+    switch_rate(1);
+    wait_model_block(RampPeriod * 3 - 100);
+    reg_read(AddrStatus, data);
+    if (data[StatusRampBusy] !== 1'b1) fail("STATUS.RAMP_BUSY fell before the last step");
+    if (data[StatusRate] !== 1'b0) fail("the switch started during the ramp");
+    if (data[StatusSwitchBusy] !== 1'b1) fail("STATUS.SWITCH_BUSY is low while a switch waits for the ramp");
+    reg_check_bit(AddrIrqStatus, FlagRampDone, 1'b0, "IRQ_STATUS.RAMP_DONE before the last step");
+    check_irq(1'b0, "ramp not done");
+    if (switch_stopped) fail("smp_ready fell for the switch before the ramp ended");
+
+    wait_switch_done(4000.0);
+    done_block = model.ramp_done_block;
+    note($sformatf("ramp ended at block %0d after %0d swaps; switch stopped the input at block %0d",
+                   done_block, model.swap_count, switch_stop_block));
+    if (done_block != RampPeriod * 3) fail($sformatf("model ramp ended at block %0d", done_block));
+    if (switch_stop_block < done_block) fail("the switch stopped the input before the ramp ended");
+    reg_check_bit(AddrIrqStatus, FlagRampDone, 1'b1, "IRQ_STATUS.RAMP_DONE");
+    reg_check_bit(AddrStatus, StatusRampBusy, 1'b0, "STATUS.RAMP_BUSY after the ramp");
+    check_irq(1'b1, "ramp done enabled");
+    reg_check_bit(AddrIrqStatus, FlagSwitchDone, 1'b1, "IRQ_STATUS.SWITCH_DONE");
+    wait_blocks(100);
+    stop_loop();
+    reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT");
+  endtask
+
+  // Saturation, restart and recovery
+  task automatic run_saturation();
+    logic [31:0] data;
+    longint events_before;
+    standard_setup(0.3);
+    reg_write(AddrGain, 32'hF000);
+    reg_write(AddrYlimit, 32'h29999);
+    reg_write(AddrIrqEnable, 32'h1 << FlagSaturation);
+    source_on = 1'b1;
+    start_loop(1'b1);
+    wait_blocks(200);
+    note($sformatf("%0d events at normal level", model.event_blocks));
+    reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT before the overload");
+    reg_check_bit(AddrIrqStatus, FlagSaturation, 1'(model.event_blocks != 0), "IRQ_STATUS.SATURATION before the overload");
+
+    note("overload with one full-scale tone");
+    set_tones(plan_a, 1);
+    amplitude = 1.0;
+    wait_blocks(300);
+    set_tones(plan_a, num_bands);
+    amplitude = 0.3;
+    wait_blocks(300);
+    note($sformatf("%0d event blocks, %0d restarts, last event in block %0d, peak |Y| %0.3f",
+                   model.event_blocks, model.restart_count, model.last_event_block, model.peak_y / 131072.0));
+    if (model.restart_count == 0) fail("bench error: the overload started no restart");
+    if (model.last_event_block > model.block - 200) fail("bench error: the loop has not recovered in the model");
+    reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT after the overload");
+    reg_check_bit(AddrIrqStatus, FlagSaturation, 1'b1, "IRQ_STATUS.SATURATION");
+    check_irq(1'b1, "saturation enabled");
+    reg_write(AddrIrqStatus, 32'h1 << FlagSaturation);
+    events_before = model.event_blocks;
+    wait_blocks(200);
+    if (model.event_blocks != events_before) fail("bench error: events after the recovery");
+    reg_check_bit(AddrIrqStatus, FlagSaturation, 1'b0, "IRQ_STATUS.SATURATION after recovery");
+    check_irq(1'b0, "saturation cleared");
+    stop_loop();
+    reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT at the end of the overload");
+
+    note("state clamps with a pole radius above one");
+    reg_write(AddrR2, 32'h4200);
+    reg_write(AddrYlimit, 32'hFF_FFFF);
+    start_loop(1'b1);
+    reg_read(AddrSatCount, data);
+    if (data > 32'(model.saturation_count)) fail("SAT_COUNT was not cleared at the start");
+    wait_blocks(500);
+    note($sformatf("%0d clamp blocks, %0d event blocks, %0d restarts",
+                   model.clamp_blocks, model.event_blocks, model.restart_count));
+    if (model.clamp_blocks == 0) fail("bench error: no state clamped");
+    stop_loop();
+    reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT after the clamps");
+    reg_read(AddrStatus, data);
+    if (data[StatusRunning] !== 1'b0) fail("STATUS.RUNNING after the stop");
+  endtask
+
+  // Registers, windows and contention
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [31:0] old_gain;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    longint read_done;
+    longint write_done;
+    logic [15:0] rw_addresses[$];
+    logic [31:0] rw_masks[$];
+    logic [15:0] ro_addresses[$];
+    logic [15:0] outside[$];
+
+    note("reset values");
+    check_reset_values();
+
+    note("read-write registers");
+    rw_addresses = '{AddrIrqEnable, AddrGain, AddrR2, AddrYlimit, AddrPlan, AddrBandEnable, AddrCapLength};
+    rw_masks = '{32'h1F, 32'hFFFF, 32'hFFFF, 32'hFF_FFFF, 32'hFF, 32'(all_bands()), 32'h3FF};
+    for (int b = 0; b < num_bands; b++) begin
+      rw_addresses.push_back(16'(AddrCarrier + 4 * b));
+      rw_masks.push_back(32'hFFFF);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (rw_addresses[i]) begin
+        data = next_random(random_test);
+        if (pass == 1) data = ~data;
+        reg_write(rw_addresses[i], data);
+        reg_check(rw_addresses[i], data & rw_masks[i], $sformatf("register %h", rw_addresses[i]));
+      end
+    end
+    reg_write(AddrCtrl, 32'hFFFF_FFF8 | (1 << CtrlDither));
+    reg_check(AddrCtrl, 32'h2, "CTRL with DITHER");
+    reg_write(AddrCtrl, 32'h0);
+    reg_check(AddrCtrl, 32'h0, "CTRL");
+
+    note("address bits 1:0 and byte strobes");
+    reg_write(AddrGain | 16'h3, 32'h1234);
+    reg_check(AddrGain | 16'h2, 32'h1234, "GAIN through an unaligned address");
+    for (int strobe = 0; strobe < 15; strobe++) begin
+      reg_write_error(AddrGain, 32'h0000_5555, 4'(strobe));
+    end
+    reg_check(AddrGain, 32'h1234, "GAIN after partial writes");
+
+    note("read-only registers");
+    ro_addresses = '{AddrId, AddrStatus, AddrSatCount, AddrUnderrunCount, AddrCapCount, AddrSlotValid};
+    foreach (ro_addresses[i]) reg_write_error(ro_addresses[i], 32'hFFFF_FFFF, 4'hF);
+    reg_check(AddrId, id_value, "ID after a write");
+    reg_check(AddrStatus, 32'h0, "STATUS after a write");
+    reg_check(AddrSatCount, 32'h0, "SAT_COUNT after a write");
+    reg_check(AddrUnderrunCount, 32'h0, "UNDERRUN_COUNT after a write");
+    reg_check(AddrCapCount, 32'h0, "CAP_COUNT after a write");
+    reg_check(AddrSlotValid, 32'h0, "SLOT_VALID after a write");
+
+    note("addresses outside the map");
+    outside = '{16'h0040 + 16'(4 * num_bands), 16'h0100, 16'h1FFC, 16'h7000, 16'h7FFC, 16'hD000, 16'hFFFC};
+    if (num_bands < 5) outside.push_back(coefficient_address(num_bands, 0, 0, 0));
+    if (num_bands < 5) outside.push_back(coefficient_address(4, 1, 255, 1));
+    foreach (outside[i]) begin
+      reg_read_error(outside[i]);
+      reg_write_error(outside[i], 32'h0000_0001, 4'hF);
+    end
+    reg_write_error(16'h8000, 32'h1, 4'hF);
+    reg_write_error(16'hBFFC, 32'h1, 4'hF);
+    reg_write_error(16'hC000, 32'h1, 4'hF);
+    reg_write_error(16'hCFFC, 32'h1, 4'hF);
+    reg_read(16'h8000, data);
+    reg_read(16'hBFFC, data);
+    reg_read(16'hC000, data);
+    reg_read(16'hCFFC, data);
+    check_control_registers();
+
+    note("coefficient tables and the holding register");
+    for (int b = 0; b < num_bands; b++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        int word;
+        int other;
+        bit [31:0] held;
+        word = random_below(256);
+        other = (word + 1 + random_below(254)) % 256;
+        coefficient_write(b, bank, word, {next_random(random_test), next_random(random_test)});
+        coefficient_check(b, bank, word);
+        if (!(b == 0 && bank == 0) && !(b == num_bands - 1 && bank == 1)) continue;
+        coefficient_write(b, bank, other, {next_random(random_test), next_random(random_test)});
+        coefficient_check(b, bank, other);
+        held = next_random(random_test);
+        reg_write(coefficient_address(b, bank, word, 0), held);
+        coefficient_check(b, bank, word);
+        reg_write(coefficient_address(b, bank, other, 1), 32'hA5A5_0000 | 32'(b * 2 + bank));
+        table_word[b][bank][other] = {32'hA5A5_0000 | 32'(b * 2 + bank), held};
+        coefficient_check(b, bank, other);
+        reg_write(coefficient_address(b, bank, other, 1), 32'h5A5A_0000);
+        table_word[b][bank][other][63:32] = 32'h5A5A_0000;
+        coefficient_check(b, bank, other);
+        reg_write_error(coefficient_address(b, bank, word, 1), 32'hDEAD_BEEF, 4'b0111);
+        reg_write_error(coefficient_address(b, bank, word, 0), 32'hDEAD_BEEF, 4'b1110);
+        coefficient_write(b, bank, word, table_word[b][bank][word]);
+        coefficient_check(b, bank, word);
+      end
+    end
+
+    note("a read and a write waiting in one cycle");
+    old_gain = {16'b0, reg_gain};
+    fork
+      begin
+        axi_read(AddrGain, data, read_response);
+        read_done = ctl_edges;
+      end
+      begin
+        axi_write(AddrGain, 32'h0000_4321, 4'hF, 1'b1, write_response);
+        write_done = ctl_edges;
+      end
+    join
+    reg_gain = 16'h4321;
+    if (read_response !== Okay || write_response !== Okay) fail("responses of the read and write in one cycle");
+    if (data !== old_gain) fail($sformatf("the read that met a write got %h, expected the old %h", data, old_gain));
+    if (read_done >= write_done) fail("the write was served before the read that waited with it");
+    reg_check(AddrGain, 32'h4321, "GAIN after the write that met a read");
+
+    note("switches while the loop is idle");
+    reg_write(AddrIrqEnable, 32'h1 << FlagSwitchDone);
+    reg_write_error(AddrSwitch, 32'h1, 4'b0001);
+    wait_ctl(40);
+    reg_check_bit(AddrStatus, StatusRate, 1'b0, "STATUS.RATE after a partial SWITCH write");
+    reg_check(AddrSwitch, 32'h0, "SWITCH after a partial write");
+    switch_rate(1);
+    wait_switch_done(4000.0);
+    check_core_period(1);
+    reg_check(AddrSwitch, 32'h1, "SWITCH");
+    reg_check_bit(AddrIrqStatus, FlagSwitchDone, 1'b1, "IRQ_STATUS.SWITCH_DONE");
+    check_irq(1'b1, "switch done enabled");
+    reg_write(AddrIrqStatus, 32'h0);
+    reg_check_bit(AddrIrqStatus, FlagSwitchDone, 1'b1, "IRQ_STATUS.SWITCH_DONE after writing zero");
+    reg_write(AddrIrqStatus, 32'h1 << FlagSwitchDone);
+    reg_check(AddrIrqStatus, 32'h0, "IRQ_STATUS after W1C");
+    check_irq(1'b0, "flags cleared");
+    switch_rate(1);
+    wait_ctl(40);
+    reg_check_bit(AddrStatus, StatusSameRate, 1'b1, "STATUS.SAME_RATE");
+    reg_check_bit(AddrStatus, StatusRate, 1'b1, "STATUS.RATE after a switch to the same rate");
+    reg_check_bit(AddrIrqStatus, FlagSwitchDone, 1'b0, "IRQ_STATUS.SWITCH_DONE after a switch to the same rate");
+    check_core_period(1);
+    switch_rate(0);
+    wait_switch_done(4000.0);
+    reg_check_bit(AddrStatus, StatusSameRate, 1'b0, "STATUS.SAME_RATE after the next SWITCH write");
+    check_core_period(0);
+    reg_check(AddrSlotValid, 32'h0, "SLOT_VALID after switches of an idle loop");
+
+    note("loop on zero blocks, with a table read at the start");
+    reg_write(AddrR2, 32'h3FFC);
+    reg_write(AddrGain, 32'h8000);
+    reg_write(AddrYlimit, 32'h80000);
+    reg_write(AddrBandEnable, 32'(all_bands()));
+    reg_write(AddrIrqStatus, 32'h1F);
+    load_plan(plan_a, plan_b);
+    reg_write(AddrIrqEnable, 32'h1 << FlagUnderrun);
+    source_on = 1'b0;
+    reg_write(AddrCtrl, 32'h1);
+    coefficient_check(0, 0, plan_a[0]);
+    coefficient_check(num_bands - 1, 0, plan_a[num_bands - 1]);
+    wait_phase(PhaseRunning, 4000.0, "smp_ready after RUN");
+    reg_check_bit(AddrStatus, StatusRunning, 1'b1, "STATUS.RUNNING");
+    reg_check(AddrCtrl, 32'h1, "CTRL while running");
+    wait_blocks(100);
+    reg_write(AddrIrqStatus, 32'h1 << FlagUnderrun);
+    reg_check_bit(AddrIrqStatus, FlagUnderrun, 1'b1, "IRQ_STATUS.UNDERRUN cleared in the cycle it sets");
+    check_irq(1'b1, "underrun enabled");
+    begin
+      longint low;
+      low = model.underrun_count;
+      reg_read(AddrUnderrunCount, data);
+      if (longint'(data) + 12 < low || longint'(data) > model.underrun_count) begin
+        fail($sformatf("UNDERRUN_COUNT %0d while running, model %0d to %0d", data, low, model.underrun_count));
+      end
+    end
+    source_on = 1'b1;
+    set_tones(plan_a, num_bands);
+    amplitude = 0.3;
+    wait_blocks(200);
+    stop_loop();
+    reg_check(AddrUnderrunCount, 32'(model.underrun_count), "UNDERRUN_COUNT after the stop");
+    reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT after the stop");
+    reg_check_bit(AddrStatus, StatusRunning, 1'b0, "STATUS.RUNNING after the stop");
+    reg_write(AddrIrqStatus, 32'h1 << FlagUnderrun);
+    reg_check(AddrIrqStatus, 32'h0, "IRQ_STATUS after the stop");
+    check_irq(1'b0, "underrun cleared");
+    reg_write(AddrIrqEnable, 32'h0);
+    check_irq(1'b0, "interrupts disabled");
+    start_loop(1'b0);
+    reg_read(AddrUnderrunCount, data);
+    if (longint'(data) > model.underrun_count) fail("UNDERRUN_COUNT was not cleared at the start");
+    wait_blocks(100);
+    stop_loop();
+    reg_check(AddrUnderrunCount, 32'(model.underrun_count), "UNDERRUN_COUNT of the second start");
+  endtask
+
+  // Capture buffer
+  task automatic read_capture(input int entries, output bit [3:0] words[$]);
+    logic [31:0] data;
+    words.delete();
+    for (int entry = 0; entry < entries; entry++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        reg_read(16'(32'h8000 + 16 * entry + 4 * lane), data);
+        for (int i = 0; i < 8; i++) words.push_back(data[4 * i +: 4]);
+      end
+    end
+  endtask
+
+  function automatic int find_capture(bit [3:0] words[$], int from);
+    for (int offset = 0; offset <= 24; offset++) begin
+      bit match;
+      match = 1'b1;
+      if (from + offset + words.size() > stream.size()) return -1;
+      foreach (words[i]) begin
+        if (words[i] !== stream[from + offset + i]) match = 1'b0;
+      end
+      if (match) return offset;
+    end
+    return -1;
+  endfunction
+
+  task automatic run_capture();
+    logic [31:0] data;
+    bit [3:0] first_words[$];
+    bit [3:0] second_words[$];
+    bit [3:0] entry_zero[$];
+    int armed_at;
+    int offset;
+    standard_setup(0.4);
+    source_on = 1'b1;
+    bubble_percent = 5;
+    reg_write(AddrIrqEnable, 32'h1 << FlagCaptureDone);
+    start_loop(1'b1);
+    wait_blocks(100);
+
+    note("capture four entries");
+    reg_write(AddrCapLength, 32'h3);
+    armed_at = stream.size();
+    reg_write(AddrCtrl, 32'h7);
+    reg_check_bit(AddrCtrl, CtrlCaptureArm, 1'b1, "CTRL.CAPTURE_ARM during the capture");
+    reg_check_bit(AddrStatus, StatusCaptureBusy, 1'b1, "STATUS.CAPTURE_BUSY");
+    reg_write(AddrCtrl, 32'h7);
+    forever begin
+      reg_read(AddrCapCount, data);
+      if (data >= 1) break;
+    end
+    read_capture(1, entry_zero);
+    wait_status(StatusCaptureBusy, 1'b0, 2000.0, "the end of the capture");
+    reg_check(AddrCapCount, 32'h4, "CAP_COUNT");
+    reg_check_bit(AddrCtrl, CtrlCaptureArm, 1'b0, "CTRL.CAPTURE_ARM after the capture");
+    reg_check_bit(AddrIrqStatus, FlagCaptureDone, 1'b1, "IRQ_STATUS.CAPTURE_DONE");
+    check_irq(1'b1, "capture done enabled");
+    read_capture(4, first_words);
+    offset = find_capture(first_words, armed_at);
+    if (offset < 0) fail("the capture buffer does not hold 128 consecutive serializer words from the arm");
+    else note($sformatf("capture starts %0d words after the arm write began", offset));
+    foreach (entry_zero[i]) begin
+      if (entry_zero[i] !== first_words[i]) fail("entry 0 read during the capture differs from its final value");
+    end
+    reg_write(AddrIrqStatus, 32'h1 << FlagCaptureDone);
+    check_irq(1'b0, "capture done cleared");
+
+    note("capture one entry");
+    reg_write(AddrCapLength, 32'h0);
+    armed_at = stream.size();
+    reg_write(AddrCtrl, 32'h7);
+    wait_status(StatusCaptureBusy, 1'b0, 1000.0, "the end of the second capture");
+    reg_check(AddrCapCount, 32'h1, "CAP_COUNT of the second capture");
+    read_capture(4, second_words);
+    for (int i = 0; i < 32; i++) first_words[i] = second_words[i];
+    foreach (second_words[i]) begin
+      if (second_words[i] !== first_words[i]) fail("entries 1 to 3 changed in a one-entry capture");
+    end
+    second_words = second_words[0:31];
+    offset = find_capture(second_words, armed_at);
+    if (offset < 0) fail("the one-entry capture does not hold the serializer words from the arm");
+    reg_write_error(16'h8000, 32'h0, 4'hF);
+    stop_loop();
+  endtask
+
+  // Resets in mid-traffic
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+    obs_on = 1'b1;
+    standard_setup(0.4);
+    source_on = 1'b1;
+    reg_write(AddrGain, 32'h7000);
+    reg_write(AddrPlan, 32'h31);
+    start_loop(1'b1);
+    wait_blocks(150);
+
+    fab_reset(4);
+    wait_blocks(60);
+    if (obs_words_checked == 0) fail("no observation word was checked");
+
+    note("AXI reset during a read whose data waits");
+    @(negedge clk_ctl_out);
+    axi_arvalid <= 1'b1;
+    axi_araddr <= AddrGain;
+    axi_rready <= 1'b0;
+    forever begin
+      @(posedge clk_ctl_out);
+      if (pre_arready === 1'b1) break;
+    end
+    read_outstanding = 1'b1;
+    @(negedge clk_ctl_out);
+    axi_arvalid <= 1'b0;
+    wait_ctl(3);
+    fork
+      axi_reset(4);
+      axi_reset_checks(4);
+    join
+    read_outstanding = 1'b0;
+    axi_rready <= 1'b1;
+    axi_reset_window = 1'b0;
+    reg_check(AddrGain, 32'h7000, "GAIN in the first access after the AXI reset");
+    axi_rready <= 1'b0;
+    check_control_registers();
+
+    note("AXI reset during a write whose response waits");
+    axi_write(AddrYlimit, 32'h7_0000, 4'hF, 1'b0, response);
+    reg_ylimit = 24'h07_0000;
+    wait_ctl(2);
+    fork
+      axi_reset(4);
+      axi_reset_checks(4);
+    join
+    write_outstanding = 1'b0;
+    axi_bready <= 1'b0;
+    axi_reset_window = 1'b0;
+    reg_check(AddrYlimit, 32'h7_0000, "YLIMIT written before the AXI reset");
+
+    note("AXI reset during a write with no data");
+    @(negedge clk_ctl_out);
+    axi_awvalid <= 1'b1;
+    axi_awaddr <= AddrPlan;
+    wait_ctl(3);
+    fork
+      axi_reset(4);
+      axi_reset_checks(4);
+      begin
+        wait_ctl(3);
+        axi_awvalid <= 1'b0;
+      end
+    join
+    axi_reset_window = 1'b0;
+    reg_check(AddrPlan, 32'h31, "PLAN after a write dropped by the AXI reset");
+    wait_blocks(50);
+    if (loop_phase != PhaseRunning) fail("the AXI reset disturbed the loop");
+
+    note("core reset in mid-traffic");
+    #(0.001 * random_below(800));
+    core_reset(CoreResetLength);
+    check_reset_values();
+
+    note("core reset during a coefficient read");
+    @(negedge clk_ctl_out);
+    axi_arvalid <= 1'b1;
+    axi_araddr <= coefficient_address(1, 0, plan_a[1], 1);
+    axi_rready <= 1'b1;
+    forever begin
+      @(posedge clk_ctl_out);
+      if (pre_arready === 1'b1) break;
+    end
+    read_outstanding = 1'b1;
+    @(negedge clk_ctl_out);
+    axi_arvalid <= 1'b0;
+    wait_core(random_below(6));
+    core_reset(CoreResetLength);
+    axi_rready <= 1'b0;
+    coefficient_check(1, 0, plan_a[1]);
+    coefficient_check(2, 1, plan_b[2]);
+
+    note("restart after the core resets");
+    load_plan(plan_a, plan_b);
+    start_loop(1'b1);
+    wait_blocks(100);
+
+    note("all resets together in mid-traffic");
+    fork
+      core_reset(CoreResetLength);
+      fab_reset(26);
+      begin
+        axi_aresetn = 1'b0;
+        #(CoreResetLength);
+        axi_aresetn = 1'b1;
+      end
+    join
+    check_reset_values();
+    repeat (100) @(negedge clk_fab);
+    reg_check(AddrSatCount, 32'h0, "SAT_COUNT after the resets");
+    obs_on = 1'b0;
+  endtask
+
+  // Rate switches under traffic
+  task automatic run_switch();
+    logic [31:0] data;
+    int plan_at_a;
+    int plan_at_b;
+    plan_at_a = 5;
+    plan_at_b = 2;
+    standard_setup(0.4);
+    reg_write(AddrPlan, 32'(plan_at_b << 4 | plan_at_a));
+    reg_write(AddrIrqEnable, 32'h1 << FlagSwitchDone);
+
+    note("switch to the running rate while idle");
+    switch_rate(0);
+    wait_ctl(30);
+    reg_check_bit(AddrStatus, StatusSameRate, 1'b1, "STATUS.SAME_RATE while idle");
+    source_on = 1'b1;
+    start_loop(1'b1);
+    wait_blocks(80);
+
+    note("switch to the running rate while running");
+    switch_rate(0);
+    wait_ctl(30);
+    reg_check_bit(AddrStatus, StatusSameRate, 1'b1, "STATUS.SAME_RATE while running");
+    reg_check_bit(AddrIrqStatus, FlagSwitchDone, 1'b0, "IRQ_STATUS.SWITCH_DONE after a switch to the same rate");
+    if (loop_phase != PhaseRunning) fail("a switch to the running rate disturbed the loop");
+    wait_blocks(50);
+
+    note("first switch after reset, cold start at rate B");
+    switch_rate(1);
+    reg_check_bit(AddrStatus, StatusSwitchBusy, 1'b1, "STATUS.SWITCH_BUSY during the switch");
+    reg_check_bit(AddrStatus, StatusSameRate, 1'b0, "STATUS.SAME_RATE after the next SWITCH write");
+    begin
+      logic [1:0] response;
+      axi_write(AddrSwitch, 32'h0, 4'hF, 1'b1, response);
+      if (response !== Okay) fail("a SWITCH write during a switch was refused");
+    end
+    wait_switch_done(4000.0);
+    reg_check(AddrSlotValid, 32'h1 << plan_at_a, "SLOT_VALID after the first switch");
+    reg_check_bit(AddrIrqStatus, FlagSwitchDone, 1'b1, "IRQ_STATUS.SWITCH_DONE");
+    check_irq(1'b1, "switch done enabled");
+    reg_write(AddrIrqStatus, 32'h1 << FlagSwitchDone);
+    check_core_period(1);
+    wait_blocks(80);
+    check_slot(0, plan_at_a);
+
+    note("back to rate A, resume");
+    switch_rate(0);
+    check_slot(0, plan_at_a);
+    wait_switch_done(4000.0);
+    reg_check(AddrSlotValid, 32'h1 << plan_at_a | 32'h1 << (16 + plan_at_b), "SLOT_VALID after the second switch");
+    check_core_period(0);
+    wait_blocks(80);
+    check_slot(1, plan_at_b);
+
+    note("rate B again, resume of the saved state");
+    switch_rate(1);
+    check_slot(1, plan_at_b);
+    wait_switch_done(4000.0);
+    wait_blocks(80);
+    check_slot(0, plan_at_a);
+
+    note("clear RUN during a switch");
+    switch_rate(0);
+    reg_write(AddrCtrl, 32'h2);
+    wait_switch_done(4000.0);
+    wait_phase(PhaseIdle, 400.0, "the loop to stop after the switch");
+    reg_check_bit(AddrStatus, StatusRunning, 1'b0, "STATUS.RUNNING after a switch with RUN cleared");
+    reg_check_bit(AddrStatus, StatusRate, 1'b0, "STATUS.RATE after a switch with RUN cleared");
+    check_slot(1, plan_at_b);
+
+    note("start at rate A, switch to rate B and reset the core during the save");
+    start_loop(1'b1);
+    wait_blocks(80);
+    switch_rate(1);
+    wait_switch_done(4000.0);
+    wait_blocks(80);
+    reg_write(AddrSwitch, 32'h0);
+    reg_write(AddrCarrier, {16'b0, 8'(plan_b[0]), 8'(plan_a[0] + 3)});
+    reg_check(AddrCarrier, {16'b0, 8'(plan_b[0]), 8'(plan_a[0] + 3)}, "CARRIER[0] written during a switch");
+    while (!switch_stopped) @(negedge clk_smp_out);
+    while (expected_word.size() > 0) @(negedge clk_ser_out);
+    wait_core(random_below(4));
+    core_reset(CoreResetLength);
+    check_reset_values();
+    check_core_period(0);
+
+    note("after the reset every slot is invalid: the next switch starts cold");
+    standard_setup(0.4);
+    reg_write(AddrPlan, 32'(plan_at_b << 4 | plan_at_a));
+    start_loop(1'b1);
+    wait_blocks(80);
+    switch_rate(1);
+    wait_switch_done(4000.0);
+    wait_blocks(80);
+    stop_loop();
+    note($sformatf("%0d switches with traffic, longest gap %0d core clocks, shortest clock pulse %0.4f ns",
+                   switch_count, worst_switch_gap, shortest_core_pulse));
+  endtask
+
+  // Observation pipeline
+  task automatic run_obs();
+    obs_on = 1'b1;
+    repeat (3) begin
+      obs_valid_percent = 20 + random_below(70);
+      repeat (100 + random_below(100)) @(negedge clk_fab);
+      fab_reset(4 + random_below(3));
+    end
+    obs_valid_percent = 100;
+    repeat (50) @(negedge clk_fab);
+    fab_reset(4);
+    repeat (50) @(negedge clk_fab);
+    obs_on = 1'b0;
+    repeat (4) @(negedge clk_fab);
+    if (obs_words_checked < 200) fail($sformatf("only %0d observation words were checked", obs_words_checked));
+    note($sformatf("%0d observation words checked", obs_words_checked));
+  endtask
+
+  // Main sequence
+  initial begin : main
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%f", period_a)) begin
+    end
+    trace = $test$plusargs("trace");
+    random_test ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    random_samples ^= 64'(seed) * 64'hC2B2_AE3D_27D4_EB4F;
+    random_obs ^= 64'(seed) * 64'h1656_67B1_9E37_79F9;
+    min_pulse_core = period_a / 2.0 - 0.002;
+    min_pulse_ctl = period_a / 2.0 - 0.002;
+    note($sformatf("seed %0d, clk_a period %0.5f ns", seed, period_a));
+    bring_up();
+    case (test_name)
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "retune": run_retune();
+      "saturation": run_saturation();
+      "axi": run_axi();
+      "capture": run_capture();
+      "resets": run_resets();
+      "switch": run_switch();
+      "obs": run_obs();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_core(20);
+    $display("FIGURE cycles %0d", core_edges);
+    note($sformatf("%0d words checked against the model, %0d blocks taken, %0d events, %0d restarts",
+                   words_checked, blocks_taken, model.event_blocks, model.restart_count));
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  end
+
+  initial begin : watchdog
+    #(watchdog_ns);
+    fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
