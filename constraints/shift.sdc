@@ -1,0 +1,41 @@
+# Scan shift constraints (ps, fF)
+
+set constraints_dir [file dirname [file normalize [info script]]]
+if {![file exists $constraints_dir/common.tcl]} {
+  set constraints_dir [file normalize constraints]
+}
+source /opt/signoff/sdc.tcl
+
+set scan_period 10000
+
+# Select scan shift
+# test_mode high puts scan_clk ahead of every tree and bypasses the clk_ctl divider.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en high selects the scan inputs of the flops and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# scan_clk, the only clock
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Forwarded clocks, which carry scan_clk in shift
+set core_source_pin [get_pins {u_clock_reset.u_clock_mux.u_output_select.u_cell/Y}]
+set ctl_source_pin [get_pins {u_clock_reset.u_ctl_select.u_cell/Y}]
+create_generated_clock -name clk_ctl_out -source $ctl_source_pin -master_clock scan_clk -divide_by 1 [get_ports clk_ctl_out]
+create_generated_clock -name clk_smp_out -source $core_source_pin -master_clock scan_clk -divide_by 1 [get_ports clk_smp_out]
+create_generated_clock -name clk_ser_out -source $core_source_pin -master_clock scan_clk -divide_by 1 [get_ports clk_ser_out]
+set_clock_uncertainty -setup 30 [get_clocks {clk_ctl_out clk_smp_out clk_ser_out}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_ctl_out clk_smp_out clk_ser_out}]
+
+source $constraints_dir/common.tcl
+
+# Every data port on scan_clk, 30% outside
+set scan_reference [at_mean_arrival scan_clk]
+set shift_inputs [concat $sample_inputs $axi_inputs $observation_inputs $scan_inputs \
+  [get_ports {core_rst_n axi_aresetn fab_rst_n}]]
+set shift_outputs [concat $sample_outputs $serializer_outputs $axi_outputs $observation_outputs $scan_outputs]
+set_input_delay {*}$scan_reference -max [expr {0.30 * $scan_period}] $shift_inputs
+set_input_delay {*}$scan_reference -min 0 $shift_inputs
+set_output_delay {*}$scan_reference -max [expr {0.30 * $scan_period}] $shift_outputs
+set_output_delay {*}$scan_reference -min 0 $shift_outputs
