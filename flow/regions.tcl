@@ -1,0 +1,230 @@
+# Placement regions
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set centre_x [expr {($core_left + $core_right) / 2}]
+
+# Find the edges of the SRAM columns and of the capture SRAMs
+set west_edge $core_left
+set east_edge $core_right
+set west_top $core_left
+set east_top $core_right
+set capture_top $core_bottom
+set capture_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x_min [expr {double([$box xMin]) / $dbu}]
+  set x_max [expr {double([$box xMax]) / $dbu}]
+  set y_max [expr {double([$box yMax]) / $dbu}]
+  set name [string map {\\ ""} [$inst getName]]
+  if {[string match u_capture.* $name]} {
+    set capture_top [expr {max($capture_top, $y_max)}]
+    lappend capture_boxes [list $x_min $x_max]
+  } elseif {[string match u_snapshot.* $name]} {
+    if {$x_min <= $core_left} {
+      set west_top $x_max
+    } else {
+      set east_top $x_min
+    }
+  } elseif {$x_min <= $core_left} {
+    set west_edge [expr {max($west_edge, $x_max)}]
+  } else {
+    set east_edge [expr {min($east_edge, $x_min)}]
+  }
+}
+
+# Sort the standard cells by unit, and add up their area
+set units [dict create]
+set areas [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] != "CORE"} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_core\.g_band\[([0-9]+)\]\.u_band\.} $name -> band]} {
+    set unit band_$band
+  } elseif {[string match u_core.u_decision.* $name]} {
+    set unit decision
+  } elseif {[string match u_core.u_input.* $name]} {
+    set unit input
+  } elseif {[string match u_axi.* $name]} {
+    set unit axi
+  } elseif {[string match u_core.u_packer.* $name] || [string match u_capture.* $name]} {
+    set unit packer
+  } elseif {[string match u_clock_reset.u_clock_mux.* $name]} {
+    set unit clock_mux
+  } else {
+    continue
+  }
+  dict lappend units $unit $inst
+  dict set areas $unit [expr {[dict get [dict merge [list $unit 0.0] $areas] $unit] \
+    + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Find the observation registers by their ports: the first column loads from the
+# input pins, the second drives the output pins, through buffers or inverters
+proc registers_at_ports {pattern direction} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] == "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for {set level 0} {$level < 3 && [llength $nets] > 0} {incr level} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {$direction == "in" && ![$iterm isInputSignal]} {
+            continue
+          }
+          if {$direction == "out" && ![$iterm isOutputSignal]} {
+            continue
+          }
+          if {[$master isSequential]} {
+            lappend found $inst
+          } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+            foreach other [$inst getITerms] {
+              if {$direction == "in" && [$other isOutputSignal] && [$other getNet] != "NULL"} {
+                lappend next [$other getNet]
+              }
+              if {$direction == "out" && [$other isInputSignal] && [$other getNet] != "NULL"} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $found]
+}
+dict set units obs_in [registers_at_ports obs_in_* in]
+dict set units obs_out [registers_at_ports obs_out_* out]
+foreach unit {obs_in obs_out} {
+  set area 0.0
+  foreach inst [dict get $units $unit] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  dict set areas $unit $area
+}
+
+# Make one region of boxes in um, and put a unit's cells in it
+proc make_region {name boxes insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set text {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    lappend text [format "(%.1f %.1f %.1f %.1f)" $x1 $y1 $x2 $y2]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "Regions: $name holds [llength $insts] cells in [join $text { }] um"
+}
+
+# Size a box for a unit's cells at this density
+set density 0.5
+proc box_side {area density} {
+  return [expr {sqrt($area / $density)}]
+}
+
+# Put the observation registers in columns just inside the SRAM columns, level
+# with their pins
+set obs_bottom $core_top
+set obs_top $core_bottom
+foreach bterm [$block getBTerms] {
+  if {[string match obs_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    set obs_bottom [expr {min($obs_bottom, double([$box yMin]) / $dbu)}]
+    set obs_top [expr {max($obs_top, double([$box yMax]) / $dbu)}]
+  }
+}
+set keep_out 3.0
+set obs_width [expr {[dict get $areas obs_in] / $density / ($obs_top - $obs_bottom)}]
+set obs_west [expr {$west_edge + $keep_out}]
+set obs_east [expr {$east_edge - $keep_out}]
+make_region obs_in [list [list $obs_west $obs_bottom [expr {$obs_west + $obs_width}] $obs_top]] \
+  [dict get $units obs_in]
+make_region obs_out [list [list [expr {$obs_east - $obs_width}] $obs_bottom $obs_east $obs_top]] \
+  [dict get $units obs_out]
+
+# Put the clock mux at the south edge's centre, and the output packer with the
+# capture logic between the capture SRAM pairs above it
+set mux_side [expr {max(4.0, [box_side [dict get $areas clock_mux] $density])}]
+set mux_box [list [expr {$centre_x - $mux_side}] $core_bottom [expr {$centre_x + $mux_side}] [expr {$core_bottom + $mux_side}]]
+make_region clock_mux [list $mux_box] [dict get $units clock_mux]
+set capture_boxes [lsort -real -index 0 $capture_boxes]
+set packer_left [expr {[lindex $capture_boxes 1 1] + 2.0}]
+set packer_right [expr {[lindex $capture_boxes 2 0] - 2.0}]
+make_region packer [list [list $packer_left [lindex $mux_box 3] $packer_right $capture_top]] \
+  [dict get $units packer]
+
+# Put the input stage and the AXI slave along the north edge between the snapshot SRAMs
+set north_depth [expr {max([dict get $areas input] / ($centre_x - $west_top - $keep_out), \
+  [dict get $areas axi] / ($east_top - $keep_out - $centre_x)) / $density}]
+set north_bottom [expr {$core_top - $north_depth}]
+make_region input [list [list [expr {$west_top + $keep_out}] $north_bottom $centre_x $core_top]] \
+  [dict get $units input]
+make_region axi [list [list $centre_x $north_bottom [expr {$east_top - $keep_out}] $core_top]] \
+  [dict get $units axi]
+
+# Put the decision unit at the centre of the room that the bands share, and each
+# band in its quadrant around it. That centre lies above the die's centre, because
+# the capture SRAMs take the south of the die; at the die's centre the southern
+# bands would get about half the room of the northern ones.
+set centre_y [expr {($capture_top + $north_bottom) / 2}]
+set half [expr {[box_side [dict get $areas decision] $density] / 2}]
+set decision_box [list [expr {$centre_x - $half}] [expr {$centre_y - $half}] [expr {$centre_x + $half}] [expr {$centre_y + $half}]]
+make_region decision [list $decision_box] [dict get $units decision]
+set band_left [expr {$obs_west + $obs_width}]
+set band_right [expr {$obs_east - $obs_width}]
+set quadrants [dict create \
+  0 [list $band_left $centre_y $centre_x $north_bottom -1 1] \
+  1 [list $centre_x $centre_y $band_right $north_bottom 1 1] \
+  2 [list $band_left $capture_top $centre_x $centre_y -1 -1] \
+  3 [list $centre_x $capture_top $band_right $centre_y 1 -1]]
+
+# Leave two bands to the placer: the west and east halves around the decision
+# unit hold less than their cells at this utilization
+if {![dict exists $units band_2]} {
+  set quadrants [dict create]
+}
+dict for {band quadrant} $quadrants {
+  if {![dict exists $units band_$band]} {
+    continue
+  }
+  lassign $quadrant x1 y1 x2 y2 side_x side_y
+  lassign $decision_box dx1 dy1 dx2 dy2
+  if {$side_x < 0} {
+    set outer [list $x1 $y1 $dx1 $y2]
+    set inner_x [list $dx1 $centre_x]
+  } else {
+    set outer [list $dx2 $y1 $x2 $y2]
+    set inner_x [list $centre_x $dx2]
+  }
+  if {$side_y < 0} {
+    set inner [list [lindex $inner_x 0] $y1 [lindex $inner_x 1] $dy1]
+  } else {
+    set inner [list [lindex $inner_x 0] $dy2 [lindex $inner_x 1] $y2]
+  }
+  make_region band_$band [list $outer $inner] [dict get $units band_$band]
+}
