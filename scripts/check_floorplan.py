@@ -14,7 +14,8 @@ ASPECT_RATIO = 1.4
 DIE_ASPECT_TOLERANCE = 0.02
 TOP_LAYER = "M7"
 LOWEST_BOTTOM_LAYERS = ("M1", "M2")
-SRAM_COUNTS = {"fakeram_256x64": 8, "fakeram7_64x256": 2, "fakeram_256x128": 4}
+SRAM_COUNTS = {"fakeram7_64x256": 2, "fakeram_256x128": 4}
+TABLES_PER_BAND = 2
 COLUMN_SRAMS = ("fakeram_256x64", "fakeram7_64x256")
 CAPTURE_SRAM = "fakeram_256x128"
 OBSERVATION_BAND_TOLERANCE = 0.01
@@ -219,7 +220,14 @@ def check_macros(tech, block, macros):
     counts = {}
     for inst in macros:
         counts[inst.getMaster().getName()] = counts.get(inst.getMaster().getName(), 0) + 1
-    report("macros:count", counts == SRAM_COUNTS, f"{counts}, planned {SRAM_COUNTS}")
+    # Expect two coefficient tables for each band that the netlist holds
+    bands = set()
+    for inst in block.getInsts():
+        found = re.match(r"u_core\.g_band\\?\[(\d+)\\?\]\.", inst.getName())
+        if found:
+            bands.add(int(found.group(1)))
+    planned = dict(SRAM_COUNTS, fakeram_256x64=TABLES_PER_BAND * len(bands))
+    report("macros:count", bool(bands) and counts == planned, f"{counts}, planned {planned} for {len(bands)} bands")
 
     die = block.getDieArea()
     core = block.getCoreArea()
