@@ -138,7 +138,9 @@ Second review
      - high
      - Derived coefficients of 18 bits with 14 fraction bits.
      - R1 model run, which asserts a spectral radius below one at every
-       position and both rates, including ``c = 0``.
+       position of both rates. At ``c = 0`` the resonator blocks of
+       ``M_b`` are ``r2^4`` times the identity, about 16,368 with 14
+       fraction bits, below 16,384.
    * - S3
      - A core reset during a switch forces the select while an enable chain
        is half-way, and both gates pass a pulse.
@@ -153,8 +155,8 @@ Second review
      - The snapshot holds ``x_b(K-1)``, ``x_b(K)``, the inputs of blocks
        ``K-1`` and ``K`` and the decisions of blocks ``K-4`` to ``K``,
        and the resumed loop recomputes block ``K+1``.
-     - Model comparison of a paused and resumed loop against an
-       uninterrupted one; switch run of the testbench.
+     - Model self-check, in which a paused and resumed loop equals an
+       uninterrupted one bit for bit; switch run of the testbench.
    * - S5
      - The front end and serializer do not receive clk_core, so a neighbor
        cannot follow a rate switch.
