@@ -89,7 +89,7 @@ Registers
 ==========  ================  ======  ===========  ==========================================
 address     name              access  reset        fields
 ==========  ================  ======  ===========  ==========================================
-0x0000      ID                RO      0x43440100   bits 31:8 0x434401, bits 7:0 NUM_BANDS
+0x0000      ID                RO      0x434401nn   bits 31:8 0x434401, bits 7:0 NUM_BANDS
 0x0004      CTRL              RW      0            0 RUN, 1 DITHER, 2 CAPTURE_ARM
 0x0008      STATUS            RO      0            0 RUNNING, 1 RATE (0 A, 1 B), 2 RAMP_BUSY,
                                                    3 SWITCH_BUSY, 4 SAME_RATE, 5 CAPTURE_BUSY
