@@ -19,12 +19,11 @@ about 11 minutes and its nine runs took 45 s.
    figures: bench_samples_per_clock=4 bench_steady_start_ns=847.03 bench_steady_end_ns=2235.9 bench_cycles=3370
 
 The workload, AXI, capture and observation runs pass, and the workload
-measures 4.000 samples per clock. Three failures come from readings of the
-specification that the RTL and the bench took apart and that the
-specification must settle: whether ``smp_ready`` may fall during a rate
-switch while RUN is set (the interface says it does), when a retune
-request counts for the ramp period, and how far a read may follow a core
-reset before the AXI side leaves its hold. The saturation run did not
-reach the limit with the gain it chose (peak ``|Y|`` 1.134). Each is the
-next work on the bench or the RTL. Mutants are not run until the bench
-passes.
+measures 4.000 samples per clock. The five failures have not been
+diagnosed yet. Their messages point at three places where the RTL and the
+bench may read the specification apart: whether ``smp_ready`` may fall
+during a rate switch while RUN is set (the interface specification says
+that it does), when a retune request counts for its ramp period, and how
+soon a read may follow the end of a core reset. The saturation run did not
+reach the limit with the gain it chose (peak ``|Y|`` 1.134). Mutants are
+not run until the bench passes.
