@@ -74,25 +74,32 @@ module band_expander #(
     return 0;
   endfunction
 
-  // Find the place of an entry in the standby chain after the last shift
+  // Find the place of an entry in the standby chain after the last shift. The order of the
+  // entries follows from slot_entry: the columns of M and PM, then the input run.
   function automatic int chain_place(input int entry);
+    int kind;
+    int index;
     int order;
-    int place;
-    order = 0;
-    place = 0;
-    for (int run = 0; run <= 5; run++) begin
-      for (int state = 0; state <= last_state(run); state++) begin
-        for (int slot = 0; slot < 5; slot++) begin
-          if (slot_entry(run, state, slot) != 0) begin
-            if (slot_entry(run, state, slot) == entry) begin
-              place = ENTRIES - 1 - order;
-            end
-            order++;
-          end
-        end
-      end
+    kind = entry / 64;
+    index = entry % 64;
+    if (kind == KIND_M) begin
+      order = (index % 4 < 2) ? 8 * (index % 4) + index / 4 : 16 + 6 * (index % 4 - 2) + index / 4 - 2;
+    end else if (kind == KIND_PM) begin
+      order = (index % 4 < 2) ? 8 * (index % 4) + 4 + index / 4 : 16 + 6 * (index % 4 - 2) + 2 + index / 4;
+    end else if (kind == KIND_EU) begin
+      order = 28 + 5 * (index / 4) + index % 4;
+    end else if (kind == KIND_EV) begin
+      order = 72 + 5 * (index / 4) + index % 4;
+    end else if (index <= 7) begin
+      order = 27 + 5 * index;
+    end else if (index <= 11) begin
+      order = 59 + index;
+    end else if (index <= 19) begin
+      order = 11 + 5 * index;
+    end else begin
+      order = 91 + index;
     end
-    return place;
+    return ENTRIES - 1 - order;
   endfunction
 
   // Pick one radix-4 Booth digit of a 20-bit coefficient

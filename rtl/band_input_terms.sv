@@ -4,83 +4,80 @@ module band_input_terms #(
   parameter int WIDTH = 41
 ) (
   input  logic                      clk,
-  input  logic [3:0][9:0]           sample,
-  input  logic [3:0][8:0][2:0]      new_digit,
-  input  logic [3:0][8:0][2:0]      old_digit,
+  input  logic [3:0][4:0][2:0]      sample_digit,
+  input  logic [3:0][17:0]          new_coefficient,
+  input  logic [3:0][17:0]          old_coefficient,
   input  logic                      restart_at6,
   output logic [1:0][WIDTH-1:0]     terms
 );
 
-  // Form the products of one block in both of its places
-  logic [37:0][WIDTH-1:0] old_operand;
-  logic [39:0][WIDTH-1:0] new_operand;
-  logic [3:0][WIDTH-1:0]  old_correction;
-  logic [3:0][WIDTH-1:0]  new_correction;
-  logic [3:0]             old_top;
-  logic [3:0]             new_top;
+  localparam int DIGITS = 5;
+  localparam int SHIFT = 5;
+  localparam int ROWS = 4 * DIGITS;
+  localparam int TOP = SHIFT + 2 * DIGITS - 2;
+  localparam int OLD_WORDS = 3;
+
+  // Form the products of one block in both of its places, with the input as multiplier
+  logic [ROWS+4:0][WIDTH-1:0]           old_operand;
+  logic [ROWS+OLD_WORDS+4:0][WIDTH-1:0] new_operand;
+  logic [3:0][WIDTH-1:0]      old_correction;
+  logic [3:0][WIDTH-1:0]      new_correction;
+  logic [3:0]                 old_top;
+  logic [3:0]                 new_top;
 
   for (genvar s = 0; s < 4; s++) begin : g_sample
-    logic [8:0][WIDTH-1:0] old_rows;
-    logic [8:0][WIDTH-1:0] new_rows;
+    logic [DIGITS-1:0][WIDTH-1:0] old_rows;
+    logic [DIGITS-1:0][WIDTH-1:0] new_rows;
 
     booth_rows #(
-      .DATA_WIDTH (10),
-      .DIGITS     (9),
-      .SHIFT      (5),
+      .DATA_WIDTH (18),
+      .DIGITS     (DIGITS),
+      .SHIFT      (SHIFT),
       .WIDTH      (WIDTH)
     ) u_old (
-      .data         (sample[s]),
-      .digit        (old_digit[s]),
+      .data         (old_coefficient[s]),
+      .digit        (sample_digit[s]),
       .row          (old_rows),
       .negative_top (old_top[s]),
       .correction   (old_correction[s])
     );
 
     booth_rows #(
-      .DATA_WIDTH (10),
-      .DIGITS     (9),
-      .SHIFT      (5),
+      .DATA_WIDTH (18),
+      .DIGITS     (DIGITS),
+      .SHIFT      (SHIFT),
       .WIDTH      (WIDTH)
     ) u_new (
-      .data         (sample[s]),
-      .digit        (new_digit[s]),
+      .data         (new_coefficient[s]),
+      .digit        (sample_digit[s]),
       .row          (new_rows),
       .negative_top (new_top[s]),
       .correction   (new_correction[s])
     );
 
-    for (genvar p = 0; p < 9; p++) begin : g_place
-      assign old_operand[9*s+p] = old_rows[p];
-      assign new_operand[9*s+p] = new_rows[p];
+    for (genvar p = 0; p < DIGITS; p++) begin : g_place
+      assign old_operand[DIGITS*s+p] = old_rows[p];
+      assign new_operand[DIGITS*s+p] = new_rows[p];
     end
   end
 
-  // Count the +1 of the top digits
-  logic [2:0] old_count;
-  logic [2:0] new_count;
-
-  always_comb begin
-    old_count = '0;
-    new_count = '0;
-    for (int s = 0; s < 4; s++) begin
-      old_count = old_count + 3'(old_top[s]);
-      new_count = new_count + 3'(new_top[s]);
-    end
+  // Add the +1 of each negative top digit as a word of its own, which saves a counter
+  for (genvar s = 0; s < 4; s++) begin : g_top
+    assign old_operand[ROWS+s] = WIDTH'(old_top[s]) << TOP;
+    assign new_operand[ROWS+s] = WIDTH'(new_top[s]) << TOP;
   end
 
-  assign old_operand[36] = WIDTH'(old_count) << 21;
-  assign old_operand[37] = old_correction[0] + old_correction[1] + old_correction[2] + old_correction[3];
-  assign new_operand[36] = WIDTH'(new_count) << 21;
-  assign new_operand[37] = new_correction[0] + new_correction[1] + new_correction[2] + new_correction[3];
+  assign old_operand[ROWS+4] = old_correction[0] + old_correction[1] + old_correction[2] + old_correction[3];
+  assign new_operand[ROWS+4] = new_correction[0] + new_correction[1] + new_correction[2] + new_correction[3];
 
-  // Reduce the older place and keep it for the next block
-  logic [1:0][WIDTH-1:0] old_sum;
-  logic [1:0][WIDTH-1:0] old_terms;
+  // Reduce the older place to three words and keep it for the next block
+  logic [OLD_WORDS-1:0][WIDTH-1:0] old_sum;
+  logic [OLD_WORDS-1:0][WIDTH-1:0] old_terms;
 
   csa_tree #(
-    .COUNT   (38),
+    .COUNT   (ROWS + 5),
     .WIDTH   (WIDTH),
-    .OUTPUTS (2)
+    .OUTPUTS (OLD_WORDS)
   ) u_old_tree (
     .operand (old_operand),
     .result  (old_sum)
@@ -98,13 +95,14 @@ module band_input_terms #(
   end
 
   // Join the newer place with the previous block's older place
-  assign new_operand[38] = old_terms[0] & {WIDTH{~zero_old}};
-  assign new_operand[39] = old_terms[1] & {WIDTH{~zero_old}};
+  for (genvar w = 0; w < OLD_WORDS; w++) begin : g_old
+    assign new_operand[ROWS+5+w] = old_terms[w] & {WIDTH{~zero_old}};
+  end
 
   logic [1:0][WIDTH-1:0] new_sum;
 
   csa_tree #(
-    .COUNT   (40),
+    .COUNT   (ROWS + OLD_WORDS + 5),
     .WIDTH   (WIDTH),
     .OUTPUTS (2)
   ) u_new_tree (

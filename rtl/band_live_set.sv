@@ -14,10 +14,12 @@ module band_live_set (
   input  logic [7:0][3:0][17:0]        standby_ev,
   input  logic [23:1][17:0]            standby_hb,
 
-  output logic [3:0][3:0][8:0][2:0]    old_digit,
-  output logic [3:0][3:0][8:0][2:0]    new_digit,
+  output logic [3:0][3:0][17:0]        old_coefficient,
+  output logic [3:0][3:0][17:0]        new_coefficient,
   output logic [3:0][3:0][8:0][2:0]    state_digit,
   output logic [3:0][3:0][8:0][2:0]    output_digit,
+  output logic [3:0][2:0]              state_top,
+  output logic [3:0][2:0]              output_top,
   output logic [3:0][3:0][17:0]        state_early,
   output logic [3:0][3:0][17:0]        state_late,
   output logic [3:0][3:0][17:0]        output_early,
@@ -58,28 +60,15 @@ module band_live_set (
     .gated_clk   (second_clk)
   );
 
-  // Recode the input vectors: sample s of a block takes EU[3-s] newer and EU[7-s] older
+  // Keep the input vectors: sample s of a block takes EU[3-s] newer and EU[7-s] older
   for (genvar i = 0; i < 4; i++) begin : g_word
     for (genvar s = 0; s < 4; s++) begin : g_sample
-      logic [8:0][2:0] old_code;
-      logic [8:0][2:0] new_code;
-
-      booth_recoder #(.WIDTH(18)) u_old_code (
-        .value (standby_eu[7-s][i]),
-        .digit (old_code)
-      );
-
-      booth_recoder #(.WIDTH(18)) u_new_code (
-        .value (standby_eu[3-s][i]),
-        .digit (new_code)
-      );
-
       always_ff @(posedge old_clk) begin
-        old_digit[i][s] <= old_code;
+        old_coefficient[i][s] <= standby_eu[7-s][i];
       end
 
       always_ff @(posedge new_clk) begin
-        new_digit[i][s] <= new_code;
+        new_coefficient[i][s] <= standby_eu[3-s][i];
       end
     end
   end
@@ -112,6 +101,28 @@ module band_live_set (
       end else begin : g_zero
         assign state_digit[i][m] = '0;
       end
+    end
+  end
+
+  // Count the negative coefficients of each row, whose top digits leave a +1 out of their rows
+  for (genvar i = 0; i < 4; i++) begin : g_top
+    logic [2:0] state_count;
+    logic [2:0] output_count;
+
+    always_comb begin
+      state_count = '0;
+      output_count = '0;
+      for (int m = 0; m < 4; m++) begin
+        if (m < 2 || i >= 2) begin
+          state_count = state_count + 3'(standby_m[i][m][17]);
+        end
+        output_count = output_count + 3'(standby_pm[i][m][17]);
+      end
+    end
+
+    always_ff @(posedge first_clk) begin
+      state_top[i] <= state_count;
+      output_top[i] <= output_count;
     end
   end
 

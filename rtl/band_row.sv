@@ -9,6 +9,7 @@ module band_row #(
 
   input  logic [3:0][19:0]                    state,
   input  logic [PRODUCTS-1:0][8:0][2:0]       product_digit,
+  input  logic [2:0]                          product_top,
 
   input  logic [1:0][WIDTH-1:0]               input_terms,
 
@@ -23,17 +24,21 @@ module band_row #(
   input  logic [19:0]                         restore_value,
 
   output logic [19:0]                         value,
+  output logic [19:0]                         value_copy,
   output logic                                clamp
 );
 
   localparam int INPUT_ROWS = INPUT_TERMS * 2;
-  localparam int FIRST_COUNT = PRODUCTS * 9 + 1 + INPUT_ROWS + 5 + 1;
-  localparam int SECOND_COUNT = 2 + 5;
+  localparam int PRODUCT_ROWS = PRODUCTS * 9;
+  localparam int SIDE_COUNT = 1 + INPUT_ROWS + 5 + 1;
+  localparam int PRODUCT_WORDS = 11;
+  localparam int PARTIAL_WORDS = 4;
+  localparam int SECOND_COUNT = PARTIAL_WORDS + 5;
 
   // Form the state products with the coefficients of this word
-  logic [FIRST_COUNT-1:0][WIDTH-1:0] first_operand;
+  logic [PRODUCT_ROWS-1:0][WIDTH-1:0] product_operand;
+  logic [SIDE_COUNT-1:0][WIDTH-1:0]   side_operand;
   logic [PRODUCTS-1:0][WIDTH-1:0]    product_correction;
-  logic [PRODUCTS-1:0]               negative_top;
 
   for (genvar m = 0; m < PRODUCTS; m++) begin : g_product
     logic [8:0][WIDTH-1:0] rows;
@@ -47,30 +52,21 @@ module band_row #(
       .data         (state[m]),
       .digit        (product_digit[m]),
       .row          (rows),
-      .negative_top (negative_top[m]),
+      .negative_top (),
       .correction   (product_correction[m])
     );
 
     for (genvar p = 0; p < 9; p++) begin : g_place
-      assign first_operand[9*m+p] = rows[p];
+      assign product_operand[9*m+p] = rows[p];
     end
   end
 
-  // Count the +1 of the top digits, which have no row above them
-  logic [2:0] top_count;
-
-  always_comb begin
-    top_count = '0;
-    for (int m = 0; m < PRODUCTS; m++) begin
-      top_count = top_count + 3'(negative_top[m]);
-    end
-  end
-
-  assign first_operand[PRODUCTS*9] = WIDTH'(top_count) << 16;
+  // Add the +1 of the negative top digits, which have no row above them
+  assign side_operand[0] = WIDTH'(product_top) << 16;
 
   // Take the input terms
   for (genvar w = 0; w < INPUT_ROWS; w++) begin : g_input
-    assign first_operand[PRODUCTS*9+1+w] = input_terms[w];
+    assign side_operand[1+w] = input_terms[w];
   end
 
   // Add the terms of the older decision block
@@ -91,7 +87,7 @@ module band_row #(
   );
 
   for (genvar t = 0; t < 5; t++) begin : g_early
-    assign first_operand[PRODUCTS*9+1+INPUT_ROWS+t] = early_rows[t];
+    assign side_operand[1+INPUT_ROWS+t] = early_rows[t];
   end
 
   // Fold the constant corrections of both stages and the rounding half into one word
@@ -105,21 +101,47 @@ module band_row #(
     end
   end
 
-  assign first_operand[FIRST_COUNT-1] = first_correction;
+  assign side_operand[SIDE_COUNT-1] = first_correction;
 
-  // Reduce the first stage to carry-save form
-  logic [1:0][WIDTH-1:0] first_sum;
-  logic [1:0][WIDTH-1:0] partial;
+  // Reduce the terms that do not wait for the state while the products form
+  logic [1:0][WIDTH-1:0] side_sum;
 
   csa_tree #(
-    .COUNT   (FIRST_COUNT),
+    .COUNT   (SIDE_COUNT),
     .WIDTH   (WIDTH),
     .OUTPUTS (2)
+  ) u_side_tree (
+    .operand (side_operand),
+    .result  (side_sum)
+  );
+
+  // Reduce the products a few levels, then join the other terms
+  logic [PRODUCT_WORDS-1:0][WIDTH-1:0]   product_sum;
+  logic [PRODUCT_WORDS+1:0][WIDTH-1:0]   join_operand;
+  logic [PARTIAL_WORDS-1:0][WIDTH-1:0]   first_sum;
+  logic [PARTIAL_WORDS-1:0][WIDTH-1:0]   partial;
+
+  csa_tree #(
+    .COUNT   (PRODUCT_ROWS),
+    .WIDTH   (WIDTH),
+    .OUTPUTS (PRODUCT_WORDS)
+  ) u_product_tree (
+    .operand (product_operand),
+    .result  (product_sum)
+  );
+
+  assign join_operand = {side_sum, product_sum};
+
+  csa_tree #(
+    .COUNT   (PRODUCT_WORDS + 2),
+    .WIDTH   (WIDTH),
+    .OUTPUTS (PARTIAL_WORDS)
   ) u_first_tree (
-    .operand (first_operand),
+    .operand (join_operand),
     .result  (first_sum)
   );
 
+  // Keep four words in carry-save form, so that the stages take about equal time
   always_ff @(posedge clk) begin
     partial <= first_sum;
   end
@@ -141,11 +163,12 @@ module band_row #(
     .correction  (late_correction)
   );
 
-  assign second_operand[0] = partial[0];
-  assign second_operand[1] = partial[1];
+  for (genvar w = 0; w < PARTIAL_WORDS; w++) begin : g_partial
+    assign second_operand[w] = partial[w];
+  end
 
   for (genvar t = 0; t < 5; t++) begin : g_late
-    assign second_operand[2+t] = late_rows[t];
+    assign second_operand[PARTIAL_WORDS+t] = late_rows[t];
   end
 
   logic [1:0][WIDTH-1:0] second_sum;
@@ -170,8 +193,14 @@ module band_row #(
   assign over = (rounded[WIDTH-15:19] != {(WIDTH - 33){rounded[19]}});
   assign limited = over ? {rounded[WIDTH-15], {19{~rounded[WIDTH-15]}}} : rounded[19:0];
 
+  logic [19:0] next_value;
+
+  assign next_value = restore ? restore_value : (limited & {20{~clear}});
+
+  // Copy the word for the output rows, which halves the load on each state bit
   always_ff @(posedge clk) begin
-    value <= restore ? restore_value : (limited & {20{~clear}});
+    value <= next_value;
+    value_copy <= next_value;
     clamp <= over & ~restore;
   end
 

@@ -35,43 +35,48 @@ module csa_tree #(
 
   localparam int LEVELS = level_count();
 
-  logic [WIDTH-1:0] node [LEVELS+1][COUNT];
-
-  // Load the operands
-  for (genvar i = 0; i < COUNT; i++) begin : g_load
-    assign node[0][i] = operand[i];
-  end
-
-  // Reduce each level by rows of 3:2 adders
-  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+  // Give each level its own words, so that no signal feeds itself in simulation
+  for (genvar l = 0; l <= LEVELS; l++) begin : g_level
     localparam int WORDS = words_at(l);
-    localparam int GROUPS = WORDS / 3;
-    localparam int REST = WORDS % 3;
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_row
-      carry_save_adder #(.WIDTH(WIDTH)) u_row (
-        .a     (node[l][3*g]),
-        .b     (node[l][3*g+1]),
-        .c     (node[l][3*g+2]),
-        .sum   (node[l+1][2*g]),
-        .carry (node[l+1][2*g+1])
-      );
-    end
+    logic [WIDTH-1:0] word [WORDS];
 
-    // Pass the last words down, so that late operands skip a level
-    for (genvar r = 0; r < REST; r++) begin : g_pass
-      assign node[l+1][2*GROUPS+r] = node[l][3*GROUPS+r];
-    end
+    if (l == 0) begin : g_load
+      for (genvar i = 0; i < COUNT; i++) begin : g_operand
+        assign word[i] = operand[i];
+      end
+    end else begin : g_reduce
+      localparam int ABOVE = words_at(l - 1);
+      localparam int GROUPS = ABOVE / 3;
+      localparam int REST = ABOVE % 3;
 
-    for (genvar u = 2 * GROUPS + REST; u < COUNT; u++) begin : g_idle
-      assign node[l+1][u] = '0;
+      // Reduce three words to two in each group. The adders are written here, not as a module,
+      // so that synthesis never keeps a row apart from the constants of its operands.
+      for (genvar g = 0; g < GROUPS; g++) begin : g_row
+        logic [WIDTH-1:0] a;
+        logic [WIDTH-1:0] b;
+        logic [WIDTH-1:0] c;
+        logic [WIDTH-1:0] majority;
+
+        assign a = g_level[l-1].word[3*g];
+        assign b = g_level[l-1].word[3*g+1];
+        assign c = g_level[l-1].word[3*g+2];
+        assign majority = (a & b) | (a & c) | (b & c);
+        assign word[2*g] = a ^ b ^ c;
+        assign word[2*g+1] = {majority[WIDTH-2:0], 1'b0};
+      end
+
+      // Pass the last words down, so that late operands skip a level
+      for (genvar r = 0; r < REST; r++) begin : g_pass
+        assign word[2*GROUPS+r] = g_level[l-1].word[3*GROUPS+r];
+      end
     end
   end
 
   // Drive the result words
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_result
     if (o < words_at(LEVELS)) begin : g_word
-      assign result[o] = node[LEVELS][o];
+      assign result[o] = g_level[LEVELS].word[o];
     end else begin : g_zero
       assign result[o] = '0;
     end

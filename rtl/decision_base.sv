@@ -11,8 +11,10 @@ module decision_base #(
   input  logic [3:0]                              decision,
   input  logic [3:0][20:0]                        third_coefficient,
   input  logic                                    third_valid,
-  input  logic [3:0][20:0]                        second_coefficient,
+  input  logic [3:0][22:0]                        second_coefficient,
   input  logic                                    second_valid,
+  input  logic [22:0]                             second_static,
+  input  logic                                    static_valid,
   input  logic [23:0]                             offset,
   input  logic                                    offset_valid,
   input  logic [(1<<SAMPLE)-1:0][23:0]            threshold,
@@ -22,10 +24,14 @@ module decision_base #(
 );
 
   localparam int PATTERNS = 1 << SAMPLE;
-  localparam int SUM_COUNT = 1 + NUM_BANDS + 5 + 1;
-  localparam int BASE_COUNT = 2 + 5 + 2;
+  localparam int SUM_COUNT = 1 + NUM_BANDS + 5 + 3;
+  localparam int BASE_COUNT = 2 + 4;
 
-  // Add the input terms, the band outputs and the terms of block k-3
+  // Sum the sign weights that the inverted tops of the rows of block k-2 leave out
+  localparam logic [Y_WIDTH-1:0] SECOND_CORRECTION = -(Y_WIDTH'(4) << 22);
+
+  // Add the input terms, the band outputs, the terms of block k-3, the constant part of block k-1
+  // and the fixed part of block k-2
   logic [SUM_COUNT-1:0][Y_WIDTH-1:0] sum_operand;
   logic [4:0][Y_WIDTH-1:0]           third_rows;
   logic [Y_WIDTH-1:0]                third_correction;
@@ -53,7 +59,9 @@ module decision_base #(
     assign sum_operand[1+NUM_BANDS+t] = third_rows[t];
   end
 
-  assign sum_operand[SUM_COUNT-1] = third_correction - Y_WIDTH'(NUM_BANDS * (1 << 19));
+  assign sum_operand[SUM_COUNT-3] = Y_WIDTH'($signed(second_static)) & {Y_WIDTH{static_valid}};
+  assign sum_operand[SUM_COUNT-2] = Y_WIDTH'($signed(offset)) & {Y_WIDTH{offset_valid}};
+  assign sum_operand[SUM_COUNT-1] = third_correction + SECOND_CORRECTION - Y_WIDTH'(NUM_BANDS * (1 << 19));
 
   logic [1:0][Y_WIDTH-1:0] band_sum;
   logic [1:0][Y_WIDTH-1:0] partial;
@@ -71,33 +79,18 @@ module decision_base #(
     partial <= band_sum;
   end
 
-  // Add the terms of block k-2 and the constant part of block k-1
+  // Add -2 HS of each +1 decision of block k-2
   logic [BASE_COUNT-1:0][Y_WIDTH-1:0] base_operand;
-  logic [4:0][Y_WIDTH-1:0]            second_rows;
-  logic [Y_WIDTH-1:0]                 second_correction;
-
-  sign_rows #(
-    .COUNT      (4),
-    .COEF_WIDTH (21),
-    .SHIFT      (0),
-    .WIDTH      (Y_WIDTH)
-  ) u_second (
-    .coefficient (second_coefficient),
-    .decision    (decision),
-    .valid       (second_valid),
-    .row         (second_rows),
-    .correction  (second_correction)
-  );
 
   assign base_operand[0] = partial[0];
   assign base_operand[1] = partial[1];
 
-  for (genvar t = 0; t < 5; t++) begin : g_second
-    assign base_operand[2+t] = second_rows[t];
-  end
+  for (genvar t = 0; t < 4; t++) begin : g_second
+    logic [22:0] term;
 
-  assign base_operand[7] = Y_WIDTH'($signed(offset)) & {Y_WIDTH{offset_valid}};
-  assign base_operand[8] = second_correction;
+    assign term = second_coefficient[t] & {23{second_valid & decision[t]}};
+    assign base_operand[2+t] = Y_WIDTH'({~term[22], term[21:0]});
+  end
 
   logic [1:0][Y_WIDTH-1:0] common;
 

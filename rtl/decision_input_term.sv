@@ -7,55 +7,62 @@ module decision_input_term #(
 ) (
   input  logic                          clk,
   input  logic [3:0][9:0]               sample,
-  input  logic [3:0][10:0][2:0]         oldest_digit,
-  input  logic [3:0][10:0][2:0]         older_digit,
-  input  logic [2:0][10:0][2:0]         current_digit,
+  input  logic [3:0][4:0][2:0]          sample_digit,
+  input  logic [3:0][20:0]              oldest_coefficient,
+  input  logic [3:0][20:0]              older_coefficient,
+  input  logic [2:0][20:0]              current_coefficient,
   input  logic                          restart_at6,
   output logic [Y_WIDTH-1:0]            value
 );
 
+  localparam int DIGITS = 5;
+  localparam int TOP = 2 * DIGITS - 2;
   localparam int CURRENT = SAMPLE;
-  localparam int CURRENT_COUNT = ((CURRENT > 0) ? CURRENT * 11 + 1 : 0) + 4;
+  localparam int OLDEST_WORDS = 3;
+  localparam int OLDER_WORDS = 3;
+  localparam int CURRENT_COUNT = ((CURRENT > 0) ? CURRENT * DIGITS + 1 : 0) + OLDER_WORDS + 2;
 
   // Multiply the block two back: HS[8+j-i] u[i]
-  logic [45:0][TERM_WIDTH-1:0] oldest_operand;
+  logic [4*DIGITS+4:0][TERM_WIDTH-1:0] oldest_operand;
   logic [3:0][TERM_WIDTH-1:0]  oldest_correction;
   logic [3:0]                  oldest_top;
 
   for (genvar i = 0; i < 4; i++) begin : g_oldest
-    logic [10:0][TERM_WIDTH-1:0] rows;
+    logic [DIGITS-1:0][TERM_WIDTH-1:0] rows;
 
     booth_rows #(
-      .DATA_WIDTH (10),
-      .DIGITS     (11),
+      .DATA_WIDTH (21),
+      .DIGITS     (DIGITS),
       .SHIFT      (0),
       .WIDTH      (TERM_WIDTH)
     ) u_rows (
-      .data         (sample[i]),
-      .digit        (oldest_digit[i]),
+      .data         (oldest_coefficient[i]),
+      .digit        (sample_digit[i]),
       .row          (rows),
       .negative_top (oldest_top[i]),
       .correction   (oldest_correction[i])
     );
 
-    for (genvar p = 0; p < 11; p++) begin : g_place
-      assign oldest_operand[11*i+p] = rows[p];
+    for (genvar p = 0; p < DIGITS; p++) begin : g_place
+      assign oldest_operand[DIGITS*i+p] = rows[p];
     end
   end
 
-  logic [2:0] oldest_count;
+  // Add the +1 of each negative top digit as a word of its own, which saves a counter
+  for (genvar i = 0; i < 4; i++) begin : g_oldest_top
+    assign oldest_operand[4*DIGITS+i] = TERM_WIDTH'(oldest_top[i]) << TOP;
+  end
 
-  assign oldest_count = 3'(oldest_top[0]) + 3'(oldest_top[1]) + 3'(oldest_top[2]) + 3'(oldest_top[3]);
-  assign oldest_operand[44] = TERM_WIDTH'(oldest_count) << 20;
-  assign oldest_operand[45] = oldest_correction[0] + oldest_correction[1] + oldest_correction[2] + oldest_correction[3];
+  assign oldest_operand[4*DIGITS+4] = oldest_correction[0] + oldest_correction[1] + oldest_correction[2] + oldest_correction[3];
 
-  logic [1:0][TERM_WIDTH-1:0] oldest_sum;
-  logic [1:0][TERM_WIDTH-1:0] oldest_terms;
+  // Keep three words, so that the next tree stays as deep as this one
+  logic [OLDEST_WORDS-1:0][TERM_WIDTH-1:0] oldest_sum;
+  logic [OLDEST_WORDS-1:0][TERM_WIDTH-1:0] oldest_terms;
 
   csa_tree #(
-    .COUNT   (46),
+    .COUNT   (4 * DIGITS + 5),
     .WIDTH   (TERM_WIDTH),
-    .OUTPUTS (2)
+    .OUTPUTS (OLDEST_WORDS)
   ) u_oldest_tree (
     .operand (oldest_operand),
     .result  (oldest_sum)
@@ -73,46 +80,48 @@ module decision_input_term #(
   end
 
   // Multiply the block one back: HS[4+j-i] u[i], and add the older terms
-  logic [47:0][TERM_WIDTH-1:0] older_operand;
+  logic [4*DIGITS+OLDEST_WORDS+4:0][TERM_WIDTH-1:0] older_operand;
   logic [3:0][TERM_WIDTH-1:0]  older_correction;
   logic [3:0]                  older_top;
 
   for (genvar i = 0; i < 4; i++) begin : g_older
-    logic [10:0][TERM_WIDTH-1:0] rows;
+    logic [DIGITS-1:0][TERM_WIDTH-1:0] rows;
 
     booth_rows #(
-      .DATA_WIDTH (10),
-      .DIGITS     (11),
+      .DATA_WIDTH (21),
+      .DIGITS     (DIGITS),
       .SHIFT      (0),
       .WIDTH      (TERM_WIDTH)
     ) u_rows (
-      .data         (sample[i]),
-      .digit        (older_digit[i]),
+      .data         (older_coefficient[i]),
+      .digit        (sample_digit[i]),
       .row          (rows),
       .negative_top (older_top[i]),
       .correction   (older_correction[i])
     );
 
-    for (genvar p = 0; p < 11; p++) begin : g_place
-      assign older_operand[11*i+p] = rows[p];
+    for (genvar p = 0; p < DIGITS; p++) begin : g_place
+      assign older_operand[DIGITS*i+p] = rows[p];
     end
   end
 
-  logic [2:0] older_count;
+  for (genvar i = 0; i < 4; i++) begin : g_older_top
+    assign older_operand[4*DIGITS+i] = TERM_WIDTH'(older_top[i]) << TOP;
+  end
 
-  assign older_count = 3'(older_top[0]) + 3'(older_top[1]) + 3'(older_top[2]) + 3'(older_top[3]);
-  assign older_operand[44] = TERM_WIDTH'(older_count) << 20;
-  assign older_operand[45] = older_correction[0] + older_correction[1] + older_correction[2] + older_correction[3];
-  assign older_operand[46] = oldest_terms[0] & {TERM_WIDTH{~zero_oldest}};
-  assign older_operand[47] = oldest_terms[1] & {TERM_WIDTH{~zero_oldest}};
+  assign older_operand[4*DIGITS+4] = older_correction[0] + older_correction[1] + older_correction[2] + older_correction[3];
 
-  logic [1:0][TERM_WIDTH-1:0] older_sum;
-  logic [1:0][TERM_WIDTH-1:0] older_terms;
+  for (genvar w = 0; w < OLDEST_WORDS; w++) begin : g_oldest_word
+    assign older_operand[4*DIGITS+5+w] = oldest_terms[w] & {TERM_WIDTH{~zero_oldest}};
+  end
+
+  logic [OLDER_WORDS-1:0][TERM_WIDTH-1:0] older_sum;
+  logic [OLDER_WORDS-1:0][TERM_WIDTH-1:0] older_terms;
 
   csa_tree #(
-    .COUNT   (48),
+    .COUNT   (4 * DIGITS + OLDEST_WORDS + 5),
     .WIDTH   (TERM_WIDTH),
-    .OUTPUTS (2)
+    .OUTPUTS (OLDER_WORDS)
   ) u_older_tree (
     .operand (older_operand),
     .result  (older_sum)
@@ -120,7 +129,7 @@ module decision_input_term #(
 
   // Clear the terms of a restart block, whose inputs all come before it
   always_ff @(posedge clk) begin
-    older_terms <= older_sum & {2{{TERM_WIDTH{~restart_at6}}}};
+    older_terms <= older_sum & {OLDER_WORDS{{TERM_WIDTH{~restart_at6}}}};
   end
 
   // Multiply the earlier samples of the block itself: HS[j-i] u[i]
@@ -134,23 +143,23 @@ module decision_input_term #(
     logic [1:0]                         top_count;
 
     for (genvar i = 0; i < CURRENT; i++) begin : g_product
-      logic [10:0][TERM_WIDTH-1:0] rows;
+      logic [DIGITS-1:0][TERM_WIDTH-1:0] rows;
 
       booth_rows #(
-        .DATA_WIDTH (10),
-        .DIGITS     (11),
+        .DATA_WIDTH (21),
+        .DIGITS     (DIGITS),
         .SHIFT      (0),
         .WIDTH      (TERM_WIDTH)
       ) u_rows (
-        .data         (sample[i]),
-        .digit        (current_digit[CURRENT-1-i]),
+        .data         (current_coefficient[CURRENT-1-i]),
+        .digit        (sample_digit[i]),
         .row          (rows),
         .negative_top (top[i]),
         .correction   (correction[i])
       );
 
-      for (genvar p = 0; p < 11; p++) begin : g_place
-        assign current_operand[11*i+p] = rows[p];
+      for (genvar p = 0; p < DIGITS; p++) begin : g_place
+        assign current_operand[DIGITS*i+p] = rows[p];
       end
     end
 
@@ -163,15 +172,17 @@ module decision_input_term #(
       end
     end
 
-    assign current_operand[CURRENT*11] = TERM_WIDTH'(top_count) << 20;
+    assign current_operand[CURRENT*DIGITS] = TERM_WIDTH'(top_count) << TOP;
   end else begin : g_none
     assign current_correction = '0;
   end
 
   // Add the sample itself at 256 u, and half an LSB for the rounding by 2^9
   assign own_sample = sample[SAMPLE];
-  assign current_operand[CURRENT_COUNT-4] = older_terms[0];
-  assign current_operand[CURRENT_COUNT-3] = older_terms[1];
+  for (genvar w = 0; w < OLDER_WORDS; w++) begin : g_older_word
+    assign current_operand[CURRENT_COUNT-2-OLDER_WORDS+w] = older_terms[w];
+  end
+
   assign current_operand[CURRENT_COUNT-2] = TERM_WIDTH'({~own_sample[9], own_sample[8:0]}) << 17;
   assign current_operand[CURRENT_COUNT-1] = current_correction - (TERM_WIDTH'(1) << 26) + (TERM_WIDTH'(1) << 8);
 

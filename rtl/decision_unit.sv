@@ -19,10 +19,11 @@ module decision_unit #(
   input  logic [7:2][23:0]                  standby_pair,
   input  logic [NUM_BANDS-1:0]              band_enable,
   input  logic [3:0][9:0]                   sample,
+  input  logic [3:0][3:0][4:0][2:0]         sample_digit,
   input  logic [NUM_BANDS-1:0][3:0][19:0]   response,
   input  logic                              force_enable,
   input  logic [3:0]                        force_value,
-  output logic [NUM_BANDS-1:0][3:0]         band_decision,
+  output logic [NUM_BANDS-1:0][7:0][3:0]    band_decision,
   output logic [3:0]                        decision,
   output logic [4:0][3:0]                   history,
   output logic [3:0][Y_WIDTH-1:0]           y_value
@@ -88,47 +89,54 @@ module decision_unit #(
     .gated_clk   (select_clk)
   );
 
-  // Recode HS for the input products
-  logic [11:1][10:0][2:0] hs_code;
-
-  for (genvar l = 1; l <= 11; l++) begin : g_code
-    booth_recoder #(.WIDTH(21)) u_code (
-      .value (standby_hs[l]),
-      .digit (hs_code[l])
-    );
-  end
-
-
-  logic [11:5][10:0][2:0] oldest_code;
-  logic [7:1][10:0][2:0]  older_code;
-  logic [3:1][10:0][2:0]  current_code;
+  // Hold HS for the input products, which take the input as multiplier
+  logic [11:5][20:0]      oldest_hs;
+  logic [7:1][20:0]       older_hs;
+  logic [3:1][20:0]       current_hs;
   logic [15:9][20:0]      third_hs;
-  logic [11:5][20:0]      second_hs;
+  logic [11:5][22:0]      second_double;
+  logic [3:0][22:0]       second_static;
   logic [13:0][23:0]      threshold;
   logic [3:0][23:0]       offset;
   logic [7:1][23:0]       negative;
   logic [7:2][23:0]       pair;
 
   always_ff @(posedge oldest_clk) begin
-    oldest_code <= hs_code[11:5];
+    oldest_hs <= standby_hs[11:5];
   end
 
   always_ff @(posedge older_clk) begin
-    older_code <= hs_code[7:1];
+    older_hs <= standby_hs[7:1];
   end
 
   always_ff @(posedge current_clk) begin
-    current_code <= hs_code[3:1];
+    current_hs <= standby_hs[3:1];
   end
 
+  // Split the terms of block k-2 into a fixed part and a part for each +1 decision:
+  // -HS v = HS - 2 HS for v = +1. The base stage then adds no inverted rows and no count of ones.
+  logic [11:5][22:0] standby_double;
+  logic [3:0][22:0]  standby_static;
+
+  for (genvar l = 5; l <= 11; l++) begin : g_double
+    assign standby_double[l] = 23'd0 - (23'($signed(standby_hs[l])) << 1);
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_static
+    assign standby_static[j] = 23'($signed(standby_hs[8+j])) + 23'($signed(standby_hs[7+j]))
+                             + 23'($signed(standby_hs[6+j])) + 23'($signed(standby_hs[5+j]));
+  end
+
+  // Load the offset and the fixed part with the terms of the sum stage, which adds them
   always_ff @(posedge third_clk) begin
     third_hs <= standby_hs[15:9];
+    offset <= standby_offset;
+    second_static <= standby_static;
   end
 
   always_ff @(posedge base_clk) begin
-    second_hs <= standby_hs[11:5];
+    second_double <= standby_double;
     threshold <= standby_threshold;
-    offset <= standby_offset;
   end
 
   always_ff @(posedge select_clk) begin
@@ -140,22 +148,22 @@ module decision_unit #(
   logic [3:0] mark;
   logic       third_invalid;
   logic       second_invalid;
+  logic       static_invalid;
   logic       offset_invalid;
-  logic       select_invalid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mark <= '0;
       third_invalid <= 1'b0;
       second_invalid <= 1'b0;
+      static_invalid <= 1'b0;
       offset_invalid <= 1'b0;
-      select_invalid <= 1'b0;
     end else begin
       mark <= {mark[2:0], restart_at6};
       third_invalid <= |mark[3:1];
       second_invalid <= mark[3] | mark[2];
-      offset_invalid <= mark[2];
-      select_invalid <= mark[3];
+      static_invalid <= mark[2] | mark[1];
+      offset_invalid <= mark[1];
     end
   end
 
@@ -178,7 +186,7 @@ module decision_unit #(
   );
 
   // Decision registers, copied so that each group of readers has its own
-  logic [3:0] decision_terms;
+  logic [3:0][3:0] decision_terms;
   logic [3:0] decision_select;
   logic [3:0] decision_main;
   logic [4:1][3:0] previous;
@@ -196,25 +204,25 @@ module decision_unit #(
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_sample
-    logic [3:0][10:0][2:0]     oldest_digit;
-    logic [3:0][10:0][2:0]     older_digit;
-    logic [2:0][10:0][2:0]     current_digit;
+    logic [3:0][20:0]          oldest_coefficient;
+    logic [3:0][20:0]          older_coefficient;
+    logic [2:0][20:0]          current_coefficient;
     logic [3:0][20:0]          third_coefficient;
-    logic [3:0][20:0]          second_coefficient;
+    logic [3:0][22:0]          second_coefficient;
     logic [NUM_BANDS-1:0][19:0] sample_response;
     logic [(1<<j)-1:0][23:0]   sample_threshold;
     logic [(1<<j)-1:0][Y_WIDTH-1:0] sample_base;
 
     // Pick HS[l] for the lag l from each earlier sample i
     for (genvar i = 0; i < 4; i++) begin : g_lag
-      assign oldest_digit[i] = oldest_code[8+j-i];
-      assign older_digit[i] = older_code[4+j-i];
+      assign oldest_coefficient[i] = oldest_hs[8+j-i];
+      assign older_coefficient[i] = older_hs[4+j-i];
       assign third_coefficient[i] = third_hs[12+j-i];
-      assign second_coefficient[i] = second_hs[8+j-i];
+      assign second_coefficient[i] = second_double[8+j-i];
     end
 
     for (genvar l = 0; l < 3; l++) begin : g_current
-      assign current_digit[l] = current_code[l+1];
+      assign current_coefficient[l] = current_hs[l+1];
     end
 
     for (genvar b = 0; b < NUM_BANDS; b++) begin : g_band
@@ -232,10 +240,11 @@ module decision_unit #(
       .Y_WIDTH (Y_WIDTH)
     ) u_input (
       .clk           (datapath_clk),
-      .sample        (sample),
-      .oldest_digit  (oldest_digit),
-      .older_digit   (older_digit),
-      .current_digit (current_digit),
+      .sample              (sample),
+      .sample_digit        (sample_digit[j]),
+      .oldest_coefficient  (oldest_coefficient),
+      .older_coefficient   (older_coefficient),
+      .current_coefficient (current_coefficient),
       .restart_at6   (restart_at6),
       .value         (input_value[j])
     );
@@ -248,11 +257,13 @@ module decision_unit #(
       .clk                (datapath_clk),
       .input_value        (input_value[j]),
       .response           (sample_response),
-      .decision           (decision_terms),
+      .decision           (decision_terms[j]),
       .third_coefficient  (third_coefficient),
       .third_valid        (~third_invalid),
       .second_coefficient (second_coefficient),
       .second_valid       (~second_invalid),
+      .second_static      (second_static[j]),
+      .static_valid       (~static_invalid),
       .offset             (offset[j]),
       .offset_valid       (~offset_invalid),
       .threshold          (sample_threshold),
@@ -278,8 +289,8 @@ module decision_unit #(
   logic [3:0][23:0] term_a;
   logic [3:0][23:0] term_b;
 
-  assign first_pair = decision_select[1:0] & {2{~select_invalid}};
-  assign second_pair = decision_select[3:2] & {2{~select_invalid}};
+  assign first_pair = decision_select[1:0];
+  assign second_pair = decision_select[3:2];
 
   for (genvar j = 0; j < 4; j++) begin : g_terms
     always_comb begin
@@ -356,12 +367,16 @@ module decision_unit #(
   logic [3:0][23:0]        held_b;
 
   always_ff @(posedge datapath_clk) begin
-    decision_terms <= choice;
-    decision_select <= choice;
+    for (int j = 0; j < 4; j++) begin
+      decision_terms[j] <= choice;
+    end
+    decision_select <= choice & {4{~mark[3]}};
     decision_main <= choice;
     decision <= choice;
     for (int b = 0; b < NUM_BANDS; b++) begin
-      band_decision[b] <= choice;
+      for (int r = 0; r < 8; r++) begin
+        band_decision[b][r] <= choice;
+      end
     end
     previous <= {previous[3:1], decision_main};
     held_0 <= base_0;

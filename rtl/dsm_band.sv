@@ -33,8 +33,8 @@ module dsm_band (
   input  logic                    restore_second,
   input  logic [3:0][19:0]        restore_previous,
   input  logic [3:0][19:0]        restore_last,
-  input  logic [3:0][9:0]         sample,
-  input  logic [3:0]              decision,
+  input  logic [3:0][3:0][4:0][2:0] sample_digit,
+  input  logic [7:0][3:0]         decision,
 
   output logic [3:0][19:0]        response,
   output logic                    clamp,
@@ -175,10 +175,12 @@ module dsm_band (
     end
   end
 
-  logic [3:0][3:0][8:0][2:0] old_digit;
-  logic [3:0][3:0][8:0][2:0] new_digit;
+  logic [3:0][3:0][17:0]     old_coefficient;
+  logic [3:0][3:0][17:0]     new_coefficient;
   logic [3:0][3:0][8:0][2:0] state_digit;
   logic [3:0][3:0][8:0][2:0] output_digit;
+  logic [3:0][2:0]           state_top;
+  logic [3:0][2:0]           output_top;
   logic [3:0][3:0][17:0]     state_early;
   logic [3:0][3:0][17:0]     state_late;
   logic [3:0][3:0][17:0]     output_early;
@@ -196,30 +198,33 @@ module dsm_band (
     .standby_eu   (standby_eu),
     .standby_ev   (standby_ev),
     .standby_hb   (standby_hb),
-    .old_digit    (old_digit),
-    .new_digit    (new_digit),
+    .old_coefficient (old_coefficient),
+    .new_coefficient (new_coefficient),
     .state_digit  (state_digit),
     .output_digit (output_digit),
+    .state_top    (state_top),
+    .output_top   (output_top),
     .state_early  (state_early),
     .state_late   (state_late),
     .output_early (output_early),
     .output_late  (output_late)
   );
 
-  // Track a restart at block k_r: mark[i] is set at edge k_r - 5 + i
+  // Track a restart at block k_r: mark[i] is set at edge k_r - 5 + i. Each row gets its own
+  // copy of the two masks, which gate every decision term.
   logic [3:0] mark;
-  logic       early_invalid;
-  logic       late_invalid;
+  logic [7:0] early_invalid;
+  logic [7:0] late_invalid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mark <= '0;
-      early_invalid <= 1'b0;
-      late_invalid <= 1'b0;
+      early_invalid <= '0;
+      late_invalid <= '0;
     end else begin
       mark <= {mark[2:0], restart_at6};
-      early_invalid <= restart_at6 | (|mark[3:0]);
-      late_invalid <= |mark[3:0];
+      early_invalid <= {8{restart_at6 | (|mark[3:0])}};
+      late_invalid <= {8{|mark[3:0]}};
     end
   end
 
@@ -235,6 +240,7 @@ module dsm_band (
 
   // Update the four state words
   logic [3:0][19:0]     state_word;
+  logic [3:0][19:0]     state_copy;
   logic [3:0][1:0][40:0] input_terms;
   logic [3:0]           state_clamp;
   logic [3:0]           output_clamp;
@@ -249,12 +255,12 @@ module dsm_band (
     end
 
     band_input_terms u_terms (
-      .clk       (datapath_clk),
-      .sample    (sample),
-      .new_digit (new_digit[i]),
-      .old_digit (old_digit[i]),
-      .restart_at6 (restart_at6),
-      .terms     (input_terms[i])
+      .clk             (datapath_clk),
+      .sample_digit    (sample_digit[i]),
+      .new_coefficient (new_coefficient[i]),
+      .old_coefficient (old_coefficient[i]),
+      .restart_at6     (restart_at6),
+      .terms           (input_terms[i])
     );
 
     band_row #(
@@ -264,16 +270,18 @@ module dsm_band (
       .clk               (datapath_clk),
       .state             (state_word),
       .product_digit     (digit),
+      .product_top       (state_top[i]),
       .input_terms       (input_terms[i]),
-      .decision          (decision),
+      .decision          (decision[i]),
       .early_coefficient (state_early[i]),
-      .early_valid       (~early_invalid),
+      .early_valid       (~early_invalid[i]),
       .late_coefficient  (state_late[i]),
-      .late_valid        (~late_invalid),
+      .late_valid        (~late_invalid[i]),
       .clear             (restart_at6 | mark[0]),
       .restore           (restore_first | restore_second),
       .restore_value     (restore_first ? restore_previous[i] : restore_last[i]),
       .value             (state_word[i]),
+      .value_copy        (state_copy[i]),
       .clamp             (state_clamp[i])
     );
   end
@@ -285,18 +293,20 @@ module dsm_band (
       .INPUT_TERMS (0)
     ) u_row (
       .clk               (datapath_clk),
-      .state             (state_word),
+      .state             (state_copy),
       .product_digit     (output_digit[j]),
+      .product_top       (output_top[j]),
       .input_terms       ('0),
-      .decision          (decision),
+      .decision          (decision[4+j]),
       .early_coefficient (output_early[j]),
-      .early_valid       (~early_invalid),
+      .early_valid       (~early_invalid[4+j]),
       .late_coefficient  (output_late[j]),
-      .late_valid        (~late_invalid),
+      .late_valid        (~late_invalid[4+j]),
       .clear             (1'b0),
       .restore           (1'b0),
       .restore_value     ('0),
       .value             (response[j]),
+      .value_copy        (),
       .clamp             (output_clamp[j])
     );
   end

@@ -87,9 +87,10 @@ module dsm_core #(
   // Loop data
   logic [3:0][9:0]                  sample;
   logic [3:0][9:0]                  sample_previous;
+  logic [4*NUM_BANDS+3:0][3:0][4:0][2:0] sample_digit;
   logic [NUM_BANDS-1:0][3:0][19:0]  response;
   logic [NUM_BANDS-1:0]             band_clamp;
-  logic [NUM_BANDS-1:0][3:0]        band_decision;
+  logic [NUM_BANDS-1:0][7:0][3:0]   band_decision;
   logic [NUM_BANDS-1:0][3:0][19:0]  state_previous;
   logic [NUM_BANDS-1:0][3:0][19:0]  state_last;
   logic [3:0]                       decision;
@@ -106,7 +107,9 @@ module dsm_core #(
 
   assign smp_ready = accept;
 
-  input_stage u_input (
+  input_stage #(
+    .COPIES (4 * NUM_BANDS + 4)
+  ) u_input (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
@@ -123,6 +126,7 @@ module dsm_core #(
     .inject_value    (inject_value),
     .sample          (sample),
     .sample_previous (sample_previous),
+    .sample_digit    (sample_digit),
     .ev_underrun     (ev_underrun),
     .cnt_underrun    (cnt_underrun)
   );
@@ -164,7 +168,7 @@ module dsm_core #(
       .restore_second   (restore_second),
       .restore_previous (restore_previous),
       .restore_last     (restore_last),
-      .sample           (sample),
+      .sample_digit     (sample_digit[4*b+:4]),
       .decision         (band_decision[b]),
       .response         (response[b]),
       .clamp            (band_clamp[b]),
@@ -192,6 +196,7 @@ module dsm_core #(
     .standby_pair      (standby_pair),
     .band_enable       (band_enable),
     .sample            (sample),
+    .sample_digit      (sample_digit[4*NUM_BANDS+:4]),
     .response          (response),
     .force_enable      (force_enable),
     .force_value       (force_value),

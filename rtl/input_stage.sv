@@ -1,6 +1,8 @@
 // Sample input stage
 
-module input_stage (
+module input_stage #(
+  parameter int COPIES = 5
+) (
   input  logic                clk,
   input  logic                rst,
   input  logic                scan_en,
@@ -17,6 +19,7 @@ module input_stage (
   input  logic [3:0][9:0]     inject_value,
   output logic [3:0][9:0]     sample,
   output logic [3:0][9:0]     sample_previous,
+  output logic [COPIES-1:0][3:0][4:0][2:0] sample_digit,
   output logic                ev_underrun,
   output logic [31:0]         cnt_underrun
 );
@@ -177,9 +180,30 @@ module input_stage (
     end
   end
 
+  logic [3:0][9:0] loop_input;
+
+  assign loop_input = inject_enable ? inject_value : quantized;
+
   always_ff @(posedge datapath_clk) begin
-    sample <= inject_enable ? inject_value : quantized;
+    sample <= loop_input;
     sample_previous <= sample;
+  end
+
+  // Recode each input once for every product that takes it. Each reader gets its own copy of
+  // the digits, because the bands and the decision unit lie far apart.
+  logic [3:0][4:0][2:0] input_code;
+
+  for (genvar i = 0; i < 4; i++) begin : g_code
+    booth_recoder #(.WIDTH(10)) u_input_code (
+      .value (loop_input[i]),
+      .digit (input_code[i])
+    );
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      sample_digit[c] <= input_code;
+    end
   end
 
 endmodule
