@@ -50,7 +50,7 @@ axi_rvalid          out    1        clk_ctl_out  read data valid
 axi_rready          in     1        clk_ctl_out  read data ready
 axi_rdata           out    32       clk_ctl_out  read data
 axi_rresp           out    2        clk_ctl_out  OKAY (0) or SLVERR (2)
-irq                 out    1        clk_ctl_out  interrupt, high while any enabled flag is set
+irq                 out    1        clk_ctl_out  interrupt, any enabled flag, one cycle later
 obs_in_valid        in     1        clk_fab      observation word valid
 obs_in_data         in     512      clk_fab      observation word
 obs_out_valid       out    1        clk_fab      observation word valid, two clocks later
@@ -68,8 +68,13 @@ decisions of the block accepted at the port in clock ``t`` appear on
 ``ser_data`` eight clocks later while the loop runs without a restart.
 
 The observation bus has no back-pressure. ``obs_out_*`` repeat
-``obs_in_*`` two clk_fab cycles later. During fab_rst_n and for the two
-cycles after it, ``obs_out_valid`` is low.
+``obs_in_*`` two clk_fab cycles later. fab_rst_n is synchronized in two
+clk_fab stages, so ``obs_out_valid`` is low from the third rising edge of
+clk_fab after fab_rst_n falls. Words presented from the second rising
+edge after fab_rst_n falls up to the second rising edge after it rises are
+dropped, and the first word that passes is the one presented at the third
+rising edge after the rise. A word taken before the reset can still appear
+at the first two edges after fab_rst_n falls.
 
 AXI4-Lite slave
 ---------------
@@ -82,6 +87,17 @@ and get SLVERR. An address outside the map, a write to a read-only
 register or window, and a read of a write-only location give SLVERR and
 leave every register unchanged. Addresses are word addresses: bits 1:0 of
 the address are ignored.
+
+Every AXI output, ``irq`` included, comes straight from a register on
+clk_ctl. When axi_aresetn falls, a transfer can still complete at the
+third rising edge of clk_ctl_out that samples it low, and none completes
+after that edge. After axi_aresetn rises, the first transfer can complete
+at the fifth rising edge of clk_ctl_out that samples it high. A core reset
+stops clk_ctl_out low after one more rising edge, at which a transfer can
+still complete. After core_rst_n rises, clk_ctl_out starts again, and the
+first transfer can complete at its eleventh rising edge, about 24 core
+clocks after core_rst_n rises. A transfer that had completed its address
+phase when a reset reached the slave gets no response.
 
 Registers
 ~~~~~~~~~
@@ -116,13 +132,45 @@ counts) requests a retune of band ``b`` to that position. Writes to the
 counters' addresses are read-only errors; the counters clear only on core
 reset and at each start of the loop.
 
-CTRL.RUN starts the loop from 0 to 1 with a cold start at block 0 and with
-the enabled bands of BAND_EN, and stops it from 1 to 0 at the next block
-(``smp_ready`` and ``ser_valid`` fall). BAND_EN, GAIN, R2 and the CARRIER
-positions are read at each start and at each switch; changes while the
-loop runs take effect only through a retune. CTRL.CAPTURE_ARM starts a
-capture from the next valid output word and clears itself when the capture
-ends.
+When settings take effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write takes effect at the rising edge of clk_ctl that ends the cycle
+after its address and data were accepted. The rules below count from that
+edge, which is called the write's edge. The loop reads each setting at the
+points that the table gives, so a change at any other time waits for the
+next such point.
+
+==================  ==========================================================
+setting             read by the loop
+==================  ==========================================================
+GAIN, R2, BAND_EN   at each start of the loop, and when a switch starts its
+                    preparation (at the SWITCH write, or when the ramp that
+                    holds the switch ends)
+CTRL.DITHER         at each start of the loop, from the write that sets RUN
+CARRIER[b]          at each start and at each switch (the target rate's
+                    positions), and at each write while the loop runs, which
+                    requests a retune (see the specification's ramp rules)
+YLIMIT              in every block, the value in force when the block's Y is
+                    compared
+PLAN                during a switch, when the slot is saved and restored
+CAP_LENGTH          when a capture starts
+==================  ==========================================================
+
+Setting CTRL.RUN from 0 to 1 starts the loop with a cold start at block 0
+and with the enabled bands of BAND_EN. ``smp_ready`` rises once the
+coefficient sets are read and expanded.
+
+Clearing CTRL.RUN stops the loop at once. ``smp_ready`` falls three core
+clocks after the write's edge and ``ser_valid`` one core clock later. The
+blocks still in the loop give no output words; these are at most the last
+eight blocks that the port accepted. A stop requested during a switch
+waits until the switch ends, as the contention table says.
+
+Setting CTRL.CAPTURE_ARM starts a capture. The capture begins with the
+first valid word that the serializer port gives after the first rising
+edge of clk_core that follows the write's edge. The bit clears itself when
+the capture ends.
 
 Memory windows
 ~~~~~~~~~~~~~~

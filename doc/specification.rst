@@ -10,10 +10,13 @@ and signed off at SS, 0.63 V and 100 C. It is implemented flat, as one
 level named ``canastero_dsm``, because the decision loop joins every band
 in every clock.
 
-The number of bands is the parameter ``NUM_BANDS`` (2 to 5). Its value is
-set from the first synthesis so that the block comes nearest 80,000
-cells. The run record of the first synthesis gives the count and the
-choice.
+The number of bands is the parameter ``NUM_BANDS`` (planned 2 to 5). Its
+value is set from synthesis so that the block comes nearest 80,000 cells,
+and it may go below that range when synthesis gives more than the plan.
+The block is built with NUM_BANDS 1: at 2 bands synthesis gave 191,566
+cells and at 1 band 121,046, as the run record of the first synthesis
+shows. With one band the block holds 8 of the 14 SRAMs that four bands
+would use.
 
 This document is the plan of the block. You find the ports, the registers
 and the address map in the interface specification, and the use of the
@@ -96,15 +99,15 @@ Derived set
 The coefficient unit of each band computes its derived set from the base
 coefficients and R2:
 
-===========  =======================  =========  ===================================
-name         value                    count      format
-===========  =======================  =========  ===================================
-M            A^8                      12 nonzero 18-bit signed, 14 fraction bits
-EU[t]        A^t B, t = 0..7          32         18-bit signed, 14 fraction bits
-EV[t]        A^(12+t) B, t = 0..7     32         18-bit signed, 14 fraction bits
-PM[j]        C A^(8+j), j = 0..3      16         18-bit signed, 17 fraction bits
-HB[l]        C A^(l-1) B, l = 1..23   23         18-bit signed, 17 fraction bits
-===========  =======================  =========  ===================================
+===========  =======================  ==========  ===================================
+name         value                    count       format
+===========  =======================  ==========  ===================================
+M            A^8                      12 nonzero  18-bit signed, 14 fraction bits
+EU[t]        A^t B, t = 0..7          32          18-bit signed, 14 fraction bits
+EV[t]        A^(12+t) B, t = 0..7     32          18-bit signed, 14 fraction bits
+PM[j]        C A^(8+j), j = 0..3      16          18-bit signed, 17 fraction bits
+HB[l]        C A^(l-1) B, l = 1..23   23          18-bit signed, 17 fraction bits
+===========  =======================  ==========  ===================================
 
 The zero entries of ``M`` are rows 0 and 1, columns 2 and 3. ``HB`` is the
 impulse response of ``L_b``. The summed response used by the decision
@@ -193,8 +196,11 @@ An event occurs in block ``k`` when any ``sat20`` of ``x_b(k)`` or
 then restarts at block ``k + 8``. Blocks ``k+1`` to ``k+7`` are computed
 normally, and events in them start no further restart. An event in block
 ``k + 8`` itself starts a new restart. Every block with an event counts one
-in SAT_COUNT, and the monitor sets the saturation flag of IRQ_STATUS. A
-disabled band is not computed, holds the zero state and raises no event.
+in SAT_COUNT, whether or not it starts a restart, so blocks ``k+1`` to
+``k+7`` count too. The count stops at 65,535 and is cleared by core reset
+and at each start of the loop. Each restart sets the saturation flag of
+IRQ_STATUS. A disabled band is not computed, holds the zero state and
+raises no event.
 
 Input stage
 -----------
@@ -243,14 +249,21 @@ coefficients by at most 4 (2^-12) per step, with ``next = live +
 clamp(target - live, -4, 4)``. Each step is a swap.
 
 Steps are timed by the block counter in periods of ``RAMP_PERIOD = 1024``
-blocks. A ramp that is requested in period ``n`` expands its first step
-during period ``n+1`` and swaps it in at the first block of period
-``n+2``. Each further step is expanded during one period and swapped in at
-the first block of the next. A request written within 16 blocks of the end
-of a period may be taken in that period or the next one. When the live
-coefficients equal the target, the ramp ends and sets the ramp flag of
-IRQ_STATUS. A new request during a ramp replaces its target, and the ramp
-goes on from the live coefficients.
+blocks, counted from the start of the loop. A request counts in the period
+that holds the block at which the CARRIER write takes effect (the AXI
+clk_ctl edge that ends the cycle after its address and data were
+accepted). The coefficient unit reads the table word within a few core
+clocks of that edge, so the target is the word that the table held at the
+write, and a later AXI write to the same word does not change it. A ramp
+that is requested in period ``n`` expands its first step during period
+``n+1`` and swaps it in at the first block of period ``n+2``. Each further
+step is expanded during one period and swapped in at the first block of
+the next. A request written within 16 blocks of the end of a period may be
+taken in that period or the next one. The ramp ends with the swap that
+makes the live coefficients equal to the target, and the ramp flag of
+IRQ_STATUS is set within the first 16 blocks of that period. A new request
+during a ramp replaces its target, and the ramp goes on from the live
+coefficients.
 
 A swap changes ``M`` in the middle of the two-block update that spans it.
 The update leaves a residue of about ``(A_new^4 - A_old^4) x`` in one
@@ -318,12 +331,13 @@ The output packer registers each block's four decisions into ``ser_data``
 with ``ser_valid`` high. ``ser_valid`` is high in every clock in which the
 loop gives a block, and low otherwise.
 
-When capture is armed, the packer also collects the output words, from
-the next valid one on, 32 to a 128-bit entry (word ``i`` of the entry in
-bits ``4i+3 : 4i``), and writes the entries in order to the capture
-buffer. The buffer is four 256x128 memories, 1,024 entries in all (entry
-``e`` in memory ``e >> 8`` at address ``e & 255``). Capture stops after
-the number of entries that CAP_CTRL gives and sets the capture flag.
+When capture is armed, the packer also collects the valid output words,
+from the first one that the interface specification names for
+CTRL.CAPTURE_ARM, 32 to a 128-bit entry (word ``i`` of the entry in bits
+``4i+3 : 4i``), and writes the entries in order to the capture buffer. The
+buffer is four 256x128 memories, 1,024 entries in all (entry ``e`` in
+memory ``e >> 8`` at address ``e & 255``). Capture stops after the number
+of entries that CAP_LENGTH gives and sets the capture flag.
 
 Loop pipeline
 -------------
@@ -427,6 +441,13 @@ reset that arrives during a switch therefore waits for the switch to
 settle, then moves the select to rate A with a second complete handshake.
 clk_core never has a pulse shorter than the high phase of its source.
 
+Once the synchronized core reset has been active for eight core clocks,
+the select also loads rate A in every clock, settled or not. A handshake
+takes at most six core clocks, so by then the select already holds rate A
+and this load changes nothing in the circuit. It exists for four-state
+simulation, in which the select and the chains start unknown and the mux
+would never report that it has settled.
+
 At power-up the select and the enable chains hold any value. The chains
 follow the select within two edges of each source clock, so clk_core
 always starts. Both clk_a and clk_b must run during reset.
@@ -439,10 +460,21 @@ clk_ctl divider
 ~~~~~~~~~~~~~~~
 
 The divider is one flop on clk_core that toggles. The synchronized core
-reset clears it, so clk_ctl and clk_ctl_out stop low during a core reset
-and start in a known phase: the first rising edge of clk_ctl follows the
-second rising edge of clk_core after the core reset's synchronizer
-releases.
+reset, delayed by two core clocks, clears it once the AXI ready and valid
+outputs and ``irq`` are all low. clk_ctl therefore gives one more rising
+edge at which the AXI slave sees the reset and clears these outputs, and
+then stops low, at the latest on the third rising edge of clk_core after
+the core reset's synchronizer asserts. From a random power-up state it
+runs until the outputs are clear. clk_ctl and clk_ctl_out stay low during
+the core reset and start in a known phase: the first rising edge of
+clk_ctl comes with the third rising edge of clk_core after the
+synchronizer releases.
+
+In four-state simulation with core_rst_n low from power-up, the AXI
+outputs stay unknown until that first rising edge, because no known value
+can reach their registers while clk_ctl is held. The divider then stops
+after eight core clocks of reset, and every output is known from the
+restart on.
 
 Resets
 ------
@@ -478,7 +510,13 @@ in reset anyway. fab_rst_n alone clears the observation stages' valid bits.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``smp_ready``, the AXI ready outputs, ``ser_valid`` and ``obs_out_valid``
-are low then.
+are low then. Every AXI output comes straight from a register, so the
+slave drops its ready and valid outputs one clock ahead of its own reset.
+A reset, from core_rst_n or axi_aresetn, reaches the slave at a rising
+edge of clk_ctl. A handshake that completes on that edge is still taken,
+the ready and valid outputs are low from that edge on, and the next edge
+resets the slave, which drops the transfer without a response. The
+interface specification gives the timing that you see at the ports.
 
 Scan
 ----
@@ -497,7 +535,8 @@ Units
 unit                   function
 =====================  ==========================================================
 input_stage            sample port register, gain multiply (two stages),
-                       saturation, LFSR dither, requantization, zero blocks
+                       saturation, LFSR dither, requantization, zero blocks,
+                       radix-4 recoding of ``u``
 dsm_band (NUM_BANDS)   two coefficient tables (``sram_256x64``), coefficient
                        unit (ramp, expander, live and standby derived sets),
                        two-stage update of ``x_b`` and ``z_b``
@@ -514,6 +553,17 @@ clock_reset            clock mux, clk_ctl divider with test bypass, test clock
                        muxes, reset synchronizers and the core hold counter
 obs_pipeline           two clk_fab register stages of 513 bits
 =====================  ==========================================================
+
+Every product with an input takes ``u`` as its radix-4 Booth multiplier
+(five digits) and the stored coefficient as the multiplicand, so each
+product has five partial-product rows. The input stage recodes each ``u``
+once, in the clock that registers it, and gives every band row and every
+sample of the decision unit its own registered copy of the digits. The
+decision unit splits the terms of the decisions of block ``k-2`` into a
+fixed part, ``HS`` summed over the four lags, which the band sum adds one
+clock early, and ``-2 HS`` for each decision of +1, which the base stage
+adds. All these sums are exact, so ``x``, ``z`` and ``Y`` are those of the
+equations above.
 
 SRAMs, clock gates, the clock mux and synchronizers are used only through
 the wrappers ``sram_256x64``, ``sram_64x256``, ``sram_256x128``,

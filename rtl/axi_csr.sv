@@ -5,6 +5,7 @@ module axi_csr #(
 ) (
   input  logic                    clk,
   input  logic                    core_rst,
+  input  logic                    ctl_rst,
   input  logic                    axi_rst,
 
   input  logic                    axi_awvalid,
@@ -25,6 +26,7 @@ module axi_csr #(
   output logic [31:0]             axi_rdata,
   output logic [1:0]              axi_rresp,
   output logic                    irq,
+  output logic                    ports_clear,
 
   output logic                    cfg_run,
   output logic                    cfg_dither,
@@ -95,6 +97,7 @@ module axi_csr #(
   } state_t;
 
   state_t        state;
+  logic          axi_hold;
   logic          awready_reg;
   logic          wready_reg;
   logic          arready_reg;
@@ -124,6 +127,7 @@ module axi_csr #(
   logic          register_write;
 
   logic          ctrl_run;
+  logic          ctrl_dither;
   logic          capture_arm;
   logic [4:0]    irq_status;
   logic [4:0]    irq_enable;
@@ -131,9 +135,16 @@ module axi_csr #(
   logic [15:0]   carrier [NUM_BANDS];
   logic [31:0]   holding;
 
+  // Reset the slave one clock after its ready outputs
+  // A handshake that completes on the clock that first sees the reset is still taken, so the ready outputs,
+  // which come straight from registers, are low on every clock at which the slave is reset.
+  always_ff @(posedge clk) begin
+    axi_hold <= axi_rst;
+  end
+
   // Accept one transfer at a time, reads first
   always_ff @(posedge clk) begin
-    if (axi_rst) begin
+    if (axi_hold) begin
       state       <= IDLE;
       awready_reg <= 1'b0;
       wready_reg  <= 1'b0;
@@ -208,6 +219,12 @@ module axi_csr #(
           state <= IDLE;
         end
       endcase
+
+      if (axi_rst) begin
+        awready_reg <= 1'b0;
+        wready_reg  <= 1'b0;
+        arready_reg <= 1'b0;
+      end
     end
   end
 
@@ -253,7 +270,7 @@ module axi_csr #(
 
   // Request the memory word with a four-phase handshake
   always_ff @(posedge clk) begin
-    if (axi_rst) begin
+    if (axi_hold) begin
       tbl_req  <= '0;
       cap_req  <= 1'b0;
       snap_req <= 1'b0;
@@ -316,7 +333,7 @@ module axi_csr #(
     end else begin
       case (register_index)
         4'd0:  register_read_data = {24'h434401, 8'(NUM_BANDS)};
-        4'd1:  register_read_data = {29'd0, capture_arm, cfg_dither, ctrl_run};
+        4'd1:  register_read_data = {29'd0, capture_arm, ctrl_dither, ctrl_run};
         4'd2:  register_read_data = {26'd0, capture_busy, same_rate, switch_busy, st_ramp_busy, rate, st_running};
         4'd3:  register_read_data = {27'd0, irq_status};
         4'd4:  register_read_data = {27'd0, irq_enable};
@@ -337,7 +354,7 @@ module axi_csr #(
 
   // Respond
   always_ff @(posedge clk) begin
-    if (axi_rst) begin
+    if (axi_rst | axi_hold) begin
       bvalid_reg <= 1'b0;
       rvalid_reg <= 1'b0;
       axi_bresp  <= OKAY;
@@ -369,18 +386,21 @@ module axi_csr #(
       axi_rdata <= memory_read_data;
   end
 
-  // Drive no handshake while the slave is in reset
-  assign axi_awready = awready_reg & ~axi_rst;
-  assign axi_wready  = wready_reg & ~axi_rst;
-  assign axi_arready = arready_reg & ~axi_rst;
-  assign axi_bvalid  = bvalid_reg & ~axi_rst;
-  assign axi_rvalid  = rvalid_reg & ~axi_rst;
+  // Drive the handshakes straight from their registers
+  assign axi_awready = awready_reg;
+  assign axi_wready  = wready_reg;
+  assign axi_arready = arready_reg;
+  assign axi_bvalid  = bvalid_reg;
+  assign axi_rvalid  = rvalid_reg;
+
+  // Report that every handshake output and irq is low
+  assign ports_clear = ~(awready_reg | wready_reg | arready_reg | bvalid_reg | rvalid_reg | irq);
 
   // Write the control registers
   always_ff @(posedge clk) begin
     if (core_rst) begin
       ctrl_run      <= 1'b0;
-      cfg_dither    <= 1'b0;
+      ctrl_dither   <= 1'b0;
       irq_enable    <= 5'd0;
       cfg_gain      <= 16'h8000;
       cfg_r2        <= 16'h3FFC;
@@ -401,8 +421,8 @@ module axi_csr #(
       end else begin
         case (register_index)
           4'd1: begin
-            ctrl_run   <= write_data[0];
-            cfg_dither <= write_data[1];
+            ctrl_run    <= write_data[0];
+            ctrl_dither <= write_data[1];
           end
           4'd4:  irq_enable    <= write_data[4:0];
           4'd5:  cfg_gain      <= write_data[15:0];
@@ -446,6 +466,14 @@ module axi_csr #(
       cfg_run <= ctrl_run;
   end
 
+  // Take DITHER at each start of the loop
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      cfg_dither <= 1'b0;
+    else if (!switch_busy && ctrl_run && !cfg_run)
+      cfg_dither <= ctrl_dither;
+  end
+
   // Arm a capture until it ends
   always_ff @(posedge clk) begin
     if (core_rst)
@@ -458,7 +486,7 @@ module axi_csr #(
 
   // Pulse the commands for one clock
   always_ff @(posedge clk) begin
-    if (axi_rst) begin
+    if (axi_hold) begin
       cmd_retune      <= '0;
       cmd_switch      <= 1'b0;
       cmd_capture_arm <= 1'b0;
@@ -481,6 +509,11 @@ module axi_csr #(
                   | {ev_underrun, ev_ramp_done, ev_capture_done, ev_switch_done, ev_saturation};
   end
 
-  assign irq = |(irq_status & irq_enable);
+  always_ff @(posedge clk) begin
+    if (ctl_rst)
+      irq <= 1'b0;
+    else
+      irq <= |(irq_status & irq_enable);
+  end
 
 endmodule

@@ -1,7 +1,7 @@
 // Canastero-DSM top
 
 module canastero_dsm #(
-  parameter int NUM_BANDS = 2
+  parameter int NUM_BANDS = 1
 ) (
   input  logic         clk_a,
   input  logic         clk_b,
@@ -56,6 +56,8 @@ module canastero_dsm #(
   logic                    clk_ctl;
   logic                    clk_fab_root;
   logic                    core_rst;
+  logic                    ctl_rst;
+  logic                    axi_ports_clear;
   logic                    axi_rst;
   logic                    fab_rst;
   logic                    mux_settled;
@@ -127,22 +129,24 @@ module canastero_dsm #(
 
   // Clocks and resets
   clock_reset u_clock_reset (
-    .clk_a        (clk_a),
-    .clk_b        (clk_b),
-    .clk_fab      (clk_fab),
-    .scan_clk     (scan_clk),
-    .test_mode    (test_mode),
-    .core_rst_n   (core_rst_n),
-    .axi_aresetn  (axi_aresetn),
-    .fab_rst_n    (fab_rst_n),
-    .rate_request (rate),
-    .clk_core     (clk_core),
-    .clk_ctl      (clk_ctl),
-    .clk_fab_root (clk_fab_root),
-    .core_rst     (core_rst),
-    .axi_rst      (axi_rst),
-    .fab_rst      (fab_rst),
-    .mux_settled  (mux_settled)
+    .clk_a           (clk_a),
+    .clk_b           (clk_b),
+    .clk_fab         (clk_fab),
+    .scan_clk        (scan_clk),
+    .test_mode       (test_mode),
+    .core_rst_n      (core_rst_n),
+    .axi_aresetn     (axi_aresetn),
+    .fab_rst_n       (fab_rst_n),
+    .rate_request    (rate),
+    .axi_ports_clear (axi_ports_clear),
+    .clk_core        (clk_core),
+    .clk_ctl         (clk_ctl),
+    .clk_fab_root    (clk_fab_root),
+    .core_rst        (core_rst),
+    .ctl_rst         (ctl_rst),
+    .axi_rst         (axi_rst),
+    .fab_rst         (fab_rst),
+    .mux_settled     (mux_settled)
   );
 
   // Forward the clocks
@@ -156,6 +160,7 @@ module canastero_dsm #(
   ) u_axi (
     .clk             (clk_ctl),
     .core_rst        (core_rst),
+    .ctl_rst         (ctl_rst),
     .axi_rst         (axi_rst),
     .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),
@@ -175,6 +180,7 @@ module canastero_dsm #(
     .axi_rdata       (axi_rdata),
     .axi_rresp       (axi_rresp),
     .irq             (irq),
+    .ports_clear     (axi_ports_clear),
     .cfg_run         (cfg_run),
     .cfg_dither      (cfg_dither),
     .cfg_gain        (cfg_gain),

@@ -10,10 +10,12 @@ module clock_reset (
   input  logic axi_aresetn,
   input  logic fab_rst_n,
   input  logic rate_request,
+  input  logic axi_ports_clear,
   output logic clk_core,
   output logic clk_ctl,
   output logic clk_fab_root,
   output logic core_rst,
+  output logic ctl_rst,
   output logic axi_rst,
   output logic fab_rst,
   output logic mux_settled
@@ -25,6 +27,9 @@ module clock_reset (
   logic reset_active;
   logic select;
   logic settled;
+  logic [7:0] reset_age;
+  logic reset_aged;
+  logic ctl_stop;
   logic ctl_divider;
   logic [3:0] hold_count;
   logic axi_aresetn_sync;
@@ -61,6 +66,13 @@ module clock_reset (
 
   assign reset_active = ~core_rst_n_sync;
 
+  // Count the first eight clocks of a core reset
+  always_ff @(posedge clk_core) begin
+    reset_age <= {reset_age[6:0], reset_active};
+  end
+
+  assign reset_aged = &reset_age;
+
   // Switch between the source clocks
   clock_mux u_clock_mux (
     .clk_a        (clk_a_root),
@@ -68,6 +80,7 @@ module clock_reset (
     .scan_clk     (scan_clk),
     .test_mode    (test_mode),
     .reset_active (reset_active),
+    .reset_aged   (reset_aged),
     .rate_request (rate_request),
     .clk_core     (clk_core),
     .select       (select),
@@ -76,9 +89,14 @@ module clock_reset (
 
   assign mux_settled = settled & (select == rate_request);
 
+  // Stop clk_ctl two clocks into a core reset, once the AXI outputs are low
+  // The AXI outputs are registers on clk_ctl, so clk_ctl runs until they are cleared, also from a random power-up
+  // state. The eight-clock limit stops it in four-state simulation, where the outputs stay unknown until the restart.
+  assign ctl_stop = reset_age[1] & (axi_ports_clear | reset_aged);
+
   // Divide the core clock by two
   always_ff @(posedge clk_core) begin
-    if (reset_active)
+    if (ctl_stop)
       ctl_divider <= 1'b0;
     else
       ctl_divider <= ~ctl_divider;
@@ -94,7 +112,7 @@ module clock_reset (
 
   // Hold the core and the AXI slave for 8 clk_ctl periods
   always_ff @(posedge clk_core) begin
-    if (reset_active)
+    if (reset_age[1])
       hold_count <= 4'd0;
     else if (hold_count != 4'd15)
       hold_count <= hold_count + 4'd1;
@@ -111,7 +129,8 @@ module clock_reset (
     .q   (axi_aresetn_sync)
   );
 
-  assign axi_rst = core_rst | ~axi_aresetn_sync;
+  assign ctl_rst = reset_active | core_rst;
+  assign axi_rst = ctl_rst | ~axi_aresetn_sync;
 
   // Synchronize the observation reset
   sync_2ff u_sync_fab_rst (

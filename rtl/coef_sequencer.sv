@@ -128,13 +128,15 @@ module coef_sequencer #(
   // Ramp state of each band
   logic [NUM_BANDS-1:0] retune_pending;
   logic [NUM_BANDS-1:0] retune_fetching;
+  logic [NUM_BANDS-1:0] retune_waiting;
+  logic                 target_open;
   logic [NUM_BANDS-1:0] ramp_request;
   logic [NUM_BANDS-1:0] ramping;
   logic                 ramp_busy;
   logic                 ramp_done_last;
   logic                 ramp_done;
 
-  assign ramp_busy = |{retune_pending, retune_fetching, ramp_request, ramping};
+  assign ramp_busy = |{retune_pending, retune_fetching, retune_waiting, ramp_request, ramping};
 
   // Count blocks at the port to find the ends of the ramp periods
   logic [9:0] block_count;
@@ -243,7 +245,8 @@ module coef_sequencer #(
           if (stop_now) begin
             accept <= 1'b0;
             loop_state <= LOOP_IDLE;
-          end else if (switch_active && switch_prep_done && switch_stop_req && !switch_stopped) begin
+          end else if (switch_active && switch_prep_done && switch_stop_req && !switch_restart_req
+                       && !switch_stopped) begin
             accept <= 1'b0;
             loop_state <= LOOP_DRAIN;
           end
@@ -344,10 +347,14 @@ module coef_sequencer #(
 
   always_comb begin
     for (int b = 0; b < NUM_BANDS; b++) begin
-      retune_fetch[b] = retune_pending[b] && !retune_fetching[b] && !switch_active
+      retune_fetch[b] = retune_pending[b] && !retune_fetching[b] && !retune_waiting[b] && !switch_active
                         && loop_state == LOOP_RUN && set_state != SET_FETCH && !set_request;
     end
   end
+
+  // Load a fetched target only between expansions and away from a period action
+  // A ramp step expands from the target, so a target that changed during its expansion would corrupt the set.
+  assign target_open = (set_state == SET_IDLE || set_state == SET_READY) && !period_end && period_delay == '0;
 
   // Follow retunes, ramp periods and ramp steps
   logic [NUM_BANDS-1:0] step_bands;
@@ -371,6 +378,7 @@ module coef_sequencer #(
     if (rst || loop_state == LOOP_IDLE || stop_now) begin
       retune_pending <= '0;
       retune_fetching <= '0;
+      retune_waiting <= '0;
       ramp_request <= '0;
       ramping <= '0;
       period_delay <= '0;
@@ -401,6 +409,10 @@ module coef_sequencer #(
         end
         if (fetch_done[b] && retune_fetching[b]) begin
           retune_fetching[b] <= 1'b0;
+          retune_waiting[b] <= 1'b1;
+        end
+        if (retune_waiting[b] && target_open) begin
+          retune_waiting[b] <= 1'b0;
           ramp_request[b] <= 1'b1;
         end
         if (ramp_end[b]) begin
@@ -520,7 +532,7 @@ module coef_sequencer #(
         fetch <= retune_fetch;
       end
       for (int b = 0; b < NUM_BANDS; b++) begin
-        if (fetch_done[b] && (retune_fetching[b] || set_state == SET_FETCH)) begin
+        if ((fetch_done[b] && set_state == SET_FETCH) || (retune_waiting[b] && target_open)) begin
           target_load[b] <= 1'b1;
         end
       end
@@ -537,11 +549,13 @@ module coef_sequencer #(
     if (set_state == SET_IDLE && set_request) begin
       fetch_bank <= set_bank;
       expand_step <= ~set_fetch;
-      expand_r2 <= cfg_r2;
+      if (set_fetch) begin
+        expand_r2 <= cfg_r2;
+      end
       for (int b = 0; b < NUM_BANDS; b++) begin
         fetch_address[b] <= set_bank ? cfg_pos_b[8*b+:8] : cfg_pos_a[8*b+:8];
       end
-    end else if (set_state == SET_IDLE || set_state == SET_READY) begin
+    end else if (set_state == SET_IDLE || set_state == SET_READY || retune_fetch != '0) begin
       fetch_bank <= rate;
       for (int b = 0; b < NUM_BANDS; b++) begin
         fetch_address[b] <= rate ? cfg_pos_b[8*b+:8] : cfg_pos_a[8*b+:8];

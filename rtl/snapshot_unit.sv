@@ -274,8 +274,12 @@ module snapshot_unit #(
 
   assign restore_word = ram_read_data[rate];
 
+  // Clear the history ahead of a restore, so a cold restart loads the zero state
   always_ff @(posedge clk) begin
-    if (restore_capture) begin
+    if (state == CLOCK) begin
+      restore_bands   <= '0;
+      restore_history <= '0;
+    end else if (restore_capture) begin
       for (int b = 0; b < BAND_BITS; b++) begin
         if (b / 256 == int'(restore_index))
           restore_bands[b] <= restore_word[b % 256];
