@@ -1,0 +1,1677 @@
+// System simulations of clocks, resets and rate switches
+
+`timescale 1ns / 1ps
+
+module system_tb;
+  import dsm_reference_pkg::*;
+
+  // Register map
+  localparam logic [15:0] AddrId = 16'h0000;
+  localparam logic [15:0] AddrCtrl = 16'h0004;
+  localparam logic [15:0] AddrStatus = 16'h0008;
+  localparam logic [15:0] AddrIrqStatus = 16'h000C;
+  localparam logic [15:0] AddrIrqEnable = 16'h0010;
+  localparam logic [15:0] AddrGain = 16'h0014;
+  localparam logic [15:0] AddrR2 = 16'h0018;
+  localparam logic [15:0] AddrYlimit = 16'h001C;
+  localparam logic [15:0] AddrSwitch = 16'h0020;
+  localparam logic [15:0] AddrPlan = 16'h0024;
+  localparam logic [15:0] AddrBandEnable = 16'h0028;
+  localparam logic [15:0] AddrSatCount = 16'h002C;
+  localparam logic [15:0] AddrUnderrunCount = 16'h0030;
+  localparam logic [15:0] AddrCapLength = 16'h0034;
+  localparam logic [15:0] AddrCapCount = 16'h0038;
+  localparam logic [15:0] AddrSlotValid = 16'h003C;
+  localparam logic [15:0] AddrCarrier = 16'h0040;
+
+  localparam int StatusRate = 1;
+  localparam int StatusSwitchBusy = 3;
+  localparam int StatusSameRate = 4;
+  localparam int FlagSwitchDone = 1;
+
+  // Clocks and reset lengths of the specification
+  localparam real PeriodA = 0.67817;
+  localparam real PeriodB = 0.81380;
+  localparam real PeriodFab = 1.01725;
+  localparam real PeriodScan = 10.0;
+  localparam int MinPulsePs = 339;
+  localparam real CoreResetMin = 32.0 * PeriodB;
+  localparam int AxiResetCycles = 4;
+  localparam int FabResetCycles = 4;
+  localparam int NumBands = 2;
+
+  // A gap this long in clk_core counts as a stopped clock.
+  // A complete handshake takes at most three edges of each source, about 4.5 ns.
+  localparam real StopLimit = 10.0;
+
+  // Ports
+  logic clk_a = 1'b0;
+  logic clk_b = 1'b0;
+  logic clk_fab = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic axi_aresetn = 1'b0;
+  logic fab_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  wire [31:0] scan_out;
+  wire clk_smp_out;
+  logic smp_valid = 1'b0;
+  wire smp_ready;
+  logic [63:0] smp_data = '0;
+  wire clk_ser_out;
+  wire ser_valid;
+  wire [3:0] ser_data;
+  wire clk_ctl_out;
+  logic axi_awvalid = 1'b0;
+  wire axi_awready;
+  logic [15:0] axi_awaddr = '0;
+  logic [2:0] axi_awprot = '0;
+  logic axi_wvalid = 1'b0;
+  wire axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = 4'hF;
+  wire axi_bvalid;
+  logic axi_bready = 1'b0;
+  wire [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  wire axi_arready;
+  logic [15:0] axi_araddr = '0;
+  logic [2:0] axi_arprot = '0;
+  wire axi_rvalid;
+  logic axi_rready = 1'b0;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  wire irq;
+  logic obs_in_valid = 1'b0;
+  logic [511:0] obs_in_data = '0;
+  wire obs_out_valid;
+  wire [511:0] obs_out_data;
+
+  canastero_dsm #(
+    .NUM_BANDS (NumBands)
+  ) dut (
+    .clk_a         (clk_a),
+    .clk_b         (clk_b),
+    .clk_fab       (clk_fab),
+    .scan_clk      (scan_clk),
+    .core_rst_n    (core_rst_n),
+    .axi_aresetn   (axi_aresetn),
+    .fab_rst_n     (fab_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .clk_smp_out   (clk_smp_out),
+    .smp_valid     (smp_valid),
+    .smp_ready     (smp_ready),
+    .smp_data      (smp_data),
+    .clk_ser_out   (clk_ser_out),
+    .ser_valid     (ser_valid),
+    .ser_data      (ser_data),
+    .clk_ctl_out   (clk_ctl_out),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awprot    (axi_awprot),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_arprot    (axi_arprot),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .irq           (irq),
+    .obs_in_valid  (obs_in_valid),
+    .obs_in_data   (obs_in_data),
+    .obs_out_valid (obs_out_valid),
+    .obs_out_data  (obs_out_data)
+  );
+
+  // Run settings
+  string test_name = "clock_mux";
+  string break_check = "";
+  int seed = 1;
+  int trials = 0;
+  real watchdog_ns = 200000.0;
+  real core_reset_length = CoreResetMin;
+  int error_count = 0;
+  bit [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+
+  // Report a failed check and stop after many
+  function automatic void fail(string check, string message);
+    error_count++;
+    $display("FAIL %0.3f ns %s [%s]: %s", $realtime, test_name, check, message);
+    if (error_count >= 30) begin
+      $display("SIM FAIL %s: %0d errors, the run stops", test_name, error_count);
+      $fatal(1, "too many errors");
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic bit broken(string check);
+    return break_check == check;
+  endfunction
+
+  function automatic bit [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic real random_real(real limit);
+    return limit * real'(random_word() % 100000) / 100000.0;
+  endfunction
+
+  function automatic int plusarg_seed();
+    int value;
+    if (!$value$plusargs("seed=%d", value)) value = 1;
+    return value;
+  endfunction
+
+  // Source clocks with a random start phase
+  // A phase step is made by lengthening one low phase, so the sources themselves never give a short pulse.
+  real step_a = 0.0;
+  real step_b = 0.0;
+
+  initial begin : source_a
+    real edge_time;
+    edge_time = 0.001 * ((plusarg_seed() * 7919) % 678);
+    forever begin
+      #(edge_time - $realtime);
+      clk_a = 1'b1;
+      edge_time += PeriodA / 2.0;
+      #(edge_time - $realtime);
+      clk_a = 1'b0;
+      edge_time += PeriodA / 2.0 + step_a;
+      step_a = 0.0;
+    end
+  end
+
+  initial begin : source_b
+    real edge_time;
+    edge_time = 0.001 * ((plusarg_seed() * 104729) % 813);
+    forever begin
+      #(edge_time - $realtime);
+      clk_b = 1'b1;
+      edge_time += PeriodB / 2.0;
+      #(edge_time - $realtime);
+      clk_b = 1'b0;
+      edge_time += PeriodB / 2.0 + step_b;
+      step_b = 0.0;
+    end
+  end
+
+  initial begin : source_fab
+    real edge_time;
+    edge_time = 0.001 * ((plusarg_seed() * 31) % 1017);
+    forever begin
+      #(edge_time - $realtime);
+      clk_fab = ~clk_fab;
+      edge_time += PeriodFab / 2.0;
+    end
+  end
+
+  always #(PeriodScan / 2.0) scan_clk = ~scan_clk;
+
+  // Wake the AXI tasks while clk_ctl_out is stopped
+  logic axi_timeout = 1'b0;
+  always #5.0 axi_timeout = ~axi_timeout;
+
+  // Pulse widths of the forwarded clocks
+  bit clock_check = 1'b0;
+  realtime smp_change = 0.0;
+  realtime ser_change = 0.0;
+  realtime ctl_change = 0.0;
+  logic smp_previous = 1'bx;
+  logic ser_previous = 1'bx;
+  logic ctl_previous = 1'bx;
+  int shortest_high_ps = 1000000;
+  int shortest_low_ps = 1000000;
+  int shortest_ctl_ps = 1000000;
+  realtime longest_gap = 0.0;
+  longint core_edges = 0;
+  longint ser_edges = 0;
+  longint ctl_edges = 0;
+
+  function automatic int width_ps(realtime from_time);
+    return $rtoi(($realtime - from_time) * 1000.0 + 0.5);
+  endfunction
+
+  bit clock_seen_unknown = 1'b0;
+
+  always @(clk_smp_out) begin : core_pulses
+    int width;
+    width = width_ps(smp_change);
+    if ($isunknown(clk_smp_out)) clock_seen_unknown = 1'b1;
+    if (clock_check) begin
+      if ($isunknown(clk_smp_out)) begin
+        fail("clock_x", "clk_smp_out (clk_core) is unknown");
+      end else if (!$isunknown(smp_previous)) begin
+        if (smp_previous === 1'b1 && width < shortest_high_ps) shortest_high_ps = width;
+        if (smp_previous === 1'b0 && width < shortest_low_ps) shortest_low_ps = width;
+        if (width < MinPulsePs) begin
+          fail("pulse", $sformatf("clk_core %s phase of %0d ps, shorter than clk_a's high phase (%0d ps)",
+                                  smp_previous ? "high" : "low", width, MinPulsePs));
+        end
+      end
+    end
+    if ($realtime - smp_change > longest_gap && clock_check) longest_gap = $realtime - smp_change;
+    smp_change = $realtime;
+    smp_previous = clk_smp_out;
+  end
+
+  always @(clk_ser_out) begin : serializer_pulses
+    int width;
+    width = width_ps(ser_change);
+    if (clock_check) begin
+      if ($isunknown(clk_ser_out)) begin
+        fail("clock_x", "clk_ser_out is unknown");
+      end else if (!$isunknown(ser_previous) && width < MinPulsePs) begin
+        fail("pulse", $sformatf("clk_ser_out phase of %0d ps, shorter than clk_a's high phase", width));
+      end
+    end
+    ser_change = $realtime;
+    ser_previous = clk_ser_out;
+  end
+
+  always @(clk_ctl_out) begin : control_pulses
+    int width;
+    width = width_ps(ctl_change);
+    if (clock_check) begin
+      if ($isunknown(clk_ctl_out)) begin
+        fail("clock_x", "clk_ctl_out is unknown");
+      end else if (!$isunknown(ctl_previous)) begin
+        if (width < shortest_ctl_ps) shortest_ctl_ps = width;
+        if (width < MinPulsePs) begin
+          fail("pulse", $sformatf("clk_ctl_out phase of %0d ps, shorter than clk_a's high phase", width));
+        end
+      end
+    end
+    ctl_change = $realtime;
+    ctl_previous = clk_ctl_out;
+  end
+
+  always @(posedge clk_smp_out) core_edges++;
+  always @(posedge clk_ser_out) ser_edges++;
+  always @(posedge clk_ctl_out) ctl_edges++;
+
+  // Detect a stopped clk_core
+  always #0.5 begin : core_stop
+    if (clock_check && $realtime - smp_change > StopLimit) begin
+      fail("stop", $sformatf("clk_core has not changed for %0.3f ns", $realtime - smp_change));
+      smp_change = $realtime;
+    end
+  end
+
+  // Control outputs that must be known after reset
+  function automatic bit outputs_known();
+    return !$isunknown({smp_ready, ser_valid, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid,
+                        irq, obs_out_valid, clk_ctl_out, clk_smp_out, clk_ser_out});
+  endfunction
+
+  function automatic string outputs_text();
+    return $sformatf("smp_ready %b ser_valid %b awready %b wready %b arready %b bvalid %b rvalid %b irq %b obs_out_valid %b clk_ctl_out %b clk_smp_out %b clk_ser_out %b",
+                     smp_ready, ser_valid, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, irq,
+                     obs_out_valid, clk_ctl_out, clk_smp_out, clk_ser_out);
+  endfunction
+
+  // Check the outputs over a window of time, sampled every 50 ps
+  task automatic check_known(input real window, input string what);
+    realtime stop;
+    stop = $realtime + window;
+    while ($realtime < stop) begin
+      if (!outputs_known()) begin
+        fail("unknown", $sformatf("%s: %s", what, outputs_text()));
+        return;
+      end
+      #0.05;
+    end
+  endtask
+
+  // Reset windows seen at the ports
+  realtime core_fall = -1000.0;
+  realtime core_rise = -1000.0;
+  longint ctl_edges_at_core_rise = 0;
+  bit core_in_reset = 1'b0;
+  longint ctl_edges_at_axi_fall = 0;
+  bit axi_in_reset = 1'b0;
+
+  // Core reset: the block takes it after its synchronizer and one register, by the fifth core clock
+  longint core_edges_at_fall = 0;
+
+  function automatic bit core_reset_acting();
+    return core_in_reset && core_edges - core_edges_at_fall >= 5;
+  endfunction
+
+  // Ports that must be quiet in core reset, each reported once a reset
+  bit [3:0] reset_ports_reported = '0;
+
+  always @(negedge clk_smp_out) begin : core_reset_ports
+    if (core_reset_acting()) begin
+      if (smp_ready !== broken("reset_ports") && !reset_ports_reported[0]) begin
+        fail("reset_ports", $sformatf("smp_ready is %b in core reset", smp_ready));
+        reset_ports_reported[0] = 1'b1;
+      end
+      if (ser_valid !== 1'b0 && !reset_ports_reported[1]) begin
+        fail("reset_ports", $sformatf("ser_valid is %b in core reset", ser_valid));
+        reset_ports_reported[1] = 1'b1;
+      end
+      if (clk_ctl_out !== 1'b0 && !reset_ports_reported[2]) begin
+        fail("reset_ports", $sformatf("clk_ctl_out is %b, not stopped low, in core reset", clk_ctl_out));
+        reset_ports_reported[2] = 1'b1;
+      end
+      if ((axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) && !reset_ports_reported[3]) begin
+        fail("reset_ports", $sformatf("AXI ready outputs in core reset: awready %b wready %b arready %b, %0d core clocks after core_rst_n fell",
+                                      axi_awready, axi_wready, axi_arready, core_edges - core_edges_at_fall));
+        reset_ports_reported[3] = 1'b1;
+      end
+    end
+  end
+
+  // AXI outputs as the next rising edge of clk_ctl_out sees them
+  // Sample them a little after the core clock's falling edge while clk_ctl_out is low, so that the
+  // inputs driven at that edge have settled and no register has moved yet.
+  logic pre_awready;
+  logic pre_wready;
+  logic pre_bvalid;
+  logic [1:0] pre_bresp;
+  logic pre_arready;
+  logic pre_rvalid;
+  logic [31:0] pre_rdata;
+  logic [1:0] pre_rresp;
+
+  always @(negedge clk_smp_out) begin : axi_sampler
+    #0.01;
+    if (clk_ctl_out === 1'b0) begin
+      pre_awready = axi_awready;
+      pre_wready = axi_wready;
+      pre_bvalid = axi_bvalid;
+      pre_bresp = axi_bresp;
+      pre_arready = axi_arready;
+      pre_rvalid = axi_rvalid;
+      pre_rdata = axi_rdata;
+      pre_rresp = axi_rresp;
+    end
+  end
+
+  // Transfers at the AXI port
+  int reads_open = 0;
+  int writes_open = 0;
+  int hold_edges = 8;
+  bit address_taken = 1'b0;
+  bit data_taken = 1'b0;
+  realtime write_taken_time = 0.0;
+  realtime read_taken_time = 0.0;
+  bit read_response_seen = 1'b0;
+  logic [31:0] read_response_data;
+  logic [1:0] read_response_code;
+  bit write_response_seen = 1'b0;
+  logic [1:0] write_response_code;
+
+  always @(posedge clk_ctl_out) begin : axi_monitor
+    bit in_hold;
+    bit in_axi_reset;
+    in_hold = core_reset_acting() || (ctl_edges - ctl_edges_at_core_rise <= longint'(broken("hold") ? hold_edges + 4 : hold_edges)
+                                && core_rise > core_fall);
+    in_axi_reset = axi_in_reset && ctl_edges - ctl_edges_at_axi_fall > 3;
+    if (axi_arvalid === 1'b1 && pre_arready === 1'b1) begin
+      if (in_hold) fail("reset_accept", "a read address was accepted while the core reset holds the slave");
+      if (in_axi_reset) fail("reset_accept", "a read address was accepted in AXI reset");
+      reads_open++;
+      read_taken_time = $realtime;
+    end
+    if (axi_awvalid === 1'b1 && pre_awready === 1'b1) begin
+      if (in_hold) fail("reset_accept", "a write address was accepted while the core reset holds the slave");
+      if (in_axi_reset) fail("reset_accept", "a write address was accepted in AXI reset");
+      address_taken = 1'b1;
+    end
+    if (axi_wvalid === 1'b1 && pre_wready === 1'b1) begin
+      if (in_hold) fail("reset_accept", "write data was accepted while the core reset holds the slave");
+      if (in_axi_reset) fail("reset_accept", "write data was accepted in AXI reset");
+      data_taken = 1'b1;
+    end
+    if (address_taken && data_taken) begin
+      writes_open++;
+      write_taken_time = $realtime;
+      address_taken = 1'b0;
+      data_taken = 1'b0;
+    end
+    if (broken("stray")) reads_open = 0;
+    if (pre_rvalid === 1'b1 && axi_rready === 1'b1) begin
+      if (reads_open == 0) fail("stray_response", "read data with no read open");
+      else reads_open--;
+      read_response_seen = 1'b1;
+      read_response_data = pre_rdata;
+      read_response_code = pre_rresp;
+    end
+    if (pre_bvalid === 1'b1 && axi_bready === 1'b1) begin
+      if (writes_open == 0) fail("stray_response", "a write response with no write open");
+      else writes_open--;
+      write_response_seen = 1'b1;
+      write_response_code = pre_bresp;
+    end
+  end
+
+  // Drop the transfers that a reset of the slave ends
+  function automatic void drop_open_transfers();
+    reads_open = 0;
+    writes_open = 0;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+  endfunction
+
+  // Wait for the middle of a low phase of clk_ctl_out, where the bench drives the AXI inputs
+  task automatic ctl_point();
+    do @(negedge clk_smp_out); while (clk_ctl_out !== 1'b0);
+  endtask
+
+  // Wait for a rising edge of clk_ctl_out, or a wake-up while it is stopped
+  // Return 1 ps after the edge, so that the monitor and the block see the inputs of the edge.
+  task automatic ctl_edge(output bit is_edge);
+    longint edges_before;
+    edges_before = ctl_edges;
+    @(posedge clk_ctl_out or posedge axi_timeout);
+    #0.001;
+    is_edge = (ctl_edges != edges_before);
+  endtask
+
+  // AXI master
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input bit wait_response,
+                           output logic [1:0] response);
+    realtime start;
+    longint opened;
+    response = 2'bxx;
+    start = $realtime;
+    ctl_point();
+    write_response_seen = 1'b0;
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_bready = 1'b1;
+    opened = writes_open;
+    while (axi_awvalid || axi_wvalid) begin
+      bit is_edge;
+      ctl_edge(is_edge);
+      if (is_edge && pre_awready === 1'b1) axi_awvalid = 1'b0;
+      if (is_edge && pre_wready === 1'b1) axi_wvalid = 1'b0;
+      if ($realtime - start > 1000.0) begin
+        fail("axi", $sformatf("write to %h was not accepted", address));
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        return;
+      end
+    end
+    if (!wait_response) return;
+    while (!write_response_seen) begin
+      ctl_point();
+      if ($realtime - start > 1000.0) begin
+        fail("axi", $sformatf("write to %h got no response", address));
+        return;
+      end
+    end
+    response = write_response_code;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    realtime start;
+    data = 'x;
+    response = 2'bxx;
+    start = $realtime;
+    ctl_point();
+    read_response_seen = 1'b0;
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    axi_rready = 1'b1;
+    while (axi_arvalid) begin
+      bit is_edge;
+      ctl_edge(is_edge);
+      if (is_edge && pre_arready === 1'b1) axi_arvalid = 1'b0;
+      if ($realtime - start > 1000.0) begin
+        fail("axi", $sformatf("read of %h was not accepted", address));
+        axi_arvalid = 1'b0;
+        return;
+      end
+    end
+    while (!read_response_seen) begin
+      ctl_point();
+      if ($realtime - start > 1000.0) begin
+        fail("axi", $sformatf("read of %h got no data", address));
+        return;
+      end
+    end
+    data = read_response_data;
+    response = read_response_code;
+  endtask
+
+  // Register access
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, 1'b1, response);
+    if (response !== (broken("axi") ? 2'b10 : 2'b00)) fail("axi", $sformatf("write of %h to %h: response %b", data, address, response));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== 2'b00) fail("axi", $sformatf("read of %h: response %b", address, response));
+  endtask
+
+  task automatic reg_check(input logic [15:0] address, input logic [31:0] expected, input string check,
+                           input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail(check, $sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  task automatic reg_check_bit(input logic [15:0] address, input int position, input bit expected,
+                               input string check, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data[position] !== expected) fail(check, $sformatf("%s reads %b, expected %b", name, data[position], expected));
+  endtask
+
+  // Register mirror
+  bit [15:0] reg_gain;
+  bit [15:0] reg_r2;
+  bit [23:0] reg_ylimit;
+  bit [7:0] reg_plan;
+  bit [4:0] reg_irq_enable;
+  bit [MaxBands-1:0] reg_band_enable;
+  bit [15:0] reg_carrier[MaxBands];
+  bit [2:0] reg_ctrl;
+  bit [63:0] table_word[NumBands][2][256];
+  int rate = 0;
+
+  function automatic void reset_mirror();
+    reg_gain = 16'h8000;
+    reg_r2 = 16'h3FFC;
+    reg_ylimit = 24'h08_0000;
+    reg_plan = 8'h00;
+    reg_irq_enable = 5'h00;
+    reg_band_enable = '0;
+    for (int b = 0; b < NumBands; b++) reg_band_enable[b] = 1'b1;
+    for (int b = 0; b < MaxBands; b++) reg_carrier[b] = 16'h0000;
+    reg_ctrl = 3'b000;
+    rate = 0;
+  endfunction
+
+  // Check every register against its reset value
+  task automatic check_reset_values(input string what);
+    string check;
+    check = "reset_values";
+    reg_check(AddrId, {24'h434401, 8'(NumBands)}, check, {what, ": ID"});
+    reg_check(AddrCtrl, 32'h0, check, {what, ": CTRL"});
+    reg_check(AddrStatus, 32'h0, check, {what, ": STATUS"});
+    reg_check(AddrIrqStatus, 32'h0, check, {what, ": IRQ_STATUS"});
+    reg_check(AddrIrqEnable, 32'h0, check, {what, ": IRQ_ENABLE"});
+    reg_check(AddrGain, 32'h8000, check, {what, ": GAIN"});
+    reg_check(AddrR2, 32'h3FFC, check, {what, ": R2"});
+    reg_check(AddrYlimit, 32'h8_0000, check, {what, ": YLIMIT"});
+    reg_check(AddrSwitch, 32'h0, check, {what, ": SWITCH"});
+    reg_check(AddrPlan, 32'h0, check, {what, ": PLAN"});
+    reg_check(AddrBandEnable, 32'(2 ** NumBands - 1), check, {what, ": BAND_EN"});
+    reg_check(AddrSatCount, 32'h0, check, {what, ": SAT_COUNT"});
+    reg_check(AddrUnderrunCount, 32'h0, check, {what, ": UNDERRUN_COUNT"});
+    reg_check(AddrCapLength, 32'h3FF, check, {what, ": CAP_LENGTH"});
+    reg_check(AddrCapCount, 32'h0, check, {what, ": CAP_COUNT"});
+    reg_check(AddrSlotValid, 32'h0, check, {what, ": SLOT_VALID"});
+    for (int b = 0; b < NumBands; b++) begin
+      reg_check(16'(AddrCarrier + 4 * b), 32'h0, check, $sformatf("%s: CARRIER[%0d]", what, b));
+    end
+  endtask
+
+  // Check the registers that software wrote
+  task automatic check_control_registers(input string what);
+    string check;
+    check = "control_values";
+    reg_check(AddrGain, {16'h0, reg_gain ^ 16'(broken("control"))}, check, {what, ": GAIN"});
+    reg_check(AddrR2, {16'h0, reg_r2}, check, {what, ": R2"});
+    reg_check(AddrYlimit, {8'h0, reg_ylimit}, check, {what, ": YLIMIT"});
+    reg_check(AddrPlan, {24'h0, reg_plan}, check, {what, ": PLAN"});
+    reg_check(AddrIrqEnable, {27'h0, reg_irq_enable}, check, {what, ": IRQ_ENABLE"});
+    for (int b = 0; b < NumBands; b++) begin
+      reg_check(16'(AddrCarrier + 4 * b), {16'h0, reg_carrier[b]}, check, $sformatf("%s: CARRIER[%0d]", what, b));
+    end
+  endtask
+
+  // Core clock period over 12 rising edges
+  task automatic check_core_rate(input int expected_rate, input string check, input string what);
+    realtime first;
+    real period;
+    real expected;
+    @(posedge clk_smp_out);
+    first = $realtime;
+    repeat (12) @(posedge clk_smp_out);
+    period = ($realtime - first) / 12.0;
+    expected = (expected_rate != 0) != broken("rate") ? PeriodB : PeriodA;
+    if (period < expected * 0.99 || period > expected * 1.01) begin
+      fail(check, $sformatf("%s: clk_core period %0.4f ns, expected %0.4f ns (rate %s)", what, period, expected,
+                            expected_rate ? "B" : "A"));
+    end
+  endtask
+
+  // Coefficient words
+  function automatic bit [15:0] coefficient_address(int band, int bank, int word, int half);
+    return 16'(32'h2000 + 32'h1000 * band + 32'h800 * bank + 8 * word + 4 * half);
+  endfunction
+
+  function automatic int to_q14(real value);
+    return $rtoi($floor(value * 16384.0 + 0.5));
+  endfunction
+
+  // Resonators 4 MHz either side of a carrier at 600 MHz + 6 MHz per position
+  function automatic bit [63:0] carrier_word(int position, int word_rate);
+    real sample_hz;
+    real carrier_hz;
+    real radius;
+    int c1;
+    int c2;
+    int g;
+    sample_hz = (word_rate == 0) ? 4.0 * 1474.56e6 : 4.0 * 1228.80e6;
+    carrier_hz = 600.0e6 + 6.0e6 * position;
+    radius = $sqrt(16380.0 / 16384.0);
+    c1 = to_q14(2.0 * radius * $cos(2.0 * 3.14159265358979 * (carrier_hz - 4.0e6) / sample_hz));
+    c2 = to_q14(2.0 * radius * $cos(2.0 * 3.14159265358979 * (carrier_hz + 4.0e6) / sample_hz));
+    g = to_q14(0.025);
+    return {16'(g), 16'(g), 16'(c2), 16'(c1)};
+  endfunction
+
+  task automatic coefficient_write(input int band, input int bank, input int word, input bit [63:0] value);
+    reg_write(coefficient_address(band, bank, word, 0), value[31:0]);
+    reg_write(coefficient_address(band, bank, word, 1), value[63:32]);
+    table_word[band][bank][word] = value;
+  endtask
+
+  task automatic coefficient_read(input int band, input int bank, input int word, output bit [63:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(coefficient_address(band, bank, word, 0), low);
+    reg_read(coefficient_address(band, bank, word, 1), high);
+    value = {high, low};
+  endtask
+
+  // Carrier plans
+  int plan_a[NumBands] = '{30, 85};
+  int plan_b[NumBands] = '{25, 70};
+
+  task automatic load_tables();
+    for (int b = 0; b < NumBands; b++) begin
+      coefficient_write(b, 0, plan_a[b], carrier_word(plan_a[b], 0));
+      coefficient_write(b, 1, plan_b[b], carrier_word(plan_b[b], 1));
+    end
+  endtask
+
+  task automatic write_carriers();
+    for (int b = 0; b < NumBands; b++) begin
+      reg_write(16'(AddrCarrier + 4 * b), {16'h0, 8'(plan_b[b]), 8'(plan_a[b])});
+      reg_carrier[b] = {8'(plan_b[b]), 8'(plan_a[b])};
+    end
+  endtask
+
+  task automatic write_plan(input int at_a, input int at_b);
+    reg_write(AddrPlan, 32'(at_b << 4 | at_a));
+    reg_plan = 8'(at_b << 4 | at_a);
+  endtask
+
+  // Sustained workload: a tone on each carrier, a block in every clock
+  bit source_on = 1'b0;
+  longint source_index = 0;
+
+  function automatic bit [63:0] source_block(longint block_index);
+    bit [63:0] data;
+    for (int lane = 0; lane < 4; lane++) begin
+      real value;
+      real n;
+      int code;
+      n = real'(4 * block_index + lane);
+      value = 0.0;
+      for (int b = 0; b < NumBands; b++) begin
+        value += $sin(2.0 * 3.14159265358979 * (600.0e6 + 6.0e6 * plan_a[b]) / (4.0 * 1474.56e6) * n + 0.7 * b);
+      end
+      code = $rtoi($floor(0.4 * 32767.0 * value / NumBands + 0.5));
+      data[16 * lane +: 16] = 16'(code);
+    end
+    return data;
+  endfunction
+
+  // Loop tracking for the reference model
+  typedef enum int {
+    LoopIdle,
+    LoopStarting,
+    LoopRunning,
+    LoopSwitching,
+    LoopStopping,
+    LoopReset
+  } loop_phase_t;
+
+  dsm_reference model;
+  loop_phase_t loop_phase = LoopIdle;
+  bit model_check = 1'b0;
+  bit switch_stopped = 1'b0;
+  bit switch_applied = 1'b0;
+  int switch_target = 0;
+  int switch_old_plan = 0;
+  int switch_new_plan = 0;
+  bit switch_expect_resume = 1'b0;
+  bit first_after_switch = 1'b0;
+  bit [3:0] expected_word[$];
+  bit expected_first[$];
+  longint words_checked = 0;
+  longint blocks_taken = 0;
+  longint last_valid_edge = -1;
+  int gap_limit = 64;
+  int worst_gap = 0;
+  int switches_checked = 0;
+
+  function automatic void model_words(output bit [63:0] words[MaxBands], input int word_rate);
+    for (int b = 0; b < MaxBands; b++) begin
+      if (b < NumBands) words[b] = table_word[b][word_rate][reg_carrier[b][8 * word_rate +: 8]];
+      else words[b] = '0;
+    end
+  endfunction
+
+  // Save, reconfigure and restore the model as the block does
+  function automatic void apply_switch();
+    bit [63:0] words[MaxBands];
+    bit resumed;
+    model.save(rate, switch_old_plan);
+    model_words(words, switch_target);
+    model.configure(reg_gain, model.dither, reg_band_enable, reg_r2, words);
+    resumed = model.restore(switch_target, switch_new_plan);
+    if (resumed != (switch_expect_resume ^ broken("bench"))) begin
+      fail("bench", $sformatf("the model %s, the bench expected otherwise", resumed ? "resumes" : "starts cold"));
+    end
+    note($sformatf("loop restarts at rate %s, %s", switch_target ? "B" : "A", resumed ? "resumed from the slot" : "cold"));
+    rate = switch_target;
+    switch_applied = 1'b1;
+  endfunction
+
+  // Sample port: drive at the falling edge, the block is taken at the next rising edge
+  always @(negedge clk_smp_out) begin : sample_port
+    bit [3:0] word;
+    smp_valid = source_on;
+    smp_data = source_on ? source_block(source_index) : {random_word(), random_word()};
+    if (model_check) begin
+      case (loop_phase)
+        LoopStarting: begin
+          if (smp_ready === 1'b1) loop_phase = LoopRunning;
+        end
+        LoopRunning: begin
+          if (smp_ready !== 1'b1 || (broken("loop") && blocks_taken == 50)) fail("loop", "smp_ready fell while the loop runs");
+        end
+        LoopSwitching: begin
+          if (smp_ready !== 1'b1) begin
+            switch_stopped = 1'b1;
+          end else if (switch_stopped && !switch_applied) begin
+            apply_switch();
+            first_after_switch = 1'b1;
+            loop_phase = LoopRunning;
+          end
+        end
+        LoopStopping: begin
+          if (smp_ready !== 1'b1) loop_phase = LoopIdle;
+        end
+        default: begin
+        end
+      endcase
+      if (smp_ready === 1'b1 && loop_phase inside {LoopRunning, LoopSwitching, LoopStopping}) begin
+        word = model.process_block(smp_valid, smp_data);
+        expected_word.push_back(word);
+        expected_first.push_back(first_after_switch);
+        first_after_switch = 1'b0;
+        blocks_taken++;
+        if (smp_valid) source_index++;
+      end
+    end
+  end
+
+  // Serializer port: every valid word against the model, in order
+  always @(negedge clk_ser_out) begin : serializer_port
+    if (model_check) begin
+      if ($isunknown(ser_valid)) fail("unknown", "ser_valid is unknown");
+      if (ser_valid === 1'b1) begin
+        if (expected_word.size() == 0) begin
+          fail("model", $sformatf("ser_data %b with no block in the loop", ser_data));
+        end else begin
+          bit [3:0] word;
+          bit first;
+          word = expected_word.pop_front();
+          first = expected_first.pop_front();
+          if (broken("model") && words_checked == 300) word = ~word;
+          if (ser_data !== word) begin
+            fail("model", $sformatf("word %0d: ser_data %b, model %b", words_checked, ser_data, word));
+          end
+          if (first && last_valid_edge >= 0) begin
+            int gap;
+            gap = int'(ser_edges - last_valid_edge);
+            note($sformatf("valid output again %0d core clocks after the last word at the old rate", gap));
+            if (gap > worst_gap) worst_gap = gap;
+            if (gap > gap_limit) fail("gap", $sformatf("switch gap of %0d core clocks, limit %0d", gap, gap_limit));
+            switches_checked++;
+          end
+          words_checked++;
+        end
+        last_valid_edge = ser_edges;
+      end
+    end
+  end
+
+  // Observation bus: the output after rising edge e of clk_fab is the word taken at edge e-1
+  // Around a reset, with F and R the edges before fab_rst_n falls and rises, the output may still carry
+  // its word after edges F+1 and F+2, must be low from edge F+3 through edge R+3, and carries the word
+  // taken at edge R+3 after edge R+4.
+  bit obs_on = 1'b0;
+  bit obs_check = 1'b0;
+  bit obs_valid_history[4];
+  logic [511:0] obs_data_history[4];
+  longint obs_words = 0;
+  longint fab_edges = 0;
+  longint fab_fall_edge = -100;
+  longint fab_rise_edge = -100;
+
+  always @(posedge clk_fab) fab_edges++;
+
+  always @(negedge clk_fab) begin : observation_port
+    longint e;
+    bit quiet;
+    bit loose;
+    bit word_valid;
+    logic [511:0] word_data;
+    e = fab_edges;
+    word_valid = obs_valid_history[(e + 3) % 4];
+    word_data = obs_data_history[(e + 3) % 4];
+    quiet = e >= fab_fall_edge + 3 && (fab_rst_n === 1'b0 || e <= fab_rise_edge + (broken("obs") ? 6 : 3));
+    loose = e >= fab_fall_edge + 1 && e <= fab_fall_edge + 2;
+    if (obs_check) begin
+      if ($isunknown(obs_out_valid)) fail("unknown", "obs_out_valid is unknown");
+      if (quiet && obs_out_valid !== 1'b0) begin
+        fail("obs", $sformatf("obs_out_valid is high after clk_fab edge %0d, in or right after fab_rst_n (edges %0d to %0d)",
+                              e, fab_fall_edge, fab_rise_edge));
+      end else if (!quiet && !loose && obs_out_valid !== word_valid) begin
+        fail("obs", $sformatf("obs_out_valid %b after clk_fab edge %0d, expected %b", obs_out_valid, e, word_valid));
+      end
+      if (obs_out_valid === 1'b1 && !quiet) begin
+        if (!word_valid) fail("obs", "obs_out_valid for an invalid input word");
+        else if (obs_out_data !== word_data) fail("obs", "obs_out_data is not the word taken two edges before");
+        else obs_words++;
+      end
+    end
+
+    // Drive the word for edge e+1
+    obs_in_valid = obs_on && random_below(4) != 0;
+    for (int i = 0; i < 16; i++) obs_in_data[32 * i +: 32] = random_word();
+    obs_valid_history[(e + 1) % 4] = obs_in_valid;
+    obs_data_history[(e + 1) % 4] = obs_in_data;
+  end
+
+  // Loop control
+  task automatic start_loop();
+    bit [63:0] words[MaxBands];
+    expected_word.delete();
+    expected_first.delete();
+    model_words(words, rate);
+    model.start(reg_gain, 1'b1, reg_band_enable, reg_r2, words);
+    source_on = 1'b1;
+    model_check = 1'b1;
+    loop_phase = LoopStarting;
+    reg_write(AddrCtrl, 32'h3);
+    reg_ctrl = 3'b011;
+    while (loop_phase == LoopStarting) begin
+      ctl_point();
+      if ($realtime - write_taken_time > 3000.0) begin
+        fail("loop", "smp_ready did not rise after CTRL.RUN");
+        return;
+      end
+    end
+  endtask
+
+  task automatic stop_loop();
+    loop_phase = LoopStopping;
+    reg_write(AddrCtrl, 32'h2);
+    reg_ctrl = 3'b010;
+    while (loop_phase != LoopIdle) begin
+      ctl_point();
+      if ($realtime - write_taken_time > 400.0) begin
+        fail("loop", "smp_ready did not fall after CTRL.RUN was cleared");
+        return;
+      end
+    end
+    // Drop the blocks in flight: ser_valid falls with smp_ready at the next block
+    repeat (16) @(negedge clk_smp_out);
+    if (expected_word.size() > 10) fail("model", $sformatf("%0d words never came out", expected_word.size()));
+    expected_word.delete();
+    expected_first.delete();
+  endtask
+
+  task automatic wait_blocks(input longint count);
+    longint target;
+    target = blocks_taken + count;
+    while (blocks_taken < target) @(negedge clk_smp_out);
+  endtask
+
+  // Start a rate switch and follow it in the model
+  task automatic start_switch(input int target, input bit expect_resume, input bit wait_response = 1'b1);
+    logic [1:0] response;
+    switch_target = target;
+    switch_old_plan = reg_plan[4 * rate +: 4];
+    switch_new_plan = reg_plan[4 * target +: 4];
+    switch_expect_resume = expect_resume;
+    switch_stopped = 1'b0;
+    switch_applied = 1'b0;
+    if (loop_phase == LoopRunning) loop_phase = LoopSwitching;
+    note($sformatf("switch to rate %s", target ? "B" : "A"));
+    if (wait_response) reg_write(AddrSwitch, 32'(target));
+    else axi_write(AddrSwitch, 32'(target), 1'b0, response);
+  endtask
+
+  task automatic wait_switch(input real limit, input string what);
+    logic [31:0] status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      reg_read(AddrStatus, status);
+      if (status[StatusSwitchBusy] === 1'b0 && (loop_phase != LoopSwitching)) break;
+      if ($realtime - start > limit) begin
+        fail("switch", $sformatf("%s: the switch did not end within %0.0f ns", what, limit));
+        return;
+      end
+    end
+    if (loop_phase == LoopIdle || !model_check) rate = switch_target;
+    if (status[StatusRate] !== (1'(rate) ^ broken("switch"))) begin
+      fail("switch", $sformatf("%s: STATUS.RATE %b, expected %b", what, status[StatusRate], 1'(rate) ^ broken("switch")));
+    end
+  endtask
+
+  // Snapshot memory against the model's slot
+  task automatic check_slot(input int slot_rate, input int plan, input string what);
+    bit [1023:0] vector;
+    logic [31:0] data;
+    for (int word = 0; word < 4; word++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        reg_read(16'(32'hC000 + 32'h800 * slot_rate + 32 * (4 * plan + word) + 4 * lane), data);
+        vector[256 * word + 32 * lane +: 32] = data;
+      end
+    end
+    if (broken("slot")) vector[900] = ~vector[900];
+    if (vector !== model.slot_data[slot_rate][plan]) begin
+      for (int w = 0; w < 32; w++) begin
+        if (vector[32 * w +: 32] !== model.slot_data[slot_rate][plan][32 * w +: 32]) begin
+          fail("slot", $sformatf("%s: snapshot rate %0d plan %0d bits %0d+: %h, model %h", what, slot_rate, plan,
+                                 32 * w, vector[32 * w +: 32], model.slot_data[slot_rate][plan][32 * w +: 32]));
+        end
+      end
+    end else begin
+      note($sformatf("%s: snapshot rate %s plan %0d equals the model's", what, slot_rate ? "B" : "A", plan));
+    end
+  endtask
+
+  // Resets at the ports
+  task automatic assert_core_reset();
+    core_rst_n = 1'b0;
+    core_fall = $realtime;
+    core_edges_at_fall = core_edges;
+    core_in_reset = 1'b1;
+    reset_ports_reported = '0;
+  endtask
+
+  task automatic release_core_reset();
+    core_rst_n = 1'b1;
+    core_rise = $realtime;
+    core_in_reset = 1'b0;
+    ctl_edges_at_core_rise = ctl_edges;
+    drop_open_transfers();
+  endtask
+
+  task automatic assert_axi_reset();
+    axi_aresetn = 1'b0;
+    axi_in_reset = 1'b1;
+    ctl_edges_at_axi_fall = ctl_edges;
+  endtask
+
+  task automatic release_axi_reset();
+    axi_aresetn = 1'b1;
+    axi_in_reset = 1'b0;
+    drop_open_transfers();
+  endtask
+
+  // Hold core_rst_n low for its length, with the loop model stopped
+  task automatic core_reset_pulse(input real length);
+    note($sformatf("core reset for %0.3f ns", length));
+    model_check = 1'b0;
+    loop_phase = LoopReset;
+    source_on = 1'b0;
+    assert_core_reset();
+    #(length);
+    release_core_reset();
+    reset_mirror();
+    model.clear_slots();
+    expected_word.delete();
+    expected_first.delete();
+    loop_phase = LoopIdle;
+  endtask
+
+  // Read ID in the first clk_ctl cycle after a core reset: accepted only when the hold ends
+  task automatic access_after_core_reset(input string what);
+    realtime start;
+    longint edge_at_release;
+    start = $realtime;
+    edge_at_release = ctl_edges;
+    read_response_seen = 1'b0;
+    axi_arvalid = 1'b1;
+    axi_araddr = AddrId;
+    axi_rready = 1'b1;
+    while (axi_arvalid) begin
+      bit is_edge;
+      ctl_edge(is_edge);
+      if (is_edge && pre_arready === 1'b1) axi_arvalid = 1'b0;
+      if ($realtime - start > 200.0) begin
+        fail("after_reset", $sformatf("%s: no read was accepted after the core reset", what));
+        axi_arvalid = 1'b0;
+        return;
+      end
+    end
+    if (ctl_edges - edge_at_release > 16) begin
+      fail("after_reset", $sformatf("%s: the first read was accepted at clk_ctl edge %0d after the reset", what,
+                                     ctl_edges - edge_at_release));
+    end
+    if (what == "power-up") begin
+      note($sformatf("the read waiting from the end of the reset was accepted at clk_ctl edge %0d after it",
+                     ctl_edges - edge_at_release));
+    end
+    while (!read_response_seen) begin
+      ctl_point();
+      if ($realtime - start > 300.0) begin
+        fail("after_reset", $sformatf("%s: the first read got no data", what));
+        return;
+      end
+    end
+    if (read_response_code !== 2'b00 || read_response_data !== ({24'h434401, 8'(NumBands)} ^ 32'(broken("after_reset")))) begin
+      fail("after_reset", $sformatf("%s: ID reads %h with response %b", what, read_response_data, read_response_code));
+    end
+  endtask
+
+  // Power-up: every reset together at its minimum length
+  task automatic power_up();
+    clock_check = 1'b0;
+    core_rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    fab_rst_n = 1'b0;
+    core_fall = 0.0;
+    core_in_reset = 1'b1;
+    axi_in_reset = 1'b1;
+    fab_fall_edge = 0;
+
+    // Judge the clock once the enable chains have had a few edges of each source to settle
+    // A four-state run judges it only after the reset, since X is expected before.
+    fork
+      begin
+        #(10.0);
+        if (!clock_seen_unknown) clock_check = 1'b1;
+      end
+    join_none
+    #(core_reset_length);
+    release_core_reset();
+    release_axi_reset();
+    fab_rst_n = 1'b1;
+    fab_rise_edge = fab_edges;
+    reset_mirror();
+  endtask
+
+  // Bring the block up from power-up and enable the checks
+  task automatic bring_up();
+    power_up();
+
+    // Read in the first cycle after the reset, and check the outputs once the core hold has ended
+    fork
+      access_after_core_reset("power-up");
+      begin
+        if (!outputs_known()) #(20.0 * PeriodB);
+        check_known(50.0, "after the power-up reset");
+        if (!outputs_known()) begin
+          fail("unknown", "control outputs stay unknown after reset, the run stops");
+          finish_run();
+        end
+      end
+    join
+    clock_check = 1'b1;
+    model = new(NumBands);
+    obs_check = 1'b1;
+  endtask
+
+  // 1. Clock mux: a core reset at every offset of a switch in progress
+  task automatic run_clock_mux();
+    realtime switch_length;
+    real step;
+    int offsets;
+    int tested;
+    tested = 0;
+    check_reset_values("power-up");
+    check_core_rate(0, "rate", "after power-up");
+
+    // Drive test_mode unknown for a moment, which must show on the forwarded clocks
+    if (broken("clock_x")) begin
+      test_mode = 1'bx;
+      #2.0;
+      test_mode = 1'b0;
+    end
+
+    // Measure an undisturbed switch each way
+    switch_length = 0.0;
+    for (int target = 1; target >= 0; target--) begin
+      realtime taken;
+      reg_write(AddrIrqEnable, 32'h1 << FlagSwitchDone);
+      start_switch(target, 1'b0);
+      taken = write_taken_time;
+      while (irq !== 1'b1 && $realtime - taken < 200.0) #0.01;
+      if (irq !== 1'b1) fail("switch", "no SWITCH_DONE interrupt");
+      note($sformatf("switch to rate %s takes %0.3f ns from the write to its interrupt", target ? "B" : "A",
+                     $realtime - taken));
+      if ($realtime - taken > switch_length) switch_length = $realtime - taken;
+      reg_write(AddrIrqStatus, 32'h1 << FlagSwitchDone);
+      wait_switch(200.0, "undisturbed switch");
+      check_core_rate(target, "rate", "after an undisturbed switch");
+    end
+
+    // Sweep the reset over the switch and a little beyond, in steps of a quarter clk_b period
+    step = PeriodB / 4.0;
+    offsets = $rtoi((switch_length + 4.0) / step) + 1;
+    if (trials > 0 && trials < offsets) offsets = trials;
+    note($sformatf("%0d reset offsets in each direction, %0.3f ns apart", offsets, step));
+    for (int i = 0; i < offsets; i++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        real offset;
+        int target;
+        target = 1 - direction;
+        if (direction == 1) begin
+          start_switch(1, 1'b0);
+          wait_switch(200.0, "switch before a B to A trial");
+        end
+        step_a = random_real(PeriodA);
+        step_b = random_real(PeriodB);
+        repeat (2) @(negedge clk_smp_out);
+        offset = step * i + random_real(step);
+        fork
+          start_switch(target, 1'b0, 1'b0);
+          begin
+            wait (axi_awvalid === 1'b1 || axi_wvalid === 1'b1);
+            wait (axi_awvalid === 1'b0 && axi_wvalid === 1'b0);
+            #(offset);
+            core_reset_pulse(core_reset_length);
+          end
+        join
+        access_after_core_reset($sformatf("reset %0.3f ns into a switch to rate %s", offset, target ? "B" : "A"));
+        check_known(2.0, "after a reset inside a switch");
+        reg_check(AddrStatus, 32'h0, "reset_values", "STATUS after a reset inside a switch");
+        check_core_rate(0, "rate", $sformatf("reset %0.3f ns into a switch to rate %s", offset, target ? "B" : "A"));
+        tested++;
+      end
+    end
+
+    // Resets at rate B from settled, at random phases
+    for (int i = 0; i < 8; i++) begin
+      start_switch(1, 1'b0);
+      wait_switch(200.0, "switch to rate B");
+      step_b = random_real(PeriodB);
+      repeat (3 + random_below(5)) @(negedge clk_smp_out);
+      #(random_real(PeriodB));
+      core_reset_pulse(core_reset_length);
+      access_after_core_reset("reset at rate B");
+      check_known(2.0, "after a reset at rate B");
+      check_core_rate(0, "rate", "after a reset at rate B");
+      tested++;
+    end
+
+    // The same with the loop running: the clock changes after the loop stops and saves, so step the
+    // reset one core clock at a time from the fall of smp_ready through the restart, and take a few
+    // random points of the preparation before it
+    load_tables();
+    for (int i = 0; i < (trials > 0 ? trials + 2 : 44); i++) begin
+      int stop_offset;
+      stop_offset = i - 4;
+      write_carriers();
+      write_plan(1, 2);
+      start_loop();
+      wait_blocks(20);
+      fork
+        start_switch(1, 1'b0, 1'b0);
+        begin
+          wait (axi_awvalid === 1'b1 || axi_wvalid === 1'b1);
+          wait (axi_awvalid === 1'b0 && axi_wvalid === 1'b0);
+          if (stop_offset < 0) begin
+            #(random_real(400.0));
+          end else begin
+            wait (smp_ready !== 1'b1);
+            repeat (stop_offset) @(posedge clk_smp_out);
+            #(random_real(PeriodA));
+          end
+          core_reset_pulse(core_reset_length);
+        end
+      join
+      access_after_core_reset("reset inside a switch with the loop running");
+      check_known(2.0, "after a reset inside a switch with the loop running");
+      check_core_rate(0, "rate", stop_offset < 0 ? "reset in the preparation of a switch"
+                                                 : $sformatf("reset %0d core clocks after smp_ready fell for a switch", stop_offset));
+      tested++;
+    end
+
+    note($sformatf("%0d resets inside or after switches; narrowest clk_core high phase %0d ps, low phase %0d ps, clk_ctl_out phase %0d ps, longest pause %0.3f ns",
+                   tested, shortest_high_ps, shortest_low_ps, shortest_ctl_ps, longest_gap));
+  endtask
+
+  // 2. Rate switch under the sustained workload
+  task automatic run_switch();
+    logic [31:0] data;
+    logic [31:0] fill;
+    check_reset_values("power-up");
+
+    // Show the contents of the rate B slot that the first switch must not restore
+    fill = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      reg_read(16'(32'hC000 + 32'h800 + 32 * 4 * 2 + 4 * lane), data);
+      fill |= data;
+    end
+    note($sformatf("rate B slot 2 holds %s before any save", fill != 0 ? "nonzero data" : "zeros in its first word"));
+    load_tables();
+    write_carriers();
+    write_plan(5, 2);
+    gap_limit = broken("gap") ? 4 : 64;
+
+    note("switch to the running rate while idle");
+    reg_write(AddrSwitch, 32'h0);
+    repeat (10) ctl_point();
+    reg_check_bit(AddrStatus, StatusSameRate, broken("same_rate") ? 1'b0 : 1'b1, "same_rate", "STATUS.SAME_RATE while idle");
+    reg_check_bit(AddrStatus, StatusSwitchBusy, 1'b0, "same_rate", "STATUS.SWITCH_BUSY after a switch to the same rate");
+
+    start_loop();
+    wait_blocks(100);
+
+    note("switch to the running rate under the workload");
+    reg_write(AddrIrqEnable, 32'h1 << FlagSwitchDone);
+    reg_irq_enable = 5'h1 << FlagSwitchDone;
+    reg_write(AddrSwitch, 32'h0);
+    repeat (10) ctl_point();
+    reg_check_bit(AddrStatus, StatusSameRate, 1'b1, "same_rate", "STATUS.SAME_RATE while running");
+    reg_check_bit(AddrIrqStatus, FlagSwitchDone, 1'b0, "same_rate", "IRQ_STATUS.SWITCH_DONE after a switch to the same rate");
+    if (irq !== 1'b0) fail("same_rate", "irq after a switch to the same rate");
+    check_core_rate(0, "same_rate", "after a switch to the same rate");
+    wait_blocks(60);
+
+    note("A to B, first entry at rate B: the slot is not valid and the loop starts cold");
+    start_switch(1, 1'b0);
+    reg_check_bit(AddrStatus, StatusSameRate, 1'b0, "same_rate", "STATUS.SAME_RATE after a switch to the other rate");
+    wait_switch(3000.0, "A to B");
+    reg_check(AddrSlotValid, 32'h1 << 5, "slot", "SLOT_VALID after A to B");
+    reg_check_bit(AddrIrqStatus, FlagSwitchDone, 1'b1, "switch", "IRQ_STATUS.SWITCH_DONE after A to B");
+    reg_write(AddrIrqStatus, 32'h1 << FlagSwitchDone);
+    check_core_rate(1, "rate", "after A to B");
+    wait_blocks(120);
+    check_slot(0, 5, "after A to B");
+
+    note("B to A, resume at rate A");
+    start_switch(0, 1'b1);
+    wait_switch(3000.0, "B to A");
+    reg_check(AddrSlotValid, 32'h1 << 5 | 32'h1 << (16 + 2), "slot", "SLOT_VALID after B to A");
+    check_core_rate(0, "rate", "after B to A");
+    wait_blocks(120);
+    check_slot(1, 2, "after B to A");
+
+    note("A to B again, resume at rate B");
+    start_switch(1, 1'b1);
+    wait_switch(3000.0, "A to B again");
+    check_core_rate(1, "rate", "after A to B again");
+    wait_blocks(120);
+    check_slot(0, 5, "after A to B again");
+
+    note("B to A again, resume at rate A");
+    start_switch(0, 1'b1);
+    wait_switch(3000.0, "B to A again");
+    wait_blocks(120);
+    if (switches_checked < 4) fail("gap", $sformatf("only %0d of 4 switches gave output to check", switches_checked));
+
+    // Core reset at each clock from the end of the old rate's output through the save
+    for (int offset = 0; offset < (trials > 0 ? trials : 20); offset++) begin
+      note($sformatf("core reset %0d core clocks after the loop stops for a switch", offset));
+      start_switch(1, 1'b0);
+      while (!switch_stopped) @(negedge clk_smp_out);
+      repeat (offset) @(negedge clk_smp_out);
+      #(random_real(PeriodA));
+      core_reset_pulse(core_reset_length);
+      access_after_core_reset("core reset during a save");
+      reg_check(AddrSlotValid, 32'h0, "slot", "SLOT_VALID after a core reset during a save");
+      reg_check(AddrStatus, 32'h0, "reset_values", "STATUS after a core reset during a save");
+      check_core_rate(0, "rate", "after a core reset during a save");
+      write_carriers();
+      write_plan(5, 2);
+      start_loop();
+      wait_blocks(20);
+    end
+
+    note("after the resets every slot is invalid: A to B starts cold, B to A resumes the slot that it saved");
+    start_switch(1, 1'b0);
+    wait_switch(3000.0, "A to B after the resets");
+    wait_blocks(60);
+    start_switch(0, 1'b1);
+    wait_switch(3000.0, "B to A after the resets");
+    wait_blocks(60);
+    stop_loop();
+    note($sformatf("%0d switches with output checked, longest gap %0d core clocks, %0d words equal the model; narrowest clk_core high %0d ps, low %0d ps",
+                   switches_checked, worst_gap, words_checked, shortest_high_ps, shortest_low_ps));
+  endtask
+
+  // 3. Resets at their minimum length
+  typedef enum int {
+    ResetCore,
+    ResetAxi,
+    ResetFab,
+    ResetAll
+  } reset_kind_t;
+
+  function automatic string kind_name(reset_kind_t kind);
+    case (kind)
+      ResetCore: return "core_rst_n";
+      ResetAxi: return "axi_aresetn";
+      ResetFab: return "fab_rst_n";
+      default: return "all resets";
+    endcase
+  endfunction
+
+  // Apply one kind of reset at its minimum length, starting now
+  task automatic apply_reset(input reset_kind_t kind);
+    if (kind == ResetCore || kind == ResetAll) begin
+      model_check = 1'b0;
+      loop_phase = LoopReset;
+      source_on = 1'b0;
+      assert_core_reset();
+    end
+    if (kind == ResetAxi || kind == ResetAll) assert_axi_reset();
+    if (kind == ResetFab || kind == ResetAll) begin
+      fab_rst_n = 1'b0;
+      fab_fall_edge = fab_edges;
+    end
+    fork
+      if (kind == ResetCore || kind == ResetAll) begin
+        #(core_reset_length);
+        release_core_reset();
+      end
+      if (kind == ResetAxi || kind == ResetAll) begin
+        int counted;
+        counted = 0;
+        // Count one edge more than the length, since the reset falls at any point of a clk_ctl period
+        while (counted < AxiResetCycles + 1) begin
+          bit is_edge;
+          ctl_edge(is_edge);
+          if (is_edge) counted++;
+        end
+        @(negedge clk_smp_out);
+        release_axi_reset();
+      end
+      if (kind == ResetFab || kind == ResetAll) begin
+        #(FabResetCycles * PeriodFab + 0.01);
+        fab_rst_n = 1'b1;
+        fab_rise_edge = fab_edges;
+      end
+    join
+    if (kind == ResetCore || kind == ResetAll) begin
+      reset_mirror();
+      model.clear_slots();
+      expected_word.delete();
+      expected_first.delete();
+      loop_phase = LoopIdle;
+    end
+  endtask
+
+  int first_cycle_reads = 0;
+  int first_cycle_taken = 0;
+
+  // One reset trial in mid-traffic: a transfer between clocks is open, the reset falls at an offset
+  // in core clocks from the transfer's address, and an access waits in the first cycle of the reset
+  task automatic reset_trial(input reset_kind_t kind, input int offset, input int transfer);
+    bit [63:0] old_word;
+    bit [63:0] after;
+    bit [63:0] written;
+    logic [31:0] snapshot_old;
+    logic [15:0] snapshot_address;
+    int band;
+    int word;
+    string what;
+    logic [1:0] response;
+    band = random_below(NumBands);
+    word = 128 + random_below(64);
+    old_word = table_word[band][0][word];
+    written = {random_word(), random_word()};
+    snapshot_address = 16'(32'hC000 + 32'h800 * random_below(2) + 32 * random_below(64) + 4 * random_below(8));
+    what = $sformatf("%s %0d core clocks into a %s", kind_name(kind), offset,
+                     transfer == 0 ? "coefficient read" : transfer == 1 ? "snapshot read" : "coefficient write");
+    if (transfer == 1) reg_read(snapshot_address, snapshot_old);
+
+    // Open the transfer and the reset
+    fork
+      begin
+        if (transfer == 2) begin
+          reg_write(coefficient_address(band, 0, word, 0), written[31:0]);
+          axi_write(coefficient_address(band, 0, word, 1), written[63:32], 1'b0, response);
+        end else begin
+          ctl_point();
+          axi_arvalid = 1'b1;
+          axi_araddr = transfer == 1 ? snapshot_address : coefficient_address(band, 0, word, offset % 2);
+          axi_rready = 1'b1;
+          do @(posedge clk_ctl_out); while (pre_arready !== 1'b1);
+          #0.001;
+          axi_arvalid = 1'b0;
+        end
+      end
+      begin
+        wait (axi_arvalid === 1'b1 || (axi_awvalid === 1'b1 && axi_awaddr[2] === 1'b1));
+        wait (axi_arvalid === 1'b0 && axi_awvalid === 1'b0 && axi_wvalid === 1'b0);
+        repeat (offset) @(posedge clk_smp_out);
+        #(random_real(0.3));
+      end
+    join
+
+    // Present a read in the first clk_ctl cycle of the reset
+    // A master in reset withdraws its request, so the read is withdrawn after one edge unless the reset
+    // leaves the AXI side alone.
+    fork
+      apply_reset(kind);
+      if (kind == ResetFab) begin
+        logic [31:0] data;
+        while (reads_open != 0 || writes_open != 0) ctl_point();
+        axi_read(AddrGain, data, response);
+        if (response !== 2'b00 || data !== {16'h0, reg_gain}) begin
+          fail("after_reset", $sformatf("%s: GAIN read in the reset reads %h, response %b", what, data, response));
+        end
+      end else begin
+        @(negedge clk_smp_out);
+        if (!axi_arvalid && reads_open == 0) begin
+          axi_arvalid = 1'b1;
+          axi_araddr = AddrGain;
+          axi_rready = 1'b1;
+          first_cycle_reads++;
+          @(posedge clk_ctl_out or posedge axi_timeout);
+          #0.001;
+          if (reads_open != 0) first_cycle_taken++;
+          axi_arvalid = 1'b0;
+        end
+      end
+    join
+    axi_rready = 1'b1;
+
+    // Access in the first cycle after the reset
+    if (kind == ResetCore || kind == ResetAll) begin
+      access_after_core_reset(what);
+      check_known(2.0, {"after ", what});
+      check_reset_values(what);
+    end else if (kind == ResetAxi) begin
+      logic [31:0] data;
+      axi_read(AddrGain, data, response);
+      if (response !== 2'b00 || data !== {16'h0, reg_gain}) begin
+        fail("after_reset", $sformatf("%s: GAIN in the first access after the reset reads %h, response %b", what,
+                                       data, response));
+      end
+      check_control_registers(what);
+    end else begin
+      logic [31:0] data;
+      axi_read(AddrGain, data, response);
+      if (response !== 2'b00 || data !== {16'h0, reg_gain}) begin
+        fail("after_reset", $sformatf("%s: GAIN after the reset reads %h, response %b", what, data, response));
+      end
+      repeat (8) @(negedge clk_fab);
+    end
+
+    // The snapshot word is unchanged
+    if (transfer == 1) begin
+      logic [31:0] snapshot_new;
+      reg_read(snapshot_address, snapshot_new);
+      if (snapshot_new !== snapshot_old) begin
+        fail("memory", $sformatf("%s: snapshot word at %h reads %h, before the reset %h", what, snapshot_address,
+                                 snapshot_new, snapshot_old));
+      end
+    end
+
+    // The coefficient word holds the old or the new value, never a mix
+    coefficient_read(band, 0, word, after);
+    if (broken("memory")) after = ~after;
+    if (transfer == 2) begin
+      if (after !== written && after !== old_word) begin
+        fail("memory", $sformatf("%s: table word %h, neither the old %h nor the new %h", what, after, old_word, written));
+      end
+      table_word[band][0][word] = after;
+    end else if (after !== old_word) begin
+      fail("memory", $sformatf("%s: table word %h, expected %h", what, after, old_word));
+    end
+
+    // Restart the loop after a core reset
+    if (kind == ResetCore || kind == ResetAll) begin
+      write_carriers();
+      start_loop();
+      wait_blocks(12);
+    end else begin
+      wait_blocks(8);
+      if (loop_phase != LoopRunning) fail("loop", $sformatf("%s disturbed the loop", what));
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    int offsets;
+    check_reset_values("power-up");
+    offsets = (trials > 0) ? trials : 14;
+
+    // Fill the tables at the words that the trials use
+    load_tables();
+    for (int b = 0; b < NumBands; b++) begin
+      for (int w = 128; w < 192; w++) coefficient_write(b, 0, w, {random_word(), random_word()});
+    end
+    reg_write(AddrGain, 32'h7000);
+    reg_gain = 16'h7000;
+    write_carriers();
+    obs_on = 1'b1;
+    start_loop();
+    wait_blocks(30);
+
+    // Measure each transfer from its address to its response, so that the offsets span it
+    for (int transfer = 0; transfer < 3; transfer++) begin
+      longint first;
+      logic [1:0] response;
+      ctl_point();
+      first = core_edges;
+      if (transfer == 0) axi_read(coefficient_address(0, 0, 130, 0), data, response);
+      else if (transfer == 1) axi_read(16'hC000, data, response);
+      else axi_write(coefficient_address(0, 0, 130, 0), data, 1'b1, response);
+      note($sformatf("a %s takes %0d core clocks from its address to its response",
+                     transfer == 0 ? "coefficient read" : transfer == 1 ? "snapshot read" : "coefficient write",
+                     core_edges - first));
+      if (trials == 0 && core_edges - first + 4 > offsets) offsets = int'(core_edges - first) + 4;
+    end
+
+    // Each reset alone, then all together, in each cycle of a transfer between clocks
+    for (int kind = 0; kind < 4; kind++) begin
+      note($sformatf("%s at the minimum length, %0d offsets", kind_name(reset_kind_t'(kind)), offsets));
+      for (int offset = 0; offset < offsets; offset++) begin
+        reset_trial(reset_kind_t'(kind), offset, offset % 3);
+        if (kind != ResetCore && kind != ResetAll) begin
+          reg_write(AddrGain, 32'h7000 ^ offset);
+          reg_gain = 16'(32'h7000 ^ offset);
+        end
+      end
+    end
+
+    if (obs_words == 0) fail("obs", "no observation word was checked");
+    stop_loop();
+    note($sformatf("%0d words equal the model, %0d observation words checked", words_checked, obs_words));
+    note($sformatf("%0d reads presented in the first cycle of a core or AXI reset, %0d of them taken before the reset acted",
+                   first_cycle_reads, first_cycle_taken));
+  endtask
+
+  // Four-state power-up: every control output known after the reset
+  task automatic run_powerup();
+    check_reset_values("power-up");
+    check_core_rate(0, "rate", "after power-up");
+    note("start the loop and check the outputs over 40 core clocks");
+    load_tables();
+    write_carriers();
+    start_loop();
+    check_known(40.0 * PeriodA, "with the loop running");
+    wait_blocks(20);
+    stop_loop();
+  endtask
+
+  // End the run with one line
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("SIM PASS %s seed %0d", test_name, seed);
+      $finish;
+    end else begin
+      $display("SIM FAIL %s seed %0d: %0d errors", test_name, seed, error_count);
+      $fatal(1, "the run failed");
+    end
+  endfunction
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("break=%s", break_check));
+    void'($value$plusargs("trials=%d", trials));
+    void'($value$plusargs("core_reset_ns=%f", core_reset_length));
+    seed = plusarg_seed();
+    random_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    note($sformatf("seed %0d, core reset %0.3f ns%s", seed, core_reset_length,
+                   break_check != "" ? {", broken check ", break_check} : ""));
+    bring_up();
+    case (test_name)
+      "clock_mux": run_clock_mux();
+      "switch": run_switch();
+      "resets": run_resets();
+      "powerup": run_powerup();
+      default: fail("bench", $sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin : watchdog
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    fail("watchdog", $sformatf("the run did not end within %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+endmodule
