@@ -57,5 +57,11 @@ create_clock -name clk_fab -period 1017.25 [get_ports clk_fab]
 set_clock_uncertainty -setup 30 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks clk_fab]
 
+# Propagate every clock once the tree is built
+# A clock that is created again is ideal, so the reading after the tree needs this line.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 source $constraints_dir/common.tcl
 source $constraints_dir/functional.tcl

@@ -28,6 +28,12 @@ create_generated_clock -name clk_ser_out -source $core_source_pin -master_clock 
 set_clock_uncertainty -setup 30 [get_clocks {clk_ctl_out clk_smp_out clk_ser_out}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_ctl_out clk_smp_out clk_ser_out}]
 
+# Propagate every clock once the tree is built
+# A clock that is created again is ideal, so the reading after the tree needs this line.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 source $constraints_dir/common.tcl
 
 # Every data port on scan_clk, 30% outside
