@@ -1,0 +1,56 @@
+# Own sign-off checks
+
+CHECKS_OUT := build/scripts
+TREE_DEF ?= $(FLOW_OUT)/$(DESIGN).cts.def
+TREE_SPEF ?= none
+TREE_MODES ?= rate_a rate_b
+MIX_DEF ?= $(FLOW_OUT)/$(DESIGN).place.def
+SCAN_NETLIST ?= $(FLOW_OUT)/handoff/$(DESIGN).v
+SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
+
+CHECKS := check-clock-tree check-cell-mix check-latency check-scan-shift
+
+.PHONY: checks $(CHECKS) check-scripts-fail
+
+# Run every own check, and fail on a miss that signoff/pending does not list
+checks: $(CHECKS)
+
+# Skew, insertion and port register arrivals after the clock tree
+check-clock-tree:
+	for mode in $(TREE_MODES); do
+	  status=0
+	  CHECK_MODE=$$mode CHECK_DEF=$(TREE_DEF) CHECK_SPEF=$(TREE_SPEF) CHECK_OUT=$(CHECKS_OUT)/clock_tree \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/check_clock_tree.tcl || status=$$?
+	  if [ $$status -ne 0 ]; then
+	    scripts/listed_miss.sh clock_tree $$status
+	  fi
+	done
+
+# Utilization and SLVT share of the placed cells
+check-cell-mix:
+	status=0
+	openroad -no_splash -threads 4 -exit -python scripts/check_cell_mix.py $(MIX_DEF) || status=$$?
+	if [ $$status -ne 0 ]; then
+	  scripts/listed_miss.sh cell_mix $$status
+	fi
+
+# Latency from sample to output and around the decision loop
+check-latency:
+	status=0
+	python3 scripts/check_latency.py --out $(CHECKS_OUT)/latency $(RTL_FILES) || status=$$?
+	if [ $$status -ne 0 ]; then
+	  scripts/listed_miss.sh latency $$status
+	fi
+
+# Shift through every scan chain of the stitched netlist
+check-scan-shift:
+	status=0
+	python3 scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(CHECKS_OUT)/scan_shift || status=$$?
+	if [ $$status -ne 0 ]; then
+	  scripts/listed_miss.sh scan_shift $$status
+	fi
+
+# See each check fail on a bad input
+check-scripts-fail:
+	tests/scripts/run_failing_inputs.sh

@@ -1,0 +1,115 @@
+#!/usr/bin/env bash
+# Own checks on bad inputs
+set -euo pipefail
+
+work=${CHECK_FAIL_OUT:-build/scripts/failing}
+placed_def=${MIX_DEF:-build/flow/canastero_dsm.place.def}
+tree_def=${TREE_DEF:-build/flow/canastero_dsm.cts.def}
+scan_netlist=${SCAN_NETLIST:-build/flow/handoff/canastero_dsm.v}
+scan_chains=${SCAN_CHAINS:-build/flow/scan_chains.txt}
+passed=0
+failed=0
+skipped=0
+mkdir -p "$work"
+
+# Run a check and expect a status and a line of its output
+expect() {
+  local name=$1 status=$2 line=$3 log="$work/$1.log" actual=0
+  shift 3
+  echo "case $name: running"
+  "$@" > "$log" 2>&1 || actual=$?
+  if [ "$actual" -eq "$status" ] && grep -q -- "$line" "$log"; then
+    echo "case $name: passed (status $actual, '$line')"
+    passed=$((passed + 1))
+  else
+    echo "case $name: failed (status $actual, wanted $status and '$line'; see $log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# Say which cases lack their input
+skip() {
+  echo "case $1: not run, $2"
+  skipped=$((skipped + 1))
+}
+
+# Cell mix: a cut layout, one with every LVT cell turned to SLVT, and one with no SLVT cell
+cell_mix="openroad -no_splash -threads 1 -exit -python scripts/check_cell_mix.py"
+if [ -f "$placed_def" ]; then
+  head -c $(( $(stat -c %s "$placed_def") / 2 )) "$placed_def" > "$work/cut.def"
+  expect cell_mix_cut 2 "check_cell_mix: FAIL cannot run" $cell_mix "$work/cut.def"
+  sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^(    - \S+ [A-Za-z0-9]+_ASAP7_75t)_L /\1_SL /' "$placed_def" > "$work/slvt.def"
+  expect cell_mix_slvt 1 "check_cell_mix: FAIL SLVT share" $cell_mix "$work/slvt.def"
+  sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^(    - \S+ [A-Za-z0-9]+_ASAP7_75t)_SL /\1_L /' "$placed_def" > "$work/lvt.def"
+  expect cell_mix_lvt 0 "check_cell_mix: PASS SLVT share 0.0%" $cell_mix "$work/lvt.def"
+else
+  skip cell_mix "no placed layout at $placed_def"
+fi
+
+# Clock tree: a missing layout, and a placed layout without a tree
+tree="openroad -no_init -no_splash -threads 1 -exit scripts/check_clock_tree.tcl"
+expect clock_tree_missing 2 "check_clock_tree: FAIL cannot run" \
+  env CHECK_MODE=rate_a CHECK_DEF="$work/none.def" CHECK_OUT="$work/clock_tree" $tree
+if [ -f "$placed_def" ]; then
+  expect clock_tree_none 2 "has no clock tree" \
+    env CHECK_MODE=rate_a CHECK_DEF="$placed_def" CHECK_OUT="$work/clock_tree" $tree
+else
+  skip clock_tree_none "no placed layout at $placed_def"
+fi
+
+# Clock tree: a layout whose serializer registers take the clock ahead of the tree
+if [ -f "$tree_def" ]; then
+  python3 tests/scripts/early_clock.py "$tree_def" "$work/early_clock.def"
+  expect clock_tree_early 1 "FAIL port registers serializer" \
+    env CHECK_MODE=rate_a CHECK_DEF="$work/early_clock.def" CHECK_OUT="$work/clock_tree" $tree
+else
+  skip clock_tree_early "no layout with a clock tree at $tree_def"
+fi
+
+# Latency: six more output registers, and a loop net that does not exist
+rm -rf "$work/rtl"
+cp -r rtl "$work/rtl"
+python3 - "$work/rtl/output_packer.sv" <<'PATCH'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+text = text.replace("  // Register each block's decisions", "  logic [5:0][3:0] delayed;\n\n"
+                    "  always_ff @(posedge clk) begin\n    delayed <= {delayed[4:0], decision};\n  end\n\n"
+                    "  // Register each block's decisions")
+text = text.replace("ser_data <= decision;", "ser_data <= delayed[5];")
+open(path, "w").write(text)
+PATCH
+expect latency_long 1 "check_latency: FAIL sample to output 15" \
+  python3 scripts/check_latency.py --out "$work/latency_long" "$work"/rtl/*.sv
+expect latency_no_loop 2 "check_latency: FAIL cannot run" \
+  python3 scripts/check_latency.py --out "$work/latency_no_loop" --decision 'u_core\.no_such_net' rtl/*.sv
+
+# Scan shift: a chain list that leaves out the last flop of chain 0
+if [ -f "$scan_netlist" ] && [ -f "$scan_chains" ]; then
+  python3 - "$scan_chains" "$work/short_chains.txt" <<'PATCH'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+flops = [number for number, line in enumerate(lines) if line.split()[:1] == ["0"] and " SDF" in line]
+last = flops[-1]
+out = []
+for number, line in enumerate(lines):
+    words = line.split()
+    if number == last:
+        continue
+    if words[:2] == ["chain", "0"]:
+        words[4] = str(int(words[4]) - 1)
+        line = " ".join(words)
+    out.append(line)
+open(sys.argv[2], "w").write("\n".join(out) + "\n")
+PATCH
+  expect scan_short 1 "check_scan_shift: FAIL" \
+    python3 scripts/check_scan_shift.py --netlist "$scan_netlist" --chains "$work/short_chains.txt" \
+    --out "$work/scan_short"
+else
+  skip scan_short "no stitched netlist at $scan_netlist with its chain list"
+fi
+expect scan_missing 2 "check_scan_shift: FAIL cannot run" \
+  python3 scripts/check_scan_shift.py --netlist "$work/none.v" --chains "$work/none.txt" --out "$work/scan_missing"
+
+echo "$passed passed, $failed failed, $skipped not run"
+[ "$failed" -eq 0 ]
