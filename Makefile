@@ -30,7 +30,14 @@ ORFS := $(ORFS_MAKE) SDC_FILE=$(abspath $(FLOW_SDC))
 
 FLOORPLAN_HOOKS := flow/config.mk flow/parasitics.tcl flow/floorplan.tcl flow/scan_swap.tcl \
   flow/pins.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_HOOKS := flow/config.mk flow/parasitics.tcl flow/regions.tcl flow/obs_band.tcl flow/place_repair.tcl
+PLACE_HOOKS := flow/config.mk flow/parasitics.tcl flow/regions.tcl flow/obs_band.tcl flow/place_repair.tcl \
+  flow/scan_stitch.tcl flow/netlist_procs.tcl
+CTS_HOOKS := flow/config_route.mk flow/parasitics.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/netlist_procs.tcl
+ROUTE_HOOKS := flow/config_route.mk flow/parasitics.tcl flow/route_layers.tcl
+STAGE_MODE_SDCS ?= $(MODE_SDCS) shift:constraints/shift.sdc
+HANDOFF := $(FLOW_OUT)/handoff
+GRT_OVERFLOW_ALLOWED ?= 0
+FINAL_ROUTE ?= eco
 
 # Key a stage on the content of its inputs and on the key of the stage before it
 stage_key = cat $(1) | { cat; echo "$(2)"; } | sha256sum | cut -d' ' -f1
@@ -60,10 +67,10 @@ ODB_FILE=$(abspath $(ORFS_RESULTS))/$(1).odb DEF_FILE=$(abspath $(FLOW_OUT))/$(D
   $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def_$(2)
 endef
 
-.PHONY: synth floorplan place-layout place cts route final signoff clean
+.PHONY: synth floorplan place-layout place cts grt route eco final handoff signoff clean
 
 synth:
-	$(call check_stage,synth,$(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl tools/flow.mk Makefile,$(NUM_BANDS) $(RTL_FILES) $(FLOW_SDC),$(ORFS_RESULTS)/1_synth.odb)
+	$(call check_stage,synth,$(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl tools/flow.mk,$(NUM_BANDS) $(RTL_FILES) $(FLOW_SDC) $(MACRO_NAMES) $(FLOW_DONT_USE),$(ORFS_RESULTS)/1_synth.odb)
 	rm -rf $(FLOW_OUT)/synth $(ORFS_RESULTS)/1_*
 	mkdir -p $(FLOW_OUT)/synth $(ORFS_RESULTS)
 	DESIGN_NAME=$(DESIGN) NUM_BANDS=$(NUM_BANDS) RTL_FILES="$(abspath $(RTL_FILES))" \
@@ -87,6 +94,7 @@ place-layout: floorplan
 	$(call check_stage,place-layout,$(STAMPS)/floorplan $(PLACE_HOOKS) tools/flow.mk,,$(ORFS_RESULTS)/3_place.odb)
 	rm -f $(ORFS_RESULTS)/3_*
 	$(ORFS) do-place 2>&1 | tee $(LOGS)/place.log
+	cp $(ORFS_RESULTS)/scan_chains.txt $(FLOW_OUT)/scan_chains.txt
 	$(call write_def,3_place,place)
 	$(call close_stage,place-layout)
 
@@ -101,8 +109,92 @@ place: place-layout
 	head -3 -q $(FLOW_OUT)/reports/place_*.txt | tee $(FLOW_OUT)/reports/place_summary.txt
 	$(call close_stage,place)
 
-cts route final signoff:
-	@echo "$@: not built yet; the flow ends at placement"
+# Report timing in each mode, with the tree built, and the stage's figures
+define report_stage
+rm -rf $(FLOW_OUT)/reports/$(1)_*
+for mode in $(STAGE_MODE_SDCS); do
+  REPORT_STAGE=$(1) REPORT_MODE=$${mode%%:*} REPORT_SDC=$(abspath $${mode#*:}) \
+    REPORT_ODB=$(abspath $(ORFS_RESULTS))/$(2).odb REPORT_PARASITICS=$(3) \
+    REPORT_SPEF=$(abspath $(FLOW_OUT))/reports/$(1).spef REPORT_DIR=$(abspath $(FLOW_OUT))/reports \
+    $(ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=report_$(1)_$${mode%%:*}
+done
+rm -f $(FLOW_OUT)/reports/$(1).spef
+head -4 -q $(FLOW_OUT)/reports/$(1)_*.txt | tee $(FLOW_OUT)/reports/$(1)_summary.txt
+endef
+
+cts: place
+	$(call check_stage,cts,$(STAMPS)/place-layout $(CTS_HOOKS) tools/flow.mk $(CONSTRAINT_FILES),$(FLOW_SDC) $(STAGE_MODE_SDCS),$(ORFS_RESULTS)/4_cts.odb)
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS) FLOW_SDC_SOURCE=$(abspath $(FLOW_SDC)) do-cts 2>&1 | tee $(LOGS)/cts.log
+	$(call write_def,4_cts,cts)
+	$(call report_stage,cts,4_cts,placement)
+	$(call close_stage,cts)
+
+grt: cts
+	$(call check_stage,grt,$(STAMPS)/cts $(ROUTE_HOOKS) tools/flow.mk,,$(ORFS_RESULTS)/5_1_grt.odb)
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-5_1_grt 2>&1 | tee $(LOGS)/grt.log
+	mkdir -p $(FLOW_OUT)/reports
+	sed -n '/Final congestion report/,/^Total/p' $(LOGS)/grt.log | tail -12 | tee $(FLOW_OUT)/reports/grt_congestion.txt
+	overflow=$$(awk '/^Total/ {print $$NF}' $(FLOW_OUT)/reports/grt_congestion.txt | tail -1)
+	echo "grt: overflow $${overflow:-unread} tracks, allowed $(GRT_OVERFLOW_ALLOWED)"
+	test -n "$$overflow" && test "$$overflow" -le $(GRT_OVERFLOW_ALLOWED)
+	$(call close_stage,grt)
+
+route: grt
+	$(call check_stage,route,$(STAMPS)/grt $(ROUTE_HOOKS) tools/flow.mk,,$(FLOW_OUT)/route/5_2_route.odb)
+	rm -rf $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_* $(FLOW_OUT)/route
+	$(ORFS) do-5_2_route 2>&1 | tee $(LOGS)/route.log
+	mkdir -p $(FLOW_OUT)/route
+	cp $(ORFS_RESULTS)/5_2_route.odb $(FLOW_OUT)/route/5_2_route.odb
+	$(call write_def,5_2_route,route)
+	$(call report_stage,route,5_2_route,extraction)
+	$(call close_stage,route)
+
+eco: route
+	$(call check_stage,eco,$(STAMPS)/route flow/eco.tcl flow/route_layers.tcl flow/parasitics.tcl tools/flow.mk $(CONSTRAINT_FILES),$(FLOW_SDC),$(FLOW_OUT)/eco/5_2_route.odb)
+	rm -rf $(FLOW_OUT)/eco
+	mkdir -p $(FLOW_OUT)/eco $(FLOW_OUT)/reports
+	ECO_INPUT=$(abspath $(FLOW_OUT))/route/5_2_route.odb ECO_OUTPUT=$(abspath $(FLOW_OUT))/eco/5_2_route.odb \
+	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_REPORT=$(abspath $(FLOW_OUT))/reports/eco.txt \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco 2>&1 | tee $(LOGS)/eco.log
+	ODB_FILE=$(abspath $(FLOW_OUT))/eco/5_2_route.odb DEF_FILE=$(abspath $(FLOW_OUT))/$(DESIGN).eco.def \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def_eco
+	$(call close_stage,eco)
+
+# Finish the ECO's database (FINAL_ROUTE=eco) or the routed one (FINAL_ROUTE=route)
+final: $(FINAL_ROUTE)
+	$(call check_stage,final,$(STAMPS)/$(FINAL_ROUTE) tools/flow.mk,$(FINAL_ROUTE),$(ORFS_RESULTS)/6_final.gds)
+	rm -f $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
+	cp $(FLOW_OUT)/$(FINAL_ROUTE)/5_2_route.odb $(ORFS_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish 2>&1 | tee $(LOGS)/final.log
+	$(ORFS) do-gds 2>&1 | tee $(LOGS)/gds.log
+	cp $(ORFS_RESULTS)/6_final.def $(FLOW_OUT)/$(DESIGN).final.def
+	$(call report_stage,final,6_final,$(abspath $(ORFS_RESULTS))/6_final.spef)
+	$(call close_stage,final)
+
+handoff: final
+	$(call check_stage,handoff,$(STAMPS)/final flow/handoff.tcl $(CONSTRAINT_FILES),$(STAGE_MODE_SDCS),$(HANDOFF)/$(DESIGN).gds)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
+	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN).spef
+	for mode in $(STAGE_MODE_SDCS); do
+	  HANDOFF_STEP=sdc HANDOFF_MODE=$${mode%%:*} HANDOFF_SDC=$(abspath $${mode#*:}) HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	    HANDOFF_ODB=$(abspath $(ORFS_RESULTS))/6_final.odb \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_sdc_$${mode%%:*}
+	done
+	for corner in slow fast; do
+	  HANDOFF_STEP=views HANDOFF_MODE=rate_a HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	    HANDOFF_ODB=$(abspath $(ORFS_RESULTS))/6_final.odb HANDOFF_SPEF=$(abspath $(HANDOFF))/$(DESIGN).spef \
+	    $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_views_$$corner
+	done
+	ls -l $(HANDOFF) | tee $(FLOW_OUT)/reports/handoff.txt
+	$(call close_stage,handoff)
+
+signoff:
+	@echo "$@: not built yet; the flow ends at the hand-off views"
 	exit 1
 
 clean:

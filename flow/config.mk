@@ -50,12 +50,12 @@ export PLACE_DENSITY = 0.60
 # placement repair on the trial netlist (-433 against -293 ps)
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree and routing, for the later stages
-export SKIP_CTS_REPAIR_TIMING = 1
-export SKIP_INCREMENTAL_REPAIR = 1
-
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree and routing settings, which only later stages read
+include $(FLOW_ROOT)/flow/config_route.mk

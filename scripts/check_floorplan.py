@@ -19,6 +19,9 @@ TABLES_PER_BAND = 2
 COLUMN_SRAMS = ("fakeram_256x64", "fakeram7_64x256")
 CAPTURE_SRAM = "fakeram_256x128"
 OBSERVATION_BAND_TOLERANCE = 0.01
+CHAIN_COUNT = 32
+CHAIN_BALANCE = 0.02
+SYNCHRONIZER_FIRST_STAGE = r"\.u_sync_\w+\.stage1(\[\d+\])?\$"
 STANDARD_CELL_LEFS = (
     "asap7_tech_1x_201209.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
@@ -387,7 +390,7 @@ def check_ports(block):
            f"band centred at {microns(block, middle):.2f} um, {middle / height:.3f} of the height {problems}")
 
 
-def check_layers(block, tech):
+def check_layers(block, tech, def_file):
     order = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
     top = order.index(TOP_LAYER)
     above = set()
@@ -398,9 +401,46 @@ def check_layers(block, tech):
                 if layer is not None and layer.getType() == "ROUTING" and order.index(layer.getName()) > top:
                     above.add(f"{net.getName()} {layer.getName()}")
     report("layers:supply", not above, f"{len(above)} supply wires above {TOP_LAYER} {sorted(above)[:4]}")
-    routed = [net.getName() for net in block.getNets() if net.getWire() is not None]
-    if routed:
-        note("layers:signal", f"{len(routed)} signal nets carry routing, which this check does not trace")
+
+    # Read the signal routing from the DEF's NETS section, where each layer
+    # follows ROUTED or NEW and each via is named by a via of the LEF or DEF
+    via_tops = {}
+    for via in list(block.getTech().getVias()) + list(block.getVias()):
+        layers = [layer.getName() for layer in (via.getTopLayer(), via.getBottomLayer()) if layer is not None]
+        via_tops[via.getName()] = max((order.index(name) for name in layers if name in order), default=-1)
+    used = {}
+    routed = 0
+    in_nets = False
+    net_name = None
+    with open(def_file) as lines:
+        for line in lines:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            if line.startswith("- "):
+                net_name = line.split()[1]
+            tokens = line.replace("(", " ").replace(")", " ").split()
+            for index, token in enumerate(tokens):
+                if token in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(tokens):
+                    layer = tokens[index + 1]
+                    if layer not in order:
+                        raise CheckError(f"net {net_name} is routed on {layer}, which is no routing layer of the LEF")
+                    used.setdefault(layer, net_name)
+                    if token == "ROUTED":
+                        routed += 1
+                elif token in via_tops:
+                    used.setdefault(order[via_tops[token]] if via_tops[token] >= 0 else token, net_name)
+    if routed == 0:
+        note("layers:signal", "no signal net is routed yet")
+        return
+    beyond = sorted((layer, net) for layer, net in used.items() if layer not in order or order.index(layer) > top)
+    report("layers:signal", not beyond,
+           f"{routed} routed signal nets on {', '.join(sorted(used, key=lambda name: order.index(name) if name in order else 99))}, "
+           f"{len(beyond)} layers above {TOP_LAYER} {beyond[:4]}")
 
 
 def driver_of(net):
@@ -467,56 +507,71 @@ def check_scan(block, standard_cells):
             stray.append(inst.getName())
     report("scan:enable", not stray, f"{len(scan) - len(stray)} scan enables reach scan_en through buffers, {len(stray)} do not {stray[:3]}")
 
-    # Follow the chains from scan_in to scan_out
-    looped = [inst for inst in scan if source_of(inst.findITerm("SI").getNet()) == (inst.getName(), "QN")]
-    if len(looped) == len(scan):
-        note("scan:chains", f"not stitched yet: every one of {len(scan)} scan flops takes its own output")
-        return
-    report("scan:unstitched", not looped, f"{len(looped)} scan flops still take their own output")
+    # Follow each chain back from scan_out to scan_in, through buffers, inverter
+    # pairs, hold cells and lockup latches, since every output also drives its logic
     on_chain = set()
     problems = []
-    chains = 0
-    for index in range(32):
-        bterm = block.findBTerm(f"scan_in[{index}]")
+    lengths = {}
+    lockups = 0
+    for index in range(CHAIN_COUNT):
+        bterm = block.findBTerm(f"scan_out[{index}]")
         if bterm is None or bterm.getNet() is None:
-            problems.append(f"scan_in[{index}] drives nothing")
+            problems.append(f"scan_out[{index}] is not connected")
             continue
         net = bterm.getNet()
+        flops = []
         last = None
-        steps = 0
-        while steps < len(standard_cells):
-            steps += 1
-            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
-                     and iterm.getMTerm().getName() in ("SI", "D", "A")
-                     and re.match(r"(SDF|DLL|DHL|BUF|HB|INV)", iterm.getInst().getMaster().getName())]
-            scan_loads = [iterm for iterm in loads if iterm.getMTerm().getName() == "SI" or not iterm.getInst().getMaster().getName().startswith("SDF")]
-            if any(bt.getName() == f"scan_out[{index}]" for bt in net.getBTerms()) and not scan_loads:
+        reached = False
+        stop = "an undriven net"
+        inversions = 0
+        for _ in range(len(standard_cells)):
+            if any(bt.getName() == f"scan_in[{index}]" for bt in net.getBTerms()):
+                reached = True
                 break
-            if len(scan_loads) != 1:
-                problems.append(f"chain {index} branches or ends inside after {last.getName() if last else 'its input'}")
-                last = None
+            driver = driver_of(net)
+            if driver is None:
                 break
-            inst = scan_loads[0].getInst()
+            inst = driver.getInst()
+            master = inst.getMaster().getName()
             if inst.getName() in on_chain:
                 problems.append(f"chain {index} meets {inst.getName()} twice")
-                last = None
                 break
             on_chain.add(inst.getName())
-            if inst.getMaster().getName().startswith("SDF"):
-                last = inst
-            output = inst.findITerm("QN") or inst.findITerm("Q") or inst.findITerm("Y")
-            net = output.getNet()
-            if net is None:
-                problems.append(f"chain {index} stops at {inst.getName()}")
-                last = None
+            if master.startswith(("SDF", "DLL", "DHL")) and inversions % 2:
+                problems.append(f"chain {index} inverts once more between {inst.getName()} and the next stage")
+            if master.startswith("SDF") and driver.getMTerm().getName() == "QN":
+                flops.append(inst)
+                last = last or inst
+                inversions = 0
+                net = inst.findITerm("SI").getNet()
+            elif master.startswith(("DLL", "DHL")):
+                lockups += 1
+                inversions = 0
+                net = inst.findITerm("D").getNet()
+            elif re.match(r"(BUF|HB|INV|CKINV)", master):
+                inversions += master.startswith(("INV", "CKINV"))
+                net = inst.findITerm("A").getNet()
+            else:
+                stop = f"{inst.getName()} {master}/{driver.getMTerm().getName()}"
                 break
-        if last is not None:
-            chains += 1
-            if "stage1" in last.getName():
-                problems.append(f"chain {index} ends on the synchronizer stage {last.getName()}")
+            if net is None:
+                break
+        if not reached:
+            problems.append(f"chain {index} does not reach scan_in[{index}] (stops after {len(flops)} flops at {stop})")
+            continue
+        lengths[index] = len(flops)
+        if last is not None and re.search(SYNCHRONIZER_FIRST_STAGE, last.getName().replace("\\", "")):
+            problems.append(f"chain {index} ends on the synchronizer stage {last.getName()}")
     missing = len([inst for inst in scan if inst.getName() not in on_chain])
-    report("scan:chains", not problems and missing == 0,
-           f"{chains} chains end at scan_out, {missing} scan flops on no chain {problems[:4]}")
+    report("scan:chains", not problems and missing == 0 and len(lengths) == CHAIN_COUNT,
+           f"{len(lengths)} of {CHAIN_COUNT} chains run from scan_in to scan_out with {lockups} lockup latches, "
+           f"{missing} scan flops on no chain {problems[:4]}")
+    if lengths:
+        shortest = min(lengths.values())
+        longest = max(lengths.values())
+        mean = sum(lengths.values()) / len(lengths)
+        report("scan:balance", (longest - shortest) <= CHAIN_BALANCE * mean,
+               f"chains of {shortest} to {longest} flops, mean {mean:.1f}, allowed spread {CHAIN_BALANCE:.0%} of the mean")
 
 
 def main():
@@ -537,7 +592,7 @@ def main():
     check_keep_outs(block, macros, standard_cells, settings)
     check_supplies(macros, standard_cells)
     check_ports(block)
-    check_layers(block, tech)
+    check_layers(block, tech, def_file)
     check_scan(block, standard_cells)
 
 

@@ -3,13 +3,14 @@
 set -euo pipefail
 
 def=${1:-build/flow/canastero_dsm.place.def}
-work=build/sdc/check_floorplan_fails
+chains=${2:-build/flow/scan_chains.txt}
+work=${3:-build/check_floorplan_fails}
 checker="openroad -no_splash -python scripts/check_floorplan.py"
 failed=0
 passed=0
 
-if [ ! -f "$def" ]; then
-  echo "check_floorplan_fails: no DEF at $def"
+if [ ! -f "$def" ] || [ ! -f "$chains" ]; then
+  echo "check_floorplan_fails: no DEF at $def or no chain list at $chains"
   exit 2
 fi
 mkdir -p "$work"
@@ -44,5 +45,55 @@ expect cut 2 "check_floorplan: FAIL OpenROAD cannot read" "$work/cut.def"
 
 # Name flow settings that do not exist
 expect no_settings 2 "check_floorplan: FAIL the flow settings" "$def" "$work/missing.mk"
+
+# Edit the DEF's nets: take a scan input pin off its net, or put it on another
+edit_nets() {
+  python3 - "$def" "$chains" "$1" > "$2" <<'PYTHON'
+import re
+import sys
+
+def_file, chain_file, edit = sys.argv[1:4]
+text = open(def_file).read()
+head, rest = text.split("\nNETS ", 1)
+nets, tail = rest.split("\nEND NETS", 1)
+
+# Pick the chain 0 flops at positions 0 and 100, with the DEF's escaped brackets
+first = moved = None
+for line in open(chain_file):
+    fields = line.split()
+    if len(fields) == 5 and fields[0] == "0" and fields[3].startswith("SDF"):
+        if fields[1] == "0":
+            first = fields[2]
+        elif fields[1] == "100":
+            moved = fields[2]
+if first is None or moved is None:
+    sys.exit("no chain 0 flops to edit in " + chain_file)
+first_pin = "( " + re.sub(r"([\[\]])", r"\\\1", first) + " SI )"
+moved_pin = "( " + re.sub(r"([\[\]])", r"\\\1", moved) + " SI )"
+if moved_pin not in nets or first_pin not in nets:
+    sys.exit("the chain 0 flops are not on nets of " + def_file)
+if edit == "cut":
+    nets = nets.replace(moved_pin, "", 1)
+elif edit == "short":
+    nets = nets.replace(moved_pin, "", 1).replace(first_pin, first_pin + " " + moved_pin, 1)
+elif edit in ("M3", "M8"):
+    nets = re.sub(r"\n(\s*- \S+ [^\n]*?) ;\n", lambda m: f"\n{m.group(1)}\n      + ROUTED {edit} ( 10000 10000 ) ( 10000 12000 ) ;\n", nets, count=1)
+sys.stdout.write(head + "\nNETS " + nets + "\nEND NETS" + tail)
+PYTHON
+}
+
+# Break chain 0 in the middle
+edit_nets cut "$work/cut_chain.def"
+expect cut_chain 1 "scan:chains: FAIL" "$work/cut_chain.def"
+
+# Shorten chain 0, so that it starts in its middle
+edit_nets short "$work/short_chain.def"
+expect short_chain 1 "scan:balance: FAIL" "$work/short_chain.def"
+
+# Route one net on M8, above the block's top layer, and another on M3
+edit_nets M8 "$work/routed_m8.def"
+expect routed_m8 1 "layers:signal: FAIL" "$work/routed_m8.def"
+edit_nets M3 "$work/routed_m3.def"
+expect routed_m3 0 "layers:signal: PASS" "$work/routed_m3.def"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,18 @@
+# Clock tree and routing settings
+
+# Clock trees: the hooks hang the SRAMs, the clk_ctl divider and the port
+# registers around the builder, and repair timing once the constraints are read again
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_finish.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SETUP_PASSES = 4
+export HOLD_SLACK_MARGIN = 5
+
+# Routing: clocks on M4 to M7, whose resistance is 12 to 20 ohm/um against 36
+# to 46 on M2 and M3, and the observation band on M6 reserved again
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+

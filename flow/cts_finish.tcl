@@ -1,0 +1,164 @@
+# Clock tree completion and timing repair
+
+source [file dirname [info script]]/netlist_procs.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Return the mean of a clock's rising arrival at pins at the slow corner,
+# midway between early and late
+proc mean_arrival {pins clock} {
+  set scene [lindex $::env(CORNERS) 0]
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Find each register's source net, up its tree through buffers and inverters
+set registers_by_source [dict create]
+set core_sample {}
+set ctl_sample {}
+set index 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set leaf $net
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [driver_of $net]
+    if {$driver == "NULL" || ![regexp {^(BUF|INV|HB|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  dict lappend registers_by_source [$net getId] [list $inst $leaf]
+  if {[incr index] % 40 == 0} {
+    switch [tree_of $inst] {
+      clk_core {lappend core_sample [pin_name [$inst findITerm CLK]]}
+      clk_ctl {lappend ctl_sample [pin_name [$inst findITerm CLK]]}
+    }
+  }
+}
+
+# Hang each SRAM clock pin on the leaf net of the nearest register of its own
+# tree; an SRAM whose net fed no register goes back on that net
+set hung 0
+foreach item $::sram_clock_pins {
+  lassign $item pin net
+  lassign [centre_of [$pin getInst]] x y
+  set best NULL
+  set best_distance 0
+  if {[dict exists $registers_by_source [$net getId]]} {
+    foreach register [dict get $registers_by_source [$net getId]] {
+      lassign $register inst leaf
+      lassign [centre_of $inst] rx ry
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$best == "NULL" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best == "NULL"} {
+    $pin connect $net
+    continue
+  }
+  $pin connect $best
+  incr hung
+}
+puts "Clock finish: $hung of [llength $::sram_clock_pins] SRAM clock pins hung on register leaf nets"
+estimate_parasitics -placement
+
+# Feed the clk_ctl divider from the clk_core net whose arrival, plus the
+# divider's own delay to the clk_ctl registers, meets the clk_core registers
+set core_latency [mean_arrival $core_sample clk_core]
+set divider_pin [pin_name [$::ctl_divider findITerm CLK]]
+set divider_arrival [mean_arrival [list $divider_pin] clk_core]
+set ctl_latency [mean_arrival $ctl_sample clk_ctl]
+if {$core_latency == "" || $divider_arrival == "" || $ctl_latency == ""} {
+  utl::error FLW 50 "no clock arrival for clk_core, the divider or clk_ctl"
+}
+set target [expr {$core_latency - ($ctl_latency - $divider_arrival)}]
+set candidates {}
+set nets [list [tree_root_net clk_core]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    set driver [driver_of $net]
+    lappend candidates [list $net $driver]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
+          && ![$inst isDoNotTouch]} {
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set nets $next
+}
+lassign [centre_of $::ctl_divider] divider_x divider_y
+set best ""
+foreach reach {60 120 1000} {
+  foreach candidate $candidates {
+    lassign $candidate net driver
+    lassign [centre_of [$driver getInst]] x y
+    if {abs($x - $divider_x) + abs($y - $divider_y) > $reach * $dbu} {
+      continue
+    }
+    set arrival [mean_arrival [list [pin_name $driver]] clk_core]
+    if {$arrival == "" || $arrival < 0} {
+      continue
+    }
+    set gap [expr {abs($arrival - $target)}]
+    if {$best == "" || $gap < [lindex $best 1]} {
+      set best [list $net $gap $arrival]
+    }
+  }
+  if {$best != ""} {
+    break
+  }
+}
+lassign $best trunk gap trunk_arrival
+set divider_clock [$::ctl_divider findITerm CLK]
+$divider_clock disconnect
+$divider_clock connect $trunk
+puts [format "Clock finish: clk_core registers at %.1f ps, clk_ctl %.1f ps after the divider's clock pin" \
+  $core_latency [expr {$ctl_latency - $divider_arrival}]]
+puts [format "Clock finish: divider moved to [$trunk getName] at %.1f ps, aim %.1f ps" $trunk_arrival $target]
+estimate_parasitics -placement
+
+# Read the constraints again with the tree built, so that port delays count
+# from the registers' mean arrival at both corners
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_SOURCE)
+estimate_parasitics -placement
+report_clock_latency -digits 1
+
+# Repair setup, then hold
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(CTS_SETUP_PASSES) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Legalize what the repair moved and added
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

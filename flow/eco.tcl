@@ -1,0 +1,70 @@
+# Timing repair on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+source [file dirname [info script]]/route_layers.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Return the worst slacks and the total negative slack
+proc slacks {} {
+  return [format "setup %.1f ps, TNS %.1f ps, hold %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
+# Time the routed metal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set before [slacks]
+puts "ECO: before, $before"
+
+# Repair setup at the worst ends by threshold and same-footprint sizes alone,
+# which move no cell, then hold everywhere. A first version that let setup
+# repair resize and move freely made the router start over on the whole die
+# (212,915 violations) and stall near 470.
+set originals [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED"} {
+    dict set originals [$inst getName] $inst
+  }
+}
+global_route -start_incremental
+repair_timing -setup -repair_tns 10 -max_passes 2 -sequence {size vt_swap} -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+
+# Legalize the new hold cells around the cells that stand
+dict for {name inst} $originals {
+  $inst setPlacementStatus LOCKED
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+dict for {name inst} $originals {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Route the changed nets
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 30 -verbose 1
+set violations "unknown, no report written"
+if {[file exists $::env(REPORTS_DIR)/eco_drc.rpt]} {
+  set drc [open $::env(REPORTS_DIR)/eco_drc.rpt]
+  set violations [regexp -all {violation type} [read $drc]]
+  close $drc
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Write the database before extraction, then time the result
+write_db $::env(ECO_OUTPUT)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set after [slacks]
+puts "ECO: after, $after"
+set report [open $::env(ECO_REPORT) w]
+puts $report "mode of the flow constraints (rate_a with scan_en free), extracted parasitics"
+puts $report "before $before"
+puts $report "after  $after"
+puts $report "router violations after the ECO: $violations"
+close $report
