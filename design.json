@@ -51,6 +51,7 @@
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": null,
     "plusargs": [
       "+test=workload +seed=1",

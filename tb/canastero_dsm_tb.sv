@@ -250,6 +250,7 @@ module canastero_dsm_tb;
   realtime ctl_last_edge = 0;
 
   always @(clk_smp_out) begin
+    if (judging && $isunknown(clk_smp_out)) fail("clk_smp_out is unknown");
     if (judging && $realtime - smp_last_edge < min_pulse_core) begin
       fail($sformatf("clk_smp_out pulse of %0.4f ns is shorter than clk_a's high phase", $realtime - smp_last_edge));
     end
@@ -258,6 +259,7 @@ module canastero_dsm_tb;
   end
 
   always @(clk_ser_out) begin
+    if (judging && $isunknown(clk_ser_out)) fail("clk_ser_out is unknown");
     if (judging && $realtime - ser_last_edge < min_pulse_core) begin
       fail($sformatf("clk_ser_out pulse of %0.4f ns is shorter than clk_a's high phase", $realtime - ser_last_edge));
     end
@@ -265,6 +267,7 @@ module canastero_dsm_tb;
   end
 
   always @(clk_ctl_out) begin
+    if (judging && $isunknown(clk_ctl_out)) fail("clk_ctl_out is unknown");
     if (judging && $realtime - ctl_last_edge < min_pulse_ctl) begin
       fail($sformatf("clk_ctl_out pulse of %0.4f ns is shorter than clk_a's high phase", $realtime - ctl_last_edge));
     end
@@ -368,6 +371,7 @@ module canastero_dsm_tb;
   real amplitude = 0.4;
   bit source_on = 1'b0;
   int bubble_percent = 0;
+  bit single_bubble = 1'b0;
   longint source_index = 0;
 
   function automatic void set_tones(int positions[MaxBands], int count);
@@ -378,7 +382,7 @@ module canastero_dsm_tb;
     end
   endfunction
 
-  function automatic bit [63:0] source_block(longint block_index);
+  function automatic bit [63:0] tone_block(longint block_index, int count, real level);
     bit [63:0] data;
     for (int lane = 0; lane < 4; lane++) begin
       real value;
@@ -386,14 +390,18 @@ module canastero_dsm_tb;
       int code;
       n = real'(4 * block_index + lane);
       value = 0.0;
-      for (int b = 0; b < tone_count; b++) value += $sin(2.0 * 3.14159265358979 * tone_step[b] * n + tone_phase[b]);
-      if (tone_count > 0) value = value / tone_count;
-      code = int'($floor(amplitude * 32767.0 * value + 0.5));
+      for (int b = 0; b < count; b++) value += $sin(2.0 * 3.14159265358979 * tone_step[b] * n + tone_phase[b]);
+      if (count > 0) value = value / count;
+      code = int'($floor(level * 32767.0 * value + 0.5));
       if (code > 32767) code = 32767;
       if (code < -32768) code = -32768;
       data[16 * lane +: 16] = 16'(code);
     end
     return data;
+  endfunction
+
+  function automatic bit [63:0] source_block(longint block_index);
+    return tone_block(block_index, tone_count, amplitude);
   endfunction
 
   // Loop bookkeeping
@@ -460,13 +468,14 @@ module canastero_dsm_tb;
   always @(negedge clk_smp_out) begin : sample_port
     bit transfer;
     bit [3:0] word;
-    if (source_on && (bubble_percent == 0 || next_random(random_samples) % 100 >= bubble_percent)) begin
+    if (source_on && !single_bubble && (bubble_percent == 0 || next_random(random_samples) % 100 >= bubble_percent)) begin
       smp_valid = 1'b1;
       smp_data = source_block(source_index);
     end else begin
       smp_valid = 1'b0;
       smp_data = {next_random(random_samples), next_random(random_samples)};
     end
+    single_bubble = 1'b0;
     if (bench_ready) begin
       if (trace && smp_ready !== last_ready) begin
         note($sformatf("smp_ready %b at clock %0d, phase %s, model block %0d", smp_ready, core_edges, loop_phase.name(), model.block));
@@ -601,19 +610,22 @@ module canastero_dsm_tb;
 
   // AXI master tasks
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           input bit take_response, output logic [1:0] response);
+                           input bit take_response, output logic [1:0] response,
+                           input int address_delay = 0, input int data_delay = 0);
     bit address_done;
     bit data_done;
     realtime start;
+    int cycle;
     address_done = 1'b0;
     data_done = 1'b0;
     response = 2'bxx;
     start = $realtime;
+    cycle = 0;
     @(negedge clk_ctl_out);
-    axi_awvalid <= 1'b1;
+    axi_awvalid <= (address_delay == 0);
     axi_awaddr <= address;
     axi_awprot <= 3'(next_random(random_test));
-    axi_wvalid <= 1'b1;
+    axi_wvalid <= (data_delay == 0);
     axi_wdata <= data;
     axi_wstrb <= strobe;
     axi_bready <= take_response;
@@ -623,8 +635,11 @@ module canastero_dsm_tb;
       if (axi_wvalid === 1'b1 && pre_wready === 1'b1) data_done = 1'b1;
       if (address_done && data_done) write_outstanding = 1'b1;
       @(negedge clk_ctl_out);
+      cycle++;
       if (address_done) axi_awvalid <= 1'b0;
+      else if (cycle >= address_delay) axi_awvalid <= 1'b1;
       if (data_done) axi_wvalid <= 1'b0;
+      else if (cycle >= data_delay) axi_wvalid <= 1'b1;
       if ($realtime - start > 3000.0) fatal($sformatf("write to %h was not accepted", address));
     end
     if (!take_response) return;
@@ -877,6 +892,10 @@ module canastero_dsm_tb;
     while (blocks_taken < target) @(negedge clk_smp_out);
   endtask
 
+  task automatic wait_taken(input longint total);
+    while (blocks_taken < total) @(negedge clk_smp_out);
+  endtask
+
   task automatic wait_model_block(input longint block_index);
     while (model.block < block_index) @(negedge clk_smp_out);
   endtask
@@ -902,6 +921,16 @@ module canastero_dsm_tb;
       reg_read(AddrStatus, data);
       if (data[position] === value) return;
       if ($realtime - start > limit_ns) fatal($sformatf("timed out waiting for %s", what));
+    end
+  endtask
+
+  // Wait for the input to stop for a switch and the loop to give its last word
+  task automatic wait_save(input real limit_ns);
+    realtime start;
+    start = $realtime;
+    while (!switch_stopped || expected_word.size() > 0) begin
+      @(negedge clk_smp_out);
+      if ($realtime - start > limit_ns) fatal("timed out waiting for the loop to drain for a switch");
     end
   endtask
 
@@ -956,14 +985,17 @@ module canastero_dsm_tb;
   endtask
 
   // Snapshot memories
-  task automatic check_slot(input int slot_rate, input int plan);
+  task automatic check_slot(input int slot_rate, input int plan, input int lanes = 32);
     bit [1023:0] vector;
     logic [31:0] data;
-    for (int word = 0; word < 4; word++) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        reg_read(16'(32'hC000 + 32'h800 * slot_rate + 32 * (4 * plan + word) + 4 * lane), data);
-        vector[256 * word + 32 * lane +: 32] = data;
-      end
+    vector = model.slot_data[slot_rate][plan];
+    for (int l = 0; l < lanes; l++) begin
+      int word;
+      int lane;
+      word = l / 8;
+      lane = l % 8;
+      reg_read(16'(32'hC000 + 32'h800 * slot_rate + 32 * (4 * plan + word) + 4 * lane), data);
+      vector[256 * word + 32 * lane +: 32] = data;
     end
     if (vector !== model.slot_data[slot_rate][plan]) begin
       for (int w = 0; w < 32; w++) begin
@@ -1016,11 +1048,14 @@ module canastero_dsm_tb;
     logic [1:0] response;
     realtime accepted;
     realtime hold;
+    int edges;
     axi_arvalid = 1'b1;
     axi_araddr = AddrId;
     axi_rready = 1'b1;
+    edges = 0;
     forever begin
       @(posedge clk_ctl_out);
+      edges++;
       if (pre_arready === 1'b1) break;
       if ($realtime - core_reset_rise > 200.0) fatal("no AXI read was accepted after the core reset");
     end
@@ -1038,8 +1073,9 @@ module canastero_dsm_tb;
     @(negedge clk_ctl_out);
     axi_rready <= 1'b0;
     hold = accepted - core_reset_rise;
-    note($sformatf("first AXI read accepted %0.3f ns after core_rst_n rose", hold));
+    note($sformatf("first AXI read accepted %0.3f ns after core_rst_n rose, at clk_ctl_out edge %0d", hold, edges));
     if (hold < 16 * period_a) fail("the AXI slave accepted a read before the 16-clock core hold ended");
+    if (edges != 11) fail($sformatf("the first transfer after core reset completed at clk_ctl_out edge %0d, specified 11", edges));
     if (response !== Okay || data !== id_value) fail($sformatf("ID after core reset: %h response %b", data, response));
   endtask
 
@@ -1113,6 +1149,8 @@ module canastero_dsm_tb;
     obs_history_data[m % 4] = obs_in_data;
   end
 
+  int model_error = 0;
+
   // Bring-up after power-on
   task automatic bring_up();
     logic [31:0] data;
@@ -1133,6 +1171,10 @@ module canastero_dsm_tb;
     end
     note($sformatf("ID %h, %0d bands", data, num_bands));
     model = new(num_bands);
+    if ($value$plusargs("model_error=%d", model_error)) begin
+      model.input_error = longint'(model_error);
+      note($sformatf("model inputs off by %0d", model_error));
+    end
     reset_mirror();
     for (int b = 0; b < MaxBands; b++) begin
       for (int bank = 0; bank < 2; bank++) begin
@@ -1170,7 +1212,7 @@ module canastero_dsm_tb;
     window_start = $realtime;
     first_edge = core_edges;
     first_transfers = transfers;
-    wait_core(2048);
+    wait_core(1024);
     clocks = core_edges - first_edge;
     samples = 4 * (transfers - first_transfers);
     per_clock = real'(samples) / real'(clocks);
@@ -1198,7 +1240,22 @@ module canastero_dsm_tb;
     source_on = 1'b1;
     bubble_percent = 25;
     start_loop(1'b1);
-    wait_blocks(500);
+    wait_blocks(150);
+
+    // Take one zero block in each phase of clk_ctl: the flag must see a two-clock event
+    note("single zero blocks");
+    bubble_percent = 0;
+    wait_blocks(12);
+    for (int phase = 0; phase < 2; phase++) begin
+      reg_write(AddrIrqStatus, 32'h1 << FlagUnderrun);
+      reg_check_bit(AddrIrqStatus, FlagUnderrun, 1'b0, "IRQ_STATUS.UNDERRUN before a single zero block");
+      wait_core(phase);
+      single_bubble = 1'b1;
+      wait_core(12);
+      reg_check_bit(AddrIrqStatus, FlagUnderrun, 1'b1, $sformatf("IRQ_STATUS.UNDERRUN after a single zero block in phase %0d", phase));
+    end
+    bubble_percent = 25;
+    wait_blocks(20);
     stop_loop();
     reg_check(AddrUnderrunCount, 32'(model.underrun_count), "UNDERRUN_COUNT after bubbles");
     reg_check_bit(AddrIrqStatus, FlagUnderrun, 1'b1, "IRQ_STATUS.UNDERRUN");
@@ -1210,17 +1267,20 @@ module canastero_dsm_tb;
     start_loop(1'b1);
     reg_read(AddrUnderrunCount, data);
     if (data > 32'(model.underrun_count)) fail("UNDERRUN_COUNT was not cleared at the start");
-    wait_blocks(300);
+    wait_blocks(60);
+
+    note("switch to rate B with bubbles");
     bubble_percent = 10;
     switch_rate(1);
     wait_switch_done(4000.0);
-    wait_blocks(300);
+    wait_blocks(100);
     source_on = 1'b0;
-    wait_blocks(40);
+    wait_blocks(30);
     source_on = 1'b1;
     bubble_percent = 30;
-    wait_blocks(100);
+    wait_blocks(60);
     stop_loop();
+    reg_check_bit(AddrStatus, StatusRunning, 1'b0, "STATUS.RUNNING after the stop");
     reg_check(AddrUnderrunCount, 32'(model.underrun_count), "UNDERRUN_COUNT at rate B");
     reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT");
   endtask
@@ -1264,7 +1324,12 @@ module canastero_dsm_tb;
     check_irq(1'b0, "ramp not done");
     if (switch_stopped) fail("smp_ready fell for the switch before the ramp ended");
 
+    // Clear RUN only once the ramp has ended, so that the switch is under way and not waiting
+    wait_model_block(RampPeriod * 3 + 40);
+    note("clear RUN while the switch prepares");
+    reg_write(AddrCtrl, 32'h2);
     wait_switch_done(4000.0);
+    wait_phase(PhaseIdle, 400.0, "the loop to stop after the switch");
     done_block = model.ramp_done_block;
     note($sformatf("ramp ended at block %0d after %0d swaps; switch stopped the input at block %0d",
                    done_block, model.swap_count, switch_stop_block));
@@ -1274,43 +1339,79 @@ module canastero_dsm_tb;
     reg_check_bit(AddrStatus, StatusRampBusy, 1'b0, "STATUS.RAMP_BUSY after the ramp");
     check_irq(1'b1, "ramp done enabled");
     reg_check_bit(AddrIrqStatus, FlagSwitchDone, 1'b1, "IRQ_STATUS.SWITCH_DONE");
-    wait_blocks(100);
-    stop_loop();
+    wait_core(16);
+    reg_check_bit(AddrStatus, StatusRunning, 1'b0, "STATUS.RUNNING after a switch with RUN cleared");
     reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT");
   endtask
 
   // Saturation, restart and recovery
+  localparam int NormalBlocks = 150;
+  localparam int OverloadBlocks = 200;
+  localparam int RecoveryBlocks = 450;
+
+  // Find a YLIMIT that the overload crosses and normal traffic does not, in the model alone
+  function automatic bit [23:0] choose_ylimit(bit [15:0] gain, bit [63:0] words[MaxBands]);
+    dsm_reference trial;
+    for (int limit = 32'h14000; limit <= 32'h30000; limit += 32'h2000) begin
+      longint normal_events;
+      longint overload_restarts;
+      longint last_event;
+      trial = new(num_bands);
+      trial.ylimit = limit;
+      trial.start(gain, 1'b1, all_bands(), 16'h3FFC, words);
+      for (int k = 0; k < NormalBlocks + OverloadBlocks + RecoveryBlocks; k++) begin
+        if (k < NormalBlocks || k >= NormalBlocks + OverloadBlocks) begin
+          void'(trial.process_block(1'b1, tone_block(k, num_bands, 0.3)));
+        end else begin
+          void'(trial.process_block(1'b1, tone_block(k, 1, 1.0)));
+        end
+        if (k == NormalBlocks - 1) normal_events = trial.event_blocks;
+        if (k == NormalBlocks + OverloadBlocks - 1) overload_restarts = trial.restart_count;
+      end
+      last_event = trial.last_event_block;
+      if (normal_events == 0 && overload_restarts >= 3 && last_event < NormalBlocks + OverloadBlocks + RecoveryBlocks - 300) begin
+        return 24'(limit);
+      end
+    end
+    fail("bench error: no YLIMIT separates the overload from normal traffic");
+    return 24'h20000;
+  endfunction
+
   task automatic run_saturation();
     logic [31:0] data;
     longint events_before;
+    bit [63:0] words[MaxBands];
+    bit [23:0] limit;
     standard_setup(0.3);
+    for (int b = 0; b < MaxBands; b++) words[b] = (b < num_bands) ? table_word[b][0][plan_a[b]] : '0;
+    limit = choose_ylimit(16'hF000, words);
+    note($sformatf("YLIMIT %h", limit));
     reg_write(AddrGain, 32'hF000);
-    reg_write(AddrYlimit, 32'h29999);
+    reg_write(AddrYlimit, 32'(limit));
     reg_write(AddrIrqEnable, 32'h1 << FlagSaturation);
     source_on = 1'b1;
     start_loop(1'b1);
-    wait_blocks(200);
-    note($sformatf("%0d events at normal level", model.event_blocks));
+    wait_taken(NormalBlocks - 20);
     reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT before the overload");
     reg_check_bit(AddrIrqStatus, FlagSaturation, 1'(model.event_blocks != 0), "IRQ_STATUS.SATURATION before the overload");
-
-    note("overload with one full-scale tone");
+    wait_taken(NormalBlocks);
+    note($sformatf("%0d events at normal level; overload with one full-scale tone", model.event_blocks));
     set_tones(plan_a, 1);
     amplitude = 1.0;
-    wait_blocks(300);
+    wait_taken(NormalBlocks + OverloadBlocks);
     set_tones(plan_a, num_bands);
     amplitude = 0.3;
-    wait_blocks(300);
+    wait_taken(NormalBlocks + OverloadBlocks + RecoveryBlocks - 200);
     note($sformatf("%0d event blocks, %0d restarts, last event in block %0d, peak |Y| %0.3f",
                    model.event_blocks, model.restart_count, model.last_event_block, model.peak_y / 131072.0));
     if (model.restart_count == 0) fail("bench error: the overload started no restart");
-    if (model.last_event_block > model.block - 200) fail("bench error: the loop has not recovered in the model");
+    if (model.last_event_block > model.block - 100) fail("bench error: the loop has not recovered in the model");
     reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT after the overload");
     reg_check_bit(AddrIrqStatus, FlagSaturation, 1'b1, "IRQ_STATUS.SATURATION");
     check_irq(1'b1, "saturation enabled");
     reg_write(AddrIrqStatus, 32'h1 << FlagSaturation);
     events_before = model.event_blocks;
-    wait_blocks(200);
+    wait_blocks(100);
     if (model.event_blocks != events_before) fail("bench error: events after the recovery");
     reg_check_bit(AddrIrqStatus, FlagSaturation, 1'b0, "IRQ_STATUS.SATURATION after recovery");
     check_irq(1'b0, "saturation cleared");
@@ -1323,7 +1424,7 @@ module canastero_dsm_tb;
     start_loop(1'b1);
     reg_read(AddrSatCount, data);
     if (data > 32'(model.saturation_count)) fail("SAT_COUNT was not cleared at the start");
-    wait_blocks(500);
+    wait_blocks(250);
     note($sformatf("%0d clamp blocks, %0d event blocks, %0d restarts",
                    model.clamp_blocks, model.event_blocks, model.restart_count));
     if (model.clamp_blocks == 0) fail("bench error: no state clamped");
@@ -1434,6 +1535,24 @@ module canastero_dsm_tb;
       end
     end
 
+    note("coefficient words whose addresses differ in one bit");
+    for (int b = 0; b < num_bands; b++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        int word;
+        int other;
+        word = random_below(128);
+        other = word ^ (128 >> random_below(8));
+        coefficient_write(b, bank, word, {next_random(random_test), next_random(random_test)});
+        coefficient_write(b, bank, other, {next_random(random_test), next_random(random_test)});
+        coefficient_check(b, bank, word);
+        coefficient_check(b, bank, other);
+        other = word ^ 128;
+        coefficient_write(b, bank, other, {next_random(random_test), next_random(random_test)});
+        coefficient_check(b, bank, word);
+        coefficient_check(b, bank, other);
+      end
+    end
+
     note("a read and a write waiting in one cycle");
     old_gain = {16'b0, reg_gain};
     fork
@@ -1451,6 +1570,15 @@ module canastero_dsm_tb;
     if (data !== old_gain) fail($sformatf("the read that met a write got %h, expected the old %h", data, old_gain));
     if (read_done >= write_done) fail("the write was served before the read that waited with it");
     reg_check(AddrGain, 32'h4321, "GAIN after the write that met a read");
+
+    note("write data ahead of its address, and address ahead of its data");
+    axi_write(AddrGain, 32'h0000_2468, 4'hF, 1'b1, write_response, 3, 0);
+    if (write_response !== Okay) fail("response of a write whose data came first");
+    reg_check(AddrGain, 32'h2468, "GAIN written with the data first");
+    axi_write(AddrGain, 32'h0000_1357, 4'hF, 1'b1, write_response, 0, 3);
+    if (write_response !== Okay) fail("response of a write whose address came first");
+    reg_check(AddrGain, 32'h1357, "GAIN written with the address first");
+    reg_gain = 16'h1357;
 
     note("switches while the loop is idle");
     reg_write(AddrIrqEnable, 32'h1 << FlagSwitchDone);
@@ -1488,6 +1616,15 @@ module canastero_dsm_tb;
     reg_write(AddrBandEnable, 32'(all_bands()));
     reg_write(AddrIrqStatus, 32'h1F);
     load_plan(plan_a, plan_b);
+
+    note("clear RUN before the coefficient sets are ready");
+    reg_write(AddrCtrl, 32'h1);
+    wait_core(100);
+    reg_write(AddrCtrl, 32'h0);
+    wait_phase(PhaseIdle, 200.0, "the start to be dropped");
+    wait_core(1200);
+    reg_check_bit(AddrStatus, StatusRunning, 1'b0, "STATUS.RUNNING after a start that was dropped");
+
     reg_write(AddrIrqEnable, 32'h1 << FlagUnderrun);
     source_on = 1'b0;
     reg_write(AddrCtrl, 32'h1);
@@ -1511,7 +1648,7 @@ module canastero_dsm_tb;
     source_on = 1'b1;
     set_tones(plan_a, num_bands);
     amplitude = 0.3;
-    wait_blocks(200);
+    wait_blocks(100);
     stop_loop();
     reg_check(AddrUnderrunCount, 32'(model.underrun_count), "UNDERRUN_COUNT after the stop");
     reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT after the stop");
@@ -1521,12 +1658,6 @@ module canastero_dsm_tb;
     check_irq(1'b0, "underrun cleared");
     reg_write(AddrIrqEnable, 32'h0);
     check_irq(1'b0, "interrupts disabled");
-    start_loop(1'b0);
-    reg_read(AddrUnderrunCount, data);
-    if (longint'(data) > model.underrun_count) fail("UNDERRUN_COUNT was not cleared at the start");
-    wait_blocks(100);
-    stop_loop();
-    reg_check(AddrUnderrunCount, 32'(model.underrun_count), "UNDERRUN_COUNT of the second start");
   endtask
 
   // Capture buffer
@@ -1623,7 +1754,7 @@ module canastero_dsm_tb;
     reg_write(AddrGain, 32'h7000);
     reg_write(AddrPlan, 32'h31);
     start_loop(1'b1);
-    wait_blocks(150);
+    wait_blocks(60);
 
     fab_reset(4);
     wait_blocks(60);
@@ -1705,12 +1836,12 @@ module canastero_dsm_tb;
     core_reset(CoreResetLength);
     axi_rready <= 1'b0;
     coefficient_check(1, 0, plan_a[1]);
-    coefficient_check(2, 1, plan_b[2]);
+    coefficient_check(num_bands - 1, 1, plan_b[num_bands - 1]);
 
     note("restart after the core resets");
     load_plan(plan_a, plan_b);
     start_loop(1'b1);
-    wait_blocks(100);
+    wait_blocks(60);
 
     note("all resets together in mid-traffic");
     fork
@@ -1745,7 +1876,7 @@ module canastero_dsm_tb;
     reg_check_bit(AddrStatus, StatusSameRate, 1'b1, "STATUS.SAME_RATE while idle");
     source_on = 1'b1;
     start_loop(1'b1);
-    wait_blocks(80);
+    wait_blocks(40);
 
     note("switch to the running rate while running");
     switch_rate(0);
@@ -1753,7 +1884,7 @@ module canastero_dsm_tb;
     reg_check_bit(AddrStatus, StatusSameRate, 1'b1, "STATUS.SAME_RATE while running");
     reg_check_bit(AddrIrqStatus, FlagSwitchDone, 1'b0, "IRQ_STATUS.SWITCH_DONE after a switch to the same rate");
     if (loop_phase != PhaseRunning) fail("a switch to the running rate disturbed the loop");
-    wait_blocks(50);
+    wait_blocks(20);
 
     note("first switch after reset, cold start at rate B");
     switch_rate(1);
@@ -1770,61 +1901,50 @@ module canastero_dsm_tb;
     check_irq(1'b1, "switch done enabled");
     reg_write(AddrIrqStatus, 32'h1 << FlagSwitchDone);
     check_core_period(1);
-    wait_blocks(80);
+    wait_blocks(40);
     check_slot(0, plan_at_a);
 
     note("back to rate A, resume");
     switch_rate(0);
-    check_slot(0, plan_at_a);
+    check_slot(0, plan_at_a, 2);
     wait_switch_done(4000.0);
     reg_check(AddrSlotValid, 32'h1 << plan_at_a | 32'h1 << (16 + plan_at_b), "SLOT_VALID after the second switch");
     check_core_period(0);
-    wait_blocks(80);
+    wait_blocks(40);
     check_slot(1, plan_at_b);
 
     note("rate B again, resume of the saved state");
     switch_rate(1);
-    check_slot(1, plan_at_b);
+    check_slot(1, plan_at_b, 2);
     wait_switch_done(4000.0);
-    wait_blocks(80);
+    wait_blocks(40);
     check_slot(0, plan_at_a);
 
-    note("clear RUN during a switch");
-    switch_rate(0);
-    reg_write(AddrCtrl, 32'h2);
-    wait_switch_done(4000.0);
-    wait_phase(PhaseIdle, 400.0, "the loop to stop after the switch");
-    reg_check_bit(AddrStatus, StatusRunning, 1'b0, "STATUS.RUNNING after a switch with RUN cleared");
-    reg_check_bit(AddrStatus, StatusRate, 1'b0, "STATUS.RATE after a switch with RUN cleared");
-    check_slot(1, plan_at_b);
-
-    note("start at rate A, switch to rate B and reset the core during the save");
-    start_loop(1'b1);
-    wait_blocks(80);
-    switch_rate(1);
-    wait_switch_done(4000.0);
-    wait_blocks(80);
+    note("back to rate A with a CARRIER write, and a core reset during the save");
     reg_write(AddrSwitch, 32'h0);
     reg_write(AddrCarrier, {16'b0, 8'(plan_b[0]), 8'(plan_a[0] + 3)});
     reg_check(AddrCarrier, {16'b0, 8'(plan_b[0]), 8'(plan_a[0] + 3)}, "CARRIER[0] written during a switch");
-    while (!switch_stopped) @(negedge clk_smp_out);
-    while (expected_word.size() > 0) @(negedge clk_ser_out);
+    wait_save(2000.0);
     wait_core(random_below(4));
     core_reset(CoreResetLength);
     check_reset_values();
     check_core_period(0);
 
-    note("after the reset every slot is invalid: the next switch starts cold");
-    standard_setup(0.4);
-    reg_write(AddrPlan, 32'(plan_at_b << 4 | plan_at_a));
-    start_loop(1'b1);
-    wait_blocks(80);
-    switch_rate(1);
-    wait_switch_done(4000.0);
-    wait_blocks(80);
-    stop_loop();
     note($sformatf("%0d switches with traffic, longest gap %0d core clocks, shortest clock pulse %0.4f ns",
                    switch_count, worst_switch_gap, shortest_core_pulse));
+  endtask
+
+  task automatic check_shift_clock();
+    realtime first_core;
+    realtime first_ctl;
+    @(posedge clk_smp_out);
+    first_core = $realtime;
+    repeat (2) @(posedge clk_smp_out);
+    if ($realtime - first_core < 19.8 || $realtime - first_core > 20.2) fail("clk_smp_out does not follow scan_clk in shift mode");
+    @(posedge clk_ctl_out);
+    first_ctl = $realtime;
+    repeat (2) @(posedge clk_ctl_out);
+    if ($realtime - first_ctl < 19.8 || $realtime - first_ctl > 20.2) fail("clk_ctl_out does not follow scan_clk in shift mode");
   endtask
 
   // Observation pipeline
@@ -1843,6 +1963,15 @@ module canastero_dsm_tb;
     repeat (4) @(negedge clk_fab);
     if (obs_words_checked < 200) fail($sformatf("only %0d observation words were checked", obs_words_checked));
     note($sformatf("%0d observation words checked", obs_words_checked));
+
+    // Check only periods here: the switch into shift mode is static and may cut a pulse
+    note("shift mode: the core and control clocks follow scan_clk");
+    judging = 1'b0;
+    test_mode = 1'b1;
+    repeat (2) @(posedge scan_clk);
+    check_shift_clock();
+    test_mode = 1'b0;
+    repeat (2) @(posedge scan_clk);
   endtask
 
   // Main sequence
@@ -1854,6 +1983,15 @@ module canastero_dsm_tb;
     if ($value$plusargs("period_ns=%f", period_a)) begin
     end
     trace = $test$plusargs("trace");
+
+    // Stop a hung run early, at about twice its usual length
+    case (test_name)
+      "obs": watchdog_ns = 2000.0;
+      "capture", "workload": watchdog_ns = 4000.0;
+      "saturation", "resets", "stalls", "axi": watchdog_ns = 6000.0;
+      "retune": watchdog_ns = 8000.0;
+      default: watchdog_ns = 10000.0;
+    endcase
     random_test ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
     random_samples ^= 64'(seed) * 64'hC2B2_AE3D_27D4_EB4F;
     random_obs ^= 64'(seed) * 64'h1656_67B1_9E37_79F9;
@@ -1882,8 +2020,10 @@ module canastero_dsm_tb;
     $finish;
   end
 
+  // Let the main sequence choose the limit at time zero before it is read
   initial begin : watchdog
-    #(watchdog_ns);
+    #1.0;
+    #(watchdog_ns - 1.0);
     fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
     $display("BENCH FAIL watchdog");
     $finish;

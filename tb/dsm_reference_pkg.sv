@@ -122,6 +122,9 @@ package dsm_reference_pkg;
   class dsm_reference;
     int num_bands;
 
+    // Error put into every loop input, to see the bench fail on a wrong model
+    longint input_error;
+
     // Settings read at a start or a switch
     bit [15:0] gain;
     bit dither;
@@ -362,7 +365,7 @@ package dsm_reference_pkg;
           sample = field16(data, lane);
           product = sample * longint'({1'b0, gain});
           offset = dither ? longint'({1'b0, lfsr[lane][20:0]}) : 64'sd1048576;
-          u[lane] = saturate((product + offset) >>> 21, 10);
+          u[lane] = saturate(((product + offset) >>> 21) + input_error, 10);
         end
         for (int lane = 0; lane < 4; lane++) begin
           for (int s = 0; s < 8; s++) lfsr[lane] = {lfsr[lane][21:0], lfsr[lane][22] ^ lfsr[lane][17]};
@@ -476,8 +479,9 @@ package dsm_reference_pkg;
         end
       end
       for (int t = 0; t < 8; t++) vector[800 + 10 * t +: 10] = 10'(input_at(4 * (last - 1) + t));
+      // Save the decisions as they were made, also those that a restart counts as zero
       for (int i = 0; i < 5; i++) begin
-        for (int j = 0; j < 4; j++) vector[880 + 4 * i + j] = (decision_at(4 * (last - 4 + i) + j) > 0);
+        for (int j = 0; j < 4; j++) vector[880 + 4 * i + j] = (last - 4 + i >= 0) && (decision_history[slot(last - 4 + i)][j] > 0);
       end
       return vector;
     endfunction
