@@ -6,6 +6,7 @@ module clock_mux (
   input  logic scan_clk,
   input  logic test_mode,
   input  logic reset_active,
+  input  logic reset_aged,
   input  logic rate_request,
   output logic clk_core,
   output logic select,
@@ -78,7 +79,7 @@ module clock_mux (
   // Move the select only while settled
   // The select has no reset: rate A is forced through the handshake while the core reset is active.
   always_ff @(posedge clk_core) begin
-    if (settled)
+    if (settled | reset_aged)
       select <= ~reset_active & rate_request;
   end
 

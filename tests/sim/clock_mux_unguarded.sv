@@ -6,6 +6,7 @@ module clock_mux (
   input  logic scan_clk,
   input  logic test_mode,
   input  logic reset_active,
+  input  logic reset_aged,
   input  logic rate_request,
   output logic clk_core,
   output logic select,
@@ -19,8 +20,6 @@ module clock_mux (
   logic source_clk;
   logic enable_a_core;
   logic enable_b_core;
-  logic [7:0] reset_age;
-  logic reset_aged;
 
   // Request each gate in its own clock
   sync_2ff u_sync_a (
@@ -76,13 +75,6 @@ module clock_mux (
 
   // Check that only the selected gate is open
   assign settled = select ? (enable_b_core & ~enable_a_core) : (enable_a_core & ~enable_b_core);
-
-  // Count the first eight clocks of a core reset
-  always_ff @(posedge clk_core) begin
-    reset_age <= {reset_age[6:0], reset_active};
-  end
-
-  assign reset_aged = &reset_age;
 
   // Move the select only while settled
   // The select has no reset: rate A is forced through the handshake while the core reset is active.
