@@ -44,8 +44,10 @@ First review
      - A valid bit per slot, cleared by core reset and by the first word of
        a save and set by the last; an invalid slot restarts cold; a switch
        to the running rate does nothing.
-     - Switch run of the testbench (first switch cold, second resume, reset
-       during a save, same rate); gate-level runs *planned*.
+     - Switch run of the testbench; system simulation ``sim-switch`` from
+       random memory contents (A to B to A to B, first B entry cold, the
+       others restored, a core reset at 20 offsets through a save, a switch
+       to the running rate); gate-level runs *planned*.
    * - R4
      - A core reset can stop clk_core or give it a short pulse, because
        the enable chains reset through a synchronizer on clk_core.
@@ -54,24 +56,33 @@ First review
        during core reset and changes only when the mux has settled (see
        also S3 below). Both sources run during reset. core_rst_n lasts at
        least 32 clk_b periods.
-     - Reset and switch runs of the testbench; four-state runs of the
-       simulator at minimum reset length *planned*.
+     - System simulation ``sim-clock-mux``: core resets of minimum length
+       at every 0.2 ns offset across a switch, at rate B and with the loop
+       running, from random enable states, no clk_core phase under 339 ps;
+       three broken muxes fail it. The four-state run ``sim-clock-mux-x``
+       is a listed miss (AXI readies unknown early in the power-up
+       reset).
    * - R5
      - The clk_ctl divider has no reset, so clk_ctl stays X and the AXI
        slave can accept a transfer during core reset.
      - high
      - The synchronized core reset clears the divider; clk_ctl stops low in
        core reset and starts in a known phase.
-     - Reset run of the testbench with accesses in the first cycle after
-       each reset; four-state reset run *planned*.
+     - Reset run of the testbench; system simulation ``sim-resets`` with
+       an AXI access in the first cycle of each reset and after it. The
+       four-state power-up run ``sim-powerup`` is a listed miss: clk_ctl_out
+       and the AXI readies are unknown for the first core clocks of the
+       power-up reset, and known from then on.
    * - R6
      - The band with separate 16 x 16 multipliers reaches about 126,000
        cells for four bands, past one sign-off level.
      - high
      - Constant-coefficient products in carry-save trees, widths from the
-       model, NUM_BANDS set from the first synthesis.
-     - Trial synthesis of dsm_band, cell count per unit in the first
-       synthesis record, sign-off size check.
+       model, NUM_BANDS set from synthesis. The band is still about 70,700
+       cells, so NUM_BANDS is 1 (121,046 cells); the band state in output
+       coordinates would cut it further and needs a review first.
+     - Trial synthesis of dsm_band, cell count per unit and the choice of
+       NUM_BANDS in the first synthesis record, sign-off size check.
    * - R7
      - Two-clock loop stages at LVT need 1,050 to 1,250 ps against about
        1,050 ps.
@@ -86,13 +97,16 @@ First review
      - high
      - Port registers of each clock on a balanced branch, within 30 ps of
        their mean.
-     - Sign-off clocks check and the skew script *planned* (clock tree).
+     - Sign-off clocks check *planned*; the clock tree script
+       (``scripts/check_clock_tree.tcl``) measures each clock's port
+       registers against their mean.
    * - R9
      - A divider clocked at a leaf makes clk_ctl arrive about 494 ps late.
      - medium
      - The divider takes its clock from the clk_core trunk, and clk_ctl's
        leaves are balanced to clk_core's.
-     - Insertion script after the tree *planned*.
+     - The clock tree script lists the latency of every clk_ctl sink in
+       rate_a and rate_b at SS.
    * - N1
      - The size limit in the locked limits is a ceiling of twice the
        estimate.
@@ -104,7 +118,8 @@ First review
      - Skew, insertion, SLVT share and latency have no locked goals.
      - note
      - Not changed. The project's own scripts measure them.
-     - Own scripts *planned* (clock tree and routing).
+     - Own scripts of clock trees, cell mix and latency
+       (``scripts/checks.mk``).
    * - N3
      - The 3% drop could be split between the block and the chip grid.
      - note
@@ -147,7 +162,8 @@ Second review
      - high
      - The select changes, also when reset forces it, only after the mux
        has settled; core_rst_n covers two complete handshakes.
-     - Switch run of the testbench with a core reset during the switch.
+     - Switch run of the testbench; system simulation ``sim-clock-mux``
+       (see R4).
    * - S4
      - A snapshot of the last three blocks' decisions loses the decisions
        that the restart needs.
@@ -169,4 +185,6 @@ Second review
      - high
      - After the core reset releases, clk_ctl runs while the core and the
        AXI side stay in reset for 8 more clk_ctl periods.
-     - Reset run of the testbench; four-state reset run *planned*.
+     - Reset run of the testbench; ``sim-powerup-random`` from 16 random
+       start states, in which no AXI transfer is accepted while the slave
+       is held.
