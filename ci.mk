@@ -2,7 +2,9 @@
 
 CI_OUT := build/ci
 SIGNOFF_CONFIG := signoff/canastero_dsm.toml
-CI_STEPS := ci-model ci-bench ci-flow ci-floorplan ci-early ci-equivalence
+CI_STEPS := ci-model ci-bench ci-sim ci-flow ci-floorplan ci-slack ci-checks ci-early ci-equivalence
+CI_SIM_TARGETS := sim-clock-mux sim-switch sim-resets sim-powerup-random sim-negative
+CI_FOUR_STATE_TARGETS := sim-powerup sim-powerup-mux sim-clock-mux-x
 
 .PHONY: ci $(CI_STEPS)
 
@@ -13,12 +15,13 @@ ci:
 	failed=0
 	for step in $(CI_STEPS); do
 	  echo "ci: $$step"
+	  SECONDS=0
 	  if $(MAKE) --no-print-directory $$step; then
 	    passed=$$((passed + 1))
-	    echo "ci: $$step passed"
+	    echo "ci: $$step passed in $$SECONDS s"
 	  else
 	    failed=$$((failed + 1))
-	    echo "ci: $$step FAILED"
+	    echo "ci: $$step FAILED in $$SECONDS s"
 	  fi
 	done
 	echo "$$passed passed, $$failed failed"
@@ -29,17 +32,46 @@ ci-model:
 	python3 model/check_model.py
 	python3 tests/gen_cases.py --check
 
-# Check the lock, the design description and the testbench
+# Check the lock, the design description, the testbench, its coverage and mutants
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench
 
-# Build the layout through placement
+# Run the system simulations and their negative runs
+# The four-state power-up runs fail on unknown AXI readies early in the power-up
+# reset; they run on and pass only as the listed miss four_state_reset.
+ci-sim:
+	$(MAKE) --no-print-directory $(CI_SIM_TARGETS) SIM_OUT=$(CI_OUT)/sim
+	for target in $(CI_FOUR_STATE_TARGETS); do
+	  if ! $(MAKE) --no-print-directory $$target SIM_OUT=$(CI_OUT)/sim > $(CI_OUT)/sim/$$target.log 2>&1; then
+	    cat $(CI_OUT)/sim/$$target.log
+	    if grep -q '^SIM FAIL' $(CI_OUT)/sim/$$target.log; then
+	      scripts/listed_miss.sh four_state_reset 1
+	    else
+	      scripts/listed_miss.sh four_state_reset 2
+	    fi
+	  fi
+	done
+
+# Build the layout through detailed routing
 ci-flow:
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory route
 
-# Hold the placed design to the floorplan and scan targets
+# Hold the placed and routed design to the floorplan, scan and routing targets
 ci-floorplan: ci-flow
 	openroad -no_splash -exit -python scripts/check_floorplan.py $(FLOW_OUT)/$(DESIGN).place.def flow/config.mk
+	openroad -no_splash -exit -python scripts/check_floorplan.py $(FLOW_OUT)/$(DESIGN).route.def flow/config.mk
+
+# Fail on negative routed slack that signoff/pending does not list
+ci-slack: ci-flow
+	status=0
+	python3 scripts/check_stage_slack.py $(FLOW_OUT)/reports/route_summary.txt || status=$$?
+	if [ $$status -ne 0 ]; then
+	  scripts/listed_miss.sh routed_slack $$status
+	fi
+
+# Run the own checks on this flow's databases
+ci-checks: ci-flow
+	$(MAKE) --no-print-directory check-latency check-cell-mix check-clock-tree MIX_DEF=$(FLOW_OUT)/$(DESIGN).route.def
 
 # Check constraints and taps on the placed design
 ci-early: ci-flow
@@ -47,4 +79,8 @@ ci-early: ci-flow
 
 # Prove the synthesized netlist equal to the RTL
 ci-equivalence: ci-flow
-	tools/equivalence.sh $(FLOW_OUT)/synth/$(DESIGN).v $(FLOW_OUT)/synth/stages $(CI_OUT)/equivalence || scripts/listed_miss.sh equivalence
+	status=0
+	tools/equivalence.sh $(FLOW_OUT)/synth/$(DESIGN).v $(FLOW_OUT)/synth/stages $(CI_OUT)/equivalence || status=$$?
+	if [ $$status -ne 0 ]; then
+	  scripts/listed_miss.sh equivalence $$status
+	fi

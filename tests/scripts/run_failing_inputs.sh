@@ -111,5 +111,24 @@ fi
 expect scan_missing 2 "check_scan_shift: FAIL cannot run" \
   python3 scripts/check_scan_shift.py --netlist "$work/none.v" --chains "$work/none.txt" --out "$work/scan_missing"
 
+# Stage slack: a summary with negative slack, one with a line it cannot read, one without shift
+slack="python3 scripts/check_stage_slack.py"
+cat > "$work/slack_negative.txt" <<'SUMMARY'
+stage route mode rate_a
+setup worst slack -12.5 ps, total negative slack -40.0 ps
+hold worst slack 3.0 ps, total negative slack 0.0 ps
+stage route mode rate_b
+setup worst slack 1.0 ps, total negative slack 0.0 ps
+hold worst slack 2.0 ps, total negative slack 0.0 ps
+stage route mode shift
+setup worst slack 400.0 ps, total negative slack 0.0 ps
+hold worst slack 1.0 ps, total negative slack 0.0 ps
+SUMMARY
+expect slack_negative 1 "stage slack: rate_a setup worst slack -12.5 ps FAIL" $slack "$work/slack_negative.txt"
+sed 's/^hold worst slack 2.0 ps.*/hold slack unknown/' "$work/slack_negative.txt" > "$work/slack_garbled.txt"
+expect slack_garbled 2 "not understood" $slack "$work/slack_garbled.txt"
+head -6 "$work/slack_negative.txt" > "$work/slack_no_shift.txt"
+expect slack_no_shift 2 "no figure for shift setup, shift hold" $slack "$work/slack_no_shift.txt"
+
 echo "$passed passed, $failed failed, $skipped not run"
 [ "$failed" -eq 0 ]
