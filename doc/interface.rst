@@ -93,11 +93,14 @@ clk_ctl. When axi_aresetn falls, a transfer can still complete at the
 third rising edge of clk_ctl_out that samples it low, and none completes
 after that edge. After axi_aresetn rises, the first transfer can complete
 at the fifth rising edge of clk_ctl_out that samples it high. A core reset
-stops clk_ctl_out low after one more rising edge, at which a transfer can
-still complete. After core_rst_n rises, clk_ctl_out starts again, and the
-first transfer can complete at its eleventh rising edge, about 24 core
-clocks after core_rst_n rises. A transfer that had completed its address
-phase when a reset reached the slave gets no response.
+reaches the slave at a rising edge of clk_ctl_out that comes with the
+fourth rising edge of clk_core after core_rst_n falls, or with the fifth
+when the fall comes too close to an edge to be synchronized at once. A
+transfer can still complete at that edge, and clk_ctl_out then stops low.
+After core_rst_n rises, clk_ctl_out starts again, and the first transfer
+can complete at its eleventh rising edge, about 24 core clocks after
+core_rst_n rises. A transfer that had completed its address phase when a
+reset reached the slave gets no response.
 
 Registers
 ~~~~~~~~~
@@ -131,6 +134,13 @@ the running rate is written (the whole word is written, so every write
 counts) requests a retune of band ``b`` to that position. Writes to the
 counters' addresses are read-only errors; the counters clear only on core
 reset and at each start of the loop.
+
+A read of STATUS, SAT_COUNT, UNDERRUN_COUNT, CAP_COUNT or SLOT_VALID
+returns the values that the core registered at the rising edge of clk_core
+two core clocks before the rising edge of clk_ctl_out at which the slave
+registers the read data. An event that the core registers at a rising edge
+of clk_core sets its flag in IRQ_STATUS at the first rising edge of
+clk_ctl_out that comes two or more core clocks later.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,6 +4,8 @@ module axi_csr #(
   parameter int NUM_BANDS = 4
 ) (
   input  logic                    clk,
+  input  logic                    clk_core,
+  input  logic                    ctl_rise,
   input  logic                    core_rst,
   input  logic                    ctl_rst,
   input  logic                    axi_rst,
@@ -134,6 +136,52 @@ module axi_csr #(
   logic [4:0]    irq_clear;
   logic [15:0]   carrier [NUM_BANDS];
   logic [31:0]   holding;
+
+  logic                    st_running_seen;
+  logic                    st_ramp_busy_seen;
+  logic                    rate_seen;
+  logic                    switch_busy_seen;
+  logic                    same_rate_seen;
+  logic                    capture_busy_seen;
+  logic [15:0]             cnt_saturation_seen;
+  logic [31:0]             cnt_underrun_seen;
+  logic [10:0]             cap_count_seen;
+  logic [31:0]             slot_valid_seen;
+  logic                    ev_saturation_seen;
+  logic                    ev_switch_done_seen;
+  logic                    ev_capture_done_seen;
+  logic                    ev_ramp_done_seen;
+  logic                    ev_underrun_seen;
+  logic [NUM_BANDS-1:0]    tbl_ack_seen;
+  logic                    cap_ack_seen;
+  logic                    snap_ack_seen;
+
+  // Take the core's status and acknowledges at core clocks at which clk_ctl does not rise
+  // clk_ctl comes from a register on clk_core, so in simulation it rises a delta after clk_core and would see
+  // the new value of a register that changed at that edge, where silicon sees the old one. Read data needs no
+  // copy, because it is stable from the clock that raises its acknowledge until the request falls.
+  always_ff @(posedge clk_core) begin
+    if (!ctl_rise) begin
+      st_running_seen      <= st_running;
+      st_ramp_busy_seen    <= st_ramp_busy;
+      rate_seen            <= rate;
+      switch_busy_seen     <= switch_busy;
+      same_rate_seen       <= same_rate;
+      capture_busy_seen    <= capture_busy;
+      cnt_saturation_seen  <= cnt_saturation;
+      cnt_underrun_seen    <= cnt_underrun;
+      cap_count_seen       <= cap_count;
+      slot_valid_seen      <= slot_valid;
+      ev_saturation_seen   <= ev_saturation;
+      ev_switch_done_seen  <= ev_switch_done;
+      ev_capture_done_seen <= ev_capture_done;
+      ev_ramp_done_seen    <= ev_ramp_done;
+      ev_underrun_seen     <= ev_underrun;
+      tbl_ack_seen         <= tbl_ack;
+      cap_ack_seen         <= cap_ack;
+      snap_ack_seen        <= snap_ack;
+    end
+  end
 
   // Reset the slave one clock after its ready outputs
   // A handshake that completes on the clock that first sees the reset is still taken, so the ready outputs,
@@ -291,12 +339,12 @@ module axi_csr #(
     if (is_table) begin
       for (int b = 0; b < NUM_BANDS; b++) begin
         if (band == 3'(b))
-          memory_ack = tbl_ack[b];
+          memory_ack = tbl_ack_seen[b];
       end
     end else if (is_capture) begin
-      memory_ack = cap_ack;
+      memory_ack = cap_ack_seen;
     end else if (is_snapshot) begin
-      memory_ack = snap_ack;
+      memory_ack = snap_ack_seen;
     end
   end
 
@@ -334,7 +382,7 @@ module axi_csr #(
       case (register_index)
         4'd0:  register_read_data = {24'h434401, 8'(NUM_BANDS)};
         4'd1:  register_read_data = {29'd0, capture_arm, ctrl_dither, ctrl_run};
-        4'd2:  register_read_data = {26'd0, capture_busy, same_rate, switch_busy, st_ramp_busy, rate, st_running};
+        4'd2:  register_read_data = {26'd0, capture_busy_seen, same_rate_seen, switch_busy_seen, st_ramp_busy_seen, rate_seen, st_running_seen};
         4'd3:  register_read_data = {27'd0, irq_status};
         4'd4:  register_read_data = {27'd0, irq_enable};
         4'd5:  register_read_data = {16'd0, cfg_gain};
@@ -343,11 +391,11 @@ module axi_csr #(
         4'd8:  register_read_data = {31'd0, switch_target};
         4'd9:  register_read_data = {24'd0, plan_b, plan_a};
         4'd10: register_read_data = 32'(cfg_band_en);
-        4'd11: register_read_data = {16'd0, cnt_saturation};
-        4'd12: register_read_data = cnt_underrun;
+        4'd11: register_read_data = {16'd0, cnt_saturation_seen};
+        4'd12: register_read_data = cnt_underrun_seen;
         4'd13: register_read_data = {22'd0, cap_length};
-        4'd14: register_read_data = {21'd0, cap_count};
-        default: register_read_data = slot_valid;
+        4'd14: register_read_data = {21'd0, cap_count_seen};
+        default: register_read_data = slot_valid_seen;
       endcase
     end
   end
@@ -462,7 +510,7 @@ module axi_csr #(
   always_ff @(posedge clk) begin
     if (core_rst)
       cfg_run <= 1'b0;
-    else if (!switch_busy)
+    else if (!switch_busy_seen)
       cfg_run <= ctrl_run;
   end
 
@@ -470,7 +518,7 @@ module axi_csr #(
   always_ff @(posedge clk) begin
     if (core_rst)
       cfg_dither <= 1'b0;
-    else if (!switch_busy && ctrl_run && !cfg_run)
+    else if (!switch_busy_seen && ctrl_run && !cfg_run)
       cfg_dither <= ctrl_dither;
   end
 
@@ -480,7 +528,7 @@ module axi_csr #(
       capture_arm <= 1'b0;
     else if (register_write && !is_carrier && register_index == 4'd1 && write_data[2])
       capture_arm <= 1'b1;
-    else if (ev_capture_done)
+    else if (ev_capture_done_seen)
       capture_arm <= 1'b0;
   end
 
@@ -506,7 +554,7 @@ module axi_csr #(
       irq_status <= 5'd0;
     else
       irq_status <= (irq_status & ~irq_clear)
-                  | {ev_underrun, ev_ramp_done, ev_capture_done, ev_switch_done, ev_saturation};
+                  | {ev_underrun_seen, ev_ramp_done_seen, ev_capture_done_seen, ev_switch_done_seen, ev_saturation_seen};
   end
 
   always_ff @(posedge clk) begin

@@ -54,6 +54,7 @@ module canastero_dsm #(
 
   logic                    clk_core;
   logic                    clk_ctl;
+  logic                    ctl_rise;
   logic                    clk_fab_root;
   logic                    core_rst;
   logic                    ctl_rst;
@@ -141,6 +142,7 @@ module canastero_dsm #(
     .axi_ports_clear (axi_ports_clear),
     .clk_core        (clk_core),
     .clk_ctl         (clk_ctl),
+    .ctl_rise        (ctl_rise),
     .clk_fab_root    (clk_fab_root),
     .core_rst        (core_rst),
     .ctl_rst         (ctl_rst),
@@ -159,6 +161,8 @@ module canastero_dsm #(
     .NUM_BANDS (NUM_BANDS)
   ) u_axi (
     .clk             (clk_ctl),
+    .clk_core        (clk_core),
+    .ctl_rise        (ctl_rise),
     .core_rst        (core_rst),
     .ctl_rst         (ctl_rst),
     .axi_rst         (axi_rst),

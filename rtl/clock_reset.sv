@@ -13,6 +13,7 @@ module clock_reset (
   input  logic axi_ports_clear,
   output logic clk_core,
   output logic clk_ctl,
+  output logic ctl_rise,
   output logic clk_fab_root,
   output logic core_rst,
   output logic ctl_rst,
@@ -29,8 +30,9 @@ module clock_reset (
   logic settled;
   logic [7:0] reset_age;
   logic reset_aged;
-  logic ctl_stop;
+  logic divider_next;
   logic ctl_divider;
+  logic ctl_phase;
   logic [3:0] hold_count;
   logic axi_aresetn_sync;
   logic fab_rst_n_sync;
@@ -89,18 +91,33 @@ module clock_reset (
 
   assign mux_settled = settled & (select == rate_request);
 
-  // Stop clk_ctl two clocks into a core reset, once the AXI outputs are low
-  // The AXI outputs are registers on clk_ctl, so clk_ctl runs until they are cleared, also from a random power-up
-  // state. The eight-clock limit stops it in four-state simulation, where the outputs stay unknown until the restart.
-  assign ctl_stop = reset_age[1] & (axi_ports_clear | reset_aged);
-
-  // Divide the core clock by two
-  always_ff @(posedge clk_core) begin
-    if (ctl_stop)
-      ctl_divider <= 1'b0;
+  // Divide the core clock by two, and stop it low in a core reset
+  // The first reset clock clears the divider and the next one raises clk_ctl, at which the AXI slave sees the
+  // reset and clears its outputs. clk_ctl stops from the third clock, but only once those outputs are low, so
+  // that it also clears them from a random power-up state. The order of the tests lets four-state simulation,
+  // in which the reset age is unknown, take the same path from a cleared divider.
+  always_comb begin
+    if (reset_age[1] & axi_ports_clear)
+      divider_next = 1'b0;
+    else if (reset_active & reset_age[0])
+      divider_next = ~ctl_divider;
+    else if (reset_active)
+      divider_next = 1'b0;
     else
-      ctl_divider <= ~ctl_divider;
+      divider_next = ~ctl_divider;
   end
+
+  always_ff @(posedge clk_core) begin
+    ctl_divider <= divider_next;
+  end
+
+  // Mark the core clocks at which clk_ctl rises
+  // A copy of the divider keeps its clock net free of data loads.
+  always_ff @(posedge clk_core) begin
+    ctl_phase <= divider_next;
+  end
+
+  assign ctl_rise = divider_next & ~ctl_phase;
 
   // Bypass the divider in test mode
   clock_select u_ctl_select (
@@ -129,7 +146,10 @@ module clock_reset (
     .q   (axi_aresetn_sync)
   );
 
-  assign ctl_rst = reset_active | core_rst;
+  // Reset the clk_ctl domain from core_rst alone
+  // core_rst changes only at core clocks at which clk_ctl does not rise, so clk_ctl sees it at the same edge
+  // in simulation and in silicon.
+  assign ctl_rst = core_rst;
   assign axi_rst = ctl_rst | ~axi_aresetn_sync;
 
   // Synchronize the observation reset

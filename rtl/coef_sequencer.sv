@@ -329,10 +329,11 @@ module coef_sequencer #(
   assign restart_at6 = restart_pipe[1] | (monitor_restart & (loop_state == LOOP_RUN));
 
   // Replay the saved history: samples, states and forced decisions
-  logic [4:0][3:0] decision_history;
+  // Pad the history to eight entries so that any tag index reads a defined zero
+  logic [7:0][3:0] decision_history;
   logic [1:0][3:0][9:0] sample_history;
 
-  assign decision_history = cold ? '0 : restore_decision;
+  assign decision_history = cold ? '0 : {12'd0, restore_decision};
   assign sample_history = cold ? '0 : restore_sample;
 
   assign inject_enable = tag_valid[1] && (tag_index[1] >= 3'd3);
@@ -564,13 +565,19 @@ module coef_sequencer #(
   end
 
   // Sum the enabled bands' responses, one lag a clock
+  // Lag 0 reads zero, because the index wraps to it after the last lag.
+  logic [NUM_BANDS-1:0][15:0][17:0] response_row;
   logic [20:0] hs_sum;
+
+  for (genvar b = 0; b < NUM_BANDS; b++) begin : g_response
+    assign response_row[b] = {standby_response[b], 18'd0};
+  end
 
   always_comb begin
     hs_sum = '0;
     for (int b = 0; b < NUM_BANDS; b++) begin
       if (sum_enable[b]) begin
-        hs_sum = hs_sum + 21'($signed(standby_response[b][hs_index]));
+        hs_sum = hs_sum + 21'($signed(response_row[b][hs_index]));
       end
     end
   end
@@ -589,14 +596,20 @@ module coef_sequencer #(
     hs_chain <= {hs_chain[13:0], hs_sum};
   end
 
+  // Index HS by lag, with lag 0 reading zero
+  logic [15:0][20:0] hs_lag;
+
+  assign hs_lag[0] = '0;
+
   for (genvar l = 1; l <= 15; l++) begin : g_hs
+    assign hs_lag[l] = hs_chain[15-l];
     assign standby_hs[l] = hs_chain[15-l];
   end
 
   // Give term n of constant c as a factor and a lag of HS
   function automatic logic [5:0] constant_term(input logic [4:0] c, input logic [1:0] n);
     int sample;
-    logic [2:0] pattern;
+    logic [3:0] pattern;
     logic [3:0] lag;
     logic [1:0] factor;
     factor = 2'd0;
@@ -605,13 +618,13 @@ module coef_sequencer #(
     if (c < 5'd14) begin
       if (c < 5'd2) begin
         sample = 1;
-        pattern = c[2:0];
+        pattern = {1'b0, c[2:0]};
       end else if (c < 5'd6) begin
         sample = 2;
-        pattern = 3'(c - 5'd2);
+        pattern = {1'b0, 3'(c - 5'd2)};
       end else begin
         sample = 3;
-        pattern = 3'(c - 5'd6);
+        pattern = {1'b0, 3'(c - 5'd6)};
       end
       if (int'(n) < sample) begin
         lag = 4'(sample - int'(n));
@@ -659,7 +672,7 @@ module coef_sequencer #(
 
   assign term = constant_term(constant_index, term_index);
   assign term_last = (term_index == last_term(constant_index));
-  assign term_hs = hs_chain[15 - term[3:0]];
+  assign term_hs = hs_lag[term[3:0]];
 
   always_comb begin
     case (term[5:4])
