@@ -39,8 +39,8 @@ running. Release core_rst_n after at least 32 periods of clk_b. clk_ctl_out
 starts two core clocks after the core reset's synchronizer releases, and
 the block then holds its core and its AXI slave in reset for 8 more periods
 of clk_ctl_out. axi_aresetn can be released at any time during this
-sequence. The first AXI transfer is accepted 8 periods of clk_ctl_out after
-clk_ctl_out starts.
+sequence. The first AXI transfer can complete at the eleventh rising edge
+of clk_ctl_out after clk_ctl_out starts.
 
 fab_rst_n is independent of the other two resets and must stay low for at
 least four periods of clk_fab.
@@ -63,3 +63,16 @@ Test mode
 bypasses the clk_ctl divider. Keep it low in functional use. ``scan_en``
 selects the shift path of the 32 scan chains, ``scan_in[i]`` feeds chain
 ``i`` and ``scan_out[i]`` ends it.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at the kit's 0.7 V nominal
+(0.63 V at SS). Its supply pins are the vertical M7 straps of its grid,
+0.544 um wide at a pitch of 10.8 um, VDD and VSS alternating 5.4 um apart.
+Cross them with your M8 straps, at most 40 um apart for each supply, and
+connect at every crossing. The drop check of sign-off feeds the block at
+exactly those crossings (VDD straps 40 um apart from 10 um above the die's
+lower edge, VSS straps 20 um above them), as ``scripts/power_sources.py``
+lists them from the routed DEF, and holds the block's own static drop to
+3% of the supply. Your chip grid's drop adds to it.
