@@ -3,8 +3,8 @@
 CI_OUT := build/ci
 SIGNOFF_CONFIG := signoff/canastero_dsm.toml
 CI_STEPS := ci-model ci-bench ci-sim ci-flow ci-floorplan ci-slack ci-checks ci-early ci-equivalence
-CI_SIM_TARGETS := sim-clock-mux sim-switch sim-resets sim-powerup-random sim-negative
-CI_FOUR_STATE_TARGETS := sim-powerup sim-powerup-mux sim-clock-mux-x
+CI_SIM_TARGETS := sim-clock-mux sim-clock-mux-x sim-switch sim-resets sim-powerup sim-powerup-mux \
+  sim-powerup-random sim-negative
 
 .PHONY: ci $(CI_STEPS)
 
@@ -37,20 +37,8 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench
 
 # Run the system simulations and their negative runs
-# The four-state power-up runs fail on unknown AXI readies early in the power-up
-# reset; they run on and pass only as the listed miss four_state_reset.
 ci-sim:
 	$(MAKE) --no-print-directory $(CI_SIM_TARGETS) SIM_OUT=$(CI_OUT)/sim
-	for target in $(CI_FOUR_STATE_TARGETS); do
-	  if ! $(MAKE) --no-print-directory $$target SIM_OUT=$(CI_OUT)/sim > $(CI_OUT)/sim/$$target.log 2>&1; then
-	    cat $(CI_OUT)/sim/$$target.log
-	    if grep -q '^SIM FAIL' $(CI_OUT)/sim/$$target.log; then
-	      scripts/listed_miss.sh four_state_reset 1
-	    else
-	      scripts/listed_miss.sh four_state_reset 2
-	    fi
-	  fi
-	done
 
 # Build the layout through detailed routing
 ci-flow:
