@@ -2,6 +2,8 @@
 
 include tools/flow.mk
 include ci.mk
+include scripts/checks.mk
+include tests/sim/sim.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -9,7 +11,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 DESIGN := canastero_dsm
-NUM_BANDS ?= 2
+NUM_BANDS ?= 1
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC ?= constraints/flow.sdc
 MODE_SDCS ?= rate_a:constraints/rate_a.sdc rate_b:constraints/rate_b.sdc
