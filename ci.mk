@@ -2,27 +2,49 @@
 
 CI_OUT := build/ci
 SIGNOFF_CONFIG := signoff/canastero_dsm.toml
-CI_STEPS := ci-model ci-bench ci-sim ci-flow ci-floorplan ci-slack ci-checks ci-early ci-equivalence
+CI_STEPS := ci-model ci-bench ci-sim ci-flow ci-floorplan ci-slack ci-early ci-checks ci-equivalence
 CI_SIM_TARGETS := sim-clock-mux sim-clock-mux-x sim-switch sim-resets sim-powerup sim-powerup-mux \
   sim-powerup-random sim-negative
 
 .PHONY: ci $(CI_STEPS)
 
 # Run every step, count the results and fail if any step failed
+# The steps run in lanes side by side, each step's output in its own log: the
+# model, bench and simulations beside the flow, then the checks of the flow's
+# databases beside each other.
 ci:
-	mkdir -p $(CI_OUT)
+	rm -rf $(CI_OUT)/logs
+	mkdir -p $(CI_OUT)/logs
+	run_lane() {
+	  for step in "$$@"; do
+	    echo "ci: $$step started"
+	    SECONDS=0
+	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/logs/$$step.log 2>&1; then
+	      echo "passed in $$SECONDS s" > $(CI_OUT)/logs/$$step.status
+	    else
+	      echo "FAILED in $$SECONDS s" > $(CI_OUT)/logs/$$step.status
+	    fi
+	    echo "ci: $$step $$(cat $(CI_OUT)/logs/$$step.status)"
+	  done
+	}
+	run_lane ci-model ci-bench ci-sim &
+	run_lane ci-flow ci-floorplan ci-slack &
+	wait
+	run_lane ci-early &
+	run_lane ci-checks &
+	run_lane ci-equivalence &
+	wait
 	passed=0
 	failed=0
 	for step in $(CI_STEPS); do
-	  echo "ci: $$step"
-	  SECONDS=0
-	  if $(MAKE) --no-print-directory $$step; then
+	  echo "ci: ---- $$step, last lines of $(CI_OUT)/logs/$$step.log"
+	  tail -n 30 $(CI_OUT)/logs/$$step.log || true
+	  if grep -q '^passed' $(CI_OUT)/logs/$$step.status 2>/dev/null; then
 	    passed=$$((passed + 1))
-	    echo "ci: $$step passed in $$SECONDS s"
 	  else
 	    failed=$$((failed + 1))
-	    echo "ci: $$step FAILED in $$SECONDS s"
 	  fi
+	  echo "ci: $$step $$(cat $(CI_OUT)/logs/$$step.status 2>/dev/null || echo 'did not run')"
 	done
 	echo "$$passed passed, $$failed failed"
 	test "$$failed" -eq 0
