@@ -34,9 +34,11 @@ FLOORPLAN_HOOKS := flow/config.mk flow/parasitics.tcl flow/floorplan.tcl flow/sc
   flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_HOOKS := flow/config.mk flow/parasitics.tcl flow/regions.tcl flow/obs_band.tcl flow/place_repair.tcl \
   flow/scan_stitch.tcl flow/netlist_procs.tcl
-CTS_HOOKS := flow/config_route.mk flow/parasitics.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/netlist_procs.tcl
+CTS_HOOKS := flow/config_route.mk flow/parasitics.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/netlist_procs.tcl \
+  flow/shift_hold.tcl
 ROUTE_HOOKS := flow/config_route.mk flow/parasitics.tcl flow/route_layers.tcl
-STAGE_MODE_SDCS ?= $(MODE_SDCS) shift:constraints/shift.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+STAGE_MODE_SDCS ?= $(MODE_SDCS) shift:$(SHIFT_SDC)
 HANDOFF := $(FLOW_OUT)/handoff
 GRT_OVERFLOW_ALLOWED ?= 0
 FINAL_ROUTE ?= eco
@@ -128,6 +130,8 @@ cts: place
 	$(call check_stage,cts,$(STAMPS)/place-layout $(CTS_HOOKS) tools/flow.mk $(CONSTRAINT_FILES),$(FLOW_SDC) $(STAGE_MODE_SDCS),$(ORFS_RESULTS)/4_cts.odb)
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	$(ORFS) FLOW_SDC_SOURCE=$(abspath $(FLOW_SDC)) do-cts 2>&1 | tee $(LOGS)/cts.log
+	SHIFT_HOLD_ODB=$(abspath $(ORFS_RESULTS))/4_cts.odb SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=shift_hold 2>&1 | tee $(LOGS)/shift_hold.log
 	$(call write_def,4_cts,cts)
 	$(call report_stage,cts,4_cts,placement)
 	$(call close_stage,cts)
@@ -154,11 +158,11 @@ route: grt
 	$(call close_stage,route)
 
 eco: route
-	$(call check_stage,eco,$(STAMPS)/route flow/eco.tcl flow/route_layers.tcl flow/parasitics.tcl tools/flow.mk $(CONSTRAINT_FILES),$(FLOW_SDC),$(FLOW_OUT)/eco/5_2_route.odb)
+	$(call check_stage,eco,$(STAMPS)/route flow/eco.tcl flow/route_layers.tcl flow/parasitics.tcl tools/flow.mk $(CONSTRAINT_FILES),$(FLOW_SDC) $(SHIFT_SDC),$(FLOW_OUT)/eco/5_2_route.odb)
 	rm -rf $(FLOW_OUT)/eco
 	mkdir -p $(FLOW_OUT)/eco $(FLOW_OUT)/reports
 	ECO_INPUT=$(abspath $(FLOW_OUT))/route/5_2_route.odb ECO_OUTPUT=$(abspath $(FLOW_OUT))/eco/5_2_route.odb \
-	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_REPORT=$(abspath $(FLOW_OUT))/reports/eco.txt \
+	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_SHIFT_SDC=$(abspath $(SHIFT_SDC)) ECO_REPORT=$(abspath $(FLOW_OUT))/reports/eco.txt \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco 2>&1 | tee $(LOGS)/eco.log
 	ODB_FILE=$(abspath $(FLOW_OUT))/eco/5_2_route.odb DEF_FILE=$(abspath $(FLOW_OUT))/$(DESIGN).eco.def \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def_eco

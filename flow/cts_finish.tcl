@@ -54,17 +54,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each SRAM clock pin on the leaf net of the nearest register of its own
-# tree; an SRAM whose net fed no register goes back on that net
+# Hang each SRAM clock pin on the tree after it is built, behind a buffer of its
+# own beside the pin. The buffer takes the net above the leaf of the nearest
+# register of the SRAM's tree, so that it stands in for a leaf buffer. Hung on a
+# leaf net itself, the SRAM's wire slowed the leaf to 180 ps of slew at its
+# registers. Port branches are passed by, and an SRAM whose net fed no register
+# goes back on that net.
 set hung 0
 foreach item $::sram_clock_pins {
   lassign $item pin net
-  lassign [centre_of [$pin getInst]] x y
+  lassign [$pin getAvgXY] found x y
   set best NULL
   set best_distance 0
   if {[dict exists $registers_by_source [$net getId]]} {
     foreach register [dict get $registers_by_source [$net getId]] {
       lassign $register inst leaf
+      set leaf_driver [driver_of $leaf]
+      if {$leaf_driver == "NULL" || [[$leaf_driver getInst] isDoNotTouch]} {
+        continue
+      }
       lassign [centre_of $inst] rx ry
       set distance [expr {abs($rx - $x) + abs($ry - $y)}]
       if {$best == "NULL" || $distance < $best_distance} {
@@ -77,10 +85,24 @@ foreach item $::sram_clock_pins {
     $pin connect $net
     continue
   }
-  $pin connect $best
+  set feed $best
+  set leaf_buffer [[driver_of $best] getInst]
+  if {[regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+    set feed [[$leaf_buffer findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] sram_clock_${hung}_buffer]
+  set sram_net [odb::dbNet_create $block sram_clock_$hung]
+  $sram_net setSigType CLOCK
+  $pin connect $sram_net
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $sram_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr hung
 }
-puts "Clock finish: $hung of [llength $::sram_clock_pins] SRAM clock pins hung on register leaf nets"
+global_connect
+puts "Clock finish: $hung of [llength $::sram_clock_pins] SRAM clock pins hung on the register tree, each behind a buffer"
 estimate_parasitics -placement
 
 # Feed the clk_ctl divider from the clk_core net whose arrival, plus the

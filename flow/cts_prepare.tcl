@@ -24,16 +24,31 @@ puts "Clock prepare: [llength $::sram_clock_pins] SRAM clock pins taken off the 
 set ctl_select [$block findInst u_clock_reset.u_ctl_select.u_cell]
 set net [[$ctl_select findITerm A1] getNet]
 set ::ctl_divider NULL
+set between {}
 for {set level 0} {$level < 8} {incr level} {
   set driver [[driver_of $net] getInst]
   if {[[$driver getMaster] isSequential]} {
     set ::ctl_divider $driver
     break
   }
+  lappend between $driver
   set net [[$driver findITerm A] getNet]
 }
 if {$::ctl_divider == "NULL"} {
   utl::error FLW 41 "no divider register drives the clk_ctl select"
+}
+
+# Size the divider and the inverters between it and the select up to strong LVT
+# cells. Synthesis gave a small RVT flop and a weak inverter, which took 137 ps of
+# the clk_ctl insertion between them.
+set database [ord::get_db]
+$::ctl_divider swapMaster [$database findMaster SDFHx4_ASAP7_75t_L]
+foreach inst $between {
+  if {[string match INV* [[$inst getMaster] getName]]} {
+    $inst swapMaster [$database findMaster INVx4_ASAP7_75t_L]
+  } else {
+    $inst swapMaster [$database findMaster BUFx4f_ASAP7_75t_L]
+  }
 }
 
 # Move the divider, the gates of its toggle loop and its select beside the middle
@@ -76,7 +91,7 @@ foreach iterm [$divider_net getITerms] {
   }
 }
 if {[llength $far_loads] > 0} {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ctl_divider_far_loads]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ctl_divider_far_buffer]
   set far_net [odb::dbNet_create $block ctl_divider_far_loads]
   foreach iterm $far_loads {
     $iterm disconnect
@@ -90,45 +105,82 @@ if {[llength $far_loads] > 0} {
 puts [format "Clock prepare: divider [plain_name $::ctl_divider] and %d cells of its loop moved to %.1f %.1f um, the middle of %d clk_ctl registers" \
   [expr {[llength $moved] - 1}] [expr {double($ctl_x) / $dbu}] [expr {double($ctl_y) / $dbu}] [llength $ctl_registers]]
 
-# Give the port registers of clk_core and the forwarded clocks a branch of their
-# own, so that the tree balances them among themselves and against the rest
-set core_root [tree_root_net clk_core]
-set port_pins {}
-foreach inst [port_registers {smp_valid smp_data* smp_ready ser_valid ser_data* scan_out* core_rst_n} 12] {
-  if {[tree_of $inst] == "clk_core"} {
-    lappend port_pins [$inst findITerm CLK]
+# Return the centre of a list of pins
+proc centre_of_pins {pins} {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach pin $pins {
+    lassign [centre_of [$pin getInst]] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
   }
+  return [list [expr {round($x_sum / [llength $pins])}] [expr {round($y_sum / [llength $pins])}]]
 }
-set register_count [llength $port_pins]
-foreach port {clk_smp_out clk_ser_out} {
+
+# Drive pins from a new clock buffer at their centre, on a net of its own
+proc add_clock_buffer {name master input pins} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[centre_of_pins $pins]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $net
+}
+
+# Give the port registers of clk_core and each forwarded clock a branch of their
+# own at each edge, so that the tree balances them among themselves and against
+# the rest. One branch for both edges left the serializer registers 55 ps after
+# the clk_core mean, at the end of a wire from the north.
+set core_root [tree_root_net clk_core]
+set branch_size 24
+foreach {edge patterns port} {
+  north {smp_valid smp_data* smp_ready} clk_smp_out
+  south {ser_valid ser_data* core_rst_n} clk_ser_out
+} {
+  set pins {}
+  foreach inst [port_registers $patterns 12] {
+    if {[tree_of $inst] == "clk_core"} {
+      lappend pins [$inst findITerm CLK]
+    }
+  }
+  set register_count [llength $pins]
   set driver [driver_of [[$block findBTerm $port] getNet]]
   set input [expr {$driver == "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
   if {$input != "NULL" && [$input getNet] == $core_root} {
-    lappend port_pins $input
+    lappend pins $input
   } else {
     utl::warn FLW 42 "$port is not driven by a port buffer on the clk_core root; it stays on the main tree"
   }
+  if {[llength $pins] == 0} {
+    utl::error FLW 43 "no clk_core port register at the $edge edge"
+  }
+
+  # Split a long row into groups of neighbours along the edge, each behind a
+  # buffer of its own, so that no branch net drives more than a leaf would
+  set branch_net [add_clock_buffer clk_core_${edge}_ports BUFx12f_ASAP7_75t_L $core_root $pins]
+  if {[llength $pins] > $branch_size} {
+    set sorted [lsort -command {apply {{a b} {
+      expr {[lindex [centre_of [$a getInst]] 0] - [lindex [centre_of [$b getInst]] 0]}
+    }}} $pins]
+    set groups [expr {int(ceil(double([llength $sorted]) / $branch_size))}]
+    set size [expr {int(ceil(double([llength $sorted]) / $groups))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      add_clock_buffer clk_core_${edge}_ports_$group BUFx6f_ASAP7_75t_L $branch_net $members
+    }
+  } else {
+    set groups 1
+  }
+  lassign [centre_of_pins $pins] x y
+  puts [format "Clock prepare: %d clk_core port registers and %d forwarded clock at the %s edge on a branch of %d groups at %.1f %.1f um" \
+    $register_count [expr {[llength $pins] - $register_count}] $edge $groups [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
-set x_sum 0.0
-set y_sum 0.0
-foreach pin $port_pins {
-  lassign [centre_of [$pin getInst]] x y
-  set x_sum [expr {$x_sum + $x}]
-  set y_sum [expr {$y_sum + $y}]
-}
-set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_core_ports]
-set branch_net [odb::dbNet_create $block clk_core_ports]
-$branch_net setSigType CLOCK
-foreach pin $port_pins {
-  $pin disconnect
-  $pin connect $branch_net
-}
-[$branch findITerm A] connect $core_root
-[$branch findITerm Y] connect $branch_net
-$branch setLocation [expr {round($x_sum / [llength $port_pins])}] [expr {round($y_sum / [llength $port_pins])}]
-$branch setPlacementStatus PLACED
-$branch setDoNotTouch 1
 global_connect
-puts [format "Clock prepare: %d clk_core port registers and %d forwarded clocks on their own branch at %.1f %.1f um" \
-  $register_count [expr {[llength $port_pins] - $register_count}] [expr {$x_sum / [llength $port_pins] / $dbu}] \
-  [expr {$y_sum / [llength $port_pins] / $dbu}]]

@@ -33,6 +33,18 @@ global_route -start_incremental
 repair_timing -setup -repair_tns 10 -max_passes 2 -sequence {size vt_swap} -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 
+# Repair hold in scan shift too, whose port delays count from the mean arrival of
+# scan_clk over every tree. Reading a named mode drops the flow constraints, so
+# the figures after the ECO are those of shift. Estimate the wires from the
+# global routes here: extraction refuses a layout whose new cells are not yet
+# legalized and routed (49,030 faults).
+set functional [slacks]
+read_sdc -mode shift $::env(ECO_SHIFT_SDC)
+estimate_parasitics -global_routing
+set shift_before [slacks]
+puts "ECO: shift, $shift_before"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+
 # Legalize the new hold cells around the cells that stand
 dict for {name inst} $originals {
   $inst setPlacementStatus LOCKED
@@ -61,10 +73,12 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 write_db $::env(ECO_OUTPUT)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set after [slacks]
-puts "ECO: after, $after"
+puts "ECO: after, shift, $after"
 set report [open $::env(ECO_REPORT) w]
-puts $report "mode of the flow constraints (rate_a with scan_en free), extracted parasitics"
-puts $report "before $before"
-puts $report "after  $after"
+puts $report "flow constraints (rate_a with scan_en free), then shift, extracted parasitics"
+puts $report "before, flow constraints         $before"
+puts $report "after repair, flow constraints   $functional"
+puts $report "before shift repair, shift       $shift_before"
+puts $report "after routing, shift             $after"
 puts $report "router violations after the ECO: $violations"
 close $report

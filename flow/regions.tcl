@@ -175,7 +175,12 @@ make_region clock_mux [list $mux_box] [dict get $units clock_mux]
 set capture_boxes [lsort -real -index 0 $capture_boxes]
 set packer_left [expr {[lindex $capture_boxes 1 1] + 2.0}]
 set packer_right [expr {[lindex $capture_boxes 2 0] - 2.0}]
-make_region packer [list [list $packer_left [lindex $mux_box 3] $packer_right $capture_top]] \
+
+# Size the packer's region by its cells, not by the whole room between the pairs.
+# The placer keeps other cells out of a region, so room left empty in one is lost.
+set packer_top [expr {min($capture_top, [lindex $mux_box 3] + max(4.0, \
+  [dict get $areas packer] / $density / ($packer_right - $packer_left)))}]
+make_region packer [list [list $packer_left [lindex $mux_box 3] $packer_right $packer_top]] \
   [dict get $units packer]
 
 # Put the input stage and the AXI slave along the north edge between the snapshot SRAMs
@@ -192,7 +197,13 @@ make_region axi [list [list $centre_x $north_bottom [expr {$east_top - $keep_out
 # the capture SRAMs take the south of the die; at the die's centre the southern
 # bands would get about half the room of the northern ones.
 set centre_y [expr {($capture_top + $north_bottom) / 2}]
-set half [expr {[box_side [dict get $areas decision] $density] / 2}]
+
+# Size the decision unit's region at 65%, which is denser than the others: at 50%
+# it stood half empty after placement, and with one band, which has no region of
+# its own, the band's cells packed the corner east of the capture SRAMs instead,
+# where the global router overflowed by 3,696 tracks
+set decision_density 0.65
+set half [expr {[box_side [dict get $areas decision] $decision_density] / 2}]
 set decision_box [list [expr {$centre_x - $half}] [expr {$centre_y - $half}] [expr {$centre_x + $half}] [expr {$centre_y + $half}]]
 make_region decision [list $decision_box] [dict get $units decision]
 set band_left [expr {$obs_west + $obs_width}]

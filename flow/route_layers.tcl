@@ -2,13 +2,12 @@
 
 source $::env(FASTROUTE_TCL)
 
-# Keep 0.1 of each layer for detailed routing, not the stock 0.25. The top of
-# the decision unit, where band 1 meets it below the north edge, overflowed by
-# 1,442 tracks at 0.25, 232 at 0.2, 82 at 0.15 and 8 at 0.1, one or two on each
-# edge, while a route of the same placement with 6,459 tracks of overflow
-# closed without violations, so the detailed router needs little of the margin.
-# The last 8 tracks need a sparser placement there.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.1
+# Give the global router the whole capacity of each layer, not the stock 0.25
+# or 0.1 held back for detailed routing. With one band, 0.1 left 6 tracks of
+# overflow and 0.05 left 4, one track on each gcell edge, most of them at the
+# west side of capture SRAM u_ram_2, where the SRAM blocks M2 and M3. Every
+# such edge still had free tracks, and the die used 34% of its capacity.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
 
 # Leave the observation band's M6 capacity whole here. The bus's own wires count
 # against the capacity that placement reserves for them, so that reservation
