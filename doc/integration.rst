@@ -70,9 +70,9 @@ Power
 The block has one supply pair, VDD and VSS, at the kit's 0.7 V nominal
 (0.63 V at SS). Its supply pins are the vertical M7 straps of its grid,
 0.544 um wide at a pitch of 10.8 um, VDD and VSS alternating 5.4 um apart.
-Cross them with your M8 straps, at most 40 um apart for each supply, and
-connect at every crossing. The drop check of sign-off feeds the block at
-exactly those crossings (VDD straps 40 um apart from 10 um above the die's
-lower edge, VSS straps 20 um above them), as ``scripts/power_sources.py``
-lists them from the routed DEF, and holds the block's own static drop to
-3% of the supply. Your chip grid's drop adds to it.
+Cross them with your M8 straps at a pitch of 21.6 um for each supply (VDD
+at y = 5.4 + 21.6 k um, VSS at y = 16.2 + 21.6 k um from the die's lower
+edge), and connect at every crossing. The drop check of sign-off feeds the
+block at exactly those crossings, as ``scripts/power_sources.py`` lists
+them from the routed DEF, and holds the block's own static drop to 3% of
+the supply. Your chip grid's drop adds to it.

@@ -459,22 +459,229 @@ output of the mux is scan_clk, and the clk_ctl divider is bypassed.
 clk_ctl divider
 ~~~~~~~~~~~~~~~
 
-The divider is one flop on clk_core that toggles. The synchronized core
-reset, delayed by two core clocks, clears it once the AXI ready and valid
-outputs and ``irq`` are all low. clk_ctl therefore gives one more rising
-edge at which the AXI slave sees the reset and clears these outputs, and
-then stops low, at the latest on the third rising edge of clk_core after
-the core reset's synchronizer asserts. From a random power-up state it
-runs until the outputs are clear. clk_ctl and clk_ctl_out stay low during
-the core reset and start in a known phase: the first rising edge of
-clk_ctl comes with the third rising edge of clk_core after the
-synchronizer releases.
+The divider is one flop on clk_core that toggles. In the first core clock
+in which the synchronized core reset is active it is cleared, in the
+second it rises, and clk_ctl gives the rising edge at which the AXI slave
+sees the reset and clears its ready and valid outputs and ``irq``. From the
+third core clock on, the divider is held low once those outputs are all
+low. clk_ctl therefore stops low at the latest on the third rising edge of
+clk_core after the core reset's synchronizer asserts, and from a random
+power-up state it runs until the outputs are clear. clk_ctl and
+clk_ctl_out stay low during the core reset and start in a known phase: the
+first rising edge of clk_ctl comes with the third rising edge of clk_core
+after the synchronizer releases.
 
-In four-state simulation with core_rst_n low from power-up, the AXI
-outputs stay unknown until that first rising edge, because no known value
-can reach their registers while clk_ctl is held. The divider then stops
-after eight core clocks of reset, and every output is known from the
-restart on.
+In four-state simulation with core_rst_n low from power-up, the divider is
+known from the third core clock, the rising edge of clk_ctl at the fourth
+core clock clears the AXI outputs, and clk_ctl stops low at the fifth.
+
+Transfers between clk_core and clk_ctl
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In silicon the two clocks arrive together, so a register on clk_ctl sees
+the value that a clk_core register held before a common edge. In RTL
+simulation clk_ctl rises a delta after clk_core, because it comes from the
+divider flop, and a register on clk_ctl would see the new value. The
+design therefore follows one rule: a clk_core register that a clk_ctl
+register reads changes only at core clocks at which clk_ctl does not rise,
+or holds its value across every rising edge of clk_ctl at which it is
+read. Simulation and silicon then agree. The transfers are these:
+
+=================================  ==========================================
+transfer                           how the rule holds
+=================================  ==========================================
+core reset into the AXI slave      core_rst changes at the core clock after
+                                   the synchronizer asserts, at which the
+                                   divider is cleared, and is released 15
+                                   core clocks after clk_ctl restarts, at a
+                                   falling edge of clk_ctl
+status levels, counters,           copied on clk_core at the core clocks at
+SLOT_VALID, events towards         which clk_ctl does not rise; the slave
+``axi_csr``, memory acknowledges   reads the copies
+memory read data                   loaded with its acknowledge and held until
+                                   the request falls, so it is stable at
+                                   every edge at which the slave takes it
+settings, commands and requests    a clk_core register takes the value held
+on clk_ctl, read on clk_core       before the edge in simulation as in
+                                   silicon, so no rule is needed
+=================================  ==========================================
+
+A clk_ctl edge therefore sees the status as the core registered it two
+core clocks earlier. In shift mode clk_ctl is clk_core and the rule does
+not apply.
+
+Floorplan and power grid
+------------------------
+
+The block is a rectangle 1.4 times as tall as it is wide, routed on M1 to
+M7. Its core is sized once, at the floorplan, so that the standard cells
+and the SRAMs of the synthesized netlist cover 62% of it. The figures in
+this section are those of run N1 (``make handoff`` at NUM_BANDS 1), whose
+synthesis gave 118,634 cells, 8 of them SRAMs.
+
+Outline
+~~~~~~~
+
+The core area is the cell and SRAM area over the utilization, and the
+core width is the square root of that area over the aspect ratio. The
+width is then rounded up to whole sites (0.054 um) and the height to whole
+rows (0.27 um). A margin of 2.16 um (eight rows) around the core holds the
+pins and the outer rails.
+
+=================================  ==========================================
+quantity                           value
+=================================  ==========================================
+standard cells                     118,626 cells, 17,268.7 um2
+SRAMs                              8, 10,134.6 um2
+core area at 62%                   (17,268.7 + 10,134.6) / 0.62 = 44,198.8 um2
+core width, height                 sqrt(44,198.8 / 1.4) = 177.68 um, 248.75 um
+core, in whole sites and rows      177.714 x 248.940 um (3,291 sites, 922 rows)
+utilization of that core           61.94%
+die                                182.034 x 253.260 um
+=================================  ==========================================
+
+The die's origin is its south-west corner, and every coordinate below is
+in um from it.
+
+SRAMs
+~~~~~
+
+The SRAMs stand in two columns along the west and east edges of the core
+and in two pairs at the south. Their origins lie on the 0.048 um grid of
+M4 and M5, and their pins, which are all on one edge (M4), face the core
+or a pin channel.
+
+=====================================  ================  ===========  =================  ===========
+SRAM                                   macro             orientation  origin (x, y)      column
+=====================================  ================  ===========  =================  ===========
+``u_snapshot.u_ram_a``                 fakeram7_64x256   MY           2.160, 204.288     west
+``u_core.g_band[0].u_band.u_table_a``  fakeram_256x64    MY           2.160, 161.184     west
+``u_core.g_band[0].u_band.u_table_b``  fakeram_256x64    MY           2.160, 118.032     west
+``u_snapshot.u_ram_b``                 fakeram7_64x256   R0           146.592, 204.288   east
+``u_capture.u_ram_0``                  fakeram_256x128   MY           28.848, 2.160      south pair
+``u_capture.u_ram_1``                  fakeram_256x128   R0           53.568, 2.160      south pair
+``u_capture.u_ram_2``                  fakeram_256x128   MY           111.696, 2.160     south pair
+``u_capture.u_ram_3``                  fakeram_256x128   R0           136.416, 2.160     south pair
+=====================================  ================  ===========  =================  ===========
+
+Each side column is stacked from the top of the core down: the snapshot
+SRAM of its rate, then the coefficient tables of its band, 1.104 um apart.
+The west column is mirrored (MY), so that its pins face the core, as do
+those of the unmirrored east column. With one band, both tables of band 0
+stand in the west column below the rate A snapshot SRAM, and the east
+column holds the rate B snapshot SRAM alone.
+
+The four capture SRAMs (16.72 x 84.0 um each) stand on the south edge of
+the core in two pairs. In each pair the left SRAM is mirrored, so that the
+two face each other across a pin channel of 8 um, which a soft placement
+blockage keeps free of logic but open to repair and hold buffers. The
+pairs start 10 um inside the side columns, which leaves room for the
+observation registers. Every SRAM has a halo of 2 um, and a soft blockage
+of 3 um in front of its pins.
+
+Regions of the units
+~~~~~~~~~~~~~~~~~~~~
+
+Each unit that has a place in the data flow is held in a placement region,
+sized for its cells at 50% density, and the decision unit at 65%. The
+placer keeps every other cell out of a region, so a region is sized to
+its unit: room that it leaves empty is lost to the rest. Cells outside
+these units, and the band at NUM_BANDS 1, are placed freely around them.
+
+==================  ==============================  ===============================================
+region              box (x1 y1 x2 y2)               contents
+==================  ==============================  ===============================================
+obs_in              21.9 51.6 27.6 117.2            first observation stage, inside the west column
+obs_out             171.2 51.6 176.9 117.2          second observation stage, inside the east column
+clock_mux           87.0 2.2 95.0 6.2               clock mux, at the south edge's centre
+packer              72.3 6.2 109.7 13.9             output packer and capture logic, between the pairs
+input               38.4 217.8 91.0 251.1           input stage, along the north edge
+axi                 91.0 217.8 143.6 251.1          AXI slave, along the north edge
+decision            45.6 106.6 136.4 197.4          decision unit, centred in the room of the bands
+==================  ==============================  ===============================================
+
+The decision unit is centred between the top of the capture SRAMs and the
+bottom of the north regions, not at the die's centre, because the capture
+SRAMs take the south of the core. With two bands or more, each band takes
+the quadrant beside the decision unit that the plan gives it, an L-shaped
+region around the decision unit's corner.
+
+Pins
+~~~~
+
+The pins sit on the edge that faces the neighbor of their interface, in
+rows centred on the unit that serves them, with the forwarded clock in
+the middle of its row. Pins on M5 are 0.024 x 0.192 um at a pitch of
+0.192 um (four M5 tracks), and pins on M6 are 0.192 x 0.032 um at a pitch
+of 0.128 um (two M6 tracks).
+
+===================================================  ======  =====  ============  ============
+pins                                                 edge    layer  centre        pins
+===================================================  ======  =====  ============  ============
+samples and clk_smp_out                              north   M5     x = 65.53     67
+AXI4-Lite, irq, axi_aresetn and clk_ctl_out          north   M5     x = 116.51    123
+clocks, resets, test_mode, scan_en, serializer and   south   M5     x = 91.02     14
+clk_ser_out
+scan_in                                              south   M5     x = 54.59     32
+scan_out                                             south   M5     x = 127.40    32
+obs_in_valid, obs_in_data in bit order               west    M6     y = 84.43     513
+obs_out_valid, obs_out_data in bit order             east    M6     y = 84.43     513
+===================================================  ======  =====  ============  ============
+
+The sample row is centred at 0.36 of the die width and the AXI row at
+0.64, above the input stage and the AXI slave. The clock ports sit at the
+south edge's centre, beside the clock mux. The scan rows are centred at
+0.3 and 0.7 of the width.
+
+Observation bus band
+~~~~~~~~~~~~~~~~~~~~
+
+The observation bus enters and leaves at one third of the die height, at
+the same height on both edges, so that it runs straight across the block
+on M6. Its 513 pins span y = 51.66 to 117.20 um on each edge, a band of
+1,024 M6 tracks. Most of its length runs over the capture SRAMs, whose
+obstructions end at M3, and over the packer.
+
+Placement counts the bus's share of the band's M6 tracks as taken: the
+global router's capacity on M6 is halved in the band (513 wires in 1,024
+tracks) while the cells are placed, so that other nets plan their routes
+elsewhere. The global router itself sees the whole capacity, because the
+bus's own wires would count against a reservation as well.
+
+Power grid
+~~~~~~~~~~
+
+The grid has one supply pair, VDD and VSS. The standard-cell rails run on
+M1 and M2 along every row, and straps on M5, M6 and M7 carry the supply
+across the block. The M7 straps are the block's supply pins.
+
+=====  ===========  ==========  =========  =========  ==========  ===========================
+layer  direction    width (um)  pitch      offset     spacing     use
+=====  ===========  ==========  =========  =========  ==========  ===========================
+M1     east-west    0.018       0.54 um    0          -           rails along the rows
+M2     east-west    0.018       0.54 um    0          -           rails along the rows
+M5     north-south  0.120       5.4 um     0.3 um     0.072 um    straps
+M6     east-west    0.288       5.4 um     0.513 um   0.096 um    straps
+M7     north-south  0.544       10.8 um    2.7 um     4.856 um    straps, the block's pins
+=====  ===========  ==========  =========  =========  ==========  ===========================
+
+The pitch is that of one net. On M5 and M6 each VDD strap runs beside a
+VSS strap at the spacing given, and the pair repeats at the pitch. On M7
+the spacing puts the two nets half a pitch apart: VDD straps stand at
+x = 10.26 + 10.8 k um (16 straps) and VSS straps at x = 4.86 + 10.8 k um
+(17 straps), each from the bottom to the top of the core. The rails join
+the M5 straps through stacked vias, M5 joins M6, and M6 joins M7 with cuts
+at a pitch of 0.078 um in both directions, because the generated via
+arrays stand closer than the kit's via spacing allows. Each SRAM's M4
+supply pins join the M5 straps that cross it.
+
+The chip feeds the block from its M8 straps, which run east-west across
+the M7 pins. The block expects the M8 straps of each net at a pitch of
+21.6 um, VDD at y = 5.4 + 21.6 k um and VSS at y = 16.2 + 21.6 k um, so
+each supply has a feed point wherever one of its M8 straps crosses one of
+its M7 straps: 12 rows of 16 points for VDD and 11 rows of 17 points for
+VSS. The static drop analysis feeds the supplies at these points, as
+``scripts/power_sources.py`` lists them from the routed DEF.
 
 Resets
 ------
@@ -578,7 +785,9 @@ clk_core units directly, since the two clocks are synchronous. A command
 from ``axi_csr`` is a pulse of one clk_ctl cycle, which the receiver turns
 into a pulse of one core clock by detecting its rising edge. An event
 towards ``axi_csr`` is a pulse of exactly two core clocks, so that one
-clk_ctl edge sees it. Status levels and counters are read as they are.
+clk_ctl edge sees it. Status levels and counters are read as they are,
+through the copies that the section on transfers between clk_core and
+clk_ctl describes.
 
 Memory access from ``axi_csr`` to a unit on clk_core uses a four-phase
 handshake: ``req`` rises with the address and data stable, the unit serves
