@@ -62,7 +62,8 @@
       "+test=capture +seed=6",
       "+test=resets +seed=7",
       "+test=switch +seed=8",
-      "+test=obs +seed=9"
+      "+test=obs +seed=9",
+      "+test=extremes +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

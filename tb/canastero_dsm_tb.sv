@@ -400,8 +400,14 @@ module canastero_dsm_tb;
     return data;
   endfunction
 
+  // Rising level over the first blocks
+  int ramp_blocks = 0;
+
   function automatic bit [63:0] source_block(longint block_index);
-    return tone_block(block_index, tone_count, amplitude);
+    real level;
+    level = amplitude;
+    if (ramp_blocks > 0 && block_index < ramp_blocks) level = amplitude * real'(block_index + 1) / real'(ramp_blocks);
+    return tone_block(block_index, tone_count, level);
   endfunction
 
   // Loop bookkeeping
@@ -940,6 +946,23 @@ module canastero_dsm_tb;
     if (pre_irq !== expected) fail($sformatf("irq is %b, expected %b (%s)", pre_irq, expected, what));
   endtask
 
+  // Check SAT_COUNT after a stop amid events
+  // Allow the last blocks around the stop either way, because their words can leave before their events
+  // are counted and a dropped block can still count.
+  task automatic check_stopped_count(input string name);
+    logic [31:0] data;
+    longint last_given;
+    longint low;
+    longint high;
+    last_given = model.block - 1 - longint'(expected_word.size());
+    low = model.count_at(last_given - 4);
+    high = model.count_at((last_given + 3 < model.block - 1) ? last_given + 3 : model.block - 1);
+    reg_read(AddrSatCount, data);
+    if (longint'(data) < low || longint'(data) > high) begin
+      fail($sformatf("%s reads %0d, model %0d to %0d", name, data, low, high));
+    end
+  endtask
+
   // Loop control
   task automatic start_loop(input bit dither_on);
     note("start the loop");
@@ -1021,6 +1044,8 @@ module canastero_dsm_tb;
       if (ser_valid !== 1'b0) fail("ser_valid is not low in core reset");
       if (clk_ctl_out !== 1'b0) fail("clk_ctl_out is not stopped low in core reset");
       if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) fail("an AXI ready is high in core reset");
+      if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) fail("an AXI response is pending in core reset");
+      if (irq !== 1'b0) fail("irq is not low in core reset");
     end
   end
 
@@ -1163,7 +1188,7 @@ module canastero_dsm_tb;
     core_reset_rise = $realtime;
     axi_read(AddrId, data, response);
     id_value = data;
-    if (response !== Okay || data[31:8] !== 24'h434401 || data[7:0] < 2 || data[7:0] > 5) begin
+    if (response !== Okay || data[31:8] !== 24'h434401 || data[7:0] < 1 || data[7:0] > 5) begin
       fail($sformatf("ID reads %h with response %b", data, response));
       num_bands = 4;
     end else begin
@@ -1246,10 +1271,11 @@ module canastero_dsm_tb;
     note("single zero blocks");
     bubble_percent = 0;
     wait_blocks(12);
+    // Wait on rising edges, because the port drives on falling edges and a falling-edge wait would race it
     for (int phase = 0; phase < 2; phase++) begin
       reg_write(AddrIrqStatus, 32'h1 << FlagUnderrun);
       reg_check_bit(AddrIrqStatus, FlagUnderrun, 1'b0, "IRQ_STATUS.UNDERRUN before a single zero block");
-      wait_core(phase);
+      repeat (phase) @(posedge clk_smp_out);
       single_bubble = 1'b1;
       wait_core(12);
       reg_check_bit(AddrIrqStatus, FlagUnderrun, 1'b1, $sformatf("IRQ_STATUS.UNDERRUN after a single zero block in phase %0d", phase));
@@ -1815,15 +1841,30 @@ module canastero_dsm_tb;
     wait_blocks(50);
     if (loop_phase != PhaseRunning) fail("the AXI reset disturbed the loop");
 
-    note("core reset in mid-traffic");
-    #(0.001 * random_below(800));
-    core_reset(CoreResetLength);
+    note("core reset in mid-traffic, with irq high and a write response waiting");
+    reg_write(AddrIrqEnable, 32'h1 << FlagUnderrun);
+    bubble_percent = 10;
+    wait_blocks(30);
+    check_irq(1'b1, "underrun enabled before the core reset");
+    axi_write(AddrYlimit, 32'h6_0000, 4'hF, 1'b0, response);
+    wait_ctl(2);
+    fork
+      begin
+        #(0.001 * random_below(800));
+        core_reset(CoreResetLength);
+      end
+      begin
+        wait (core_rst_n === 1'b0);
+        write_outstanding = 1'b0;
+      end
+    join
+    bubble_percent = 0;
     check_reset_values();
 
     note("core reset during a coefficient read");
     @(negedge clk_ctl_out);
     axi_arvalid <= 1'b1;
-    axi_araddr <= coefficient_address(1, 0, plan_a[1], 1);
+    axi_araddr <= coefficient_address(num_bands - 1, 0, plan_a[num_bands - 1], 1);
     axi_rready <= 1'b1;
     forever begin
       @(posedge clk_ctl_out);
@@ -1835,8 +1876,8 @@ module canastero_dsm_tb;
     wait_core(random_below(6));
     core_reset(CoreResetLength);
     axi_rready <= 1'b0;
-    coefficient_check(1, 0, plan_a[1]);
-    coefficient_check(num_bands - 1, 1, plan_b[num_bands - 1]);
+    coefficient_check(num_bands - 1, 0, plan_a[num_bands - 1]);
+    coefficient_check(0, 1, plan_b[0]);
 
     note("restart after the core resets");
     load_plan(plan_a, plan_b);
@@ -1974,6 +2015,162 @@ module canastero_dsm_tb;
     repeat (2) @(posedge scan_clk);
   endtask
 
+  // Range ends of the loop arithmetic
+  localparam int EdgeWindow = 300;
+  localparam int EdgeMargin = 32;
+  localparam int EdgeStep = 24;
+  localparam int ExtremePosition = 250;
+
+  // Find limit edges in a model run
+  // Take samples whose |Y| passes every earlier one and the rest of its block by a margin: the last such
+  // sample of each lane, and those whose input sum lies next to a rounding step, where one LSB shows.
+  task automatic find_edges(input bit [63:0] words[MaxBands], output longint edge_block[4][3],
+                            output longint edge_value[4][3]);
+    dsm_reference trial;
+    longint peak;
+    longint best_up[4];
+    longint best_down[4];
+    trial = new(num_bands);
+    trial.ylimit = 64'hFF_FFFF;
+    trial.start(reg_gain, 1'b1, all_bands(), reg_r2, words);
+    peak = 0;
+    for (int j = 0; j < 4; j++) begin
+      best_up[j] = EdgeStep;
+      best_down[j] = EdgeStep;
+      for (int kind = 0; kind < 3; kind++) begin
+        edge_block[j][kind] = -1;
+        edge_value[j][kind] = 0;
+      end
+    end
+    for (int k = 0; k < EdgeWindow; k++) begin
+      longint level[4];
+      void'(trial.process_block(1'b1, source_block(k)));
+      for (int j = 0; j < 4; j++) level[j] = (trial.last_y[j] < 0) ? -trial.last_y[j] : trial.last_y[j];
+      for (int j = 0; j < 4; j++) begin
+        longint others;
+        longint step;
+        others = peak;
+        for (int i = 0; i < 4; i++) begin
+          if (i != j && level[i] > others) others = level[i];
+        end
+        if (level[j] > others + EdgeMargin) begin
+          edge_block[j][0] = k;
+          edge_value[j][0] = level[j];
+          step = (trial.last_input_sum[j] + 256) & 511;
+          if (512 - step < best_up[j]) begin
+            best_up[j] = 512 - step;
+            edge_block[j][1] = k;
+            edge_value[j][1] = level[j];
+          end
+          if (step < best_down[j]) begin
+            best_down[j] = step;
+            edge_block[j][2] = k;
+            edge_value[j][2] = level[j];
+          end
+        end
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (level[j] > peak) peak = level[j];
+      end
+    end
+    if (trial.event_blocks != 0) fail("bench error: the trial run for the limit edges clamped");
+  endtask
+
+  // Set YLIMIT one below or at a chosen |Y|, so that the first event falls on that block or misses it
+  task automatic limit_edge(input int lane, input longint block_index, input longint value, input bit at_value);
+    longint limit;
+    limit = at_value ? value : value - 1;
+    note($sformatf("lane %0d, block %0d: YLIMIT %0d, |Y| %0d", lane, block_index, limit, value));
+    reg_write(AddrYlimit, 32'(limit));
+    source_index = 0;
+    start_loop(1'b1);
+    wait_model_block(block_index + 40);
+    stop_loop();
+    if (!at_value && model.first_event_block != block_index) begin
+      fail($sformatf("bench error: the first event of the model is in block %0d, not %0d", model.first_event_block, block_index));
+    end
+    if (at_value && model.first_event_block >= 0 && model.first_event_block <= block_index) begin
+      fail($sformatf("bench error: the model has an event in block %0d at the limit", model.first_event_block));
+    end
+    check_stopped_count("SAT_COUNT at a limit edge");
+  endtask
+
+  // Coefficient word of two resonators
+  function automatic bit [63:0] resonator_word(real low_hz, real high_hz, real gain, int word_rate);
+    real sample_hz;
+    real radius;
+    int c1;
+    int c2;
+    int g;
+    sample_hz = (word_rate == 0) ? 4.0 * 1474.56e6 : 4.0 * 1228.80e6;
+    radius = $sqrt(16380.0 / 16384.0);
+    c1 = quantize(2.0 * radius * $cos(2.0 * 3.14159265358979 * low_hz / sample_hz));
+    c2 = quantize(2.0 * radius * $cos(2.0 * 3.14159265358979 * high_hz / sample_hz));
+    g = quantize(gain);
+    return {16'(g), 16'(g), 16'(c2), 16'(c1)};
+  endfunction
+
+  // Run band 0 on one table word
+  task automatic extreme_phase(input string what, input bit [63:0] word, input bit [15:0] gain, input real level,
+                               input int blocks);
+    note(what);
+    coefficient_write(0, 0, ExtremePosition, word);
+    reg_write(AddrCarrier, {16'b0, 8'(plan_b[0]), 8'(ExtremePosition)});
+    reg_write(AddrGain, 32'(gain));
+    amplitude = level;
+    start_loop(1'b1);
+    wait_blocks(blocks);
+    stop_loop();
+    note($sformatf("%0d event blocks, %0d clamp blocks, %0d restarts, peak |Y| %0.3f",
+                   model.event_blocks, model.clamp_blocks, model.restart_count, model.peak_y / 131072.0));
+    check_stopped_count("SAT_COUNT after the stop");
+  endtask
+
+  // Try every limit edge of one table word
+  task automatic limit_edges(input string what, input bit [63:0] word);
+    bit [63:0] words[MaxBands];
+    longint edge_block[4][3];
+    longint edge_value[4][3];
+    int passes;
+    note($sformatf("limit edges of |Y| in each lane, on a rising tone, %s", what));
+    coefficient_write(0, 0, ExtremePosition, word);
+    reg_write(AddrCarrier, {16'b0, 8'(plan_b[0]), 8'(ExtremePosition)});
+    for (int b = 0; b < MaxBands; b++) words[b] = (b < num_bands) ? running_word(b, 0) : '0;
+    ramp_blocks = EdgeWindow;
+    find_edges(words, edge_block, edge_value);
+    passes = 0;
+    for (int j = 0; j < 4; j++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        if (edge_block[j][kind] < 0) begin
+          note($sformatf("lane %0d has no limit edge of kind %0d, skipped", j, kind));
+          continue;
+        end
+        if (kind > 0 && edge_block[j][kind] == edge_block[j][0]) continue;
+        limit_edge(j, edge_block[j][kind], edge_value[j][kind], 1'b0);
+        limit_edge(j, edge_block[j][kind], edge_value[j][kind], 1'b1);
+        passes++;
+      end
+    end
+    if (passes < 4) fail($sformatf("bench error: only %0d limit edges found", passes));
+    reg_write(AddrYlimit, 32'hFF_FFFF);
+    ramp_blocks = 0;
+  endtask
+
+  task automatic run_extremes();
+    standard_setup(0.4);
+    source_on = 1'b1;
+    limit_edges("standard word", table_word[0][0][plan_a[0]]);
+    limit_edges("carriers above a quarter of the rate", resonator_word(1900.0e6, 2100.0e6, 0.03, 0));
+    amplitude = 0.4;
+
+    extreme_phase("carriers above a quarter of the rate, large gains, full-scale input",
+                  resonator_word(1900.0e6, 2100.0e6, 0.1, 0), 16'hFFFF, 1.0, 300);
+    extreme_phase("resonators near zero and near half the rate",
+                  resonator_word(20.0e6, 2900.0e6, 0.2, 0), 16'hC000, 0.8, 300);
+    extreme_phase("both resonators near half the rate, the largest normal gain",
+                  resonator_word(2850.0e6, 2900.0e6, 0.03, 0), 16'hFFFF, 1.0, 300);
+  endtask
+
   // Main sequence
   initial begin : main
     if ($value$plusargs("test=%s", test_name)) begin
@@ -1989,6 +2186,7 @@ module canastero_dsm_tb;
       "obs": watchdog_ns = 2000.0;
       "capture", "workload": watchdog_ns = 4000.0;
       "saturation", "resets", "stalls", "axi": watchdog_ns = 6000.0;
+      "extremes": watchdog_ns = 60000.0;
       "retune": watchdog_ns = 8000.0;
       default: watchdog_ns = 10000.0;
     endcase
@@ -2009,6 +2207,7 @@ module canastero_dsm_tb;
       "resets": run_resets();
       "switch": run_switch();
       "obs": run_obs();
+      "extremes": run_extremes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);

@@ -162,6 +162,8 @@ package dsm_reference_pkg;
     longint event_blocks;
     longint restart_count;
     longint underrun_count;
+    longint first_event_block;
+    longint count_after[16];
     longint last_event_block;
     longint peak_y;
     longint clamp_blocks;
@@ -171,6 +173,7 @@ package dsm_reference_pkg;
     longint last_state[MaxBands][4];
     longint last_output[MaxBands][4];
     longint last_y[4];
+    longint last_input_sum[4];
 
     // Snapshot slots of both rates
     bit [1023:0] slot_data[2][16];
@@ -279,6 +282,7 @@ package dsm_reference_pkg;
       valid_from = 0;
       restart_at = -1;
       last_trigger = -100;
+      first_event_block = -1;
       last_event_block = -1;
       saturation_count = 0;
       event_blocks = 0;
@@ -427,6 +431,7 @@ package dsm_reference_pkg;
         for (int b = 0; b < num_bands; b++) y += z[b][j];
         input_sum = 0;
         for (int l = 1; l <= 8 + j; l++) input_sum += hs[l] * input_at(n - l);
+        last_input_sum[j] = input_sum;
         y += round_shift(input_sum, 9);
         for (int l = 1; l <= 12 + j; l++) y -= hs[l] * decision_at(n - l);
         last_y[j] = y;
@@ -453,6 +458,7 @@ package dsm_reference_pkg;
       end
       if (event_seen) begin
         event_blocks++;
+        if (first_event_block < 0) first_event_block = k;
         last_event_block = k;
         if (saturation_count < 65535) saturation_count++;
         if (k >= last_trigger + 8) begin
@@ -461,6 +467,7 @@ package dsm_reference_pkg;
         end
       end
 
+      count_after[k % 16] = saturation_count;
       index++;
       block++;
       return word;
@@ -484,6 +491,12 @@ package dsm_reference_pkg;
         for (int j = 0; j < 4; j++) vector[880 + 4 * i + j] = (last - 4 + i >= 0) && (decision_history[slot(last - 4 + i)][j] > 0);
       end
       return vector;
+    endfunction
+
+    // Count after one of the last sixteen blocks
+    function longint count_at(longint block_index);
+      if (block_index < 0) return 0;
+      return count_after[block_index % 16];
     endfunction
 
     function void save(int rate, int plan);
