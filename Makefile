@@ -199,9 +199,12 @@ handoff: final
 	ls -l $(HANDOFF) | tee $(FLOW_OUT)/reports/handoff.txt
 	$(call close_stage,handoff)
 
-signoff:
-	@echo "$@: not built yet; the flow ends at the hand-off views"
-	exit 1
+# Run the whole sign-off and the own checks on the hand-off views
+signoff: handoff
+	status=0
+	signoff run signoff/canastero_dsm.toml || status=$$?
+	$(MAKE) --no-print-directory checks MIX_DEF=$(FLOW_OUT)/$(DESIGN).route.def || status=1
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_OUT)
