@@ -12,21 +12,31 @@ run    stage       NUM_BANDS  cells       WNS rate_a ps   TNS rate_a   hold ps  
 P1     placement   4          346,823     -2,501.0        -8,324,024   11.2      not run    not run           269.30 x 375.30
 S2     synthesis   2          203,433     not placed      not placed   -         -          -                 -
 P2     placement   2          219,741     -421.6          -759,371     28.8      not run    not run           218.16 x 303.75
+R1     final       2          248,370     -541.2          -1,255,850   -43.6     8          0                 218.16 x 303.75
+S3     synthesis   2          191,566     not placed      not placed   -         -          -                 -
+S4     synthesis   1          121,046     not placed      not placed   -         -          -                 -
+N1     route       1          149,849     -375.7          -360,423     -46.6     0          0                 182.034 x 253.260
+N1     final       1          149,849     -375.4          -367,132     -41.7     0          0                 182.034 x 253.260
 =====  ==========  =========  ==========  ==============  ===========  ========  =========  ================  ===============
 
-Cells are those of synthesis (all standard cells, SRAMs aside), and for P2
-the placed standard cells. P1 is
-``make place`` at NUM_BANDS 4, and S2 the synthesis script alone at
-NUM_BANDS 2, both from the RTL of the first complete synthesis. P2 is
-``make place`` at NUM_BANDS 2 on the RTL of the loop's second round; it
-misses 425.6 ps in rate_b and places at 68.3% utilization (standard cells
-and SRAMs over the core). Its worst paths are the AXI ready outputs gated
-by the core reset register, then the band state rows (-370 ps, depth 19
-to 34), the decision-to-band loop path (-365 ps) and the input stage into
-the bands and the decision unit (-343 ps). The
+Cells are those of synthesis (all standard cells, SRAMs aside), and for
+P2, R1 and N1 the placed or routed standard cells. P1 is ``make place`` at
+NUM_BANDS 4, and S2 the synthesis script alone at NUM_BANDS 2, both from
+the RTL of the first complete synthesis. P2 is ``make place`` at NUM_BANDS
+2 on the RTL of the loop's second round. R1 is the first run to GDS, on
+the RTL of P2 with the new clock tree, routing, ECO and hand-off stages; it
+routed with 8 tracks of global-route overflow allowed. S3 and S4 are
+synthesis of the restructured arithmetic at two bands and one band, which
+set NUM_BANDS to 1. N1 is ``make handoff`` at commit ee93f3c (synthesis
+118,634 cells), with 0 global-route overflow and 0 router violations; its
+hold figure is rate_a's, and shift mode misses hold by 25.3 ps after
+routing. The
 records that decided something are in this folder:
 
-- ``first_synthesis.rst``: the cell count per unit and the choice of
-  NUM_BANDS.
+- ``first_synthesis.rst``: the cell count per unit, the trial of the
+  restructured arithmetic and the choice of NUM_BANDS.
+- ``n1_first_route.rst``: the flow to GDS at two bands and at one band,
+  what the congestion map and the clock trees showed, and the fixes.
+- ``signoff_full_n1.rst``: the first whole sign-off run, on run N1.
 - ``r1_pole_radius.rst``, ``r2_retune.rst`` and ``noise_transfer.rst``:
   the model studies.
