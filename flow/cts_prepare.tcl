@@ -147,8 +147,10 @@ foreach {edge patterns port} {
 } {
   set pins {}
   foreach inst [port_registers $patterns 12] {
-    if {[tree_of $inst] == "clk_core"} {
-      lappend pins [$inst findITerm CLK]
+    set clock_pin [$inst findITerm CLK]
+    # Leave a register behind a clock gate on its gate, which the branch would bypass
+    if {[tree_of $inst] == "clk_core" && [$clock_pin getNet] == $core_root} {
+      lappend pins $clock_pin
     }
   }
   set register_count [llength $pins]
