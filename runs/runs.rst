@@ -17,6 +17,7 @@ S3     synthesis   2          191,566     not placed      not placed   -        
 S4     synthesis   1          121,046     not placed      not placed   -         -          -                 -
 N1     route       1          149,849     -375.7          -360,423     -46.6     0          0                 182.034 x 253.260
 N1     final       1          149,849     -375.4          -367,132     -41.7     0          0                 182.034 x 253.260
+N2     route       1          -           -373.6          -286,467     -45.9     0          0                 182.034 x 253.260
 =====  ==========  =========  ==========  ==============  ===========  ========  =========  ================  ===============
 
 Cells are those of synthesis (all standard cells, SRAMs aside), and for
@@ -30,7 +31,9 @@ synthesis of the restructured arithmetic at two bands and one band, which
 set NUM_BANDS to 1. N1 is ``make handoff`` at commit ee93f3c (synthesis
 118,634 cells), with 0 global-route overflow and 0 router violations; its
 hold figure is rate_a's, and shift mode misses hold by 25.3 ps after
-routing. The
+routing. N2 is the flow of CI on a clean checkout of commit dfcc7a4, which
+leaves gated port registers on their clock gate (127 port registers on
+the north branch instead of 192): rate_b -449.3 ps, shift hold -6.3 ps. The
 records that decided something are in this folder:
 
 - ``first_synthesis.rst``: the cell count per unit, the trial of the
