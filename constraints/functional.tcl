@@ -33,12 +33,14 @@ set_output_delay {*}$core_reference -max [expr {0.30 * $core_period}] $scan_outp
 set_output_delay {*}$core_reference -min 0 $scan_outputs
 
 # Reset inputs, each on the clock of its synchronizer
-set_input_delay {*}$core_reference -max [expr {0.30 * $core_period}] [get_ports core_rst_n]
-set_input_delay {*}$core_reference -min 0 [get_ports core_rst_n]
-set_input_delay {*}$ctl_reference -max [expr {0.50 * $ctl_period}] [get_ports axi_aresetn]
-set_input_delay {*}$ctl_reference -min 0 [get_ports axi_aresetn]
-set_input_delay {*}$fab_reference -max [expr {0.30 * $fab_period}] [get_ports fab_rst_n]
-set_input_delay {*}$fab_reference -min 0 [get_ports fab_rst_n]
+# The resets are asynchronous, so their delays count from the clock's source edge and not from the registers'
+# mean arrival, which the bound below would otherwise add to the path.
+set_input_delay -clock clk_core -max [expr {0.30 * $core_period}] [get_ports core_rst_n]
+set_input_delay -clock clk_core -min 0 [get_ports core_rst_n]
+set_input_delay -clock clk_ctl_out -max [expr {0.50 * $ctl_period}] [get_ports axi_aresetn]
+set_input_delay -clock clk_ctl_out -min 0 [get_ports axi_aresetn]
+set_input_delay -clock clk_fab -max [expr {0.30 * $fab_period}] [get_ports fab_rst_n]
+set_input_delay -clock clk_fab -min 0 [get_ports fab_rst_n]
 
 # The resets are asynchronous: bound each to one period of its synchronizer's clock, whose first stage resolves
 # metastability, and drop the hold check, which has no meaning there.
@@ -53,13 +55,17 @@ set_max_delay $fab_period -ignore_clock_latency -from [get_ports fab_rst_n] -to 
 set_false_path -hold -from [get_ports fab_rst_n] -to $fab_reset_sync
 
 # The clock mux handshake crosses between clk_core, clk_a and clk_b into two-flop synchronizers. Bound each
-# crossing to one clk_a period, the shortest source period, and drop its hold check.
+# crossing to one clk_a period, the shortest source period, and drop its hold check. The launching registers
+# are named, so that the bounds reach no other path of their clocks.
+set mux_select [get_cells {u_clock_reset.u_clock_mux.select*}]
+set enable_a [get_cells {u_clock_reset.u_clock_mux.u_sync_a.stage2*}]
+set enable_b [get_cells {u_clock_reset.u_clock_mux.u_sync_b.stage2*}]
 set gate_a_sync [get_pins {u_clock_reset.u_clock_mux.u_sync_a.stage1*/D}]
-set_max_delay $handshake_bound -ignore_clock_latency -from [get_clocks {clk_core clk_b}] -to $gate_a_sync
-set_false_path -hold -from [get_clocks {clk_core clk_b}] -to $gate_a_sync
+set_max_delay $handshake_bound -ignore_clock_latency -from [concat $mux_select $enable_b] -to $gate_a_sync
+set_false_path -hold -from [concat $mux_select $enable_b] -to $gate_a_sync
 set gate_b_sync [get_pins {u_clock_reset.u_clock_mux.u_sync_b.stage1*/D}]
-set_max_delay $handshake_bound -ignore_clock_latency -from [get_clocks {clk_core clk_a}] -to $gate_b_sync
-set_false_path -hold -from [get_clocks {clk_core clk_a}] -to $gate_b_sync
+set_max_delay $handshake_bound -ignore_clock_latency -from [concat $mux_select $enable_a] -to $gate_b_sync
+set_false_path -hold -from [concat $mux_select $enable_a] -to $gate_b_sync
 set enable_return_sync [get_pins {u_clock_reset.u_clock_mux.u_sync_core.stage1*/D}]
-set_max_delay $handshake_bound -ignore_clock_latency -from [get_clocks {clk_a clk_b}] -to $enable_return_sync
-set_false_path -hold -from [get_clocks {clk_a clk_b}] -to $enable_return_sync
+set_max_delay $handshake_bound -ignore_clock_latency -from [concat $enable_a $enable_b] -to $enable_return_sync
+set_false_path -hold -from [concat $enable_a $enable_b] -to $enable_return_sync
