@@ -1,5 +1,6 @@
 # Routing layers
 
+source [file dirname [info script]]/static_nets.tcl
 source $::env(FASTROUTE_TCL)
 
 # Give the global router the whole capacity of each layer, not the stock 0.25
