@@ -69,3 +69,12 @@ set_false_path -hold -from [concat $mux_select $enable_a] -to $gate_b_sync
 set enable_return_sync [get_pins {u_clock_reset.u_clock_mux.u_sync_core.stage1*/D}]
 set_max_delay $handshake_bound -ignore_clock_latency -from [concat $enable_a $enable_b] -to $enable_return_sync
 set_false_path -hold -from [concat $enable_a $enable_b] -to $enable_return_sync
+
+# Scan chain links between clock trees
+# A lockup latch drives only the scan input of the next flop in its chain, and scan_en, held low in these
+# modes, selects the flops' functional inputs. Its paths into the next tree's flops therefore carry no data
+# here, and shift mode times them on scan_clk. The latches exist once the chains are stitched.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_false_path -from $lockup_latches
+}

@@ -10,6 +10,7 @@ import sys
 import time
 
 CHAIN_COUNT = 32
+REPEATER_CELLS = r"(BUF|INV|HB)\w*_ASAP7_75t_"
 EXTRA_CYCLES = 48
 SIMULATION_TIMEOUT_S = 1800
 FLAVORS = ("L", "SL")
@@ -120,6 +121,58 @@ def cell_models(out_dir):
     return models + [physical]
 
 
+def check_lockup_loads(netlist, chains):
+    """Return the lockup latches whose output reaches more than the scan input of the next cell in the chain.
+
+    The functional modes cut the paths that start at the lockup latches, which holds only while each latch
+    drives one scan input and nothing else.
+    """
+    following = {}
+    for chain in chains.values():
+        names = [name for name, cell in chain["cells"]]
+        for at, (name, cell) in enumerate(chain["cells"]):
+            if cell.startswith("DLL"):
+                if at + 1 >= len(names):
+                    following[name] = None
+                else:
+                    following[name] = names[at + 1]
+    if not following:
+        return []
+    with open(netlist) as stream:
+        text = stream.read()
+    loads = {}
+    outputs = {}
+    driven = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w.$\[\]]+)\s*\((.*?)\)\s*;", text, flags=re.S | re.M):
+        cell, instance, body = match.groups()
+        instance = instance.lstrip("\\")
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", body):
+            if instance in following and pin == "Q":
+                outputs[instance] = net
+            elif re.match(REPEATER_CELLS, cell) and pin == "Y":
+                driven[instance] = net
+            else:
+                loads.setdefault(net, []).append((instance, pin))
+
+    # Follow each latch output through the buffers and inverters that the repair put on it
+    wrong = []
+    for latch, after in sorted(following.items()):
+        if latch not in outputs:
+            raise CheckError(f"the lockup latch {latch} of the chain list has no Q pin in {netlist}")
+        reached = []
+        waiting = [outputs[latch]]
+        while waiting:
+            net = waiting.pop()
+            for instance, pin in loads.get(net, []):
+                if instance in driven and pin == "A":
+                    waiting.append(driven[instance])
+                else:
+                    reached.append((instance, pin))
+        if after is None or reached != [(after.lstrip("\\"), "SI")]:
+            wrong.append(f"{latch} drives {', '.join(f'{instance}/{pin}' for instance, pin in reached) or 'nothing'}")
+    return wrong
+
+
 def write_bench(ports, chains, top, bench, seed):
     cycles = max(chain["length"] for chain in chains.values()) + EXTRA_CYCLES
     connections = []
@@ -211,6 +264,16 @@ def main():
     if ports["scan_in"][1] != CHAIN_COUNT or ports["scan_out"][1] != CHAIN_COUNT:
         raise CheckError(f"scan_in and scan_out are {ports['scan_in'][1]} and {ports['scan_out'][1]} bits wide, "
                          f"not {CHAIN_COUNT}")
+    lockup_count = sum(cell.startswith("DLL") for chain in chains.values() for name, cell in chain["cells"])
+    say(f"reading the loads of {lockup_count} lockup latches")
+    wrong = check_lockup_loads(options.netlist, chains)
+    if wrong:
+        for line in wrong:
+            say(f"lockup latch {line}, not only the scan input of the next cell")
+        say(f"FAIL {len(wrong)} lockup latches drive more than the next scan input")
+        return 1
+    say(f"every lockup latch drives only the scan input of the next cell in its chain")
+
     os.makedirs(options.out, exist_ok=True)
     models = cell_models(options.out)
     bench = os.path.join(options.out, "scan_shift_tb.v")

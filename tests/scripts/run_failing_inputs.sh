@@ -108,6 +108,26 @@ PATCH
 else
   skip scan_short "no stitched netlist at $scan_netlist with its chain list"
 fi
+# Scan shift: a lockup latch whose output also reaches a gate of the logic
+if [ -f "$scan_netlist" ] && [ -f "$scan_chains" ] && grep -q " DLL" "$scan_chains"; then
+  python3 - "$scan_netlist" "$scan_chains" "$work/lockup_load.v" <<'PATCH'
+import re
+import sys
+netlist, chains, out = sys.argv[1:]
+latch = next(line.split()[2] for line in open(chains) if len(line.split()) == 5 and line.split()[3].startswith("DLL"))
+text = open(netlist).read()
+match = re.search(r"\b" + re.escape(latch) + r"\s*\((.*?)\)\s*;", text, flags=re.S)
+net = re.search(r"\.Q\s*\(\s*([^()]*?)\s*\)", match.group(1)).group(1)
+end = text.index("endmodule", match.end())
+extra = f" AND2x2_ASAP7_75t_R lockup_extra_load (.A({net} ), .B({net} ), .Y(lockup_extra_net));\n"
+open(out, "w").write(text[:end] + " wire lockup_extra_net;\n" + extra + text[end:])
+PATCH
+  expect scan_lockup_load 1 "lockup latches drive more than the next scan input" \
+    python3 scripts/check_scan_shift.py --netlist "$work/lockup_load.v" --chains "$scan_chains" \
+    --out "$work/scan_lockup_load"
+else
+  skip scan_lockup_load "no stitched netlist at $scan_netlist with lockup latches in its chain list"
+fi
 expect scan_missing 2 "check_scan_shift: FAIL cannot run" \
   python3 scripts/check_scan_shift.py --netlist "$work/none.v" --chains "$work/none.txt" --out "$work/scan_missing"
 
