@@ -65,7 +65,7 @@ zero block (see the specification's input stage).
 
 ``ser_valid`` is high in every clock that carries a block's decisions. The
 decisions of the block accepted at the port in clock ``t`` appear on
-``ser_data`` eight clocks later while the loop runs without a restart.
+``ser_data`` nine clocks later while the loop runs without a restart.
 
 The observation bus has no back-pressure. ``obs_out_*`` repeat
 ``obs_in_*`` two clk_fab cycles later. fab_rst_n is synchronized in two
@@ -174,7 +174,7 @@ coefficient sets are read and expanded.
 Clearing CTRL.RUN stops the loop at once. ``smp_ready`` falls three core
 clocks after the write's edge and ``ser_valid`` one core clock later. The
 blocks still in the loop give no output words; these are at most the last
-eight blocks that the port accepted. A stop requested during a switch
+nine blocks that the port accepted. A stop requested during a switch
 waits until the switch ends, as the contention table says.
 
 Setting CTRL.CAPTURE_ARM starts a capture. The capture begins with the

@@ -348,11 +348,18 @@ counted in the loop's own time base while it runs). The stages are:
 =================  ===========================================================
 edge               result
 =================  ===========================================================
-k-7                sample block of block ``k`` accepted and registered at the
+k-8                sample block of block ``k`` accepted and registered at the
                    port
-k-6, k-5           gain product (two stages)
-k-4                ``u`` of block ``k``: saturated, dithered, requantized
-k-3                ``x_b(k)`` and ``z_b(k)`` registered (band update stage 2)
+k-7                gain product with the dither, in carry-save form
+k-6                ``u`` of block ``k``: requantized and saturated, and its
+                   radix-4 digits
+k-5                digits and ``u`` of block ``k`` copied beside the input
+                   terms of every band and of the decision unit
+k-4                input terms of block ``k`` in carry-save form, in the
+                   decision unit and in every band (those of block ``k`` and
+                   ``k-1`` for ``x_b(k+1)``)
+k-3                ``x_b(k)`` and ``z_b(k)`` registered (band update stage 2),
+                   and the input terms of block ``k`` added up
 k-2                band sum: ``256 u + sum z + input terms`` and the terms of
                    the decisions of block ``k-3``
 k-1                base: adds the terms of the decisions of block ``k-2``
@@ -360,6 +367,13 @@ k                  decisions of block ``k``, by speculation on the earlier
                    samples of the block, with the terms of block ``k-1``
 k+1                ``ser_data`` and ``ser_valid`` registered
 =================  ===========================================================
+
+The input terms take two clocks after the input stage. The first carries
+the digits from the input stage to a copy beside each band row and each
+sample of the decision unit. The second forms the products of that copy
+and reduces them to two or three carry-save words. A band row adds its
+third word with the terms that do not wait for the state, so the loop
+stages keep their depth.
 
 Band update stage 1 for ``x_b(k)`` runs from edge ``k-5`` to ``k-4``. It
 starts from ``x_b(k-2)`` (registered at edge ``k-5``) and adds the input
@@ -385,17 +399,19 @@ Latency
 stage                                          core clocks
 =============================================  ============
 sample port register                           1
-gain multiply                                  2
-saturate, dither, requantize                   1
-band update and sums (waiting on the loop)     3
+gain multiply and dither                       1
+requantize, saturate and recode                1
+copy of the digits beside the input terms      1
+input terms, then their sum                    2
+band sum and base (waiting on the loop)        2
 decision                                       1
 output register (serializer port)              1
-total, sample to output (limit 14)             9
+total, sample to output (limit 14)             10
 decision loop (limit 4)                        4
 =============================================  ============
 
-A sample accepted at edge ``t`` is on ``ser_data`` after edge ``t + 8``,
-so the latency is nine clocks counted with the accepting register.
+A sample accepted at edge ``t`` is on ``ser_data`` after edge ``t + 9``,
+so the latency is ten clocks counted with the accepting register.
 
 Clocks
 ------

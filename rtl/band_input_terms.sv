@@ -8,7 +8,7 @@ module band_input_terms #(
   input  logic [3:0][17:0]          new_coefficient,
   input  logic [3:0][17:0]          old_coefficient,
   input  logic                      restart_at6,
-  output logic [1:0][WIDTH-1:0]     terms
+  output logic [2:0][WIDTH-1:0]     terms
 );
 
   localparam int DIGITS = 5;
@@ -16,6 +16,13 @@ module band_input_terms #(
   localparam int ROWS = 4 * DIGITS;
   localparam int TOP = SHIFT + 2 * DIGITS - 2;
   localparam int OLD_WORDS = 3;
+
+  // Copy the digits beside the trees, so that the route from the input stage has a clock of its own
+  logic [3:0][4:0][2:0] digit;
+
+  always_ff @(posedge clk) begin
+    digit <= sample_digit;
+  end
 
   // Form the products of one block in both of its places, with the input as multiplier
   logic [ROWS+4:0][WIDTH-1:0]           old_operand;
@@ -36,7 +43,7 @@ module band_input_terms #(
       .WIDTH      (WIDTH)
     ) u_old (
       .data         (old_coefficient[s]),
-      .digit        (sample_digit[s]),
+      .digit        (digit[s]),
       .row          (old_rows),
       .negative_top (old_top[s]),
       .correction   (old_correction[s])
@@ -49,7 +56,7 @@ module band_input_terms #(
       .WIDTH      (WIDTH)
     ) u_new (
       .data         (new_coefficient[s]),
-      .digit        (sample_digit[s]),
+      .digit        (digit[s]),
       .row          (new_rows),
       .negative_top (new_top[s]),
       .correction   (new_correction[s])
@@ -99,12 +106,13 @@ module band_input_terms #(
     assign new_operand[ROWS+5+w] = old_terms[w] & {WIDTH{~zero_old}};
   end
 
-  logic [1:0][WIDTH-1:0] new_sum;
+  // Keep three words, which saves a level of the tree; the band row adds the third one
+  logic [2:0][WIDTH-1:0] new_sum;
 
   csa_tree #(
     .COUNT   (ROWS + OLD_WORDS + 5),
     .WIDTH   (WIDTH),
-    .OUTPUTS (2)
+    .OUTPUTS (3)
   ) u_new_tree (
     .operand (new_operand),
     .result  (new_sum)
@@ -112,7 +120,7 @@ module band_input_terms #(
 
   // Clear the terms of a restart block, whose inputs all come before it
   always_ff @(posedge clk) begin
-    terms <= new_sum & {2{{WIDTH{~restart_at6}}}};
+    terms <= new_sum & {3{{WIDTH{~restart_at6}}}};
   end
 
 endmodule

@@ -11,7 +11,7 @@ module band_row #(
   input  logic [PRODUCTS-1:0][8:0][2:0]       product_digit,
   input  logic [2:0]                          product_top,
 
-  input  logic [1:0][WIDTH-1:0]               input_terms,
+  input  logic [2:0][WIDTH-1:0]               input_terms,
 
   input  logic [3:0]                          decision,
   input  logic [3:0][17:0]                    early_coefficient,
@@ -28,9 +28,9 @@ module band_row #(
   output logic                                clamp
 );
 
-  localparam int INPUT_ROWS = INPUT_TERMS * 2;
+  localparam int INPUT_ROWS = INPUT_TERMS * 3;
   localparam int PRODUCT_ROWS = PRODUCTS * 9;
-  localparam int SIDE_COUNT = 1 + INPUT_ROWS + 5 + 1;
+  localparam int SIDE_COUNT = 1 + INPUT_ROWS + 5;
   localparam int PRODUCT_WORDS = 11;
   localparam int PARTIAL_WORDS = 4;
   localparam int SECOND_COUNT = PARTIAL_WORDS + 5;
@@ -60,9 +60,6 @@ module band_row #(
       assign product_operand[9*m+p] = rows[p];
     end
   end
-
-  // Add the +1 of the negative top digits, which have no row above them
-  assign side_operand[0] = WIDTH'(product_top) << 16;
 
   // Take the input terms
   for (genvar w = 0; w < INPUT_ROWS; w++) begin : g_input
@@ -101,7 +98,9 @@ module band_row #(
     end
   end
 
-  assign side_operand[SIDE_COUNT-1] = first_correction;
+  // Add the +1 of the negative top digits, which have no row above them. The corrections are
+  // multiples of 2^20 besides the rounding half, so the tops take the free bits 16 to 18 of that word.
+  assign side_operand[0] = first_correction | (WIDTH'(product_top) << 16);
 
   // Reduce the terms that do not wait for the state while the products form
   logic [1:0][WIDTH-1:0] side_sum;

@@ -41,8 +41,8 @@ module coef_sequencer #(
   input  logic [NUM_BANDS-1:0][15:1][17:0]    standby_response,
 
   output logic                                accept,
-  output logic [8:0]                          run_pipe,
-  output logic [8:0]                          out_pipe,
+  output logic [9:0]                          run_pipe,
+  output logic [9:0]                          out_pipe,
   output logic                                restart_at6,
   output logic                                swap_wave,
   output logic                                swap_full,
@@ -142,6 +142,7 @@ module coef_sequencer #(
   logic [9:0] block_count;
   logic       period_end;
   logic [7:0] period_delay;
+  logic       swap_next;
   logic       period_action;
 
   assign period_end = accept && (block_count == 10'd1023);
@@ -154,9 +155,9 @@ module coef_sequencer #(
   logic             port_real;
   logic             port_virtual;
   logic [2:0]       port_index;
-  logic [1:0]       restart_pipe;
-  logic [5:0]       tag_valid;
-  logic [5:0][2:0]  tag_index;
+  logic [2:0]       restart_pipe;
+  logic [6:0]       tag_valid;
+  logic [6:0][2:0]  tag_index;
 
   assign port_real = accept;
   assign port_virtual = (loop_state == LOOP_REPLAY) && (replay_count != 3'd0) && (replay_count <= 3'd5);
@@ -318,15 +319,15 @@ module coef_sequencer #(
       restart_pipe <= '0;
       tag_valid <= '0;
     end else begin
-      run_pipe <= {run_pipe[7:0], port_real | port_virtual};
-      out_pipe <= {out_pipe[7:0], port_real};
-      restart_pipe <= {restart_pipe[0], port_real & restart_pending};
-      tag_valid <= {tag_valid[4:0], port_virtual};
+      run_pipe <= {run_pipe[8:0], port_real | port_virtual};
+      out_pipe <= {out_pipe[8:0], port_real};
+      restart_pipe <= {restart_pipe[1:0], port_real & restart_pending};
+      tag_valid <= {tag_valid[5:0], port_virtual};
     end
-    tag_index <= {tag_index[4:0], port_index};
+    tag_index <= {tag_index[5:0], port_index};
   end
 
-  assign restart_at6 = restart_pipe[1] | (monitor_restart & (loop_state == LOOP_RUN));
+  assign restart_at6 = restart_pipe[2] | (monitor_restart & (loop_state == LOOP_RUN));
 
   // Replay the saved history: samples, states and forced decisions
   // Pad the history to eight entries so that any tag index reads a defined zero
@@ -338,10 +339,10 @@ module coef_sequencer #(
 
   assign inject_enable = tag_valid[1] && (tag_index[1] >= 3'd3);
   assign inject_value = sample_history[tag_index[1] == 3'd4];
-  assign restore_first = tag_valid[3] && (tag_index[3] == 3'd3);
-  assign restore_second = tag_valid[3] && (tag_index[3] == 3'd4);
-  assign force_enable = tag_valid[5];
-  assign force_value = decision_history[tag_index[5]];
+  assign restore_first = tag_valid[4] && (tag_index[4] == 3'd3);
+  assign restore_second = tag_valid[4] && (tag_index[4] == 3'd4);
+  assign force_enable = tag_valid[6];
+  assign force_value = decision_history[tag_index[6]];
 
   // Drive the bands' coefficient units
   logic [NUM_BANDS-1:0] retune_fetch;
@@ -384,12 +385,18 @@ module coef_sequencer #(
       ramping <= '0;
       period_delay <= '0;
       ramp_prepared <= 1'b0;
+      swap_next <= 1'b0;
       swap_wave <= 1'b0;
       ramp_done <= 1'b0;
       ramp_done_last <= 1'b0;
     end else begin
       period_delay <= {period_delay[6:0], period_end};
-      swap_wave <= period_end & ramp_prepared;
+
+      // Delay the swap by a clock, because the input terms copy each block's digits a clock after
+      // the input stage registers them
+      swap_next <= period_end & ramp_prepared;
+      swap_wave <= swap_next;
+
       if (period_end) begin
         ramp_prepared <= 1'b0;
       end

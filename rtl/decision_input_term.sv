@@ -21,6 +21,17 @@ module decision_input_term #(
   localparam int OLDEST_WORDS = 3;
   localparam int OLDER_WORDS = 3;
   localparam int CURRENT_COUNT = ((CURRENT > 0) ? CURRENT * DIGITS + 1 : 0) + OLDER_WORDS + 2;
+  localparam int CURRENT_WORDS = (CURRENT_COUNT > 19) ? 3 : 2;
+
+  // Copy the digits and the sample beside the trees, so that the route from the input stage has a
+  // clock of its own
+  logic [3:0][4:0][2:0] digit;
+  logic [9:0]           own_sample;
+
+  always_ff @(posedge clk) begin
+    digit <= sample_digit;
+    own_sample <= sample[SAMPLE];
+  end
 
   // Multiply the block two back: HS[8+j-i] u[i]
   logic [4*DIGITS+4:0][TERM_WIDTH-1:0] oldest_operand;
@@ -37,7 +48,7 @@ module decision_input_term #(
       .WIDTH      (TERM_WIDTH)
     ) u_rows (
       .data         (oldest_coefficient[i]),
-      .digit        (sample_digit[i]),
+      .digit        (digit[i]),
       .row          (rows),
       .negative_top (oldest_top[i]),
       .correction   (oldest_correction[i])
@@ -94,7 +105,7 @@ module decision_input_term #(
       .WIDTH      (TERM_WIDTH)
     ) u_rows (
       .data         (older_coefficient[i]),
-      .digit        (sample_digit[i]),
+      .digit        (digit[i]),
       .row          (rows),
       .negative_top (older_top[i]),
       .correction   (older_correction[i])
@@ -135,7 +146,6 @@ module decision_input_term #(
   // Multiply the earlier samples of the block itself: HS[j-i] u[i]
   logic [CURRENT_COUNT-1:0][TERM_WIDTH-1:0] current_operand;
   logic [TERM_WIDTH-1:0]                    current_correction;
-  logic [9:0]                               own_sample;
 
   if (CURRENT > 0) begin : g_current
     logic [CURRENT-1:0][TERM_WIDTH-1:0] correction;
@@ -152,7 +162,7 @@ module decision_input_term #(
         .WIDTH      (TERM_WIDTH)
       ) u_rows (
         .data         (current_coefficient[CURRENT-1-i]),
-        .digit        (sample_digit[i]),
+        .digit        (digit[i]),
         .row          (rows),
         .negative_top (top[i]),
         .correction   (correction[i])
@@ -178,7 +188,6 @@ module decision_input_term #(
   end
 
   // Add the sample itself at 256 u, and half an LSB for the rounding by 2^9
-  assign own_sample = sample[SAMPLE];
   for (genvar w = 0; w < OLDER_WORDS; w++) begin : g_older_word
     assign current_operand[CURRENT_COUNT-2-OLDER_WORDS+w] = older_terms[w];
   end
@@ -186,13 +195,14 @@ module decision_input_term #(
   assign current_operand[CURRENT_COUNT-2] = TERM_WIDTH'({~own_sample[9], own_sample[8:0]}) << 17;
   assign current_operand[CURRENT_COUNT-1] = current_correction - (TERM_WIDTH'(1) << 26) + (TERM_WIDTH'(1) << 8);
 
-  logic [1:0][TERM_WIDTH-1:0] current_sum;
-  logic [1:0][TERM_WIDTH-1:0] current_terms;
+  // Keep three words from a tree of more than 19, which saves its seventh level
+  logic [CURRENT_WORDS-1:0][TERM_WIDTH-1:0] current_sum;
+  logic [CURRENT_WORDS-1:0][TERM_WIDTH-1:0] current_terms;
 
   csa_tree #(
     .COUNT   (CURRENT_COUNT),
     .WIDTH   (TERM_WIDTH),
-    .OUTPUTS (2)
+    .OUTPUTS (CURRENT_WORDS)
   ) u_current_tree (
     .operand (current_operand),
     .result  (current_sum)
@@ -205,7 +215,12 @@ module decision_input_term #(
   // Add up and drop the nine extra fraction bits
   logic [TERM_WIDTH-1:0] total;
 
-  assign total = current_terms[0] + current_terms[1];
+  always_comb begin
+    total = '0;
+    for (int w = 0; w < CURRENT_WORDS; w++) begin
+      total = total + current_terms[w];
+    end
+  end
 
   always_ff @(posedge clk) begin
     value <= Y_WIDTH'($signed(total[TERM_WIDTH-1:9]));

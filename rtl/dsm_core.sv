@@ -50,8 +50,8 @@ module dsm_core #(
 
   // Loop control from the sequencer
   logic                          accept;
-  logic [8:0]                    run_pipe;
-  logic [8:0]                    out_pipe;
+  logic [9:0]                    run_pipe;
+  logic [9:0]                    out_pipe;
   logic                          restart_at6;
   logic                          swap_wave;
   logic                          swap_full;
@@ -160,7 +160,7 @@ module dsm_core #(
       .expand_busy      (expand_busy[b]),
       .at_target        (at_target[b]),
       .standby_response (standby_response[b]),
-      .active           ((|run_pipe[3:0]) & band_enable[b]),
+      .active           ((|run_pipe[4:1]) & band_enable[b]),
       .restart_at6      (restart_at6),
       .swap_wave        (swap_wave),
       .swap_full        (swap_full),
@@ -184,8 +184,8 @@ module dsm_core #(
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
-    .active            (|run_pipe[6:0]),
-    .y_active          (run_pipe[7]),
+    .active            (|run_pipe[7:1]),
+    .y_active          (run_pipe[8]),
     .restart_at6       (restart_at6),
     .swap_wave         (swap_wave),
     .swap_full         (swap_full),
@@ -276,8 +276,8 @@ module dsm_core #(
     .loop_start     (loop_start),
     .band_clamp     (band_clamp),
     .band_enable    (band_enable),
-    .state_valid    (out_pipe[4]),
-    .y_valid        (out_pipe[8]),
+    .state_valid    (out_pipe[5]),
+    .y_valid        (out_pipe[9]),
     .y_value        (y_value),
     .ylimit         (cfg_ylimit),
     .restart        (monitor_restart),
@@ -288,7 +288,7 @@ module dsm_core #(
   output_packer u_packer (
     .clk       (clk),
     .rst       (rst),
-    .valid     (out_pipe[7]),
+    .valid     (out_pipe[8]),
     .decision  (decision),
     .ser_valid (ser_valid),
     .ser_data  (ser_data)
