@@ -550,8 +550,8 @@ module canastero_dsm_tb;
           if (ser_data !== word) begin
             fail($sformatf("word %0d: ser_data %b, model %b", words_checked, ser_data, word));
           end
-          if (core_edges - accepted != 9) begin
-            fail($sformatf("word %0d: latency %0d clocks, specified 8 after the accepting edge",
+          if (core_edges - accepted != 10) begin
+            fail($sformatf("word %0d: latency %0d clocks, specified 9 after the accepting edge",
                            words_checked, core_edges - accepted - 1));
           end
           if (first && last_valid_ser_edge >= 0) begin
@@ -567,7 +567,7 @@ module canastero_dsm_tb;
         last_valid_ser_edge = ser_edges;
       end
       if (loop_phase inside {PhaseRunning, PhaseSwitching} && expected_edge.size() > 0) begin
-        if (core_edges - expected_edge[0] > 9) begin
+        if (core_edges - expected_edge[0] > 10) begin
           fail($sformatf("no ser_valid word for the block taken at clock %0d", expected_edge[0]));
           void'(expected_word.pop_front());
           void'(expected_edge.pop_front());

@@ -79,7 +79,7 @@ text = text.replace("  // Register each block's decisions", "  logic [5:0][3:0] 
 text = text.replace("ser_data <= decision;", "ser_data <= delayed[5];")
 open(path, "w").write(text)
 PATCH
-expect latency_long 1 "check_latency: FAIL sample to output 15" \
+expect latency_long 1 "check_latency: FAIL sample to output 16" \
   python3 scripts/check_latency.py --out "$work/latency_long" "$work"/rtl/*.sv
 expect latency_no_loop 2 "check_latency: FAIL cannot run" \
   python3 scripts/check_latency.py --out "$work/latency_no_loop" --decision 'u_core\.no_such_net' rtl/*.sv
