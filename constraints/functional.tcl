@@ -72,9 +72,11 @@ set_false_path -hold -from [concat $enable_a $enable_b] -to $enable_return_sync
 
 # Scan chain links between clock trees
 # A lockup latch drives only the scan input of the next flop in its chain, and scan_en, held low in these
-# modes, selects the flops' functional inputs. Its paths into the next tree's flops therefore carry no data
-# here, and shift mode times them on scan_clk. The latches exist once the chains are stitched.
+# modes, selects the flops' functional inputs. Its paths into the next tree carry no data here, so they are
+# bounded like the other crossings and lose their hold check; shift mode times them on scan_clk. The latches
+# exist once the chains are stitched.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches] > 0} {
-  set_false_path -from $lockup_latches
+  set_max_delay $handshake_bound -ignore_clock_latency -from $lockup_latches
+  set_false_path -hold -from $lockup_latches
 }
