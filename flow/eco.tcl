@@ -19,10 +19,10 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set before [slacks]
 puts "ECO: before, $before"
 
-# Repair setup at the worst ends by threshold and same-footprint sizes alone,
-# which move no cell, then hold everywhere. A first version that let setup
-# repair resize and move freely made the router start over on the whole die
-# (212,915 violations) and stall near 470.
+# Repair hold alone, with same-footprint sizes and buffers. A setup repair here
+# by threshold and size resized 70,675 cells on a run whose worst path could not
+# be met and left rate_a 97 ps worse than routing (-217.6 to -314.5 ps); setup is
+# repaired before routing instead.
 set originals [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] == "PLACED"} {
@@ -30,7 +30,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -setup -repair_tns 10 -max_passes 2 -sequence {size vt_swap} -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 
 # Repair hold in scan shift too, whose port delays count from the mean arrival of
@@ -77,7 +76,7 @@ puts "ECO: after, shift, $after"
 set report [open $::env(ECO_REPORT) w]
 puts $report "flow constraints (rate_a with scan_en free), then shift, extracted parasitics"
 puts $report "before, flow constraints         $before"
-puts $report "after repair, flow constraints   $functional"
+puts $report "after hold repair, flow constr.  $functional"
 puts $report "before shift repair, shift       $shift_before"
 puts $report "after routing, shift             $after"
 puts $report "router violations after the ECO: $violations"
