@@ -4,7 +4,10 @@
 # registers around the builder, and repair timing once the constraints are read again
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_finish.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 60 -clone_clock_gates
+# The builder copies no gate: cts_prepare.tcl has already split the clock gates
+# by their registers, and copies of the test clock selects carried scan_clk and
+# test_mode across the die and gave the clk_b port a second load.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 60 -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SETUP_PASSES = 4
 export HOLD_SLACK_MARGIN = 5

@@ -163,6 +163,71 @@ puts [format "Clock finish: clk_core registers at %.1f ps, clk_ctl %.1f ps after
 puts [format "Clock finish: divider moved to [$trunk getName] at %.1f ps, aim %.1f ps" $trunk_arrival $target]
 estimate_parasitics -placement
 
+# Feed each forwarded clock's port buffer from the tree net that brings the port
+# to the mean arrival of the port registers it serves. On a leaf beside its
+# registers, the buffer and the wire to the pin left the port 23 to 31 ps late.
+set tree_nets {}
+set nets [list [tree_root_net clk_core]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    lappend tree_nets [list $net [driver_of $net]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set nets $next
+}
+foreach {port patterns} {
+  clk_smp_out {smp_valid smp_data* smp_ready}
+  clk_ser_out {ser_valid ser_data*}
+} {
+  set buffer [[driver_of [[$block findBTerm $port] getNet]] getInst]
+  set buffer_input [$buffer findITerm A]
+  set register_pins [lmap inst [port_registers $patterns 12] {pin_name [$inst findITerm CLK]}]
+  set register_mean [mean_arrival $register_pins clk_core]
+  lassign [centre_of $buffer] buffer_x buffer_y
+
+  # Measure again after each move, since the new feed brings its own wire
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set input_arrival [mean_arrival [list [pin_name $buffer_input]] clk_core]
+    set port_arrival [mean_arrival [list $port] $port]
+    if {$register_mean == "" || $input_arrival == "" || $port_arrival == ""} {
+      utl::error FLW 51 "no clock arrival at $port or its registers"
+    }
+    set target [expr {$input_arrival - ($port_arrival - $register_mean)}]
+    set best [list [$buffer_input getNet] [expr {abs($input_arrival - $target)}] $input_arrival]
+    foreach candidate $tree_nets {
+      lassign $candidate net driver
+      lassign [centre_of [$driver getInst]] x y
+      if {abs($x - $buffer_x) + abs($y - $buffer_y) > 60 * $dbu} {
+        continue
+      }
+      set arrival [mean_arrival [list [pin_name $driver]] clk_core]
+      if {$arrival == ""} {
+        continue
+      }
+      set gap [expr {abs($arrival - $target)}]
+      if {$gap < [lindex $best 1]} {
+        set best [list $net $gap $arrival]
+      }
+    }
+    lassign $best feed gap feed_arrival
+    puts [format "Clock finish: $port %+.1f ps from the mean of its %d registers; its buffer fed from [$feed getName] at %.1f ps, aim %.1f ps" \
+      [expr {$port_arrival - $register_mean}] [llength $register_pins] $feed_arrival $target]
+    if {$feed == [$buffer_input getNet]} {
+      break
+    }
+    $buffer_input disconnect
+    $buffer_input connect $feed
+    estimate_parasitics -placement
+  }
+}
+estimate_parasitics -placement
+
 # Read the constraints again with the tree built, so that port delays count
 # from the registers' mean arrival at both corners
 set ::clock_tree_built 1

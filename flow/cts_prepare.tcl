@@ -20,6 +20,19 @@ foreach inst [$block getInsts] {
 }
 puts "Clock prepare: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
+# Take the placement regions away from here on, because the legalizer keeps
+# every cell that is not a member out of a region. The decision unit's clock
+# buffers all stood outside its region, up to 45 um from their registers, and
+# regions set again after the repair pulled cells back by up to 188 um.
+set region_count [llength [$block getRegions]]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+puts "Clock prepare: $region_count placement regions taken away"
+
 # Find the clk_ctl divider behind the divider's bypass select
 set ctl_select [$block findInst u_clock_reset.u_ctl_select.u_cell]
 set net [[$ctl_select findITerm A1] getNet]
@@ -51,23 +64,24 @@ foreach inst $between {
   }
 }
 
-# Move the divider, the gates of its toggle loop and its select beside the middle
-# of the clk_ctl registers, so that the clk_ctl tree stays local to the AXI block
-set ctl_registers {}
+# Move the divider, the gates of its toggle loop and its select to the middle of
+# the clk_core registers, where the tree's first buffers stand. By the AXI block
+# no clk_core net arrived early enough, and clk_ctl came 75 ps after clk_core.
+set core_registers {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] != "NULL" && [tree_of $inst] == "clk_ctl"} {
-    lappend ctl_registers $inst
+  if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] != "NULL" && [tree_of $inst] == "clk_core"} {
+    lappend core_registers $inst
   }
 }
 set x_sum 0.0
 set y_sum 0.0
-foreach inst $ctl_registers {
+foreach inst $core_registers {
   lassign [centre_of $inst] x y
   set x_sum [expr {$x_sum + $x}]
   set y_sum [expr {$y_sum + $y}]
 }
-set ctl_x [expr {round($x_sum / [llength $ctl_registers])}]
-set ctl_y [expr {round($y_sum / [llength $ctl_registers])}]
+set ctl_x [expr {round($x_sum / [llength $core_registers])}]
+set ctl_y [expr {round($y_sum / [llength $core_registers])}]
 set moved [list $::ctl_divider $ctl_select [$block findInst u_clock_reset.u_ctl_select.u_inv]]
 foreach name {QN D} {
   foreach iterm [[[$::ctl_divider findITerm $name] getNet] getITerms] {
@@ -102,8 +116,8 @@ if {[llength $far_loads] > 0} {
   $buffer setLocation $ctl_x $ctl_y
   $buffer setPlacementStatus PLACED
 }
-puts [format "Clock prepare: divider [plain_name $::ctl_divider] and %d cells of its loop moved to %.1f %.1f um, the middle of %d clk_ctl registers" \
-  [expr {[llength $moved] - 1}] [expr {double($ctl_x) / $dbu}] [expr {double($ctl_y) / $dbu}] [llength $ctl_registers]]
+puts [format "Clock prepare: divider [plain_name $::ctl_divider] and %d cells of its loop moved to %.1f %.1f um, the middle of %d clk_core registers" \
+  [expr {[llength $moved] - 1}] [expr {double($ctl_x) / $dbu}] [expr {double($ctl_y) / $dbu}] [llength $core_registers]]
 
 # Return the centre of a list of pins
 proc centre_of_pins {pins} {
@@ -116,6 +130,88 @@ proc centre_of_pins {pins} {
   }
   return [list [expr {round($x_sum / [llength $pins])}] [expr {round($y_sum / [llength $pins])}]]
 }
+
+# Split a list of {pin x y} into a number of groups of neighbours, cutting
+# across the longer side of their box in proportion to the groups on each side
+proc split_by_place {items groups} {
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set left_groups [expr {$groups / 2}]
+  set cut [expr {round(double([llength $sorted]) * $left_groups / $groups)}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $left_groups] \
+    [split_by_place [lrange $sorted $cut end] [expr {$groups - $left_groups}]]]
+}
+
+# Copy each clock gate of the register trees for every group of at most 24
+# neighbouring registers, at the group's centre, so that the gates stand at the
+# leaf level. One gate for a unit drove up to 2,600 registers through a subtree
+# of its own, and the latest gated registers arrived 40 ps after the others.
+set gate_group_size 24
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch {clk_core clk_ctl clk_fab} [tree_of $inst]] >= 0} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[centre_of [$iterm getInst]]]
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set groups [split_by_place $loads [expr {int(ceil(double([llength $loads]) / $gate_group_size))}]]
+  set base_name [string map {. _ [ _ ] _} [plain_name $gate]]
+  if {[llength $groups] > 1} {
+    $gate swapMaster $gate_master
+  }
+  set index 0
+  foreach group $groups {
+    set pins [lmap item $group {lindex $item 0}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] ${base_name}_copy_$index]
+      foreach term {CLK ENA SE} {
+        set input_net [[$gate findITerm $term] getNet]
+        if {$input_net != "NULL"} {
+          [$copy findITerm $term] connect $input_net
+        }
+      }
+      set net [odb::dbNet_create $block ${base_name}_copy_$index]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+      }
+      incr copies
+    }
+    lassign [centre_of_pins $pins] x y
+    $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] [expr {$y - [[$copy getMaster] getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+global_connect
+puts "Clock prepare: [llength $gates] clock gates split into [expr {[llength $gates] + $copies}] at most $gate_group_size registers each"
+
+# Buffer the enables and test enables that now reach several gates
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design
 
 # Drive pins from a new clock buffer at their centre, on a net of its own
 proc add_clock_buffer {name master input pins} {

@@ -68,6 +68,24 @@ if {[catch {read_def $def_file} message]} {
 }
 puts "check_clock_tree: read [llength [get_cells *]] instances, [expr {[clock seconds] - $started}] s"
 
+# Tell whether a clock net comes from a tree cell: a clock buffer, or a clock
+# gate at the leaf level that a clock buffer drives
+proc from_tree {net} {
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set master [get_property [$driver instance] ref_name]
+    if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return 1
+    }
+    if {[string match ICG* $master]} {
+      set gate_input [get_pins -quiet -of_objects [$driver instance] -filter "direction == input && name == CLK"]
+      if {$gate_input ne "" && [from_tree [get_nets -of_objects $gate_input]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # See that a clock tree was built before timing it
 set buffered 0
 set clock_pins {}
@@ -80,13 +98,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   lappend clock_pins $pin
   set net [get_full_name [get_nets -of_objects $pin]]
   if {![dict exists $net_buffered $net]} {
-    set from_buffer 0
-    foreach driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] {
-      if {[regexp {^(BUF|INV|HB|CKINV)} [get_property [$driver instance] ref_name]]} {
-        set from_buffer 1
-      }
-    }
-    dict set net_buffered $net $from_buffer
+    dict set net_buffered $net [from_tree [get_nets $net]]
   }
   incr buffered [dict get $net_buffered $net]
 }
@@ -94,9 +106,9 @@ if {[llength $clock_pins] == 0} {
   stop "the layout holds no register"
 }
 if {$buffered < [llength $clock_pins] / 2} {
-  stop "the layout has no clock tree: $buffered of [llength $clock_pins] registers take their clock from a clock buffer"
+  stop "the layout has no clock tree: $buffered of [llength $clock_pins] registers take their clock from a tree cell"
 }
-puts "check_clock_tree: $buffered of [llength $clock_pins] registers behind clock buffers"
+puts "check_clock_tree: $buffered of [llength $clock_pins] registers behind tree cells"
 
 # Annotate the wires
 source flow/parasitics.tcl
@@ -148,28 +160,56 @@ proc clock_arrivals {pin} {
   return $found
 }
 
+# Find the registers that divide a clock
+# Leave the clk_ctl divider out of clk_core's sinks, because it takes its clock from the trunk ahead of
+# the leaves by design. The timer does not mark its output as a clock, since clk_ctl starts at the
+# select after it, so it is found in that select's fan-in.
+proc divider_clock_pins {} {
+  set register_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set register_pins [get_full_name $pin] 1
+  }
+  set found {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      foreach pin [get_fanin -to $source -flat -startpoints_only] {
+        set name [get_full_name $pin]
+        if {[dict exists $register_pins $name]} {
+          dict lappend found $name [get_name $clock]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Gather the arrivals at every register clock pin; macros, clock gates and dividers are no sinks
 proc sink_arrivals {} {
   set ::clock_edges {}
   foreach clock [all_clocks] {
     dict set ::clock_edges [get_name $clock] [$clock time rise]
   }
+  set dividers [divider_clock_pins]
+  set ctl_dividers 0
+  dict for {pin clocks} $dividers {
+    puts "check_clock_tree: $pin divides the clock of [join $clocks {, }] and is left out"
+    if {[lsearch -exact $clocks clk_ctl] >= 0} {
+      incr ctl_dividers
+    }
+  }
+  if {!$ctl_dividers} {
+    stop "no register divides clk_core into clk_ctl"
+  }
   set found {}
   set skipped 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [$pin instance]
     set master [get_property $cell ref_name]
-    if {[string match fakeram* $master] || [string match ICG* $master]} {
-      incr skipped
-      continue
-    }
-    set drives_clock 0
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      if {[sta::is_clock $output]} {
-        set drives_clock 1
-      }
-    }
-    if {$drives_clock} {
+    if {[string match fakeram* $master] || [string match ICG* $master]
+        || [dict exists $dividers [get_full_name $pin]]} {
       incr skipped
       continue
     }
@@ -229,21 +269,16 @@ proc result {name value limit unit text} {
 proc check_tree {clock arrivals} {
   set buffered 0
   dict for {name times} $arrivals {
-    set net [get_nets -of_objects [get_pins $name]]
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      if {[regexp {^(BUF|INV|HB|CKINV)} [get_property [$driver instance] ref_name]]} {
-        incr buffered
-      }
-    }
+    incr buffered [from_tree [get_nets -of_objects [get_pins $name]]]
   }
   set count [dict size $arrivals]
   if {$count == 0} {
     stop "$clock reaches no register"
   }
   if {$buffered < $count / 2} {
-    stop "$clock has no clock tree: $buffered of $count sinks are driven by a clock buffer"
+    stop "$clock has no clock tree: $buffered of $count sinks are driven by a tree cell"
   }
-  puts "check_clock_tree: $clock has $count sinks, $buffered behind clock buffers"
+  puts "check_clock_tree: $clock has $count sinks, $buffered behind tree cells"
 }
 
 # Judge skew and insertion of the tree clocks
