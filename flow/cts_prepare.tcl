@@ -190,7 +190,7 @@ foreach gate $gates {
           [$copy findITerm $term] connect $input_net
         }
       }
-      set net [odb::dbNet_create $block ${base_name}_copy_$index]
+      set net [odb::dbNet_create $block ${base_name}_copy_${index}_clock]
       $net setSigType CLOCK
       [$copy findITerm GCLK] connect $net
       foreach pin $pins {
