@@ -532,8 +532,8 @@ Floorplan and power grid
 The block is a rectangle 1.4 times as tall as it is wide, routed on M1 to
 M7. Its core is sized once, at the floorplan, so that the standard cells
 and the SRAMs of the synthesized netlist cover 62% of it. The figures in
-this section are those of run N1 (``make handoff`` at NUM_BANDS 1), whose
-synthesis gave 118,634 cells, 8 of them SRAMs.
+this section are those of run N3 (``make handoff`` at NUM_BANDS 1, commit
+2aab21a), whose synthesis gave 122,744 cells, 8 of them SRAMs.
 
 Outline
 ~~~~~~~
@@ -547,13 +547,13 @@ pins and the outer rails.
 =================================  ==========================================
 quantity                           value
 =================================  ==========================================
-standard cells                     118,626 cells, 17,268.7 um2
+standard cells                     122,736 cells, 17,817.2 um2
 SRAMs                              8, 10,134.6 um2
-core area at 62%                   (17,268.7 + 10,134.6) / 0.62 = 44,198.8 um2
-core width, height                 sqrt(44,198.8 / 1.4) = 177.68 um, 248.75 um
-core, in whole sites and rows      177.714 x 248.940 um (3,291 sites, 922 rows)
-utilization of that core           61.94%
-die                                182.034 x 253.260 um
+core area at 62%                   (17,817.2 + 10,134.6) / 0.62 = 45,083.6 um2
+core width, height                 sqrt(45,083.6 / 1.4) = 179.45 um, 251.23 um
+core, in whole sites and rows      179.496 x 251.370 um (3,324 sites, 931 rows)
+utilization of that core           61.95%
+die                                183.816 x 255.690 um
 =================================  ==========================================
 
 The die's origin is its south-west corner, and every coordinate below is
@@ -570,14 +570,14 @@ or a pin channel.
 =====================================  ================  ===========  =================  ===========
 SRAM                                   macro             orientation  origin (x, y)      column
 =====================================  ================  ===========  =================  ===========
-``u_snapshot.u_ram_a``                 fakeram7_64x256   MY           2.160, 204.288     west
-``u_core.g_band[0].u_band.u_table_a``  fakeram_256x64    MY           2.160, 161.184     west
-``u_core.g_band[0].u_band.u_table_b``  fakeram_256x64    MY           2.160, 118.032     west
-``u_snapshot.u_ram_b``                 fakeram7_64x256   R0           146.592, 204.288   east
+``u_snapshot.u_ram_a``                 fakeram7_64x256   MY           2.160, 206.688     west
+``u_core.g_band[0].u_band.u_table_a``  fakeram_256x64    MY           2.160, 163.584     west
+``u_core.g_band[0].u_band.u_table_b``  fakeram_256x64    MY           2.160, 120.432     west
+``u_snapshot.u_ram_b``                 fakeram7_64x256   R0           148.368, 206.688   east
 ``u_capture.u_ram_0``                  fakeram_256x128   MY           28.848, 2.160      south pair
 ``u_capture.u_ram_1``                  fakeram_256x128   R0           53.568, 2.160      south pair
-``u_capture.u_ram_2``                  fakeram_256x128   MY           111.696, 2.160     south pair
-``u_capture.u_ram_3``                  fakeram_256x128   R0           136.416, 2.160     south pair
+``u_capture.u_ram_2``                  fakeram_256x128   MY           113.472, 2.160     south pair
+``u_capture.u_ram_3``                  fakeram_256x128   R0           138.192, 2.160     south pair
 =====================================  ================  ===========  =================  ===========
 
 Each side column is stacked from the top of the core down: the snapshot
@@ -603,17 +603,20 @@ sized for its cells at 50% density, and the decision unit at 65%. The
 placer keeps every other cell out of a region, so a region is sized to
 its unit: room that it leaves empty is lost to the rest. Cells outside
 these units, and the band at NUM_BANDS 1, are placed freely around them.
+The regions hold during placement only. The clock tree step takes them
+away, because clock buffers do not join a region, and a unit's buffers
+must stand among its registers.
 
 ==================  ==============================  ===============================================
 region              box (x1 y1 x2 y2)               contents
 ==================  ==============================  ===============================================
-obs_in              21.9 51.6 27.6 117.2            first observation stage, inside the west column
-obs_out             171.2 51.6 176.9 117.2          second observation stage, inside the east column
-clock_mux           87.0 2.2 95.0 6.2               clock mux, at the south edge's centre
-packer              72.3 6.2 109.7 13.9             output packer and capture logic, between the pairs
-input               38.4 217.8 91.0 251.1           input stage, along the north edge
-axi                 91.0 217.8 143.6 251.1          AXI slave, along the north edge
-decision            45.6 106.6 136.4 197.4          decision unit, centred in the room of the bands
+obs_in              21.9 52.4 27.6 118.0            first observation stage, inside the west column
+obs_out             173.0 52.4 178.7 118.0          second observation stage, inside the east column
+clock_mux           87.9 2.2 95.9 6.2               clock mux, at the south edge's centre
+packer              72.3 6.2 111.5 13.5             output packer and capture logic, between the pairs
+input               38.4 221.3 91.9 253.5           input stage, along the north edge
+axi                 91.9 221.3 145.4 253.5          AXI slave, along the north edge
+decision            45.5 107.3 138.3 200.1          decision unit, centred in the room of the bands
 ==================  ==============================  ===============================================
 
 The decision unit is centred between the top of the capture SRAMs and the
@@ -634,14 +637,14 @@ of 0.128 um (two M6 tracks).
 ===================================================  ======  =====  ============  ============
 pins                                                 edge    layer  centre        pins
 ===================================================  ======  =====  ============  ============
-samples and clk_smp_out                              north   M5     x = 65.53     67
-AXI4-Lite, irq, axi_aresetn and clk_ctl_out          north   M5     x = 116.51    123
-clocks, resets, test_mode, scan_en, serializer and   south   M5     x = 91.02     14
+samples and clk_smp_out                              north   M5     x = 66.17     67
+AXI4-Lite, irq, axi_aresetn and clk_ctl_out          north   M5     x = 117.64    123
+clocks, resets, test_mode, scan_en, serializer and   south   M5     x = 91.91     14
 clk_ser_out
-scan_in                                              south   M5     x = 54.59     32
-scan_out                                             south   M5     x = 127.40    32
-obs_in_valid, obs_in_data in bit order               west    M6     y = 84.43     513
-obs_out_valid, obs_out_data in bit order             east    M6     y = 84.43     513
+scan_in                                              south   M5     x = 55.14     32
+scan_out                                             south   M5     x = 128.67    32
+obs_in_valid, obs_in_data in bit order               west    M6     y = 85.23     513
+obs_out_valid, obs_out_data in bit order             east    M6     y = 85.23     513
 ===================================================  ======  =====  ============  ============
 
 The sample row is centred at 0.36 of the die width and the AXI row at
@@ -654,7 +657,7 @@ Observation bus band
 
 The observation bus enters and leaves at one third of the die height, at
 the same height on both edges, so that it runs straight across the block
-on M6. Its 513 pins span y = 51.66 to 117.20 um on each edge, a band of
+on M6. Its 513 pins span y = 52.46 to 118.00 um on each edge, a band of
 1,024 M6 tracks. Most of its length runs over the capture SRAMs, whose
 obstructions end at M3, and over the packer.
 
@@ -663,6 +666,37 @@ global router's capacity on M6 is halved in the band (513 wires in 1,024
 tracks) while the cells are placed, so that other nets plan their routes
 elsewhere. The global router itself sees the whole capacity, because the
 bus's own wires would count against a reservation as well.
+
+Clock trees
+~~~~~~~~~~~
+
+clk_core is one tree from the clock mux at the south edge's centre, built
+with a skew bound of 40 ps. The SRAM clock pins are taken off before the
+tree is built and hung on it afterwards, each behind a buffer of its own
+beside the pin, so that the builder balances registers alone. Each clock
+gate is copied for every 24 neighbouring registers and placed at their
+centre, so that the gates stand at the leaf level and the gated registers
+arrive with the others. The clk_ctl divider and its select stand at the
+middle of the clk_core registers, where the trunk passes early, and the
+clk_ctl tree starts at the select. The port registers of the sample and
+serializer interfaces have branches of their own, and the forwarded clocks
+clk_smp_out and clk_ser_out are fed from the tree net whose arrival brings
+them to the mean of their registers. clk_fab runs from its port to the two
+register columns of the observation bus.
+
+=========================================  ========================
+target                                     limit
+=========================================  ========================
+clk_core skew, both rates                  60 ps
+clk_core insertion from clk_a or clk_b     380 ps
+clk_ctl insertion                          450 ps
+clk_fab skew                               60 ps
+port registers of one interface            30 ps from their mean
+=========================================  ========================
+
+``scripts/check_clock_tree.tcl`` measures these in each functional mode.
+It leaves the dividers out of the registers of a tree, because a divider
+takes its clock from the trunk ahead of the leaves by design.
 
 Power grid
 ~~~~~~~~~~
@@ -744,10 +778,16 @@ interface specification gives the timing that you see at the ports.
 Scan
 ----
 
-Every flop is a scan flop after the flop swap, in 32 chains grouped by
-clock tree, with ``scan_en`` on its own buffer tree. A chain that passes
-from one tree to another passes a lockup latch, and no chain ends on a
-synchronizer's first stage. The RTL holds the scan ports: ``scan_out`` is
+Every flop is a scan flop after the flop swap, in 32 chains of near
+equal length, with ``scan_en`` on its own buffer tree. Every chain starts
+and ends on a clk_core flop, so that the scan ports are timed on clk_core
+in the functional modes. The flops of the other trees (clk_ctl, clk_fab
+and the clock mux's synchronizers) sit in pieces inside three chains, and
+a lockup latch stands wherever a chain passes from one tree to another.
+No chain is cut after a synchronizer's first stage. A lockup latch drives
+only the scan input of the next flop, so the functional modes bound its
+paths like a crossing and drop their hold check, and shift mode times
+them on scan_clk. The RTL holds the scan ports: ``scan_out`` is
 tied low until the chains are stitched. Clock gates have their test enable
 tied to ``scan_en``.
 
@@ -757,8 +797,8 @@ Units
 =====================  ==========================================================
 unit                   function
 =====================  ==========================================================
-input_stage            sample port register, gain multiply (two stages),
-                       saturation, LFSR dither, requantization, zero blocks,
+input_stage            sample port register, gain multiply with the LFSR
+                       dither (one stage), saturation, requantization, zero blocks,
                        radix-4 recoding of ``u``
 dsm_band (NUM_BANDS)   two coefficient tables (``sram_256x64``), coefficient
                        unit (ramp, expander, live and standby derived sets),
