@@ -115,14 +115,13 @@ place: place-layout
 
 # Report timing in each mode, with the tree built, and the stage's figures
 define report_stage
-rm -rf $(FLOW_OUT)/reports/$(1)_*
+rm -rf $(FLOW_OUT)/reports/$(1)_* $(FLOW_OUT)/reports/$(1).spef
 for mode in $(STAGE_MODE_SDCS); do
   REPORT_STAGE=$(1) REPORT_MODE=$${mode%%:*} REPORT_SDC=$(abspath $${mode#*:}) \
     REPORT_ODB=$(abspath $(ORFS_RESULTS))/$(2).odb REPORT_PARASITICS=$(3) \
     REPORT_SPEF=$(abspath $(FLOW_OUT))/reports/$(1).spef REPORT_DIR=$(abspath $(FLOW_OUT))/reports \
     $(ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) RUN_LOG_NAME_STEM=report_$(1)_$${mode%%:*}
 done
-rm -f $(FLOW_OUT)/reports/$(1).spef
 head -4 -q $(FLOW_OUT)/reports/$(1)_*.txt | tee $(FLOW_OUT)/reports/$(1)_summary.txt
 endef
 
@@ -203,7 +202,8 @@ handoff: final
 signoff: handoff
 	status=0
 	signoff run signoff/canastero_dsm.toml || status=$$?
-	$(MAKE) --no-print-directory checks MIX_DEF=$(FLOW_OUT)/$(DESIGN).route.def || status=1
+	$(MAKE) --no-print-directory checks MIX_DEF=$(FLOW_OUT)/$(DESIGN).final.def \
+	  TREE_DEF=$(FLOW_OUT)/$(DESIGN).final.def TREE_SPEF=$(HANDOFF)/$(DESIGN).spef || status=1
 	exit $$status
 
 clean:
