@@ -18,6 +18,10 @@ S4     synthesis   1          121,046     not placed      not placed   -        
 N1     route       1          149,849     -375.7          -360,423     -46.6     0          0                 182.034 x 253.260
 N1     final       1          149,849     -375.4          -367,132     -41.7     0          0                 182.034 x 253.260
 N2     route       1          -           -373.6          -286,467     -45.9     0          0                 182.034 x 253.260
+T3     route       1          -           -217.6          -106,209     -1.6      0          0                 183.816 x 255.690
+T3     final       1          -           -314.5          -355,243     6.7       0          0                 183.816 x 255.690
+N3     route       1          -           -247.6          -309,949     -6.4      0          0                 183.816 x 255.690
+N3     final       1          136,635     -247.7          -311,211     3.2       0          0                 183.816 x 255.690
 =====  ==========  =========  ==========  ==============  ===========  ========  =========  ================  ===============
 
 Cells are those of synthesis (all standard cells, SRAMs aside), and for
@@ -33,7 +37,14 @@ set NUM_BANDS to 1. N1 is ``make handoff`` at commit ee93f3c (synthesis
 hold figure is rate_a's, and shift mode misses hold by 25.3 ps after
 routing. N2 is the flow of CI on a clean checkout of commit dfcc7a4, which
 leaves gated port registers on their clock gate (127 port registers on
-the north branch instead of 192): rate_b -449.3 ps, shift hold -6.3 ps. The
+the north branch instead of 192): rate_b -449.3 ps, shift hold -6.3 ps.  T3 is
+``make handoff`` at commit 0f044b1 (input terms on a clock of their own,
+scan chains from clk_core to clk_core) with the clock tree hooks of N1;
+its final row is the ECO that still repaired setup, which resized 70,675
+cells, and with a hold-only ECO the same routed database finished at
+-217.8 ps. N3 is ``make handoff`` at commit 2aab21a with the new clock
+trees (synthesis 122,744 cells), the run of the second whole sign-off; CI's
+flow of commit acb0eb5 routed it again with the same figures. The
 records that decided something are in this folder:
 
 - ``first_synthesis.rst``: the cell count per unit, the trial of the
@@ -41,5 +52,9 @@ records that decided something are in this folder:
 - ``n1_first_route.rst``: the flow to GDS at two bands and at one band,
   what the congestion map and the clock trees showed, and the fixes.
 - ``signoff_full_n1.rst``: the first whole sign-off run, on run N1.
+- ``n3_second_pass.rst``: the changes that N1's sign-off called for, and
+  run N3.
+- ``signoff_full_n3.rst``: the second whole sign-off run, on run N3, whose
+  figures ``runs/signoff.csv`` holds.
 - ``r1_pole_radius.rst``, ``r2_retune.rst`` and ``noise_transfer.rst``:
   the model studies.
