@@ -12,3 +12,9 @@ source $flow_constraints_dir/rate_a.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_reference -max [expr {0.30 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+
+# scan_en changes only in test, while test_mode has scan_clk (100 MHz) on every tree, and sign-off holds it
+# constant by case analysis in rate_a, rate_b and shift. No sign-off check times its setup. Timed here against
+# clk_core, its setup to the 17,871 scan enables read a miss of about 440 ps that no mode has, and the timing
+# repair took the clock as out of reach for it. Its hold stays timed.
+set_false_path -setup -from [get_ports scan_en]
