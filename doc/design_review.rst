@@ -4,8 +4,7 @@ Design review findings
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later from the plan alone. Each row
 gives the failing case, its severity, the fix or the reason for none, and
-the test or run that covers it. A case marked *planned* is covered by a run
-that is not built yet.
+the test or run that covers it.
 
 First review
 ------------
@@ -47,7 +46,9 @@ First review
      - Switch run of the testbench; system simulation ``sim-switch`` from
        random memory contents (A to B to A to B, first B entry cold, the
        others restored, a core reset at 20 offsets through a save, a switch
-       to the running rate); gate-level runs *planned*.
+       to the running rate); the switch run on the synthesized and the
+       routed netlists in sign-off's gate-level runs (second whole
+       sign-off run, on run N3: 20 of 20 passed).
    * - R4
      - A core reset can stop clk_core or give it a short pulse, because
        the enable chains reset through a synchronizer on clk_core.
@@ -97,16 +98,20 @@ First review
      - high
      - Port registers of each clock on a balanced branch, within 30 ps of
        their mean.
-     - Sign-off clocks check *planned*; the clock tree script
+     - Sign-off clocks check on run N3: port skew 15.3 ps at SS in
+       rate_a, within 33.9 ps, with none of 261 port registers over (second
+       whole sign-off run). The clock tree script
        (``scripts/check_clock_tree.tcl``) measures each clock's port
-       registers against their mean.
+       registers against their mean: 21.2 ps at most on run N3, routed
+       and extracted.
    * - R9
      - A divider clocked at a leaf makes clk_ctl arrive about 494 ps late.
      - medium
      - The divider takes its clock from the clk_core trunk, and clk_ctl's
        leaves are balanced to clk_core's.
      - The clock tree script lists the latency of every clk_ctl sink in
-       rate_a and rate_b at SS.
+       rate_a and rate_b at SS: on run N3, routed and extracted, clk_ctl's
+       insertion is 369.0 ps in rate_a against 349.2 ps for clk_core.
    * - N1
      - The size limit in the locked limits is a ceiling of twice the
        estimate.
@@ -124,7 +129,8 @@ First review
      - The 3% drop could be split between the block and the chip grid.
      - note
      - Not changed. The block's own static drop is held to 3%.
-     - Sign-off drop check *planned*.
+     - Sign-off drop check on run N3: 1.03% on VDD and 0.92% on VSS
+       (second whole sign-off run).
 
 Second review
 -------------
