@@ -4,6 +4,18 @@ SYNTHESIS := /usr/local/bin/gatesyn
 LAYOUT := /usr/local/bin/laypnr
 FLOW_THREADS := 8
 
+# Timing repair: the price of period in area and the effort
+# (tools/repair_settings.tcl)
+LAYOUT_AREA_PER_PERIOD ?= 15
+LAYOUT_EFFORT ?= high
+REPAIR_SETTINGS := $(abspath tools/repair_settings.tcl)
+
+# Repair of the routed database in the ECO stage (tools/routed_repair.tcl):
+# rounds, and the setup slack in ps to aim for
+ROUTED_REPAIR := $(abspath tools/routed_repair.tcl)
+ROUTED_REPAIR_ROUNDS ?= 3
+ROUTED_SETUP_MARGIN ?= 5
+
 # Run a synthesis script
 SYNTHESIS_RUN = $(SYNTHESIS) --run-record $(1).run.json $(2)
 
@@ -18,4 +30,10 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(abspath $(FLOW_WORK)) \
   OPENROAD_EXE=$(LAYOUT) \
   NUM_CORES=$(FLOW_THREADS) \
+  REPAIR_SETTINGS_TCL=$(REPAIR_SETTINGS) \
+  LAYOUT_AREA_PER_PERIOD=$(LAYOUT_AREA_PER_PERIOD) \
+  LAYOUT_EFFORT=$(LAYOUT_EFFORT) \
+  ROUTED_REPAIR_TCL=$(ROUTED_REPAIR) \
+  ROUTED_REPAIR_ROUNDS=$(ROUTED_REPAIR_ROUNDS) \
+  ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
