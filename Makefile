@@ -33,9 +33,9 @@ ORFS := $(ORFS_MAKE) SDC_FILE=$(abspath $(FLOW_SDC))
 FLOORPLAN_HOOKS := flow/config.mk flow/parasitics.tcl flow/floorplan.tcl flow/scan_swap.tcl \
   flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_HOOKS := flow/config.mk flow/parasitics.tcl flow/regions.tcl flow/obs_band.tcl flow/place_repair.tcl \
-  flow/scan_stitch.tcl flow/netlist_procs.tcl
+  flow/scan_stitch.tcl flow/netlist_procs.tcl tools/repair_settings.tcl
 CTS_HOOKS := flow/config_route.mk flow/parasitics.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/netlist_procs.tcl \
-  flow/shift_hold.tcl
+  flow/shift_hold.tcl tools/repair_settings.tcl
 ROUTE_HOOKS := flow/config_route.mk flow/parasitics.tcl flow/route_layers.tcl flow/static_nets.tcl
 SHIFT_SDC ?= constraints/shift.sdc
 STAGE_MODE_SDCS ?= $(MODE_SDCS) shift:$(SHIFT_SDC)
@@ -157,7 +157,7 @@ route: grt
 	$(call close_stage,route)
 
 eco: route
-	$(call check_stage,eco,$(STAMPS)/route flow/eco.tcl flow/route_layers.tcl flow/parasitics.tcl tools/flow.mk $(CONSTRAINT_FILES),$(FLOW_SDC) $(SHIFT_SDC),$(FLOW_OUT)/eco/5_2_route.odb)
+	$(call check_stage,eco,$(STAMPS)/route flow/eco.tcl flow/route_layers.tcl flow/parasitics.tcl tools/flow.mk tools/repair_settings.tcl tools/routed_repair.tcl $(CONSTRAINT_FILES),$(FLOW_SDC) $(SHIFT_SDC),$(FLOW_OUT)/eco/5_2_route.odb)
 	rm -rf $(FLOW_OUT)/eco
 	mkdir -p $(FLOW_OUT)/eco $(FLOW_OUT)/reports
 	ECO_INPUT=$(abspath $(FLOW_OUT))/route/5_2_route.odb ECO_OUTPUT=$(abspath $(FLOW_OUT))/eco/5_2_route.odb \

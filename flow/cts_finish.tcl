@@ -237,6 +237,7 @@ report_clock_latency -digits 1
 
 # Repair setup, then hold
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(REPAIR_SETTINGS_TCL)
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes $::env(CTS_SETUP_PASSES) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

@@ -19,10 +19,16 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set before [slacks]
 puts "ECO: before, $before"
 
-# Repair hold alone, with same-footprint sizes and buffers. A setup repair here
-# by threshold and size resized 70,675 cells on a run whose worst path could not
-# be met and left rate_a 97 ps worse than routing (-217.6 to -314.5 ps); setup is
-# repaired before routing instead.
+# Repair setup and hold on the extracted metal, in rounds that are each routed
+# and timed again (tools/routed_repair.tcl). An earlier setup repair here, timed
+# on estimates in one pass, resized 70,675 cells on a run whose worst path could
+# not be met and left rate_a 97 ps worse than routing (-217.6 to -314.5 ps).
+source $::env(ROUTED_REPAIR_TCL)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set repaired [slacks]
+puts "ECO: after the routed repair, $repaired"
+
+# Repair what hold still misses, with same-footprint sizes and buffers
 set originals [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] == "PLACED"} {
@@ -76,6 +82,7 @@ puts "ECO: after, shift, $after"
 set report [open $::env(ECO_REPORT) w]
 puts $report "flow constraints (rate_a with scan_en free), then shift, extracted parasitics"
 puts $report "before, flow constraints         $before"
+puts $report "after routed repair, flow const. $repaired"
 puts $report "after hold repair, flow constr.  $functional"
 puts $report "before shift repair, shift       $shift_before"
 puts $report "after routing, shift             $after"

@@ -64,6 +64,7 @@ puts "Place repair: $port_buffers ports buffered"
 # netlist's buffers and placement buffers only for slew and load. Bound the
 # rounds, since a netlist that misses by far gains little from more.
 estimate_parasitics -placement
+source $::env(REPAIR_SETTINGS_TCL)
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -max_passes 10 -verbose
 
 # Legalize what the repair moved and added
