@@ -161,8 +161,8 @@ CTRL.DITHER         at each start of the loop, from the write that sets RUN
 CARRIER[b]          at each start and at each switch (the target rate's
                     positions), and at each write while the loop runs, which
                     requests a retune (see the specification's ramp rules)
-YLIMIT              in every block, the value in force when the block's Y is
-                    compared
+YLIMIT              in every block, the value in force one core clock before
+                    the block's Y is compared
 PLAN                during a switch, when the slot is saved and restored
 CAP_LENGTH          when a capture starts
 ==================  ==========================================================

@@ -202,6 +202,12 @@ and at each start of the loop. Each restart sets the saturation flag of
 IRQ_STATUS. A disabled band is not computed, holds the zero state and
 raises no event.
 
+The monitor compares with its own copies of YLIMIT and of its negative,
+which it registers in every core clock, because the setting is
+quasi-static and its route from the AXI slave would otherwise lie in the
+clock of the compare. A compare therefore uses the YLIMIT that the slave
+held one core clock earlier.
+
 Input stage
 -----------
 
@@ -790,6 +796,15 @@ paths like a crossing and drop their hold check, and shift mode times
 them on scan_clk. The RTL holds the scan ports: ``scan_out`` is
 tied low until the chains are stitched. Clock gates have their test enable
 tied to ``scan_en``.
+
+``scan_en`` changes only in test, while ``test_mode`` puts scan_clk on
+every tree, and every mode of sign-off holds it constant (low in rate_a
+and rate_b, high in shift), so no mode times a path from it. The flow's
+own constraints leave it free, so that the paths into the scan inputs are
+timed and get hold repair, but time only its hold: timed for setup
+against clk_core, its tree to 17,871 scan enables read a miss of about
+440 ps that no mode has, and the timing repair then took the whole clock
+as out of reach.
 
 Units
 -----

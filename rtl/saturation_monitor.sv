@@ -29,16 +29,24 @@ module saturation_monitor #(
     end
   end
 
+  // Keep YLIMIT and its negative in registers beside the compares. The setting is quasi-static;
+  // the copies take its route from the AXI slave and the negation out of the compare's clock.
+  logic signed [Y_WIDTH-1:0] limit;
+  logic signed [Y_WIDTH-1:0] limit_negative;
+
+  always_ff @(posedge clk) begin
+    limit <= Y_WIDTH'(ylimit);
+    limit_negative <= -Y_WIDTH'(ylimit);
+  end
+
   // Compare Y of every sample with the limit
   logic [3:0] over;
 
   for (genvar j = 0; j < 4; j++) begin : g_limit
     logic signed [Y_WIDTH-1:0] value;
-    logic signed [Y_WIDTH-1:0] limit;
 
     assign value = y_value[j];
-    assign limit = Y_WIDTH'(ylimit);
-    assign over[j] = (value > limit) || (value < -limit);
+    assign over[j] = (value > limit) || (value < limit_negative);
   end
 
   // Restart at most once in eight blocks, and count every event
