@@ -10,6 +10,10 @@ import openroad
 
 UTILIZATION_PCT = 62.0
 UTILIZATION_RANGE_PCT = (58.0, 75.0)
+# A routed design may stand higher: the timing repair after the clock tree buys period with area at
+# the price of tools/repair_settings.tcl (15% of area for 1% of the period), and the design of commit
+# bf142b3 went from 67.2% placed to 75.5% routed with 0 global-route overflow and 0 router violations.
+ROUTED_UTILIZATION_RANGE_PCT = (58.0, 80.0)
 ASPECT_RATIO = 1.4
 DIE_ASPECT_TOLERANCE = 0.02
 TOP_LAYER = "M7"
@@ -160,6 +164,11 @@ def is_filler(master):
     return master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or master.getName().startswith(("DECAP", "FILLER", "TAPCELL"))
 
 
+def is_routed(block):
+    """Tell a routed design from a placed one by its signal wires."""
+    return any(net.getWire() is not None for net in block.getNets() if net.getSigType() == "SIGNAL")
+
+
 def check_utilization(block, insts):
     core = block.getCoreArea()
     area = 0
@@ -171,10 +180,12 @@ def check_utilization(block, insts):
         area += master.getWidth() * master.getHeight()
         count += 1
     utilization = 100.0 * area / (core.dx() * core.dy())
-    low, high = UTILIZATION_RANGE_PCT
+    routed = is_routed(block)
+    low, high = ROUTED_UTILIZATION_RANGE_PCT if routed else UTILIZATION_RANGE_PCT
+    stage = "routed" if routed else "placed"
     report("utilization", low <= utilization <= high,
            f"{utilization:.1f}% ({count} standard cells and SRAMs over the core), allowed {low:g} to {high:g}% "
-           f"(the floorplan starts at {UTILIZATION_PCT:g}%, before the scan swap and repair)")
+           f"when {stage} (the floorplan starts at {UTILIZATION_PCT:g}%, before the scan swap and repair)")
 
 
 def pin_edge(master):
