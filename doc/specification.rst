@@ -538,8 +538,8 @@ Floorplan and power grid
 The block is a rectangle 1.4 times as tall as it is wide, routed on M1 to
 M7. Its core is sized once, at the floorplan, so that the standard cells
 and the SRAMs of the synthesized netlist cover 62% of it. The figures in
-this section are those of run N3 (``make handoff`` at NUM_BANDS 1, commit
-2aab21a), whose synthesis gave 122,744 cells, 8 of them SRAMs.
+this section are those of run N4 (``make handoff`` at NUM_BANDS 1, commit
+bf142b3), whose synthesis gave 120,713 cells, 8 of them SRAMs.
 
 Outline
 ~~~~~~~
@@ -553,13 +553,13 @@ pins and the outer rails.
 =================================  ==========================================
 quantity                           value
 =================================  ==========================================
-standard cells                     122,736 cells, 17,817.2 um2
+standard cells                     120,705 cells, 17,616.8 um2
 SRAMs                              8, 10,134.6 um2
-core area at 62%                   (17,817.2 + 10,134.6) / 0.62 = 45,083.6 um2
-core width, height                 sqrt(45,083.6 / 1.4) = 179.45 um, 251.23 um
-core, in whole sites and rows      179.496 x 251.370 um (3,324 sites, 931 rows)
-utilization of that core           61.95%
-die                                183.816 x 255.690 um
+core area at 62%                   (17,616.8 + 10,134.6) / 0.62 = 44,760.3 um2
+core width, height                 sqrt(44,760.3 / 1.4) = 178.81 um, 250.33 um
+core, in whole sites and rows      178.848 x 250.560 um (3,312 sites, 928 rows)
+utilization of that core           61.93%
+die                                183.168 x 254.880 um
 =================================  ==========================================
 
 The die's origin is its south-west corner, and every coordinate below is
@@ -576,14 +576,14 @@ or a pin channel.
 =====================================  ================  ===========  =================  ===========
 SRAM                                   macro             orientation  origin (x, y)      column
 =====================================  ================  ===========  =================  ===========
-``u_snapshot.u_ram_a``                 fakeram7_64x256   MY           2.160, 206.688     west
-``u_core.g_band[0].u_band.u_table_a``  fakeram_256x64    MY           2.160, 163.584     west
-``u_core.g_band[0].u_band.u_table_b``  fakeram_256x64    MY           2.160, 120.432     west
-``u_snapshot.u_ram_b``                 fakeram7_64x256   R0           148.368, 206.688   east
+``u_snapshot.u_ram_a``                 fakeram7_64x256   MY           2.160, 205.920     west
+``u_core.g_band[0].u_band.u_table_a``  fakeram_256x64    MY           2.160, 162.816     west
+``u_core.g_band[0].u_band.u_table_b``  fakeram_256x64    MY           2.160, 119.664     west
+``u_snapshot.u_ram_b``                 fakeram7_64x256   R0           147.744, 205.920   east
 ``u_capture.u_ram_0``                  fakeram_256x128   MY           28.848, 2.160      south pair
 ``u_capture.u_ram_1``                  fakeram_256x128   R0           53.568, 2.160      south pair
-``u_capture.u_ram_2``                  fakeram_256x128   MY           113.472, 2.160     south pair
-``u_capture.u_ram_3``                  fakeram_256x128   R0           138.192, 2.160     south pair
+``u_capture.u_ram_2``                  fakeram_256x128   MY           112.848, 2.160     south pair
+``u_capture.u_ram_3``                  fakeram_256x128   R0           137.568, 2.160     south pair
 =====================================  ================  ===========  =================  ===========
 
 Each side column is stacked from the top of the core down: the snapshot
@@ -616,13 +616,13 @@ must stand among its registers.
 ==================  ==============================  ===============================================
 region              box (x1 y1 x2 y2)               contents
 ==================  ==============================  ===============================================
-obs_in              21.9 52.4 27.6 118.0            first observation stage, inside the west column
-obs_out             173.0 52.4 178.7 118.0          second observation stage, inside the east column
-clock_mux           87.9 2.2 95.9 6.2               clock mux, at the south edge's centre
-packer              72.3 6.2 111.5 13.5             output packer and capture logic, between the pairs
-input               38.4 221.3 91.9 253.5           input stage, along the north edge
-axi                 91.9 221.3 145.4 253.5          AXI slave, along the north edge
-decision            45.5 107.3 138.3 200.1          decision unit, centred in the room of the bands
+obs_in              21.9 52.2 27.6 117.7            first observation stage, inside the west column
+obs_out             172.3 52.2 178.0 117.7          second observation stage, inside the east column
+clock_mux           87.6 2.2 95.6 6.2               clock mux, at the south edge's centre
+packer              72.3 6.2 110.8 13.6             output packer and capture logic, between the pairs
+input               38.4 220.2 91.6 252.7           input stage, along the north edge
+axi                 91.6 220.2 144.7 252.7          AXI slave, along the north edge
+decision            45.5 107.1 137.7 199.3          decision unit, centred in the room of the bands
 ==================  ==============================  ===============================================
 
 The decision unit is centred between the top of the capture SRAMs and the
@@ -643,14 +643,14 @@ of 0.128 um (two M6 tracks).
 ===================================================  ======  =====  ============  ============
 pins                                                 edge    layer  centre        pins
 ===================================================  ======  =====  ============  ============
-samples and clk_smp_out                              north   M5     x = 66.17     67
-AXI4-Lite, irq, axi_aresetn and clk_ctl_out          north   M5     x = 117.64    123
-clocks, resets, test_mode, scan_en, serializer and   south   M5     x = 91.91     14
+samples and clk_smp_out                              north   M5     x = 65.97     67
+AXI4-Lite, irq, axi_aresetn and clk_ctl_out          north   M5     x = 117.21    123
+clocks, resets, test_mode, scan_en, serializer and   south   M5     x = 91.63     14
 clk_ser_out
-scan_in                                              south   M5     x = 55.14     32
-scan_out                                             south   M5     x = 128.67    32
-obs_in_valid, obs_in_data in bit order               west    M6     y = 85.23     513
-obs_out_valid, obs_out_data in bit order             east    M6     y = 85.23     513
+scan_in                                              south   M5     x = 54.95     32
+scan_out                                             south   M5     x = 128.24    32
+obs_in_valid, obs_in_data in bit order               west    M6     y = 84.97     513
+obs_out_valid, obs_out_data in bit order             east    M6     y = 84.97     513
 ===================================================  ======  =====  ============  ============
 
 The sample row is centred at 0.36 of the die width and the AXI row at
@@ -663,7 +663,7 @@ Observation bus band
 
 The observation bus enters and leaves at one third of the die height, at
 the same height on both edges, so that it runs straight across the block
-on M6. Its 513 pins span y = 52.46 to 118.00 um on each edge, a band of
+on M6. Its 513 pins span y = 52.21 to 117.74 um on each edge, a band of
 1,024 M6 tracks. Most of its length runs over the capture SRAMs, whose
 obstructions end at M3, and over the packer.
 

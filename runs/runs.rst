@@ -22,6 +22,11 @@ T3     route       1          -           -217.6          -106,209     -1.6     
 T3     final       1          -           -314.5          -355,243     6.7       0          0                 183.816 x 255.690
 N3     route       1          -           -247.6          -309,949     -6.4      0          0                 183.816 x 255.690
 N3     final       1          136,635     -247.7          -311,211     3.2       0          0                 183.816 x 255.690
+E1     route       1          -           -147.3          -166,435     -7.9      0          0                 183.816 x 255.690
+A      route       1          -           -93.9           -72,436      -5.5      0          0                 183.816 x 255.690
+B      route       1          -           -92.5           -45,123      4.4       0          0                 183.816 x 255.690
+N4     route       1          120,713     -33.0           -3,113       0.2       0          0                 183.168 x 254.880
+N4     final       1          164,787     -11.2           -221         7.5       0          0                 183.168 x 254.880
 =====  ==========  =========  ==========  ==============  ===========  ========  =========  ================  ===============
 
 Cells are those of synthesis (all standard cells, SRAMs aside), and for
@@ -44,7 +49,12 @@ its final row is the ECO that still repaired setup, which resized 70,675
 cells, and with a hold-only ECO the same routed database finished at
 -217.8 ps. N3 is ``make handoff`` at commit 2aab21a with the new clock
 trees (synthesis 122,744 cells), the run of the second whole sign-off; CI's
-flow of commit acb0eb5 routed it again with the same figures. The
+flow of commit acb0eb5 routed it again with the same figures. E1, A and B
+are experiments on N3's netlist with the flow's constraints and repair
+settings changed one after the other, and N4 is ``make handoff`` at commit
+bf142b3 (the saturation monitor's YLIMIT copies, synthesis 120,713 cells)
+with all of them; its route row is before and its final row after the
+ECO's repair on extracted metal (``n4_repair.rst``). The
 records that decided something are in this folder:
 
 - ``first_synthesis.rst``: the cell count per unit, the trial of the
@@ -54,7 +64,8 @@ records that decided something are in this folder:
 - ``signoff_full_n1.rst``: the first whole sign-off run, on run N1.
 - ``n3_second_pass.rst``: the changes that N1's sign-off called for, and
   run N3.
-- ``signoff_full_n3.rst``: the second whole sign-off run, on run N3, whose
-  figures ``runs/signoff.csv`` holds.
+- ``signoff_full_n3.rst``: the second whole sign-off run, on run N3.
+- ``n4_repair.rst``: what N3's repair logs showed, the constraint, repair
+  and RTL changes that followed, and runs E1 to N4.
 - ``r1_pole_radius.rst``, ``r2_retune.rst`` and ``noise_transfer.rst``:
   the model studies.
