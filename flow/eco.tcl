@@ -14,8 +14,9 @@ proc slacks {} {
   return [format "setup %.1f ps, TNS %.1f ps, hold %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 }
 
-# Time the routed metal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Time the routed metal. Without -for_timing the extraction only feeds a later
+# write_spef, and run N4's line "before" read the layout without wires.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set before [slacks]
 puts "ECO: before, $before"
 
