@@ -41,7 +41,15 @@ SHIFT_SDC ?= constraints/shift.sdc
 STAGE_MODE_SDCS ?= $(MODE_SDCS) shift:$(SHIFT_SDC)
 HANDOFF := $(FLOW_OUT)/handoff
 GRT_OVERFLOW_ALLOWED ?= 0
-FINAL_ROUTE ?= eco
+FINAL_ROUTE ?= skew
+
+# Useful skew on the routed database (flow/skew.tcl): registers whose setup
+# slack is under SKEW_SETUP_BELOW ps get a later clock from one buffer
+# (SKEW_BUFFER) for each clock net, where their outgoing setup slack and the
+# hold slack at their D pins both exceed SKEW_ROOM ps
+SKEW_SETUP_BELOW ?= 10
+SKEW_ROOM ?= 30
+SKEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 
 # Key a stage on the content of its inputs and on the key of the stage before it
 stage_key = cat $(1) | { cat; echo "$(2)"; } | sha256sum | cut -d' ' -f1
@@ -71,7 +79,7 @@ ODB_FILE=$(abspath $(ORFS_RESULTS))/$(1).odb DEF_FILE=$(abspath $(FLOW_OUT))/$(D
   $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def_$(2)
 endef
 
-.PHONY: synth floorplan place-layout place cts grt route eco final handoff signoff clean
+.PHONY: synth floorplan place-layout place cts grt route eco skew final handoff signoff clean
 
 synth:
 	$(call check_stage,synth,$(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl tools/flow.mk,$(NUM_BANDS) $(RTL_FILES) $(FLOW_SDC) $(MACRO_NAMES) $(FLOW_DONT_USE),$(ORFS_RESULTS)/1_synth.odb)
@@ -167,7 +175,20 @@ eco: route
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def_eco
 	$(call close_stage,eco)
 
-# Finish the ECO's database (FINAL_ROUTE=eco) or the routed one (FINAL_ROUTE=route)
+skew: eco
+	$(call check_stage,skew,$(STAMPS)/eco flow/skew.tcl flow/route_layers.tcl flow/parasitics.tcl flow/netlist_procs.tcl tools/flow.mk tools/repair_settings.tcl tools/routed_repair.tcl $(CONSTRAINT_FILES),$(FLOW_SDC) $(SHIFT_SDC) $(SKEW_SETUP_BELOW) $(SKEW_ROOM) $(SKEW_BUFFER),$(FLOW_OUT)/skew/5_2_route.odb)
+	rm -rf $(FLOW_OUT)/skew
+	mkdir -p $(FLOW_OUT)/skew $(FLOW_OUT)/reports
+	SKEW_INPUT=$(abspath $(FLOW_OUT))/eco/5_2_route.odb SKEW_OUTPUT=$(abspath $(FLOW_OUT))/skew/5_2_route.odb \
+	  SKEW_SDC=$(abspath $(FLOW_SDC)) SKEW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) SKEW_REPORT=$(abspath $(FLOW_OUT))/reports/skew.txt \
+	  SKEW_SETUP_BELOW=$(SKEW_SETUP_BELOW) SKEW_ROOM=$(SKEW_ROOM) SKEW_BUFFER=$(SKEW_BUFFER) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/skew.tcl) RUN_LOG_NAME_STEM=skew 2>&1 | tee $(LOGS)/skew.log
+	ODB_FILE=$(abspath $(FLOW_OUT))/skew/5_2_route.odb DEF_FILE=$(abspath $(FLOW_OUT))/$(DESIGN).skew.def \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def_skew
+	$(call close_stage,skew)
+
+# Finish the database of the useful-skew stage (FINAL_ROUTE=skew), the ECO's
+# (FINAL_ROUTE=eco) or the routed one (FINAL_ROUTE=route)
 final: $(FINAL_ROUTE)
 	$(call check_stage,final,$(STAMPS)/$(FINAL_ROUTE) tools/flow.mk,$(FINAL_ROUTE),$(ORFS_RESULTS)/6_final.gds)
 	rm -f $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*

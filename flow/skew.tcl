@@ -1,0 +1,167 @@
+# Useful skew on the routed database
+#
+# After the routed repair, the paths that still miss setup end on registers
+# whose own outgoing paths and incoming hold checks have room to spare: on run
+# N4 the band's output rows missed by up to 11.1 ps with 38 to 477 ps of setup
+# slack after them and 50 to 130 ps of hold slack at their D pins. This stage
+# clocks such registers a little later: it gives each group of them that shares
+# a clock net one buffer of its own, so that the rest of the tree stays as it
+# is. A register qualifies only if its outgoing setup slack and the hold slack
+# of its functional data pins both exceed SKEW_ROOM. Hold at the scan inputs is
+# repaired afterwards, in the flow constraints and in shift, as in the ECO.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file dirname [info script]]/netlist_procs.tcl
+read_db $::env(SKEW_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SKEW_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+source [file dirname [info script]]/route_layers.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc slacks {} {
+  return [format "setup %.1f ps, TNS %.1f ps, hold %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
+# Return the worst slack of the first of a list of path ends, or a large value
+proc first_slack {ends} {
+  if {[llength $ends] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set before [slacks]
+puts "Skew: before, $before"
+
+# Collect the registers that miss, and keep those with room on both sides
+set below $::env(SKEW_SETUP_BELOW)
+set room $::env(SKEW_ROOM)
+set groups [dict create]
+set seen [dict create]
+set refused 0
+foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $below -sort_by_slack] {
+  set pin_name [get_full_name [get_property $end endpoint]]
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  if {[dict exists $seen $inst_name]} {
+    continue
+  }
+  dict set seen $inst_name 1
+  set inst [$block findInst $inst_name]
+  if {$inst == "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst == "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    incr refused
+    continue
+  }
+  set clock_pin [get_pins $inst_name/CLK]
+  set outgoing [first_slack [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1]]
+  set hold [first_slack [find_timing_paths -path_delay min -to [get_pins $inst_name/D] -group_path_count 1]]
+  if {$outgoing < $room || $hold < $room} {
+    puts [format "Skew: %s left as it is: setup %.1f ps, outgoing %.1f ps, hold at D %.1f ps" \
+      $inst_name [get_property $end slack] $outgoing $hold]
+    incr refused
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  dict lappend groups [$net getName] [list $inst $clock_pin]
+}
+puts "Skew: [dict size $seen] registers under $below ps, [dict size $groups] clock nets to split, $refused registers left"
+
+# Give each group a buffer beside its registers. The cells that stand now are
+# held in place when the new ones are legalized.
+set originals [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED"} {
+    dict set originals [$inst getName] $inst
+  }
+}
+global_route -start_incremental
+set master $::env(SKEW_BUFFER)
+set inserted {}
+set index 0
+dict for {net_name iterms} $groups {
+  set x 0
+  set y 0
+  set pins {}
+  foreach item $iterms {
+    lassign $item inst clock_pin
+    lassign [centre_of $inst] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+    lappend pins $clock_pin
+  }
+  set x [expr {double($x) / [llength $iterms] / $dbu}]
+  set y [expr {double($y) / [llength $iterms] / $dbu}]
+  set buffer [insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+    -buffer_name skew_${index}_buffer -net_name skew_${index}_clock]
+  lappend inserted $buffer
+  puts [format "Skew: %d registers of %s behind skew_%d_buffer at %.1f %.1f um" [llength $iterms] $net_name $index $x $y]
+  incr index
+}
+puts "Skew: [llength $inserted] buffers inserted"
+
+# Repair hold on the functional constraints and then in shift, as in the ECO,
+# on estimated wires for the nets that changed
+estimate_parasitics -global_routing
+set skewed [slacks]
+puts "Skew: after the buffers, estimated, $skewed"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+read_sdc -mode shift $::env(SKEW_SHIFT_SDC)
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+
+# Legalize the new cells around the cells that stand, and route them
+dict for {name inst} $originals {
+  $inst setPlacementStatus LOCKED
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+dict for {name inst} $originals {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_skew.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/skew_drc.rpt -droute_end_iter 30 -verbose 1
+set violations "unknown, no report written"
+if {[file exists $::env(REPORTS_DIR)/skew_drc.rpt]} {
+  set drc [open $::env(REPORTS_DIR)/skew_drc.rpt]
+  set violations [regexp -all {violation type} [read $drc]]
+  close $drc
+}
+check_antennas -report_file $::env(REPORTS_DIR)/skew_antennas.log
+
+# Time the result in the flow constraints, and repair what still misses on the
+# extracted metal (tools/routed_repair.tcl), for the paths whose registers had
+# no room for skew
+read_sdc $::env(SKEW_SDC)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set routed [slacks]
+puts "Skew: routed, $routed"
+if {[worst_slack -max] < 0} {
+  source $::env(ROUTED_REPAIR_TCL)
+}
+write_db $::env(SKEW_OUTPUT)
+
+# Time the result in the flow constraints. Shift is not timed here: read after
+# the routed repair in the same session, shift read -3,534 ps of setup where
+# the final stage's own report, in a session of its own, read 4,477 ps. The
+# final report times every mode.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set after [slacks]
+puts "Skew: after, $after"
+set report [open $::env(SKEW_REPORT) w]
+puts $report "useful skew on the routed database, extracted parasitics"
+puts $report "registers under $below ps: [dict size $seen], split onto [llength $inserted] buffers ($master), $refused left"
+puts $report "before, flow constraints         $before"
+puts $report "after routing, flow constraints  $routed"
+puts $report "after routed repair, flow const. $after"
+puts $report "router violations after the stage: $violations"
+close $report
