@@ -46,8 +46,14 @@ FINAL_ROUTE ?= skew
 # Useful skew on the routed database (flow/skew.tcl): registers whose setup
 # slack is under SKEW_SETUP_BELOW ps get a later clock from one buffer
 # (SKEW_BUFFER) for each clock net, where their outgoing setup slack and the
-# hold slack at their D pins both exceed SKEW_ROOM ps
+# hold slack at their D pins both exceed SKEW_ROOM ps; a buffer whose registers'
+# clock then arrives after SKEW_LATEST_ARRIVAL ps in the flow's estimate is made
+# larger (SKEW_LARGER_BUFFERS) or taken out again, so that the insertion stays
+# within its 380 ps limit, less 2.8 ps more in rate_b, 7 ps of estimate and a
+# margin
 SKEW_SETUP_BELOW ?= 10
+SKEW_LATEST_ARRIVAL ?= 366
+SKEW_LARGER_BUFFERS ?= BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 SKEW_ROOM ?= 30
 SKEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 
@@ -176,12 +182,12 @@ eco: route
 	$(call close_stage,eco)
 
 skew: eco
-	$(call check_stage,skew,$(STAMPS)/eco flow/skew.tcl flow/route_layers.tcl flow/parasitics.tcl flow/netlist_procs.tcl tools/flow.mk tools/repair_settings.tcl tools/routed_repair.tcl $(CONSTRAINT_FILES),$(FLOW_SDC) $(SHIFT_SDC) $(SKEW_SETUP_BELOW) $(SKEW_ROOM) $(SKEW_BUFFER),$(FLOW_OUT)/skew/5_2_route.odb)
+	$(call check_stage,skew,$(STAMPS)/eco flow/skew.tcl flow/route_layers.tcl flow/parasitics.tcl flow/netlist_procs.tcl tools/flow.mk tools/repair_settings.tcl tools/routed_repair.tcl $(CONSTRAINT_FILES),$(FLOW_SDC) $(SHIFT_SDC) $(SKEW_SETUP_BELOW) $(SKEW_ROOM) $(SKEW_LATEST_ARRIVAL) $(SKEW_BUFFER) $(SKEW_LARGER_BUFFERS),$(FLOW_OUT)/skew/5_2_route.odb)
 	rm -rf $(FLOW_OUT)/skew
 	mkdir -p $(FLOW_OUT)/skew $(FLOW_OUT)/reports
 	SKEW_INPUT=$(abspath $(FLOW_OUT))/eco/5_2_route.odb SKEW_OUTPUT=$(abspath $(FLOW_OUT))/skew/5_2_route.odb \
 	  SKEW_SDC=$(abspath $(FLOW_SDC)) SKEW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) SKEW_REPORT=$(abspath $(FLOW_OUT))/reports/skew.txt \
-	  SKEW_SETUP_BELOW=$(SKEW_SETUP_BELOW) SKEW_ROOM=$(SKEW_ROOM) SKEW_BUFFER=$(SKEW_BUFFER) \
+	  SKEW_SETUP_BELOW=$(SKEW_SETUP_BELOW) SKEW_ROOM=$(SKEW_ROOM) SKEW_LATEST_ARRIVAL=$(SKEW_LATEST_ARRIVAL) SKEW_BUFFER=$(SKEW_BUFFER) SKEW_LARGER_BUFFERS="$(SKEW_LARGER_BUFFERS)" \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/skew.tcl) RUN_LOG_NAME_STEM=skew 2>&1 | tee $(LOGS)/skew.log
 	ODB_FILE=$(abspath $(FLOW_OUT))/skew/5_2_route.odb DEF_FILE=$(abspath $(FLOW_OUT))/$(DESIGN).skew.def \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def_skew

@@ -7,7 +7,14 @@
 # clocks such registers a little later: it gives each group of them that shares
 # a clock net one buffer of its own, so that the rest of the tree stays as it
 # is. A register qualifies only if its outgoing setup slack and the hold slack
-# of its functional data pins both exceed SKEW_ROOM. Hold at the scan inputs is
+# of its functional data pins both exceed SKEW_ROOM. A buffer whose registers'
+# clock then arrives after SKEW_LATEST_ARRIVAL is made larger
+# (SKEW_LARGER_BUFFERS) or else taken out again, so that the
+# insertion stays within its 380 ps limit (specification, Clock trees): on run
+# N5's first try, without that bound, the buffers took clk_core's insertion
+# from 358.7 to 380.4 ps. A bound on the arrival before the buffers, 345 or
+# 350 ps, either left the sequencer's sum 3.3 ps short or still let rate_b's
+# insertion reach 380.2 ps. Hold at the scan inputs is
 # repaired afterwards, in the flow constraints and in shift, as in the ECO.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -34,6 +41,17 @@ proc first_slack {ends} {
   return [get_property [lindex $ends 0] slack]
 }
 
+# Return the late arrival of clk_core's rising edge at a pin at the slow
+# corner, or a large value if none is reported
+proc late_arrival {pin} {
+  set scene [lindex $::env(CORNERS) 0]
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return $late
+  }
+  return 1e9
+}
+
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set before [slacks]
 puts "Skew: before, $before"
@@ -41,6 +59,7 @@ puts "Skew: before, $before"
 # Collect the registers that miss, and keep those with room on both sides
 set below $::env(SKEW_SETUP_BELOW)
 set room $::env(SKEW_ROOM)
+set latest $::env(SKEW_LATEST_ARRIVAL)
 set groups [dict create]
 set seen [dict create]
 set refused 0
@@ -105,6 +124,65 @@ dict for {net_name iterms} $groups {
   incr index
 }
 puts "Skew: [llength $inserted] buffers inserted"
+estimate_parasitics -global_routing
+
+# Return the latest clock arrival at a group's registers
+proc group_arrival {items} {
+  set latest_here 0
+  foreach item $items {
+    set arrival [late_arrival [lindex $item 1]]
+    if {$arrival > $latest_here} {
+      set latest_here $arrival
+    }
+  }
+  return $latest_here
+}
+
+# Give a buffer whose registers' clock now arrives after the bound a larger
+# size, and take it out if that is still too late, hanging its registers on
+# their clock net again. The routed wires of run N5's skew nets arrived about
+# 5 ps after these estimates.
+set undone 0
+set resized 0
+dict for {net_name items} $groups {
+  set latest_here [group_arrival $items]
+  set first [[lindex $items 0 0] findITerm CLK]
+  set new_net [$first getNet]
+  set buffer [[driver_of $new_net] getInst]
+  if {$latest_here > $latest - 10} {
+    puts [format "Skew: %s, %d registers of %s, estimated at %.1f ps" [$buffer getName] [llength $items] $net_name $latest_here]
+  }
+  if {$latest_here <= $latest} {
+    continue
+  }
+  foreach larger $::env(SKEW_LARGER_BUFFERS) {
+    replace_cell [get_cells [$buffer getName]] $larger
+    estimate_parasitics -global_routing
+    set was $latest_here
+    set latest_here [group_arrival $items]
+    puts [format "Skew: %s made %s, its registers at %.1f ps, before %.1f ps" [$buffer getName] $larger $latest_here $was]
+    if {$latest_here <= $latest} {
+      break
+    }
+  }
+  if {$latest_here <= $latest} {
+    incr resized
+    continue
+  }
+  set old_net [$block findNet $net_name]
+  foreach item $items {
+    set iterm [[lindex $item 0] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $old_net
+  }
+  puts [format "Skew: %s taken out, its %d registers of %s would be clocked at %.1f ps" \
+    [$buffer getName] [llength $items] $net_name $latest_here]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $new_net
+  incr undone
+}
+puts "Skew: $resized buffers made larger, $undone taken out again"
+set inserted [expr {[llength $inserted] - $undone}]
 
 # Repair hold on the functional constraints and then in shift, as in the ECO,
 # on estimated wires for the nets that changed
@@ -159,7 +237,7 @@ set after [slacks]
 puts "Skew: after, $after"
 set report [open $::env(SKEW_REPORT) w]
 puts $report "useful skew on the routed database, extracted parasitics"
-puts $report "registers under $below ps: [dict size $seen], split onto [llength $inserted] buffers ($master), $refused left"
+puts $report "registers under $below ps: [dict size $seen], split onto $inserted buffers ($master), $refused left, $resized made larger and $undone taken out for the clock's insertion"
 puts $report "before, flow constraints         $before"
 puts $report "after routing, flow constraints  $routed"
 puts $report "after routed repair, flow const. $after"
