@@ -91,7 +91,9 @@ First review
      - Balanced stages, SLVT only on loop cones, SLVT share measured from
        the first placement.
      - Placed timing at SS in rate_a and rate_b; SLVT share in the
-       placement record.
+       placement record. Run N5: placed -103.6 ps in rate_a with ideal
+       clocks, final +3.8 ps after the ECO and the useful-skew stage,
+       23.3% SLVT (run record "Useful skew on the routed database").
    * - R8
      - Port registers of one clock can sit 51 ps from their own mean within
        a 60 ps skew budget.

@@ -690,6 +690,16 @@ clk_smp_out and clk_ser_out are fed from the tree net whose arrival brings
 them to the mean of their registers. clk_fab runs from its port to the two
 register columns of the observation bus.
 
+After routing, the registers that end the paths still short of setup are
+clocked later on purpose (``flow/skew.tcl``). A register takes part only if
+its outgoing paths keep over 30 ps of setup slack and its D pin over 30 ps
+of hold slack; the registers of one clock net that take part get one buffer
+of their own beside them, and a buffer that would bring its registers'
+clock past 366 ps in the flow's estimate is made larger or taken out. On
+run N5, 113 such buffers serve 310 registers, most of them in the band's
+output rows, the sequencer's constant sum and the decision unit's terms.
+The skew and insertion limits below hold with them.
+
 =========================================  ========================
 target                                     limit
 =========================================  ========================

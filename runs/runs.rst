@@ -27,6 +27,7 @@ A      route       1          -           -93.9           -72,436      -5.5     
 B      route       1          -           -92.5           -45,123      4.4       0          0                 183.816 x 255.690
 N4     route       1          120,713     -33.0           -3,113       0.2       0          0                 183.168 x 254.880
 N4     final       1          164,787     -11.2           -221         7.5       0          0                 183.168 x 254.880
+N5     final       1          165,158     +3.8            0            8.3       0          0                 183.168 x 254.880
 =====  ==========  =========  ==========  ==============  ===========  ========  =========  ================  ===============
 
 Cells are those of synthesis (all standard cells, SRAMs aside), and for
@@ -54,7 +55,9 @@ are experiments on N3's netlist with the flow's constraints and repair
 settings changed one after the other, and N4 is ``make handoff`` at commit
 bf142b3 (the saturation monitor's YLIMIT copies, synthesis 120,713 cells)
 with all of them; its route row is before and its final row after the
-ECO's repair on extracted metal (``n4_repair.rst``). The
+ECO's repair on extracted metal (``n4_repair.rst``). N5 is ``make
+handoff`` at commit 44b8721, N4's layout through the ECO with the useful
+skew stage after it (``n5_skew.rst``). The
 records that decided something are in this folder:
 
 - ``first_synthesis.rst``: the cell count per unit, the trial of the
@@ -67,5 +70,9 @@ records that decided something are in this folder:
 - ``signoff_full_n3.rst``: the second whole sign-off run, on run N3.
 - ``n4_repair.rst``: what N3's repair logs showed, the constraint, repair
   and RTL changes that followed, and runs E1 to N4.
+- ``signoff_full_n5.rst``: the third and fourth whole sign-off runs, on
+  runs N4 and N5.
+- ``n5_skew.rst``: what N4's routed database showed, the useful-skew stage
+  and run N5.
 - ``r1_pole_radius.rst``, ``r2_retune.rst`` and ``noise_transfer.rst``:
   the model studies.
