@@ -3,7 +3,7 @@ Useful skew on the routed database (run N5)
 
 Run N4 ended its ECO at -11.2 ps in rate_a (flow timing, SS, extracted
 metal), and the sign-off run on it read -7.6 ps on 17 endpoints
-(``signoff_full_n4.rst``). The ECO's repair had made its three rounds,
+(``signoff_full_n5.rst``). The ECO's repair had made its three rounds,
 and further rounds gained nothing (``n4_repair.rst``). This record gives
 what the routed database showed, the stage that followed and run N5.
 
