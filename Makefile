@@ -11,7 +11,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 DESIGN := canastero_dsm
-NUM_BANDS ?= 1
+NUM_BANDS ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC ?= constraints/flow.sdc
 MODE_SDCS ?= rate_a:constraints/rate_a.sdc rate_b:constraints/rate_b.sdc

@@ -1,7 +1,7 @@
 // Canastero-DSM top
 
 module canastero_dsm #(
-  parameter int NUM_BANDS = 1
+  parameter int NUM_BANDS = 2
 ) (
   input  logic         clk_a,
   input  logic         clk_b,
