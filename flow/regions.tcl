@@ -16,6 +16,7 @@ set west_top $core_left
 set east_top $core_right
 set capture_top $core_bottom
 set capture_boxes {}
+set sram_boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -23,7 +24,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x_min [expr {double([$box xMin]) / $dbu}]
   set x_max [expr {double([$box xMax]) / $dbu}]
+  set y_min [expr {double([$box yMin]) / $dbu}]
   set y_max [expr {double([$box yMax]) / $dbu}]
+  lappend sram_boxes [list $x_min $y_min $x_max $y_max]
   set name [string map {\\ ""} [$inst getName]]
   if {[string match u_capture.* $name]} {
     set capture_top [expr {max($capture_top, $y_max)}]
@@ -206,36 +209,97 @@ set decision_density 0.65
 set half [expr {[box_side [dict get $areas decision] $decision_density] / 2}]
 set decision_box [list [expr {$centre_x - $half}] [expr {$centre_y - $half}] [expr {$centre_x + $half}] [expr {$centre_y + $half}]]
 make_region decision [list $decision_box] [dict get $units decision]
-set band_left [expr {$obs_west + $obs_width}]
-set band_right [expr {$obs_east - $obs_width}]
-set quadrants [dict create \
-  0 [list $band_left $centre_y $centre_x $north_bottom -1 1] \
-  1 [list $centre_x $centre_y $band_right $north_bottom 1 1] \
-  2 [list $band_left $capture_top $centre_x $centre_y -1 -1] \
-  3 [list $centre_x $capture_top $band_right $centre_y 1 -1]]
 
-# Leave two bands to the placer: the west and east halves around the decision
-# unit hold less than their cells at this utilization
-if {![dict exists $units band_2]} {
-  set quadrants [dict create]
+# Take a box out of a list of boxes, leaving the pieces of each box around it
+proc subtract_box {boxes cut} {
+  lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
+  set pieces {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$cut_x1 >= $x2 || $cut_x2 <= $x1 || $cut_y1 >= $y2 || $cut_y2 <= $y1} {
+      lappend pieces $box
+      continue
+    }
+    if {$cut_x1 > $x1} {
+      lappend pieces [list $x1 $y1 $cut_x1 $y2]
+    }
+    if {$cut_x2 < $x2} {
+      lappend pieces [list $cut_x2 $y1 $x2 $y2]
+    }
+    set middle_x1 [expr {max($x1, $cut_x1)}]
+    set middle_x2 [expr {min($x2, $cut_x2)}]
+    if {$cut_y1 > $y1} {
+      lappend pieces [list $middle_x1 $y1 $middle_x2 $cut_y1]
+    }
+    if {$cut_y2 < $y2} {
+      lappend pieces [list $middle_x1 $cut_y2 $middle_x2 $y2]
+    }
+  }
+  return $pieces
 }
-dict for {band quadrant} $quadrants {
+
+# Give each band the room on the side of its coefficient tables, below the
+# north strip: with two bands the west and east halves, with four a quadrant
+# each, split at the decision unit's height
+lassign $decision_box decision_x1 decision_y1 decision_x2 decision_y2
+if {[dict exists $units band_2]} {
+  set band_rooms [dict create \
+    0 [list $core_left $centre_y $centre_x $north_bottom] \
+    1 [list $centre_x $centre_y $core_right $north_bottom] \
+    2 [list $core_left $core_bottom $centre_x $centre_y] \
+    3 [list $centre_x $core_bottom $core_right $centre_y]]
+} else {
+  set band_rooms [dict create \
+    0 [list $core_left $core_bottom $centre_x $north_bottom] \
+    1 [list $centre_x $core_bottom $core_right $north_bottom]]
+}
+
+# Add up the cells of no region: the sequencer, the snapshot unit, the monitor
+# and the glue logic
+set free_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] == "CORE"} {
+    set free_area [expr {$free_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+dict for {unit area} $areas {
+  set free_area [expr {$free_area - $area}]
+}
+
+# Keep room for them above the decision unit, between the bands, at 40%
+set free_top [expr {$decision_y2 + $free_area / 0.4 / ($decision_x2 - $decision_x1)}]
+set free_box [list $decision_x1 $decision_y2 $decision_x2 $free_top]
+puts "Regions: [format %.0f $free_area] um2 of cells in no region, with room kept in [format "(%.1f %.1f %.1f %.1f)" {*}$free_box] um"
+
+# Leave out the SRAMs with their pin keep-out, and the other units' regions
+set taken [list $decision_box $free_box $mux_box \
+  [list $packer_left [lindex $mux_box 3] $packer_right $packer_top] \
+  [list $obs_west $obs_bottom [expr {$obs_west + $obs_width}] $obs_top] \
+  [list [expr {$obs_east - $obs_width}] $obs_bottom $obs_east $obs_top]]
+foreach box $sram_boxes {
+  lassign $box x1 y1 x2 y2
+  lappend taken [list [expr {$x1 - $keep_out}] [expr {$y1 - $keep_out}] [expr {$x2 + $keep_out}] [expr {$y2 + $keep_out}]]
+}
+
+# Make each band's region of what is left, without slivers narrower than 3 um
+dict for {band room} $band_rooms {
   if {![dict exists $units band_$band]} {
     continue
   }
-  lassign $quadrant x1 y1 x2 y2 side_x side_y
-  lassign $decision_box dx1 dy1 dx2 dy2
-  if {$side_x < 0} {
-    set outer [list $x1 $y1 $dx1 $y2]
-    set inner_x [list $dx1 $centre_x]
-  } else {
-    set outer [list $dx2 $y1 $x2 $y2]
-    set inner_x [list $centre_x $dx2]
+  set boxes [list $room]
+  foreach box $taken {
+    set boxes [subtract_box $boxes $box]
   }
-  if {$side_y < 0} {
-    set inner [list [lindex $inner_x 0] $y1 [lindex $inner_x 1] $dy1]
-  } else {
-    set inner [list [lindex $inner_x 0] $dy2 [lindex $inner_x 1] $y2]
+  set kept {}
+  set room_area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x2 - $x1 >= 3.0 && $y2 - $y1 >= 3.0} {
+      lappend kept $box
+      set room_area [expr {$room_area + ($x2 - $x1) * ($y2 - $y1)}]
+    }
   }
-  make_region band_$band [list $outer $inner] [dict get $units band_$band]
+  make_region band_$band $kept [dict get $units band_$band]
+  puts "Regions: band_$band takes [format %.0f $room_area] um2 for [format %.0f [dict get $areas band_$band]] um2 of cells"
 }
