@@ -95,5 +95,17 @@ edit_nets M8 "$work/routed_m8.def"
 expect routed_m8 1 "layers:signal: FAIL" "$work/routed_m8.def"
 edit_nets M3 "$work/routed_m3.def"
 expect routed_m3 0 "layers:signal: PASS" "$work/routed_m3.def"
+
+# Take the rows of the top 30% of the core out of a routed design, so that its
+# cells stand above the routed utilization bound
+python3 - "$work/routed_m3.def" > "$work/routed_full.def" <<'PYTHON'
+import sys
+
+lines = open(sys.argv[1]).read().split("\n")
+heights = [int(line.split()[4]) for line in lines if line.startswith("ROW ")]
+top = min(heights) + 0.7 * (max(heights) - min(heights))
+sys.stdout.write("\n".join(line for line in lines if not line.startswith("ROW ") or int(line.split()[4]) <= top))
+PYTHON
+expect routed_full 1 "utilization: FAIL .* when routed" "$work/routed_full.def"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
