@@ -10,13 +10,36 @@ and signed off at SS, 0.63 V and 100 C. It is implemented flat, as one
 level named ``canastero_dsm``, because the decision loop joins every band
 in every clock.
 
-The number of bands is the parameter ``NUM_BANDS`` (planned 2 to 5). Its
-value is set from synthesis so that the block comes nearest 80,000 cells,
-and it may go below that range when synthesis gives more than the plan.
-The block is built with NUM_BANDS 1: at 2 bands synthesis gave 191,566
-cells and at 1 band 121,046, as the run record of the first synthesis
-shows. With one band the block holds 8 of the 14 SRAMs that four bands
-would use.
+The number of bands is the parameter ``NUM_BANDS``. The band count is
+accepted from 2 to 5, and no value below that range is allowed, because a
+one-band block drives one carrier where the radio needs several. The
+block was planned at 4 bands in about 80,000 cells. Within the range it
+is built with NUM_BANDS 2, the count that comes nearest 80,000, and the
+measured count of the synthesized block corrects the plan's estimate:
+
+=================  ==============================  ===============================
+quantity           plan (NUM_BANDS 4, estimate)    built (NUM_BANDS 2, measured)
+=================  ==============================  ===============================
+cells              about 80,000                    191,566 at synthesis (run S3)
+SRAMs              14                              10
+``sram_256x64``    8 (coefficient tables)          4 (coefficient tables)
+``sram_64x256``    2 (snapshot memories)           2 (snapshot memories)
+``sram_256x128``   4 (capture memories)            4 (capture memories)
+=================  ==============================  ===============================
+
+The sign-off size check passes up to 1.5 times the 160,000 planned cells
+of the specification's limits, so up to 240,000 synthesized cells. One
+sign-off level was estimated to fit this machine up to about 110,000
+cells. That was not a measured bound: the whole sign-off run on N5
+(120,705 cells at synthesis, 165,158 routed, NUM_BANDS 1) took 67 minutes
+and fitted. Whether the two-band block fits one whole sign-off run on
+this machine is measured by that run, which is to come.
+
+Runs N1 to N5 were built with NUM_BANDS 1, below the accepted range, and
+the figures that this document gives from them are of that one-band
+build. The two-band layout is being built, and its figures are to come.
+The run record of the first synthesis gives the cell counts and the
+correction of the band count.
 
 This document is the plan of the block. You find the ports, the registers
 and the address map in the interface specification, and the use of the
@@ -538,8 +561,10 @@ Floorplan and power grid
 The block is a rectangle 1.4 times as tall as it is wide, routed on M1 to
 M7. Its core is sized once, at the floorplan, so that the standard cells
 and the SRAMs of the synthesized netlist cover 62% of it. The figures in
-this section are those of run N4 (``make handoff`` at NUM_BANDS 1, commit
-bf142b3), whose synthesis gave 120,713 cells, 8 of them SRAMs.
+this section are those of the one-band build, run N4 (``make handoff`` at
+NUM_BANDS 1, commit bf142b3), whose synthesis gave 120,713 cells, 8 of
+them SRAMs. The two-band layout is being built from the same rules, and
+its figures are to come.
 
 Outline
 ~~~~~~~
@@ -587,11 +612,13 @@ SRAM                                   macro             orientation  origin (x,
 =====================================  ================  ===========  =================  ===========
 
 Each side column is stacked from the top of the core down: the snapshot
-SRAM of its rate, then the coefficient tables of its band, 1.104 um apart.
+SRAM of its rate, then the coefficient tables of its bands, 1.104 um apart.
 The west column is mirrored (MY), so that its pins face the core, as do
-those of the unmirrored east column. With one band, both tables of band 0
-stand in the west column below the rate A snapshot SRAM, and the east
-column holds the rate B snapshot SRAM alone.
+those of the unmirrored east column. Bands 0 and 2 take the west column
+and bands 1 and 3 the east one. At two bands, band 0's tables stand below
+the rate A snapshot SRAM and band 1's below the rate B one. The table
+gives the one-band build of run N4, in which the east column holds the
+rate B snapshot SRAM alone.
 
 The four capture SRAMs (16.72 x 84.0 um each) stand on the south edge of
 the core in two pairs. In each pair the left SRAM is mirrored, so that the
@@ -608,10 +635,10 @@ Each unit that has a place in the data flow is held in a placement region,
 sized for its cells at 50% density, and the decision unit at 65%. The
 placer keeps every other cell out of a region, so a region is sized to
 its unit: room that it leaves empty is lost to the rest. Cells outside
-these units, and the band at NUM_BANDS 1, are placed freely around them.
-The regions hold during placement only. The clock tree step takes them
-away, because clock buffers do not join a region, and a unit's buffers
-must stand among its registers.
+these units, and the bands at one or two bands, are placed freely around
+them. The regions hold during placement only. The clock tree step
+takes them away, because clock buffers do not join a region, and a unit's
+buffers must stand among its registers.
 
 ==================  ==============================  ===============================================
 region              box (x1 y1 x2 y2)               contents
@@ -627,9 +654,11 @@ decision            45.5 107.1 137.7 199.3          decision unit, centred in th
 
 The decision unit is centred between the top of the capture SRAMs and the
 bottom of the north regions, not at the die's centre, because the capture
-SRAMs take the south of the core. With two bands or more, each band takes
-the quadrant beside the decision unit that the plan gives it, an L-shaped
-region around the decision unit's corner.
+SRAMs take the south of the core. With three bands or more, each band
+takes the quadrant beside the decision unit that the plan gives it, an
+L-shaped region around the decision unit's corner. One or two bands get no
+region, because the west and east halves around the decision unit hold
+less than their cells at this utilization.
 
 Pins
 ~~~~
@@ -696,8 +725,9 @@ its outgoing paths keep over 30 ps of setup slack and its D pin over 30 ps
 of hold slack; the registers of one clock net that take part get one buffer
 of their own beside them, and a buffer that would bring its registers'
 clock past 366 ps in the flow's estimate is made larger or taken out. On
-run N5, 113 such buffers serve 310 registers, most of them in the band's
-output rows, the sequencer's constant sum and the decision unit's terms.
+run N5, of the one-band build, 113 such buffers serve 310 registers, most
+of them in the band's output rows, the sequencer's constant sum and the
+decision unit's terms.
 The skew and insertion limits below hold with them.
 
 =========================================  ========================
@@ -812,9 +842,9 @@ every tree, and every mode of sign-off holds it constant (low in rate_a
 and rate_b, high in shift), so no mode times a path from it. The flow's
 own constraints leave it free, so that the paths into the scan inputs are
 timed and get hold repair, but time only its hold: timed for setup
-against clk_core, its tree to 17,871 scan enables read a miss of about
-440 ps that no mode has, and the timing repair then took the whole clock
-as out of reach.
+against clk_core, its tree to 17,871 scan enables in the one-band build
+read a miss of about 440 ps that no mode has, and the timing repair then
+took the whole clock as out of reach.
 
 Units
 -----

@@ -35,12 +35,12 @@ Choice of NUM_BANDS
 
 The sizing rule sets NUM_BANDS within 2 to 5 to come nearest 80,000 cells,
 so NUM_BANDS is 2. At that value the block is still 2.5 times the planned
-size and past the about 110,000 cells that one sign-off level fits on this
-machine, so the next step is to cut the band's arithmetic, not its
-function: narrower output coefficients (PM needs about 13 significant
-bits, not 18), products recoded on the 10-bit input rather than on the
-18-bit coefficient, and shared input terms between the band and the
-decision unit. The count is taken again after that change.
+size and past the plan's estimate of about 110,000 cells for one sign-off
+level on this machine, so the next step was to cut the band's arithmetic,
+not its function: narrower output coefficients (PM needs about 13
+significant bits, not 18), products recoded on the 10-bit input rather
+than on the 18-bit coefficient, and shared input terms between the band
+and the decision unit. The count is taken again after that change.
 
 Placement at NUM_BANDS 4
 ------------------------
@@ -124,15 +124,15 @@ placement and the register copies that placement can make.
 
 The count per band is still about 2.8 times the plan's 18,000 and that of
 the decision unit 2.6 times its 6,000. At NUM_BANDS 2 the loop core alone
-is 185,326 cells, so the block stays past the about 110,000 cells that
-one sign-off level fits on this machine. The remaining cells are mostly
-partial-product bits, fixed by the formats: about 60 products of 10 to 20
-bits per band each clock (12 of ``M``, 16 of ``PM``, 32 of ``EU``) and 38
-products of ``HS`` in the decision unit, at about 3.5 cells a bit, plus
-about 8,500 registers per band. Narrower stored formats (``PM`` fits 15
-bits and ``HB`` 16 bits over every reference position at a loop gain up to
-0.03) would save under 5%. What was not run: placement, scan flops in the
-trial, and the full synthesis of the block.
+is 185,326 cells, so the block stays past the plan's estimate of about
+110,000 cells for one sign-off level on this machine. The remaining cells
+are mostly partial-product bits, fixed by the formats: about 60 products
+of 10 to 20 bits per band each clock (12 of ``M``, 16 of ``PM``, 32 of
+``EU``) and 38 products of ``HS`` in the decision unit, at about 3.5 cells
+a bit, plus about 8,500 registers per band. Narrower stored formats
+(``PM`` fits 15 bits and ``HB`` 16 bits over every reference position at a
+loop gain up to 0.03) would save under 5%. What was not run: placement,
+scan flops in the trial, and the full synthesis of the block.
 
 Second choice of NUM_BANDS
 --------------------------
@@ -148,14 +148,46 @@ NUM_BANDS   cells       worst slack, synthesis estimate
 1           121,046     -62.6 ps (decision register into a band state row)
 ==========  ==========  ====================================================
 
-At 2 bands the block is past both the size limit of the specification
-(160,000 cells) and the about 110,000 cells that one sign-off level fits
-on this machine. The statement of work lets the sizing parameter go below
-its range when synthesis gives more than the plan, and 1 comes nearest
-80,000, so NUM_BANDS is 1 from this run on. One band needs two of the
-coefficient SRAMs, so the block holds 8 of the 14 SRAMs (two
-``sram_256x64``, two ``sram_64x256`` and four ``sram_256x128``). The
-remaining cut that would bring a band near its estimate is an architecture
-change (the band state held in output coordinates, which removes the 16
-``PM`` products of a band and most of the decision unit's input products);
-it needs a review of the plan first and is not made here.
+At 2 bands the block is past the plan's estimate of about 110,000 cells
+for one sign-off level on this machine. This record then read the planned
+cells of the specification's limits (160,000) as the size limit, and took
+the statement of work's sizing rule as leave to go below the band range.
+On that reading 1 came nearest 80,000, so NUM_BANDS was set to 1 for runs
+N1 to N5. One band needs two of the coefficient SRAMs, so that build holds
+8 SRAMs (two ``sram_256x64``, two ``sram_64x256`` and four
+``sram_256x128``). The remaining cut that would bring a band near its
+estimate is an architecture change (the band state held in output
+coordinates, which removes the 16 ``PM`` products of a band and most of
+the decision unit's input products). It needs a review of the plan first
+and is not made here.
+
+Correction
+----------
+
+Both readings were wrong, and the block is built with NUM_BANDS 2 from
+commit 73dc49b on. The statement of work accepts a band count of 2 to 5,
+and the specification allows no value below it, because a one-band block
+drives one carrier where the radio needs several. The sign-off size check
+passes synthesized cells up to 1.5 times the planned cells of the limits
+(``size_ratio`` 1.5 on ``cells`` 160,000), so up to 240,000, and the
+two-band block at 191,566 cells (run S3) is inside it. The figure of about
+110,000 cells for one sign-off level was the plan's estimate, not a
+measured bound: the whole sign-off run on N5 (120,705 cells at synthesis,
+165,158 routed, NUM_BANDS 1) took 67 minutes and fitted. Whether the
+two-band block fits one whole sign-off run on this machine is measured by
+that run, which is still to come.
+
+=====================  ========================  ======================================
+item                   as read for N1 to N5      corrected
+=====================  ========================  ======================================
+band count             may go below 2 to 5       2 to 5, no value below
+size limit             160,000 cells             240,000 cells (1.5 x 160,000)
+fit of one level       about 110,000 cells       the plan's estimate, to be measured
+NUM_BANDS              1                         2 (191,566 cells, run S3)
+SRAMs                  8                         10
+=====================  ========================  ======================================
+
+The two-band block holds four ``sram_256x64`` coefficient tables, two
+``sram_64x256`` snapshot memories and four ``sram_256x128`` capture
+memories. The figures of runs N1 to N5 are those of the one-band build.
+The two-band layout is being built, and its figures are to come.
