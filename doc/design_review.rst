@@ -4,7 +4,10 @@ Design review findings
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later from the plan alone. Each row
 gives the failing case, its severity, the fix or the reason for none, and
-the test or run that covers it.
+the test or run that covers it. Figures of runs N1 to N5 are those of the
+one-band build (NUM_BANDS 1). The block is now built with two bands, and
+the last table gives the band count, the two-band floorplan and the
+earlier cases that are run again at two bands.
 
 First review
 ------------
@@ -76,14 +79,18 @@ First review
        power-up reset, and known from then on.
    * - R6
      - The band with separate 16 x 16 multipliers reaches about 126,000
-       cells for four bands, past one sign-off level.
+       cells for four bands, past the plan's estimate of about 110,000
+       cells for one sign-off level.
      - high
      - Constant-coefficient products in carry-save trees, widths from the
-       model, NUM_BANDS set from synthesis. The band is still about 70,700
-       cells, so NUM_BANDS is 1 (121,046 cells); the band state in output
-       coordinates would cut it further and needs a review first.
+       model, NUM_BANDS set from synthesis within 2 to 5. The band is
+       still about 70,700 cells, so NUM_BANDS is 2 (191,566 cells, run
+       S3). Runs N1 to N5 were built at 1, below the range (see B1). The
+       band state in output coordinates would cut it further and needs a
+       review first.
      - Trial synthesis of dsm_band, cell count per unit and the choice of
-       NUM_BANDS in the first synthesis record, sign-off size check.
+       NUM_BANDS in the first synthesis record, sign-off size check (at
+       most 240,000 cells).
    * - R7
      - Two-clock loop stages at LVT need 1,050 to 1,250 ps against about
        1,050 ps.
@@ -196,3 +203,94 @@ Second review
      - Reset run of the testbench; ``sim-powerup-random`` from 16 random
        start states, in which no AXI transfer is accepted while the slave
        is held.
+
+Band count and two-band build
+-----------------------------
+
+A figure that was measured at one band only reads "at two bands: to be
+run" until the two-band build gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The block was built and signed off with NUM_BANDS 1, below the
+       accepted band count of 2 to 5, because the size limit was read as
+       160,000 cells and the plan's estimate of about 110,000 cells for
+       one sign-off level as a bound. A one-band block drives one carrier
+       where the radio needs several.
+     - high
+     - NUM_BANDS 2 from commit 73dc49b. The size check passes up to 1.5
+       times the 160,000 planned cells, so 240,000, and the two-band block
+       has 191,566 cells at synthesis (run S3). Whether it fits one whole
+       sign-off run on this machine is measured by that run.
+     - Sign-off size check and the whole sign-off run at two bands: to be
+       run.
+   * - B2
+     - The floorplan of runs N1 to N5 was sized, placed and routed at one
+       band. At two bands the core grows with the cell count, band 1's
+       tables stand in the east column, and both bands are placed without
+       a region.
+     - high
+     - None in the rules: the core is sized at 62% from the two-band
+       netlist, and the specification, section Floorplan and power grid,
+       places band 1's tables below the rate B snapshot SRAM.
+     - Floorplan check on the placed and routed DEFs, ``signoff run
+       --early`` on the placed DEF, routing and the whole sign-off run. At
+       two bands: to be run.
+   * - B3
+     - Case S1 at two bands: the band sum adds the output words of two
+       bands in its own clock, and the loop must stay at four clocks.
+     - high
+     - None. The band sum keeps its own clock at every band count.
+     - ``check-latency`` on the two-band RTL (one band: loop 4, sample to
+       output 10) and placed timing of the decision path. At two bands:
+       to be run.
+   * - B4
+     - Case R1 at two bands: the difference between the two interleaved
+       updates must decay in both bands with both in the loop. The R1
+       study ran one band per configuration.
+     - high
+     - None. The pole radius ``r2 = 1 - 2^-12`` holds in every band.
+     - R1 model run with two bands, and the workload run of the testbench
+       at two bands. At two bands: to be run.
+   * - B5
+     - Case R4 at two bands: a core reset must not stop clk_core or give
+       it a short pulse.
+     - high
+     - None. The clock mux does not depend on the band count.
+     - ``sim-clock-mux``, whose system testbench drives the RTL with two
+       bands: no clk_core phase under 339 ps. Sign-off's gate-level runs
+       at two bands: to be run.
+   * - B6
+     - Cases R3 and S4 at two bands: a switch must restore the snapshot of
+       both bands, or restart cold from a slot that was never written.
+     - high
+     - None. The snapshot vector keeps 160 bits for each of up to five
+       bands.
+     - ``sim-switch`` against the model, whose system testbench drives the
+       RTL with two bands. The switch run of the testbench and sign-off's
+       gate-level runs at two bands: to be run.
+   * - B7
+     - Case S5 at two bands: clk_smp_out and clk_ser_out must arrive with
+       the mean of their port registers in the two-band clock tree.
+     - high
+     - None. The forwarded clocks are fed from the tree net that brings
+       them to that mean, in every layout.
+     - Testbench runs on the forwarded clocks and the clock tree script on
+       the routed two-band layout (one band: within 11.7 ps, run N5). At
+       two bands: to be run.
+   * - B8
+     - Cases R5 and S6 at two bands: no AXI transfer is accepted while the
+       slave is held, and the core and the AXI side leave reset together.
+     - high
+     - None. The reset release does not depend on the band count.
+     - ``sim-resets`` and ``sim-powerup-random``, whose system testbench
+       drives the RTL with two bands. The reset run of the testbench and
+       sign-off's gate-level runs at two bands: to be run.
