@@ -124,11 +124,16 @@ def finish(modulator, writer):
 
 # Cases
 
+NUM_BANDS = 2
+PLAN_A = [50, 208]
+PLAN_B = [40, 200]
+
+
 def steady_tones():
-    positions = [[50, 133, 208, 250], [0, 0, 0, 0]]
-    writer = CaseWriter("steady_tones", "Four bands at rate A with a tone near each carrier, dither on, "
-                        "four zero blocks from block 150.", 4)
-    modulator = reference_modulator(4)
+    positions = [PLAN_A, [0, 0]]
+    writer = CaseWriter("steady_tones", "Two bands at rate A with a tone near each carrier, dither on, "
+                        "four zero blocks from block 150.", NUM_BANDS)
+    modulator = reference_modulator(NUM_BANDS)
     configure(modulator, writer, positions)
     write_tables(modulator, writer)
     writer.add("start")
@@ -144,8 +149,8 @@ def steady_tones():
 def two_bands_rate_b():
     positions = [[0, 0], [20, 180]]
     writer = CaseWriter("two_bands_rate_b", "Two bands at rate B, selected while the loop is idle, "
-                        "gain 0.75 without dither.", 2)
-    modulator = reference_modulator(2)
+                        "gain 0.75 without dither.", NUM_BANDS)
+    modulator = reference_modulator(NUM_BANDS)
     writer.add(f"switch 1 {modulator.switch(dsm_model.RATE_B)}")
     configure(modulator, writer, positions, gain=0x6000, dither=False)
     write_tables(modulator, writer)
@@ -158,42 +163,66 @@ def two_bands_rate_b():
 
 
 def retune_two_steps():
-    positions = [[50, 133, 208, 250], [0, 0, 0, 0]]
-    writer = CaseWriter("retune_two_steps", "Four bands at rate A; band 2 retunes at block 300 to a word "
-                        "that differs by (+5, -3, +2, -1) LSB, so the ramp swaps at blocks 2048 and 3072.", 4)
-    modulator = reference_modulator(4)
+    positions = [PLAN_A, [0, 0]]
+    writer = CaseWriter("retune_two_steps", "Two bands at rate A; both retune at block 300, band 0 to a word "
+                        "that differs by (+5, -3, +2, -1) LSB and band 1 to one that differs by (-3, +5, -1, +2) LSB, "
+                        "so both ramps swap at blocks 2048 and 3072.", NUM_BANDS)
+    modulator = reference_modulator(NUM_BANDS)
     configure(modulator, writer, positions)
-    c1, c2, g1, g2 = tables.reference_base(208, "a")
-    target = dsm_model.pack_word(c1 + 5, c2 - 3, g1 + 2, g2 - 1)
-    modulator.write_table(2, 0, 209, target)
-    write_tables(modulator, writer, extra=[(2, 0, 209)])
+
+    # Write each band's target word one position above its carrier
+    offsets = [(5, -3, 2, -1), (-3, 5, -1, 2)]
+    targets = []
+    for band, position in enumerate(positions[0]):
+        base = tables.reference_base(position, "a")
+        target = dsm_model.pack_word(*(value + offset for value, offset in zip(base, offsets[band])))
+        modulator.write_table(band, 0, position + 1, target)
+        targets.append(target)
+    write_tables(modulator, writer, extra=[(band, 0, position + 1) for band, position in enumerate(positions[0])])
     writer.add("start")
     modulator.start()
     blocks = tone_blocks(positions[0], 0, 0, 3300)
 
     def request():
-        writer.add("retune 300 2 209")
-        modulator.retune(2, 209)
+        for band, position in enumerate(positions[0]):
+            writer.add(f"retune 300 {band} {position + 1}")
+            modulator.retune(band, position + 1)
 
     def window(k):
         return k < 8 or 2040 <= k < 2064 or 3064 <= k < 3088
 
-    run_blocks(modulator, writer, blocks, window, {300: request})
-    if modulator.live_base[2] != dsm_model.unpack_word(target) or modulator.ramp_busy():
-        raise RuntimeError("the ramp did not end on its target")
+    results = run_blocks(modulator, writer, blocks, window, {300: request})
+    for band, target in enumerate(targets):
+        if modulator.live_base[band] != dsm_model.unpack_word(target):
+            raise RuntimeError(f"the ramp of band {band} did not end on its target")
+    if modulator.ramp_busy():
+        raise RuntimeError("a ramp is still running")
+    if [r.block for r in results if r.swapped] != [2048, 3072]:
+        raise RuntimeError("the ramps should swap at blocks 2048 and 3072")
     finish(modulator, writer)
     return writer
 
 
+def clamped_bands(results):
+    limit = 1 << (dsm_model.STATE_BITS - 1)
+    bands = set()
+    for result in results:
+        for band in range(result.x.shape[0]):
+            if max(abs(int(v)) for v in result.x[band].tolist() + result.z[band].tolist()) >= limit - 1:
+                bands.add(band)
+    return bands
+
+
 def saturation_restart():
-    positions = [[50, 133, 208, 250], [0, 0, 0, 0]]
-    writer = CaseWriter("saturation_restart", "Four bands at rate A without dither; band 1 holds a word with "
-                        "g = 0.2, outside normal use, so states clamp and the loop restarts.", 4)
-    modulator = reference_modulator(4)
+    positions = [PLAN_A, [0, 0]]
+    writer = CaseWriter("saturation_restart", "Two bands at rate A without dither; both bands hold a word with "
+                        "g = 0.2, outside normal use, so the states of both clamp and the loop restarts.", NUM_BANDS)
+    modulator = reference_modulator(NUM_BANDS)
     configure(modulator, writer, positions, dither=False)
-    c1, c2, _, _ = tables.reference_base(133, "a")
     gain = tables.quantize(0.2)
-    modulator.write_table(1, 0, 133, dsm_model.pack_word(c1, c2, gain, gain))
+    for band, position in enumerate(positions[0]):
+        c1, c2, _, _ = tables.reference_base(position, "a")
+        modulator.write_table(band, 0, position, dsm_model.pack_word(c1, c2, gain, gain))
     write_tables(modulator, writer)
     writer.add("start")
     modulator.start()
@@ -201,34 +230,39 @@ def saturation_restart():
     results = run_blocks(modulator, writer, blocks, lambda k: True)
     if not any(r.clamp for r in results) or not any(r.restarted for r in results):
         raise RuntimeError("the case shows no clamp and restart")
+    if clamped_bands(results) != set(range(NUM_BANDS)):
+        raise RuntimeError("the states of every band should clamp")
     finish(modulator, writer)
     return writer
 
 
 def saturation_ylimit():
-    positions = [[50, 133, 208, 250], [0, 0, 0, 0]]
-    writer = CaseWriter("saturation_ylimit", "Four bands at rate A without dither, gain 2 and YLIMIT 1.25; "
-                        "an overload burst on band 1 from block 200 makes |Y| exceed the limit.", 4)
-    modulator = reference_modulator(4)
-    configure(modulator, writer, positions, gain=0xFFFF, ylimit=0x28000, dither=False)
+    positions = [PLAN_A, [0, 0]]
+    writer = CaseWriter("saturation_ylimit", "Two bands at rate A without dither, gain 2 and YLIMIT 1.0; "
+                        "an overload burst on both carriers from block 200 makes |Y| exceed the limit.", NUM_BANDS)
+    modulator = reference_modulator(NUM_BANDS)
+    configure(modulator, writer, positions, gain=0xFFFF, ylimit=0x20000, dither=False)
     write_tables(modulator, writer)
     writer.add("start")
     modulator.start()
     blocks = tone_blocks(positions[0], 0, 0, 200)
-    blocks += tone_blocks([133], 0, 200, 60, amplitude=0.9)
+    blocks += tone_blocks(positions[0], 0, 200, 60, amplitude=0.9)
     blocks += tone_blocks(positions[0], 0, 260, 140)
     results = run_blocks(modulator, writer, blocks, lambda k: True)
     if not any(r.restarted for r in results) or any(r.clamp for r in results):
         raise RuntimeError("the case should restart on the limit alone")
+    if any(r.event for r in results[:200]):
+        raise RuntimeError("the limit should hold until the burst")
     finish(modulator, writer)
     return writer
 
 
 def switch_resume():
-    positions = [[50, 133, 208, 250], [40, 120, 200, 240]]
-    writer = CaseWriter("switch_resume", "Four bands without dither, plans 3 (rate A) and 5 (rate B): "
-                        "A, then B from a cold start, A resumed, B resumed.", 4)
-    modulator = reference_modulator(4)
+    positions = [PLAN_A, PLAN_B]
+    writer = CaseWriter("switch_resume", "Two bands without dither, plans 3 (rate A) and 5 (rate B): "
+                        "A, then B from a cold start, A resumed, B resumed; every slot holds both bands' states.",
+                        NUM_BANDS)
+    modulator = reference_modulator(NUM_BANDS)
     configure(modulator, writer, positions, dither=False, plan=(3, 5))
     write_tables(modulator, writer)
     writer.add("start")
@@ -243,7 +277,11 @@ def switch_resume():
         plan = modulator.registers.plan[rate]
         outcome = modulator.switch(target)
         if outcome != "same":
-            writer.add(f"slot {rate} {plan} {modulator.snapshot[rate][plan]:0256x}")
+            vector = modulator.snapshot[rate][plan]
+            for band in range(NUM_BANDS):
+                if not (vector >> (160 * band)) & ((1 << 160) - 1):
+                    raise RuntimeError(f"the slot holds no state of band {band}")
+            writer.add(f"slot {rate} {plan} {vector:0256x}")
         writer.add(f"switch {target} {outcome}")
         windows.append(modulator.block)
         return outcome
