@@ -294,3 +294,92 @@ run" until the two-band build gives it.
      - ``sim-resets`` and ``sim-powerup-random``, whose system testbench
        drives the RTL with two bands. The reset run of the testbench and
        sign-off's gate-level runs at two bands: to be run.
+
+Review of the band state in output coordinates
+-----------------------------------------------
+
+At two bands the loop misses by more than 5% of the period after placement
+(run N6, -222.9 ps in rate_a with ideal clocks, -73.0 ps routed), so the
+planned cut was written up as a change and reviewed by one reviewer who had
+only the requirements and the written change. The change holds each band's
+state as its free response over a later block (``s_b(k) = PM x_b(k)``), so
+that the 16 projection products of a band go away and the update becomes
+``K = F^8``, with ``F`` the companion matrix of the band's characteristic
+polynomial. The review recomputed the change's figures (largest entry of
+``K`` 63.2, eigenvector condition up to about 4,400, 19 fraction bits of
+``K`` for a spectral radius below one) and rejected it. The change is not
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The state rows, which miss most, do not get shorter. Today the
+       deepest row adds 47 carry-save rows (9 full-adder levels). With 16
+       products of a 26-bit ``K`` it adds 63 rows (9 levels), and with the
+       28-bit ``K`` that O4 calls for, 67 rows (10 levels). The decision
+       base is untouched. Only the band output rows shrink, from 45 rows to
+       10.
+     - high
+     - None within the change, which is therefore not made.
+     - Review arithmetic; placed and routed paths of run N6.
+   * - O2
+     - A ramp or a swap changes ``K`` while ``s`` stays in the old set's
+       coordinates. A ramp of 16 positions at 1/256 position per update
+       grows the state 1,200 to 1,500 times, and one of 64 positions
+       without bound. Resonator coordinates stay within 1.4 times.
+     - high
+     - Remap the state at each step (16 more products and the inverse of
+       ``PM``, condition up to 6,769), or a much slower ramp. Neither is
+       cheap.
+     - Review simulation of one chain across retunes.
+   * - O3
+     - Resonators on one frequency (``c1 = c2``), a zeroed table entry or a
+       split below 4 MHz make the rounded ``K`` unstable (radius up to
+       1.0156 at 19 fraction bits). Resonator coordinates round each
+       resonator block on its own and stay stable.
+     - high
+     - Force ``K`` and ``s`` to zero for a disabled band and bound the
+       resonator split in the tables.
+     - Review eigenvalue study.
+   * - O4
+     - At 19 fraction bits ``K`` keeps a margin of 3.3e-4 below a radius
+       of one against 9.8e-4 designed, and one LSB of error in the
+       expander's recursion makes 4 positions unstable.
+     - medium
+     - 21 fraction bits and guard bits in the recursion (a 28-bit ``K``),
+       which deepens O1.
+     - Review eigenvalue study.
+   * - O5
+     - Rounding noise of ``s`` is amplified up to 27,870 times, against
+       243 in resonator coordinates, and it also drives the difference
+       between the interleaved updates, which the decisions cannot correct.
+     - medium
+     - About 7 more fraction bits of state and of the snapshot words.
+     - Review noise-gain computation.
+   * - O6
+     - A clamp of one state word by an amount d drives the others up to
+       1,553 d, against 13.9 d in resonator coordinates.
+     - medium
+     - Restart the band on any saturation instead of clamping.
+     - Review computation.
+   * - O7
+     - The input and decision vectors need ``HB[9..31]``, eight values
+       more than the coefficient unit computes.
+     - low
+     - Eight more recursion steps for each set.
+     - Review arithmetic.
+   * - O8
+     - The cut does not lower the cell count, and whether the flat
+       two-band block fits one sign-off run on the machine is not settled
+       by it.
+     - high
+     - Measured by the whole sign-off run on run N6 (runs, two-band
+       decision record).
+     - Whole sign-off run on run N6.
