@@ -2159,8 +2159,13 @@ module canastero_dsm_tb;
   task automatic run_extremes();
     standard_setup(0.4);
     source_on = 1'b1;
+
+    // Search the edges on one tone, whose rising level passes its last peak in every cycle. The beat of
+    // the tones of several bands passes it only at the beat's peaks, which leaves lanes without an edge.
+    set_tones(plan_a, 1);
     limit_edges("standard word", table_word[0][0][plan_a[0]]);
     limit_edges("carriers above a quarter of the rate", resonator_word(1900.0e6, 2100.0e6, 0.03, 0));
+    set_tones(plan_a, num_bands);
     amplitude = 0.4;
 
     extreme_phase("carriers above a quarter of the rate, large gains, full-scale input",
