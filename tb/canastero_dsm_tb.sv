@@ -306,6 +306,7 @@ module canastero_dsm_tb;
   bit switch_busy = 1'b0;
   int switch_target = 0;
   longint ramp_request_block = -1;
+  bit retune_after_switch[MaxBands];
 
   function automatic void reset_mirror();
     reg_ctrl = '0;
@@ -321,6 +322,7 @@ module canastero_dsm_tb;
     for (int b = 0; b < MaxBands; b++) reg_carrier[b] = '0;
     rate = 0;
     switch_busy = 1'b0;
+    for (int b = 0; b < MaxBands; b++) retune_after_switch[b] = 1'b0;
   endfunction
 
   function automatic bit [MaxBands-1:0] all_bands();
@@ -461,6 +463,14 @@ module canastero_dsm_tb;
     expected_first.delete();
   endfunction
 
+  // Check that a retune request falls far enough from a period boundary to count in a known period
+  function automatic void check_request_block(longint request_block);
+    if (request_block % RampPeriod < 24 || request_block % RampPeriod > RampPeriod - 40) begin
+      fail("bench error: retune request too close to a period boundary");
+    end
+  endfunction
+
+  // Apply a switch to the model, and take the retunes that CARRIER writes during it asked for
   function automatic void apply_switch();
     model.save(switch_old_rate, switch_old_plan);
     model.configure(switch_gain, model.dither, switch_enables, switch_r2, switch_words);
@@ -468,6 +478,17 @@ module canastero_dsm_tb;
     rate = switch_target;
     switch_applied = 1'b1;
     switch_count++;
+    for (int b = 0; b < num_bands; b++) begin
+      if (retune_after_switch[b] && !stop_after_switch) begin
+        int position;
+        position = reg_carrier[b][8 * rate +: 8];
+        ramp_request_block = model.block;
+        check_request_block(ramp_request_block);
+        note($sformatf("band %0d retunes to position %0d after the switch, from block %0d", b, position, model.block));
+        model.request_ramp(b, table_word[b][rate][position], ramp_request_block);
+      end
+      retune_after_switch[b] = 1'b0;
+    end
   endfunction
 
   // Sample port: drive on the falling edge, the transfer happens on the next rising edge
@@ -762,10 +783,10 @@ module canastero_dsm_tb;
             int position;
             position = data[8 * rate +: 8];
             ramp_request_block = model.block;
-            if (ramp_request_block % RampPeriod < 24 || ramp_request_block % RampPeriod > RampPeriod - 40) begin
-              fail("bench error: retune request too close to a period boundary");
-            end
+            check_request_block(ramp_request_block);
             model.request_ramp(band, table_word[band][rate][position], ramp_request_block);
+          end else if (loop_phase == PhaseSwitching) begin
+            retune_after_switch[band] = 1'b1;
           end
         end
       end
@@ -1214,6 +1235,14 @@ module canastero_dsm_tb;
   int plan_a[MaxBands] = '{30, 85, 140, 195, 240};
   int plan_b[MaxBands] = '{25, 70, 115, 160, 205};
 
+  // Put one tone on the carrier of one band
+  function automatic void set_band_tone(int band);
+    int positions[MaxBands];
+    positions = plan_a;
+    positions[0] = plan_a[band];
+    set_tones(positions, 1);
+  endfunction
+
   task automatic standard_setup(input real level);
     load_plan(plan_a, plan_b);
     set_tones(plan_a, num_bands);
@@ -1229,6 +1258,11 @@ module canastero_dsm_tb;
     real per_clock;
     realtime window_start;
     standard_setup(0.4);
+
+    // Run every band, each with a tone at its carrier
+    if (tone_count != num_bands) fail("bench error: the workload does not give every band a tone");
+    reg_check(AddrBandEnable, 32'(all_bands()), "BAND_EN of the workload");
+    note($sformatf("%0d bands enabled, each with a tone at its carrier", num_bands));
     source_on = 1'b1;
     obs_on = 1'b1;
     obs_valid_percent = 100;
@@ -1315,8 +1349,11 @@ module canastero_dsm_tb;
   task automatic run_retune();
     logic [31:0] data;
     bit [63:0] base;
+    bit [63:0] base_last;
     int position_first;
     int position_second;
+    int position_last;
+    int last;
     longint done_block;
     standard_setup(0.4);
     position_first = plan_a[0] + 1;
@@ -1324,6 +1361,10 @@ module canastero_dsm_tb;
     base = table_word[0][0][plan_a[0]];
     coefficient_write(0, 0, position_first, offset_word(base, 10, -6, 3, 0));
     coefficient_write(0, 0, position_second, offset_word(base, 8, -6, 3, 0));
+    last = num_bands - 1;
+    position_last = plan_a[last] + 1;
+    base_last = table_word[last][0][plan_a[last]];
+    if (last > 0) coefficient_write(last, 0, position_last, offset_word(base_last, -3, 4, 0, -2));
     reg_write(AddrIrqEnable, 32'h1 << FlagRampDone);
     source_on = 1'b1;
     start_loop(1'b1);
@@ -1333,6 +1374,14 @@ module canastero_dsm_tb;
     reg_write(AddrCarrier, {16'b0, 8'(plan_b[0]), 8'(position_first)});
     coefficient_write(0, 0, position_first, offset_word(base, -100, 100, 0, 0));
     reg_check_bit(AddrStatus, StatusRampBusy, 1'b1, "STATUS.RAMP_BUSY during the ramp");
+
+    // Step the last band once, on the block of band 0's last step, so that both swap on one block
+    if (last > 0) begin
+      wait_model_block(RampPeriod + 300);
+      note($sformatf("retune band %0d one period later; its table word is rewritten at once", last));
+      reg_write(16'(AddrCarrier + 4 * last), {16'b0, 8'(plan_b[last]), 8'(position_last)});
+      coefficient_write(last, 0, position_last, offset_word(base_last, 100, -100, 0, 0));
+    end
     wait_model_block(RampPeriod * 2 + 300);
     if (model.swap_count != 1) fail($sformatf("model made %0d swaps by block %0d", model.swap_count, model.block));
 
@@ -1360,6 +1409,9 @@ module canastero_dsm_tb;
     note($sformatf("ramp ended at block %0d after %0d swaps; switch stopped the input at block %0d",
                    done_block, model.swap_count, switch_stop_block));
     if (done_block != RampPeriod * 3) fail($sformatf("model ramp ended at block %0d", done_block));
+    if (model.swap_count != 2 || model.ramp_done_count != ((last > 0) ? 2 : 1)) begin
+      fail($sformatf("bench error: the model made %0d swaps and ended %0d ramps", model.swap_count, model.ramp_done_count));
+    end
     if (switch_stop_block < done_block) fail("the switch stopped the input before the ramp ended");
     reg_check_bit(AddrIrqStatus, FlagRampDone, 1'b1, "IRQ_STATUS.RAMP_DONE");
     reg_check_bit(AddrStatus, StatusRampBusy, 1'b0, "STATUS.RAMP_BUSY after the ramp");
@@ -1375,6 +1427,11 @@ module canastero_dsm_tb;
   localparam int OverloadBlocks = 200;
   localparam int RecoveryBlocks = 450;
 
+  // Put the overload on the carrier of band 0 in its first half and of the last band in its second
+  function automatic void set_overload_tone(int block_index);
+    set_band_tone((block_index < NormalBlocks + OverloadBlocks / 2) ? 0 : num_bands - 1);
+  endfunction
+
   // Find a YLIMIT that the overload crosses and normal traffic does not, in the model alone
   function automatic bit [23:0] choose_ylimit(bit [15:0] gain, bit [63:0] words[MaxBands]);
     dsm_reference trial;
@@ -1389,7 +1446,9 @@ module canastero_dsm_tb;
         if (k < NormalBlocks || k >= NormalBlocks + OverloadBlocks) begin
           void'(trial.process_block(1'b1, tone_block(k, num_bands, 0.3)));
         end else begin
+          set_overload_tone(k);
           void'(trial.process_block(1'b1, tone_block(k, 1, 1.0)));
+          set_tones(plan_a, num_bands);
         end
         if (k == NormalBlocks - 1) normal_events = trial.event_blocks;
         if (k == NormalBlocks + OverloadBlocks - 1) overload_restarts = trial.restart_count;
@@ -1421,9 +1480,12 @@ module canastero_dsm_tb;
     reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT before the overload");
     reg_check_bit(AddrIrqStatus, FlagSaturation, 1'(model.event_blocks != 0), "IRQ_STATUS.SATURATION before the overload");
     wait_taken(NormalBlocks);
-    note($sformatf("%0d events at normal level; overload with one full-scale tone", model.event_blocks));
-    set_tones(plan_a, 1);
+    note($sformatf("%0d events at normal level; overload with one full-scale tone on band 0's carrier", model.event_blocks));
+    set_overload_tone(NormalBlocks);
     amplitude = 1.0;
+    wait_taken(NormalBlocks + OverloadBlocks / 2);
+    note($sformatf("%0d restarts; the overload moves to band %0d's carrier", model.restart_count, num_bands - 1));
+    set_overload_tone(NormalBlocks + OverloadBlocks / 2);
     wait_taken(NormalBlocks + OverloadBlocks);
     set_tones(plan_a, num_bands);
     amplitude = 0.3;
@@ -1444,20 +1506,27 @@ module canastero_dsm_tb;
     stop_loop();
     reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT at the end of the overload");
 
-    note("state clamps with a pole radius above one");
+    // Run each band alone, then all: a disabled band holds zero and raises no event
     reg_write(AddrR2, 32'h4200);
     reg_write(AddrYlimit, 32'hFF_FFFF);
-    start_loop(1'b1);
-    reg_read(AddrSatCount, data);
-    if (data > 32'(model.saturation_count)) fail("SAT_COUNT was not cleared at the start");
-    wait_blocks(250);
-    note($sformatf("%0d clamp blocks, %0d event blocks, %0d restarts",
-                   model.clamp_blocks, model.event_blocks, model.restart_count));
-    if (model.clamp_blocks == 0) fail("bench error: no state clamped");
-    stop_loop();
-    reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT after the clamps");
-    reg_read(AddrStatus, data);
-    if (data[StatusRunning] !== 1'b0) fail("STATUS.RUNNING after the stop");
+    for (int pass = 0; pass <= num_bands; pass++) begin
+      bit [MaxBands-1:0] enables;
+      enables = (pass < num_bands) ? MaxBands'(1 << pass) : all_bands();
+      if (num_bands == 1 && pass == 0) continue;
+      note($sformatf("state clamps with a pole radius above one, bands %b enabled", enables));
+      reg_write(AddrBandEnable, 32'(enables));
+      start_loop(1'b1);
+      reg_read(AddrSatCount, data);
+      if (data > 32'(model.saturation_count)) fail("SAT_COUNT was not cleared at the start");
+      wait_blocks(200);
+      note($sformatf("%0d clamp blocks, %0d event blocks, %0d restarts",
+                     model.clamp_blocks, model.event_blocks, model.restart_count));
+      if (model.clamp_blocks == 0) fail("bench error: no state clamped");
+      stop_loop();
+      reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT after the clamps");
+      reg_read(AddrStatus, data);
+      if (data[StatusRunning] !== 1'b0) fail("STATUS.RUNNING after the stop");
+    end
   endtask
 
   // Registers, windows and contention
@@ -1905,10 +1974,16 @@ module canastero_dsm_tb;
     logic [31:0] data;
     int plan_at_a;
     int plan_at_b;
+    int last;
+    int position_retune;
+    longint ramp_end_block;
     plan_at_a = 5;
     plan_at_b = 2;
     standard_setup(0.4);
     reg_write(AddrPlan, 32'(plan_at_b << 4 | plan_at_a));
+    last = num_bands - 1;
+    position_retune = plan_b[last] + 1;
+    coefficient_write(last, 1, position_retune, offset_word(table_word[last][1][plan_b[last]], 4, -3, 2, -1));
     reg_write(AddrIrqEnable, 32'h1 << FlagSwitchDone);
 
     note("switch to the running rate while idle");
@@ -1954,12 +2029,22 @@ module canastero_dsm_tb;
     wait_blocks(40);
     check_slot(1, plan_at_b);
 
-    note("rate B again, resume of the saved state");
+    note($sformatf("rate B again, resume of the saved state, and a retune of band %0d written during the switch", last));
     switch_rate(1);
+    reg_write(16'(AddrCarrier + 4 * last), {16'b0, 8'(position_retune), 8'(plan_a[last])});
+    reg_check_bit(AddrStatus, StatusSwitchBusy, 1'b1, "STATUS.SWITCH_BUSY after the CARRIER write");
     check_slot(1, plan_at_b, 2);
     wait_switch_done(4000.0);
     wait_blocks(40);
     check_slot(0, plan_at_a);
+
+    // The switch swaps in the rate B set of the old position, and the retune then ramps to the new one
+    reg_check_bit(AddrStatus, StatusRampBusy, 1'b1, "STATUS.RAMP_BUSY after a retune written during the switch");
+    ramp_end_block = (ramp_request_block / RampPeriod + 2) * RampPeriod;
+    wait_model_block(ramp_end_block + 40);
+    if (model.ramp_done_block != ramp_end_block) fail($sformatf("bench error: the model's ramp ended at block %0d", model.ramp_done_block));
+    reg_check_bit(AddrStatus, StatusRampBusy, 1'b0, "STATUS.RAMP_BUSY after the ramp that followed the switch");
+    reg_check_bit(AddrIrqStatus, FlagRampDone, 1'b1, "IRQ_STATUS.RAMP_DONE after the ramp that followed the switch");
 
     note("back to rate A with a CARRIER write, and a core reset during the save");
     reg_write(AddrSwitch, 32'h0);
@@ -2190,7 +2275,8 @@ module canastero_dsm_tb;
     case (test_name)
       "obs": watchdog_ns = 2000.0;
       "capture", "workload": watchdog_ns = 4000.0;
-      "saturation", "resets", "stalls", "axi": watchdog_ns = 6000.0;
+      "resets", "stalls", "axi": watchdog_ns = 6000.0;
+      "saturation": watchdog_ns = 8000.0;
       "extremes": watchdog_ns = 60000.0;
       "retune": watchdog_ns = 8000.0;
       default: watchdog_ns = 10000.0;
