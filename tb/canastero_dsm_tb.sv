@@ -369,6 +369,7 @@ module canastero_dsm_tb;
   // Sample source
   real tone_step[MaxBands];
   real tone_phase[MaxBands];
+  real tone_offset = 0.0;
   int tone_count = 0;
   real amplitude = 0.4;
   bit source_on = 1'b0;
@@ -392,7 +393,7 @@ module canastero_dsm_tb;
       int code;
       n = real'(4 * block_index + lane);
       value = 0.0;
-      for (int b = 0; b < count; b++) value += $sin(2.0 * 3.14159265358979 * tone_step[b] * n + tone_phase[b]);
+      for (int b = 0; b < count; b++) value += $sin(2.0 * 3.14159265358979 * tone_step[b] * n + tone_phase[b] + tone_offset);
       if (count > 0) value = value / count;
       code = int'($floor(level * 32767.0 * value + 0.5));
       if (code > 32767) code = 32767;
@@ -2060,6 +2061,56 @@ module canastero_dsm_tb;
                    switch_count, worst_switch_gap, shortest_core_pulse));
   endtask
 
+  // A SWITCH write in each clk_ctl cycle around the end of a switch that RUN, cleared during it, stops
+  localparam int MeetCycles = 6;
+
+  task automatic run_meet();
+    logic [31:0] data;
+    logic [1:0] response;
+    realtime start;
+    int taken;
+    note("SWITCH writes around the end of a switch that stops the loop");
+    standard_setup(0.4);
+    source_on = 1'b1;
+    taken = 0;
+    for (int cycle = 0; cycle < MeetCycles; cycle++) begin
+      // Give each switch to rate B a slot of its own, so that each one restarts cold
+      reg_write(AddrPlan, 32'(cycle << 4));
+      start_loop(1'b1);
+      wait_blocks(20);
+      switch_rate(1);
+      reg_write(AddrCtrl, 32'h2);
+      start = $realtime;
+      while (!switch_applied) begin
+        @(negedge clk_smp_out);
+        if ($realtime - start > 2000.0) fatal("timed out waiting for the loop to restart after the switch");
+      end
+
+      // Write SWITCH back to rate A a given number of clk_ctl cycles after the loop restarted
+      repeat (cycle) @(negedge clk_ctl_out);
+      axi_write(AddrSwitch, 32'h0, 4'hF, 1'b1, response);
+      if (response !== Okay) fail($sformatf("SWITCH write at the end of a switch: response %b", response));
+      reg_switch = 1'b0;
+      wait_phase(PhaseIdle, 400.0, "the loop to stop after the switch");
+      wait_status(StatusSwitchBusy, 1'b0, 2000.0, "the end of the switch");
+      reg_read(AddrStatus, data);
+      if (data[StatusRunning] !== 1'b0) fail("STATUS.RUNNING after a switch that RUN, cleared during it, stops");
+      switch_busy = 1'b0;
+      rate = int'(data[StatusRate]);
+      if (rate == 1) note($sformatf("SWITCH written %0d clk_ctl cycles after the restart: ignored, the switch had not ended", cycle));
+      else note($sformatf("SWITCH written %0d clk_ctl cycles after the restart: a switch to rate A", cycle));
+      if (rate == 0) taken++;
+      check_core_period(rate);
+      if (rate == 1) begin
+        switch_rate(0);
+        wait_switch_done(2000.0);
+        check_core_period(0);
+      end
+    end
+    note($sformatf("%0d of %0d SWITCH writes started a switch", taken, MeetCycles));
+    if (taken == 0 || taken == MeetCycles) fail("bench error: the SWITCH writes did not cross the end of the switch");
+  endtask
+
   task automatic check_shift_clock();
     realtime first_core;
     realtime first_ctl;
@@ -2096,85 +2147,139 @@ module canastero_dsm_tb;
     test_mode = 1'b1;
     repeat (2) @(posedge scan_clk);
     check_shift_clock();
+
+    // Switch the idle loop on scan_clk: in shift mode it also clocks the mux's synchronizers, so the
+    // handshake settles and the switch ends without clk_a or clk_b
+    note("switch to rate B in shift mode");
+    reg_write(AddrIrqEnable, 32'h1 << FlagSwitchDone);
+    switch_rate(1);
+    wait_switch_done(1000.0);
+    reg_check_bit(AddrIrqStatus, FlagSwitchDone, 1'b1, "IRQ_STATUS.SWITCH_DONE after a switch in shift mode");
+    check_irq(1'b1, "switch done in shift mode");
+    check_shift_clock();
     test_mode = 1'b0;
     repeat (2) @(posedge scan_clk);
+    check_core_period(1);
+    switch_rate(0);
+    wait_switch_done(1000.0);
+    check_core_period(0);
   endtask
 
   // Range ends of the loop arithmetic
   localparam int EdgeWindow = 300;
   localparam int EdgeMargin = 32;
   localparam int EdgeStep = 24;
+  localparam int EdgePhases = 48;
   localparam int ExtremePosition = 250;
 
-  // Find limit edges in a model run
-  // Take samples whose |Y| passes every earlier one and the rest of its block by a margin: the last such
-  // sample of each lane, and those whose input sum lies next to a rounding step, where one LSB shows.
-  task automatic find_edges(input bit [63:0] words[MaxBands], output longint edge_block[4][3],
-                            output longint edge_value[4][3]);
-    dsm_reference trial;
-    longint peak;
-    longint best_up[4];
-    longint best_down[4];
-    trial = new(num_bands);
-    trial.ylimit = 64'hFF_FFFF;
-    trial.start(reg_gain, 1'b1, all_bands(), reg_r2, words);
-    peak = 0;
+  // Limit edges of a lane: the highest peak of each sign, and the two closest below and at a rounding step
+  localparam int EdgeKinds = 6;
+  localparam int EdgePositive = 0;
+  localparam int EdgeNegative = 1;
+  localparam int EdgeBelowStep = 2;
+  localparam int EdgeAtStep = 4;
+
+  typedef struct {
+    longint block;
+    longint value;
+    real phase;
+    bit negative;
+    longint distance;
+  } limit_edge_t;
+
+  // Keep a candidate if it lies closer to a rounding step than one of the two kept in kinds first and first + 1
+  function automatic void keep_closer(ref limit_edge_t edges[4][EdgeKinds], input int lane, input int first,
+                                      input limit_edge_t candidate);
+    if (candidate.distance < edges[lane][first].distance) begin
+      edges[lane][first + 1] = edges[lane][first];
+      edges[lane][first] = candidate;
+    end else if (candidate.distance < edges[lane][first + 1].distance) begin
+      edges[lane][first + 1] = candidate;
+    end
+  endfunction
+
+  // Find limit edges in model runs
+  // Take samples whose |Y| passes every earlier one and the rest of its block by a margin: in each lane the
+  // highest such sample with Y of each sign, because the limit is compared on each side, and the ones whose
+  // input sum lies closest below and at a rounding step, where one LSB of the sum shows. The edges are searched
+  // over several phases of the tone, which the run then repeats.
+  task automatic find_edges(input bit [63:0] words[MaxBands], ref limit_edge_t edges[4][EdgeKinds]);
     for (int j = 0; j < 4; j++) begin
-      best_up[j] = EdgeStep;
-      best_down[j] = EdgeStep;
-      for (int kind = 0; kind < 3; kind++) begin
-        edge_block[j][kind] = -1;
-        edge_value[j][kind] = 0;
+      for (int kind = 0; kind < EdgeKinds; kind++) begin
+        edges[j][kind].block = -1;
+        edges[j][kind].value = 0;
+        edges[j][kind].phase = 0.0;
+        edges[j][kind].negative = 1'b0;
+        edges[j][kind].distance = EdgeStep;
       end
     end
-    for (int k = 0; k < EdgeWindow; k++) begin
-      longint level[4];
-      void'(trial.process_block(1'b1, source_block(k)));
-      for (int j = 0; j < 4; j++) level[j] = (trial.last_y[j] < 0) ? -trial.last_y[j] : trial.last_y[j];
-      for (int j = 0; j < 4; j++) begin
-        longint others;
-        longint step;
-        others = peak;
-        for (int i = 0; i < 4; i++) begin
-          if (i != j && level[i] > others) others = level[i];
-        end
-        if (level[j] > others + EdgeMargin) begin
-          edge_block[j][0] = k;
-          edge_value[j][0] = level[j];
+    for (int phase = 0; phase < EdgePhases; phase++) begin
+      dsm_reference trial;
+      longint peak;
+      tone_offset = 2.0 * 3.14159265358979 * real'(phase) / real'(EdgePhases);
+      trial = new(num_bands);
+      trial.ylimit = 64'hFF_FFFF;
+      trial.start(reg_gain, 1'b1, all_bands(), reg_r2, words);
+      peak = 0;
+      for (int k = 0; k < EdgeWindow; k++) begin
+        longint level[4];
+        void'(trial.process_block(1'b1, source_block(k)));
+        for (int j = 0; j < 4; j++) level[j] = (trial.last_y[j] < 0) ? -trial.last_y[j] : trial.last_y[j];
+        for (int j = 0; j < 4; j++) begin
+          longint others;
+          longint step;
+          limit_edge_t candidate;
+          others = peak;
+          for (int i = 0; i < 4; i++) begin
+            if (i != j && level[i] > others) others = level[i];
+          end
+          if (level[j] <= others + EdgeMargin) continue;
+          candidate.block = k;
+          candidate.value = level[j];
+          candidate.phase = tone_offset;
+          candidate.negative = (trial.last_y[j] < 0);
+          candidate.distance = 0;
+          if (level[j] > edges[j][candidate.negative ? EdgeNegative : EdgePositive].value) begin
+            edges[j][candidate.negative ? EdgeNegative : EdgePositive] = candidate;
+          end
           step = (trial.last_input_sum[j] + 256) & 511;
-          if (512 - step < best_up[j]) begin
-            best_up[j] = 512 - step;
-            edge_block[j][1] = k;
-            edge_value[j][1] = level[j];
-          end
-          if (step < best_down[j]) begin
-            best_down[j] = step;
-            edge_block[j][2] = k;
-            edge_value[j][2] = level[j];
-          end
+          candidate.distance = 512 - step;
+          keep_closer(edges, j, EdgeBelowStep, candidate);
+          candidate.distance = step;
+          keep_closer(edges, j, EdgeAtStep, candidate);
+        end
+        for (int j = 0; j < 4; j++) begin
+          if (level[j] > peak) peak = level[j];
         end
       end
-      for (int j = 0; j < 4; j++) begin
-        if (level[j] > peak) peak = level[j];
-      end
+      if (trial.event_blocks != 0) fail("bench error: the trial run for the limit edges clamped");
     end
-    if (trial.event_blocks != 0) fail("bench error: the trial run for the limit edges clamped");
+    tone_offset = 0.0;
+    for (int j = 0; j < 4; j++) begin
+      note($sformatf("lane %0d: input sums %0d and %0d below, %0d and %0d above a rounding step at the closest edges",
+                     j, edges[j][EdgeBelowStep].distance, edges[j][EdgeBelowStep + 1].distance,
+                     edges[j][EdgeAtStep].distance, edges[j][EdgeAtStep + 1].distance));
+    end
   endtask
 
   // Set YLIMIT one below or at a chosen |Y|, so that the first event falls on that block or misses it
-  task automatic limit_edge(input int lane, input longint block_index, input longint value, input bit at_value);
+  task automatic limit_edge(input int lane, input limit_edge_t edge_found, input bit at_value);
     longint limit;
-    limit = at_value ? value : value - 1;
-    note($sformatf("lane %0d, block %0d: YLIMIT %0d, |Y| %0d", lane, block_index, limit, value));
+    limit = at_value ? edge_found.value : edge_found.value - 1;
+    note($sformatf("lane %0d, block %0d, tone phase %0.3f: YLIMIT %0d, Y %0d", lane, edge_found.block,
+                   edge_found.phase, limit, edge_found.negative ? -edge_found.value : edge_found.value));
     reg_write(AddrYlimit, 32'(limit));
+    tone_offset = edge_found.phase;
     source_index = 0;
     start_loop(1'b1);
-    wait_model_block(block_index + 40);
+    wait_model_block(edge_found.block + 40);
     stop_loop();
-    if (!at_value && model.first_event_block != block_index) begin
-      fail($sformatf("bench error: the first event of the model is in block %0d, not %0d", model.first_event_block, block_index));
+    tone_offset = 0.0;
+    if (!at_value && model.first_event_block != edge_found.block) begin
+      fail($sformatf("bench error: the first event of the model is in block %0d, not %0d", model.first_event_block,
+                     edge_found.block));
     end
-    if (at_value && model.first_event_block >= 0 && model.first_event_block <= block_index) begin
+    if (at_value && model.first_event_block >= 0 && model.first_event_block <= edge_found.block) begin
       fail($sformatf("bench error: the model has an event in block %0d at the limit", model.first_event_block));
     end
     check_stopped_count("SAT_COUNT at a limit edge");
@@ -2212,31 +2317,45 @@ module canastero_dsm_tb;
   endtask
 
   // Try every limit edge of one table word
+  // Try a peak with YLIMIT one below and at its |Y|. A rounding edge is tried only on the side where an error of
+  // one LSB in its sum would show: an error that rounds up raises Y, which passes a limit at |Y| when Y is
+  // positive and no longer passes one below |Y| when Y is negative.
   task automatic limit_edges(input string what, input bit [63:0] word);
     bit [63:0] words[MaxBands];
-    longint edge_block[4][3];
-    longint edge_value[4][3];
-    int passes;
+    limit_edge_t edges[4][EdgeKinds];
+    int tried;
     note($sformatf("limit edges of |Y| in each lane, on a rising tone, %s", what));
     coefficient_write(0, 0, ExtremePosition, word);
     reg_write(AddrCarrier, {16'b0, 8'(plan_b[0]), 8'(ExtremePosition)});
     for (int b = 0; b < MaxBands; b++) words[b] = (b < num_bands) ? running_word(b, 0) : '0;
     ramp_blocks = EdgeWindow;
-    find_edges(words, edge_block, edge_value);
-    passes = 0;
+    find_edges(words, edges);
+    tried = 0;
     for (int j = 0; j < 4; j++) begin
-      for (int kind = 0; kind < 3; kind++) begin
-        if (edge_block[j][kind] < 0) begin
+      if (edges[j][EdgePositive].block < 0 && edges[j][EdgeNegative].block < 0) begin
+        fail($sformatf("bench error: lane %0d has no limit edge", j));
+      end
+      for (int kind = 0; kind < EdgeKinds; kind++) begin
+        bit repeated;
+        if (edges[j][kind].block < 0) begin
           note($sformatf("lane %0d has no limit edge of kind %0d, skipped", j, kind));
           continue;
         end
-        if (kind > 0 && edge_block[j][kind] == edge_block[j][0]) continue;
-        limit_edge(j, edge_block[j][kind], edge_value[j][kind], 1'b0);
-        limit_edge(j, edge_block[j][kind], edge_value[j][kind], 1'b1);
-        passes++;
+        repeated = 1'b0;
+        for (int other = 0; other < kind; other++) begin
+          if (edges[j][other].block == edges[j][kind].block && edges[j][other].phase == edges[j][kind].phase) repeated = 1'b1;
+        end
+        if (repeated) continue;
+        if (kind < EdgeBelowStep) begin
+          limit_edge(j, edges[j][kind], 1'b0);
+          limit_edge(j, edges[j][kind], 1'b1);
+        end else begin
+          limit_edge(j, edges[j][kind], (kind < EdgeAtStep) != edges[j][kind].negative);
+        end
+        tried++;
       end
     end
-    if (passes < 4) fail($sformatf("bench error: only %0d limit edges found", passes));
+    note($sformatf("%0d limit edges tried", tried));
     reg_write(AddrYlimit, 32'hFF_FFFF);
     ramp_blocks = 0;
   endtask
@@ -2273,11 +2392,12 @@ module canastero_dsm_tb;
 
     // Stop a hung run early, at about twice its usual length
     case (test_name)
-      "obs": watchdog_ns = 2000.0;
+      "obs": watchdog_ns = 4000.0;
       "capture", "workload": watchdog_ns = 4000.0;
       "resets", "stalls", "axi": watchdog_ns = 6000.0;
       "saturation": watchdog_ns = 8000.0;
-      "extremes": watchdog_ns = 60000.0;
+      "extremes": watchdog_ns = 120000.0;
+      "meet": watchdog_ns = 20000.0;
       "retune": watchdog_ns = 8000.0;
       default: watchdog_ns = 10000.0;
     endcase
@@ -2299,6 +2419,7 @@ module canastero_dsm_tb;
       "switch": run_switch();
       "obs": run_obs();
       "extremes": run_extremes();
+      "meet": run_meet();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
