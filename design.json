@@ -63,7 +63,8 @@
       "+test=resets +seed=7",
       "+test=switch +seed=8",
       "+test=obs +seed=9",
-      "+test=extremes +seed=10"
+      "+test=extremes +seed=10",
+      "+test=meet +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
