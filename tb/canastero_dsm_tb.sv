@@ -306,6 +306,7 @@ module canastero_dsm_tb;
   bit switch_busy = 1'b0;
   int switch_target = 0;
   longint ramp_request_block = -1;
+  bit retune_after_switch[MaxBands];
 
   function automatic void reset_mirror();
     reg_ctrl = '0;
@@ -321,6 +322,7 @@ module canastero_dsm_tb;
     for (int b = 0; b < MaxBands; b++) reg_carrier[b] = '0;
     rate = 0;
     switch_busy = 1'b0;
+    for (int b = 0; b < MaxBands; b++) retune_after_switch[b] = 1'b0;
   endfunction
 
   function automatic bit [MaxBands-1:0] all_bands();
@@ -367,6 +369,7 @@ module canastero_dsm_tb;
   // Sample source
   real tone_step[MaxBands];
   real tone_phase[MaxBands];
+  real tone_offset = 0.0;
   int tone_count = 0;
   real amplitude = 0.4;
   bit source_on = 1'b0;
@@ -390,7 +393,7 @@ module canastero_dsm_tb;
       int code;
       n = real'(4 * block_index + lane);
       value = 0.0;
-      for (int b = 0; b < count; b++) value += $sin(2.0 * 3.14159265358979 * tone_step[b] * n + tone_phase[b]);
+      for (int b = 0; b < count; b++) value += $sin(2.0 * 3.14159265358979 * tone_step[b] * n + tone_phase[b] + tone_offset);
       if (count > 0) value = value / count;
       code = int'($floor(level * 32767.0 * value + 0.5));
       if (code > 32767) code = 32767;
@@ -461,6 +464,14 @@ module canastero_dsm_tb;
     expected_first.delete();
   endfunction
 
+  // Check that a retune request falls far enough from a period boundary to count in a known period
+  function automatic void check_request_block(longint request_block);
+    if (request_block % RampPeriod < 24 || request_block % RampPeriod > RampPeriod - 40) begin
+      fail("bench error: retune request too close to a period boundary");
+    end
+  endfunction
+
+  // Apply a switch to the model, and take the retunes that CARRIER writes during it asked for
   function automatic void apply_switch();
     model.save(switch_old_rate, switch_old_plan);
     model.configure(switch_gain, model.dither, switch_enables, switch_r2, switch_words);
@@ -468,6 +479,17 @@ module canastero_dsm_tb;
     rate = switch_target;
     switch_applied = 1'b1;
     switch_count++;
+    for (int b = 0; b < num_bands; b++) begin
+      if (retune_after_switch[b] && !stop_after_switch) begin
+        int position;
+        position = reg_carrier[b][8 * rate +: 8];
+        ramp_request_block = model.block;
+        check_request_block(ramp_request_block);
+        note($sformatf("band %0d retunes to position %0d after the switch, from block %0d", b, position, model.block));
+        model.request_ramp(b, table_word[b][rate][position], ramp_request_block);
+      end
+      retune_after_switch[b] = 1'b0;
+    end
   endfunction
 
   // Sample port: drive on the falling edge, the transfer happens on the next rising edge
@@ -762,10 +784,10 @@ module canastero_dsm_tb;
             int position;
             position = data[8 * rate +: 8];
             ramp_request_block = model.block;
-            if (ramp_request_block % RampPeriod < 24 || ramp_request_block % RampPeriod > RampPeriod - 40) begin
-              fail("bench error: retune request too close to a period boundary");
-            end
+            check_request_block(ramp_request_block);
             model.request_ramp(band, table_word[band][rate][position], ramp_request_block);
+          end else if (loop_phase == PhaseSwitching) begin
+            retune_after_switch[band] = 1'b1;
           end
         end
       end
@@ -1214,6 +1236,14 @@ module canastero_dsm_tb;
   int plan_a[MaxBands] = '{30, 85, 140, 195, 240};
   int plan_b[MaxBands] = '{25, 70, 115, 160, 205};
 
+  // Put one tone on the carrier of one band
+  function automatic void set_band_tone(int band);
+    int positions[MaxBands];
+    positions = plan_a;
+    positions[0] = plan_a[band];
+    set_tones(positions, 1);
+  endfunction
+
   task automatic standard_setup(input real level);
     load_plan(plan_a, plan_b);
     set_tones(plan_a, num_bands);
@@ -1229,6 +1259,11 @@ module canastero_dsm_tb;
     real per_clock;
     realtime window_start;
     standard_setup(0.4);
+
+    // Run every band, each with a tone at its carrier
+    if (tone_count != num_bands) fail("bench error: the workload does not give every band a tone");
+    reg_check(AddrBandEnable, 32'(all_bands()), "BAND_EN of the workload");
+    note($sformatf("%0d bands enabled, each with a tone at its carrier", num_bands));
     source_on = 1'b1;
     obs_on = 1'b1;
     obs_valid_percent = 100;
@@ -1315,8 +1350,11 @@ module canastero_dsm_tb;
   task automatic run_retune();
     logic [31:0] data;
     bit [63:0] base;
+    bit [63:0] base_last;
     int position_first;
     int position_second;
+    int position_last;
+    int last;
     longint done_block;
     standard_setup(0.4);
     position_first = plan_a[0] + 1;
@@ -1324,6 +1362,10 @@ module canastero_dsm_tb;
     base = table_word[0][0][plan_a[0]];
     coefficient_write(0, 0, position_first, offset_word(base, 10, -6, 3, 0));
     coefficient_write(0, 0, position_second, offset_word(base, 8, -6, 3, 0));
+    last = num_bands - 1;
+    position_last = plan_a[last] + 1;
+    base_last = table_word[last][0][plan_a[last]];
+    if (last > 0) coefficient_write(last, 0, position_last, offset_word(base_last, -3, 4, 0, -2));
     reg_write(AddrIrqEnable, 32'h1 << FlagRampDone);
     source_on = 1'b1;
     start_loop(1'b1);
@@ -1333,6 +1375,14 @@ module canastero_dsm_tb;
     reg_write(AddrCarrier, {16'b0, 8'(plan_b[0]), 8'(position_first)});
     coefficient_write(0, 0, position_first, offset_word(base, -100, 100, 0, 0));
     reg_check_bit(AddrStatus, StatusRampBusy, 1'b1, "STATUS.RAMP_BUSY during the ramp");
+
+    // Step the last band once, on the block of band 0's last step, so that both swap on one block
+    if (last > 0) begin
+      wait_model_block(RampPeriod + 300);
+      note($sformatf("retune band %0d one period later; its table word is rewritten at once", last));
+      reg_write(16'(AddrCarrier + 4 * last), {16'b0, 8'(plan_b[last]), 8'(position_last)});
+      coefficient_write(last, 0, position_last, offset_word(base_last, 100, -100, 0, 0));
+    end
     wait_model_block(RampPeriod * 2 + 300);
     if (model.swap_count != 1) fail($sformatf("model made %0d swaps by block %0d", model.swap_count, model.block));
 
@@ -1360,6 +1410,9 @@ module canastero_dsm_tb;
     note($sformatf("ramp ended at block %0d after %0d swaps; switch stopped the input at block %0d",
                    done_block, model.swap_count, switch_stop_block));
     if (done_block != RampPeriod * 3) fail($sformatf("model ramp ended at block %0d", done_block));
+    if (model.swap_count != 2 || model.ramp_done_count != ((last > 0) ? 2 : 1)) begin
+      fail($sformatf("bench error: the model made %0d swaps and ended %0d ramps", model.swap_count, model.ramp_done_count));
+    end
     if (switch_stop_block < done_block) fail("the switch stopped the input before the ramp ended");
     reg_check_bit(AddrIrqStatus, FlagRampDone, 1'b1, "IRQ_STATUS.RAMP_DONE");
     reg_check_bit(AddrStatus, StatusRampBusy, 1'b0, "STATUS.RAMP_BUSY after the ramp");
@@ -1375,6 +1428,11 @@ module canastero_dsm_tb;
   localparam int OverloadBlocks = 200;
   localparam int RecoveryBlocks = 450;
 
+  // Put the overload on the carrier of band 0 in its first half and of the last band in its second
+  function automatic void set_overload_tone(int block_index);
+    set_band_tone((block_index < NormalBlocks + OverloadBlocks / 2) ? 0 : num_bands - 1);
+  endfunction
+
   // Find a YLIMIT that the overload crosses and normal traffic does not, in the model alone
   function automatic bit [23:0] choose_ylimit(bit [15:0] gain, bit [63:0] words[MaxBands]);
     dsm_reference trial;
@@ -1389,7 +1447,9 @@ module canastero_dsm_tb;
         if (k < NormalBlocks || k >= NormalBlocks + OverloadBlocks) begin
           void'(trial.process_block(1'b1, tone_block(k, num_bands, 0.3)));
         end else begin
+          set_overload_tone(k);
           void'(trial.process_block(1'b1, tone_block(k, 1, 1.0)));
+          set_tones(plan_a, num_bands);
         end
         if (k == NormalBlocks - 1) normal_events = trial.event_blocks;
         if (k == NormalBlocks + OverloadBlocks - 1) overload_restarts = trial.restart_count;
@@ -1421,9 +1481,12 @@ module canastero_dsm_tb;
     reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT before the overload");
     reg_check_bit(AddrIrqStatus, FlagSaturation, 1'(model.event_blocks != 0), "IRQ_STATUS.SATURATION before the overload");
     wait_taken(NormalBlocks);
-    note($sformatf("%0d events at normal level; overload with one full-scale tone", model.event_blocks));
-    set_tones(plan_a, 1);
+    note($sformatf("%0d events at normal level; overload with one full-scale tone on band 0's carrier", model.event_blocks));
+    set_overload_tone(NormalBlocks);
     amplitude = 1.0;
+    wait_taken(NormalBlocks + OverloadBlocks / 2);
+    note($sformatf("%0d restarts; the overload moves to band %0d's carrier", model.restart_count, num_bands - 1));
+    set_overload_tone(NormalBlocks + OverloadBlocks / 2);
     wait_taken(NormalBlocks + OverloadBlocks);
     set_tones(plan_a, num_bands);
     amplitude = 0.3;
@@ -1444,20 +1507,27 @@ module canastero_dsm_tb;
     stop_loop();
     reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT at the end of the overload");
 
-    note("state clamps with a pole radius above one");
+    // Run each band alone, then all: a disabled band holds zero and raises no event
     reg_write(AddrR2, 32'h4200);
     reg_write(AddrYlimit, 32'hFF_FFFF);
-    start_loop(1'b1);
-    reg_read(AddrSatCount, data);
-    if (data > 32'(model.saturation_count)) fail("SAT_COUNT was not cleared at the start");
-    wait_blocks(250);
-    note($sformatf("%0d clamp blocks, %0d event blocks, %0d restarts",
-                   model.clamp_blocks, model.event_blocks, model.restart_count));
-    if (model.clamp_blocks == 0) fail("bench error: no state clamped");
-    stop_loop();
-    reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT after the clamps");
-    reg_read(AddrStatus, data);
-    if (data[StatusRunning] !== 1'b0) fail("STATUS.RUNNING after the stop");
+    for (int pass = 0; pass <= num_bands; pass++) begin
+      bit [MaxBands-1:0] enables;
+      enables = (pass < num_bands) ? MaxBands'(1 << pass) : all_bands();
+      if (num_bands == 1 && pass == 0) continue;
+      note($sformatf("state clamps with a pole radius above one, bands %b enabled", enables));
+      reg_write(AddrBandEnable, 32'(enables));
+      start_loop(1'b1);
+      reg_read(AddrSatCount, data);
+      if (data > 32'(model.saturation_count)) fail("SAT_COUNT was not cleared at the start");
+      wait_blocks(200);
+      note($sformatf("%0d clamp blocks, %0d event blocks, %0d restarts",
+                     model.clamp_blocks, model.event_blocks, model.restart_count));
+      if (model.clamp_blocks == 0) fail("bench error: no state clamped");
+      stop_loop();
+      reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT after the clamps");
+      reg_read(AddrStatus, data);
+      if (data[StatusRunning] !== 1'b0) fail("STATUS.RUNNING after the stop");
+    end
   endtask
 
   // Registers, windows and contention
@@ -1905,10 +1975,16 @@ module canastero_dsm_tb;
     logic [31:0] data;
     int plan_at_a;
     int plan_at_b;
+    int last;
+    int position_retune;
+    longint ramp_end_block;
     plan_at_a = 5;
     plan_at_b = 2;
     standard_setup(0.4);
     reg_write(AddrPlan, 32'(plan_at_b << 4 | plan_at_a));
+    last = num_bands - 1;
+    position_retune = plan_b[last] + 1;
+    coefficient_write(last, 1, position_retune, offset_word(table_word[last][1][plan_b[last]], 4, -3, 2, -1));
     reg_write(AddrIrqEnable, 32'h1 << FlagSwitchDone);
 
     note("switch to the running rate while idle");
@@ -1954,12 +2030,22 @@ module canastero_dsm_tb;
     wait_blocks(40);
     check_slot(1, plan_at_b);
 
-    note("rate B again, resume of the saved state");
+    note($sformatf("rate B again, resume of the saved state, and a retune of band %0d written during the switch", last));
     switch_rate(1);
+    reg_write(16'(AddrCarrier + 4 * last), {16'b0, 8'(position_retune), 8'(plan_a[last])});
+    reg_check_bit(AddrStatus, StatusSwitchBusy, 1'b1, "STATUS.SWITCH_BUSY after the CARRIER write");
     check_slot(1, plan_at_b, 2);
     wait_switch_done(4000.0);
     wait_blocks(40);
     check_slot(0, plan_at_a);
+
+    // The switch swaps in the rate B set of the old position, and the retune then ramps to the new one
+    reg_check_bit(AddrStatus, StatusRampBusy, 1'b1, "STATUS.RAMP_BUSY after a retune written during the switch");
+    ramp_end_block = (ramp_request_block / RampPeriod + 2) * RampPeriod;
+    wait_model_block(ramp_end_block + 40);
+    if (model.ramp_done_block != ramp_end_block) fail($sformatf("bench error: the model's ramp ended at block %0d", model.ramp_done_block));
+    reg_check_bit(AddrStatus, StatusRampBusy, 1'b0, "STATUS.RAMP_BUSY after the ramp that followed the switch");
+    reg_check_bit(AddrIrqStatus, FlagRampDone, 1'b1, "IRQ_STATUS.RAMP_DONE after the ramp that followed the switch");
 
     note("back to rate A with a CARRIER write, and a core reset during the save");
     reg_write(AddrSwitch, 32'h0);
@@ -1973,6 +2059,56 @@ module canastero_dsm_tb;
 
     note($sformatf("%0d switches with traffic, longest gap %0d core clocks, shortest clock pulse %0.4f ns",
                    switch_count, worst_switch_gap, shortest_core_pulse));
+  endtask
+
+  // A SWITCH write in each clk_ctl cycle around the end of a switch that RUN, cleared during it, stops
+  localparam int MeetCycles = 6;
+
+  task automatic run_meet();
+    logic [31:0] data;
+    logic [1:0] response;
+    realtime start;
+    int taken;
+    note("SWITCH writes around the end of a switch that stops the loop");
+    standard_setup(0.4);
+    source_on = 1'b1;
+    taken = 0;
+    for (int cycle = 0; cycle < MeetCycles; cycle++) begin
+      // Give each switch to rate B a slot of its own, so that each one restarts cold
+      reg_write(AddrPlan, 32'(cycle << 4));
+      start_loop(1'b1);
+      wait_blocks(20);
+      switch_rate(1);
+      reg_write(AddrCtrl, 32'h2);
+      start = $realtime;
+      while (!switch_applied) begin
+        @(negedge clk_smp_out);
+        if ($realtime - start > 2000.0) fatal("timed out waiting for the loop to restart after the switch");
+      end
+
+      // Write SWITCH back to rate A a given number of clk_ctl cycles after the loop restarted
+      repeat (cycle) @(negedge clk_ctl_out);
+      axi_write(AddrSwitch, 32'h0, 4'hF, 1'b1, response);
+      if (response !== Okay) fail($sformatf("SWITCH write at the end of a switch: response %b", response));
+      reg_switch = 1'b0;
+      wait_phase(PhaseIdle, 400.0, "the loop to stop after the switch");
+      wait_status(StatusSwitchBusy, 1'b0, 2000.0, "the end of the switch");
+      reg_read(AddrStatus, data);
+      if (data[StatusRunning] !== 1'b0) fail("STATUS.RUNNING after a switch that RUN, cleared during it, stops");
+      switch_busy = 1'b0;
+      rate = int'(data[StatusRate]);
+      if (rate == 1) note($sformatf("SWITCH written %0d clk_ctl cycles after the restart: ignored, the switch had not ended", cycle));
+      else note($sformatf("SWITCH written %0d clk_ctl cycles after the restart: a switch to rate A", cycle));
+      if (rate == 0) taken++;
+      check_core_period(rate);
+      if (rate == 1) begin
+        switch_rate(0);
+        wait_switch_done(2000.0);
+        check_core_period(0);
+      end
+    end
+    note($sformatf("%0d of %0d SWITCH writes started a switch", taken, MeetCycles));
+    if (taken == 0 || taken == MeetCycles) fail("bench error: the SWITCH writes did not cross the end of the switch");
   endtask
 
   task automatic check_shift_clock();
@@ -2011,85 +2147,139 @@ module canastero_dsm_tb;
     test_mode = 1'b1;
     repeat (2) @(posedge scan_clk);
     check_shift_clock();
+
+    // Switch the idle loop on scan_clk: in shift mode it also clocks the mux's synchronizers, so the
+    // handshake settles and the switch ends without clk_a or clk_b
+    note("switch to rate B in shift mode");
+    reg_write(AddrIrqEnable, 32'h1 << FlagSwitchDone);
+    switch_rate(1);
+    wait_switch_done(1000.0);
+    reg_check_bit(AddrIrqStatus, FlagSwitchDone, 1'b1, "IRQ_STATUS.SWITCH_DONE after a switch in shift mode");
+    check_irq(1'b1, "switch done in shift mode");
+    check_shift_clock();
     test_mode = 1'b0;
     repeat (2) @(posedge scan_clk);
+    check_core_period(1);
+    switch_rate(0);
+    wait_switch_done(1000.0);
+    check_core_period(0);
   endtask
 
   // Range ends of the loop arithmetic
   localparam int EdgeWindow = 300;
   localparam int EdgeMargin = 32;
   localparam int EdgeStep = 24;
+  localparam int EdgePhases = 48;
   localparam int ExtremePosition = 250;
 
-  // Find limit edges in a model run
-  // Take samples whose |Y| passes every earlier one and the rest of its block by a margin: the last such
-  // sample of each lane, and those whose input sum lies next to a rounding step, where one LSB shows.
-  task automatic find_edges(input bit [63:0] words[MaxBands], output longint edge_block[4][3],
-                            output longint edge_value[4][3]);
-    dsm_reference trial;
-    longint peak;
-    longint best_up[4];
-    longint best_down[4];
-    trial = new(num_bands);
-    trial.ylimit = 64'hFF_FFFF;
-    trial.start(reg_gain, 1'b1, all_bands(), reg_r2, words);
-    peak = 0;
+  // Limit edges of a lane: the highest peak of each sign, and the two closest below and at a rounding step
+  localparam int EdgeKinds = 6;
+  localparam int EdgePositive = 0;
+  localparam int EdgeNegative = 1;
+  localparam int EdgeBelowStep = 2;
+  localparam int EdgeAtStep = 4;
+
+  typedef struct {
+    longint block;
+    longint value;
+    real phase;
+    bit negative;
+    longint distance;
+  } limit_edge_t;
+
+  // Keep a candidate if it lies closer to a rounding step than one of the two kept in kinds first and first + 1
+  function automatic void keep_closer(ref limit_edge_t edges[4][EdgeKinds], input int lane, input int first,
+                                      input limit_edge_t candidate);
+    if (candidate.distance < edges[lane][first].distance) begin
+      edges[lane][first + 1] = edges[lane][first];
+      edges[lane][first] = candidate;
+    end else if (candidate.distance < edges[lane][first + 1].distance) begin
+      edges[lane][first + 1] = candidate;
+    end
+  endfunction
+
+  // Find limit edges in model runs
+  // Take samples whose |Y| passes every earlier one and the rest of its block by a margin: in each lane the
+  // highest such sample with Y of each sign, because the limit is compared on each side, and the ones whose
+  // input sum lies closest below and at a rounding step, where one LSB of the sum shows. The edges are searched
+  // over several phases of the tone, which the run then repeats.
+  task automatic find_edges(input bit [63:0] words[MaxBands], ref limit_edge_t edges[4][EdgeKinds]);
     for (int j = 0; j < 4; j++) begin
-      best_up[j] = EdgeStep;
-      best_down[j] = EdgeStep;
-      for (int kind = 0; kind < 3; kind++) begin
-        edge_block[j][kind] = -1;
-        edge_value[j][kind] = 0;
+      for (int kind = 0; kind < EdgeKinds; kind++) begin
+        edges[j][kind].block = -1;
+        edges[j][kind].value = 0;
+        edges[j][kind].phase = 0.0;
+        edges[j][kind].negative = 1'b0;
+        edges[j][kind].distance = EdgeStep;
       end
     end
-    for (int k = 0; k < EdgeWindow; k++) begin
-      longint level[4];
-      void'(trial.process_block(1'b1, source_block(k)));
-      for (int j = 0; j < 4; j++) level[j] = (trial.last_y[j] < 0) ? -trial.last_y[j] : trial.last_y[j];
-      for (int j = 0; j < 4; j++) begin
-        longint others;
-        longint step;
-        others = peak;
-        for (int i = 0; i < 4; i++) begin
-          if (i != j && level[i] > others) others = level[i];
-        end
-        if (level[j] > others + EdgeMargin) begin
-          edge_block[j][0] = k;
-          edge_value[j][0] = level[j];
+    for (int phase = 0; phase < EdgePhases; phase++) begin
+      dsm_reference trial;
+      longint peak;
+      tone_offset = 2.0 * 3.14159265358979 * real'(phase) / real'(EdgePhases);
+      trial = new(num_bands);
+      trial.ylimit = 64'hFF_FFFF;
+      trial.start(reg_gain, 1'b1, all_bands(), reg_r2, words);
+      peak = 0;
+      for (int k = 0; k < EdgeWindow; k++) begin
+        longint level[4];
+        void'(trial.process_block(1'b1, source_block(k)));
+        for (int j = 0; j < 4; j++) level[j] = (trial.last_y[j] < 0) ? -trial.last_y[j] : trial.last_y[j];
+        for (int j = 0; j < 4; j++) begin
+          longint others;
+          longint step;
+          limit_edge_t candidate;
+          others = peak;
+          for (int i = 0; i < 4; i++) begin
+            if (i != j && level[i] > others) others = level[i];
+          end
+          if (level[j] <= others + EdgeMargin) continue;
+          candidate.block = k;
+          candidate.value = level[j];
+          candidate.phase = tone_offset;
+          candidate.negative = (trial.last_y[j] < 0);
+          candidate.distance = 0;
+          if (level[j] > edges[j][candidate.negative ? EdgeNegative : EdgePositive].value) begin
+            edges[j][candidate.negative ? EdgeNegative : EdgePositive] = candidate;
+          end
           step = (trial.last_input_sum[j] + 256) & 511;
-          if (512 - step < best_up[j]) begin
-            best_up[j] = 512 - step;
-            edge_block[j][1] = k;
-            edge_value[j][1] = level[j];
-          end
-          if (step < best_down[j]) begin
-            best_down[j] = step;
-            edge_block[j][2] = k;
-            edge_value[j][2] = level[j];
-          end
+          candidate.distance = 512 - step;
+          keep_closer(edges, j, EdgeBelowStep, candidate);
+          candidate.distance = step;
+          keep_closer(edges, j, EdgeAtStep, candidate);
+        end
+        for (int j = 0; j < 4; j++) begin
+          if (level[j] > peak) peak = level[j];
         end
       end
-      for (int j = 0; j < 4; j++) begin
-        if (level[j] > peak) peak = level[j];
-      end
+      if (trial.event_blocks != 0) fail("bench error: the trial run for the limit edges clamped");
     end
-    if (trial.event_blocks != 0) fail("bench error: the trial run for the limit edges clamped");
+    tone_offset = 0.0;
+    for (int j = 0; j < 4; j++) begin
+      note($sformatf("lane %0d: input sums %0d and %0d below, %0d and %0d above a rounding step at the closest edges",
+                     j, edges[j][EdgeBelowStep].distance, edges[j][EdgeBelowStep + 1].distance,
+                     edges[j][EdgeAtStep].distance, edges[j][EdgeAtStep + 1].distance));
+    end
   endtask
 
   // Set YLIMIT one below or at a chosen |Y|, so that the first event falls on that block or misses it
-  task automatic limit_edge(input int lane, input longint block_index, input longint value, input bit at_value);
+  task automatic limit_edge(input int lane, input limit_edge_t edge_found, input bit at_value);
     longint limit;
-    limit = at_value ? value : value - 1;
-    note($sformatf("lane %0d, block %0d: YLIMIT %0d, |Y| %0d", lane, block_index, limit, value));
+    limit = at_value ? edge_found.value : edge_found.value - 1;
+    note($sformatf("lane %0d, block %0d, tone phase %0.3f: YLIMIT %0d, Y %0d", lane, edge_found.block,
+                   edge_found.phase, limit, edge_found.negative ? -edge_found.value : edge_found.value));
     reg_write(AddrYlimit, 32'(limit));
+    tone_offset = edge_found.phase;
     source_index = 0;
     start_loop(1'b1);
-    wait_model_block(block_index + 40);
+    wait_model_block(edge_found.block + 40);
     stop_loop();
-    if (!at_value && model.first_event_block != block_index) begin
-      fail($sformatf("bench error: the first event of the model is in block %0d, not %0d", model.first_event_block, block_index));
+    tone_offset = 0.0;
+    if (!at_value && model.first_event_block != edge_found.block) begin
+      fail($sformatf("bench error: the first event of the model is in block %0d, not %0d", model.first_event_block,
+                     edge_found.block));
     end
-    if (at_value && model.first_event_block >= 0 && model.first_event_block <= block_index) begin
+    if (at_value && model.first_event_block >= 0 && model.first_event_block <= edge_found.block) begin
       fail($sformatf("bench error: the model has an event in block %0d at the limit", model.first_event_block));
     end
     check_stopped_count("SAT_COUNT at a limit edge");
@@ -2127,31 +2317,45 @@ module canastero_dsm_tb;
   endtask
 
   // Try every limit edge of one table word
+  // Try a peak with YLIMIT one below and at its |Y|. A rounding edge is tried only on the side where an error of
+  // one LSB in its sum would show: an error that rounds up raises Y, which passes a limit at |Y| when Y is
+  // positive and no longer passes one below |Y| when Y is negative.
   task automatic limit_edges(input string what, input bit [63:0] word);
     bit [63:0] words[MaxBands];
-    longint edge_block[4][3];
-    longint edge_value[4][3];
-    int passes;
+    limit_edge_t edges[4][EdgeKinds];
+    int tried;
     note($sformatf("limit edges of |Y| in each lane, on a rising tone, %s", what));
     coefficient_write(0, 0, ExtremePosition, word);
     reg_write(AddrCarrier, {16'b0, 8'(plan_b[0]), 8'(ExtremePosition)});
     for (int b = 0; b < MaxBands; b++) words[b] = (b < num_bands) ? running_word(b, 0) : '0;
     ramp_blocks = EdgeWindow;
-    find_edges(words, edge_block, edge_value);
-    passes = 0;
+    find_edges(words, edges);
+    tried = 0;
     for (int j = 0; j < 4; j++) begin
-      for (int kind = 0; kind < 3; kind++) begin
-        if (edge_block[j][kind] < 0) begin
+      if (edges[j][EdgePositive].block < 0 && edges[j][EdgeNegative].block < 0) begin
+        fail($sformatf("bench error: lane %0d has no limit edge", j));
+      end
+      for (int kind = 0; kind < EdgeKinds; kind++) begin
+        bit repeated;
+        if (edges[j][kind].block < 0) begin
           note($sformatf("lane %0d has no limit edge of kind %0d, skipped", j, kind));
           continue;
         end
-        if (kind > 0 && edge_block[j][kind] == edge_block[j][0]) continue;
-        limit_edge(j, edge_block[j][kind], edge_value[j][kind], 1'b0);
-        limit_edge(j, edge_block[j][kind], edge_value[j][kind], 1'b1);
-        passes++;
+        repeated = 1'b0;
+        for (int other = 0; other < kind; other++) begin
+          if (edges[j][other].block == edges[j][kind].block && edges[j][other].phase == edges[j][kind].phase) repeated = 1'b1;
+        end
+        if (repeated) continue;
+        if (kind < EdgeBelowStep) begin
+          limit_edge(j, edges[j][kind], 1'b0);
+          limit_edge(j, edges[j][kind], 1'b1);
+        end else begin
+          limit_edge(j, edges[j][kind], (kind < EdgeAtStep) != edges[j][kind].negative);
+        end
+        tried++;
       end
     end
-    if (passes < 4) fail($sformatf("bench error: only %0d limit edges found", passes));
+    note($sformatf("%0d limit edges tried", tried));
     reg_write(AddrYlimit, 32'hFF_FFFF);
     ramp_blocks = 0;
   endtask
@@ -2159,8 +2363,13 @@ module canastero_dsm_tb;
   task automatic run_extremes();
     standard_setup(0.4);
     source_on = 1'b1;
+
+    // Search the edges on one tone, whose rising level passes its last peak in every cycle. The beat of
+    // the tones of several bands passes it only at the beat's peaks, which leaves lanes without an edge.
+    set_tones(plan_a, 1);
     limit_edges("standard word", table_word[0][0][plan_a[0]]);
     limit_edges("carriers above a quarter of the rate", resonator_word(1900.0e6, 2100.0e6, 0.03, 0));
+    set_tones(plan_a, num_bands);
     amplitude = 0.4;
 
     extreme_phase("carriers above a quarter of the rate, large gains, full-scale input",
@@ -2183,10 +2392,12 @@ module canastero_dsm_tb;
 
     // Stop a hung run early, at about twice its usual length
     case (test_name)
-      "obs": watchdog_ns = 2000.0;
+      "obs": watchdog_ns = 4000.0;
       "capture", "workload": watchdog_ns = 4000.0;
-      "saturation", "resets", "stalls", "axi": watchdog_ns = 6000.0;
-      "extremes": watchdog_ns = 60000.0;
+      "resets", "stalls", "axi": watchdog_ns = 6000.0;
+      "saturation": watchdog_ns = 8000.0;
+      "extremes": watchdog_ns = 120000.0;
+      "meet": watchdog_ns = 20000.0;
       "retune": watchdog_ns = 8000.0;
       default: watchdog_ns = 10000.0;
     endcase
@@ -2208,6 +2419,7 @@ module canastero_dsm_tb;
       "switch": run_switch();
       "obs": run_obs();
       "extremes": run_extremes();
+      "meet": run_meet();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
