@@ -561,10 +561,8 @@ Floorplan and power grid
 The block is a rectangle 1.4 times as tall as it is wide, routed on M1 to
 M7. Its core is sized once, at the floorplan, so that the standard cells
 and the SRAMs of the synthesized netlist cover 62% of it. The figures in
-this section are those of the one-band build, run N4 (``make handoff`` at
-NUM_BANDS 1, commit bf142b3), whose synthesis gave 120,713 cells, 8 of
-them SRAMs. The two-band layout is being built from the same rules, and
-its figures are to come.
+this section are those of the two-band build, run N6 (``make handoff`` at
+commit 37c2f6e), whose synthesis gave 190,248 cells, 10 of them SRAMs.
 
 Outline
 ~~~~~~~
@@ -578,13 +576,13 @@ pins and the outer rails.
 =================================  ==========================================
 quantity                           value
 =================================  ==========================================
-standard cells                     120,705 cells, 17,616.8 um2
-SRAMs                              8, 10,134.6 um2
-core area at 62%                   (17,616.8 + 10,134.6) / 0.62 = 44,760.3 um2
-core width, height                 sqrt(44,760.3 / 1.4) = 178.81 um, 250.33 um
-core, in whole sites and rows      178.848 x 250.560 um (3,312 sites, 928 rows)
-utilization of that core           61.93%
-die                                183.168 x 254.880 um
+standard cells                     190,238 cells, 27,611.3 um2
+SRAMs                              10, 11,539.1 um2
+core area at 62%                   (27,611.3 + 11,539.1) / 0.62 = 63,145.8 um2
+core width, height                 sqrt(63,145.8 / 1.4) = 212.38 um, 297.33 um
+core, in whole sites and rows      212.382 x 297.540 um (3,933 sites, 1,102 rows)
+utilization of that core           61.95%
+die                                216.702 x 301.860 um (65,413 um2)
 =================================  ==========================================
 
 The die's origin is its south-west corner, and every coordinate below is
@@ -601,24 +599,24 @@ or a pin channel.
 =====================================  ================  ===========  =================  ===========
 SRAM                                   macro             orientation  origin (x, y)      column
 =====================================  ================  ===========  =================  ===========
-``u_snapshot.u_ram_a``                 fakeram7_64x256   MY           2.160, 205.920     west
-``u_core.g_band[0].u_band.u_table_a``  fakeram_256x64    MY           2.160, 162.816     west
-``u_core.g_band[0].u_band.u_table_b``  fakeram_256x64    MY           2.160, 119.664     west
-``u_snapshot.u_ram_b``                 fakeram7_64x256   R0           147.744, 205.920   east
+``u_snapshot.u_ram_a``                 fakeram7_64x256   MY           2.160, 252.864     west
+``u_core.g_band[0].u_band.u_table_a``  fakeram_256x64    MY           2.160, 209.760     west
+``u_core.g_band[0].u_band.u_table_b``  fakeram_256x64    MY           2.160, 166.608     west
+``u_snapshot.u_ram_b``                 fakeram7_64x256   R0           181.248, 252.864   east
+``u_core.g_band[1].u_band.u_table_a``  fakeram_256x64    R0           197.808, 209.760   east
+``u_core.g_band[1].u_band.u_table_b``  fakeram_256x64    R0           197.808, 166.608   east
 ``u_capture.u_ram_0``                  fakeram_256x128   MY           28.848, 2.160      south pair
 ``u_capture.u_ram_1``                  fakeram_256x128   R0           53.568, 2.160      south pair
-``u_capture.u_ram_2``                  fakeram_256x128   MY           112.848, 2.160     south pair
-``u_capture.u_ram_3``                  fakeram_256x128   R0           137.568, 2.160     south pair
+``u_capture.u_ram_2``                  fakeram_256x128   MY           146.352, 2.160     south pair
+``u_capture.u_ram_3``                  fakeram_256x128   R0           171.072, 2.160     south pair
 =====================================  ================  ===========  =================  ===========
 
 Each side column is stacked from the top of the core down: the snapshot
 SRAM of its rate, then the coefficient tables of its bands, 1.104 um apart.
 The west column is mirrored (MY), so that its pins face the core, as do
 those of the unmirrored east column. Bands 0 and 2 take the west column
-and bands 1 and 3 the east one. At two bands, band 0's tables stand below
-the rate A snapshot SRAM and band 1's below the rate B one. The table
-gives the one-band build of run N4, in which the east column holds the
-rate B snapshot SRAM alone.
+and bands 1 and 3 the east one, so at two bands band 0's tables stand
+below the rate A snapshot SRAM and band 1's below the rate B one.
 
 The four capture SRAMs (16.72 x 84.0 um each) stand on the south edge of
 the core in two pairs. In each pair the left SRAM is mirrored, so that the
@@ -634,31 +632,37 @@ Regions of the units
 Each unit that has a place in the data flow is held in a placement region,
 sized for its cells at 50% density, and the decision unit at 65%. The
 placer keeps every other cell out of a region, so a region is sized to
-its unit: room that it leaves empty is lost to the rest. Cells outside
-these units, and the bands at one or two bands, are placed freely around
-them. The regions hold during placement only. The clock tree step
+its unit: room that it leaves empty is lost to the rest. Each band takes
+what is left of the room on its tables' side, and room for the cells of
+no region (the sequencer, the snapshot unit, the monitor and the glue
+logic) is kept free above the decision unit at 40%. The regions hold
+during placement only. The clock tree step
 takes them away, because clock buffers do not join a region, and a unit's
 buffers must stand among its registers.
 
 ==================  ==============================  ===============================================
 region              box (x1 y1 x2 y2)               contents
 ==================  ==============================  ===============================================
-obs_in              21.9 52.2 27.6 117.7            first observation stage, inside the west column
-obs_out             172.3 52.2 178.0 117.7          second observation stage, inside the east column
-clock_mux           87.6 2.2 95.6 6.2               clock mux, at the south edge's centre
-packer              72.3 6.2 110.8 13.6             output packer and capture logic, between the pairs
-input               38.4 220.2 91.6 252.7           input stage, along the north edge
-axi                 91.6 220.2 144.7 252.7          AXI slave, along the north edge
-decision            45.5 107.1 137.7 199.3          decision unit, centred in the room of the bands
+obs_in              21.9 67.8 27.6 133.4            first observation stage, inside the west column
+obs_out             189.1 67.8 194.8 133.4          second observation stage, inside the east column
+clock_mux           104.4 2.2 112.4 6.2             clock mux, at the south edge's centre
+packer              72.3 6.2 144.4 10.2             output packer and capture logic, between the pairs
+input               38.4 272.7 108.4 299.7          input stage, along the north edge
+axi                 108.4 272.7 178.2 299.7         AXI slave, along the north edge
+decision            62.0 133.1 154.7 225.8          decision unit, centred in the room of the bands
+(kept free)         62.0 225.8 154.7 258.3          cells of no region, above the decision unit
+band_0              west half, 15,373 um2 in all    band 0, beside its tables and the obs_in column
+band_1              east half, 15,370 um2 in all    band 1, the mirror of band_0
 ==================  ==============================  ===============================================
 
 The decision unit is centred between the top of the capture SRAMs and the
 bottom of the north regions, not at the die's centre, because the capture
-SRAMs take the south of the core. With three bands or more, each band
-takes the quadrant beside the decision unit that the plan gives it, an
-L-shaped region around the decision unit's corner. One or two bands get no
-region, because the west and east halves around the decision unit hold
-less than their cells at this utilization.
+SRAMs take the south of the core. With two bands each band takes the west
+or east half below the north regions, and with four a quadrant, split at
+the decision unit's height. A band's region is what is left of its room
+once the SRAMs with a 3 um keep-out and the other regions are taken out,
+in boxes no narrower than 3 um, so it reaches down beside and between the
+capture SRAMs. Each band region holds its 10,521 um2 of cells at 68%.
 
 Pins
 ~~~~
@@ -672,14 +676,14 @@ of 0.128 um (two M6 tracks).
 ===================================================  ======  =====  ============  ============
 pins                                                 edge    layer  centre        pins
 ===================================================  ======  =====  ============  ============
-samples and clk_smp_out                              north   M5     x = 65.97     67
-AXI4-Lite, irq, axi_aresetn and clk_ctl_out          north   M5     x = 117.21    123
-clocks, resets, test_mode, scan_en, serializer and   south   M5     x = 91.63     14
+samples and clk_smp_out                              north   M5     x = 78.01     67
+AXI4-Lite, irq, axi_aresetn and clk_ctl_out          north   M5     x = 138.69    123
+clocks, resets, test_mode, scan_en, serializer and   south   M5     x = 108.35    14
 clk_ser_out
-scan_in                                              south   M5     x = 54.95     32
-scan_out                                             south   M5     x = 128.24    32
-obs_in_valid, obs_in_data in bit order               west    M6     y = 84.97     513
-obs_out_valid, obs_out_data in bit order             east    M6     y = 84.97     513
+scan_in                                              south   M5     x = 65.01     32
+scan_out                                             south   M5     x = 151.69    32
+obs_in_valid, obs_in_data in bit order               west    M6     y = 100.62    513
+obs_out_valid, obs_out_data in bit order             east    M6     y = 100.62    513
 ===================================================  ======  =====  ============  ============
 
 The sample row is centred at 0.36 of the die width and the AXI row at
@@ -692,7 +696,7 @@ Observation bus band
 
 The observation bus enters and leaves at one third of the die height, at
 the same height on both edges, so that it runs straight across the block
-on M6. Its 513 pins span y = 52.21 to 117.74 um on each edge, a band of
+on M6. Its 513 pins span y = 67.84 to 133.41 um on each edge, a band of
 1,024 M6 tracks. Most of its length runs over the capture SRAMs, whose
 obstructions end at M3, and over the packer.
 
@@ -725,10 +729,9 @@ its outgoing paths keep over 30 ps of setup slack and its D pin over 30 ps
 of hold slack; the registers of one clock net that take part get one buffer
 of their own beside them, and a buffer that would bring its registers'
 clock past 366 ps in the flow's estimate is made larger or taken out. On
-run N5, of the one-band build, 113 such buffers serve 310 registers, most
-of them in the band's output rows, the sequencer's constant sum and the
-decision unit's terms.
-The skew and insertion limits below hold with them.
+run N5, of the one-band build, 113 such buffers served 310 registers. On
+run N6, at two bands, the stage took out all 363 buffers that it placed,
+because the clock already reaches those registers after about 380 ps.
 
 =========================================  ========================
 target                                     limit
@@ -775,7 +778,7 @@ The chip feeds the block from its M8 straps, which run east-west across
 the M7 pins. The block expects the M8 straps of each net at a pitch of
 21.6 um, VDD at y = 5.4 + 21.6 k um and VSS at y = 16.2 + 21.6 k um, so
 each supply has a feed point wherever one of its M8 straps crosses one of
-its M7 straps: 12 rows of 16 points for VDD and 11 rows of 17 points for
+its M7 straps: 14 rows of 19 points for VDD and 14 rows of 20 points for
 VSS. The static drop analysis feeds the supplies at these points, as
 ``scripts/power_sources.py`` lists them from the routed DEF.
 

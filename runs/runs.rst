@@ -28,6 +28,9 @@ B      route       1          -           -92.5           -45,123      4.4      
 N4     route       1          120,713     -33.0           -3,113       0.2       0          0                 183.168 x 254.880
 N4     final       1          164,787     -11.2           -221         7.5       0          0                 183.168 x 254.880
 N5     final       1          165,158     +3.8            0            8.3       0          0                 183.168 x 254.880
+N6     placement   2          190,248     -222.9          -191,801     20.0      not run    not run           216.702 x 301.860
+N6     route       2          -           -73.0           -58,723      -8.3      0          0                 216.702 x 301.860
+N6     final       2          255,756     -74.1           -59,311      6.4       0          0                 216.702 x 301.860
 =====  ==========  =========  ==========  ==============  ===========  ========  =========  ================  ===============
 
 Cells are those of synthesis (all standard cells, SRAMs aside), and for
@@ -37,8 +40,10 @@ the RTL of the first complete synthesis. P2 is ``make place`` at NUM_BANDS
 2 on the RTL of the loop's second round. R1 is the first run to GDS, on
 the RTL of P2 with the new clock tree, routing, ECO and hand-off stages; it
 routed with 8 tracks of global-route overflow allowed. S3 and S4 are
-synthesis of the restructured arithmetic at two bands and one band, which
-set NUM_BANDS to 1. N1 is ``make handoff`` at commit ee93f3c (synthesis
+synthesis of the restructured arithmetic at two bands and one band, after
+which NUM_BANDS was set to 1, below the accepted range of 2 to 5, until
+commit 73dc49b set it to 2 (``first_synthesis.rst``, section Correction).
+N1 is ``make handoff`` at commit ee93f3c (synthesis
 118,634 cells), with 0 global-route overflow and 0 router violations; its
 hold figure is rate_a's, and shift mode misses hold by 25.3 ps after
 routing. N2 is the flow of CI on a clean checkout of commit dfcc7a4, which
@@ -57,7 +62,8 @@ bf142b3 (the saturation monitor's YLIMIT copies, synthesis 120,713 cells)
 with all of them; its route row is before and its final row after the
 ECO's repair on extracted metal (``n4_repair.rst``). N5 is ``make
 handoff`` at commit 44b8721, N4's layout through the ECO with the useful
-skew stage after it (``n5_skew.rst``). The
+skew stage after it (``n5_skew.rst``). N6 is ``make handoff`` at commit
+37c2f6e, the first layout at NUM_BANDS 2 (``n6_two_bands.rst``). The
 records that decided something are in this folder:
 
 - ``first_synthesis.rst``: the cell count per unit, the trial of the
@@ -74,5 +80,8 @@ records that decided something are in this folder:
   runs N4 and N5.
 - ``n5_skew.rst``: what N4's routed database showed, the useful-skew stage
   and run N5.
+- ``n6_two_bands.rst``: the two-band floorplan and layout, run N6.
+- ``two_band_checks.rst``: the system simulations, latency and pole radius
+  at two bands.
 - ``r1_pole_radius.rst``, ``r2_retune.rst`` and ``noise_transfer.rst``:
   the model studies.
