@@ -81,6 +81,9 @@ records that decided something are in this folder:
 - ``n5_skew.rst``: what N4's routed database showed, the useful-skew stage
   and run N5.
 - ``n6_two_bands.rst``: the two-band floorplan and layout, run N6.
+- ``two_band_decision.rst``: the whole sign-off run on run N6, its fit on
+  the machine, and how the two-band block is closed.
+- ``mutants.rst``: the mutant survivors at two bands and their tests.
 - ``two_band_checks.rst``: the system simulations, latency and pole radius
   at two bands.
 - ``r1_pole_radius.rst``, ``r2_retune.rst`` and ``noise_transfer.rst``:
