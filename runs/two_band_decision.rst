@@ -98,6 +98,13 @@ enable holds the synchronizer's input too. In run N5 the crossing was seen,
 which puts the entry's need on the layout's buffering rather than on the
 design.
 
+After the testbench was mended, ``signoff run --only gatesim -j 8`` on run
+N6's netlists with the testbench of commit e4c82dd read 22 of 22 items
+passed in 19 minutes, the meet run included. CI on clean checkouts with
+an empty HOME, at two bands, read 9 passed and 0 failed on commit dbfc8f5
+in 1,453 s, beside the sign-off run's last audits, and on commit e4c82dd
+in 1,588 s. Its flow routed N6's layout again with the same figures.
+
 Decision
 --------
 
