@@ -36,7 +36,7 @@ PLACE_HOOKS := flow/config.mk flow/parasitics.tcl flow/regions.tcl flow/obs_band
   flow/scan_stitch.tcl flow/netlist_procs.tcl tools/repair_settings.tcl
 CTS_HOOKS := flow/config_route.mk flow/parasitics.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/netlist_procs.tcl \
   flow/shift_hold.tcl tools/repair_settings.tcl
-ROUTE_HOOKS := flow/config_route.mk flow/parasitics.tcl flow/route_layers.tcl flow/static_nets.tcl
+ROUTE_HOOKS := flow/config_route.mk flow/parasitics.tcl flow/route_layers.tcl flow/static_nets.tcl flow/route_finish.tcl
 SHIFT_SDC ?= constraints/shift.sdc
 STAGE_MODE_SDCS ?= $(MODE_SDCS) shift:$(SHIFT_SDC)
 HANDOFF := $(FLOW_OUT)/handoff

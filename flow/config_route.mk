@@ -15,6 +15,7 @@ export HOLD_SLACK_MARGIN = 5
 # Routing: clocks on M4 to M7, whose resistance is 12 to 20 ohm/um against 36
 # to 46 on M2 and M3, and the observation band on M6 reserved again
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_layers.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_finish.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
