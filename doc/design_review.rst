@@ -391,3 +391,96 @@ made.
      - Measured by the whole sign-off run on run N6 (runs, two-band
        decision record).
      - Whole sign-off run on run N6.
+
+Review of the look-ahead of three clocks
+----------------------------------------
+
+The loop still misses after the flow's trials on the clock trees and the
+band regions (run record "Closing by class at two bands"), and its logic
+alone takes 420 to 570 ps of the 678 ps. The plan names the look-ahead
+depth as the timing knob, so the change from two to three clocks per state
+update was written up and reviewed by one reviewer who had only the
+requirements and the written change. The change builds ``x_b(k)`` from
+``x_b(k-3)`` with ``M3 = A^12``, the output words with ``C A^(12+j)`` and
+the impulse response up to index 27, and the decision unit takes the
+inputs of block k-3 at lags 12+j. The decision of block k-4 still enters in
+the last stage, so the loop stays at four clocks, and sample-to-output
+latency goes from 10 to 11. Rounded ``M3`` has a spectral radius of at most
+0.998595 at rate A and 0.998599 at rate B over all 512 table positions, and
+the difference of the chains stayed within 2,794 LSB over 10^6 blocks of
+one band. The estimated size at two bands is 222,000 to 232,000 cells.
+
+The reviewer accepted the change with conditions and asked for a gate
+before the specification, model and testbench are rewritten. The gate has
+not been run, so the change is not made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The timing gain rests on counts of adder levels. The tightest new
+       stage has +10 to +40 ps against an error of about 50 ps, and each
+       decision copy drives three stages in place of two.
+     - high
+     - Gate: a trial synthesis and placed run of the band at two bands
+       with non-negative setup in every new stage, decision copies sized
+       for three loads.
+     - Review of the level counts; trial not run.
+   * - T2
+     - The decision unit's base (``second_invalid`` to ``u_base.base``,
+       -60.3 ps in run N6) is not changed by the look-ahead, and the change
+       adds lags to the decision unit's inputs.
+     - high
+     - Gate: a fix of that path, designed and timed, as part of the change.
+     - Placed and routed paths of run N6.
+   * - T3
+     - At the estimated size the whole sign-off run comes to 46.6 to
+       48.7 GB by the fit of run N6, against 47 GB on this machine.
+     - high
+     - Gate: the sign-off run's memory measured on the trial, or the band
+       hardened as a level of its own.
+     - Review arithmetic from the two-band decision record.
+   * - T4
+     - The hoisted rounding holds only for rounding by adding half and
+       shifting. Rounding half away from zero failed 3,797 and half to even
+       29,983 of 200,000 random sums.
+     - medium
+     - State the rounding in the specification, and test sums at the tie
+       and at both saturation limits against the bit-exact model.
+     - Review simulation.
+   * - T5
+     - A spectral radius below one does not bound the chains' difference,
+       because ``M3`` couples two resonators near one frequency. The study
+       covers one band at one operating point.
+     - medium
+     - Jury's conditions on each rounded resonator block, a bound of the
+       difference by source, and runs at two and four bands with full-scale
+       and multi-carrier input, retunes and the in-band noise.
+     - Review study with an assumed coupling.
+   * - T6
+     - One ramp step grows from about 983 to about 1,223 clocks against a
+       period of 1,024 blocks, and the snapshot slot exceeds four 256-bit
+       words at four and five bands.
+     - medium
+     - Two multiplier digits a clock in the expander, and one snapshot
+       layout of six words a slot for two to five bands.
+     - Review count from the written change.
+   * - T7
+     - The rate switch and restart have no timeline against 64 clocks, and
+       a swap now lands in two chains (residue 2.9 to 3.8 times today's).
+     - medium
+     - A timeline of the switch, a restart that clears all three chains,
+       and the retune study again.
+     - None yet.
+   * - T8
+     - Clock insertion, SLVT share, IR drop and hold are budgeted at the
+       present size.
+     - low
+     - Budget them again at the larger size.
+     - None yet.

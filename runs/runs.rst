@@ -31,6 +31,8 @@ N5     final       1          165,158     +3.8            0            8.3      
 N6     placement   2          190,248     -222.9          -191,801     20.0      not run    not run           216.702 x 301.860
 N6     route       2          -           -73.0           -58,723      -8.3      0          0                 216.702 x 301.860
 N6     final       2          255,756     -74.1           -59,311      6.4       0          0                 216.702 x 301.860
+N7     route       2          -           -67.1           -51,500      -12.1     0          0                 216.702 x 301.860
+N7     final       2          259,337     -67.2           -52,004      5.8       0          0                 216.702 x 301.860
 =====  ==========  =========  ==========  ==============  ===========  ========  =========  ================  ===============
 
 Cells are those of synthesis (all standard cells, SRAMs aside), and for
@@ -83,6 +85,8 @@ records that decided something are in this folder:
 - ``n6_two_bands.rst``: the two-band floorplan and layout, run N6.
 - ``two_band_decision.rst``: the whole sign-off run on run N6, its fit on
   the machine, and how the two-band block is closed.
+- ``closing_by_class.rst``: the crossings fix, the trials on the clock
+  trees and band regions, and run N7.
 - ``mutants.rst``: the mutant survivors at two bands and their tests.
 - ``two_band_checks.rst``: the system simulations, latency and pole radius
   at two bands.
