@@ -12,7 +12,7 @@ module decision_base #(
   input  logic [3:0][20:0]                        third_coefficient,
   input  logic                                    third_valid,
   input  logic [3:0][22:0]                        second_coefficient,
-  input  logic                                    second_valid,
+  input  logic [3:0]                              second_valid,
   input  logic [22:0]                             second_static,
   input  logic                                    static_valid,
   input  logic [23:0]                             offset,
@@ -88,7 +88,7 @@ module decision_base #(
   for (genvar t = 0; t < 4; t++) begin : g_second
     logic [22:0] term;
 
-    assign term = second_coefficient[t] & {23{second_valid & decision[t]}};
+    assign term = second_coefficient[t] & {23{second_valid[t] & decision[t]}};
     assign base_operand[2+t] = Y_WIDTH'({~term[22], term[21:0]});
   end
 

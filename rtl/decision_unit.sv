@@ -145,23 +145,25 @@ module decision_unit #(
   end
 
   // Track a restart at block k_r: mark[i] is set at edge k_r - 5 + i
-  logic [3:0] mark;
-  logic       third_invalid;
-  logic       second_invalid;
-  logic       static_invalid;
-  logic       offset_invalid;
+  // Copy second_invalid for each sample and term, so that each copy masks only the 23 bits
+  // of its term. One register for all 16 terms started the longest path of the base stage.
+  logic [3:0]      mark;
+  logic            third_invalid;
+  logic [3:0][3:0] second_invalid;
+  logic            static_invalid;
+  logic            offset_invalid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mark <= '0;
       third_invalid <= 1'b0;
-      second_invalid <= 1'b0;
+      second_invalid <= '0;
       static_invalid <= 1'b0;
       offset_invalid <= 1'b0;
     end else begin
       mark <= {mark[2:0], restart_at6};
       third_invalid <= |mark[3:1];
-      second_invalid <= mark[3] | mark[2];
+      second_invalid <= {16{mark[3] | mark[2]}};
       static_invalid <= mark[2] | mark[1];
       offset_invalid <= mark[1];
     end
@@ -261,7 +263,7 @@ module decision_unit #(
       .third_coefficient  (third_coefficient),
       .third_valid        (~third_invalid),
       .second_coefficient (second_coefficient),
-      .second_valid       (~second_invalid),
+      .second_valid       (~second_invalid[j]),
       .second_static      (second_static[j]),
       .static_valid       (~static_invalid),
       .offset             (offset[j]),
