@@ -400,9 +400,11 @@ k+1                ``ser_data`` and ``ser_valid`` registered
 The input terms take two clocks after the input stage. The first carries
 the digits from the input stage to a copy beside each band row and each
 sample of the decision unit. The second forms the products of that copy
-and reduces them to two or three carry-save words. A band row adds its
-third word with the terms that do not wait for the state, so the loop
-stages keep their depth.
+and reduces them to two to four carry-save words. The older place of a
+band's block is kept as five words, which its tree reaches in four levels
+of 3:2 adders. A band row reduces its four words with its correction word
+by one level while its decision rows form, so the loop stages keep their
+depth.
 
 Band update stage 1 for ``x_b(k)`` runs from edge ``k-5`` to ``k-4``. It
 starts from ``x_b(k-2)`` (registered at edge ``k-5``) and adds the input

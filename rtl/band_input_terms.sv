@@ -8,14 +8,15 @@ module band_input_terms #(
   input  logic [3:0][17:0]          new_coefficient,
   input  logic [3:0][17:0]          old_coefficient,
   input  logic                      restart_at6,
-  output logic [2:0][WIDTH-1:0]     terms
+  output logic [3:0][WIDTH-1:0]     terms
 );
 
   localparam int DIGITS = 5;
   localparam int SHIFT = 5;
   localparam int ROWS = 4 * DIGITS;
   localparam int TOP = SHIFT + 2 * DIGITS - 2;
-  localparam int OLD_WORDS = 3;
+  localparam int OLD_WORDS = 5;
+  localparam int NEW_WORDS = 4;
 
   // Copy the digits beside the trees, so that the route from the input stage has a clock of its own
   logic [3:0][4:0][2:0] digit;
@@ -25,12 +26,11 @@ module band_input_terms #(
   end
 
   // Form the products of one block in both of its places, with the input as multiplier
-  logic [ROWS+4:0][WIDTH-1:0]           old_operand;
-  logic [ROWS+OLD_WORDS+4:0][WIDTH-1:0] new_operand;
-  logic [3:0][WIDTH-1:0]      old_correction;
-  logic [3:0][WIDTH-1:0]      new_correction;
-  logic [3:0]                 old_top;
-  logic [3:0]                 new_top;
+  logic [ROWS:0][WIDTH-1:0]           old_operand;
+  logic [OLD_WORDS+ROWS:0][WIDTH-1:0] new_operand;
+  logic [3:0][WIDTH-1:0]              old_correction;
+  logic [3:0][WIDTH-1:0]              new_correction;
+  logic [3:0]                         top;
 
   for (genvar s = 0; s < 4; s++) begin : g_sample
     logic [DIGITS-1:0][WIDTH-1:0] old_rows;
@@ -45,7 +45,7 @@ module band_input_terms #(
       .data         (old_coefficient[s]),
       .digit        (digit[s]),
       .row          (old_rows),
-      .negative_top (old_top[s]),
+      .negative_top (top[s]),
       .correction   (old_correction[s])
     );
 
@@ -58,31 +58,39 @@ module band_input_terms #(
       .data         (new_coefficient[s]),
       .digit        (digit[s]),
       .row          (new_rows),
-      .negative_top (new_top[s]),
+      .negative_top (),
       .correction   (new_correction[s])
     );
 
     for (genvar p = 0; p < DIGITS; p++) begin : g_place
-      assign old_operand[DIGITS*s+p] = old_rows[p];
-      assign new_operand[DIGITS*s+p] = new_rows[p];
+      assign old_operand[1+DIGITS*s+p] = old_rows[p];
+      assign new_operand[1+OLD_WORDS+DIGITS*s+p] = new_rows[p];
     end
   end
 
-  // Add the +1 of each negative top digit as a word of its own, which saves a counter
-  for (genvar s = 0; s < 4; s++) begin : g_top
-    assign old_operand[ROWS+s] = WIDTH'(old_top[s]) << TOP;
-    assign new_operand[ROWS+s] = WIDTH'(new_top[s]) << TOP;
+  // Count the negative top digits, which are the same in both places
+  logic [2:0] top_count;
+
+  always_comb begin
+    top_count = '0;
+    for (int s = 0; s < 4; s++) begin
+      top_count = top_count + 3'(top[s]);
+    end
   end
 
-  assign old_operand[ROWS+4] = old_correction[0] + old_correction[1] + old_correction[2] + old_correction[3];
-  assign new_operand[ROWS+4] = new_correction[0] + new_correction[1] + new_correction[2] + new_correction[3];
+  // Add the +1 of the negative top digits in the word of the constant corrections. The corrections
+  // are multiples of 2^25, so the count fits their free bits 13 to 15 and saves the tree four words.
+  assign old_operand[0] = (old_correction[0] + old_correction[1] + old_correction[2] + old_correction[3])
+                        | (WIDTH'(top_count) << TOP);
+  assign new_operand[0] = (new_correction[0] + new_correction[1] + new_correction[2] + new_correction[3])
+                        | (WIDTH'(top_count) << TOP);
 
-  // Reduce the older place to three words and keep it for the next block
+  // Reduce the older place to five words in four levels and keep it for the next block
   logic [OLD_WORDS-1:0][WIDTH-1:0] old_sum;
   logic [OLD_WORDS-1:0][WIDTH-1:0] old_terms;
 
   csa_tree #(
-    .COUNT   (ROWS + 5),
+    .COUNT   (ROWS + 1),
     .WIDTH   (WIDTH),
     .OUTPUTS (OLD_WORDS)
   ) u_old_tree (
@@ -103,16 +111,16 @@ module band_input_terms #(
 
   // Join the newer place with the previous block's older place
   for (genvar w = 0; w < OLD_WORDS; w++) begin : g_old
-    assign new_operand[ROWS+5+w] = old_terms[w] & {WIDTH{~zero_old}};
+    assign new_operand[1+w] = old_terms[w] & {WIDTH{~zero_old}};
   end
 
-  // Keep three words, which saves a level of the tree; the band row adds the third one
-  logic [2:0][WIDTH-1:0] new_sum;
+  // Keep four words, which saves a level of the tree; the band row adds the extra ones
+  logic [NEW_WORDS-1:0][WIDTH-1:0] new_sum;
 
   csa_tree #(
-    .COUNT   (ROWS + OLD_WORDS + 5),
+    .COUNT   (ROWS + OLD_WORDS + 1),
     .WIDTH   (WIDTH),
-    .OUTPUTS (3)
+    .OUTPUTS (NEW_WORDS)
   ) u_new_tree (
     .operand (new_operand),
     .result  (new_sum)
@@ -120,7 +128,7 @@ module band_input_terms #(
 
   // Clear the terms of a restart block, whose inputs all come before it
   always_ff @(posedge clk) begin
-    terms <= new_sum & {3{{WIDTH{~restart_at6}}}};
+    terms <= new_sum & {NEW_WORDS{{WIDTH{~restart_at6}}}};
   end
 
 endmodule

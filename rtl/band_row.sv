@@ -11,7 +11,7 @@ module band_row #(
   input  logic [PRODUCTS-1:0][8:0][2:0]       product_digit,
   input  logic [2:0]                          product_top,
 
-  input  logic [2:0][WIDTH-1:0]               input_terms,
+  input  logic [3:0][WIDTH-1:0]               input_terms,
 
   input  logic [3:0]                          decision,
   input  logic [3:0][17:0]                    early_coefficient,
@@ -28,15 +28,18 @@ module band_row #(
   output logic                                clamp
 );
 
-  localparam int INPUT_ROWS = INPUT_TERMS * 3;
+  localparam int INPUT_ROWS = INPUT_TERMS * 4;
   localparam int PRODUCT_ROWS = PRODUCTS * 9;
-  localparam int SIDE_COUNT = 1 + INPUT_ROWS + 5;
+  localparam int EARLY_COUNT = 1 + INPUT_ROWS;
+  localparam int EARLY_WORDS = (EARLY_COUNT > 4) ? 4 : EARLY_COUNT;
+  localparam int SIDE_COUNT = EARLY_WORDS + 5;
   localparam int PRODUCT_WORDS = 11;
   localparam int PARTIAL_WORDS = 4;
   localparam int SECOND_COUNT = PARTIAL_WORDS + 5;
 
   // Form the state products with the coefficients of this word
   logic [PRODUCT_ROWS-1:0][WIDTH-1:0] product_operand;
+  logic [EARLY_COUNT-1:0][WIDTH-1:0]  early_operand;
   logic [SIDE_COUNT-1:0][WIDTH-1:0]   side_operand;
   logic [PRODUCTS-1:0][WIDTH-1:0]    product_correction;
 
@@ -63,7 +66,7 @@ module band_row #(
 
   // Take the input terms
   for (genvar w = 0; w < INPUT_ROWS; w++) begin : g_input
-    assign side_operand[1+w] = input_terms[w];
+    assign early_operand[1+w] = input_terms[w];
   end
 
   // Add the terms of the older decision block
@@ -84,7 +87,7 @@ module band_row #(
   );
 
   for (genvar t = 0; t < 5; t++) begin : g_early
-    assign side_operand[1+INPUT_ROWS+t] = early_rows[t];
+    assign side_operand[EARLY_WORDS+t] = early_rows[t];
   end
 
   // Fold the constant corrections of both stages and the rounding half into one word
@@ -100,7 +103,24 @@ module band_row #(
 
   // Add the +1 of the negative top digits, which have no row above them. The corrections are
   // multiples of 2^20 besides the rounding half, so the tops take the free bits 16 to 18 of that word.
-  assign side_operand[0] = first_correction | (WIDTH'(product_top) << 16);
+  assign early_operand[0] = first_correction | (WIDTH'(product_top) << 16);
+
+  // Reduce the correction and the input terms by one level while the decision rows form, so that
+  // the side tree keeps its four levels
+  logic [EARLY_WORDS-1:0][WIDTH-1:0] early_sum;
+
+  csa_tree #(
+    .COUNT   (EARLY_COUNT),
+    .WIDTH   (WIDTH),
+    .OUTPUTS (EARLY_WORDS)
+  ) u_early_tree (
+    .operand (early_operand),
+    .result  (early_sum)
+  );
+
+  for (genvar w = 0; w < EARLY_WORDS; w++) begin : g_early_word
+    assign side_operand[w] = early_sum[w];
+  end
 
   // Reduce the terms that do not wait for the state while the products form
   logic [1:0][WIDTH-1:0] side_sum;

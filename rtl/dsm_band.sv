@@ -241,7 +241,7 @@ module dsm_band (
   // Update the four state words
   logic [3:0][19:0]     state_word;
   logic [3:0][19:0]     state_copy;
-  logic [3:0][2:0][40:0] input_terms;
+  logic [3:0][3:0][40:0] input_terms;
   logic [3:0]           state_clamp;
   logic [3:0]           output_clamp;
 
