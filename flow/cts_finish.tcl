@@ -105,63 +105,48 @@ global_connect
 puts "Clock finish: $hung of [llength $::sram_clock_pins] SRAM clock pins hung on the register tree, each behind a buffer"
 estimate_parasitics -placement
 
-# Feed the clk_ctl divider from the clk_core net whose arrival, plus the
-# divider's own delay to the clk_ctl registers, meets the clk_core registers
+# Feed the clk_ctl divider by a trunk of its own: strong buffers at most 80 um
+# apart on the way from the clk_core root cell to the divider by the AXI block.
+# Fed from the clk_core tree, the divider's clock came 226 ps after the port and
+# clk_ctl missed its insertion limit by 43 ps after routing.
+set core_root [tree_root_net clk_core]
+set root_cell [[driver_of $core_root] getInst]
+lassign [centre_of $root_cell] root_x root_y
+lassign [centre_of $::ctl_divider] divider_x divider_y
+set trunk_length [expr {abs($divider_x - $root_x) + abs($divider_y - $root_y)}]
+set trunk_stages [expr {max(1, int(ceil(double($trunk_length) / (80 * $dbu))))}]
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set feed $core_root
+for {set stage 0} {$stage < $trunk_stages} {incr stage} {
+  # Load the root net with a small input only, since every clk_core register waits on it
+  set master [expr {$stage == 0 ? [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] : $trunk_master}]
+  set share [expr {double($stage) / $trunk_stages}]
+  set x [expr {round($root_x + $share * ($divider_x - $root_x))}]
+  set y [expr {round($root_y + $share * ($divider_y - $root_y))}]
+  set buffer [odb::dbInst_create $block $master ctl_trunk_${stage}_buffer]
+  set net [odb::dbNet_create $block ctl_trunk_$stage]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  set feed $net
+}
+set divider_clock [$::ctl_divider findITerm CLK]
+$divider_clock disconnect
+$divider_clock connect $feed
+global_connect
+estimate_parasitics -placement
 set core_latency [mean_arrival $core_sample clk_core]
-set divider_pin [pin_name [$::ctl_divider findITerm CLK]]
-set divider_arrival [mean_arrival [list $divider_pin] clk_core]
+set divider_arrival [mean_arrival [list [pin_name $divider_clock]] clk_core]
 set ctl_latency [mean_arrival $ctl_sample clk_ctl]
 if {$core_latency == "" || $divider_arrival == "" || $ctl_latency == ""} {
   utl::error FLW 50 "no clock arrival for clk_core, the divider or clk_ctl"
 }
-set target [expr {$core_latency - ($ctl_latency - $divider_arrival)}]
-set candidates {}
-set nets [list [tree_root_net clk_core]]
-while {[llength $nets] > 0} {
-  set next {}
-  foreach net $nets {
-    set driver [driver_of $net]
-    lappend candidates [list $net $driver]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
-          && ![$inst isDoNotTouch]} {
-        lappend next [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  set nets $next
-}
-lassign [centre_of $::ctl_divider] divider_x divider_y
-set best ""
-foreach reach {60 120 1000} {
-  foreach candidate $candidates {
-    lassign $candidate net driver
-    lassign [centre_of [$driver getInst]] x y
-    if {abs($x - $divider_x) + abs($y - $divider_y) > $reach * $dbu} {
-      continue
-    }
-    set arrival [mean_arrival [list [pin_name $driver]] clk_core]
-    if {$arrival == "" || $arrival < 0} {
-      continue
-    }
-    set gap [expr {abs($arrival - $target)}]
-    if {$best == "" || $gap < [lindex $best 1]} {
-      set best [list $net $gap $arrival]
-    }
-  }
-  if {$best != ""} {
-    break
-  }
-}
-lassign $best trunk gap trunk_arrival
-set divider_clock [$::ctl_divider findITerm CLK]
-$divider_clock disconnect
-$divider_clock connect $trunk
-puts [format "Clock finish: clk_core registers at %.1f ps, clk_ctl %.1f ps after the divider's clock pin" \
-  $core_latency [expr {$ctl_latency - $divider_arrival}]]
-puts [format "Clock finish: divider moved to [$trunk getName] at %.1f ps, aim %.1f ps" $trunk_arrival $target]
-estimate_parasitics -placement
+puts [format "Clock finish: divider fed by a trunk of %d buffers over %.1f um, at %.1f ps" \
+  $trunk_stages [expr {double($trunk_length) / $dbu}] $divider_arrival]
+puts [format "Clock finish: clk_core registers at %.1f ps, clk_ctl registers at %.1f ps" $core_latency $ctl_latency]
 
 # Feed each forwarded clock's port buffer from the tree net that brings the port
 # to the mean arrival of the port registers it serves. On a leaf beside its

@@ -51,37 +51,58 @@ if {$::ctl_divider == "NULL"} {
   utl::error FLW 41 "no divider register drives the clk_ctl select"
 }
 
-# Size the divider and the inverters between it and the select up to strong LVT
+# Size the divider and the inverters between it and the select up to strong SLVT
 # cells. Synthesis gave a small RVT flop and a weak inverter, which took 137 ps of
 # the clk_ctl insertion between them.
 set database [ord::get_db]
-$::ctl_divider swapMaster [$database findMaster SDFHx4_ASAP7_75t_L]
+$::ctl_divider swapMaster [$database findMaster SDFHx4_ASAP7_75t_SL]
 foreach inst $between {
   if {[string match INV* [[$inst getMaster] getName]]} {
-    $inst swapMaster [$database findMaster INVx4_ASAP7_75t_L]
+    $inst swapMaster [$database findMaster INVx4_ASAP7_75t_SL]
   } else {
-    $inst swapMaster [$database findMaster BUFx4f_ASAP7_75t_L]
+    $inst swapMaster [$database findMaster BUFx4f_ASAP7_75t_SL]
   }
 }
 
-# Move the divider, the gates of its toggle loop and its select to the middle of
-# the clk_core registers, where the tree's first buffers stand. By the AXI block
-# no clk_core net arrived early enough, and clk_ctl came 75 ps after clk_core.
-set core_registers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] != "NULL" && [tree_of $inst] == "clk_core"} {
-    lappend core_registers $inst
+# Speed up the cells between the clock ports and the clk_core root, which took
+# 142 ps of the insertion: stronger port buffers and the source gates in SLVT
+foreach {name master} {
+  port_buffer_clk_a BUFx6f_ASAP7_75t_SL
+  port_buffer_clk_b BUFx6f_ASAP7_75t_SL
+  u_clock_reset.u_clock_mux.u_gate_a.u_icg ICGx2_ASAP7_75t_SL
+  u_clock_reset.u_clock_mux.u_gate_b.u_icg ICGx2_ASAP7_75t_SL
+} {
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    utl::error FLW 43 "the clock source cell $name is missing"
   }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [$database findMaster $master]
+  $inst setDoNotTouch $kept
+}
+
+# Move the divider, the gates of its toggle loop and its select beside the
+# clk_ctl registers by the AXI block, so that clk_ctl's own tree stays short.
+# cts_finish.tcl feeds the divider by a trunk of its own from the clk_core root.
+set ctl_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] != "NULL" && [tree_of $inst] == "clk_ctl"} {
+    lappend ctl_registers $inst
+  }
+}
+if {[llength $ctl_registers] == 0} {
+  utl::error FLW 44 "no register is clocked by clk_ctl"
 }
 set x_sum 0.0
 set y_sum 0.0
-foreach inst $core_registers {
+foreach inst $ctl_registers {
   lassign [centre_of $inst] x y
   set x_sum [expr {$x_sum + $x}]
   set y_sum [expr {$y_sum + $y}]
 }
-set ctl_x [expr {round($x_sum / [llength $core_registers])}]
-set ctl_y [expr {round($y_sum / [llength $core_registers])}]
+set ctl_x [expr {round($x_sum / [llength $ctl_registers])}]
+set ctl_y [expr {round($y_sum / [llength $ctl_registers])}]
 set moved [list $::ctl_divider $ctl_select [$block findInst u_clock_reset.u_ctl_select.u_inv]]
 foreach name {QN D} {
   foreach iterm [[[$::ctl_divider findITerm $name] getNet] getITerms] {
@@ -116,8 +137,19 @@ if {[llength $far_loads] > 0} {
   $buffer setLocation $ctl_x $ctl_y
   $buffer setPlacementStatus PLACED
 }
-puts [format "Clock prepare: divider [plain_name $::ctl_divider] and %d cells of its loop moved to %.1f %.1f um, the middle of %d clk_core registers" \
-  [expr {[llength $moved] - 1}] [expr {double($ctl_x) / $dbu}] [expr {double($ctl_y) / $dbu}] [llength $core_registers]]
+puts [format "Clock prepare: divider [plain_name $::ctl_divider] and %d cells of its loop moved to %.1f %.1f um, the middle of %d clk_ctl registers" \
+  [expr {[llength $moved] - 1}] [expr {double($ctl_x) / $dbu}] [expr {double($ctl_y) / $dbu}] [llength $ctl_registers]]
+
+# Keep repair off the nets from the divider to the select. The divider's output is
+# also data for the AXI block's clk_ctl registers, and a hold buffer that the repair
+# put on the shared net added 32 ps to clk_ctl; on the other branches it costs nothing.
+set ctl_clock_nets [list [[$::ctl_divider findITerm QN] getNet]]
+foreach inst $between {
+  lappend ctl_clock_nets [[$inst findITerm Y] getNet]
+}
+foreach net $ctl_clock_nets {
+  $net setDoNotTouch 1
+}
 
 # Return the centre of a list of pins
 proc centre_of_pins {pins} {
