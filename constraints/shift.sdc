@@ -45,3 +45,17 @@ set_input_delay {*}$scan_reference -max [expr {0.30 * $scan_period}] $shift_inpu
 set_input_delay {*}$scan_reference -min 0 $shift_inputs
 set_output_delay {*}$scan_reference -max [expr {0.30 * $scan_period}] $shift_outputs
 set_output_delay {*}$scan_reference -min 0 $shift_outputs
+
+# Clock mux handshake into its synchronizers
+# It carries no data in shift: scan_en, held high, makes each first stage take its scan input. Its hold is
+# dropped as in the functional modes. Timed here, it put a chain of 14 hold buffers on the handshake from
+# clk_b's synchronizer to clk_a's, which then missed its one-period bound in rate_b by 29 ps (run N8).
+set shift_mux_select [get_cells {u_clock_reset.u_clock_mux.select*}]
+set shift_enable_a [get_cells {u_clock_reset.u_clock_mux.u_sync_a.stage2*}]
+set shift_enable_b [get_cells {u_clock_reset.u_clock_mux.u_sync_b.stage2*}]
+set_false_path -hold -from [concat $shift_mux_select $shift_enable_b] \
+  -to [get_pins {u_clock_reset.u_clock_mux.u_sync_a.stage1*/D}]
+set_false_path -hold -from [concat $shift_mux_select $shift_enable_a] \
+  -to [get_pins {u_clock_reset.u_clock_mux.u_sync_b.stage1*/D}]
+set_false_path -hold -from [concat $shift_enable_a $shift_enable_b] \
+  -to [get_pins {u_clock_reset.u_clock_mux.u_sync_core.stage1*/D}]
