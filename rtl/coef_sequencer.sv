@@ -470,9 +470,12 @@ module coef_sequencer #(
   end
 
   // Read the table words, expand them and sum the responses
+  logic set_clear;
+
+  assign set_clear = rst || (loop_state == LOOP_IDLE && set_state == SET_READY) || stop_now;
 
   always_ff @(posedge clk) begin
-    if (rst || (loop_state == LOOP_IDLE && set_state == SET_READY) || stop_now) begin
+    if (set_clear) begin
       set_state <= SET_IDLE;
       set_for_ramp <= 1'b0;
     end else begin
@@ -482,7 +485,7 @@ module coef_sequencer #(
             set_for_ramp <= ~set_fetch;
             sum_enable <= set_fetch ? cfg_band_en : set_enable;
             set_state <= set_fetch ? SET_FETCH : SET_EXPAND;
-                end
+          end
         end
         SET_FETCH: begin
           if (fetch_done[0]) begin
@@ -497,20 +500,13 @@ module coef_sequencer #(
         end
         SET_SUM: begin
           if (hs_index == 4'd15) begin
-            constant_index <= '0;
-            term_index <= '0;
             set_state <= SET_TERMS;
           end
           hs_index <= hs_index + 4'd1;
         end
         SET_TERMS: begin
-          term_index <= term_index + 2'd1;
-          if (term_last) begin
-            term_index <= '0;
-            constant_index <= constant_index + 5'd1;
-            if (constant_index == 5'(CONSTANTS - 1)) begin
-              set_state <= SET_READY;
-            end
+          if (term_last && constant_index == 5'(CONSTANTS - 1)) begin
+            set_state <= SET_READY;
           end
         end
         SET_READY: begin
@@ -670,27 +666,65 @@ module coef_sequencer #(
     return 2'd1;
   endfunction
 
+  // Step the constant and term indices
+  logic [4:0] constant_index_next;
+  logic [1:0] term_index_next;
+
+  assign term_last = (term_index == last_term(constant_index));
+
+  always_comb begin
+    constant_index_next = constant_index;
+    term_index_next = term_index;
+    if (!set_clear && set_state == SET_SUM && hs_index == 4'd15) begin
+      constant_index_next = '0;
+      term_index_next = '0;
+    end
+    if (!set_clear && set_state == SET_TERMS) begin
+      term_index_next = term_index + 2'd1;
+      if (term_last) begin
+        term_index_next = '0;
+        constant_index_next = constant_index + 5'd1;
+      end
+    end
+  end
+
+  // Decode the term of the next indices a clock ahead
+  // The term register loads in every clock, so it always holds the decode of the present indices.
+  logic [5:0] term;
+
+  always_ff @(posedge clk) begin
+    constant_index <= constant_index_next;
+    term_index <= term_index_next;
+    term <= constant_term(constant_index_next, term_index_next);
+  end
+
   // Accumulate the thresholds, offsets and decision terms, one term a clock
-  logic [5:0]  term;
   logic [20:0] term_hs;
-  logic [23:0] term_value;
+  logic [23:0] term_operand;
+  logic        term_negate;
   logic [23:0] accumulator;
+  logic [23:0] accumulator_base;
+  logic [24:0] carry_sum;
   logic [23:0] constant_sum;
 
-  assign term = constant_term(constant_index, term_index);
-  assign term_last = (term_index == last_term(constant_index));
   assign term_hs = hs_lag[term[3:0]];
 
   always_comb begin
     case (term[5:4])
-      2'd1: term_value = 24'($signed(term_hs));
-      2'd2: term_value = -24'($signed(term_hs));
-      2'd3: term_value = -(24'($signed(term_hs)) << 1);
-      default: term_value = '0;
+      2'd1: term_operand = 24'($signed(term_hs));
+      2'd2: term_operand = ~24'($signed(term_hs));
+      2'd3: term_operand = ~(24'($signed(term_hs)) << 1);
+      default: term_operand = '0;
     endcase
   end
 
-  assign constant_sum = ((term_index == 2'd0) ? 24'd0 : accumulator) + term_value;
+  assign term_negate = term[5];
+  assign accumulator_base = (term_index == 2'd0) ? 24'd0 : accumulator;
+
+  // Add a negated term as its complement with a carry-in of one, in one adder
+  // The carry-in rides on an appended low bit, which both operands set.
+  assign carry_sum = {accumulator_base, term_negate} + {term_operand, term_negate};
+  assign constant_sum = carry_sum[24:1];
 
   always_ff @(posedge clk) begin
     accumulator <= constant_sum;
