@@ -689,13 +689,20 @@ module coef_sequencer #(
   end
 
   // Decode the term of the next indices a clock ahead
-  // The term register loads in every clock, so it always holds the decode of the present indices.
-  logic [5:0] term;
+  // The factor and the one-hot lag load in every clock, so they always hold the decode of the present indices.
+  logic [5:0] term_next;
+  logic [1:0] term_factor;
+  logic [15:1] term_select;
+
+  assign term_next = constant_term(constant_index_next, term_index_next);
 
   always_ff @(posedge clk) begin
     constant_index <= constant_index_next;
     term_index <= term_index_next;
-    term <= constant_term(constant_index_next, term_index_next);
+    term_factor <= term_next[5:4];
+    for (int l = 1; l <= 15; l++) begin
+      term_select[l] <= (term_next[3:0] == 4'(l));
+    end
   end
 
   // Accumulate the thresholds, offsets and decision terms, one term a clock
@@ -707,10 +714,16 @@ module coef_sequencer #(
   logic [24:0] carry_sum;
   logic [23:0] constant_sum;
 
-  assign term_hs = hs_lag[term[3:0]];
+  // Choose HS by the one-hot lag, where lag 0 selects nothing and reads zero
+  always_comb begin
+    term_hs = '0;
+    for (int l = 1; l <= 15; l++) begin
+      term_hs = term_hs | (hs_lag[l] & {21{term_select[l]}});
+    end
+  end
 
   always_comb begin
-    case (term[5:4])
+    case (term_factor)
       2'd1: term_operand = 24'($signed(term_hs));
       2'd2: term_operand = ~24'($signed(term_hs));
       2'd3: term_operand = ~(24'($signed(term_hs)) << 1);
@@ -718,7 +731,7 @@ module coef_sequencer #(
     endcase
   end
 
-  assign term_negate = term[5];
+  assign term_negate = term_factor[1];
   assign accumulator_base = (term_index == 2'd0) ? 24'd0 : accumulator;
 
   // Add a negated term as its complement with a carry-in of one, in one adder
