@@ -15,9 +15,9 @@ module band_row #(
 
   input  logic [3:0]                          decision,
   input  logic [3:0][17:0]                    early_coefficient,
-  input  logic                                early_valid,
+  input  logic [3:0]                          early_valid,
   input  logic [3:0][17:0]                    late_coefficient,
-  input  logic                                late_valid,
+  input  logic [3:0]                          late_valid,
 
   input  logic                                clear,
   input  logic                                restore,
@@ -77,7 +77,8 @@ module band_row #(
     .COUNT      (4),
     .COEF_WIDTH (18),
     .SHIFT      (14),
-    .WIDTH      (WIDTH)
+    .WIDTH      (WIDTH),
+    .VALIDS     (4)
   ) u_early (
     .coefficient (early_coefficient),
     .decision    (decision),
@@ -173,7 +174,8 @@ module band_row #(
     .COUNT      (4),
     .COEF_WIDTH (18),
     .SHIFT      (14),
-    .WIDTH      (WIDTH)
+    .WIDTH      (WIDTH),
+    .VALIDS     (4)
   ) u_late (
     .coefficient (late_coefficient),
     .decision    (decision),

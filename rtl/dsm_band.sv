@@ -210,11 +210,12 @@ module dsm_band (
     .output_late  (output_late)
   );
 
-  // Track a restart at block k_r: mark[i] is set at edge k_r - 5 + i. Each row gets its own
-  // copy of the two masks, which gate every decision term.
-  logic [3:0] mark;
-  logic [7:0] early_invalid;
-  logic [7:0] late_invalid;
+  // Track a restart at block k_r: mark[i] is set at edge k_r - 5 + i. Each row and term gets
+  // its own copy of the two masks, so that a copy gates only the 18 bits of its term. One copy
+  // for a whole row started the longest paths into the row registers.
+  logic [3:0]      mark;
+  logic [7:0][3:0] early_invalid;
+  logic [7:0][3:0] late_invalid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -223,8 +224,8 @@ module dsm_band (
       late_invalid <= '0;
     end else begin
       mark <= {mark[2:0], restart_at6};
-      early_invalid <= {8{restart_at6 | (|mark[3:0])}};
-      late_invalid <= {8{|mark[3:0]}};
+      early_invalid <= {32{restart_at6 | (|mark[3:0])}};
+      late_invalid <= {32{|mark[3:0]}};
     end
   end
 
