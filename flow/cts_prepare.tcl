@@ -82,6 +82,29 @@ foreach {name master} {
   $inst setDoNotTouch $kept
 }
 
+# Hold the clock mux's cells where placement put them, by the clock ports at
+# the south edge. The tree builder took the clk_a gate and the join to the
+# die's middle and left the clk_b gate at the edge, so in rate_b the clk_b
+# gate drove 114 um of wire and clk_core arrived 105 ps later than in rate_a.
+set mux_cells {}
+foreach name {
+  port_buffer_clk_a port_buffer_clk_b
+  u_clock_reset.u_test_select_a.u_cell u_clock_reset.u_test_select_b.u_cell
+  u_clock_reset.u_clock_mux.u_gate_a.u_icg u_clock_reset.u_clock_mux.u_gate_b.u_icg
+  u_clock_reset.u_clock_mux.u_join.u_cell u_clock_reset.u_clock_mux.u_output_select.u_cell
+} {
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    utl::error FLW 45 "the clock mux cell $name is missing"
+  }
+  lappend mux_cells $inst
+}
+# Legalize first, since the source cells were swapped to larger ones above
+detailed_placement
+foreach inst $mux_cells {
+  $inst setPlacementStatus FIRM
+}
+
 # Move the divider, the gates of its toggle loop and its select beside the
 # clk_ctl registers by the AXI block, so that clk_ctl's own tree stays short.
 # cts_finish.tcl feeds the divider by a trunk of its own from the clk_core root.
