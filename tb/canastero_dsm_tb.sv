@@ -446,6 +446,10 @@ module canastero_dsm_tb;
   int worst_switch_gap = 0;
   bit first_after_switch = 1'b0;
 
+  // Decision words of the blocks that resumed loops replayed
+  bit replayed_word[16];
+  int resumes = 0;
+
   function automatic bit [63:0] running_word(int band, int word_rate);
     int position;
     position = reg_carrier[band][8 * word_rate +: 8];
@@ -473,9 +477,14 @@ module canastero_dsm_tb;
 
   // Apply a switch to the model, and take the retunes that CARRIER writes during it asked for
   function automatic void apply_switch();
+    bit [1023:0] vector;
     model.save(switch_old_rate, switch_old_plan);
     model.configure(switch_gain, model.dither, switch_enables, switch_r2, switch_words);
-    void'(model.restore(switch_target, switch_new_plan));
+    vector = model.slot_data[switch_target][switch_new_plan];
+    if (model.restore(switch_target, switch_new_plan)) begin
+      resumes++;
+      for (int i = 0; i < 5; i++) replayed_word[vector[880 + 4 * i +: 4]] = 1'b1;
+    end
     rate = switch_target;
     switch_applied = 1'b1;
     switch_count++;
@@ -1971,6 +1980,15 @@ module canastero_dsm_tb;
   endtask
 
   // Rate switches under traffic
+  localparam int RoundTrips = 32;
+
+  function automatic int replayed_words();
+    int count;
+    count = 0;
+    for (int w = 0; w < 16; w++) count += replayed_word[w];
+    return count;
+  endfunction
+
   task automatic run_switch();
     logic [31:0] data;
     int plan_at_a;
@@ -2046,6 +2064,21 @@ module canastero_dsm_tb;
     if (model.ramp_done_block != ramp_end_block) fail($sformatf("bench error: the model's ramp ended at block %0d", model.ramp_done_block));
     reg_check_bit(AddrStatus, StatusRampBusy, 1'b0, "STATUS.RAMP_BUSY after the ramp that followed the switch");
     reg_check_bit(AddrIrqStatus, FlagRampDone, 1'b1, "IRQ_STATUS.RAMP_DONE after the ramp that followed the switch");
+
+    // Resume until the replayed histories have held every decision word. The replay sets each decision of a
+    // saved block through its sample's pattern of earlier decisions, so each sample is tried on every pattern.
+    for (int trip = 0; trip < RoundTrips && replayed_words() < 16; trip++) begin
+      note($sformatf("round trip %0d, %0d of 16 decision words replayed", trip + 1, replayed_words()));
+      switch_rate(0);
+      wait_switch_done(4000.0);
+      wait_blocks(16 + random_below(32));
+      switch_rate(1);
+      wait_switch_done(4000.0);
+      wait_blocks(16 + random_below(32));
+    end
+    note($sformatf("%0d resumes replayed %0d of 16 decision words", resumes, replayed_words()));
+    if (replayed_words() < 16) fail("bench error: the resumed histories did not hold every decision word");
+    check_slot(0, plan_at_a);
 
     note("back to rate A with a CARRIER write, and a core reset during the save");
     reg_write(AddrSwitch, 32'h0);
@@ -2398,6 +2431,7 @@ module canastero_dsm_tb;
       "saturation": watchdog_ns = 8000.0;
       "extremes": watchdog_ns = 120000.0;
       "meet": watchdog_ns = 20000.0;
+      "switch": watchdog_ns = 60000.0;
       "retune": watchdog_ns = 8000.0;
       default: watchdog_ns = 10000.0;
     endcase
