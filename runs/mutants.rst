@@ -44,6 +44,33 @@ The same commits also retune the last band, write its CARRIER during a
 switch, move the overload to its carrier and clamp each band alone, so
 that the retune, switch and saturation runs act on both bands.
 
+On commit ab43339 the check passed again with three survivors. Mutants
+92 and 99 are 92 and 101 below, under the numbers of the new draw. Mutant
+22 is new, because commit e8a167f changed the decision base, and it got a
+test:
+
+* 22. ``rtl/decision_base.sv:125``, ``force_value`` stuck at 0 in the
+  register of one pattern of sample 3's base. While a resumed loop replays
+  blocks ``K-4`` to ``K``, every base is forced to the sign of the saved
+  decision, and the select picks sample 3's pattern with the replayed
+  decisions of samples 0 to 2. The mutant replays -1 for sample 3 of a
+  saved block whose word has +1 there and that pattern before it. That
+  decision enters ``x_b(K+1)``, ``z_b(K+1)`` and the Y of the first
+  blocks after the resume (the specification, sections Block form and
+  Snapshot slot), so ``ser_data`` leaves the model. The switch run resumed
+  twice, and its ten replayed blocks did not hold that word. The run now
+  switches between the rates until the histories of resumed loops have
+  held all 16 decision words, in at most 32 round trips, and fails if
+  they have not. It then compares the saved rate A slot with the model.
+  With seed 8 it took 5 round trips and 12 resumes.
+
+The new check was seen to fail on a scratch copy of the RTL, outside the
+repository, with the force stuck at 0 by hand in each one of the eight
+patterns of sample 3 and in all of them at once. The run stopped on
+``ser_data`` against the model in each case. Patterns 0, 5, 6 and 7 first
+failed in the new round trips, patterns 1 to 4 already in the two earlier
+resumes.
+
 Three mutants have no test. Two change nothing at the ports, and one
 changes them only from power-up states that no run of the check starts
 from. The arguments follow.
@@ -168,21 +195,38 @@ Commit aa63c63:
    mutants all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
    mutants control: 85 % (at least 70), 17 of 20 caught (3 others proved equivalent)
 
+Commit 60962d5, with ``--only bench`` and then ``--only coverage,mutants``
+in separate runs, each with ``-j 4``:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 102 s
+   figures: bench_samples_per_clock=4 bench_steady_start_ns=867.38 bench_steady_end_ns=1561.8 bench_cycles=2376
+   PASS  coverage     3 of 3 items passed, 115 s
+   PASS  mutants      2 of 2 items passed, 625 s
+           note: survivor 92 (control): rtl/axi_csr.sv:445: 'awready_reg | wready_reg | arready_reg | bvalid_reg' stuck at 0 ...
+           note: survivor 99 (control): rtl/coef_sequencer.sv:290: 'set_state == SET_IDLE' stuck at 1 ...
+   mutants all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   mutants control: 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+
+Mutant 22 is now caught by the switch run (seed 8). The switch run takes
+0.65 s of the 2.7 s that the eleven runs take in Verilator.
+
 Before and after
 ----------------
 
-=====================  ====================================  ==============================
-figure                 commit 498f7de                        commit aa63c63
-=====================  ====================================  ==============================
-bench runs             10, all pass                          11, all pass
-samples per clock      4.000 (workload)                      4.000 (workload)
-RTL simulation         1.2 s                                 1.9 s
-lines                  99.01% (1,298 of 1,311)               99.47% (1,304 of 1,311)
-branches               97.88% (554 of 566)                   98.59% (558 of 566)
-mutants, all           27 of 30 (90%)                        30 of 30 (100%)
-mutants, control       16 of 20 (80%)                        17 of 20 (85%)
-survivors              7, 23, 25, 91, 92, 97, 101            92, 97, 101
-=====================  ====================================  ==============================
+=====================  ====================================  ==============================  ==============================
+figure                 commit 498f7de                        commit aa63c63                  commit 60962d5
+=====================  ====================================  ==============================  ==============================
+bench runs             10, all pass                          11, all pass                    11, all pass
+samples per clock      4.000 (workload)                      4.000 (workload)                4.000 (workload)
+RTL simulation         1.2 s                                 1.9 s                           2.7 s
+lines                  99.01% (1,298 of 1,311)               99.47% (1,304 of 1,311)         99.55% (1,325 of 1,331)
+branches               97.88% (554 of 566)                   98.59% (558 of 566)             98.78% (565 of 572)
+mutants, all           27 of 30 (90%)                        30 of 30 (100%)                 30 of 30 (100%)
+mutants, control       16 of 20 (80%)                        17 of 20 (85%)                  18 of 20 (90%)
+survivors              7, 23, 25, 91, 92, 97, 101            92, 97, 101                     92, 99
+=====================  ====================================  ==============================  ==============================
 
 What was not checked
 --------------------
@@ -195,3 +239,9 @@ and 91. The runs that now act on band 1 fail on band-1 mutants of the
 draw (10 in the retune, switch and saturation runs), but their new checks
 were not tried on a fault of their own. The arguments for 97 and 101 rest
 on reading the RTL, and no proof was run.
+
+The round trips of the switch run were run in Verilator alone, not in
+the simulator, and not on a netlist. Mutant 22 was placed by hand in a
+scratch copy of the RTL, one pattern at a time, because the mutants check
+does not name the pattern. The runs of commit 60962d5 checked neither the
+lock nor design.json.
