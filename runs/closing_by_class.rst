@@ -66,8 +66,9 @@ trial                                      clk_core            clk_ctl          
 =========================================  ==================  ==================  ===============
 N6                                         394.6 ps routed     475.4 ps routed     -73.0 ps routed
 C1: strong tree buffers only, divider      latency 373.0 to    453.2 ps at CTS     not routed
-moved beside the select at the north       397.3 ps at CTS     (N6 435.8)
-                                           (N6 368.6 to 387.7) CTS
+moved beside the select at the north       397.3 ps at CTS     (N6 435.8 at CTS)
+                                           (N6 368.6 to
+                                           387.7)
 C2: select held beside the divider during  393.7 ps routed     497.6 ps routed     -99.8 ps routed
 the tree, BUFx12f on the clock ports
 =========================================  ==================  ==================  ===============
@@ -176,12 +177,239 @@ divider is fed from, and came out 18 ps later. The useful-skew stage again
 took out its buffers (334), because the clock arrives after about 390 ps.
 Shift hold reads -5.8 ps in the flow's final report after the useful-skew
 stage. The sign-off run with ``--only crossings,slack,electrical`` on N7
-had not finished when this record was written.
+is in the next section.
+
+Sign-off timing on N7
+---------------------
+
+``signoff run --only crossings,slack,electrical`` on N7 passed the
+crossings (10 of 10 items) and the electrical limits (19 of 19). Setup
+missed in rate_a at SS by 58.3 ps at 2,204 of 56,118 endpoints (-35.5 ns
+in all), and hold was met in every mode (5.5 ps). Its endpoint table
+splits the misses into about ten groups, and the loop is only part of
+them:
+
+=======================================================  =======  =========
+from, to (run N7, sign-off timing, rate_a SS)            worst    endpoints
+=======================================================  =======  =========
+band input terms: digit, old_terms                       -58.3    105
+AXI reset port, its synchronizer (max_delay)             -54.6    1
+band input terms: old coefficient, old_terms             -50.1    62
+decision input terms: oldest_hs, oldest_terms            -49.1    101
+decision unit: second_invalid, base                      -49.1    108
+band rows: value_copy, output row partial                -47.7    340
+sequencer: constant_index, accumulator                   -43.9    12
+decisions into the output rows                           -43.1    56
+band rows: value, partial (stage 1)                      -41.1    204
+decisions into the state rows (stage 2)                  -37.7    57
+=======================================================  =======  =========
+
+The input terms and the sequencer are not in the decision loop, and the
+decision unit's base misses because one register masks 368 bits.
+
+Changes after N7
+----------------
+
+Each change keeps the value of every register in every clock. The
+testbench passed 17 of 17 items on each, and the equivalence of the
+synthesized netlist with the RTL held.
+
+- The decision unit's mask of the terms of block k-2 is a register of 16
+  copies, one for each sample and term, in place of one register behind
+  an inverter tree of 69 loads.
+- The band input terms count the +1 of the negative top digits once, in
+  free bits of the correction word, and keep five words of the older
+  place (four 3:2 levels in place of six) and four of the newer (five in
+  place of six). The band row joins the fourth word with its correction
+  word ahead of its side tree.
+- The sequencer registers the decoded term of the next indices, holds the
+  lag one-hot for an AND-OR choice of the response, and takes a negated
+  term as its complement with a carry-in, so the path into the
+  accumulator lost 7 of its 25 cells in the trial netlist.
+- The band rows' masks of their decision terms, early_invalid and
+  late_invalid, are registers of one copy for each row and term, in place
+  of one bit a row that gated 72 term bits and drove up to 98 gate inputs
+  (at most 22 now). In N10 the mask into the state rows read -39.8 ps.
+- The clk_ctl divider moved beside the AXI block, at the middle of the
+  clk_ctl registers, and takes its clock from a trunk of its own, four
+  buffers from the clk_core root. Its nets to the clk_ctl select are kept
+  from repair, since a hold buffer there added 32 ps to clk_ctl. The clock
+  port buffers became BUFx6f and the source gates ICGx2, both SLVT.
+- The clock mux handshake into its synchronizers loses its hold check in
+  shift, as in the functional modes. scan_en is held high there, so each
+  first stage takes its scan input. Timed, it put 14 hold buffers on the
+  handshake from clk_b's synchronizer to clk_a's, which then missed its
+  one-period bound in rate_b by 29.3 ps in N8.
+
+A fifth change was built and not taken. The band rows took the decision
+terms as two words, selected from the four signed sums of each pair of
+coefficients, and stage 1 registered six carry-save words in place of
+four. It added about 12,000 cells and 3,900 registers, grew the die to
+about 223 x 311 um, and moved the miss into stage 2 (partial to value_copy
+-62.0 ps in N9).
+
+Clock trees after N7
+--------------------
+
+The trials ran from N7's placement through the clock tree and routing, and
+the own check read the routed DEF and SPEF in rate_a.
+
+===========================================  ============  ============  =============
+trial                                        clk_core      clk_ctl       setup rate_a
+===========================================  ============  ============  =============
+N7, divider on a tree net at the centre      388.3 ps      493.2 ps      -67.1 ps
+T1, divider by the AXI block on its own      394.2 ps      451.0 ps      -89.3 ps
+trunk, divider and sources in SLVT
+T2, as T1 with the divider in LVT            393.9 ps      445.7 ps      -78.1 ps
+T3, as T1 with the divider's nets kept       389.7 ps      416.7 ps      -73.3 ps
+from repair (4 threads)
+===========================================  ============  ============  =============
+
+In T1 the hold repair put a buffer of 32 ps between the divider and the
+clk_ctl select, since the divider's output is also data for the AXI
+block's registers; T3 keeps those nets from repair and the hold buffers
+stand on the other branches. clk_ctl is then inside its limit by 33 ps.
+
+clk_core is not. Its latest registers are gated ones at the far west
+corner (band 0's expander chain and live set), and the source changes gave
+only about 5 ps. These tree settings were built on N7's placement and
+read at the tree, and none paid:
+
+==========================================  ===============================
+setting                                     clk_core latency at the tree
+==========================================  ===============================
+N7's settings                               365.8 to 384.3 ps
+-max_skew 60                                380.7 to 400.6 ps
+-max_slew 90, also with full NDR            384.8 to 410.4 ps
+sink clusters of 32 within 40 um            372.7 to 393.6 ps
+T3's sources and trunk                      360.4 to 380.0 ps
+T3 with the leaf clock gates in SLVT        354.0 to 383.3 ps (4 threads)
+==========================================  ===============================
+
+The tree builder keeps 59 ps back for what routing adds, which takes up
+the skew limit of 40 ps, so a useful-skew setting of 40 ps on N8's
+placement built the same tree.
+
+Runs N8 to N12
+--------------
+
+Each is ``make handoff`` on 8 threads. N8 has the decision base copies,
+the pair sums and the clock changes. N9 adds the band input terms, the
+sequencer and the shift exception to N8, and was stopped in the
+useful-skew stage. N10 has all of these but the pair sums. Its ECO stage
+printed nothing for 30 minutes after its fourth setup pass, with eight
+threads busy, and was stopped, so N10 has no final database. N11 is N10
+with the copies of the band rows' masks. N12 is N11 with the clock mux's
+cells held by the clock ports and the routed repair held to four setup
+passes a round (section The clock mux in rate_b), and is the layout of
+this record.
+
+====================================  ===========  ===========  ===========  ===========  ===========  ===========
+figure                                N7           N8           N9           N10          N11          N12
+====================================  ===========  ===========  ===========  ===========  ===========  ===========
+synthesized cells                     190,248      203,968      203,632      193,681      193,287      193,287
+setup rate_a after the clock tree     -69.3 ps     -99.9 ps     -88.3 ps     -42.9 ps     -71.9 ps     -57.6 ps
+setup rate_a routed                   -67.1 ps     -75.5 ps     -62.0 ps     -43.7 ps     -64.3 ps     -45.1 ps
+TNS rate_a routed                     -51.5 ns     -18.5 ns     -22.6 ns     -11.8 ns     -32.7 ns     -25.6 ns
+setup rate_b routed                   +34.5 ps     -29.3 ps     +27.1 ps     +68.3 ps     +42.3 ps     +58.2 ps
+setup rate_a after the ECO            -67.1 ps     -75.7 ps     -55.0 ps     stopped      -64.3 ps     -23.2 ps
+setup rate_a final                    -67.2 ps     -75.8 ps     not run      not run      -64.3 ps     -24.0 ps
+SLVT share, final or routed           20.2%        37.6%        23.9% (r)    18.5% (r)    29.6%        18.3%
+clk_core insertion (own check)        388.3 ps     408.8 ps     not run      395.5 (r)    395.2 ps     416.4 ps
+clk_ctl insertion (own check)         493.2 ps     422.5 ps     not run      418.7 (r)    417.2 ps     451.8 ps
+die, um                               216.7x301.9  222.8x310.2  223.1x310.8  218.3x304.0  218.5x304.3  218.5x304.3
+====================================  ===========  ===========  ===========  ===========  ===========  ===========
+
+(r) marks a figure of the routed database before the ECO. N10 and N11
+differ in one register group of the band rows, yet their routed setup
+differs by 20.6 ps, the spread that the trials above showed with any
+change upstream. The clock and sequencer changes, the decision base and
+the input terms took their groups out of the worst paths in both runs.
+N11's routed misses are the state rows' stage 2 (partial to value_copy,
+-64.3 ps), the expander's multiply-accumulate (-56.6 ps), the output rows'
+stage 1 (-54.5 ps), the decisions into the rows (-54.3 ps) and the state
+rows' stage 1 (-49.7 ps), 1,875 endpoints in all; the masks of the band
+rows are no longer among them.
+
+``signoff run --only crossings,slack,electrical`` on N11 passed the
+crossings (10 of 10 items) and the electrical limits (19 of 19). Setup
+misses in rate_a at SS by 55.8 ps at 1,473 of 58,000 endpoints (-22.4 ns
+in all, against 2,204 endpoints and -35.5 ns on N7); rate_b meets by 44.0
+ps and hold by 4.9 ps at FF. The worst groups are the state rows' stage 2
+(partial to value_copy, -55.8 ps), the expander's multiply-accumulate
+(-51.7 ps), the decisions into the rows (-49.4 ps), the output rows'
+stage 1 (-46.0 ps) and the state rows' stage 1 (-43.1 ps).
+
+The clock mux in rate_b
+-----------------------
+
+The own clock check on N11's final DEF and SPEF read 395.2 ps for
+clk_core and 417.2 ps for clk_ctl in rate_a, but 500.5 and 522.6 ps in
+rate_b. The tree builder had taken the clk_a gate and the clock join to
+the die's middle and left the clk_b gate at the south edge, so in rate_b
+the clk_b gate drove 114 um of wire (51.7 ps in the gate, 38.3 ps of
+wire, a slew of 176 ps at the join). The clock mux's cells are now placed
+FIRM by the clock ports, as the specification's floorplan has them, once
+their larger cells are legalized (run N12).
+
+==============================  ===============  ===============
+own check, rate_a / rate_b      N11, final       N12, routed
+==============================  ===============  ===============
+clk_core insertion              395.2 / 500.5    416.4 / 454.9
+clk_ctl insertion               417.2 / 522.6    451.5 / 490.0
+clk_core skew                   31.5 / 31.5      31.8 / 31.8
+==============================  ===============  ===============
+
+Held at the edge, the mux no longer gives clk_a a head start towards the
+middle, so rate_a is about 21 ps later and rate_b about 46 ps earlier.
+rate_b stays about 38 ps behind rate_a, since the clk_b gate waits on the
+two buffers of clk_b's own tree, which also clocks the clk_b synchronizer.
+clk_ctl misses again, by 1.8 ps in rate_a on the final database (451.8
+ps) and by 40.3 ps in rate_b, since its trunk now starts at the edge.
+clk_core misses by 36.4 and 74.9 ps.
+
+N12's ECO stage stopped reporting after the repair's fourth setup pass,
+as N10's had, and was stopped after 13 minutes. With the repair held to
+four passes a round it ended in 209 s and took setup from -45.1 to -23.2
+ps in rate_a, the first ECO at two bands that gained setup.
+
+N12's routed misses spread over more groups, none much worse than the
+rest: the decision unit's base (partial to base, -45.1 ps), the
+coefficient digits into the state rows' stage 1 (-40.8 ps), the
+expander's multiply-accumulate (-37.9 ps), the decision input terms
+(-37.0 ps) and the state rows' stage 2 (-35.6 ps), 2,013 endpoints in
+all. Its place stages were copied from N11's build, whose inputs are the
+same.
+
+``signoff run --only crossings,slack,electrical`` on N12 passed the
+crossings (10 of 10 items) and the electrical limits, and its setup miss
+in rate_a at SS fell to 30.0 ps at 1,385 of 58,000 endpoints (-8.8 ns in
+all). rate_b meets by 63.8 ps and hold by 6.7 ps at FF, so the flow's
+hold miss at the band rows' partial registers is not seen there.
+
+=========================================================  =======  =========
+from, to (run N12, sign-off timing, rate_a SS)             worst    endpoints
+=========================================================  =======  =========
+AXI reset port, its synchronizer (max_delay)               -30.0    1
+decisions into the band output rows                        -22.9    115
+band input terms: digit, terms                             -17.9    56
+decision input terms: current_hs, current_terms            -16.8    31
+decision input terms: older_hs, older_terms                -16.8    50
+decision input terms: digit, older_terms                   -15.2    73
+=========================================================  =======  =========
+
+The AXI reset path is a port path bounded to one clk_ctl period with the
+port's input delay counted from clk_ctl_out; its hold buffers, which the
+input's minimum delay asks for at FF, take most of what is left at SS.
 
 What was not run
 ----------------
 
-No whole sign-off run was made on N7, since it does not look closed. The
-own checks on N7's final DEF and SPEF, and the look-ahead's gate (design
-review, section Review of the look-ahead of three clocks), were not
-finished or run.
+No whole sign-off run was made on N7 to N12, since none looks closed.
+The look-ahead's gate (design review, section Review of the look-ahead of
+three clocks) was not run. The own checks ran on N8's, N11's and N12's
+final DEF and SPEF and on N10's routed ones; N9 was not checked. The
+trials of the clock tree ran on N7's placement and of the useful-skew
+setting on N8's, each as said in its table. The flow's final report on
+N12 reads hold -14.9 ps at two of the band rows' partial registers; the
+sign-off timing run on N12 is the figure that counts for hold.

@@ -45,8 +45,10 @@ switch, move the overload to its carrier and clamp each band alone, so
 that the retune, switch and saturation runs act on both bands.
 
 On commit ab43339 the check passed again with three survivors. Mutants
-92 and 99 are 92 and 101 below, under the numbers of the new draw. Mutant
-22 is new, because commit e8a167f changed the decision base, and it got a
+92 and 99 are 92 and 101 below, under the numbers of the new draw.
+Mutant 97 below is not in that draw, since commits 738df5e and 6988c04
+rewrote the sequencer's index step; its argument is kept for the earlier
+RTL. Mutant 22 is new, because commit e8a167f changed the decision base, and it got a
 test:
 
 * 22. ``rtl/decision_base.sv:125``, ``force_value`` stuck at 0 in the
@@ -195,8 +197,9 @@ Commit aa63c63:
    mutants all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
    mutants control: 85 % (at least 70), 17 of 20 caught (3 others proved equivalent)
 
-Commit 60962d5, with ``--only bench`` and then ``--only coverage,mutants``
-in separate runs, each with ``-j 4``:
+Commit 110507f (its testbench on the RTL of commit ab43339), with
+``--only bench`` and then ``--only coverage,mutants`` in separate runs,
+each with ``-j 4``:
 
 .. code-block:: text
 
@@ -216,7 +219,7 @@ Before and after
 ----------------
 
 =====================  ====================================  ==============================  ==============================
-figure                 commit 498f7de                        commit aa63c63                  commit 60962d5
+figure                 commit 498f7de                        commit aa63c63                  commit 110507f
 =====================  ====================================  ==============================  ==============================
 bench runs             10, all pass                          11, all pass                    11, all pass
 samples per clock      4.000 (workload)                      4.000 (workload)                4.000 (workload)
@@ -243,5 +246,5 @@ on reading the RTL, and no proof was run.
 The round trips of the switch run were run in Verilator alone, not in
 the simulator, and not on a netlist. Mutant 22 was placed by hand in a
 scratch copy of the RTL, one pattern at a time, because the mutants check
-does not name the pattern. The runs of commit 60962d5 checked neither the
+does not name the pattern. The runs of commit 110507f checked neither the
 lock nor design.json.

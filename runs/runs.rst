@@ -33,6 +33,14 @@ N6     route       2          -           -73.0           -58,723      -8.3     
 N6     final       2          255,756     -74.1           -59,311      6.4       0          0                 216.702 x 301.860
 N7     route       2          -           -67.1           -51,500      -12.1     0          0                 216.702 x 301.860
 N7     final       2          259,337     -67.2           -52,004      5.8       0          0                 216.702 x 301.860
+N8     route       2          203,968     -75.5           -18,497      -2.2      0          0                 222.804 x 310.230
+N8     final       2          240,720     -75.8           -18,761      3.9       0          0                 222.804 x 310.230
+N9     route       2          203,632     -62.0           -22,639      -2.5      0          0                 223.128 x 310.770
+N10    route       2          193,681     -43.7           -11,788      -12.2     0          0                 218.322 x 304.020
+N11    route       2          193,287     -64.3           -32,737      -2.8       0          0                 218.538 x 304.290
+N11    final       2          247,792     -64.3           -34,070      5.1       0          0                 218.538 x 304.290
+N12    route       2          193,287     -45.1           -25,621      -14.9     0          0                 218.538 x 304.290
+N12    final       2          258,024     -24.0           -16,940      -14.9     0          0                 218.538 x 304.290
 =====  ==========  =========  ==========  ==============  ===========  ========  =========  ================  ===============
 
 Cells are those of synthesis (all standard cells, SRAMs aside), and for
@@ -65,8 +73,15 @@ with all of them; its route row is before and its final row after the
 ECO's repair on extracted metal (``n4_repair.rst``). N5 is ``make
 handoff`` at commit 44b8721, N4's layout through the ECO with the useful
 skew stage after it (``n5_skew.rst``). N6 is ``make handoff`` at commit
-37c2f6e, the first layout at NUM_BANDS 2 (``n6_two_bands.rst``). The
-records that decided something are in this folder:
+37c2f6e, the first layout at NUM_BANDS 2 (``n6_two_bands.rst``). N7 is
+``make handoff`` at commit ed0778f. N8 to N12 are ``make handoff`` on
+the RTL and flow changes after N7 (``closing_by_class.rst``, section Runs
+N8 to N12): N8 with the band rows' pair sums, N9 with these and the other
+changes, stopped in the useful-skew stage, N10 with all but the pair sums,
+stopped in its ECO stage, N11, N10 with the copies of the band rows'
+masks, at commit ab43339, and N12, N11 with the clock mux held by the
+clock ports and the routed repair held to four passes, at commit a1cf2e0. The records that
+decided something are in this folder:
 
 - ``first_synthesis.rst``: the cell count per unit, the trial of the
   restructured arithmetic and the choice of NUM_BANDS.
@@ -86,7 +101,8 @@ records that decided something are in this folder:
 - ``two_band_decision.rst``: the whole sign-off run on run N6, its fit on
   the machine, and how the two-band block is closed.
 - ``closing_by_class.rst``: the crossings fix, the trials on the clock
-  trees and band regions, and run N7.
+  trees and band regions, run N7, its sign-off timing, the changes after
+  it and runs N8 to N12.
 - ``mutants.rst``: the mutant survivors at two bands and their tests.
 - ``two_band_checks.rst``: the system simulations, latency and pole radius
   at two bands.
