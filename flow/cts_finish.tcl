@@ -105,6 +105,42 @@ global_connect
 puts "Clock finish: $hung of [llength $::sram_clock_pins] SRAM clock pins hung on the register tree, each behind a buffer"
 estimate_parasitics -placement
 
+# Put each clock mux source gate straight on its test select's output. The
+# builder hung the clk_b gate on two buffers of clk_b's own tree, which also
+# clocks the clk_b synchronizer, so in rate_b clk_core came about 38 ps after
+# rate_a in run N12.
+foreach {gate select} {
+  u_clock_reset.u_clock_mux.u_gate_a.u_icg u_clock_reset.u_test_select_a.u_cell
+  u_clock_reset.u_clock_mux.u_gate_b.u_icg u_clock_reset.u_test_select_b.u_cell
+} {
+  set gate_clock [[$block findInst $gate] findITerm CLK]
+  set source_net [[[$block findInst $select] findITerm Y] getNet]
+  set net [$gate_clock getNet]
+  set buffers 0
+  while {$net != $source_net} {
+    set driver [driver_of $net]
+    if {$driver == "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 52 "the clock of $gate comes from [$net getName], not through buffers from $select"
+    }
+    incr buffers
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$buffers > 0} {
+    set old_net [$gate_clock getNet]
+    $gate_clock disconnect
+    $gate_clock connect $source_net
+    # A tree buffer left with no load goes
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$old_net getITerms] {$iterm isInputSignal}] 0]]
+    if {$loads == 0} {
+      set buffer [[driver_of $old_net] getInst]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old_net
+    }
+  }
+  puts "Clock finish: [plain_name [$block findInst $gate]] taken from behind $buffers buffers onto its test select's output"
+}
+estimate_parasitics -placement
+
 # Feed the clk_ctl divider by a trunk of its own: strong buffers at most 80 um
 # apart on the way from the clk_core root cell to the divider by the AXI block.
 # Fed from the clk_core tree, the divider's clock came 226 ps after the port and

@@ -65,12 +65,18 @@ foreach inst $between {
 }
 
 # Speed up the cells between the clock ports and the clk_core root, which took
-# 142 ps of the insertion: stronger port buffers and the source gates in SLVT
+# 142 ps of the insertion: stronger port buffers, and the test selects, source
+# gates, join and output select in SLVT. In LVT the selects and the join took
+# 95 of the 156 ps from the clock edge to the root in run N12.
 foreach {name master} {
   port_buffer_clk_a BUFx6f_ASAP7_75t_SL
   port_buffer_clk_b BUFx6f_ASAP7_75t_SL
+  u_clock_reset.u_test_select_a.u_cell AO22x2_ASAP7_75t_SL
+  u_clock_reset.u_test_select_b.u_cell AO22x2_ASAP7_75t_SL
   u_clock_reset.u_clock_mux.u_gate_a.u_icg ICGx2_ASAP7_75t_SL
   u_clock_reset.u_clock_mux.u_gate_b.u_icg ICGx2_ASAP7_75t_SL
+  u_clock_reset.u_clock_mux.u_join.u_cell OR2x2_ASAP7_75t_SL
+  u_clock_reset.u_clock_mux.u_output_select.u_cell AO22x2_ASAP7_75t_SL
 } {
   set inst [$block findInst $name]
   if {$inst == "NULL"} {
@@ -82,10 +88,12 @@ foreach {name master} {
   $inst setDoNotTouch $kept
 }
 
-# Hold the clock mux's cells where placement put them, by the clock ports at
-# the south edge. The tree builder took the clk_a gate and the join to the
-# die's middle and left the clk_b gate at the edge, so in rate_b the clk_b
-# gate drove 114 um of wire and clk_core arrived 105 ps later than in rate_a.
+# Gather the clock mux's cells beside the clock ports at the south edge and hold
+# them there. The tree builder took the clk_a gate and the join to the die's
+# middle and left the clk_b gate at the edge, so in rate_b the clk_b gate drove
+# 114 um of wire and clk_core arrived 105 ps later than in rate_a. Placement
+# alone put the port buffers and test selects 36 um west of the ports, so that
+# the clock ran there and back to the gates.
 set mux_cells {}
 foreach name {
   port_buffer_clk_a port_buffer_clk_b
@@ -99,7 +107,20 @@ foreach name {
   }
   lappend mux_cells $inst
 }
-# Legalize first, since the source cells were swapped to larger ones above
+set pin_x 0
+foreach port {clk_a clk_b} {
+  set box [[$block findBTerm $port] getBBox]
+  set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2}]
+}
+set pin_x [expr {$pin_x / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set mux_y [expr {[[$block getCoreArea] yMin] + $row_height}]
+foreach inst $mux_cells {
+  $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $mux_y
+}
+puts [format "Clock prepare: %d clock mux cells gathered at %.1f %.1f um, beside the clock ports" \
+  [llength $mux_cells] [expr {double($pin_x) / $dbu}] [expr {double($mux_y) / $dbu}]]
+# Legalize, since the cells were moved and swapped to larger ones above
 detailed_placement
 foreach inst $mux_cells {
   $inst setPlacementStatus FIRM
