@@ -34,7 +34,7 @@ FLOORPLAN_HOOKS := flow/config.mk flow/parasitics.tcl flow/floorplan.tcl flow/sc
   flow/pins.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_HOOKS := flow/config.mk flow/parasitics.tcl flow/regions.tcl flow/obs_band.tcl flow/place_repair.tcl \
   flow/scan_stitch.tcl flow/netlist_procs.tcl tools/repair_settings.tcl
-CTS_HOOKS := flow/config_route.mk flow/parasitics.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/netlist_procs.tcl \
+CTS_HOOKS := flow/config_route.mk flow/parasitics.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/vt_recover.tcl flow/netlist_procs.tcl \
   flow/shift_hold.tcl tools/repair_settings.tcl
 ROUTE_HOOKS := flow/config_route.mk flow/parasitics.tcl flow/route_layers.tcl flow/static_nets.tcl flow/route_finish.tcl
 SHIFT_SDC ?= constraints/shift.sdc

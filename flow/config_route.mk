@@ -11,6 +11,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_s
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SETUP_PASSES = 4
 export HOLD_SLACK_MARGIN = 5
+# Threshold recovery after the repair (flow/vt_recover.tcl): SLVT cells with
+# setup slack above each margin in turn (ps) go back to LVT, down to 26% of
+# the cells against the specification's 32%; a swap that leaves its cell under
+# 10 ps of slack is put back
+export VT_RECOVER_SHARE = 0.26
+export VT_RECOVER_MARGINS = 120 80 50 30 22
+export VT_RECOVER_FLOOR = 10
 
 # Routing: clocks on M4 to M7, whose resistance is 12 to 20 ohm/um against 36
 # to 46 on M2 and M3, and the observation band on M6 reserved again

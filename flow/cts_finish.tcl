@@ -269,5 +269,8 @@ detailed_placement
 check_placement
 global_connect
 estimate_parasitics -placement
+
+# Take the SLVT cells that the repair did not need back to LVT
+source [file dirname [info script]]/vt_recover.tcl
 report_worst_slack -max
 report_worst_slack -min
