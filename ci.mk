@@ -81,7 +81,7 @@ ci-slack: ci-flow
 
 # Run the own checks on this flow's databases
 ci-checks: ci-flow
-	$(MAKE) --no-print-directory check-latency check-cell-mix check-clock-tree MIX_DEF=$(FLOW_OUT)/$(DESIGN).route.def \
+	$(MAKE) --no-print-directory check-latency check-cell-mix check-shift-exceptions check-clock-tree MIX_DEF=$(FLOW_OUT)/$(DESIGN).route.def \
 	  TREE_DEF=$(FLOW_OUT)/$(DESIGN).route.def TREE_SPEF=$(FLOW_OUT)/reports/route.spef
 
 # Check constraints and taps on the placed design

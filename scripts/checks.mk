@@ -8,7 +8,7 @@ MIX_DEF ?= $(FLOW_OUT)/$(DESIGN).place.def
 SCAN_NETLIST ?= $(FLOW_OUT)/handoff/$(DESIGN).v
 SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 
-CHECKS := check-clock-tree check-cell-mix check-latency check-scan-shift
+CHECKS := check-clock-tree check-cell-mix check-latency check-scan-shift check-shift-exceptions
 
 .PHONY: checks $(CHECKS) check-scripts-fail
 
@@ -50,6 +50,11 @@ check-scan-shift:
 	if [ $$status -ne 0 ]; then
 	  scripts/listed_miss.sh scan_shift $$status
 	fi
+
+# Prove the shift mode's dropped hold checks: each flop they end on takes its scan
+# input while scan_en is held at 1
+check-shift-exceptions:
+	python3 scripts/check_shift_exceptions.py --sdc $(SHIFT_SDC) $(MIX_DEF)
 
 # See each check fail on a bad input
 check-scripts-fail:

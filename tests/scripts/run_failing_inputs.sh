@@ -131,6 +131,39 @@ fi
 expect scan_missing 2 "check_scan_shift: FAIL cannot run" \
   python3 scripts/check_scan_shift.py --netlist "$work/none.v" --chains "$work/none.txt" --out "$work/scan_missing"
 
+# Shift exceptions: the AXI reset synchronizer's first stage with its SE pin on its own output, and shift
+# constraints that no longer hold scan_en at 1
+shift_exceptions="python3 scripts/check_shift_exceptions.py"
+if [ -f "$placed_def" ]; then
+  python3 - "$placed_def" "$work/shift_se.def" <<'PATCH'
+import re
+import sys
+source, out = sys.argv[1:]
+flop = "u_clock_reset.u_sync_axi_rst.stage1$_DFF_P_"
+se_pin = f"( {flop} SE )"
+lines = open(source).read().split("\n")
+moved = 0
+for number, line in enumerate(lines):
+    if se_pin in line and line.lstrip().startswith("- "):
+        lines[number] = line.replace(se_pin + " ", "").replace(se_pin, "")
+        moved += 1
+for number, line in enumerate(lines):
+    if f"( {flop} QN )" in line and line.lstrip().startswith("- "):
+        lines[number] = line.replace(f"( {flop} QN )", f"( {flop} QN ) {se_pin}")
+        moved += 1
+if moved != 2:
+    sys.exit(f"the placed layout has no SE and QN nets of {flop}")
+open(out, "w").write("\n".join(lines))
+PATCH
+  expect shift_exceptions_se 1 "u_sync_axi_rst.stage1\$_DFF_P_: net" $shift_exceptions "$work/shift_se.def"
+  grep -v "set_case_analysis 1 \[get_ports scan_en\]" constraints/shift.sdc > "$work/shift_free.sdc"
+  expect shift_exceptions_free 1 "does not hold scan_en at 1" \
+    $shift_exceptions --sdc "$work/shift_free.sdc" "$placed_def"
+else
+  skip shift_exceptions_se "no placed layout at $placed_def"
+fi
+expect shift_exceptions_missing 2 "check_shift_exceptions: FAIL cannot run" $shift_exceptions "$work/none.def"
+
 # Stage slack: a summary with negative slack, one with a line it cannot read, one without shift
 slack="python3 scripts/check_stage_slack.py"
 cat > "$work/slack_negative.txt" <<'SUMMARY'
