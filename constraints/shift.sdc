@@ -63,7 +63,14 @@ set_false_path -hold -from [concat $shift_enable_a $shift_enable_b] \
 # Reset inputs into their synchronizers
 # They carry no data in shift either: each first stage takes its scan input, as above, and the functional modes
 # drop the same hold. Timed here, the AXI reset's hold put four hold buffers on its input, which then missed
-# its one-period bound in rate_a by 30.0 ps at sign-off (run N12).
+# its one-period bound in rate_a by 30.0 ps at sign-off (run N12). As in the functional modes, each is bounded
+# to one period of its synchronizer's clock, here scan_clk.
+set_max_delay $scan_period -ignore_clock_latency -from [get_ports core_rst_n] \
+  -to [get_pins {u_clock_reset.u_sync_core_rst.stage1*/D}]
 set_false_path -hold -from [get_ports core_rst_n] -to [get_pins {u_clock_reset.u_sync_core_rst.stage1*/D}]
+set_max_delay $scan_period -ignore_clock_latency -from [get_ports axi_aresetn] \
+  -to [get_pins {u_clock_reset.u_sync_axi_rst.stage1*/D}]
 set_false_path -hold -from [get_ports axi_aresetn] -to [get_pins {u_clock_reset.u_sync_axi_rst.stage1*/D}]
+set_max_delay $scan_period -ignore_clock_latency -from [get_ports fab_rst_n] \
+  -to [get_pins {u_clock_reset.u_sync_fab_rst.stage1*/D}]
 set_false_path -hold -from [get_ports fab_rst_n] -to [get_pins {u_clock_reset.u_sync_fab_rst.stage1*/D}]
