@@ -402,14 +402,162 @@ The AXI reset path is a port path bounded to one clk_ctl period with the
 port's input delay counted from clk_ctl_out; its hold buffers, which the
 input's minimum delay asks for at FF, take most of what is left at SS.
 
+Runs N13 to N15
+---------------
+
+N12's sign-off timing and clock check named three causes that lie in the
+flow and constraints, not in the design:
+
+- The AXI reset's four hold buffers came from the shift mode. Its
+  constraints gave the reset ports an input delay on scan_clk with the hold
+  timed, while the functional modes drop that hold; at FF in shift the
+  path kept 25.3 ps of hold with the buffers, and at SS in rate_a it
+  missed its one-period bound by 30.0 ps. Shift now drops the hold of the
+  three reset ports into their synchronizers' first stages and bounds each
+  to one scan_clk period, as the functional modes do for their clocks.
+- The clock mux's path from the clock edge to the clk_core root took
+  156 ps. Placement had put the port buffers and test selects 36 um west of
+  the clock ports, so the clock ran there and back to the gates, and the
+  test selects, join and output select were LVT (95 ps of the 156).
+  cts_prepare.tcl now gathers the eight mux cells beside the clock ports
+  and makes the four LVT ones SLVT.
+- In rate_b the clk_b gate hung on two buffers of clk_b's own tree.
+  cts_finish.tcl now puts each source gate on its test select's output
+  once the tree is built.
+
+N13 (commit 0dc77f6) built these from synthesis on 8 threads; its
+netlist and placement report equal N12's. The mux path fell to 106 ps and the own
+check on the routed DEF and SPEF passed all ten figures in both rates:
+
+==============================  ===============  ===============
+own check, rate_a / rate_b      N12, final       N13, routed
+==============================  ===============  ===============
+clk_core insertion              416.4 / 454.9    361.3 / 372.5
+clk_ctl insertion               451.8 / 490.3    396.9 / 408.2
+clk_core skew                   31.3 / 31.3      28.2 / 28.2
+==============================  ===============  ===============
+
+N13's repair after the tree left 40.1% of the cells SLVT (18.5% in N12,
+from the same placement): its second setup round made the worst slack
+worse in its first step and changed no cell after it, where N12's had
+taken 50,095 cells down. The routed setup read -70.3 ps in rate_a (TNS
+-21.1 ns) and its ECO gained nothing, so N13 was stopped in the
+useful-skew stage. flow/vt_recover.tcl now follows the repair: SLVT cells
+off the clock trees whose setup slack exceeds 120, 80, 50, 30 and 22 ps in
+turn go back to LVT, most slack first, down to 26%, and a swap that leaves
+its cell under 10 ps is put back. On N13's tree database it took 26,292
+cells to LVT (40.1% to 27.2%) in 32 s with the worst slack and TNS
+unchanged (-88.8 ps, -35.7 ns).
+
+N14 (commit edaea50) is N13 with the threshold recovery, from the tree
+stage on. Sign-off's early run on CI's placement then failed its
+constrained check (port_hold): with the hold dropped in shift, the three
+reset ports were timed there for setup alone and had no bound. Commit
+d479eb9 gives each a set_max_delay of one scan_clk period; the early run
+then passed 5 of 5 checks. N15 is ``make handoff`` at commit d479eb9 from
+synthesis: its final DEF is byte for byte N14's, since the shift bound
+asks no repair of the flow.
+
+====================================  ===========  ===========  ===========
+figure                                N12          N13          N14 = N15
+====================================  ===========  ===========  ===========
+setup rate_a after the clock tree     -57.6 ps     -88.8 ps     -88.9 ps
+SLVT share after the clock tree       18.5%        40.1%        28.0%
+setup rate_a routed                   -45.1 ps     -70.3 ps     -62.2 ps
+TNS rate_a routed                     -25.6 ns     -21.1 ns     -21.4 ns
+setup rate_b routed                   +58.2 ps     +61.4 ps     +69.4 ps
+setup rate_a after the ECO            -23.2 ps     -70.3 ps     -50.9 ps
+setup rate_a final                    -24.0 ps     stopped      -51.2 ps
+TNS rate_a final                      -16.9 ns     stopped      -18.5 ns
+setup rate_b final                    +59.2 ps     stopped      +80.4 ps
+hold, flow's final report             -14.9 ps     stopped      -4.9 ps
+SLVT share, final                     18.3%        stopped      27.6%
+cells, final                          258,024      stopped      247,356
+====================================  ===========  ===========  ===========
+
+N14's worst paths after the flow are the decisions into band 1's first
+output row (band_decision to g_output[0].u_row.value, -51.2 ps at value[2]).
+On the routed database the launching register's clock came at 348.7 ps,
+behind a decision-unit gate copy of 24 registers (ICGx4DC, 42.8 ps), and
+the capturing one's at 291.5 ps, 57 ps earlier, behind a gate copy of the
+band's. The tree builder bounds skew at 40 ps over all registers, which
+leaves such a pair of gated branches free. The useful-skew stage only delays capturing registers
+that have room at their outputs, and these feed the state rows. That pair
+of branches is the next cause to take up.
+
+The shift mode's remaining hold exceptions (the clock mux handshake into
+its synchronizers) and the new ones of the reset ports are exceptions
+inside one clock, which sign-off's early run names as needing the
+project's proof. ``check-shift-exceptions`` gives it: it traces each
+exception's flops' SE pins to scan_en, held at 1 in shift, through buffers
+and an even number of inverters, and evaluates each cell's Liberty
+next-state function with SE at 1, where D does not reach the flop. It
+passes 7 flops on N12's routed DEF and on CI's routed DEF of commit
+edaea50, and fails on the three bad inputs of the own checks' failing
+cases.
+
+The whole sign-off run on N15
+-----------------------------
+
+``signoff run signoff/canastero_dsm.toml --record -j 4`` ran on N15's
+layout in the build of commit d479eb9 (``patience = 5``), under
+``/usr/bin/time -v``, while a sampler read the machine's used memory every
+5 s. The own checks of clock trees, cell mix, latency and shift exceptions
+ran beside it in its first 30 minutes on up to 4 more cores, and the layout
+picture was drawn 75 minutes in; nothing else ran.
+
+@TIMING@
+
+.. code-block:: text
+
+@LINES@
+
+Setup misses in rate_a at SS by 48.3 ps at 890 of 58,000 endpoints (-12.3
+ns in all; N12's sign-off timing read -30.0 ps at 1,385 endpoints and -8.8
+ns). The AXI reset path is gone from the list. The decisions into the band
+rows lead:
+
+=========================================================  =======  =========
+from, to (run N15, whole sign-off run, rate_a SS)          worst    endpoints
+=========================================================  =======  =========
+band_decision, band output rows' value                     -48.3    136
+state rows' value_copy, output rows' partial               -39.8    102
+band_decision, state rows' value_copy                      -37.0    130
+state rows' value, state rows' partial                     -35.9    55
+band_decision, state rows' value                           -34.5    122
+band_decision, state rows' partial                         -33.4    59
+expander digit, multiply-accumulate high word              -31.7    49
+=========================================================  =======  =========
+
+rate_b meets by 83.3 ps, hold by 6.1 ps at FF in every mode, and the
+shift mode meets both. IR drop is 1.06% on VDD and 1.86% on VSS, against
+1.09% and 0.89% on N6. The own checks on the final DEF and SPEF pass every
+figure but clk_core's insertion in rate_b (383.4 ps of 380); the SLVT
+share is 27.6% (limit 32%), the latency 10 and 4 core clocks, and the
+shift exceptions' proof passes on 7 flops. The scan-shift simulation of
+the own checks was not run on N15.
+
+What limits it: the decisions launch from registers behind the decision
+unit's gate copies, clocked up to 57 ps after the band rows' registers
+that capture them, so the loop pays the skew between two gated branches on
+top of its logic. The useful-skew stage delays capturing registers only,
+and these rows feed the next state. Taking the decision unit's branches
+earlier, or the rows' later in step with what they feed, is the next
+change. clk_core's rate_b insertion misses by 3.4 ps because the
+useful-skew stage's latest-arrival bound still allows for rate_b 2.8 ps
+behind rate_a, where it is now 11.5 ps behind.
+
 What was not run
 ----------------
 
-No whole sign-off run was made on N7 to N12, since none looks closed.
-The look-ahead's gate (design review, section Review of the look-ahead of
-three clocks) was not run. The own checks ran on N8's, N11's and N12's
-final DEF and SPEF and on N10's routed ones; N9 was not checked. The
-trials of the clock tree ran on N7's placement and of the useful-skew
-setting on N8's, each as said in its table. The flow's final report on
-N12 reads hold -14.9 ps at two of the band rows' partial registers; the
-sign-off timing run on N12 is the figure that counts for hold.
+The whole sign-off run on N15 is the first since N6. No whole run was
+made on N7 to N14, since none looked closed. The look-ahead's gate (design
+review, section Review of the look-ahead of three clocks) was not run. The
+own checks ran on N8's, N11's, N12's and N15's final DEF and SPEF, on
+N10's and N13's routed ones and, in CI, on the routed DEF of commit
+edaea50; N9 and N14 were not checked apart, N14's final DEF being N15's.
+The own scan-shift simulation was not run on N13 to N15. The trials of the
+clock tree ran on N7's placement and of the useful-skew setting on N8's,
+each as said in its table. The flow's final reports on N12 and N15 read
+hold -14.9 and -4.9 ps at band rows' partial registers; the sign-off
+timing is the figure that counts for hold.

@@ -41,6 +41,10 @@ N11    route       2          193,287     -64.3           -32,737      -2.8     
 N11    final       2          247,792     -64.3           -34,070      5.1       0          0                 218.538 x 304.290
 N12    route       2          193,287     -45.1           -25,621      -14.9     0          0                 218.538 x 304.290
 N12    final       2          258,024     -24.0           -16,940      -14.9     0          0                 218.538 x 304.290
+N13    route       2          193,287     -70.3           -21,122      -4.1      0          0                 218.538 x 304.290
+N14    route       2          193,287     -62.2           -21,409      -4.9      0          0                 218.538 x 304.290
+N14    final       2          247,356     -51.2           -18,469      -4.9      0          0                 218.538 x 304.290
+N15    final       2          247,356     -51.2           -18,469      -4.9      0          0                 218.538 x 304.290
 =====  ==========  =========  ==========  ==============  ===========  ========  =========  ================  ===============
 
 Cells are those of synthesis (all standard cells, SRAMs aside), and for
@@ -80,7 +84,13 @@ N8 to N12): N8 with the band rows' pair sums, N9 with these and the other
 changes, stopped in the useful-skew stage, N10 with all but the pair sums,
 stopped in its ECO stage, N11, N10 with the copies of the band rows'
 masks, at commit ab43339, and N12, N11 with the clock mux held by the
-clock ports and the routed repair held to four passes, at commit a1cf2e0. The records that
+clock ports and the routed repair held to four passes, at commit a1cf2e0.
+N13 to N15 are ``make handoff`` from synthesis (run record "Closing by
+class at two bands", section Runs N13 to N15): N13 at commit 0dc77f6 with
+the clock mux gathered by the clock ports and the reset hold dropped in
+shift, stopped in its useful-skew stage; N14 at commit edaea50 with the
+threshold recovery after the tree; and N15 at commit d479eb9, whose final
+DEF equals N14's byte for byte. The records that
 decided something are in this folder:
 
 - ``first_synthesis.rst``: the cell count per unit, the trial of the
@@ -102,7 +112,7 @@ decided something are in this folder:
   the machine, and how the two-band block is closed.
 - ``closing_by_class.rst``: the crossings fix, the trials on the clock
   trees and band regions, run N7, its sign-off timing, the changes after
-  it and runs N8 to N12.
+  it, runs N8 to N15 and the whole sign-off run on N15.
 - ``mutants.rst``: the mutant survivors at two bands and their tests.
 - ``two_band_checks.rst``: the system simulations, latency and pole radius
   at two bands.
