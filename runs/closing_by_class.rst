@@ -506,11 +506,52 @@ layout in the build of commit d479eb9 (``patience = 5``), under
 ran beside it in its first 30 minutes on up to 4 more cores, and the layout
 picture was drawn 75 minutes in; nothing else ran.
 
-@TIMING@
+It took 3 h 24 min on 4 cores and 10.5 hours of processor time (N6: 3 h
+14 min). DRC ended after 100 minutes, routing after 2 h 45 min and the
+timing audits of the three modes after 3 h 24 min, the shift mode's last.
+The machine's used memory peaked at 31.6 GB of 47 GB, and the largest
+single process held 19.1 GB. The verdict is SIGNOFF OPEN, 27 passed, with
+slack open on the item that ``signoff/pending`` lists:
 
 .. code-block:: text
 
-@LINES@
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 67 s
+   PASS  design       14 of 14 items passed, 128 s
+   PASS  structure    7 of 7 items passed, 154 s
+   PASS  placement    4 of 4 items passed, 228 s
+   PASS  grid         7 of 7 items passed, 354 s
+   PASS  lvs          7 of 7 items passed, 1391 s
+   PASS  crossings    10 of 10 items passed, 1437 s
+   PASS  coverage     3 of 3 items passed, 1647 s
+   PASS  bench        17 of 17 items passed, 1657 s
+   PASS  power        6 of 6 items passed, 2492 s
+   PASS  equiv        6 of 6 items passed, 2736 s
+   PASS  rtl          6 of 6 items passed, 2846 s
+   PASS  electrical   19 of 19 items passed, 3311 s
+   PASS  parasitics   3 of 3 items passed, 3311 s
+   OPEN  slack        53 of 54 items passed, 3323 s
+           fail setup/rate_a/SS: -0.048325 ns (at least 0), u_core.u_decision.band_decision[49]$_DFF_P_
+           /QN to u_core.g_band[1].u_band.g_output[0].u_row.value[15]$_DFF_P_/D; 890 of 58000 endpoints miss, by 12.27 ns in all
+   PASS  corners      14 of 14 items passed, 3329 s
+   PASS  macros       15 of 15 items passed, 3710 s
+   PASS  gatesim      22 of 22 items passed, 3801 s
+   PASS  ir           2 of 2 items passed, 4015 s
+   PASS  drc          3 of 3 items passed, 6023 s
+   PASS  mutants      2 of 2 items passed, 6441 s
+   PASS  routing      6 of 6 items passed, 9901 s
+   PASS  exceptions   3 of 3 items passed, 12217 s
+   PASS  clocks       27 of 27 items passed, 12218 s
+   PASS  constrained  26 of 26 items passed, 12219 s
+   PASS  sdc          32 of 32 items passed, 12221 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN canastero_dsm (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup misses in rate_a at SS by 48.3 ps at 890 of 58,000 endpoints (-12.3
 ns in all; N12's sign-off timing read -30.0 ps at 1,385 endpoints and -8.8
