@@ -233,7 +233,10 @@ run" until the two-band build gives it.
      - Sign-off size check: 189,400 cells without buffers and ties, at
        most 240,000. The whole sign-off run on run N6 fitted the machine
        (3 h 14 min, 40.2 GB of 47 GB at the peak) and read SIGNOFF FAIL
-       with 22 checks passed (two-band decision record).
+       with 22 checks passed (two-band decision record). The whole run on
+       run N15 took 3 h 24 min and 31.6 GB at the peak and read SIGNOFF
+       OPEN, 27 passed, open: slack (record "Closing by class at two
+       bands", section The whole sign-off run on N15).
    * - B2
      - The floorplan of runs N1 to N5 was sized, placed and routed at one
        band. At two bands the core grows with the cell count, band 1's
@@ -254,7 +257,9 @@ run" until the two-band build gives it.
      - None. The band sum keeps its own clock at every band count.
      - ``check-latency`` on the two-band RTL: loop 4, sample to output 10
        (record "Checks at two bands"). The decision unit's base misses
-       setup by 60.3 ps after routing on run N6 (record of run N6).
+       setup by 60.3 ps after routing on run N6 (record of run N6); at
+       sign-off on run N15 the decisions into the band rows miss by
+       48.3 ps, listed as open.
    * - B4
      - Case R1 at two bands: the difference between the two interleaved
        updates must decay in both bands with both in the loop. The R1
