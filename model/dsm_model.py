@@ -59,7 +59,7 @@ def lfsr_step(state):
 
 
 def lfsr_block(state):
-    """Advance eight steps at once; the eight feedback bits never depend on each other."""
+    """Advance eight steps at once, which works because no feedback bit of the eight depends on another."""
     return ((state << 8) | (((state >> 15) ^ (state >> 10)) & 0xFF)) & LFSR_MASK
 
 
@@ -152,8 +152,8 @@ class _Expander:
 def expand(base, r2, extra_bits=0):
     """Compute the derived set of one band with the expander's integer algorithm.
 
-    extra_bits other than zero widens every stored format by that many fraction
-    bits; the studies use it to show that an effect scales with the rounding.
+    A nonzero extra_bits widens every stored format by that many fraction
+    bits. The studies use it to show that an effect scales with the rounding.
     """
     expander = _Expander(base, r2, extra_bits)
     unit = 1 << EXPANDER_FRACTION_BITS
@@ -163,7 +163,7 @@ def expand(base, r2, extra_bits=0):
     ev = np.zeros((8, 4), dtype=np.int64)
     hb = np.zeros(HB_LENGTH + 1, dtype=np.int64)
 
-    # Run unit states for M and PM
+    # Expand M and PM
     for column in range(4):
         state = [0, 0, 0, 0]
         state[column] = unit
@@ -176,7 +176,7 @@ def expand(base, r2, extra_bits=0):
             if step >= 8:
                 pm[step - 8, column] = expander.store(expander.output(state), 7)
 
-    # Run the input vector for EU, EV and HB
+    # Expand EU, EV and HB
     state = (unit, 0, unit, 0)
     for row in range(4):
         eu[0, row] = expander.store(state[row], 10)
@@ -310,7 +310,7 @@ class Modulator:
         sets = [self.live_set[band] for band in self.enabled]
         count = len(sets)
 
-        # Stack state and history weights so one product gives x and z
+        # Stack state and history weights
         self.state_weights = np.zeros((count, 8, 4), dtype=np.int64)
         self.history_weights = np.zeros((count, 8, 16), dtype=np.int64)
         for index, s in enumerate(sets):
@@ -326,7 +326,7 @@ class Modulator:
         self.hs = hs
         self.hs_list = hs.tolist()
 
-        # Arrange HS against the u and v history windows
+        # Arrange HS by history window
         self.hs_u = np.zeros((4, 12), dtype=np.int64)
         self.hs_v = np.zeros((4, 20), dtype=np.int64)
         for j in range(4):
@@ -341,14 +341,14 @@ class Modulator:
         self.x_history = [np.zeros((self.num_bands, 4), dtype=np.int64) for _ in range(2)]
 
     def use_live_set(self, band, derived):
-        """Replace the live derived set of one band; the studies inject faults with it."""
+        """Replace the live derived set of one band, which the studies use to inject faults."""
         self.live_set[band] = derived
         self._stack_sets()
 
     # Retune and ramp
 
     def retune(self, band, position):
-        """Write the running rate's position of CARRIER[band]; while running this requests a ramp."""
+        """Write the running rate's position of CARRIER[band], which requests a ramp while the loop runs."""
         self.registers.positions[self.rate][band] = position
         if not self.running:
             return
@@ -412,7 +412,7 @@ class Modulator:
     # Block step
 
     def step(self, samples=None, record=True):
-        """Process one block; samples is four 16-bit words or None for a zero block."""
+        """Process one block of four 16-bit samples, or a zero block where samples is None."""
         if not self.running:
             raise RuntimeError("the loop is not running")
         block = self.block
@@ -428,7 +428,7 @@ class Modulator:
             self._clear_history()
             self.restart_block = None
 
-        # Shift history and take the input
+        # Shift history, take input
         u_history = self.u_history
         v_history = self.v_history
         u_history[:8] = u_history[4:]
@@ -525,7 +525,7 @@ class Modulator:
     # Rate switch
 
     def switch(self, target_rate):
-        """Run the rate switch between blocks; returns 'same', 'idle', 'resume' or 'cold'."""
+        """Run the rate switch between blocks and return 'same', 'idle', 'resume' or 'cold'."""
         if target_rate == self.rate:
             self.same_rate = True
             return "same"
@@ -542,7 +542,7 @@ class Modulator:
         self.snapshot[self.rate][plan] = self.slot_vector()
         self.slot_valid[self.rate][plan] = True
 
-        # Move to the target rate's sets
+        # Load the target rate's sets
         self.rate = target_rate
         self._latch_configuration()
         for band in range(self.num_bands):
@@ -562,7 +562,7 @@ class Modulator:
         return "cold"
 
     def reset(self):
-        """Core reset: registers, slot valid bits, counters and flags; the tables keep their words."""
+        """Clear the registers, slot valid bits, counters and flags as a core reset does, keeping the tables."""
         self.registers = Registers()
         self.registers.band_enable = (1 << self.num_bands) - 1
         self.running = False

@@ -79,7 +79,7 @@ class SampleLoop:
         return np.array(self.state[index])
 
     def run(self, u, decisions=None, switch_samples=None, record_every=0):
-        """Run samples u (real); decide with sign(Y) unless decisions are given.
+        """Run samples u (real), deciding with sign(Y) unless decisions are given.
 
         switch_samples maps a sample index to a list of (band, coefficients) that
         take effect from that sample on. With record_every N the state ahead of
@@ -165,10 +165,10 @@ def notch_minimum(band_coefficients, center_hz, sample_hz, span_hz=2e6):
     return float(grid[index]), float(magnitude[index])
 
 
-# Spectrum
+# Power spectrum
 
 def power_spectrum(signal, sample_hz, segment=1 << 16):
-    """Welch estimate with a Hann window and half overlap; bins sum to the signal power."""
+    """Welch estimate with a Hann window and half overlap, whose bins sum to the signal power."""
     signal = np.asarray(signal, dtype=float)
     window = np.hanning(segment)
     scale = np.sum(window ** 2)

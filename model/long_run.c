@@ -103,7 +103,7 @@ static int read_config(FILE *input, config_t *c)
 
 static int run(const config_t *c, long trace_blocks)
 {
-    /* Widen every format by the extra fraction bits of a study variant */
+    /* Widen formats by extra bits */
     int shift = 14 + c->extra;
     int64_t limit = (int64_t)1 << (19 + c->extra);
     int64_t input_weight = (int64_t)32 << c->extra;
@@ -112,7 +112,7 @@ static int run(const config_t *c, long trace_blocks)
     int64_t ylimit = c->ylimit << c->extra;
     double state_scale = (double)decision_weight;
 
-    /* Build the exact sample step from the integer taps */
+    /* Build the exact sample step */
     double scale = 16384.0;
     double a[4][4] = {
         {c->c1 / scale, -c->r2 / scale, 0.0, 0.0},
@@ -131,7 +131,7 @@ static int run(const config_t *c, long trace_blocks)
         for (int i = 0; i < 4; i++)
             a_power_b[t][i] = power[t][i][0] + power[t][i][2];
 
-    /* Arrange HS against the history windows */
+    /* Arrange HS by history window */
     int64_t hs_u[4][12];
     int64_t hs_v[4][20];
     memset(hs_u, 0, sizeof(hs_u));
@@ -171,7 +171,7 @@ static int run(const config_t *c, long trace_blocks)
             restart_block = -1;
         }
 
-        /* Shift history and take the input */
+        /* Shift history, take input */
         memmove(u_history, u_history + 4, 8 * sizeof(int64_t));
         memmove(v_history, v_history + 4, 20 * sizeof(int64_t));
         for (int lane = 0; lane < 4; lane++) {
@@ -232,7 +232,7 @@ static int run(const config_t *c, long trace_blocks)
                 max_y = llabs(value);
         }
 
-        /* Measure the chain difference against the exact one-block advance */
+        /* Measure the chain difference */
         double d_block = 0.0;
         if (k >= 1) {
             for (int i = 0; i < 4; i++) {

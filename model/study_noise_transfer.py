@@ -115,13 +115,13 @@ def study_rate(rate, args, build_dir, log):
     if events:
         failures.append(f"rate {rate}: {events} saturation events")
 
-    # Run the float loops on the same input
+    # Run the float loops
     started = time.time()
     float_words = float_model.SampleLoop(words).run(u)
     float_ideal = float_model.SampleLoop(ideal).run(u)
     log(f"  float loops: {len(u)} samples each ({time.time() - started:.0f} s)")
 
-    # Compare the in-band noise of v - u
+    # Compare in-band noise
     spectra = {}
     for name, v in (("bit-exact", v_exact), ("float words", float_words["v"]), ("float ideal", float_ideal["v"])):
         spectra[name] = float_model.power_spectrum(v - u, sample_hz, SEGMENT)

@@ -61,7 +61,7 @@ def compile_program(build_dir):
 
 
 def compare_with_model(binary, build_dir, cases, blocks):
-    """Run short traces in C and in the Python model; every integer must agree."""
+    """Run short traces in C and in the Python model, which must agree in every integer."""
     path = os.path.join(build_dir, "compare.cfg")
     with open(path, "w") as handle:
         for identifier, (rate, position, derived) in enumerate(cases):
@@ -143,7 +143,7 @@ def main():
     clamps = sum(derived.clamps for _, _, derived in configs)
     print(f"expanded {len(configs)} derived sets, {clamps} clamps in the stored formats", flush=True)
 
-    # Spectral radius of the rounded M
+    # Measure the spectral radius
     radius = {}
     exact_ok = {}
     for rate, position, derived in configs:
@@ -153,7 +153,7 @@ def main():
     unrounded = (args.r2 / 16384.0) ** 4
     print(f"unrounded spectral radius r2^4 = {unrounded:.6f}", flush=True)
 
-    # Check the C program against the Python model
+    # Check C against Python
     binary = compile_program(build_dir)
     sample_cases = [configs[0], configs[len(positions) // 2], configs[len(positions)], configs[-1]]
     started = time.time()
@@ -162,7 +162,7 @@ def main():
           f"{mismatches} mismatching blocks, largest D difference {d_error:.2e} LSB "
           f"({time.time() - started:.0f} s)", flush=True)
 
-    # Run the long configurations in parallel, as specified and with wider formats
+    # Run exact and wide configurations
     wide = [(rate, position, dsm_model.expand(derived.base, args.r2, EXTRA_BITS)) for rate, position, derived in configs]
     started = time.time()
     results = run_parallel(binary, build_dir, "exact", configs, args.blocks, args.workers)
@@ -210,7 +210,7 @@ def main():
     if clamps:
         failures.append(f"{clamps} clamps in the derived sets")
 
-    # Report the worst figures per rate
+    # Report worst figures per rate
     print(f"table: {table_path}")
     print("rate  max radius (pos)   min radius   max D LSB (pos)   last/first half   "
           f"least scaling ({EXTRA_BITS} bits)   events  max|x|  max|z|  max|Y|")

@@ -33,7 +33,7 @@ SCALE_Y = float(1 << 17)
 
 
 class Schedule:
-    """Per-sample coefficient sets of one band: a set takes effect from its switch sample."""
+    """Per-sample coefficient sets of one band, each taking effect from its switch sample."""
 
     def __init__(self, initial_base, r2):
         self.r2 = r2
@@ -172,7 +172,7 @@ def main():
     log(f"retune study: rate {args.rate}, bands at positions {POSITIONS}, band {RETUNE_BAND} moves "
         f"{RETUNE_POSITIONS * 6} MHz, ramp step {args.ramp_step} LSB")
 
-    # Run the bit-exact model across the retune
+    # Run the bit-exact model
     started = time.time()
     modulator, results, swaps, request_block, end_block = run_bit_exact(args.rate, args.ramp_step, log)
     blocks = len(results)
@@ -190,7 +190,7 @@ def main():
     if modulator.live_base[RETUNE_BAND] != target:
         failures.append("the ramp did not reach its target")
 
-    # Drive the float loop with the same inputs and decisions
+    # Drive the float loop
     u = np.array([r.u for r in results], dtype=float).ravel() / 512.0
     v = np.array([r.decisions for r in results], dtype=float).ravel()
     y_exact = np.array([r.y for r in results], dtype=float).ravel() / SCALE_Y
@@ -208,7 +208,7 @@ def main():
     floating = loop.run(u, decisions=v, switch_samples=switch_samples, record_every=4)
     log(f"float loop: {len(u)} samples driven by the bit-exact decisions ({time.time() - started:.0f} s)")
 
-    # Chain difference D and state difference against the float loop
+    # Measure chain and state differences
     b_vector = input_vector()
     u_blocks = u.reshape(blocks, 4)
     v_blocks = v.reshape(blocks, 4)
@@ -255,7 +255,7 @@ def main():
     y_error = np.abs(y_exact - floating["y"])
     decision_flips = int(np.sum(np.where(floating["y"] >= 0.0, 1.0, -1.0) != v))
 
-    # Compute the swap residue exactly and bound it for the specification's step
+    # Compute and bound swap residue
     started = time.time()
     injection = np.zeros((blocks, 4, 4))
     injection_bound = np.zeros((blocks, 4))
@@ -274,7 +274,7 @@ def main():
     log(f"swap residue: {len(swaps)} swaps, largest injection {np.abs(injection).max():.1f} LSB, "
         f"bound for a {spec_step} LSB step {injection_bound.max():.1f} LSB ({time.time() - started:.0f} s)")
 
-    # Propagate the exact residue through both recursions
+    # Propagate the exact residue
     chain_swap_vectors = np.zeros((blocks, 4, 4))
     state_swap_vectors = np.zeros((blocks, 4, 4))
     for band in {swap[1] for swap in swaps}:
@@ -296,7 +296,7 @@ def main():
     state_swap = np.max(np.abs(state_swap_vectors), axis=2)
     log(f"largest propagated residue: chain {chain_swap.max():.1f} LSB, state {state_swap.max():.1f} LSB")
 
-    # Decay envelope of the residue over every set of the ramp
+    # Build the decay envelope
     bases = sorted({base for schedule in schedules for base in schedule.bases})
     steps = np.array([np.linalg.matrix_power(dsm_model.tap_matrices(base, r2)[0], 4) for base in bases])
     product = np.repeat(np.eye(4)[None], len(bases), axis=0)
@@ -314,7 +314,7 @@ def main():
     log(f"decay envelope: peak {envelope.max():.2f}, {envelope[1024]:.3f} after one ramp period, "
         f"sum {envelope.sum():.0f} blocks")
 
-    # Assert the bounds block by block
+    # Assert bounds block by block
     pre = slice(4 * dsm_model.RAMP_PERIOD, first_swap if first_swap else blocks)
     chain_pre = chain[pre].max(axis=0)
     state_pre = state[pre].max(axis=0)
