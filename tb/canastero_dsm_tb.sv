@@ -58,7 +58,7 @@ module canastero_dsm_tb;
     PhaseReset
   } loop_phase_t;
 
-  // Ports
+  // Block ports
   logic clk_a = 1'b0;
   logic clk_b = 1'b0;
   logic clk_fab = 1'b0;
@@ -169,7 +169,7 @@ module canastero_dsm_tb;
     end
   endfunction
 
-  // Stop at once where the rest of the run could only time out
+  // Fail and stop
   function automatic void fatal(string message);
     fail(message);
     $display("BENCH FAIL %0d errors, the run stops", error_count);
@@ -180,7 +180,7 @@ module canastero_dsm_tb;
     $display("[%0.3f ns] %s: %s", $realtime, test_name, message);
   endfunction
 
-  // Random numbers, one generator for each process
+  // Random generators per process
   function automatic bit [31:0] next_random(ref bit [63:0] state);
     state ^= state << 13;
     state ^= state >> 7;
@@ -229,7 +229,7 @@ module canastero_dsm_tb;
 
   always #(PeriodScan / 2.0) scan_clk = ~scan_clk;
 
-  // Edge counters of the forwarded clocks
+  // Forwarded clock edge counters
   longint core_edges = 0;
   longint ser_edges = 0;
   longint ctl_edges = 0;
@@ -240,7 +240,7 @@ module canastero_dsm_tb;
   always @(posedge clk_ctl_out) ctl_edges++;
   always @(posedge clk_fab) fab_cycle++;
 
-  // Pulse widths of the forwarded clocks
+  // Forwarded clock pulse widths
   real min_pulse_core;
   real min_pulse_ctl;
   real shortest_core_pulse = 1.0e9;
@@ -336,7 +336,7 @@ module canastero_dsm_tb;
     return 16'(32'h2000 + 32'h1000 * band + 32'h800 * bank + 8 * word + 4 * half);
   endfunction
 
-  // Reference coefficient word of a carrier position
+  // Reference coefficient word
   function automatic int quantize(real value);
     return int'($floor(value * 16384.0 + 0.5));
   endfunction
@@ -403,7 +403,7 @@ module canastero_dsm_tb;
     return data;
   endfunction
 
-  // Rising level over the first blocks
+  // Rising source level
   int ramp_blocks = 0;
 
   function automatic bit [63:0] source_block(longint block_index);
@@ -446,7 +446,7 @@ module canastero_dsm_tb;
   int worst_switch_gap = 0;
   bit first_after_switch = 1'b0;
 
-  // Decision words of the blocks that resumed loops replayed
+  // Replayed decision words
   bit replayed_word[16];
   int resumes = 0;
 
@@ -468,14 +468,14 @@ module canastero_dsm_tb;
     expected_first.delete();
   endfunction
 
-  // Check that a retune request falls far enough from a period boundary to count in a known period
+  // Check retune request timing
   function automatic void check_request_block(longint request_block);
     if (request_block % RampPeriod < 24 || request_block % RampPeriod > RampPeriod - 40) begin
       fail("bench error: retune request too close to a period boundary");
     end
   endfunction
 
-  // Apply a switch to the model, and take the retunes that CARRIER writes during it asked for
+  // Apply a model switch
   function automatic void apply_switch();
     bit [1023:0] vector;
     model.save(switch_old_rate, switch_old_plan);
@@ -501,7 +501,7 @@ module canastero_dsm_tb;
     end
   endfunction
 
-  // Sample port: drive on the falling edge, the transfer happens on the next rising edge
+  // Drive the sample port
   always @(negedge clk_smp_out) begin : sample_port
     bit transfer;
     bit [3:0] word;
@@ -564,7 +564,7 @@ module canastero_dsm_tb;
     end
   end
 
-  // Serializer port: compare every valid word with the model, in order
+  // Check serializer words in order
   always @(negedge clk_ser_out) begin : serializer_port
     if (bench_ready) begin
       if (judging && $isunknown(ser_valid)) fail("ser_valid is unknown");
@@ -608,9 +608,9 @@ module canastero_dsm_tb;
     end
   end
 
-  // AXI values seen just before each rising edge of clk_ctl_out
-  // Take them at the core clock's falling edge while clk_ctl_out is low: core registers change
-  // at the rising edge that clk_ctl_out shares, so that edge itself is not a safe sampling point.
+  // AXI outputs before clk_ctl_out rises
+  // Take them at the core clock's falling edge while clk_ctl_out is low, because core registers change
+  // at the rising edge that clk_ctl_out shares.
   logic pre_awready;
   logic pre_wready;
   logic pre_bvalid;
@@ -727,7 +727,7 @@ module canastero_dsm_tb;
     axi_rready <= 1'b0;
   endtask
 
-  // Register access with the side effects that the bench follows
+  // Register access and mirror
   task automatic before_write(input logic [15:0] address, input logic [31:0] data);
     logic [15:0] word_address;
     word_address = {address[15:2], 2'b00};
@@ -909,7 +909,7 @@ module canastero_dsm_tb;
     end
   endtask
 
-  // Load a carrier plan: table words at each position and the CARRIER registers
+  // Load a carrier plan
   task automatic load_plan(input int positions_a[MaxBands], input int positions_b[MaxBands]);
     for (int b = 0; b < num_bands; b++) begin
       coefficient_write(b, 0, positions_a[b], reference_word(positions_a[b], 0));
@@ -918,7 +918,7 @@ module canastero_dsm_tb;
     end
   endtask
 
-  // Waits
+  // Wait tasks
   task automatic wait_core(input int clocks);
     repeat (clocks) @(negedge clk_smp_out);
   endtask
@@ -961,7 +961,7 @@ module canastero_dsm_tb;
     end
   endtask
 
-  // Wait for the input to stop for a switch and the loop to give its last word
+  // Wait for the switch save
   task automatic wait_save(input real limit_ns);
     realtime start;
     start = $realtime;
@@ -977,7 +977,7 @@ module canastero_dsm_tb;
     if (pre_irq !== expected) fail($sformatf("irq is %b, expected %b (%s)", pre_irq, expected, what));
   endtask
 
-  // Check SAT_COUNT after a stop amid events
+  // Check SAT_COUNT after a stop
   // Allow the last blocks around the stop either way, because their words can leave before their events
   // are counted and a dropped block can still count.
   task automatic check_stopped_count(input string name);
@@ -1061,7 +1061,7 @@ module canastero_dsm_tb;
     end
   endtask
 
-  // Resets
+  // Reset tasks and checks
   realtime core_reset_fall = 0;
   realtime core_reset_rise = 0;
   realtime axi_reset_fall = 0;
@@ -1098,7 +1098,7 @@ module canastero_dsm_tb;
     core_reset_window = 1'b0;
   endtask
 
-  // Access in the first cycle after the core reset: accepted only when the hold ends
+  // Read right after core reset
   task automatic after_core_reset_access();
     logic [31:0] data;
     logic [1:0] response;
@@ -1144,7 +1144,7 @@ module canastero_dsm_tb;
     axi_aresetn <= 1'b1;
   endtask
 
-  // Checks while axi_aresetn acts and after it
+  // Check the AXI reset
   task automatic axi_reset_checks(input int cycles);
     int count;
     count = 0;
@@ -1168,7 +1168,7 @@ module canastero_dsm_tb;
     fab_reset_rise_cycle = fab_cycle;
   endtask
 
-  // Observation bus: the output repeats the input two clk_fab cycles later
+  // Observation bus check
   bit obs_on = 1'b0;
   int obs_valid_percent = 50;
   bit obs_history_valid[4];
@@ -1245,7 +1245,7 @@ module canastero_dsm_tb;
   int plan_a[MaxBands] = '{30, 85, 140, 195, 240};
   int plan_b[MaxBands] = '{25, 70, 115, 160, 205};
 
-  // Put one tone on the carrier of one band
+  // Tone on one band
   function automatic void set_band_tone(int band);
     int positions[MaxBands];
     positions = plan_a;
@@ -1269,7 +1269,7 @@ module canastero_dsm_tb;
     realtime window_start;
     standard_setup(0.4);
 
-    // Run every band, each with a tone at its carrier
+    // Run every band
     if (tone_count != num_bands) fail("bench error: the workload does not give every band a tone");
     reg_check(AddrBandEnable, 32'(all_bands()), "BAND_EN of the workload");
     note($sformatf("%0d bands enabled, each with a tone at its carrier", num_bands));
@@ -1311,11 +1311,11 @@ module canastero_dsm_tb;
     start_loop(1'b1);
     wait_blocks(150);
 
-    // Take one zero block in each phase of clk_ctl: the flag must see a two-clock event
+    // Take one zero block in each phase of clk_ctl, because the flag must see a two-clock event.
     note("single zero blocks");
     bubble_percent = 0;
     wait_blocks(12);
-    // Wait on rising edges, because the port drives on falling edges and a falling-edge wait would race it
+    // Wait on rising edges, because the port drives on falling edges and a falling-edge wait would race it.
     for (int phase = 0; phase < 2; phase++) begin
       reg_write(AddrIrqStatus, 32'h1 << FlagUnderrun);
       reg_check_bit(AddrIrqStatus, FlagUnderrun, 1'b0, "IRQ_STATUS.UNDERRUN before a single zero block");
@@ -1355,7 +1355,7 @@ module canastero_dsm_tb;
     reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT");
   endtask
 
-  // Retune with a replaced target, a switch held by the ramp and a write racing the table read
+  // Retune and ramp run
   task automatic run_retune();
     logic [31:0] data;
     bit [63:0] base;
@@ -1380,15 +1380,15 @@ module canastero_dsm_tb;
     start_loop(1'b1);
     wait_model_block(300);
 
-    note("retune band 0; the table word is rewritten at once and must not be used");
+    note("retune band 0, then rewrite its table word at once, which the ramp must not use");
     reg_write(AddrCarrier, {16'b0, 8'(plan_b[0]), 8'(position_first)});
     coefficient_write(0, 0, position_first, offset_word(base, -100, 100, 0, 0));
     reg_check_bit(AddrStatus, StatusRampBusy, 1'b1, "STATUS.RAMP_BUSY during the ramp");
 
-    // Step the last band once, on the block of band 0's last step, so that both swap on one block
+    // Step the last band once, on the block of band 0's last step, so that both swap on one block.
     if (last > 0) begin
       wait_model_block(RampPeriod + 300);
-      note($sformatf("retune band %0d one period later; its table word is rewritten at once", last));
+      note($sformatf("retune band %0d one period later and rewrite its table word at once", last));
       reg_write(16'(AddrCarrier + 4 * last), {16'b0, 8'(plan_b[last]), 8'(position_last)});
       coefficient_write(last, 0, position_last, offset_word(base_last, 100, -100, 0, 0));
     end
@@ -1409,14 +1409,14 @@ module canastero_dsm_tb;
     check_irq(1'b0, "ramp not done");
     if (switch_stopped) fail("smp_ready fell for the switch before the ramp ended");
 
-    // Clear RUN only once the ramp has ended, so that the switch is under way and not waiting
+    // Clear RUN only once the ramp has ended, so that the switch is under way and not waiting.
     wait_model_block(RampPeriod * 3 + 40);
     note("clear RUN while the switch prepares");
     reg_write(AddrCtrl, 32'h2);
     wait_switch_done(4000.0);
     wait_phase(PhaseIdle, 400.0, "the loop to stop after the switch");
     done_block = model.ramp_done_block;
-    note($sformatf("ramp ended at block %0d after %0d swaps; switch stopped the input at block %0d",
+    note($sformatf("ramp ended at block %0d after %0d swaps, and the switch stopped the input at block %0d",
                    done_block, model.swap_count, switch_stop_block));
     if (done_block != RampPeriod * 3) fail($sformatf("model ramp ended at block %0d", done_block));
     if (model.swap_count != 2 || model.ramp_done_count != ((last > 0) ? 2 : 1)) begin
@@ -1437,12 +1437,12 @@ module canastero_dsm_tb;
   localparam int OverloadBlocks = 200;
   localparam int RecoveryBlocks = 450;
 
-  // Put the overload on the carrier of band 0 in its first half and of the last band in its second
+  // Move the overload between bands
   function automatic void set_overload_tone(int block_index);
     set_band_tone((block_index < NormalBlocks + OverloadBlocks / 2) ? 0 : num_bands - 1);
   endfunction
 
-  // Find a YLIMIT that the overload crosses and normal traffic does not, in the model alone
+  // Choose YLIMIT in the model
   function automatic bit [23:0] choose_ylimit(bit [15:0] gain, bit [63:0] words[MaxBands]);
     dsm_reference trial;
     for (int limit = 32'h14000; limit <= 32'h30000; limit += 32'h2000) begin
@@ -1490,11 +1490,11 @@ module canastero_dsm_tb;
     reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT before the overload");
     reg_check_bit(AddrIrqStatus, FlagSaturation, 1'(model.event_blocks != 0), "IRQ_STATUS.SATURATION before the overload");
     wait_taken(NormalBlocks);
-    note($sformatf("%0d events at normal level; overload with one full-scale tone on band 0's carrier", model.event_blocks));
+    note($sformatf("%0d events at normal level, then an overload with one full-scale tone on band 0's carrier", model.event_blocks));
     set_overload_tone(NormalBlocks);
     amplitude = 1.0;
     wait_taken(NormalBlocks + OverloadBlocks / 2);
-    note($sformatf("%0d restarts; the overload moves to band %0d's carrier", model.restart_count, num_bands - 1));
+    note($sformatf("%0d restarts, and the overload moves to band %0d's carrier", model.restart_count, num_bands - 1));
     set_overload_tone(NormalBlocks + OverloadBlocks / 2);
     wait_taken(NormalBlocks + OverloadBlocks);
     set_tones(plan_a, num_bands);
@@ -1516,7 +1516,7 @@ module canastero_dsm_tb;
     stop_loop();
     reg_check(AddrSatCount, 32'(model.saturation_count), "SAT_COUNT at the end of the overload");
 
-    // Run each band alone, then all: a disabled band holds zero and raises no event
+    // Clamp each band alone
     reg_write(AddrR2, 32'h4200);
     reg_write(AddrYlimit, 32'hFF_FFFF);
     for (int pass = 0; pass <= num_bands; pass++) begin
@@ -2057,7 +2057,7 @@ module canastero_dsm_tb;
     wait_blocks(40);
     check_slot(0, plan_at_a);
 
-    // The switch swaps in the rate B set of the old position, and the retune then ramps to the new one
+    // The switch swaps in the rate B set of the old position, and the retune then ramps to the new one.
     reg_check_bit(AddrStatus, StatusRampBusy, 1'b1, "STATUS.RAMP_BUSY after a retune written during the switch");
     ramp_end_block = (ramp_request_block / RampPeriod + 2) * RampPeriod;
     wait_model_block(ramp_end_block + 40);
@@ -2094,7 +2094,7 @@ module canastero_dsm_tb;
                    switch_count, worst_switch_gap, shortest_core_pulse));
   endtask
 
-  // A SWITCH write in each clk_ctl cycle around the end of a switch that RUN, cleared during it, stops
+  // Writes at a switch's end
   localparam int MeetCycles = 6;
 
   task automatic run_meet();
@@ -2107,7 +2107,7 @@ module canastero_dsm_tb;
     source_on = 1'b1;
     taken = 0;
     for (int cycle = 0; cycle < MeetCycles; cycle++) begin
-      // Give each switch to rate B a slot of its own, so that each one restarts cold
+      // Give each switch to rate B a slot of its own, so that each one restarts cold.
       reg_write(AddrPlan, 32'(cycle << 4));
       start_loop(1'b1);
       wait_blocks(20);
@@ -2119,7 +2119,7 @@ module canastero_dsm_tb;
         if ($realtime - start > 2000.0) fatal("timed out waiting for the loop to restart after the switch");
       end
 
-      // Write SWITCH back to rate A a given number of clk_ctl cycles after the loop restarted
+      // Write SWITCH after the restart
       repeat (cycle) @(negedge clk_ctl_out);
       axi_write(AddrSwitch, 32'h0, 4'hF, 1'b1, response);
       if (response !== Okay) fail($sformatf("SWITCH write at the end of a switch: response %b", response));
@@ -2130,8 +2130,8 @@ module canastero_dsm_tb;
       if (data[StatusRunning] !== 1'b0) fail("STATUS.RUNNING after a switch that RUN, cleared during it, stops");
       switch_busy = 1'b0;
       rate = int'(data[StatusRate]);
-      if (rate == 1) note($sformatf("SWITCH written %0d clk_ctl cycles after the restart: ignored, the switch had not ended", cycle));
-      else note($sformatf("SWITCH written %0d clk_ctl cycles after the restart: a switch to rate A", cycle));
+      if (rate == 1) note($sformatf("SWITCH written %0d clk_ctl cycles after the restart was ignored, because the switch had not ended", cycle));
+      else note($sformatf("SWITCH written %0d clk_ctl cycles after the restart started a switch to rate A", cycle));
       if (rate == 0) taken++;
       check_core_period(rate);
       if (rate == 1) begin
@@ -2174,15 +2174,15 @@ module canastero_dsm_tb;
     if (obs_words_checked < 200) fail($sformatf("only %0d observation words were checked", obs_words_checked));
     note($sformatf("%0d observation words checked", obs_words_checked));
 
-    // Check only periods here: the switch into shift mode is static and may cut a pulse
-    note("shift mode: the core and control clocks follow scan_clk");
+    // Check only periods here, because the static switch into shift mode may cut a pulse.
+    note("in shift mode the core and control clocks follow scan_clk");
     judging = 1'b0;
     test_mode = 1'b1;
     repeat (2) @(posedge scan_clk);
     check_shift_clock();
 
-    // Switch the idle loop on scan_clk: in shift mode it also clocks the mux's synchronizers, so the
-    // handshake settles and the switch ends without clk_a or clk_b
+    // Switch the idle loop on scan_clk alone. In shift mode scan_clk also clocks the mux's synchronizers,
+    // so the handshake settles and the switch ends without clk_a or clk_b.
     note("switch to rate B in shift mode");
     reg_write(AddrIrqEnable, 32'h1 << FlagSwitchDone);
     switch_rate(1);
@@ -2198,14 +2198,14 @@ module canastero_dsm_tb;
     check_core_period(0);
   endtask
 
-  // Range ends of the loop arithmetic
+  // Loop arithmetic range ends
   localparam int EdgeWindow = 300;
   localparam int EdgeMargin = 32;
   localparam int EdgeStep = 24;
   localparam int EdgePhases = 48;
   localparam int ExtremePosition = 250;
 
-  // Limit edges of a lane: the highest peak of each sign, and the two closest below and at a rounding step
+  // Limit edge kinds
   localparam int EdgeKinds = 6;
   localparam int EdgePositive = 0;
   localparam int EdgeNegative = 1;
@@ -2220,7 +2220,7 @@ module canastero_dsm_tb;
     longint distance;
   } limit_edge_t;
 
-  // Keep a candidate if it lies closer to a rounding step than one of the two kept in kinds first and first + 1
+  // Keep the two closest candidates
   function automatic void keep_closer(ref limit_edge_t edges[4][EdgeKinds], input int lane, input int first,
                                       input limit_edge_t candidate);
     if (candidate.distance < edges[lane][first].distance) begin
@@ -2232,9 +2232,9 @@ module canastero_dsm_tb;
   endfunction
 
   // Find limit edges in model runs
-  // Take samples whose |Y| passes every earlier one and the rest of its block by a margin: in each lane the
-  // highest such sample with Y of each sign, because the limit is compared on each side, and the ones whose
-  // input sum lies closest below and at a rounding step, where one LSB of the sum shows. The edges are searched
+  // Take only samples whose |Y| passes every earlier one and the rest of its block by a margin. In each lane
+  // keep the highest such sample with Y of each sign, because the limit is compared on each side, and the ones
+  // whose input sum lies closest below and at a rounding step, where one LSB of the sum shows. Search the edges
   // over several phases of the tone, which the run then repeats.
   task automatic find_edges(input bit [63:0] words[MaxBands], ref limit_edge_t edges[4][EdgeKinds]);
     for (int j = 0; j < 4; j++) begin
@@ -2295,7 +2295,7 @@ module canastero_dsm_tb;
     end
   endtask
 
-  // Set YLIMIT one below or at a chosen |Y|, so that the first event falls on that block or misses it
+  // Run one limit edge
   task automatic limit_edge(input int lane, input limit_edge_t edge_found, input bit at_value);
     longint limit;
     limit = at_value ? edge_found.value : edge_found.value - 1;
@@ -2333,7 +2333,7 @@ module canastero_dsm_tb;
     return {16'(g), 16'(g), 16'(c2), 16'(c1)};
   endfunction
 
-  // Run band 0 on one table word
+  // Run one extreme word
   task automatic extreme_phase(input string what, input bit [63:0] word, input bit [15:0] gain, input real level,
                                input int blocks);
     note(what);
@@ -2349,9 +2349,9 @@ module canastero_dsm_tb;
     check_stopped_count("SAT_COUNT after the stop");
   endtask
 
-  // Try every limit edge of one table word
+  // Try every limit edge
   // Try a peak with YLIMIT one below and at its |Y|. A rounding edge is tried only on the side where an error of
-  // one LSB in its sum would show: an error that rounds up raises Y, which passes a limit at |Y| when Y is
+  // one LSB in its sum would show. An error that rounds up raises Y, which passes a limit at |Y| when Y is
   // positive and no longer passes one below |Y| when Y is negative.
   task automatic limit_edges(input string what, input bit [63:0] word);
     bit [63:0] words[MaxBands];
@@ -2423,7 +2423,7 @@ module canastero_dsm_tb;
     end
     trace = $test$plusargs("trace");
 
-    // Stop a hung run early, at about twice its usual length
+    // Set the watchdog
     case (test_name)
       "obs": watchdog_ns = 4000.0;
       "capture", "workload": watchdog_ns = 4000.0;
@@ -2465,7 +2465,7 @@ module canastero_dsm_tb;
     $finish;
   end
 
-  // Let the main sequence choose the limit at time zero before it is read
+  // Wait a moment, so that the main sequence sets the limit before it is read.
   initial begin : watchdog
     #1.0;
     #(watchdog_ns - 1.0);

@@ -29,7 +29,7 @@ package dsm_reference_pkg;
     return longint'($signed(bits));
   endfunction
 
-  // Derived set of one band, from the expander's integer algorithm
+  // Derived set of one band
   class derived_set;
     longint m[4][4];
     longint eu[8][4];
@@ -86,7 +86,7 @@ package dsm_reference_pkg;
       beta1 = -round_shift(r2 * (g1 * (64'sd32768 - g1)), 28);
       beta2 = -round_shift(r2 * (g2 * (64'sd32768 - g2)), 28);
 
-      // Run the unit states for M and PM
+      // Expand M and PM
       for (int column = 0; column < 4; column++) begin
         for (int i = 0; i < 4; i++) state[i] = 0;
         state[column] = Unit24;
@@ -99,7 +99,7 @@ package dsm_reference_pkg;
         end
       end
 
-      // Run the input vector for EU, EV and HB
+      // Expand EU, EV and HB
       state[0] = Unit24;
       state[1] = 0;
       state[2] = Unit24;
@@ -118,14 +118,14 @@ package dsm_reference_pkg;
     endfunction
   endclass
 
-  // Loop of the block form, driven by the blocks that the loop takes
+  // Block-form loop model
   class dsm_reference;
     int num_bands;
 
-    // Error put into every loop input, to see the bench fail on a wrong model
+    // Input error for negative runs
     longint input_error;
 
-    // Settings read at a start or a switch
+    // Start and switch settings
     bit [15:0] gain;
     bit dither;
     longint ylimit;
@@ -258,7 +258,7 @@ package dsm_reference_pkg;
       return word;
     endfunction
 
-    // Take the settings of a start or a switch
+    // Take start or switch settings
     function void configure(bit [15:0] gain_code, bit dither_on, bit [MaxBands-1:0] enables,
                             bit [15:0] r2_value, bit [63:0] words[MaxBands]);
       gain = gain_code;
@@ -272,7 +272,7 @@ package dsm_reference_pkg;
       sum_responses();
     endfunction
 
-    // Start the loop cold at block 0
+    // Start cold at block 0
     function void start(bit [15:0] gain_code, bit dither_on, bit [MaxBands-1:0] enables,
                         bit [15:0] r2_value, bit [63:0] words[MaxBands]);
       configure(gain_code, dither_on, enables, r2_value, words);
@@ -297,7 +297,7 @@ package dsm_reference_pkg;
       for (int lane = 0; lane < 4; lane++) lfsr[lane] = 23'h5A5A5A + 23'(lane);
     endfunction
 
-    // Request a retune of one band in the block given
+    // Request a band retune
     function void request_ramp(int band, bit [63:0] word, longint request_block);
       for (int i = 0; i < 4; i++) ramp_target[band][i] = field16(word, i);
       if (!ramp_active[band]) begin
@@ -313,7 +313,7 @@ package dsm_reference_pkg;
       return 1'b0;
     endfunction
 
-    // Swap the next ramp steps in at a period boundary
+    // Swap ramp steps at boundaries
     local function void apply_ramps();
       bit swapped;
       swapped = 1'b0;
@@ -346,7 +346,7 @@ package dsm_reference_pkg;
       end
     endfunction
 
-    // Run one loop block: a sample block when transfer is set, else a zero block
+    // Run one loop block
     function bit [3:0] process_block(bit transfer, bit [63:0] data);
       longint u[4];
       longint x_next[MaxBands][4];
@@ -421,7 +421,7 @@ package dsm_reference_pkg;
         end
       end
 
-      // Decisions
+      // Decide the samples
       for (int j = 0; j < 4; j++) begin
         longint n;
         longint y;
@@ -473,7 +473,7 @@ package dsm_reference_pkg;
       return word;
     endfunction
 
-    // Form the snapshot vector after the last block
+    // Form the snapshot vector
     function bit [1023:0] snapshot();
       bit [1023:0] vector;
       longint last;
@@ -486,14 +486,14 @@ package dsm_reference_pkg;
         end
       end
       for (int t = 0; t < 8; t++) vector[800 + 10 * t +: 10] = 10'(input_at(4 * (last - 1) + t));
-      // Save the decisions as they were made, also those that a restart counts as zero
+      // Save the decisions as made, also those that a restart counts as zero.
       for (int i = 0; i < 5; i++) begin
         for (int j = 0; j < 4; j++) vector[880 + 4 * i + j] = (last - 4 + i >= 0) && (decision_history[slot(last - 4 + i)][j] > 0);
       end
       return vector;
     endfunction
 
-    // Count after one of the last sixteen blocks
+    // Count after a recent block
     function longint count_at(longint block_index);
       if (block_index < 0) return 0;
       return count_after[block_index % 16];
@@ -504,7 +504,7 @@ package dsm_reference_pkg;
       slot_valid[rate][plan] = 1'b1;
     endfunction
 
-    // Resume from a slot, or restart cold from an invalid one
+    // Resume or restart cold
     function bit restore(int rate, int plan);
       bit [1023:0] vector;
       longint last;
