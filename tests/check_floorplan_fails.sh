@@ -15,7 +15,7 @@ if [ ! -f "$def" ] || [ ! -f "$chains" ]; then
 fi
 mkdir -p "$work"
 
-# Run the check and expect a status and a line
+# Expect a status and line
 expect() {
   local name=$1 status=$2 line=$3 log="$work/$1.log" actual=0
   shift 3
@@ -30,11 +30,11 @@ expect() {
   fi
 }
 
-# Turn the west column's first SRAM to face the edge
+# Turn a west SRAM outward
 sed -E '/u_table_a\.u_macro fakeram_256x64/ { /\( 2160 / s/\) FN ;/) N ;/ }' "$def" > "$work/turned.def"
 expect turned 1 "macros:orientation: FAIL" "$work/turned.def"
 
-# Move the second capture SRAM onto the first
+# Stack two capture SRAMs
 origin=$(grep -E -o 'u_capture\.u_ram_0\.u_macro fakeram_256x128 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)' "$def" | grep -E -o '\( [0-9]+ [0-9]+ \)')
 sed -E "s/(u_capture\.u_ram_1\.u_macro fakeram_256x128 \+ [A-Z]+ )\( [0-9]+ [0-9]+ \)/\1$origin/" "$def" > "$work/stacked.def"
 expect stacked 1 "macros:overlap: FAIL" "$work/stacked.def"
@@ -43,10 +43,10 @@ expect stacked 1 "macros:overlap: FAIL" "$work/stacked.def"
 head -c $(( $(stat -c %s "$def") / 2 )) "$def" > "$work/cut.def"
 expect cut 2 "check_floorplan: FAIL OpenROAD cannot read" "$work/cut.def"
 
-# Name flow settings that do not exist
+# Name missing flow settings
 expect no_settings 2 "check_floorplan: FAIL the flow settings" "$def" "$work/missing.mk"
 
-# Edit the DEF's nets: take a scan input pin off its net, or put it on another
+# Edit scan pins on nets
 edit_nets() {
   python3 - "$def" "$chains" "$1" > "$2" <<'PYTHON'
 import re
@@ -57,7 +57,7 @@ text = open(def_file).read()
 head, rest = text.split("\nNETS ", 1)
 nets, tail = rest.split("\nEND NETS", 1)
 
-# Pick the chain 0 flops at positions 0 and 100, with the DEF's escaped brackets
+# Pick two chain 0 flops
 first = moved = None
 for line in open(chain_file):
     fields = line.split()
@@ -86,18 +86,17 @@ PYTHON
 edit_nets cut "$work/cut_chain.def"
 expect cut_chain 1 "scan:chains: FAIL" "$work/cut_chain.def"
 
-# Shorten chain 0, so that it starts in its middle
+# Shorten chain 0
 edit_nets short "$work/short_chain.def"
 expect short_chain 1 "scan:balance: FAIL" "$work/short_chain.def"
 
-# Route one net on M8, above the block's top layer, and another on M3
+# Route on M8 and M3
 edit_nets M8 "$work/routed_m8.def"
 expect routed_m8 1 "layers:signal: FAIL" "$work/routed_m8.def"
 edit_nets M3 "$work/routed_m3.def"
 expect routed_m3 0 "layers:signal: PASS" "$work/routed_m3.def"
 
-# Take the rows of the top 30% of the core out of a routed design, so that its
-# cells stand above the routed utilization bound
+# Remove the top rows of a routed core
 python3 - "$work/routed_m3.def" > "$work/routed_full.def" <<'PYTHON'
 import sys
 

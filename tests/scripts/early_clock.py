@@ -13,7 +13,7 @@ def main(source, target):
     start = next(number for number, line in enumerate(lines) if line.startswith("NETS "))
     end = next(number for number, line in enumerate(lines) if line.startswith("END NETS"))
 
-    # Gather the net statements, each from its dash to its semicolon
+    # Gather the net statements
     statements = []
     current = []
     for line in lines[start + 1:end]:
@@ -22,7 +22,7 @@ def main(source, target):
             statements.append(current)
             current = []
 
-    # Take the serializer registers' clock pins off their leaf nets and onto the root net
+    # Move serializer clock pins
     moved = []
     for statement in statements:
         text = "\n".join(statement)

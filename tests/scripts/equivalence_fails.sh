@@ -12,7 +12,7 @@ if [ ! -f "$netlist" ]; then
 fi
 mkdir -p "$work"
 
-# Turn the inverter that drives ser_valid into a buffer
+# Replace the ser_valid inverter
 python3 - "$netlist" "$work/inverted.v" <<'PATCH'
 import re
 import sys

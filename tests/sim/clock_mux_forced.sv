@@ -35,7 +35,7 @@ module clock_mux (
   );
 
   // Gate and join the sources
-  // The gates take no test enable: in test mode the output select bypasses them.
+  // The gates take no test enable, because in test mode the output select bypasses them.
   clock_gate u_gate_a (
     .clk         (clk_a),
     .enable      (enable_a),
@@ -77,7 +77,7 @@ module clock_mux (
   assign settled = select ? (enable_b_core & ~enable_a_core) : (enable_a_core & ~enable_b_core);
 
   // Move the select only while settled
-  // The select has no reset: rate A is forced through the handshake while the core reset is active.
+  // The select has no reset, because rate A is forced through the handshake while the core reset is active.
   always_ff @(posedge clk_core) begin
     if (settled | reset_aged)
       select <= ~reset_active & rate_request;

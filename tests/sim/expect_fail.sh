@@ -6,12 +6,12 @@ check=$1
 log=$2
 shift 2
 
-# Run the simulation and keep its log
+# Run and keep the log
 mkdir -p "$(dirname "$log")"
 "$@" > "$log" 2>&1
 status=$?
 
-# Require a failure, and one of the named check
+# Require the named failure
 if [ "$status" -eq 0 ]; then
   echo "negative run FAILED: it passed, but check $check should have failed (see $log)"
   exit 1

@@ -24,13 +24,13 @@ SIM_SEEDS ?= 1 2
 SIM_MUX_SEEDS ?= 1 2 3 4
 SIM_START_SEEDS ?= $(shell seq 1 16)
 
-# Write the file list of a run: $(1) list, $(2) clock mux source
+# Write the file list $(1) of a run with clock mux source $(2)
 define sim_files
 mkdir -p $(dir $(1))
 printf '%s\n' $(SIM_RTL) $(2) $(SIM_BENCH) > $(1)
 endef
 
-# Run the bench: $(1) run name, $(2) clock mux source, $(3) options and plusargs
+# Run the bench as run $(1) with clock mux source $(2) and options and plusargs $(3)
 define sim_bench
 $(call sim_files,$(SIM_OUT)/$(1)/files.f,$(2))
 echo "sim: $(1)"
@@ -39,8 +39,8 @@ $(call SIM_RUN,$(SIM_OUT)/$(1),$(SIM_OUT)/$(1)/files.f,system_tb,$(3)) > $(SIM_O
 grep -E '^SIM PASS' $(SIM_OUT)/$(1)/run.log || { echo "sim: $(1) ended without its pass line"; exit 1; }
 endef
 
-# Run the bench on a bad input and require that it fails on the named check:
-# $(1) run name, $(2) clock mux source, $(3) check, $(4) options and plusargs
+# Run the bench on a bad input as run $(1) with clock mux source $(2) and options
+# and plusargs $(4), and require that it fails on check $(3)
 define sim_negative
 $(call sim_files,$(SIM_OUT)/$(1)/files.f,$(2))
 echo "sim: $(1), must fail on check $(3)"
@@ -59,7 +59,7 @@ SIM_NEGATIVE_TARGETS := sim-fail-forced-mux sim-fail-unguarded-mux sim-fail-stal
 
 .PHONY: sim sim-negative sim-verilator $(SIM_TARGETS) $(SIM_NEGATIVE_TARGETS)
 
-# Run every simulation and every negative run, count the results, fail if any failed
+# Run every simulation
 sim:
 	@passed=0
 	failed=0
@@ -82,19 +82,19 @@ sim-negative:
 	done
 	test "$$failed" -eq 0
 
-# Clock mux: a core reset at every offset of a switch, from random starts
+# Core resets during switches
 sim-clock-mux:
 	@$(foreach seed,$(SIM_MUX_SEEDS),$(call sim_bench,clock_mux_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=clock_mux +seed=$(seed))$(sim_newline))
 
-# The same in four states, with only the clock mux started at random
+# The same in four states
 sim-clock-mux-x:
 	@$(foreach seed,$(SIM_SEEDS),$(call sim_bench,clock_mux_x_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_MUX,$(seed)) +test=clock_mux +seed=$(seed))$(sim_newline))
 
-# Rate switches under the sustained workload, from random memory contents
+# Rate switches under workload
 sim-switch:
 	@$(foreach seed,$(SIM_SEEDS),$(call sim_bench,switch_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=switch +seed=$(seed))$(sim_newline))
 
-# Resets at their minimum length, alone and together, from random starts
+# Minimum-length resets
 sim-resets:
 	@$(foreach seed,$(SIM_SEEDS),$(call sim_bench,resets_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=resets +seed=$(seed))$(sim_newline))
 
@@ -102,15 +102,15 @@ sim-resets:
 sim-powerup:
 	@$(call sim_bench,powerup,$(SIM_GOOD_MUX),+test=powerup +seed=1)
 
-# Four states from power-up, with only the clock mux started at random
+# Power-up, random clock mux
 sim-powerup-mux:
 	@$(foreach seed,$(SIM_SEEDS),$(call sim_bench,powerup_mux_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_MUX,$(seed)) +test=powerup +seed=$(seed))$(sim_newline))
 
-# Power-up reset at its minimum length from many random starts
+# Power-up from random starts
 sim-powerup-random:
 	@$(foreach seed,$(SIM_START_SEEDS),$(call sim_bench,powerup_random_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=powerup +seed=$(seed))$(sim_newline))
 
-# Negative runs: broken clock muxes
+# Broken clock muxes
 sim-fail-forced-mux:
 	@$(call sim_negative,fail_forced_mux,tests/sim/clock_mux_forced.sv,pulse,$(call SIM_RANDOM_START,1) +test=clock_mux +seed=1 +trials=6)
 
@@ -120,7 +120,7 @@ sim-fail-unguarded-mux:
 sim-fail-stalled-mux:
 	@$(call sim_negative,fail_stalled_mux,tests/sim/clock_mux_stalled.sv,stop,$(call SIM_RANDOM_START,1) +test=clock_mux +seed=1 +trials=2)
 
-# Negative runs: deliberately wrong expected values
+# Wrong expected values
 sim-fail-model:
 	@$(call sim_negative,fail_model,$(SIM_GOOD_MUX),model,$(call SIM_RANDOM_START,1) +test=switch +seed=1 +trials=1 +break=model)
 
@@ -175,15 +175,15 @@ sim-fail-bench:
 sim-fail-watchdog:
 	@$(call sim_negative,fail_watchdog,$(SIM_GOOD_MUX),watchdog,$(call SIM_RANDOM_START,1) +test=switch +seed=1 +watchdog_ns=300)
 
-# Negative runs: a core reset shorter than one core clock, which its synchronizer can miss
+# Core reset below one clock
 sim-fail-short-reset:
 	@$(call sim_negative,fail_short_reset,$(SIM_GOOD_MUX),reset_values,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +core_reset_ns=0.3)
 
 sim-fail-unknown:
 	@$(call sim_negative,fail_unknown,$(SIM_GOOD_MUX),unknown,$(call SIM_RANDOM_MUX,1) +test=powerup +seed=1 +core_reset_ns=0.3)
 
-# Two-state runs in Verilator from random register and memory contents, outside `sim`: the build takes
-# about five minutes on two threads
+# Two-state runs in Verilator
+# They stay outside `sim`, because the build takes about five minutes on two threads.
 SIM_VERILATOR_OUT := $(SIM_OUT)/verilator
 
 sim-verilator:

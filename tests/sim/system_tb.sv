@@ -29,7 +29,7 @@ module system_tb;
   localparam int StatusSameRate = 4;
   localparam int FlagSwitchDone = 1;
 
-  // Clocks and reset lengths of the specification
+  // Specified clocks and resets
   localparam real PeriodA = 0.67817;
   localparam real PeriodB = 0.81380;
   localparam real PeriodFab = 1.01725;
@@ -44,7 +44,7 @@ module system_tb;
   // A complete handshake takes at most three edges of each source, about 4.5 ns.
   localparam real StopLimit = 10.0;
 
-  // Ports
+  // Block ports
   logic clk_a = 1'b0;
   logic clk_b = 1'b0;
   logic clk_fab = 1'b0;
@@ -147,7 +147,7 @@ module system_tb;
   int error_count = 0;
   bit [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
 
-  // Report a failed check and stop after many
+  // Report a failed check
   function automatic void fail(string check, string message);
     error_count++;
     $display("FAIL %0.3f ns %s [%s]: %s", $realtime, test_name, check, message);
@@ -186,7 +186,7 @@ module system_tb;
     return value;
   endfunction
 
-  // Source clocks with a random start phase
+  // Source clocks, random phase
   // A phase step is made by lengthening one low phase, so the sources themselves never give a short pulse.
   real step_a = 0.0;
   real step_b = 0.0;
@@ -231,11 +231,11 @@ module system_tb;
 
   always #(PeriodScan / 2.0) scan_clk = ~scan_clk;
 
-  // Wake the AXI tasks while clk_ctl_out is stopped
+  // Wake stopped AXI tasks
   logic axi_timeout = 1'b0;
   always #5.0 axi_timeout = ~axi_timeout;
 
-  // Pulse widths of the forwarded clocks
+  // Forwarded clock pulse widths
   bit clock_check = 1'b0;
   realtime smp_change = 0.0;
   realtime ser_change = 0.0;
@@ -321,7 +321,7 @@ module system_tb;
     end
   end
 
-  // Control outputs that must be known after reset
+  // Control outputs known after reset
   function automatic bit outputs_known();
     return !$isunknown({smp_ready, ser_valid, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid,
                         irq, obs_out_valid, clk_ctl_out, clk_smp_out, clk_ser_out});
@@ -333,7 +333,7 @@ module system_tb;
                      obs_out_valid, clk_ctl_out, clk_smp_out, clk_ser_out);
   endfunction
 
-  // Check the outputs over a window of time, sampled every 50 ps
+  // Check outputs over a window
   task automatic check_known(input real window, input string what);
     realtime stop;
     stop = $realtime + window;
@@ -346,7 +346,7 @@ module system_tb;
     end
   endtask
 
-  // Reset windows seen at the ports
+  // Reset windows at the ports
   realtime core_fall = -1000.0;
   realtime core_rise = -1000.0;
   longint ctl_edges_at_core_rise = 0;
@@ -354,14 +354,14 @@ module system_tb;
   longint ctl_edges_at_axi_fall = 0;
   bit axi_in_reset = 1'b0;
 
-  // Core reset: the block takes it after its synchronizer and one register, by the fifth core clock
+  // Core reset inside the block
   longint core_edges_at_fall = 0;
 
   function automatic bit core_reset_acting();
     return core_in_reset && core_edges - core_edges_at_fall >= 5;
   endfunction
 
-  // Ports that must be quiet in core reset, each reported once a reset
+  // Ports quiet in core reset
   bit [3:0] reset_ports_reported = '0;
 
   always @(negedge clk_smp_out) begin : core_reset_ports
@@ -386,7 +386,7 @@ module system_tb;
     end
   end
 
-  // AXI outputs as the next rising edge of clk_ctl_out sees them
+  // AXI outputs before clk_ctl_out rises
   // Sample them a little after the core clock's falling edge while clk_ctl_out is low, so that the
   // inputs driven at that edge have settled and no register has moved yet.
   logic pre_awready;
@@ -470,7 +470,7 @@ module system_tb;
     end
   end
 
-  // Drop the transfers that a reset of the slave ends
+  // Drop transfers a reset ends
   function automatic void drop_open_transfers();
     reads_open = 0;
     writes_open = 0;
@@ -478,12 +478,12 @@ module system_tb;
     data_taken = 1'b0;
   endfunction
 
-  // Wait for the middle of a low phase of clk_ctl_out, where the bench drives the AXI inputs
+  // Wait for the drive point
   task automatic ctl_point();
     do @(negedge clk_smp_out); while (clk_ctl_out !== 1'b0);
   endtask
 
-  // Wait for a rising edge of clk_ctl_out, or a wake-up while it is stopped
+  // Wait for clk_ctl_out to rise
   // Return 1 ps after the edge, so that the monitor and the block see the inputs of the edge.
   task automatic ctl_edge(output bit is_edge);
     longint edges_before;
@@ -615,7 +615,7 @@ module system_tb;
     rate = 0;
   endfunction
 
-  // Check every register against its reset value
+  // Check reset values
   task automatic check_reset_values(input string what);
     string check;
     check = "reset_values";
@@ -640,7 +640,7 @@ module system_tb;
     end
   endtask
 
-  // Check the registers that software wrote
+  // Check written registers
   task automatic check_control_registers(input string what);
     string check;
     check = "control_values";
@@ -654,7 +654,7 @@ module system_tb;
     end
   endtask
 
-  // Core clock period over 12 rising edges
+  // Measure the core clock period
   task automatic check_core_rate(input int expected_rate, input string check, input string what);
     realtime first;
     real period;
@@ -679,7 +679,7 @@ module system_tb;
     return $rtoi($floor(value * 16384.0 + 0.5));
   endfunction
 
-  // Resonators 4 MHz either side of a carrier at 600 MHz + 6 MHz per position
+  // Reference word of a position
   function automatic bit [63:0] carrier_word(int position, int word_rate);
     real sample_hz;
     real carrier_hz;
@@ -733,7 +733,7 @@ module system_tb;
     reg_plan = 8'(at_b << 4 | at_a);
   endtask
 
-  // Sustained workload: a tone on each carrier, a block in every clock
+  // Sustained workload source
   bit source_on = 1'b0;
   longint source_index = 0;
 
@@ -754,7 +754,7 @@ module system_tb;
     return data;
   endfunction
 
-  // Loop tracking for the reference model
+  // Reference model loop tracking
   typedef enum int {
     LoopIdle,
     LoopStarting,
@@ -790,7 +790,7 @@ module system_tb;
     end
   endfunction
 
-  // Save, reconfigure and restore the model as the block does
+  // Switch the model
   function automatic void apply_switch();
     bit [63:0] words[MaxBands];
     bit resumed;
@@ -806,7 +806,7 @@ module system_tb;
     switch_applied = 1'b1;
   endfunction
 
-  // Sample port: drive at the falling edge, the block is taken at the next rising edge
+  // Drive the sample port
   always @(negedge clk_smp_out) begin : sample_port
     bit [3:0] word;
     smp_valid = source_on;
@@ -845,7 +845,7 @@ module system_tb;
     end
   end
 
-  // Serializer port: every valid word against the model, in order
+  // Check serializer words in order
   always @(negedge clk_ser_out) begin : serializer_port
     if (model_check) begin
       if ($isunknown(ser_valid)) fail("unknown", "ser_valid is unknown");
@@ -876,7 +876,8 @@ module system_tb;
     end
   end
 
-  // Observation bus: the output after rising edge e of clk_fab is the word taken at edge e-1
+  // Observation bus check
+  // The output after rising edge e of clk_fab is the word taken at edge e-1.
   // Around a reset, with F and R the edges before fab_rst_n falls and rises, the output may still carry
   // its word after edges F+1 and F+2, must be low from edge F+3 through edge R+3, and carries the word
   // taken at edge R+3 after edge R+4.
@@ -917,7 +918,7 @@ module system_tb;
       end
     end
 
-    // Drive the word for edge e+1
+    // Drive the next word
     obs_in_valid = obs_on && random_below(4) != 0;
     for (int i = 0; i < 16; i++) obs_in_data[32 * i +: 32] = random_word();
     obs_valid_history[(e + 1) % 4] = obs_in_valid;
@@ -956,7 +957,7 @@ module system_tb;
         return;
       end
     end
-    // Drop the blocks in flight: ser_valid falls with smp_ready at the next block
+    // Drop the blocks in flight, since ser_valid falls with smp_ready at the next block.
     repeat (16) @(negedge clk_smp_out);
     if (expected_word.size() > 10) fail("model", $sformatf("%0d words never came out", expected_word.size()));
     expected_word.delete();
@@ -969,7 +970,7 @@ module system_tb;
     while (blocks_taken < target) @(negedge clk_smp_out);
   endtask
 
-  // Start a rate switch and follow it in the model
+  // Start a rate switch
   task automatic start_switch(input int target, input bit expect_resume, input bit wait_response = 1'b1);
     logic [1:0] response;
     switch_target = target;
@@ -1002,7 +1003,7 @@ module system_tb;
     end
   endtask
 
-  // Snapshot memory against the model's slot
+  // Check a snapshot slot
   task automatic check_slot(input int slot_rate, input int plan, input string what);
     bit [1023:0] vector;
     logic [31:0] data;
@@ -1054,7 +1055,7 @@ module system_tb;
     drop_open_transfers();
   endtask
 
-  // Hold core_rst_n low for its length, with the loop model stopped
+  // Apply a core reset
   task automatic core_reset_pulse(input real length);
     note($sformatf("core reset for %0.3f ns", length));
     model_check = 1'b0;
@@ -1070,7 +1071,7 @@ module system_tb;
     loop_phase = LoopIdle;
   endtask
 
-  // Read ID in the first clk_ctl cycle after a core reset: accepted only when the hold ends
+  // Read ID right after reset
   task automatic access_after_core_reset(input string what);
     realtime start;
     longint edge_at_release;
@@ -1110,7 +1111,7 @@ module system_tb;
     end
   endtask
 
-  // Power-up: every reset together at its minimum length
+  // Power-up reset
   task automatic power_up();
     clock_check = 1'b0;
     core_rst_n = 1'b0;
@@ -1121,7 +1122,7 @@ module system_tb;
     axi_in_reset = 1'b1;
     fab_fall_edge = 0;
 
-    // Judge the clock once the enable chains have had a few edges of each source to settle
+    // Judge the clock after settling
     // A four-state run judges it only after the reset, since X is expected before.
     fork
       begin
@@ -1137,11 +1138,11 @@ module system_tb;
     reset_mirror();
   endtask
 
-  // Bring the block up from power-up and enable the checks
+  // Bring the block up
   task automatic bring_up();
     power_up();
 
-    // Read in the first cycle after the reset, and check the outputs once the core hold has ended
+    // Read right after the reset
     fork
       access_after_core_reset("power-up");
       begin
@@ -1158,7 +1159,7 @@ module system_tb;
     obs_check = 1'b1;
   endtask
 
-  // 1. Clock mux: a core reset at every offset of a switch in progress
+  // 1. Clock mux under resets
   task automatic run_clock_mux();
     realtime switch_length;
     real step;
@@ -1168,14 +1169,14 @@ module system_tb;
     check_reset_values("power-up");
     check_core_rate(0, "rate", "after power-up");
 
-    // Drive test_mode unknown for a moment, which must show on the forwarded clocks
+    // Drive test_mode unknown briefly
     if (broken("clock_x")) begin
       test_mode = 1'bx;
       #2.0;
       test_mode = 1'b0;
     end
 
-    // Measure an undisturbed switch each way
+    // Measure undisturbed switches
     switch_length = 0.0;
     for (int target = 1; target >= 0; target--) begin
       realtime taken;
@@ -1192,7 +1193,7 @@ module system_tb;
       check_core_rate(target, "rate", "after an undisturbed switch");
     end
 
-    // Sweep the reset over the switch and a little beyond, in steps of a quarter clk_b period
+    // Sweep the reset over switches
     step = PeriodB / 4.0;
     offsets = $rtoi((switch_length + 4.0) / step) + 1;
     if (trials > 0 && trials < offsets) offsets = trials;
@@ -1227,7 +1228,7 @@ module system_tb;
       end
     end
 
-    // Resets at rate B from settled, at random phases
+    // Reset at rate B, random phases
     for (int i = 0; i < 8; i++) begin
       start_switch(1, 1'b0);
       wait_switch(200.0, "switch to rate B");
@@ -1241,9 +1242,9 @@ module system_tb;
       tested++;
     end
 
-    // The same with the loop running: the clock changes after the loop stops and saves, so step the
+    // Repeat with the loop running. The clock changes after the loop stops and saves, so step the
     // reset one core clock at a time from the fall of smp_ready through the restart, and take a few
-    // random points of the preparation before it
+    // random points of the preparation before it.
     load_tables();
     for (int i = 0; i < (trials > 0 ? trials + 2 : 44); i++) begin
       int stop_offset;
@@ -1274,17 +1275,17 @@ module system_tb;
       tested++;
     end
 
-    note($sformatf("%0d resets inside or after switches; narrowest clk_core high phase %0d ps, low phase %0d ps, clk_ctl_out phase %0d ps, longest pause %0.3f ns",
+    note($sformatf("%0d resets inside or after switches, narrowest clk_core high phase %0d ps, low phase %0d ps, clk_ctl_out phase %0d ps, longest pause %0.3f ns",
                    tested, shortest_high_ps, shortest_low_ps, shortest_ctl_ps, longest_gap));
   endtask
 
-  // 2. Rate switch under the sustained workload
+  // 2. Rate switch under workload
   task automatic run_switch();
     logic [31:0] data;
     logic [31:0] fill;
     check_reset_values("power-up");
 
-    // Show the contents of the rate B slot that the first switch must not restore
+    // Read the stale rate B slot
     fill = '0;
     for (int lane = 0; lane < 8; lane++) begin
       reg_read(16'(32'hC000 + 32'h800 + 32 * 4 * 2 + 4 * lane), data);
@@ -1348,7 +1349,7 @@ module system_tb;
     wait_blocks(120);
     if (switches_checked < 4) fail("gap", $sformatf("only %0d of 4 switches gave output to check", switches_checked));
 
-    // Core reset at each clock from the end of the old rate's output through the save
+    // Reset at each save clock
     for (int offset = 0; offset < (trials > 0 ? trials : 20); offset++) begin
       note($sformatf("core reset %0d core clocks after the loop stops for a switch", offset));
       start_switch(1, 1'b0);
@@ -1374,11 +1375,11 @@ module system_tb;
     wait_switch(3000.0, "B to A after the resets");
     wait_blocks(60);
     stop_loop();
-    note($sformatf("%0d switches with output checked, longest gap %0d core clocks, %0d words equal the model; narrowest clk_core high %0d ps, low %0d ps",
+    note($sformatf("%0d switches with output checked, longest gap %0d core clocks, %0d words equal the model, narrowest clk_core high %0d ps, low %0d ps",
                    switches_checked, worst_gap, words_checked, shortest_high_ps, shortest_low_ps));
   endtask
 
-  // 3. Resets at their minimum length
+  // 3. Minimum-length resets
   typedef enum int {
     ResetCore,
     ResetAxi,
@@ -1395,7 +1396,7 @@ module system_tb;
     endcase
   endfunction
 
-  // Apply one kind of reset at its minimum length, starting now
+  // Apply one minimum reset
   task automatic apply_reset(input reset_kind_t kind);
     if (kind == ResetCore || kind == ResetAll) begin
       model_check = 1'b0;
@@ -1416,7 +1417,7 @@ module system_tb;
       if (kind == ResetAxi || kind == ResetAll) begin
         int counted;
         counted = 0;
-        // Count one edge more than the length, since the reset falls at any point of a clk_ctl period
+        // Count one edge more than the length, since the reset falls at any point of a clk_ctl period.
         while (counted < AxiResetCycles + 1) begin
           bit is_edge;
           ctl_edge(is_edge);
@@ -1443,8 +1444,8 @@ module system_tb;
   int first_cycle_reads = 0;
   int first_cycle_taken = 0;
 
-  // One reset trial in mid-traffic: a transfer between clocks is open, the reset falls at an offset
-  // in core clocks from the transfer's address, and an access waits in the first cycle of the reset
+  // Run one reset trial in mid-traffic. A transfer between clocks is open, the reset falls at an offset
+  // in core clocks from the transfer's address, and an access waits in the first cycle of the reset.
   task automatic reset_trial(input reset_kind_t kind, input int offset, input int transfer);
     bit [63:0] old_word;
     bit [63:0] after;
@@ -1464,7 +1465,7 @@ module system_tb;
                      transfer == 0 ? "coefficient read" : transfer == 1 ? "snapshot read" : "coefficient write");
     if (transfer == 1) reg_read(snapshot_address, snapshot_old);
 
-    // Open the transfer and the reset
+    // Open transfer and reset
     fork
       begin
         if (transfer == 2) begin
@@ -1488,7 +1489,7 @@ module system_tb;
       end
     join
 
-    // Present a read in the first clk_ctl cycle of the reset
+    // Read at reset start
     // A master in reset withdraws its request, so the read is withdrawn after one edge unless the reset
     // leaves the AXI side alone.
     fork
@@ -1516,7 +1517,7 @@ module system_tb;
     join
     axi_rready = 1'b1;
 
-    // Access in the first cycle after the reset
+    // Access right after the reset
     if (kind == ResetCore || kind == ResetAll) begin
       access_after_core_reset(what);
       check_known(2.0, {"after ", what});
@@ -1548,7 +1549,7 @@ module system_tb;
       end
     end
 
-    // The coefficient word holds the old or the new value, never a mix
+    // Check the coefficient word
     coefficient_read(band, 0, word, after);
     if (broken("memory")) after = ~after;
     if (transfer == 2) begin
@@ -1560,7 +1561,7 @@ module system_tb;
       fail("memory", $sformatf("%s: table word %h, expected %h", what, after, old_word));
     end
 
-    // Restart the loop after a core reset
+    // Restart the loop
     if (kind == ResetCore || kind == ResetAll) begin
       write_carriers();
       start_loop();
@@ -1577,7 +1578,7 @@ module system_tb;
     check_reset_values("power-up");
     offsets = (trials > 0) ? trials : 14;
 
-    // Fill the tables at the words that the trials use
+    // Fill the trial words
     load_tables();
     for (int b = 0; b < NumBands; b++) begin
       for (int w = 128; w < 192; w++) coefficient_write(b, 0, w, {random_word(), random_word()});
@@ -1589,7 +1590,7 @@ module system_tb;
     start_loop();
     wait_blocks(30);
 
-    // Measure each transfer from its address to its response, so that the offsets span it
+    // Measure each transfer
     for (int transfer = 0; transfer < 3; transfer++) begin
       longint first;
       logic [1:0] response;
@@ -1604,7 +1605,7 @@ module system_tb;
       if (trials == 0 && core_edges - first + 4 > offsets) offsets = int'(core_edges - first) + 4;
     end
 
-    // Each reset alone, then all together, in each cycle of a transfer between clocks
+    // Each reset, then all
     for (int kind = 0; kind < 4; kind++) begin
       note($sformatf("%s at the minimum length, %0d offsets", kind_name(reset_kind_t'(kind)), offsets));
       for (int offset = 0; offset < offsets; offset++) begin
@@ -1623,7 +1624,7 @@ module system_tb;
                    first_cycle_reads, first_cycle_taken));
   endtask
 
-  // Four-state power-up: every control output known after the reset
+  // Four-state power-up
   task automatic run_powerup();
     check_reset_values("power-up");
     check_core_rate(0, "rate", "after power-up");
@@ -1636,7 +1637,7 @@ module system_tb;
     stop_loop();
   endtask
 
-  // End the run with one line
+  // Print the verdict
   function automatic void finish_run();
     if (error_count == 0) begin
       $display("SIM PASS %s seed %0d", test_name, seed);
