@@ -44,7 +44,7 @@ def read_layout(def_file):
     if block is None:
         raise CheckError(f"{def_file} gave no design")
 
-    # Compare the DEF's own count with what was read
+    # Check the component count
     declared = None
     ended = False
     with open(def_file) as lines:
@@ -77,7 +77,7 @@ def main():
     if core_area <= 0:
         raise CheckError("the layout has no core area")
 
-    # Count cells and area by kind
+    # Count cells and area
     counts = {"LVT": 0, "RVT": 0, "SLVT": 0}
     taps = 0
     physical = 0
@@ -133,5 +133,5 @@ if __name__ == "__main__":
         print("check_cell_mix: FAIL cannot run: the check crashed", flush=True)
         status = 2
     sys.stdout.flush()
-    # Leave through os._exit, because the status of sys.exit is lost in OpenROAD's Python
+    # Leave through os._exit, because the status of sys.exit is lost in OpenROAD's Python.
     os._exit(status)

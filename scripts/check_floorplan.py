@@ -10,9 +10,9 @@ import openroad
 
 UTILIZATION_PCT = 62.0
 UTILIZATION_RANGE_PCT = (58.0, 75.0)
-# A routed design may stand higher: the timing repair after the clock tree buys period with area at
-# the price of tools/repair_settings.tcl (15% of area for 1% of the period), and the design of commit
-# bf142b3 went from 67.2% placed to 75.5% routed with 0 global-route overflow and 0 router violations.
+# Allow a routed design more, because the timing repair after the clock tree trades area for period
+# (15% of area for 1% of the period, set in tools/repair_settings.tcl). The design of commit bf142b3
+# went from 67.2% placed to 75.5% routed with 0 global-route overflow and 0 router violations.
 ROUTED_UTILIZATION_RANGE_PCT = (58.0, 80.0)
 ASPECT_RATIO = 1.4
 DIE_ASPECT_TOLERANCE = 0.02
@@ -35,7 +35,7 @@ STANDARD_CELL_LEFS = (
 SETTINGS = ("PLATFORM", "CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MIN_ROUTING_LAYER",
             "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "ADDITIONAL_LEFS")
 
-# Port groups: edge, layer and name patterns
+# Interface port groups
 PORT_GROUPS = (
     ("samples", "north", "M5", (r"smp_valid", r"smp_ready", r"smp_data\[\d+\]", r"clk_smp_out")),
     ("AXI4-Lite", "north", "M5", (r"axi_\w+(\[\d+\])?", r"irq", r"clk_ctl_out")),
@@ -115,7 +115,7 @@ def read_layout(def_file, settings):
     if not insts:
         raise CheckError(f"{def_file} holds no instance")
 
-    # Compare the DEF's own counts with what was read
+    # Check the component counts
     declared = {}
     ended = False
     with open(def_file) as lines:
@@ -234,7 +234,7 @@ def check_macros(tech, block, macros):
     counts = {}
     for inst in macros:
         counts[inst.getMaster().getName()] = counts.get(inst.getMaster().getName(), 0) + 1
-    # Expect two coefficient tables for each band that the netlist holds
+    # Count tables per band
     bands = set()
     for inst in block.getInsts():
         found = re.match(r"u_core\.g_band\\?\[(\d+)\\?\]\.", inst.getName())
@@ -270,7 +270,7 @@ def check_macros(tech, block, macros):
                 overlapping.append(f"{first.getName()} and {second.getName()}")
     report("macros:overlap", not overlapping, f"{len(overlapping)} overlapping pairs {overlapping[:4]}")
 
-    # Face every column SRAM to the core, and every capture SRAM to its partner
+    # Check SRAM orientations
     centre = (die.xMin() + die.xMax()) / 2
     facing = {}
     for inst in macros:
@@ -376,7 +376,7 @@ def check_ports(block):
     report("ports:known", not unknown, f"{len(unknown)} ports outside every interface group {unknown[:4]}")
     report("ports:sides", not wrong, f"{len(places)} ports placed, {len(wrong)} on the wrong edge or layer {wrong[:4]}")
 
-    # Hold the observation bus in bit order, level on both edges, at a third of the height
+    # Check the observation bus pins
     height = die.dy()
     problems = []
     centres = {}
@@ -413,8 +413,7 @@ def check_layers(block, tech, def_file):
                     above.add(f"{net.getName()} {layer.getName()}")
     report("layers:supply", not above, f"{len(above)} supply wires above {TOP_LAYER} {sorted(above)[:4]}")
 
-    # Read the signal routing from the DEF's NETS section, where each layer
-    # follows ROUTED or NEW and each via is named by a via of the LEF or DEF
+    # Read signal routing layers
     via_tops = {}
     for via in list(block.getTech().getVias()) + list(block.getVias()):
         layers = [layer.getName() for layer in (via.getTopLayer(), via.getBottomLayer()) if layer is not None]
@@ -486,7 +485,7 @@ def check_scan(block, standard_cells):
     scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
     report("scan:flops", not plain and scan, f"{len(scan)} scan flops, {len(plain)} plain flops {plain[:3]}")
 
-    # Trace each scan enable back to the scan_en port through buffers
+    # Trace scan enables to scan_en
     port = block.findBTerm("scan_en")
     if port is None or port.getNet() is None:
         raise CheckError("the port scan_en is missing or drives nothing")
@@ -518,8 +517,8 @@ def check_scan(block, standard_cells):
             stray.append(inst.getName())
     report("scan:enable", not stray, f"{len(scan) - len(stray)} scan enables reach scan_en through buffers, {len(stray)} do not {stray[:3]}")
 
-    # Follow each chain back from scan_out to scan_in, through buffers, inverter
-    # pairs, hold cells and lockup latches, since every output also drives its logic
+    # Trace each chain backwards
+    # Start from scan_out, because every flop output also drives its logic.
     on_chain = set()
     problems = []
     lengths = {}
@@ -592,7 +591,7 @@ def main():
     config = sys.argv[2] if len(sys.argv) == 3 else "flow/config.mk"
     settings = read_settings(config)
     check_settings(settings)
-    # Keep the tech and design objects alive, since the block dies with them
+    # Keep the tech and design objects alive, since the block is freed with them.
     tech, design, block = read_layout(def_file, settings)
     insts = list(block.getInsts())
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
@@ -624,5 +623,5 @@ if __name__ == "__main__":
         print("check_floorplan: FAIL the check crashed", flush=True)
         status = 2
     sys.stdout.flush()
-    # Leave through os._exit, since OpenROAD's Python ignores the status of sys.exit
+    # Leave through os._exit, since OpenROAD's Python ignores the status of sys.exit.
     os._exit(status)

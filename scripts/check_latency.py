@@ -64,7 +64,7 @@ def elaborate(files, top, out_dir):
 
 
 class Graph:
-    """Bits of the flat design; each cell joins its input bits to its output bits, through a register or not."""
+    """Bits of the flat design, with each cell joining its input bits to its output bits, through a register or not."""
 
     def __init__(self, module, exclude):
         self.readers = collections.defaultdict(list)
@@ -177,7 +177,8 @@ def main():
     parser.add_argument("--state", default=r"u_core\.g_band\[\d+\]\.u_band\.response",
                         help="the band outputs that the decisions return through")
     parser.add_argument("--exclude", default=r"u_snapshot\.",
-                        help="cells left out of the paths: the snapshot unit, which works only across a rate switch")
+                        help="cells left out of the paths, by default the snapshot unit, "
+                             "which works only across a rate switch")
     parser.add_argument("files", nargs="*")
     options = parser.parse_args()
     files = options.files or sorted(glob.glob("rtl/*.sv"))
@@ -189,7 +190,7 @@ def main():
     say(f"{len(graph.cells)} cells, {graph.registers} of them registers or memories, "
         f"{graph.excluded} cells matching {options.exclude} left out")
 
-    # Count registers from the sample port to the serializer port
+    # Count sample to output
     sample_bits = port_bits(module, "smp_data")
     output_bits = port_bits(module, "ser_data")
     forward = graph.distances(sample_bits)
@@ -201,7 +202,7 @@ def main():
     say(f"smp_data reaches ser_data bits after {sorted(set(reached))} registers")
     say("shortest path: " + " -> ".join(graph.registers_on_path(nearest)))
 
-    # Count registers from a decision through the bands and back
+    # Count the decision loop
     decision_bits = bits_of(module, options.decision)
     state_bits = bits_of(module, options.state)
     out_of_decision = graph.distances(decision_bits)

@@ -154,7 +154,7 @@ def check_lockup_loads(netlist, chains):
             else:
                 loads.setdefault(net, []).append((instance, pin))
 
-    # Follow each latch output through the buffers and inverters that the repair put on it
+    # Follow latch outputs through repeaters
     wrong = []
     for latch, after in sorted(following.items()):
         if latch not in outputs:
@@ -280,7 +280,7 @@ def main():
     cycles = write_bench(ports, chains, options.top, bench, options.seed)
     say(f"shifting {cycles} cycles of a random pattern into every chain, seed {options.seed}")
 
-    # Compile and run the gate-level simulation
+    # Compile and simulate
     program = os.path.join(options.out, "scan_shift.vvp")
     log_file = os.path.join(options.out, "simulation.log")
     with open(log_file, "w") as log:

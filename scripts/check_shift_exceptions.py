@@ -1,11 +1,4 @@
-# Proof of the shift mode's dropped hold checks into flop D pins
-#
-# The shift constraints drop the hold check of some paths that start and end on
-# scan_clk. Each such exception ends on D pins of scan flops, and it holds if
-# scan_en, set to 1 by case analysis in shift, reaches each flop's SE pin through
-# buffers and an even number of inverters, and the flop's next state does not
-# depend on D while SE is 1. This check proves both from the layout's
-# connectivity and the cells' Liberty functions, and fails where it cannot.
+# Shift-mode hold exceptions proof
 
 import argparse
 import fnmatch
@@ -173,6 +166,9 @@ def trace_enable(inst, cells, nets, pin_net):
     return None, f"no scan_en within {MAX_DEPTH} cells"
 
 
+# Prove each dropped hold check into a flop's D pin from the layout and Liberty. An exception holds only
+# where scan_en, held at 1 in shift, reaches the flop's SE pin through buffers and an even number of
+# inverters, and the flop's next state does not depend on D while SE is 1.
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sdc", default="constraints/shift.sdc")

@@ -21,7 +21,7 @@ def main():
         print(f"stage slack: cannot read {path}: {error}")
         return 2
 
-    # Read every line, and stop on one that is not understood
+    # Parse every line
     results = {}
     mode = None
     for number, line in enumerate(lines, 1):
@@ -39,14 +39,14 @@ def main():
             print(f"stage slack: line {number} not understood: {line}")
             return 2
 
-    # Require setup and hold in every mode
+    # Require setup and hold
     missing = [f"{m} {kind}" for m in sorted(EXPECTED_MODES) for kind in ("setup", "hold")
                if kind not in results.get(m, {})]
     if missing:
         print(f"stage slack: no figure for {', '.join(missing)} in {path}")
         return 2
 
-    # Report each figure and fail on negative slack
+    # Report and judge figures
     failed = False
     for m in sorted(results):
         for kind in ("setup", "hold"):
