@@ -8,10 +8,9 @@ CI_SIM_TARGETS := sim-clock-mux sim-clock-mux-x sim-switch sim-resets sim-poweru
 
 .PHONY: ci $(CI_STEPS)
 
-# Run every step, count the results and fail if any step failed
-# The steps run in lanes side by side, each step's output in its own log: the
-# model, bench and simulations beside the flow, then the checks of the flow's
-# databases beside each other.
+# Run every step
+# Run the model, bench and simulations beside the flow, then the checks of the
+# flow's databases beside each other, with each step's output in its own log.
 ci:
 	rm -rf $(CI_OUT)/logs
 	mkdir -p $(CI_OUT)/logs
@@ -49,29 +48,29 @@ ci:
 	echo "$$passed passed, $$failed failed"
 	test "$$failed" -eq 0
 
-# Check the model against itself and its vectors
+# Check the model
 ci-model:
 	python3 model/check_model.py
 	python3 tests/gen_cases.py --check
 
-# Check the lock, the design description, the testbench, its coverage and mutants
+# Check lock, design and bench
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench
 
-# Run the system simulations and their negative runs
+# Run the system simulations
 ci-sim:
 	$(MAKE) --no-print-directory $(CI_SIM_TARGETS) SIM_OUT=$(CI_OUT)/sim
 
-# Build the layout through detailed routing
+# Route the layout
 ci-flow:
 	$(MAKE) --no-print-directory route
 
-# Hold the placed and routed design to the floorplan, scan and routing targets
+# Check floorplan and scan
 ci-floorplan: ci-flow
 	openroad -no_splash -exit -python scripts/check_floorplan.py $(FLOW_OUT)/$(DESIGN).place.def flow/config.mk
 	openroad -no_splash -exit -python scripts/check_floorplan.py $(FLOW_OUT)/$(DESIGN).route.def flow/config.mk
 
-# Fail on negative routed slack that signoff/pending does not list
+# Check unlisted routed slack
 ci-slack: ci-flow
 	status=0
 	python3 scripts/check_stage_slack.py $(FLOW_OUT)/reports/route_summary.txt || status=$$?
@@ -79,16 +78,16 @@ ci-slack: ci-flow
 	  scripts/listed_miss.sh routed_slack $$status
 	fi
 
-# Run the own checks on this flow's databases
+# Run the project's checks
 ci-checks: ci-flow
 	$(MAKE) --no-print-directory check-latency check-cell-mix check-shift-exceptions check-clock-tree MIX_DEF=$(FLOW_OUT)/$(DESIGN).route.def \
 	  TREE_DEF=$(FLOW_OUT)/$(DESIGN).route.def TREE_SPEF=$(FLOW_OUT)/reports/route.spef
 
-# Check constraints and taps on the placed design
+# Check constraints and taps
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/$(DESIGN).place.def --out $(CI_OUT)/early
 
-# Prove the synthesized netlist equal to the RTL
+# Prove netlist equivalence
 ci-equivalence: ci-flow
 	status=0
 	tools/equivalence.sh $(FLOW_OUT)/synth/$(DESIGN).v $(FLOW_OUT)/synth/stages $(CI_OUT)/equivalence || status=$$?
