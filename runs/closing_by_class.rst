@@ -2,7 +2,7 @@ Closing by class at two bands
 =============================
 
 This record follows the two-band decision record. Each class that was
-worked on has its cause, its fix or the trial that did not pay, and the
+worked on has its cause, its fix or the trial that did not help, and the
 figures before and after. Run N6 (``make handoff`` at commit 37c2f6e) is
 the reference throughout. Every trial ran on 8 threads unless it says
 otherwise, and timing is at SS with the specification's uncertainty and
@@ -17,8 +17,8 @@ enable returning to clk_core through the two-flop synchronizer
 gate's enable pin at 0 by case analysis. In N6 one inverter drives both
 that pin and ``u_sync_core``'s input, and the crossing check reads the
 constant on the net, so the crossing disappeared. In N5 a buffer had
-split the net and the crossing was seen. The entry's need therefore hung
-on the buffering of the layout.
+split the net and the crossing was seen. Whether the entry was needed
+therefore depended on the buffering of the layout.
 
 The case analysis now goes on the closed gate's output (``GCLK``), which
 states the same thing about the mode, a gate that passes no clock, and
@@ -39,7 +39,7 @@ Clock insertion
 
 N6 misses both insertion limits after routing: clk_core arrives at its
 latest register 394.6 ps after the clock port (limit 380) and clk_ctl
-475.4 ps (limit 450). The own check takes the latest arrival with the 5%
+475.4 ps (limit 450). The clock check takes the latest arrival with the 5%
 late derate on the whole path, which adds about 18 ps at clk_core's depth.
 The clock path to a late band register in N6 reads:
 
@@ -55,11 +55,11 @@ clk_ctl adds the divider to this. The divider sits in the middle of the die
 on a trunk net that arrives after about 200 ps, the earliest that the tree
 offers there. From its clock pin to the clk_ctl registers at the north
 edge it took 233.5 ps, of which 55 ps were a plain signal wire of 120 um
-between the divider's inverter and the clk_ctl select: the tree builder
-had taken the select north to the registers that it drives.
+between the divider's inverter and the clk_ctl select, because the tree
+builder had taken the select north to the registers that it drives.
 
 Three changes were tried on the clock trees, each on a trial flow from
-the N6 netlist, and none paid:
+the N6 netlist, and none helped:
 
 =========================================  ==================  ==================  ===============
 trial                                      clk_core            clk_ctl             setup rate_a
@@ -81,7 +81,7 @@ from its clock pin to the clk_ctl registers, against 233.5), but the
 earliest clk_core net within 60 um of it arrives at 281.1 ps, against an
 aim of 193.9, and clk_ctl came out later. In C2 the select stayed in the
 middle (108.3 161.1 um), and the clk_ctl tree then ran the 116 um north
-itself: 225.4 ps from the divider, no better than the wire, and clk_ctl
+itself, in 225.4 ps from the divider, no better than the wire. clk_ctl
 arrived 111.8 ps after clk_core on average. The strong port buffer moved
 clk_core by 0.9 ps. C2's setup is 27 ps worse than N6's after routing
 (CTS -93.5 ps against -80.3), which was not traced further.
@@ -152,23 +152,23 @@ Run N7
 ------
 
 Run N7 is ``make handoff`` on 8 threads with the new mode constraints and
-a second call of the detailed router where violations are left: the first
+a second call of the detailed router where violations are left. The first
 call left one short on M6 after 20 rounds (more nets than tracks at 110.8
 257.6 um), which extraction refused, and the second call closed it.
 
-=====================================  ==============  ==============
-figure                                 N6              N7
-=====================================  ==============  ==============
-setup rate_a after the clock tree      -80.3 ps        -69.3 ps
-setup rate_a routed                    -73.0 ps        -67.1 ps
-TNS rate_a routed                      -58.7 ns        -51.5 ns
-setup rate_b routed                    +16.7 ps        +34.5 ps
-setup rate_a final                     -74.1 ps        -67.2 ps
-hold final, rate_a / shift             6.4 ps          5.8 / -5.8 ps
-clk_core insertion routed (own check)  394.6 ps        388.3 ps
-clk_ctl insertion routed (own check)   475.4 ps        493.2 ps
-SLVT share final                       31.3%           20.2% of 259,337 cells
-=====================================  ==============  ==============
+=======================================  ==============  ==============
+figure                                   N6              N7
+=======================================  ==============  ==============
+setup rate_a after the clock tree        -80.3 ps        -69.3 ps
+setup rate_a routed                      -73.0 ps        -67.1 ps
+TNS rate_a routed                        -58.7 ns        -51.5 ns
+setup rate_b routed                      +16.7 ps        +34.5 ps
+setup rate_a final                       -74.1 ps        -67.2 ps
+hold final, rate_a / shift               6.4 ps          5.8 / -5.8 ps
+clk_core insertion routed (clock check)  394.6 ps        388.3 ps
+clk_ctl insertion routed (clock check)   475.4 ps        493.2 ps
+SLVT share final                         31.3%           20.2% of 259,337 cells
+=======================================  ==============  ==============
 
 N7 differs from N6 in its constraints and the router's second call only,
 so the gain in setup is within the 30 to 50 ps that the trials above
@@ -252,7 +252,7 @@ Clock trees after N7
 --------------------
 
 The trials ran from N7's placement through the clock tree and routing, and
-the own check read the routed DEF and SPEF in rate_a.
+the clock check read the routed DEF and SPEF in rate_a.
 
 ===========================================  ============  ============  =============
 trial                                        clk_core      clk_ctl       setup rate_a
@@ -267,13 +267,13 @@ from repair (4 threads)
 
 In T1 the hold repair put a buffer of 32 ps between the divider and the
 clk_ctl select, since the divider's output is also data for the AXI
-block's registers; T3 keeps those nets from repair and the hold buffers
+block's registers. T3 keeps those nets from repair, and the hold buffers
 stand on the other branches. clk_ctl is then inside its limit by 33 ps.
 
 clk_core is not. Its latest registers are gated ones at the far west
 corner (band 0's expander chain and live set), and the source changes gave
 only about 5 ps. These tree settings were built on N7's placement and
-read at the tree, and none paid:
+read at the tree, and none helped:
 
 ==========================================  ===============================
 setting                                     clk_core latency at the tree
@@ -315,8 +315,8 @@ setup rate_b routed                   +34.5 ps     -29.3 ps     +27.1 ps     +68
 setup rate_a after the ECO            -67.1 ps     -75.7 ps     -55.0 ps     stopped      -64.3 ps     -23.2 ps
 setup rate_a final                    -67.2 ps     -75.8 ps     not run      not run      -64.3 ps     -24.0 ps
 SLVT share, final or routed           20.2%        37.6%        23.9% (r)    18.5% (r)    29.6%        18.3%
-clk_core insertion (own check)        388.3 ps     408.8 ps     not run      395.5 (r)    395.2 ps     416.4 ps
-clk_ctl insertion (own check)         493.2 ps     422.5 ps     not run      418.7 (r)    417.2 ps     451.8 ps
+clk_core insertion (clock check)      388.3 ps     408.8 ps     not run      395.5 (r)    395.2 ps     416.4 ps
+clk_ctl insertion (clock check)       493.2 ps     422.5 ps     not run      418.7 (r)    417.2 ps     451.8 ps
 die, um                               216.7x301.9  222.8x310.2  223.1x310.8  218.3x304.0  218.5x304.3  218.5x304.3
 ====================================  ===========  ===========  ===========  ===========  ===========  ===========
 
@@ -328,13 +328,13 @@ the input terms took their groups out of the worst paths in both runs.
 N11's routed misses are the state rows' stage 2 (partial to value_copy,
 -64.3 ps), the expander's multiply-accumulate (-56.6 ps), the output rows'
 stage 1 (-54.5 ps), the decisions into the rows (-54.3 ps) and the state
-rows' stage 1 (-49.7 ps), 1,875 endpoints in all; the masks of the band
+rows' stage 1 (-49.7 ps), 1,875 endpoints in all. The masks of the band
 rows are no longer among them.
 
 ``signoff run --only crossings,slack,electrical`` on N11 passed the
 crossings (10 of 10 items) and the electrical limits (19 of 19). Setup
 misses in rate_a at SS by 55.8 ps at 1,473 of 58,000 endpoints (-22.4 ns
-in all, against 2,204 endpoints and -35.5 ns on N7); rate_b meets by 44.0
+in all, against 2,204 endpoints and -35.5 ns on N7). rate_b meets by 44.0
 ps and hold by 4.9 ps at FF. The worst groups are the state rows' stage 2
 (partial to value_copy, -55.8 ps), the expander's multiply-accumulate
 (-51.7 ps), the decisions into the rows (-49.4 ps), the output rows'
@@ -343,7 +343,7 @@ stage 1 (-46.0 ps) and the state rows' stage 1 (-43.1 ps).
 The clock mux in rate_b
 -----------------------
 
-The own clock check on N11's final DEF and SPEF read 395.2 ps for
+The clock check on N11's final DEF and SPEF read 395.2 ps for
 clk_core and 417.2 ps for clk_ctl in rate_a, but 500.5 and 522.6 ps in
 rate_b. The tree builder had taken the clk_a gate and the clock join to
 the die's middle and left the clk_b gate at the south edge, so in rate_b
@@ -353,15 +353,16 @@ FIRM by the clock ports, as the specification's floorplan has them, once
 their larger cells are legalized (run N12).
 
 ==============================  ===============  ===============
-own check, rate_a / rate_b      N11, final       N12, routed
+clock check, rate_a / rate_b    N11, final       N12, routed
 ==============================  ===============  ===============
 clk_core insertion              395.2 / 500.5    416.4 / 454.9
 clk_ctl insertion               417.2 / 522.6    451.5 / 490.0
 clk_core skew                   31.5 / 31.5      31.8 / 31.8
 ==============================  ===============  ===============
 
-Held at the edge, the mux no longer gives clk_a a head start towards the
-middle, so rate_a is about 21 ps later and rate_b about 46 ps earlier.
+Held at the edge, the mux no longer places the clk_a gate nearer the
+middle than the clk_b gate, so rate_a is about 21 ps later and rate_b
+about 46 ps earlier.
 rate_b stays about 38 ps behind rate_a, since the clk_b gate waits on the
 two buffers of clk_b's own tree, which also clocks the clk_b synchronizer.
 clk_ctl misses again, by 1.8 ps in rate_a on the final database (451.8
@@ -399,7 +400,7 @@ decision input terms: digit, older_terms                   -15.2    73
 =========================================================  =======  =========
 
 The AXI reset path is a port path bounded to one clk_ctl period with the
-port's input delay counted from clk_ctl_out; its hold buffers, which the
+port's input delay counted from clk_ctl_out. Its hold buffers, which the
 input's minimum delay asks for at FF, take most of what is left at SS.
 
 Runs N13 to N15
@@ -410,7 +411,7 @@ flow and constraints, not in the design:
 
 - The AXI reset's four hold buffers came from the shift mode. Its
   constraints gave the reset ports an input delay on scan_clk with the hold
-  timed, while the functional modes drop that hold; at FF in shift the
+  timed, while the functional modes drop that hold. At FF in shift the
   path kept 25.3 ps of hold with the buffers, and at SS in rate_a it
   missed its one-period bound by 30.0 ps. Shift now drops the hold of the
   three reset ports into their synchronizers' first stages and bounds each
@@ -421,16 +422,17 @@ flow and constraints, not in the design:
   test selects, join and output select were LVT (95 ps of the 156).
   cts_prepare.tcl now gathers the eight mux cells beside the clock ports
   and makes the four LVT ones SLVT.
-- In rate_b the clk_b gate hung on two buffers of clk_b's own tree.
+- In rate_b the clk_b gate waited on two buffers of clk_b's own tree.
   cts_finish.tcl now puts each source gate on its test select's output
   once the tree is built.
 
-N13 (commit 0dc77f6) built these from synthesis on 8 threads; its
-netlist and placement report equal N12's. The mux path fell to 106 ps and the own
-check on the routed DEF and SPEF passed all ten figures in both rates:
+N13 (commit 0dc77f6) built these from synthesis on 8 threads, and its
+netlist and placement report equal N12's. The mux path fell to 106 ps, and
+the clock check on the routed DEF and SPEF passed all ten figures in both
+rates:
 
 ==============================  ===============  ===============
-own check, rate_a / rate_b      N12, final       N13, routed
+clock check, rate_a / rate_b    N12, final       N13, routed
 ==============================  ===============  ===============
 clk_core insertion              416.4 / 454.9    361.3 / 372.5
 clk_ctl insertion               451.8 / 490.3    396.9 / 408.2
@@ -438,25 +440,25 @@ clk_core skew                   31.3 / 31.3      28.2 / 28.2
 ==============================  ===============  ===============
 
 N13's repair after the tree left 40.1% of the cells SLVT (18.5% in N12,
-from the same placement): its second setup round made the worst slack
+from the same placement). Its second setup round made the worst slack
 worse in its first step and changed no cell after it, where N12's had
 taken 50,095 cells down. The routed setup read -70.3 ps in rate_a (TNS
 -21.1 ns) and its ECO gained nothing, so N13 was stopped in the
-useful-skew stage. flow/vt_recover.tcl now follows the repair: SLVT cells
-off the clock trees whose setup slack exceeds 120, 80, 50, 30 and 22 ps in
-turn go back to LVT, most slack first, down to 26%, and a swap that leaves
-its cell under 10 ps is put back. On N13's tree database it took 26,292
+useful-skew stage. flow/vt_recover.tcl now follows the repair. It returns
+SLVT cells off the clock trees whose setup slack exceeds 120, 80, 50, 30
+and 22 ps in turn to LVT, most slack first, down to 26%, and puts back a
+swap that leaves its cell under 10 ps. On N13's tree database it took 26,292
 cells to LVT (40.1% to 27.2%) in 32 s with the worst slack and TNS
 unchanged (-88.8 ps, -35.7 ns).
 
 N14 (commit edaea50) is N13 with the threshold recovery, from the tree
 stage on. Sign-off's early run on CI's placement then failed its
-constrained check (port_hold): with the hold dropped in shift, the three
-reset ports were timed there for setup alone and had no bound. Commit
-d479eb9 gives each a set_max_delay of one scan_clk period; the early run
-then passed 5 of 5 checks. N15 is ``make handoff`` at commit d479eb9 from
-synthesis: its final DEF is byte for byte N14's, since the shift bound
-asks no repair of the flow.
+constrained check (port_hold), because with the hold dropped in shift the
+three reset ports were timed there for setup alone and had no bound.
+Commit d479eb9 gives each a set_max_delay of one scan_clk period, and the
+early run then passed 5 of 5 checks. N15 is ``make handoff`` at commit
+d479eb9 from synthesis. Its final DEF is byte for byte N14's, since the
+shift bound asks no repair of the flow.
 
 ====================================  ===========  ===========  ===========
 figure                                N12          N13          N14 = N15
@@ -476,25 +478,25 @@ cells, final                          258,024      stopped      247,356
 ====================================  ===========  ===========  ===========
 
 N14's worst paths after the flow are the decisions into band 1's first
-output row (band_decision to g_output[0].u_row.value, -51.2 ps at value[2]).
-On the routed database the launching register's clock came at 348.7 ps,
-behind a decision-unit gate copy of 24 registers (ICGx4DC, 42.8 ps), and
-the capturing one's at 291.5 ps, 57 ps earlier, behind a gate copy of the
-band's. The tree builder bounds skew at 40 ps over all registers, which
-leaves such a pair of gated branches free. The useful-skew stage only delays capturing registers
-that have room at their outputs, and these feed the state rows. That pair
-of branches is the next cause to take up.
+output row (band_decision to g_output[0].u_row.value, -51.2 ps at
+value[2]). On the routed database the launching register's clock came at
+348.7 ps, behind a decision-unit gate copy of 24 registers (ICGx4DC, 42.8
+ps), and the capturing one's at 291.5 ps, 57 ps earlier, behind a gate
+copy of the band's. The tree builder bounds skew at 40 ps over all
+registers, which leaves such a pair of gated branches free. The
+useful-skew stage only delays capturing registers that have room at their
+outputs, and these feed the state rows. That pair of branches is the next
+cause to take up.
 
 The shift mode's remaining hold exceptions (the clock mux handshake into
 its synchronizers) and the new ones of the reset ports are exceptions
 inside one clock, which sign-off's early run names as needing the
-project's proof. ``check-shift-exceptions`` gives it: it traces each
+project's proof. ``check-shift-exceptions`` gives it. It traces each
 exception's flops' SE pins to scan_en, held at 1 in shift, through buffers
 and an even number of inverters, and evaluates each cell's Liberty
 next-state function with SE at 1, where D does not reach the flop. It
 passes 7 flops on N12's routed DEF and on CI's routed DEF of commit
-edaea50, and fails on the three bad inputs of the own checks' failing
-cases.
+edaea50, and fails on its three bad inputs in ``make check-scripts-fail``.
 
 The whole sign-off run on N15
 -----------------------------
@@ -502,9 +504,9 @@ The whole sign-off run on N15
 ``signoff run signoff/canastero_dsm.toml --record -j 4`` ran on N15's
 layout in the build of commit d479eb9 (``patience = 5``), under
 ``/usr/bin/time -v``, while a sampler read the machine's used memory every
-5 s. The own checks of clock trees, cell mix, latency and shift exceptions
-ran beside it in its first 30 minutes on up to 4 more cores, and the layout
-picture was drawn 75 minutes in; nothing else ran.
+5 s. The project's checks of clock trees, cell mix, latency and shift
+exceptions ran beside it in its first 30 minutes on up to 4 more cores,
+and the layout picture was drawn 75 minutes in. Nothing else ran.
 
 It took 3 h 24 min on 4 cores and 10.5 hours of processor time (N6: 3 h
 14 min). DRC ended after 100 minutes, routing after 2 h 45 min and the
@@ -554,9 +556,9 @@ slack open on the item that ``signoff/pending`` lists:
    SIGNOFF OPEN canastero_dsm (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup misses in rate_a at SS by 48.3 ps at 890 of 58,000 endpoints (-12.3
-ns in all; N12's sign-off timing read -30.0 ps at 1,385 endpoints and -8.8
-ns). The AXI reset path is gone from the list. The decisions into the band
-rows lead:
+ns in all), where N12's sign-off timing read -30.0 ps at 1,385 endpoints
+and -8.8 ns. The AXI reset path is gone from the list. The decisions into
+the band rows lead:
 
 =========================================================  =======  =========
 from, to (run N15, whole sign-off run, rate_a SS)          worst    endpoints
@@ -572,16 +574,16 @@ expander digit, multiply-accumulate high word              -31.7    49
 
 rate_b meets by 83.3 ps, hold by 6.1 ps at FF in every mode, and the
 shift mode meets both. IR drop is 1.06% on VDD and 1.86% on VSS, against
-1.09% and 0.89% on N6. The own checks on the final DEF and SPEF pass every
-figure but clk_core's insertion in rate_b (383.4 ps of 380); the SLVT
-share is 27.6% (limit 32%), the latency 10 and 4 core clocks, and the
-shift exceptions' proof passes on 7 flops. The scan-shift simulation of
-the own checks was not run on N15.
+1.09% and 0.89% on N6. The project's checks on the final DEF and SPEF
+pass every figure but clk_core's insertion in rate_b (383.4 ps of 380). The
+SLVT share is 27.6% (limit 32%), the latency 10 and 4 core clocks, and the
+shift exceptions' proof passes on 7 flops. The scan-shift simulation was
+not run on N15.
 
-What limits it: the decisions launch from registers behind the decision
-unit's gate copies, clocked up to 57 ps after the band rows' registers
-that capture them, so the loop pays the skew between two gated branches on
-top of its logic. The useful-skew stage delays capturing registers only,
+The decisions launch from registers behind the decision unit's gate
+copies, clocked up to 57 ps after the band rows' registers that capture
+them, so the loop loses the skew between two gated branches on top of its
+logic. The useful-skew stage delays capturing registers only,
 and these rows feed the next state. Taking the decision unit's branches
 earlier, or the rows' later in step with what they feed, is the next
 change. clk_core's rate_b insertion misses by 3.4 ps because the
@@ -591,14 +593,14 @@ behind rate_a, where it is now 11.5 ps behind.
 What was not run
 ----------------
 
-The whole sign-off run on N15 is the first since N6. No whole run was
-made on N7 to N14, since none looked closed. The look-ahead's gate (design
+The whole sign-off run on N15 is the first since N6. No whole run was made
+on N7 to N14, since none looked closed. The look-ahead's gate (design
 review, section Review of the look-ahead of three clocks) was not run. The
-own checks ran on N8's, N11's, N12's and N15's final DEF and SPEF, on
-N10's and N13's routed ones and, in CI, on the routed DEF of commit
-edaea50; N9 and N14 were not checked apart, N14's final DEF being N15's.
-The own scan-shift simulation was not run on N13 to N15. The trials of the
-clock tree ran on N7's placement and of the useful-skew setting on N8's,
-each as said in its table. The flow's final reports on N12 and N15 read
-hold -14.9 and -4.9 ps at band rows' partial registers; the sign-off
-timing is the figure that counts for hold.
+project's checks ran on N8's, N11's, N12's and N15's final DEF and SPEF,
+on N10's and N13's routed ones and, in CI, on the routed DEF of commit
+edaea50. N9 and N14 were not checked apart, since N14's final DEF is
+N15's. The scan-shift simulation was not run on N13 to N15. The trials of
+the clock tree ran on N7's placement and of the useful-skew setting on
+N8's, each as said in its table. The flow's final reports on N12 and N15
+read hold -14.9 and -4.9 ps at band rows' partial registers, but the
+sign-off timing is the figure that counts for hold.

@@ -39,7 +39,7 @@ size and past the plan's estimate of about 110,000 cells for one sign-off
 level on this machine, so the next step was to cut the band's arithmetic,
 not its function: narrower output coefficients (PM needs about 13
 significant bits, not 18), products recoded on the 10-bit input rather
-than on the 18-bit coefficient, and shared input terms between the band
+than on the 18-bit coefficient, and common input terms for the band
 and the decision unit. The count is taken again after that change.
 
 Placement at NUM_BANDS 4
@@ -60,7 +60,7 @@ report:
 The input stage steps its LFSR eight places with the reset in the same
 clock, and its outputs feed the band input terms and the decision unit
 over the whole die without a register. These are RTL faults, to be
-mended before placement is judged again.
+fixed before placement is judged again.
 
 Trial of the restructured loop arithmetic
 -----------------------------------------
@@ -84,7 +84,7 @@ dsm_core, 2 bands           not run          185,326          -203 ps
 
 Before the restructure both units missed by more than 500 ps (-575 and
 -529 ps). The main cause of their size was the adder row module of the
-carry-save trees: at 41 bits it passed the size at which the hierarchy is
+carry-save trees. At 41 bits it passed the size at which the hierarchy is
 kept, so each row was built once for all its places, as a full-width adder
 without the constant bits of its operands. The trees now write their
 adders in place. The other changes are these:
@@ -172,7 +172,7 @@ passes synthesized cells up to 1.5 times the planned cells of the limits
 (``size_ratio`` 1.5 on ``cells`` 160,000), so up to 240,000, and the
 two-band block at 191,566 cells (run S3) is inside it. The figure of about
 110,000 cells for one sign-off level was the plan's estimate, not a
-measured bound: the whole sign-off run on N5 (120,705 cells at synthesis,
+measured bound, and the whole sign-off run on N5 (120,705 cells at synthesis,
 165,158 routed, NUM_BANDS 1) took 67 minutes and fitted. Whether the
 two-band block fits one whole sign-off run on this machine is measured by
 that run, which is still to come.

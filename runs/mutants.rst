@@ -47,9 +47,9 @@ that the retune, switch and saturation runs act on both bands.
 On commit ab43339 the check passed again with three survivors. Mutants
 92 and 99 are 92 and 101 below, under the numbers of the new draw.
 Mutant 97 below is not in that draw, since commits 738df5e and 6988c04
-rewrote the sequencer's index step; its argument is kept for the earlier
-RTL. Mutant 22 is new, because commit e8a167f changed the decision base, and it got a
-test:
+rewrote the sequencer's index step, and its argument is kept for the
+earlier RTL. Mutant 22 is new, because commit e8a167f changed the decision
+base, and it got a test:
 
 * 22. ``rtl/decision_base.sv:125``, ``force_value`` stuck at 0 in the
   register of one pattern of sample 3's base. While a resumed loop replays
@@ -67,8 +67,8 @@ test:
   With seed 8 it took 5 round trips and 12 resumes.
 
 The new check was seen to fail on a scratch copy of the RTL, outside the
-repository, with the force stuck at 0 by hand in each one of the eight
-patterns of sample 3 and in all of them at once. The run stopped on
+repository, with the force stuck at 0 in each one of the eight patterns of
+sample 3 and in all of them at once. The run stopped on
 ``ser_data`` against the model in each case. Patterns 0, 5, 6 and 7 first
 failed in the new round trips, patterns 1 to 4 already in the two earlier
 resumes.
@@ -244,7 +244,7 @@ were not tried on a fault of their own. The arguments for 97 and 101 rest
 on reading the RTL, and no proof was run.
 
 The round trips of the switch run were run in Verilator alone, not in
-the simulator, and not on a netlist. Mutant 22 was placed by hand in a
-scratch copy of the RTL, one pattern at a time, because the mutants check
+the simulator, and not on a netlist. Mutant 22 was placed in a scratch
+copy of the RTL, one pattern at a time, because the mutants check
 does not name the pattern. The runs of commit 110507f checked neither the
 lock nor design.json.

@@ -1,11 +1,12 @@
 Second pass to GDS (run N3)
 ===========================
 
-The first whole sign-off run on run N1 (``signoff_full_n1.rst``) and N1's
-own checks called for changes in the RTL, the constraints, the scan
-stitching, the clock trees and the ECO. This record gives each change with
-the figure that called for it and the figure after it. Run N3 is ``make
-handoff`` at commit 2aab21a, and the second whole sign-off run is on it.
+The first whole sign-off run on run N1 (run record "First whole sign-off
+run (run N1)") and the project's checks on N1 called for changes in the
+RTL, the constraints, the scan stitching, the clock trees and the ECO.
+This record gives each change with the figure that called for it and the
+figure after it. Run N3 is ``make handoff`` at commit 2aab21a, and the
+second whole sign-off run is on it.
 
 Input terms
 -----------
@@ -34,12 +35,12 @@ Scan chains and static nets
 N1's chains 30 and 31 ended on a clk_fab and a clk_b flop, so the scan
 ports were timed across clocks in the functional modes (scan_out[31] at
 -339.6 ps, scan_in[31] into a clk_fab flop at -469.2 ps in rate_b) and the
-crossings check listed them. Every chain now starts and ends on clk_core;
-the 1,275 flops of the other trees sit in three chains as pieces between
+crossings check listed them. Every chain now starts and ends on clk_core.
+The 1,275 flops of the other trees sit in three chains as pieces between
 lockup latches, and each tree is ordered along narrow stripes. The latch
-paths between trees are bounded like crossings in the functional modes;
-the early run's constrained check refused them cut outright ('clk_ctl to
-clk_fab: no bound on the paths to u_obs.stage1_data[21]/SI').
+paths between trees are bounded like crossings in the functional modes,
+because the early run's constrained check refused them cut outright
+('clk_ctl to clk_fab: no bound on the paths to u_obs.stage1_data[21]/SI').
 
 The test_mode net, which the flow's constraints hold constant, had no
 repair and reached 0.76 ns of slew at the clk_ctl select, and the clk_b
@@ -64,8 +65,8 @@ than routing (-314.5 against -217.6 ps in rate_a). The ECO's setup repair,
 by threshold and same-footprint size, had resized 70,675 cells while its
 worst path (scan_en into a clk_fab flop under the flow's constraints)
 stayed out of reach. The ECO now repairs hold only, in the flow's
-constraints and in shift: final -217.8 ps in rate_a and -86.2 ps in
-rate_b on the same routed database, hold 3.9 ps.
+constraints and in shift, and the same routed database then finished at
+-217.8 ps in rate_a and -86.2 ps in rate_b, with hold at 3.9 ps.
 
 Clock trees
 -----------
@@ -73,8 +74,8 @@ Clock trees
 The clock tree check counted the clk_ctl divider as a clk_core register,
 which added about 110 ps to the skew figure, and even without it the tree
 of N1's hooks missed. The decision unit's region kept its clock buffers
-outside the fence, up to 45 um from their registers; one clock gate per
-unit drove up to 2,600 registers through a subtree of its own; and the
+outside the fence, up to 45 um from their registers. One clock gate per
+unit drove up to 2,600 registers through a subtree of its own, and the
 divider stood by the AXI block, where no clk_core net arrived early. The
 regions are taken away at the clock tree, every clock gate is copied for
 each group of 24 neighbouring registers, the builder copies no gate, the
@@ -94,7 +95,7 @@ verdict                           fail, 4 figures     pass, 10 of 10
 The first column is the check on N1's hooks at commit 28d0f76 with the
 divider left out, the second the check on a routed and extracted trial
 with the new hooks. The balanced tree no longer clocks the decision unit
-late by chance, which had given its paths 40 to 60 ps: the final setup in
+late by chance, which had given its paths 40 to 60 ps. The final setup in
 rate_a is -247.7 ps with the new tree against -217.8 ps with the old
 hooks on the same netlist, and shift hold 6.7 ps against -13.5 ps. The
 gate copies first took the same name for the instance and its net, which

@@ -57,8 +57,8 @@ At one band (run N5) the same stages read -103.6, -35.4, -33.0, -11.2 and
 +3.8 ps. The band's own rows, whose logic does not change with the band
 count, miss by about 90 ps more after placement than they did at one band.
 The placement repair stops where the tool prices further steps above the
-area they cost (RSZ-9933, "1 % of the period is worth 13.8 % of area"),
-with 17,593 um2 of room still free. A trial with the area price raised from
+area they cost (1% of the period at 13.8% of the area), with 17,593 um2 of
+room still free. A trial with the area price raised from
 15 to 40 read -231.2 ps (TNS -160.5 ns), so the price is not what holds
 the placed figure.
 
@@ -84,7 +84,7 @@ decisions into the band state rows (-65.4 ps), the decision unit's base
 (-57.5 ps).
 
 The ECO's repair on extracted metal inserted 2,730 hold buffers and
-mended hold, but gained no setup: its second round changed nothing
+repaired hold, but gained no setup, and its second round changed nothing
 (RCX-0970). The useful-skew stage found 3,249 registers under 10 ps, but
 took out all 363 buffers that it placed, because the clock already reaches
 them after about 380 ps, above the stage's bound of 366 ps.

@@ -102,7 +102,7 @@ rate B
 =======  ==========  ==========  ==========  ==========  ==========  ==========
 
 The widths of the specification add no in-band noise that this run can
-resolve: the bit-exact model and the floating-point loops agree within
+resolve. The bit-exact model and the floating-point loops agree within
 0.15 dB, which is the spread of the estimate. The linear prediction is
 about 5 dB pessimistic because the error of a one-bit quantizer is not
 white. The tone of amplitude 0.15 lies at -19.5 dB.

@@ -26,8 +26,8 @@ carrier plus 1.5 MHz with an amplitude of 0.5, and each configuration runs
 a C program (``model/long_run.c``, built with ``-O2``) on eight worker
 processes, and the whole run takes about 3 minutes. Before the long runs
 the study compares the C program with the Python model on four
-configurations of 3,000 blocks: every ``u``, decision, ``x``, ``z`` and
-``Y`` agrees, and the chain difference agrees within 7e-10 LSB.
+configurations of 3,000 blocks, in which every ``u``, decision, ``x``,
+``z`` and ``Y`` agrees, and the chain difference agrees within 7e-10 LSB.
 
 The chain difference of block ``k`` is
 
@@ -47,8 +47,8 @@ A configuration passes when all of these hold:
 * the largest ``D`` in the second half of the run is at most twice that of
   the first half, plus 1 LSB (``D`` does not grow),
 * the largest ``D`` falls at least four times when every stored format
-  and the state get four more fraction bits (``D`` is set by the rounding;
-  the exact scaling is 16).
+  and the state get four more fraction bits (``D`` is set by the rounding,
+  and the exact scaling is 16).
 
 Results
 -------
@@ -81,8 +81,9 @@ chain difference has a gain of about ``1/(1 - 0.999)``, and the coupled
 resonator pair adds a transient gain (the infinity norm of ``A^(4j)``
 peaks at 14 at rate A and 21 at rate B for the positions of the retune
 study) before the pole radius takes over. The four-bit scaling between 5.1
-and 44 shows that this level is the rounding and not an instability. It is about 0.6% of the largest
-state and stays far inside the 20-bit range of ``x``.
+and 44 shows that this level is the rounding and not an instability. It is
+about 0.6% of the largest state and stays far inside the 20-bit range of
+``x``.
 
 Failing input
 -------------

@@ -37,7 +37,7 @@ N8     route       2          203,968     -75.5           -18,497      -2.2     
 N8     final       2          240,720     -75.8           -18,761      3.9       0          0                 222.804 x 310.230
 N9     route       2          203,632     -62.0           -22,639      -2.5      0          0                 223.128 x 310.770
 N10    route       2          193,681     -43.7           -11,788      -12.2     0          0                 218.322 x 304.020
-N11    route       2          193,287     -64.3           -32,737      -2.8       0          0                 218.538 x 304.290
+N11    route       2          193,287     -64.3           -32,737      -2.8      0          0                 218.538 x 304.290
 N11    final       2          247,792     -64.3           -34,070      5.1       0          0                 218.538 x 304.290
 N12    route       2          193,287     -45.1           -25,621      -14.9     0          0                 218.538 x 304.290
 N12    final       2          258,024     -24.0           -16,940      -14.9     0          0                 218.538 x 304.290
@@ -52,69 +52,79 @@ P2, R1 and N1 the placed or routed standard cells. P1 is ``make place`` at
 NUM_BANDS 4, and S2 the synthesis script alone at NUM_BANDS 2, both from
 the RTL of the first complete synthesis. P2 is ``make place`` at NUM_BANDS
 2 on the RTL of the loop's second round. R1 is the first run to GDS, on
-the RTL of P2 with the new clock tree, routing, ECO and hand-off stages; it
-routed with 8 tracks of global-route overflow allowed. S3 and S4 are
-synthesis of the restructured arithmetic at two bands and one band, after
-which NUM_BANDS was set to 1, below the accepted range of 2 to 5, until
-commit 73dc49b set it to 2 (``first_synthesis.rst``, section Correction).
-N1 is ``make handoff`` at commit ee93f3c (synthesis
-118,634 cells), with 0 global-route overflow and 0 router violations; its
-hold figure is rate_a's, and shift mode misses hold by 25.3 ps after
-routing. N2 is the flow of CI on a clean checkout of commit dfcc7a4, which
-leaves gated port registers on their clock gate (127 port registers on
-the north branch instead of 192): rate_b -449.3 ps, shift hold -6.3 ps.  T3 is
-``make handoff`` at commit 0f044b1 (input terms on a clock of their own,
-scan chains from clk_core to clk_core) with the clock tree hooks of N1;
-its final row is the ECO that still repaired setup, which resized 70,675
-cells, and with a hold-only ECO the same routed database finished at
--217.8 ps. N3 is ``make handoff`` at commit 2aab21a with the new clock
-trees (synthesis 122,744 cells), the run of the second whole sign-off; CI's
-flow of commit acb0eb5 routed it again with the same figures. E1, A and B
-are experiments on N3's netlist with the flow's constraints and repair
-settings changed one after the other, and N4 is ``make handoff`` at commit
-bf142b3 (the saturation monitor's YLIMIT copies, synthesis 120,713 cells)
-with all of them; its route row is before and its final row after the
-ECO's repair on extracted metal (``n4_repair.rst``). N5 is ``make
-handoff`` at commit 44b8721, N4's layout through the ECO with the useful
-skew stage after it (``n5_skew.rst``). N6 is ``make handoff`` at commit
-37c2f6e, the first layout at NUM_BANDS 2 (``n6_two_bands.rst``). N7 is
-``make handoff`` at commit ed0778f. N8 to N12 are ``make handoff`` on
-the RTL and flow changes after N7 (``closing_by_class.rst``, section Runs
-N8 to N12): N8 with the band rows' pair sums, N9 with these and the other
-changes, stopped in the useful-skew stage, N10 with all but the pair sums,
-stopped in its ECO stage, N11, N10 with the copies of the band rows'
-masks, at commit ab43339, and N12, N11 with the clock mux held by the
-clock ports and the routed repair held to four passes, at commit a1cf2e0.
-N13 to N15 are ``make handoff`` from synthesis (run record "Closing by
-class at two bands", section Runs N13 to N15): N13 at commit 0dc77f6 with
-the clock mux gathered by the clock ports and the reset hold dropped in
-shift, stopped in its useful-skew stage; N14 at commit edaea50 with the
-threshold recovery after the tree; and N15 at commit d479eb9, whose final
-DEF equals N14's byte for byte. The records that
-decided something are in this folder:
+the RTL of P2 with the new clock tree, routing, ECO and hand-off stages,
+and it routed with 8 tracks of global-route overflow allowed. S3 and S4
+are synthesis of the restructured arithmetic at two bands and one band,
+after which NUM_BANDS was set to 1, below the accepted range of 2 to 5,
+until commit 73dc49b set it to 2 (run record "First synthesis", section
+Correction).
 
-- ``first_synthesis.rst``: the cell count per unit, the trial of the
+N1 is ``make handoff`` at commit ee93f3c (synthesis 118,634 cells), with 0
+global-route overflow and 0 router violations. Its hold figure is
+rate_a's, and shift mode misses hold by 25.3 ps after routing. N2 is the
+flow of CI on a clean checkout of commit dfcc7a4, which leaves gated port
+registers on their clock gate (127 port registers on the north branch
+instead of 192), with rate_b at -449.3 ps and shift hold at -6.3 ps. T3
+is ``make handoff`` at commit 0f044b1 (input terms on a clock of their
+own, scan chains from clk_core to clk_core) with the clock tree hooks of
+N1. Its final row is the ECO that still repaired setup, which resized
+70,675 cells, and with a hold-only ECO the same routed database finished
+at -217.8 ps. N3 is ``make handoff`` at commit 2aab21a with the new clock
+trees (synthesis 122,744 cells), the run of the second whole sign-off.
+CI's flow of commit acb0eb5 routed it again with the same figures.
+
+E1, A and B are experiments on N3's netlist with the flow's constraints
+and repair settings changed one after the other, and N4 is ``make
+handoff`` at commit bf142b3 (the saturation monitor's YLIMIT copies,
+synthesis 120,713 cells) with all of them. Its route row is before and its
+final row after the ECO's repair on extracted metal (run record "Timing
+repair and the saturation monitor"). N5 is ``make handoff`` at commit
+44b8721, N4's layout through the ECO with the useful skew stage after it
+(run record "Useful skew on the routed database").
+
+N6 is ``make handoff`` at commit 37c2f6e, the first layout at NUM_BANDS 2
+(run record "Two-band layout"). N7 is ``make handoff`` at commit ed0778f.
+N8 to N12 are ``make handoff`` on the RTL and flow changes after N7 (run
+record "Closing by class at two bands", section Runs N8 to N12). N8 has
+the band rows' pair sums, and N9 these and the other changes, stopped in
+the useful-skew stage. N10 has all but the pair sums and was stopped in
+its ECO stage. N11 is N10 with the copies of the band rows' masks, at
+commit ab43339, and N12 is N11 with the clock mux held by the clock ports
+and the routed repair held to four passes, at commit a1cf2e0. N13 to N15
+are ``make handoff`` from synthesis (same record, section Runs N13 to
+N15). N13, at commit 0dc77f6, has the clock mux gathered by the clock
+ports and the reset hold dropped in shift, and was stopped in its
+useful-skew stage. N14, at commit edaea50, adds the threshold recovery
+after the tree. N15, at commit d479eb9, has a final DEF that equals N14's
+byte for byte.
+
+The records that decided something are in this folder:
+
+- "First synthesis" gives the cell count per unit, the trial of the
   restructured arithmetic and the choice of NUM_BANDS.
-- ``n1_first_route.rst``: the flow to GDS at two bands and at one band,
-  what the congestion map and the clock trees showed, and the fixes.
-- ``signoff_full_n1.rst``: the first whole sign-off run, on run N1.
-- ``n3_second_pass.rst``: the changes that N1's sign-off called for, and
-  run N3.
-- ``signoff_full_n3.rst``: the second whole sign-off run, on run N3.
-- ``n4_repair.rst``: what N3's repair logs showed, the constraint, repair
-  and RTL changes that followed, and runs E1 to N4.
-- ``signoff_full_n5.rst``: the third and fourth whole sign-off runs, on
-  runs N4 and N5.
-- ``n5_skew.rst``: what N4's routed database showed, the useful-skew stage
-  and run N5.
-- ``n6_two_bands.rst``: the two-band floorplan and layout, run N6.
-- ``two_band_decision.rst``: the whole sign-off run on run N6, its fit on
+- "First routed runs (R1 and N1)" takes the flow to GDS at two bands and
+  at one band, with what the congestion map and the clock trees showed
+  and the fixes.
+- "First whole sign-off run (run N1)" is the first whole sign-off run.
+- "Second pass to GDS (run N3)" gives the changes that N1's sign-off
+  called for, and run N3.
+- "Second whole sign-off run (run N3)" is the second whole sign-off run.
+- "Timing repair and the saturation monitor (run N4)" gives what N3's
+  repair logs showed, the constraint, repair and RTL changes that
+  followed, and runs E1 to N4.
+- "Third and fourth whole sign-off runs (runs N4 and N5)" covers the
+  sign-off runs on N4 and N5.
+- "Useful skew on the routed database (run N5)" gives what N4's routed
+  database showed, the useful-skew stage and run N5.
+- "Two-band layout (run N6)" gives the two-band floorplan and layout.
+- "Two-band decision" gives the whole sign-off run on run N6, its fit on
   the machine, and how the two-band block is closed.
-- ``closing_by_class.rst``: the crossings fix, the trials on the clock
-  trees and band regions, run N7, its sign-off timing, the changes after
-  it, runs N8 to N15 and the whole sign-off run on N15.
-- ``mutants.rst``: the mutant survivors at two bands and their tests.
-- ``two_band_checks.rst``: the system simulations, latency and pole radius
-  at two bands.
-- ``r1_pole_radius.rst``, ``r2_retune.rst`` and ``noise_transfer.rst``:
-  the model studies.
+- "Closing by class at two bands" gives the crossings fix, the trials on
+  the clock trees and band regions, run N7, its sign-off timing, the
+  changes after it, runs N8 to N15 and the whole sign-off run on N15.
+- "Mutant survivors" gives the mutant survivors at two bands and their
+  tests.
+- "Checks at two bands" gives the system simulations, latency and pole
+  radius at two bands.
+- "Pole radius and chain difference", "Retune residue" and "Noise
+  transfer and in-band noise" are the model studies.

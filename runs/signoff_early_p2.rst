@@ -18,7 +18,7 @@ most of it in the exception audit.
    SIGNOFF PARTIAL canastero_dsm (not signed off): 5 passed
 
 An earlier early run, on a placement of the same RTL at NUM_BANDS 4,
-failed twice before the constraints were mended: the forwarded clock
+failed twice before the constraints were fixed: the forwarded clock
 outputs had no output delay in shift mode, and an early-edge cell-check
 derate on the SRAMs loosened their hold checks. shift.sdc now defines the
 three forwarded clocks as copies of scan_clk, and the SRAM derate is on

@@ -17,7 +17,7 @@ placement                 pass         4 of 4
 design                    pass         14 of 14
 grid                      pass         7 of 7
 structure                 fail         10 unread AXI inputs (low address bits, prot)
-bench                     fail         only the stale pending row of the bench; 16 of 17
+bench                     fail         only the stale pending row of the bench, 16 of 17
 coverage                  pass         3 of 3
 crossings                 fail         5 of 9: scan_out of chains 30 and 31, mux select
 mutants                   pass         2 of 2 (27 of 30, control 16 of 20)
@@ -27,7 +27,7 @@ parasitics                pass         3 of 3
 electrical                fail         9 of 19: slew at the clk_ctl select 0.76 ns, clk_b
                                        port without a buffer
 slack                     fail         31 of 54: setup -296.6 ps rate_a SS, -469.2 ps
-                                       rate_b SS; hold -2.1 ps rate_a SS
+                                       rate_b SS, hold -2.1 ps rate_a SS
 corners                   pass         14 of 14
 drc                       pass         3 of 3
 equiv                     fail         65 registers differ from the synthesized netlist
@@ -65,24 +65,23 @@ Diagnosis and what followed:
   which the RTL clocks behind the datapath clock gate. The clock tree hook
   had moved every sample port register onto the ungated port branch, so in
   the layout they loaded in every clock. The hook now takes only port
-  registers on the clk_core root net (commit dfcc7a4); the rerun of the
+  registers on the clk_core root net (commit dfcc7a4). The rerun of the
   whole check is still to come.
 - The unread AXI inputs are documented as ignored in the interface, and
   are now listed as allowed unread inputs with that reason.
 - The crossings to scan_out come from the chain ends of chains 30 and 31,
   which are a clk_fab and a clk_b register, timed against clk_core in the
-  functional modes; the mux select's path into the other source's
+  functional modes. The mux select's path into the other source's
   synchronizer needs its own entry. Both stay listed.
 - The slew at the clk_ctl select is the divider's output net, which the
-  tree builder does not buffer; setup is led by the input terms outside
+  tree builder does not buffer. Setup is led by the input terms outside
   the loop, as at routing.
-
-- The power and drop checks stopped on the configuration: the workload
-  must name one of the bench's runs with its seed. It now names
-  ``test=workload,seed=1``; the checks are not rerun.
+- The power and drop checks stopped on the configuration, because the
+  workload must name one of the bench's runs with its seed. It now names
+  ``test=workload,seed=1``, and the checks were not run again.
 - The timing audit of the routed design ran past its time-out, so sdc,
   constrained, exceptions and clocks were not judged. The early run on the
   placed design passes sdc, constrained and exceptions in about 10
   minutes, so those three are not entered in ``signoff/pending``, which
-  the early run of CI also reads; the cause of the long audit is not
+  the early run of CI also reads. The cause of the long audit is not
   diagnosed yet.

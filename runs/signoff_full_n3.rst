@@ -6,8 +6,8 @@ run N3 (``make handoff`` at commit 2aab21a, NUM_BANDS 1), from a clean
 checkout of that commit whose ``build/`` held N3's results, so the lock was
 compared. It took 113 minutes and wrote ``runs/signoff.csv``. The routed
 timing audit, which ran past its time-out on N1, finished with
-``patience = 3``; its checks (sdc, constrained, exceptions, clocks) ended
-112 minutes into the run.
+``patience = 3``, and its checks (sdc, constrained, exceptions, clocks)
+ended 112 minutes into the run.
 
 The verdict was SIGNOFF FAIL, with 19 checks passed. Slack is the only
 check that failed on the design. Nine checks failed only because
@@ -20,10 +20,10 @@ check                     result       what it reported
 ========================  ===========  ==================================================
 lock, size, design        pass         2, 2 and 14 items
 placement, grid           pass         4 and 7 items
-bench, coverage           pass         16 of 16 runs; lines 99.0%, branches 97.2%
+bench, coverage           pass         16 of 16 runs, lines 99.0%, branches 97.2%
 mutants                   pass         93.3% caught, control 75.0%
 macros, lvs, parasitics   pass         15, 7 and 3 items
-corners, drc, routing     pass         14, 3 and 6 items; 0 DRC violations
+corners, drc, routing     pass         14, 3 and 6 items, 0 DRC violations
 gatesim                   pass         20 of 20
 exceptions, constrained,  pass         3, 26 and 32 items
 sdc
@@ -31,7 +31,7 @@ goals                     pass         samples per clock 4.0
 slack                     open         setup -232.1 ps rate_a SS, -100.5 ps rate_b SS
 structure, crossings      stale row    every item of the design passed
 electrical, equiv, rtl    stale row    every item of the design passed
-power, ir, clocks         stale row    every item passed; drop 1.03% VDD, 0.92% VSS
+power, ir, clocks         stale row    every item passed, drop 1.03% VDD, 0.92% VSS
 record                    stale row    17 figures written, none compared yet
 frozen, antenna, rebuilt  N/A          nothing frozen, no antenna rules, no rebuilt
 levels, faults            N/A          view, one level, no fault listed
@@ -77,5 +77,5 @@ Diagnosis
   input-term cones.
 - Hold is met in every mode at both corners, and the clock trees,
   electrical limits, crossings, equivalence, IR drop and DRC pass.
-- The bench's mutant survivors are listed in the report's notes; the
+- The bench's mutant survivors are listed in the report's notes, and the
   mutants check passes its bars.

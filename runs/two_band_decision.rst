@@ -20,14 +20,14 @@ band state rows, the decisions into them, the decision unit's base and the
 band output rows, each at -195 to -203 ps placed and -57 to -73 ps routed.
 The loop misses by more than 5%.
 
-The change that the rule names was written up and reviewed by one reviewer
-who had the requirements and the written change alone (the design review,
-section Review of the band state in output coordinates). The reviewer
-rejected it. The state rows, which miss most, do not get shorter, because
-the update in output coordinates needs 16 products of a 26 to 28-bit
-coefficient in place of 12 of 18 bits. A ramp grows the state without
-bound, close resonators make the rounded update unstable, and state noise
-is amplified 27,870 times against 243. The change is not made.
+The change that the rule names was written up and reviewed against the
+requirements and the written change alone, and the review rejected it (the
+design review, section Review of the band state in output coordinates).
+The state rows, which miss most, do not get shorter, because the update in
+output coordinates needs 16 products of a 26 to 28-bit coefficient in
+place of 12 of 18 bits. A ramp grows the state without bound, close
+resonators make the rounded update unstable, and state noise is amplified
+27,870 times against 243. The change is not made.
 
 The whole sign-off run
 ----------------------
@@ -47,9 +47,9 @@ routed layout take most of it: DRC ended after 85 minutes, routing after
 time, after 3 h 14 min (the shift mode's alone took 50 minutes). The
 machine's used memory peaked at 40.2 GB of 47 GB during the layout and
 simulation checks (the run's processes then summed 48.0 GB of resident
-memory, which counts their shared pages more than once), and the largest
-single process held 22.6 GB. A later peak of 46.0 GB came with CI's flow
-running beside the run's last audits.
+memory, which counts pages that several processes map more than once), and
+the largest single process held 22.6 GB. A later peak of 46.0 GB came with
+CI's flow running beside the run's last audits.
 
 ==========================  ====================  ======================
 figure                      one band (run N5)     two bands (run N6)
@@ -87,18 +87,18 @@ the workload draws 166 mW. Equivalence, the rtl check (851 of 85,095
 compare points on random cycles), LVS and DRC pass.
 
 The bench, coverage, mutants and gate-level failures are one testbench
-fault: with two bands the extremes run found 3 of its 4 limit edges. The
-testbench was mended after this run's commit (run record "Mutant survivors"), and the
-bench, coverage and mutants pass on it (17 of 17 bench items, 30 of 30
-mutants, control 17 of 20). The crossings failure is an entry that matches
-nothing in this layout. It lists the clk_b gate's enable going to the
-synchronizer ``u_sync_core`` in rate_a. In run N6 one inverter drives both
-the gate's enable and that synchronizer, so rate_a's case analysis on the
-enable holds the synchronizer's input too. In run N5 the crossing was seen,
-which puts the entry's need on the layout's buffering rather than on the
-design.
+fault, because with two bands the extremes run found 3 of its 4 limit
+edges. The testbench was fixed after this run's commit (run record "Mutant
+survivors"), and the bench, coverage and mutants pass on it (17 of 17
+bench items, 30 of 30 mutants, control 17 of 20). The crossings failure is
+an entry that matches nothing in this layout. It lists the clk_b gate's
+enable going to the synchronizer ``u_sync_core`` in rate_a. In run N6 one
+inverter drives both the gate's enable and that synchronizer, so rate_a's
+case analysis on the enable holds the synchronizer's input too. In run N5
+the crossing was seen, so whether the entry is needed depends on the
+layout's buffering rather than on the design.
 
-After the testbench was mended, ``signoff run --only gatesim -j 8`` on run
+After the testbench was fixed, ``signoff run --only gatesim -j 8`` on run
 N6's netlists with the testbench of commit e4c82dd read 22 of 22 items
 passed in 19 minutes, the meet run included. CI on clean checkouts with
 an empty HOME, at two bands, read 9 passed and 0 failed on commit dbfc8f5
@@ -113,8 +113,8 @@ about 7 GB of memory to spare and a run time of over three hours. The band
 is therefore not hardened as a level of its own for the fit. The loop
 misses by more than 5% after placement, and the planned cut for that case
 was reviewed and rejected, so the block is closed flat, by class, with each
-miss fixed at its cause. The open items, each in ``signoff/pending`` with
-its figure:
+miss fixed at its cause. These are the open items, each in
+``signoff/pending`` with its figure:
 
 =====================  ===========================  ==========================================
 class                  figure (run N6)              cause and next step
@@ -125,13 +125,13 @@ setup, rate_a          -66.4 ps at sign-off,        the loop's rows: band state 
                                                     are spread over a region that reaches
                                                     the south edge (a row's CSA input at
                                                     y = 11 um, its output at 61 um), and the
-                                                    repair stops at its area price. Next: keep
+                                                    repair stops at its area price. Next, keep
                                                     each band's region compact beside its
                                                     tables, and, failing that, the plan's
                                                     look-ahead of three clocks per state
                                                     update, reviewed first
 clock insertion        clk_core 394.6 ps (380),     the tree spans about 300 um from the mux
-                       clk_ctl 475.4 ps (450)       at the south edge's centre; the trunk's
+                       clk_ctl 475.4 ps (450)       at the south edge's centre, and the trunk's
                                                     layers and buffers set it. It also leaves
                                                     the useful-skew stage no room (all 363
                                                     buffers taken out)
