@@ -1,78 +1,441 @@
 Integration notes
 =================
 
-These notes tell you how to place Canastero-DSM in a transmit chain of the
-chip and what the block expects from its neighbors. The ports and registers
-are in the interface specification, and the function is in the
-specification.
+Canastero-DSM is one flat block, ``canastero_dsm``, that takes four
+16-bit samples per core clock from the front end and gives four one-bit
+decisions per core clock to the serializer of the switching power
+amplifier. It is built on ASAP7 with two bands and 10 SRAMs. These notes
+tell you what the block needs from the chip around it. The ports and
+registers are in the interface specification, and the function, the
+floorplan and the clock trees are in the specification.
+
+Release 1.0 is the layout of run N15 (``make handoff`` at commit
+d479eb9). It is not signed off. The whole sign-off run on run N15 reads
+SIGNOFF OPEN, because setup at SS in rate_a misses by 48.3 ps against the
+period of 678.17 ps, at 890 of 58,000 endpoints. Every other check of that
+run passes. The run record "Closing by class at two bands" gives the
+failing paths. Every figure in these notes names the run that gave it.
+
+Views
+-----
+
+``make handoff`` builds the hand-off views from the final layout under
+``build/flow/handoff``, and the views that the repository keeps are in
+``views/``.
+
+=========  ===========================================================  =====================================
+view       contents                                                     corners and modes
+=========  ===========================================================  =====================================
+GDS        layout of the block, top cell ``canastero_dsm``, with the     one
+           kit's cells and empty cells for the three SRAM macros
+LEF        abstract: outline, signal pins on M5 and M6, VDD and VSS      one
+           pins on M7, obstructions
+Liberty    timing model of the block at its ports                       SS (0.63 V, 100 C) and FF (0.77 V,
+                                                                        0 C), for rate_a and for rate_b
+netlist    final Verilog netlist, with the scan chains and their        one
+           lockup latches
+SPEF       parasitics of the final layout                               each corner
+SDC        constraints of one mode, as the final layout resolves them   rate_a, rate_b and shift
+=========  ===========================================================  =====================================
+
+Read the views as follows:
+
+- Place the block by its LEF. The GDS holds the SRAMs as empty cells,
+  because the kit's SRAM models have no layout, so you must merge the
+  layout of the real memories into those cells (run N15, ``make handoff``
+  at commit d479eb9, GDS merge log).
+- Time the chip with the Liberty view of the mode and corner that you
+  time. Each view is written from its mode's SDC with the final SPEF, and
+  without the ports' driving cells, which the timing model would otherwise
+  count into every arc.
+- Time the block flat from the netlist, the kit's Liberty and the SRAMs'
+  Liberty, the SPEF of the corner and the SDC of the mode. The SDC gives
+  each port delay against a named register clock pin, the one nearest the
+  mean clock arrival of the final layout, so it holds for that layout only.
+- The SPEF of the slow and the fast corner carry the same parasitics,
+  because ASAP7 has one set of extraction rules. The whole sign-off run on
+  run N15 read 288.7 pF of wire capacitance at SS and at FF.
+
+Pins
+----
+
+Every signal pin sits on the die edge that faces the neighbour of its
+interface. The die is 218.538 x 304.290 um (run N15). Coordinates below
+are pin centres in um from the die's south-west corner, read from the
+final DEF of run N15.
+
+====================================================  ======  =====  =====  ======================
+pins, in order from west to east or south to north    edge    layer  count  span (um)
+====================================================  ======  =====  =====  ======================
+smp_valid, smp_ready, smp_data[30:0], clk_smp_out,    north   M5     67     x = 72.348 to 85.020
+smp_data[63:31]
+AXI4-Lite, axi_aresetn, irq and clk_ctl_out           north   M5     123    x = 128.172 to 151.596
+scan_in[31:0]                                         south   M5     32     x = 62.604 to 68.556
+core_rst_n, fab_rst_n, test_mode, scan_en, clk_a,     south   M5     14     x = 108.012 to 110.508
+clk_b, ser_valid, ser_data[3:0], clk_ser_out,
+scan_clk, clk_fab
+scan_out[31:0]                                        south   M5     32     x = 150.012 to 155.964
+obs_in_valid, obs_in_data[511:0]                      west    M6     513    y = 68.688 to 134.224
+obs_out_valid, obs_out_data[511:0]                    east    M6     513    y = 68.688 to 134.224
+VDD                                                   core    M7     20     x = 10.26 to 215.46
+VSS                                                   core    M7     20     x = 4.86 to 210.06
+====================================================  ======  =====  =====  ======================
+
+Buses run in bit order, lowest bit first. The AXI row holds the write
+address, write data and write response channels, then the read address
+channel with axi_aresetn among its pins, the read data channel and irq,
+with clk_ctl_out between the two bits of ``axi_bresp``. Pins on M5 are
+0.024 x 0.192 um at a pitch of 0.192 um, and pins on M6 are 0.192 x
+0.032 um at a pitch of 0.128 um. The observation bus enters and leaves at
+the same heights on both edges, so you can place the two neighbours' bus
+pins level with each other and route the bus straight across. The supply
+pins are straps that run across the core from south to north, and are
+described under Power below.
 
 Clocks
 ------
 
-Both synthesizer clocks, clk_a and clk_b, must run whenever the block is
-powered, including during every reset. The block selects one of them in its
-own glitch-free clock mux. You must never stop the clock that is not
-selected, because a rate switch or a core reset may need it at any time.
+===========  ===============================  ============  ============  ========
+clock        source                           rate_a        rate_b        shift
+===========  ===============================  ============  ============  ========
+clk_a        port, from the synthesizer       678.17 ps     678.17 ps     -
+clk_b        port, from the synthesizer       813.80 ps     813.80 ps     -
+clk_core     block's clock mux                clk_a         clk_b         scan_clk
+clk_ctl      clk_core divided by two          1,356.34 ps   1,627.60 ps   scan_clk
+clk_ctl_out  port, forwards clk_ctl           as clk_ctl    as clk_ctl    scan_clk
+clk_smp_out  port, forwards clk_core (north)  as clk_core   as clk_core   scan_clk
+clk_ser_out  port, forwards clk_core (south)  as clk_core   as clk_core   scan_clk
+clk_fab      port, the neighbours' bus clock  1,017.25 ps   1,017.25 ps   scan_clk
+scan_clk     port                             -             -             10 ns
+===========  ===============================  ============  ============  ========
 
-The front end and the serializer are clocked from the block: clk_smp_out
+Both synthesizer clocks, clk_a and clk_b, must run whenever the block is
+powered, including during every reset. The block selects one of them in
+its own glitch-free clock mux. You must never stop the clock that is not
+selected, because a rate switch or a core reset may need it at any time.
+The two are exclusive behind the mux, and they meet only in the mux's
+handshake, whose crossings have two-flop synchronizers. In the clock mux
+runs the narrowest clk_core phase was 339 ps, the high phase of clk_a
+(``sim-clock-mux`` at commit 050bf56, run record "Checks at two bands").
+
+The front end and the serializer are clocked from the block. clk_smp_out
 on the north edge and clk_ser_out on the south edge carry clk_core. Launch
 ``smp_valid`` and ``smp_data`` on the rising edge of clk_smp_out and sample
 ``smp_ready`` on it, and sample ``ser_valid`` and ``ser_data`` on the rising
-edge of clk_ser_out. The port budgets of the specification count from the
-mean clock arrival at the block's port registers, and each forwarded clock
-is balanced to that mean. During a rate switch both forwarded clocks pause
-for a few periods and then continue at the new rate, so a neighbor needs no
-clock mux of its own.
+edge of clk_ser_out. The port budgets count from the mean clock arrival at
+the block's port registers, and each forwarded clock is balanced to that
+mean. The own clock check on the final layout of run N15 put clk_smp_out
+9.8 ps and clk_ser_out 7.8 ps from the mean of their port registers, against
+the specification's 30 ps. During a rate switch both forwarded clocks
+pause and then continue at the new rate, so a neighbour needs no clock mux
+of its own. The longest pause of clk_smp_out in the clock mux runs was
+2.099 ns (``sim-clock-mux`` at commit 050bf56).
 
 The AXI4-Lite master must be clocked by clk_ctl_out, which is clk_core
-divided by two. clk_ctl_out stops low during a core reset and during a few
-periods of a rate switch.
+divided by two. clk_ctl is timed with clk_core in both directions, with no
+exception, so the AXI registers and the core share one timing domain.
+clk_ctl_out stops low during a core reset and pauses with clk_core during
+a rate switch.
 
-clk_fab is the observation bus clock of the neighbors and is asynchronous
-to every other clock. The observation bus only passes through the block.
+clk_fab is the observation bus clock of the neighbours and is asynchronous
+to every other clock. The observation bus only passes through the block,
+and no functional path joins clk_fab to another clock.
+
+In shift mode (``test_mode`` high) scan_clk replaces clk_a, clk_b and
+clk_fab ahead of every tree, the clock mux passes scan_clk, and the clk_ctl
+divider is bypassed, so every forwarded clock carries scan_clk.
+
+The mean clock arrival at the registers, counted from the clock port, was
+read by the whole sign-off run on run N15:
+
+==============  ===============  ===============  ===============  ===============
+clock           rate_a, SS       rate_a, FF       rate_b, SS       rate_b, FF
+==============  ===============  ===============  ===============  ===============
+clk_core        319.2 ps         206.7 ps         331.1 ps         212.1 ps
+clk_ctl         369.3 ps         232.2 ps         381.1 ps         237.5 ps
+clk_fab         210.9 ps         136.2 ps         210.9 ps         136.2 ps
+==============  ===============  ===============  ===============  ===============
+
+scan_clk arrives at 302.2 ps at SS and 188.2 ps at FF in shift (same run).
+
+Port budgets
+------------
+
+The budgets are the specification's and stand in the constraints of each
+mode. The outside of the block may take the share of the period that the
+table gives. Every minimum delay is zero, so an input may change right at
+the clock edge and an output is held by the block alone. Each input is
+driven by a BUFx2_ASAP7_75t_R and each output drives 4 fF.
+
+==================  =============================  ===========================  ===========================  ==================
+ports               reference                      rate_a                       rate_b                       shift
+==================  =============================  ===========================  ===========================  ==================
+smp_valid,          mean arrival of clk_core at    45%, 305.2 ps in and out     45%, 366.2 ps in and out     30% of scan_clk,
+smp_data,           the port registers                                                                       3,000 ps
+smp_ready
+ser_valid,          mean arrival of clk_core       40%, 271.3 ps out            40%, 325.5 ps out            3,000 ps
+ser_data
+AXI4-Lite, irq      clk_ctl_out at its pin         50%, 678.2 ps in and out     50%, 813.8 ps in and out     3,000 ps
+obs_in_*            mean arrival of clk_fab        560 ps in                    560 ps in                    3,000 ps
+obs_out_*           mean arrival of clk_fab        560 ps out                   560 ps out                   3,000 ps
+scan_in, scan_out   mean arrival of clk_core       30%, 203.5 ps in and out     30%, 244.1 ps in and out     3,000 ps
+core_rst_n          clk_core edge                  one clk_core period          one clk_core period          10 ns
+axi_aresetn         clk_ctl_out edge               one clk_ctl period           one clk_ctl period           10 ns
+fab_rst_n           clk_fab edge                   one clk_fab period           one clk_fab period           10 ns
+test_mode, scan_en  -                              held low                     held low                     held high
+==================  =============================  ===========================  ===========================  ==================
+
+The three resets are asynchronous. Each is bounded to one period of the
+clock of its synchronizer, from the port to the synchronizer's first
+stage, and has no hold check. The chip only needs to meet their minimum
+lengths. ``test_mode`` and ``scan_en`` are static in each mode. In the
+functional modes the scan ports are timed on clk_core, because every chain
+starts and ends on a clk_core flop.
+
+The whole sign-off run on run N15 found the port registers of each clock
+close to their mean arrival at SS in rate_a:
+
+==========  ====================  ==============================
+clock       port registers        farthest from their mean
+==========  ====================  ==============================
+clk_core    261                   14.9 ps (limit 33.9 ps)
+clk_ctl     95                    2.3 ps (limit 67.8 ps)
+clk_fab     1,026                 5.5 ps (limit 50.9 ps)
+==========  ====================  ==============================
 
 Reset sequence
 --------------
 
+===========  ====================================  ================================================
+reset        minimum length                        clears
+===========  ====================================  ================================================
+core_rst_n   32 periods of clk_b (26.04 ns)        the core, the control registers, the AXI slave,
+                                                   the snapshot slot valid bits and the mux select
+axi_aresetn  4 periods of clk_ctl_out              the AXI slave alone
+fab_rst_n    4 periods of clk_fab                  the observation bus valid bits
+===========  ====================================  ================================================
+
 At power-up, hold core_rst_n and axi_aresetn low with clk_a and clk_b
-running. Release core_rst_n after at least 32 periods of clk_b. clk_ctl_out
-starts two core clocks after the core reset's synchronizer releases, and
-the block then holds its core and its AXI slave in reset for 8 more periods
-of clk_ctl_out. axi_aresetn can be released at any time during this
-sequence. The first AXI transfer can complete at the eleventh rising edge
-of clk_ctl_out after clk_ctl_out starts.
+running, and fab_rst_n low with clk_fab running. Keep ``test_mode`` low.
+Release core_rst_n after at least 32 periods of clk_b. The first rising
+edge of clk_ctl_out comes with the third rising edge of clk_core after the
+core reset's synchronizer releases, and the block then holds its core and
+its AXI slave in reset for 8 more periods of clk_ctl_out. axi_aresetn can
+be released at any time during this sequence. The first AXI handshake can
+complete at the eleventh rising edge of clk_ctl_out after clk_ctl_out
+starts, about 24 core clocks after core_rst_n rises. The block leaves a
+core reset idle at rate A.
 
-fab_rst_n is independent of the other two resets and must stay low for at
-least four periods of clk_fab.
+fab_rst_n is independent of the other two resets. A reset of one clock
+domain alone, and the cycles in which a port still completes a transfer
+around a reset, are specified in the interface specification, section AXI4-Lite
+slave, and in the specification, section Resets.
 
-Bring-up
---------
+Bring-up, retune and rate switch
+--------------------------------
 
-#. Write the coefficient words of both rates into the tables of every band
-   (bank 0 for rate A, bank 1 for rate B).
-#. Write CARRIER, PLAN, GAIN, BAND_EN and, if you use it, R2 and YLIMIT.
-#. Set CTRL.RUN. The loop starts cold, ``smp_ready`` rises and
-   ``ser_valid`` follows.
-#. Retune a band by writing its CARRIER register. Switch rates by writing
-   SWITCH, and wait for the SWITCH_DONE flag before the next request.
+The steps below name the registers of the interface specification,
+section Registers. Wait for each write's response before the next write.
 
-Test mode
----------
+Bring-up:
 
-``test_mode`` high routes scan_clk to every clock tree of the block and
-bypasses the clk_ctl divider. Keep it low in functional use. ``scan_en``
-selects the shift path of the 32 scan chains, ``scan_in[i]`` feeds chain
-``i`` and ``scan_out[i]`` ends it.
+#. Write the coefficient words of both rates into the tables of every
+   band, at 0x2000 + 0x1000 b + 0x800 bank + 8 word (bank 0 for rate A,
+   bank 1 for rate B). Write half 0 of a word first and half 1 second,
+   because the write of half 1 stores the whole word.
+#. Write CARRIER[b] (0x0040 + 4 b) with the position at rate A in bits 7:0
+   and at rate B in bits 15:8, PLAN (0x0024), GAIN (0x0014), BAND_EN
+   (0x0028) and, if you use them, R2 (0x0018), YLIMIT (0x001C) and
+   IRQ_ENABLE (0x0010).
+#. Write CTRL (0x0004) with RUN, and DITHER if you want it. The loop
+   takes GAIN, R2, BAND_EN and the CARRIER positions three core clocks after
+   this write takes effect, and starts cold. STATUS.RUNNING (0x0008, bit 0)
+   rises, ``smp_ready`` rises and ``ser_valid`` follows.
+#. Do not write CARRIER until STATUS.RUNNING reads 1. A CARRIER write while
+   the loop is starting is kept in the register but never reaches the
+   loop, which runs on the positions it took at the start.
+
+Retune a band while the loop runs:
+
+#. Make sure that the table of the running rate holds the target word at
+   the new position.
+#. Write CARRIER[b] with the new position in the running rate's field. The
+   whole word is written, so keep the other rate's field as you want it.
+   Every CARRIER write while the loop runs requests a retune.
+#. Wait for IRQ_STATUS.RAMP_DONE (0x000C, bit 3), or until
+   STATUS.RAMP_BUSY (bit 2) reads 0. The ramp moves each base coefficient
+   by at most 4 (2^-12) in each period of 1,024 blocks. If the largest
+   change of a base coefficient is ``4 N`` or less, the ramp ends within
+   ``N + 2`` periods of the CARRIER write.
+#. Clear RAMP_DONE by writing 0x8 to IRQ_STATUS.
+
+Switch rates:
+
+#. Make sure that the target rate's bank of every band holds the words at
+   the target rate's CARRIER positions, and that PLAN names the slot of each
+   rate (bits 3:0 for rate A, 7:4 for rate B). The running rate's field
+   gives the slot that the switch saves, and the target rate's field the
+   slot that it restores.
+#. Write SWITCH (0x0020) with the target rate in bit 0.
+#. Read STATUS. SAME_RATE (bit 4) means that the block already runs at the
+   target rate and nothing happens. Otherwise SWITCH_BUSY (bit 3) is high
+   until the switch ends. A SWITCH write during a switch is ignored.
+#. Wait for IRQ_STATUS.SWITCH_DONE (bit 1), then clear it by writing 0x2
+   to IRQ_STATUS. STATUS.RATE (bit 1) gives the new rate, and SLOT_VALID
+   (0x003C) shows the slot that was saved.
+
+During a switch ``smp_ready`` is low, the forwarded clocks pause once, and
+valid output returns within 64 core clocks of the last valid word at the
+old rate. The rate switch runs measured 35 core clocks for a resumed slot
+and 30 for a cold start (``sim-switch`` at commit 050bf56). A switch that
+is requested during a ramp waits for the ramp to end, and a retune that is
+requested during a switch starts after it.
+
+Scan
+----
+
+The block has 32 scan chains, stitched after placement by location and
+listed with each flop's place in ``scan_chains.txt`` of the flow. In run
+N15 (``make handoff`` at commit d479eb9) they hold 28,486 flops:
+
+=====================================  ==============================
+chains                                 flops
+=====================================  ==============================
+2, 7, 13, 18, 23 and 29                891 each
+the other 26                           890 each
+8                                      890 and 4 lockup latches
+20                                     890 and 3 lockup latches
+=====================================  ==============================
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Of the flops,
+27,192 are on the clk_core tree, 1,028 on clk_fab, 262 on clk_ctl and two
+each on the clk_a and clk_b sides of the clock mux (run N15). Every chain
+starts and ends on a clk_core flop. The flops of the other trees sit in
+chains 8 and 20, and a lockup latch (DLLx1, open while its clock is low)
+stands wherever a chain passes from one tree to another. No chain is cut
+after a synchronizer's first stage. Each scan flop shifts on its SI pin
+and drives the next flop from QN, so every flop inverts the bit and a
+lockup latch passes it unchanged. A bit therefore leaves a chain of an
+odd count of flops inverted.
+
+To shift, set ``test_mode`` high, which puts scan_clk on every tree and
+bypasses the clk_ctl divider, and set ``scan_en`` high, which selects the
+scan inputs and opens every clock gate. scan_clk runs at 100 MHz, so a
+chain of 891 flops loads in 8.91 us. With ``scan_en`` low and
+``test_mode`` high, the flops capture on scan_clk. Keep ``test_mode`` low
+in functional use.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at the kit's 0.7 V nominal
 (0.63 V at SS). Its supply pins are the vertical M7 straps of its grid,
-0.544 um wide at a pitch of 10.8 um, VDD and VSS alternating 5.4 um apart.
-Cross them with your M8 straps at a pitch of 21.6 um for each supply (VDD
-at y = 5.4 + 21.6 k um, VSS at y = 16.2 + 21.6 k um from the die's lower
-edge), and connect at every crossing. The drop check of sign-off feeds the
-block at exactly those crossings, as ``scripts/power_sources.py`` lists
-them from the routed DEF, and holds the block's own static drop to 3% of
-the supply. Your chip grid's drop adds to it.
+0.544 um wide and 10.8 um apart for each net, with VDD and VSS alternating
+5.4 um apart, from y = 2.151 to 302.139 um. Feed them from your M8 straps,
+which run east to west across them, at a pitch of 21.6 um for each supply,
+and connect at every crossing:
+
+======  =============================  ================================  =========
+supply  block's M7 straps (x, um)      chip's M8 straps (y, um)          crossings
+======  =============================  ================================  =========
+VDD     10.26 + 10.8 k, k = 0 to 19    5.4 + 21.6 k, k = 0 to 13         280
+VSS     4.86 + 10.8 k, k = 0 to 19     16.2 + 21.6 k, k = 0 to 13        280
+======  =============================  ================================  =========
+
+The strap positions are those of the final DEF of run N15. Inside the
+block the M7 straps join M6 and M5 straps at 5.4 um, and the M1 and M2
+rails of every row. The grid is specified in the specification, section
+Power grid.
+
+The specification's limit on static IR drop is 3% of the supply on each
+rail. The drop of the block and the drop of your grid add, so your grid
+may use what the block leaves. The whole sign-off run on run N15 fed the
+block at the crossings and read:
+
+======  ====================  =================  ================================
+rail    block's static drop   limit              left for the chip grid
+======  ====================  =================  ================================
+VDD     1.06% (7.41 mV)       3% (21 mV)         1.94% (13.6 mV)
+VSS     1.86% (12.99 mV)      3% (21 mV)         1.14% (8.0 mV)
+======  ====================  =================  ================================
+
+That run took the power of the testbench's workload on the final netlist,
+167.7 mW in rate_a at the typical corner, with the SRAMs at the figures of
+the section below, and ideal supplies at the feed points. It fed VSS at
+all 280 crossings and VDD at 266 of them, because the feed list of the
+sign-off configuration leaves out the VDD strap at x = 215.46 um. The
+worst VDD drop lay at band 1's rate A table SRAM (207.992, 233.376 um),
+near that strap, and the worst VSS drop at a clock buffer (192.348, 78.84
+um). A chip grid that feeds all 280 VDD crossings can only lower the VDD
+drop. Hold your grid's drop, from the supply to the feed points, within
+the right-hand column at the block's power.
+
+SRAM views
+----------
+
+The block's memories are the kit's placeholder SRAMs, used only through
+the wrappers of the RTL:
+
+==================  ================  =====  ==============  ================
+wrapper             kit macro         count  size (um)       power assumed
+==================  ================  =====  ==============  ================
+``sram_256x64``     fakeram_256x64    4      16.72 x 42.0    1.5 mW each
+``sram_64x256``     fakeram7_64x256   2      33.25 x 46.8    1.5 mW each
+``sram_256x128``    fakeram_256x128   4      16.72 x 84.0    2.5 mW each
+==================  ================  =====  ==============  ================
+
+Each macro has one Liberty view, at the typical corner (0.7 V, 25 C). The
+flow's settings give that same view to both its slow and its fast corner,
+and the constraints of every mode derate the SRAMs' cell delays by 10%
+(early 0.90, late 1.10) at every corner. Every path through an SRAM is
+therefore an estimate, at SS and at FF alike. The power of each SRAM is
+what its Liberty states plus the specification's figure in the table, so
+the power and the IR drop above are estimates too. The macros have no
+layout, so DRC and LVS saw only their LEF pins. When you put in the real
+memories, time the SRAM paths again with their views at each corner, and
+check the drop with their power.
+
+What sign-off did not check
+---------------------------
+
+Besides the open setup miss, the whole sign-off run on run N15 left the
+items below unjudged, by its own notes and by the scope of its checks.
+Those that matter to you are:
+
+==========================  ================================================================
+area                        not judged
+==========================  ================================================================
+timing views                the block's Liberty views against its layout, and the chip's
+                            flat timing across the block's boundary
+SRAMs                       their timing beyond the typical view with its 10% derate, their
+                            power beyond the assumed figures, and their layout
+scan                        equivalence with ``scan_en`` or ``test_mode`` high, the scan
+                            outputs, crossings in shift mode, and timing of the capture
+                            with ``test_mode`` high and ``scan_en`` low, which no mode
+                            times. The own scan shift simulation was not run on N13 to N15
+crossings                   Gray coding, pulse widths, data stability, reconvergence and
+                            reset-domain crossings, which are left to the testbench
+equivalence                 glitches, delays and the power-up state
+power and drop              glitch power, current density and dynamic drop. The drop is
+                            static, with ideal supplies at the feed points
+DRC                         all but 137 of the die's 682 windows, and 85,391 markers of 14
+                            rules that stock ASAP7 blocks also break. ASAP7 has no sign-off
+                            deck, so the flow's deck ran
+LVS                         devices, because ASAP7 has no LVS deck and only the GDS's metal
+                            and vias were traced to the cells' pins
+antennas                    all, since ASAP7 has no antenna rules
+routing                     spacing of nets with a non-default rule beyond the LEF's
+electrical                  fanout, which neither Liberty nor the SDC limits
+parasitics                  corner spread, since one set of RC rules serves SS and FF
+resets                      a port budget for core_rst_n, axi_aresetn and fab_rst_n, which
+                            are bounded by their maximum delay alone
+shift exceptions            the three dropped hold checks of shift mode, which the own
+                            check ``check-shift-exceptions`` proves (passed on the final
+                            layout of run N15)
+power domains               UPF and leakage, since the block has one domain
+==========================  ================================================================
+
+The own checks of the block also read clk_core's insertion delay in
+rate_b as 383.4 ps against the specification's 380 ps on the final layout
+of run N15, and every other clock figure within its limit. ``signoff/pending``
+lists each open item with its figure.
