@@ -6,40 +6,45 @@ transmit chain. It takes four 16-bit composite samples per core clock and
 gives four one-bit decisions per core clock to the switching power
 amplifier's serializer: 5.90 GS/s at rate A (clk_a, 1,474.56 MHz) and
 4.92 GS/s at rate B (clk_b, 1,228.80 MHz). The block is built on ASAP7
-and signed off at SS, 0.63 V and 100 C. It is implemented flat, as one
-level named ``canastero_dsm``, because the decision loop joins every band
-in every clock.
+and timed for sign-off at SS, 0.63 V and 100 C. It is implemented flat, as
+one level named ``canastero_dsm``, because the decision loop joins every
+band in every clock. Its released layout, run N15 (``make handoff`` at
+commit d479eb9), misses setup at SS in rate_a by 48.3 ps in its whole
+sign-off run, so the block is not signed off.
 
 The number of bands is the parameter ``NUM_BANDS``. The band count is
 accepted from 2 to 5, and no value below that range is allowed, because a
 one-band block drives one carrier where the radio needs several. The
 block was planned at 4 bands in about 80,000 cells. Within the range it
 is built with NUM_BANDS 2, the count that comes nearest 80,000, and the
-measured count of the synthesized block corrects the plan's estimate:
+measured count of the synthesized block corrects the plan's estimate. The
+plan's figures are those of four bands, and the built ones are those of
+run N15:
 
-=================  ==============================  ===============================
-quantity           plan (NUM_BANDS 4, estimate)    built (NUM_BANDS 2, measured)
-=================  ==============================  ===============================
-cells              about 80,000                    191,566 at synthesis (run S3)
-SRAMs              14                              10
-``sram_256x64``    8 (coefficient tables)          4 (coefficient tables)
-``sram_64x256``    2 (snapshot memories)           2 (snapshot memories)
-``sram_256x128``   4 (capture memories)            4 (capture memories)
-=================  ==============================  ===============================
+=====================  ==============================  ===============================
+quantity               plan (NUM_BANDS 4, estimate)    built (NUM_BANDS 2, run N15)
+=====================  ==============================  ===============================
+cells at synthesis     about 80,000                    193,287, 10 of them SRAMs
+standard cells routed  not planned                     247,356
+SRAMs                  14                              10
+``sram_256x64``        8 (coefficient tables)          4 (coefficient tables)
+``sram_64x256``        2 (snapshot memories)           2 (snapshot memories)
+``sram_256x128``       4 (capture memories)            4 (capture memories)
+=====================  ==============================  ===============================
 
 The sign-off size check passes up to 1.5 times the 160,000 planned cells
-of the specification's limits, so up to 240,000 synthesized cells. One
-sign-off level was estimated to fit this machine up to about 110,000
-cells. That was not a measured bound: the whole sign-off run on N5
-(120,705 cells at synthesis, 165,158 routed, NUM_BANDS 1) took 67 minutes
-and fitted. Whether the two-band block fits one whole sign-off run on
-this machine is measured by that run, which is to come.
+of the specification's limits, so up to 240,000 synthesized cells. The
+whole sign-off run on run N15 passed it with 192,495 cells, buffers and
+ties aside. One sign-off level was estimated to fit this machine up to
+about 110,000 cells, which was not a measured bound. The whole sign-off
+run on run N15 took 3 h 24 min on 4 cores, and the machine's used memory
+peaked at 31.6 GB of its 47 GB (run record "Closing by class at two
+bands", section The whole sign-off run on N15).
 
 Runs N1 to N5 were built with NUM_BANDS 1, below the accepted range, and
-the figures that this document gives from them are of that one-band
-build. The two-band layout is being built, and its figures are to come.
-The run record of the first synthesis gives the cell counts and the
-correction of the band count.
+a figure of this document that names one of them is of that one-band
+build. The run record "First synthesis" gives the cell counts per unit
+and the correction of the band count.
 
 This document is the plan of the block. You find the ports, the registers
 and the address map in the interface specification, and the use of the
@@ -278,7 +283,9 @@ coefficients by at most 4 (2^-12) per step, with ``next = live +
 clamp(target - live, -4, 4)``. Each step is a swap.
 
 Steps are timed by the block counter in periods of ``RAMP_PERIOD = 1024``
-blocks, counted from the start of the loop. A request counts in the period
+blocks, counted from the start of the loop. The counter counts every
+block that the loop takes, zero blocks included, and stops while a rate
+switch holds the loop. A request counts in the period
 that holds the block at which the CARRIER write takes effect (the AXI
 clk_ctl edge that ends the cycle after its address and data were
 accepted). The coefficient unit reads the table word within a few core
@@ -293,6 +300,15 @@ makes the live coefficients equal to the target, and the ramp flag of
 IRQ_STATUS is set within the first 16 blocks of that period. A new request
 during a ramp replaces its target, and the ramp goes on from the live
 coefficients.
+
+Requests are taken only while the loop runs. A CARRIER write while the
+loop is stopped needs none, because the next start reads the positions.
+A CARRIER write while the loop starts, from the core clock at which it
+reads its settings until STATUS.RUNNING rises, is not taken as a request.
+The loop then keeps the positions that it read at the start, while CARRIER
+holds the new one, until the next CARRIER write, switch or start. A
+request during a rate switch waits for the switch to end and then reads
+the position of the new rate. Clearing CTRL.RUN drops a ramp in progress.
 
 A swap changes ``M`` in the middle of the two-block update that spans it.
 The update leaves a residue of about ``(A_new^4 - A_old^4) x`` in one
@@ -323,8 +339,15 @@ does nothing and sets SAME_RATE in STATUS. Otherwise the sequence is:
    accepts samples again.
 
 A switch request during a ramp waits until the ramp ends. A retune request
-during a switch is taken after the switch. Valid output returns within 64
-core clocks, counted from the last valid output word at the old rate.
+during a switch is taken after the switch. A switch request during a
+switch is ignored. A switch waits until the loop runs or stops as CTRL.RUN
+asks, so a start or a stop in flight is finished first, and CTRL.RUN is
+held from the request to the end of the switch. When the loop is not
+running, a switch moves only the clock mux and the rate, and saves and
+restores nothing. Valid output returns within 64 core clocks, counted from
+the last valid output word at the old rate. The rate switch runs measured
+35 core clocks for a resumed slot and 30 for a cold start (``sim-switch`` at
+commit 050bf56, run record "Checks at two bands").
 
 Snapshot slot
 ~~~~~~~~~~~~~
@@ -447,23 +470,25 @@ so the latency is ten clocks counted with the accepting register.
 Clocks
 ------
 
-=============  ====================================  ==========  ==========  ========
-SDC clock      source                                rate_a      rate_b      shift
-=============  ====================================  ==========  ==========  ========
-clk_a          port clk_a                            678.17 ps   678.17 ps   -
-clk_b          port clk_b                            813.80 ps   813.80 ps   -
-clk_core       clock mux output, divide by 1         from clk_a  from clk_b  -
-clk_ctl        divider output gate, divide by 2      1,356.34    1,627.60    -
-clk_ctl_out    port clk_ctl_out                      as clk_ctl  as clk_ctl  -
-clk_smp_out    port clk_smp_out                      clk_core    clk_core    -
-clk_ser_out    port clk_ser_out                      clk_core    clk_core    -
-clk_fab        port clk_fab                          1,017.25    1,017.25    -
-scan_clk       port scan_clk                         -           -           10 ns
-=============  ====================================  ==========  ==========  ========
+=============  ====================================  ===========  ===========  ==============
+SDC clock      source                                rate_a       rate_b       shift
+=============  ====================================  ===========  ===========  ==============
+clk_a          port clk_a                            678.17 ps    678.17 ps    -
+clk_b          port clk_b                            813.80 ps    813.80 ps    -
+clk_core       clock mux output, divide by 1         from clk_a   from clk_b   -
+clk_ctl        divider output gate, divide by 2      1,356.34 ps  1,627.60 ps  -
+clk_ctl_out    port clk_ctl_out                      as clk_ctl   as clk_ctl   from scan_clk
+clk_smp_out    port clk_smp_out                      clk_core     clk_core     from scan_clk
+clk_ser_out    port clk_ser_out                      clk_core     clk_core     from scan_clk
+clk_fab        port clk_fab                          1,017.25 ps  1,017.25 ps  -
+scan_clk       port scan_clk                         -            -            10 ns
+=============  ====================================  ===========  ===========  ==============
 
 clk_a and clk_b are exclusive. clk_fab is asynchronous to all other clocks
 and has no functional path to them. clk_ctl is clk_core divided by two and
-is timed with clk_core in both directions without exceptions.
+is timed with clk_core in both directions without exceptions. In shift
+mode scan_clk is the only source, and the three forwarded clocks are
+generated from it.
 
 The front end and the serializer take their clock from the block:
 clk_smp_out (north edge) and clk_ser_out (south edge) forward clk_core,
@@ -562,9 +587,12 @@ Floorplan and power grid
 
 The block is a rectangle 1.4 times as tall as it is wide, routed on M1 to
 M7. Its core is sized once, at the floorplan, so that the standard cells
-and the SRAMs of the synthesized netlist cover 62% of it. The figures in
-this section are those of the two-band build, run N6 (``make handoff`` at
-commit 37c2f6e), whose synthesis gave 190,248 cells, 10 of them SRAMs.
+and the SRAMs of the synthesized netlist cover 62% of it. The scripts find
+every SRAM, unit and port by its name in the netlist, so the same floorplan
+follows any band count. The figures in this section are those of the
+released layout, run N15 (``make handoff`` at commit d479eb9), whose
+synthesis gave 193,287 cells, 10 of them SRAMs, and they are read from its
+floorplan log and its final DEF.
 
 Outline
 ~~~~~~~
@@ -576,15 +604,15 @@ rows (0.27 um). A margin of 2.16 um (eight rows) around the core holds the
 pins and the outer rails.
 
 =================================  ==========================================
-quantity                           value
+quantity                           run N15
 =================================  ==========================================
-standard cells                     190,238 cells, 27,611.3 um2
+standard cells                     193,277 cells, 28,286.3 um2
 SRAMs                              10, 11,539.1 um2
-core area at 62%                   (27,611.3 + 11,539.1) / 0.62 = 63,145.8 um2
-core width, height                 sqrt(63,145.8 / 1.4) = 212.38 um, 297.33 um
-core, in whole sites and rows      212.382 x 297.540 um (3,933 sites, 1,102 rows)
-utilization of that core           61.95%
-die                                216.702 x 301.860 um (65,413 um2)
+core area at 62%                   (28,286.3 + 11,539.1) / 0.62 = 64,234.5 um2
+core width, height                 sqrt(64,234.5 / 1.4) = 214.200 um, 299.881 um
+core, in whole sites and rows      214.218 x 299.970 um (3,967 sites, 1,111 rows)
+utilization of that core           61.98%
+die                                218.538 x 304.290 um (66,499 um2)
 =================================  ==========================================
 
 The die's origin is its south-west corner, and every coordinate below is
@@ -601,16 +629,16 @@ or a pin channel.
 =====================================  ================  ===========  =================  ===========
 SRAM                                   macro             orientation  origin (x, y)      column
 =====================================  ================  ===========  =================  ===========
-``u_snapshot.u_ram_a``                 fakeram7_64x256   MY           2.160, 252.864     west
-``u_core.g_band[0].u_band.u_table_a``  fakeram_256x64    MY           2.160, 209.760     west
-``u_core.g_band[0].u_band.u_table_b``  fakeram_256x64    MY           2.160, 166.608     west
-``u_snapshot.u_ram_b``                 fakeram7_64x256   R0           181.248, 252.864   east
-``u_core.g_band[1].u_band.u_table_a``  fakeram_256x64    R0           197.808, 209.760   east
-``u_core.g_band[1].u_band.u_table_b``  fakeram_256x64    R0           197.808, 166.608   east
+``u_snapshot.u_ram_a``                 fakeram7_64x256   MY           2.160, 255.312     west
+``u_core.g_band[0].u_band.u_table_a``  fakeram_256x64    MY           2.160, 212.208     west
+``u_core.g_band[0].u_band.u_table_b``  fakeram_256x64    MY           2.160, 169.056     west
+``u_snapshot.u_ram_b``                 fakeram7_64x256   R0           183.120, 255.312   east
+``u_core.g_band[1].u_band.u_table_a``  fakeram_256x64    R0           199.632, 212.208   east
+``u_core.g_band[1].u_band.u_table_b``  fakeram_256x64    R0           199.632, 169.056   east
 ``u_capture.u_ram_0``                  fakeram_256x128   MY           28.848, 2.160      south pair
 ``u_capture.u_ram_1``                  fakeram_256x128   R0           53.568, 2.160      south pair
-``u_capture.u_ram_2``                  fakeram_256x128   MY           146.352, 2.160     south pair
-``u_capture.u_ram_3``                  fakeram_256x128   R0           171.072, 2.160     south pair
+``u_capture.u_ram_2``                  fakeram_256x128   MY           148.176, 2.160     south pair
+``u_capture.u_ram_3``                  fakeram_256x128   R0           172.896, 2.160     south pair
 =====================================  ================  ===========  =================  ===========
 
 Each side column is stacked from the top of the core down: the snapshot
@@ -634,27 +662,27 @@ Regions of the units
 Each unit that has a place in the data flow is held in a placement region,
 sized for its cells at 50% density, and the decision unit at 65%. The
 placer keeps every other cell out of a region, so a region is sized to
-its unit: room that it leaves empty is lost to the rest. Each band takes
-what is left of the room on its tables' side, and room for the cells of
-no region (the sequencer, the snapshot unit, the monitor and the glue
+its unit, because room that it leaves empty is lost to the rest. Each band
+takes what is left of the room on its tables' side, and room for the cells
+of no region (the sequencer, the snapshot unit, the monitor and the glue
 logic) is kept free above the decision unit at 40%. The regions hold
-during placement only. The clock tree step
-takes them away, because clock buffers do not join a region, and a unit's
-buffers must stand among its registers.
+during placement only. The clock tree step takes them away, because clock
+buffers do not join a region, and a unit's buffers must stand among its
+registers.
 
 ==================  ==============================  ===============================================
-region              box (x1 y1 x2 y2)               contents
+region              box (x1 y1 x2 y2), run N15      contents
 ==================  ==============================  ===============================================
-obs_in              21.9 67.8 27.6 133.4            first observation stage, inside the west column
-obs_out             189.1 67.8 194.8 133.4          second observation stage, inside the east column
-clock_mux           104.4 2.2 112.4 6.2             clock mux, at the south edge's centre
-packer              72.3 6.2 144.4 10.2             output packer and capture logic, between the pairs
-input               38.4 272.7 108.4 299.7          input stage, along the north edge
-axi                 108.4 272.7 178.2 299.7         AXI slave, along the north edge
-decision            62.0 133.1 154.7 225.8          decision unit, centred in the room of the bands
-(kept free)         62.0 225.8 154.7 258.3          cells of no region, above the decision unit
-band_0              west half, 15,373 um2 in all    band 0, beside its tables and the obs_in column
-band_1              east half, 15,370 um2 in all    band 1, the mirror of band_0
+obs_in              21.9 68.7 27.6 134.2            first observation stage, inside the west column
+obs_out             190.9 68.7 196.6 134.2          second observation stage, inside the east column
+clock_mux           105.3 2.2 113.3 6.2             clock mux, at the south edge's centre
+packer              72.3 6.2 146.2 10.2             output packer and capture logic, between the pairs
+input               38.4 275.2 109.3 302.1          input stage, along the north edge
+axi                 109.3 275.2 180.1 302.1         AXI slave, along the north edge
+decision            61.9 133.4 156.6 228.0          decision unit, centred in the room of the bands
+(kept free)         61.9 228.0 156.6 260.0          cells of no region, above the decision unit
+band_0              west half, 15,681 um2 in all    band 0, beside its tables and the obs_in column
+band_1              east half, 15,678 um2 in all    band 1, the mirror of band_0
 ==================  ==============================  ===============================================
 
 The decision unit is centred between the top of the capture SRAMs and the
@@ -664,12 +692,13 @@ or east half below the north regions, and with four a quadrant, split at
 the decision unit's height. A band's region is what is left of its room
 once the SRAMs with a 3 um keep-out and the other regions are taken out,
 in boxes no narrower than 3 um, so it reaches down beside and between the
-capture SRAMs. Each band region holds its 10,521 um2 of cells at 68%.
+capture SRAMs. In run N15 each band region holds its 10,770 um2 of cells
+at 69%.
 
 Pins
 ~~~~
 
-The pins sit on the edge that faces the neighbor of their interface, in
+The pins sit on the edge that faces the neighbour of their interface, in
 rows centred on the unit that serves them, with the forwarded clock in
 the middle of its row. Pins on M5 are 0.024 x 0.192 um at a pitch of
 0.192 um (four M5 tracks), and pins on M6 are 0.192 x 0.032 um at a pitch
@@ -678,29 +707,30 @@ of 0.128 um (two M6 tracks).
 ===================================================  ======  =====  ============  ============
 pins                                                 edge    layer  centre        pins
 ===================================================  ======  =====  ============  ============
-samples and clk_smp_out                              north   M5     x = 78.01     67
-AXI4-Lite, irq, axi_aresetn and clk_ctl_out          north   M5     x = 138.69    123
-clocks, resets, test_mode, scan_en, serializer and   south   M5     x = 108.35    14
+samples and clk_smp_out                              north   M5     x = 78.67     67
+AXI4-Lite, irq, axi_aresetn and clk_ctl_out          north   M5     x = 139.86    123
+clocks, resets, test_mode, scan_en, serializer and   south   M5     x = 109.27    14
 clk_ser_out
-scan_in                                              south   M5     x = 65.01     32
-scan_out                                             south   M5     x = 151.69    32
-obs_in_valid, obs_in_data in bit order               west    M6     y = 100.62    513
-obs_out_valid, obs_out_data in bit order             east    M6     y = 100.62    513
+scan_in                                              south   M5     x = 65.56     32
+scan_out                                             south   M5     x = 152.98    32
+obs_in_valid, obs_in_data in bit order               west    M6     y = 101.43    513
+obs_out_valid, obs_out_data in bit order             east    M6     y = 101.43    513
 ===================================================  ======  =====  ============  ============
 
-The sample row is centred at 0.36 of the die width and the AXI row at
-0.64, above the input stage and the AXI slave. The clock ports sit at the
-south edge's centre, beside the clock mux. The scan rows are centred at
-0.3 and 0.7 of the width.
+The centres are those of run N15. The sample row is centred at 0.36 of the
+die width and the AXI row at 0.64, above the input stage and the AXI
+slave. The clock ports sit at the south edge's centre, beside the clock
+mux. The scan rows are centred at 0.3 and 0.7 of the width. The
+integration notes, section Pins, give the order and span of every row.
 
 Observation bus band
 ~~~~~~~~~~~~~~~~~~~~
 
 The observation bus enters and leaves at one third of the die height, at
 the same height on both edges, so that it runs straight across the block
-on M6. Its 513 pins span y = 67.84 to 133.41 um on each edge, a band of
-1,024 M6 tracks. Most of its length runs over the capture SRAMs, whose
-obstructions end at M3, and over the packer.
+on M6. Its 513 pins span y = 68.688 to 134.224 um on each edge in run N15,
+a band of 1,024 M6 tracks. Most of its length runs over the capture SRAMs,
+whose obstructions end at M4, and over the packer.
 
 Placement counts the bus's share of the band's M6 tracks as taken: the
 global router's capacity on M6 is halved in the band (513 wires in 1,024
@@ -712,42 +742,70 @@ Clock trees
 ~~~~~~~~~~~
 
 clk_core is one tree from the clock mux at the south edge's centre, built
-with a skew bound of 40 ps. The SRAM clock pins are taken off before the
-tree is built and hung on it afterwards, each behind a buffer of its own
-beside the pin, so that the builder balances registers alone. Each clock
-gate is copied for every 24 neighbouring registers and placed at their
-centre, so that the gates stand at the leaf level and the gated registers
-arrive with the others. The clk_ctl divider and its select stand at the
-middle of the clk_core registers, where the trunk passes early, and the
-clk_ctl tree starts at the select. The port registers of the sample and
-serializer interfaces have branches of their own, and the forwarded clocks
+with a skew bound of 40 ps. Before it is built, the flow prepares it:
+
+- The eight cells between the clock ports and the clk_core root (the two
+  port buffers, the two test selects, the two source gates, the join and
+  the output select) are gathered beside the clock ports and held there.
+  The port buffers are made stronger and the other six SLVT, because their
+  delay counts into every insertion.
+- The SRAM clock pins are taken off the tree, so that the builder balances
+  registers alone.
+- Each clock gate is copied for every 24 neighbouring registers and placed
+  at their centre, so that the gates stand at the leaf level and the gated
+  registers arrive with the others. In run N15 23 gates became 928.
+- The port registers of the sample and serializer interfaces get a branch
+  of their own at each edge, in groups of at most 24 behind a buffer each,
+  so that the tree balances them among themselves and against the rest.
+  In run N15 the north branch took 127 registers in 6 groups and the south
+  branch 6 registers.
+- The clk_ctl divider, the gates of its toggle loop and its select are
+  moved to the middle of the clk_ctl registers beside the AXI block, and
+  the divider and the cells between it and the select are made strong
+  SLVT cells. Repair is kept off the nets from the divider to the select,
+  because the divider's output is also data for the AXI registers.
+
+Once the tree is built, each SRAM clock pin is hung on it behind a buffer
+of its own beside the pin, on the net above the leaf of the nearest
+register. Each source gate of the clock mux is put straight on its test
+select's output. The divider is fed by a trunk of its own from the
+clk_core root cell, of strong buffers at most 80 um apart, outside the
+leaf balancing, so that clk_ctl's leaves arrive with clk_core's. In run
+N15 the trunk had 4 buffers over 297.4 um. The forwarded clocks
 clk_smp_out and clk_ser_out are fed from the tree net whose arrival brings
-them to the mean of their registers. clk_fab runs from its port to the two
-register columns of the observation bus.
+them to the mean of their port registers. clk_fab runs from its port to
+the two register columns of the observation bus.
 
 After routing, the registers that end the paths still short of setup are
 clocked later on purpose (``flow/skew.tcl``). A register takes part only if
 its outgoing paths keep over 30 ps of setup slack and its D pin over 30 ps
-of hold slack; the registers of one clock net that take part get one buffer
-of their own beside them, and a buffer that would bring its registers'
-clock past 366 ps in the flow's estimate is made larger or taken out. On
-run N5, of the one-band build, 113 such buffers served 310 registers. On
-run N6, at two bands, the stage took out all 363 buffers that it placed,
-because the clock already reaches those registers after about 380 ps.
+of hold slack. The registers of one clock net that take part get one
+buffer of their own beside them, and a buffer that would bring its
+registers' clock past 366 ps in the flow's estimate is made larger or
+taken out. In run N15 the stage found 2,164 registers under 10 ps, left
+962 of them as they were, and kept 78 buffers after it had taken 221 out
+again. The worst setup slack stayed at -51 ps and the total fell from
+-21.4 ns to -18.3 ns (the stage's report).
 
-=========================================  ========================
-target                                     limit
-=========================================  ========================
-clk_core skew, both rates                  60 ps
-clk_core insertion from clk_a or clk_b     380 ps
-clk_ctl insertion                          450 ps
-clk_fab skew                               60 ps
-port registers of one interface            30 ps from their mean
-=========================================  ========================
+The own clock check measures these targets in each functional mode on the
+final DEF and SPEF. It leaves the dividers out of the registers of a tree,
+because a divider takes its clock from the trunk ahead of the leaves by
+design.
 
-``scripts/check_clock_tree.tcl`` measures these in each functional mode.
-It leaves the dividers out of the registers of a tree, because a divider
-takes its clock from the trunk ahead of the leaves by design.
+==========================================  ===================  ===========================
+target                                      limit                run N15, rate_a / rate_b
+==========================================  ===================  ===========================
+clk_core skew, both rates                   60 ps                39.5 / 39.5 ps
+clk_core insertion from clk_a or clk_b      380 ps               371.9 / 383.4 ps, missed
+                                                                 in rate_b
+clk_ctl insertion                           450 ps               396.9 / 408.4 ps
+clk_fab skew                                60 ps                11.4 ps
+port registers of one interface             30 ps from their     12.9 ps (samples), 8.1 ps
+                                            mean                 (serializer), 6.2 ps
+                                                                 (observation)
+forwarded clock from its registers' mean    30 ps                9.8 ps (clk_smp_out), 7.8 ps
+                                                                 (clk_ser_out)
+==========================================  ===================  ===========================
 
 Power grid
 ~~~~~~~~~~
@@ -768,21 +826,26 @@ M7     north-south  0.544       10.8 um    2.7 um     4.856 um    straps, the bl
 
 The pitch is that of one net. On M5 and M6 each VDD strap runs beside a
 VSS strap at the spacing given, and the pair repeats at the pitch. On M7
-the spacing puts the two nets half a pitch apart: VDD straps stand at
-x = 10.26 + 10.8 k um (16 straps) and VSS straps at x = 4.86 + 10.8 k um
-(17 straps), each from the bottom to the top of the core. The rails join
-the M5 straps through stacked vias, M5 joins M6, and M6 joins M7 with cuts
-at a pitch of 0.078 um in both directions, because the generated via
-arrays stand closer than the kit's via spacing allows. Each SRAM's M4
-supply pins join the M5 straps that cross it.
+the spacing puts the two nets half a pitch apart. In run N15 the VDD
+straps stand at x = 10.26 + 10.8 k um and the VSS straps at x = 4.86 +
+10.8 k um, 20 of each (k = 0 to 19), from the bottom to the top of the
+core. The rails join the M5 straps through stacked vias, M5 joins M6, and
+M6 joins M7 with cuts at a pitch of 0.078 um in both directions, because
+the generated via arrays stand closer than the kit's via spacing allows.
+Each SRAM's M4 supply pins join the M5 straps that cross it.
 
 The chip feeds the block from its M8 straps, which run east-west across
 the M7 pins. The block expects the M8 straps of each net at a pitch of
 21.6 um, VDD at y = 5.4 + 21.6 k um and VSS at y = 16.2 + 21.6 k um, so
 each supply has a feed point wherever one of its M8 straps crosses one of
-its M7 straps: 14 rows of 19 points for VDD and 14 rows of 20 points for
-VSS. The static drop analysis feeds the supplies at these points, as
-``scripts/power_sources.py`` lists them from the routed DEF.
+its M7 straps. In run N15 that is 14 rows of 20 points for each supply,
+280 each. ``scripts/power_sources.py`` lists the points from a routed DEF
+for the static drop analysis. The whole sign-off run on run N15 fed VSS at
+all 280 points and VDD at 266, because the feed list of the sign-off
+configuration leaves out the VDD strap at x = 215.46 um, and it read a
+static drop of 1.06% on VDD and 1.86% on VSS against the specification's
+3%. The integration notes, section Power, give what that leaves to the
+chip grid.
 
 Resets
 ------
@@ -795,7 +858,7 @@ reset           minimum      what it clears
 ==============  ===========  ==================================================
 core_rst_n      32 periods   every register of the clk_core and clk_ctl domains
                 of clk_b     that needs a reset: loop, control registers,
-                (26.1 ns)    interrupt status and enables, AXI slave, slot
+                (26.04 ns)   interrupt status and enables, AXI slave, slot
                              valid bits, clock mux select
 axi_aresetn     4 periods    the AXI4-Lite slave: channel handshakes and any
                 of clk_ctl   transfer in progress
@@ -811,10 +874,13 @@ clocks). They then leave reset together, so the control registers are
 always cleared by a running clk_ctl before the core can read them. The
 block leaves reset idle at rate A.
 
-axi_aresetn alone resets only the slave: a transfer in progress is
-dropped and gets no response, and the control registers keep their
-values. It counts while clk_ctl runs; during a core reset the slave is held
-in reset anyway. fab_rst_n alone clears the observation stages' valid bits.
+axi_aresetn alone resets only the slave. A transfer in progress gets no
+response, and the control registers keep their values, except that a
+write whose last handshake completes just before the slave's reset still
+writes its register. The interface specification, section AXI4-Lite
+slave, gives the cycles. axi_aresetn counts while clk_ctl runs, and during
+a core reset the slave is held in reset anyway. fab_rst_n alone clears the
+observation stages' valid bits.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``smp_ready``, the AXI ready outputs, ``ser_valid`` and ``obs_out_valid``
@@ -833,9 +899,14 @@ Every flop is a scan flop after the flop swap, in 32 chains of near
 equal length, with ``scan_en`` on its own buffer tree. Every chain starts
 and ends on a clk_core flop, so that the scan ports are timed on clk_core
 in the functional modes. The flops of the other trees (clk_ctl, clk_fab
-and the clock mux's synchronizers) sit in pieces inside three chains, and
-a lockup latch stands wherever a chain passes from one tree to another.
-No chain is cut after a synchronizer's first stage. A lockup latch drives
+and the clock mux's synchronizers) are cut into pieces of at most 80% of
+a chain, and each piece rides inside one chain between clk_core flops. A
+lockup latch (DLLx1) stands wherever a chain passes from one tree to
+another. No chain is cut after a synchronizer's first stage. In run N15
+the 32 chains hold 890 or 891 flops, 28,486 in all, and the other trees'
+1,294 flops sit in two pieces, in chains 8 and 20, behind 7 lockup
+latches. Each scan flop shifts on its SI pin and drives the next from QN,
+so it inverts the bit, and a lockup latch passes it unchanged. A lockup latch drives
 only the scan input of the next flop, so the functional modes bound its
 paths like a crossing and drop their hold check, and shift mode times
 them on scan_clk. The RTL holds the scan ports: ``scan_out`` is
@@ -846,10 +917,11 @@ tied to ``scan_en``.
 every tree, and every mode of sign-off holds it constant (low in rate_a
 and rate_b, high in shift), so no mode times a path from it. The flow's
 own constraints leave it free, so that the paths into the scan inputs are
-timed and get hold repair, but time only its hold: timed for setup
-against clk_core, its tree to 17,871 scan enables in the one-band build
-read a miss of about 440 ps that no mode has, and the timing repair then
-took the whole clock as out of reach.
+timed and get hold repair, but time only its hold. Timed for setup
+against clk_core, its tree to the 17,871 scan enables of the one-band
+build read -362.3 ps after the clock tree of run N3, a path that no mode
+has, and the timing repair then took the whole clock as out of reach (run
+record "Timing repair and the saturation monitor (run N4)").
 
 Units
 -----
@@ -927,5 +999,3 @@ and the units it controls) is also a sequence of level handshakes:
    ``switch_stopped`` falls.
 #. The snapshot unit drops its three requests, and the loop drops
    ``switch_prep_done``.
-
-When the loop is not running, a switch moves only the clock and the rate.
