@@ -61,11 +61,17 @@ The sample port transfers a block in every clock in which ``smp_valid``
 and ``smp_ready`` are both high. ``smp_ready`` is high while the loop runs
 and the input stage is not stopped for a rate switch, and does not depend
 on ``smp_valid``. While the loop runs, a clock without a transfer gives a
-zero block (see the specification's input stage).
+zero block (the specification, section Input stage).
 
 ``ser_valid`` is high in every clock that carries a block's decisions. The
 decisions of the block accepted at the port in clock ``t`` appear on
 ``ser_data`` nine clocks later while the loop runs without a restart.
+
+``test_mode`` and ``scan_en`` are static in functional use, both low. With
+both high, ``scan_in[i]`` feeds scan chain ``i`` and ``scan_out[i]`` gives
+its last flop, one bit at each rising edge of scan_clk. Every scan flop
+inverts the bit that it shifts, so a bit leaves a chain of an odd count
+of flops inverted. The integration notes, section Scan, list the chains.
 
 The observation bus has no back-pressure. ``obs_out_*`` repeat
 ``obs_in_*`` two clk_fab cycles later. fab_rst_n is synchronized in two
@@ -74,33 +80,87 @@ clk_fab after fab_rst_n falls. Words presented from the second rising
 edge after fab_rst_n falls up to the second rising edge after it rises are
 dropped, and the first word that passes is the one presented at the third
 rising edge after the rise. A word taken before the reset can still appear
-at the first two edges after fab_rst_n falls.
+at the first two edges after fab_rst_n falls. The data bits are not reset,
+and ``obs_out_data`` repeats ``obs_in_data`` whether or not a word is valid.
 
 AXI4-Lite slave
 ---------------
 
-The slave takes one transfer at a time. When a read and a write are both
-waiting in the same cycle, the read goes first. A write takes effect in the
-cycle after both its address and its data have been accepted, before its
-response. Writes with ``axi_wstrb`` other than ``4'b1111`` write nothing
-and get SLVERR. An address outside the map, a write to a read-only
-register or window, and a read of a write-only location give SLVERR and
-leave every register unchanged. Addresses are word addresses: bits 1:0 of
-the address are ignored.
+The slave takes one transfer at a time. In each idle cycle it looks for a
+read first, so when a read and a write are both waiting, the read goes
+first, and a master that always keeps a read waiting holds its writes
+off. A write starts when ``axi_awvalid`` or ``axi_wvalid`` is high. The
+slave raises ``axi_awready`` and ``axi_wready`` together in the next cycle,
+and takes the address and the data in either order or together.
+Each ready output stays high until its own handshake. Addresses are word
+addresses, so bits 1:0 are ignored, and so are ``axi_awprot`` and
+``axi_arprot``.
+
+=======================  ==================================================================
+access                   timing at the ports, in cycles of clk_ctl_out
+=======================  ==================================================================
+register read            ``axi_arready`` rises in the cycle after the slave sees
+                         ``axi_arvalid``, and ``axi_rvalid`` with the data one cycle after
+                         the address handshake
+register write           ``axi_bvalid`` rises one cycle after the later of the address and
+                         data handshakes, at the edge at which the write takes effect
+memory window access     as a register access, with the memory's own handshake between,
+                         which takes a few cycles more and waits while the unit that owns
+                         the memory uses it
+=======================  ==================================================================
+
+A write takes effect at the rising edge of clk_ctl that ends the cycle
+after both its address and its data were accepted, which is called the
+write's edge below. Writes with ``axi_wstrb`` other than ``4'b1111`` write
+nothing and get SLVERR. An address outside the map and a write to a
+read-only register or window give SLVERR and leave every register
+unchanged. Every location that can be written can also be read.
 
 Every AXI output, ``irq`` included, comes straight from a register on
-clk_ctl. When axi_aresetn falls, a transfer can still complete at the
-third rising edge of clk_ctl_out that samples it low, and none completes
-after that edge. After axi_aresetn rises, the first transfer can complete
-at the fifth rising edge of clk_ctl_out that samples it high. A core reset
-reaches the slave at a rising edge of clk_ctl_out that comes with the
-fourth rising edge of clk_core after core_rst_n falls, or with the fifth
-when the fall comes too close to an edge to be synchronized at once. A
-transfer can still complete at that edge, and clk_ctl_out then stops low.
-After core_rst_n rises, clk_ctl_out starts again, and the first transfer
-can complete at its eleventh rising edge, about 24 core clocks after
-core_rst_n rises. A transfer that had completed its address phase when a
-reset reached the slave gets no response.
+clk_ctl. The slave drops its ready and valid outputs at the edge at which
+it first sees a reset, and resets itself at the next edge. A handshake
+that completes at that first edge is still taken.
+
+When axi_aresetn falls, the edges below are the rising edges of
+clk_ctl_out that sample it low, counted from the first. A handshake of any
+channel can still complete at the third edge, and none completes after
+it. A response that is waiting at the third edge is withdrawn there unless
+it is taken at that edge, and a transfer whose last handshake completes at
+the second or third edge gets no response. The registers keep their
+values, except for register writes that were already accepted:
+
+=============================  =================================================================
+last handshake of the write    outcome
+=============================  =================================================================
+before the first edge          the write takes effect as usual
+at the first edge              the write takes effect, with its retune, switch or capture
+                               command, and its response is offered for one cycle
+at the second edge             the write takes effect with its command, and gets no response
+at the third edge              the register or the holding register is written, but its
+                               command is dropped, and it gets no response
+=============================  =================================================================
+
+A write to a memory window that is still in progress at the third edge
+gets no response and may or may not reach its memory, and one accepted at
+the third edge does not reach it. A CTRL write with CAPTURE_ARM whose last
+handshake completes at the third edge sets CTRL.CAPTURE_ARM without
+starting a capture, and every later arm is then ignored until a core
+reset. A master that drives no valid while axi_aresetn is low never meets
+these cases.
+
+After axi_aresetn rises, the first handshake can complete at the fifth
+rising edge of clk_ctl_out that samples it high.
+
+A core reset reaches the slave at a rising edge of clk_ctl_out that comes
+with the fourth rising edge of clk_core after core_rst_n falls, or with
+the fifth when the fall comes too close to an edge to be synchronized at
+once. A handshake can still complete at that edge, and clk_ctl_out then
+stops low. A response that is waiting at that edge is withdrawn unless it
+is taken there. A transfer whose last handshake completed at that edge or
+at the edge before it gets no response, and a write among them takes no
+effect, because the core reset clears every register. After core_rst_n
+rises, clk_ctl_out starts again, and the first handshake can complete at
+its eleventh rising edge, about 24 core clocks after core_rst_n rises.
 
 Registers
 ~~~~~~~~~
@@ -129,11 +189,28 @@ address     name              access  reset        fields
 0x0040+4b   CARRIER[b]        RW      0            7:0 position at rate A, 15:8 at rate B
 ==========  ================  ======  ===========  ==========================================
 
-``b`` runs from 0 to NUM_BANDS-1. A write to CARRIER[b] whose field for
-the running rate is written (the whole word is written, so every write
-counts) requests a retune of band ``b`` to that position. Writes to the
-counters' addresses are read-only errors; the counters clear only on core
-reset and at each start of the loop.
+``b`` runs from 0 to NUM_BANDS-1, and the block of this release has
+NUM_BANDS 2, so ID reads 0x43440102. Bits that the table does not name
+read 0, and writes to them are ignored. Only a core reset sets the
+registers to the values of the table. axi_aresetn leaves them as they are.
+
+Every CTRL write sets RUN and DITHER from its bits 0 and 1. A 1 in bit 2
+arms a capture, and a 0 in bit 2 neither arms nor stops one. CAPTURE_ARM
+reads 1 from the arming write until the capture ends.
+
+A write to CARRIER[b] while the loop runs requests a retune of band ``b``
+to the position in the running rate's field. The whole word is written,
+so every such write counts. A SWITCH write stores its target even when it
+starts no switch, so SWITCH reads the last target written.
+
+IRQ_STATUS collects events. A write of 1 to a bit clears it, and an event
+in the same cycle sets it again. ``irq`` follows the OR of the bits that
+IRQ_ENABLE enables, one clk_ctl cycle later. axi_aresetn clears none of
+IRQ_STATUS, IRQ_ENABLE and ``irq``.
+
+The counters are read-only, so a write to one is an error. SAT_COUNT and
+UNDERRUN_COUNT clear at a core reset and at each start of the loop, and
+CAP_COUNT at a core reset and at the start of each capture.
 
 A read of STATUS, SAT_COUNT, UNDERRUN_COUNT, CAP_COUNT or SLOT_VALID
 returns the values that the core registered at the rising edge of clk_core
@@ -145,25 +222,28 @@ clk_ctl_out that comes two or more core clocks later.
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write takes effect at the rising edge of clk_ctl that ends the cycle
-after its address and data were accepted. The rules below count from that
-edge, which is called the write's edge. The loop reads each setting at the
-points that the table gives, so a change at any other time waits for the
-next such point.
+The rules below count from the write's edge. The loop reads each setting
+at the points that the table gives, so a change at any other time waits
+for the next such point. The loop starts by reading its settings in the
+core clock that ends three core clocks after the edge of the write that
+sets CTRL.RUN, and it runs once STATUS.RUNNING reads 1.
 
 ==================  ==========================================================
 setting             read by the loop
 ==================  ==========================================================
 GAIN, R2, BAND_EN   at each start of the loop, and when a switch starts its
-                    preparation (at the SWITCH write, or when the ramp that
-                    holds the switch ends)
+                    preparation (a few core clocks after the SWITCH write, or
+                    when the ramp that holds the switch ends)
 CTRL.DITHER         at each start of the loop, from the write that sets RUN
 CARRIER[b]          at each start and at each switch (the target rate's
                     positions), and at each write while the loop runs, which
-                    requests a retune (see the specification's ramp rules)
+                    requests a retune (the specification, section Retune and
+                    ramp). A write while the loop starts is not read until the
+                    next start, switch or CARRIER write
 YLIMIT              in every block, the value in force one core clock before
                     the block's Y is compared
-PLAN                during a switch, when the slot is saved and restored
+PLAN                during a switch, when the slot is saved and when it is
+                    restored
 CAP_LENGTH          when a capture starts
 ==================  ==========================================================
 
@@ -173,7 +253,7 @@ coefficient sets are read and expanded.
 
 Clearing CTRL.RUN stops the loop at once. ``smp_ready`` falls three core
 clocks after the write's edge and ``ser_valid`` one core clock later. The
-blocks still in the loop give no output words; these are at most the last
+blocks still in the loop give no output words. These are at most the last
 nine blocks that the port accepted. A stop requested during a switch
 waits until the switch ends, as the contention table says.
 
@@ -197,39 +277,59 @@ address          access  contents
 ===============  ======  ======================================================
 
 A write of half 0 of a coefficient word goes to a holding register. A write
-of half 1 writes the memory word with half 1 and the holding register. A
-read of either half reads the memory word. Bands at or above NUM_BANDS are
-outside the map.
+of half 1 writes the memory word with half 1 and the holding register. The
+holding register is shared by every table, so half 1 joins whatever half 0
+was written last to any table. A read of either half reads the memory
+word. Tables of bands at or above NUM_BANDS are outside the map, so at two
+bands the tables end at 0x3FFF.
+
+No memory is cleared at reset. The tables must be written before the loop
+starts, and capture entries beyond CAP_COUNT and snapshot slots whose bit
+in SLOT_VALID is 0 hold data of earlier use, or unknown data after
+power-up.
 
 Contention
 ----------
 
-================================================  ==================================================
+================================================  ======================================================
 requests that meet                                outcome
-================================================  ==================================================
-AXI read and AXI write waiting in one cycle       the read is served first
-AXI write to a coefficient word and the           the coefficient unit's read is served first; the
-coefficient unit's read of that table             write lands one or more core clocks later, so the
-                                                  unit reads the old word
-AXI read of a coefficient table and the unit's    the unit first; the AXI read waits
+================================================  ======================================================
+AXI read and AXI write waiting in one idle cycle  the read is served first
+of the slave
+AXI write to a coefficient word and the           the unit's read is served first and the write lands
+coefficient unit's read of that table in one      one or more core clocks later, so the unit reads the
+core clock                                        old word
+AXI read of a coefficient table and the unit's    the unit first, and the AXI read waits
 read
-AXI read of the capture buffer and a capture      the capture write first; the AXI read waits; the
-write                                             data is the memory word at the time of the read
-AXI read of a snapshot memory and a save or       the snapshot unit first; the AXI read waits
-restore
-two CARRIER writes to one band during a ramp      the later target replaces the earlier one
-CARRIER write during a rate switch                the position is stored at once; the retune starts
-                                                  after the switch
-SWITCH write during a ramp                        the switch starts when the ramp ends
-SWITCH write during a switch                      ignored; STATUS.SWITCH_BUSY is high
-SWITCH write to the running rate                  nothing happens; STATUS.SAME_RATE is set until the
-                                                  next SWITCH write
+AXI read of the capture buffer and a capture      the capture write first, and the AXI read waits and
+write                                             returns the memory word at the time of its read
+AXI read of a snapshot memory and a save or       the snapshot unit first, and the AXI read waits and
+restore                                           returns the memory word at the time of its read
+two CARRIER writes to one band during a ramp      the later target replaces the earlier one, and the
+                                                  ramp goes on from the live coefficients
+CARRIER write while the loop starts               the position is stored, and the loop keeps the one it
+                                                  read at the start
+CARRIER write during a rate switch of a running   the position is stored at once, and the retune starts
+loop                                              after the switch, to the new rate's position
+SWITCH write during a retune or ramp              the switch starts when the ramp ends
+SWITCH write during a switch                      ignored, though SWITCH keeps the value written and
+                                                  STATUS.SWITCH_BUSY is high
+SWITCH write to the running rate                  nothing happens, and STATUS.SAME_RATE is set until the
+                                                  next SWITCH write that is taken
+SWITCH write while the loop starts or stops       the switch waits until the loop runs or has stopped
 CTRL.RUN cleared during a switch                  the switch completes, then the loop stops
+CTRL.RUN set during a switch of a stopped loop    the switch completes, then the loop starts at the new
+                                                  rate
+CTRL.RUN cleared during a ramp                    the loop stops and drops the ramp, and the next start
+                                                  reads the CARRIER positions
+CTRL.RUN cleared while the loop starts            the loop finishes reading its sets and stays stopped
 W1C write to IRQ_STATUS in the cycle a flag sets  the flag stays set
-saturation event and a ramp swap on one block     both act: the swap takes effect and the loop
+saturation event and a ramp swap on one block     both act, so the swap takes effect and the loop
                                                   restarts 8 blocks later
-capture arm while a capture runs                  ignored
-================================================  ==================================================
+capture arm while a capture runs                  ignored until CTRL.CAPTURE_ARM reads 0, while the same
+                                                  write still sets RUN and DITHER
+================================================  ======================================================
 
 Order between the coefficient unit and AXI on one table is free in every
-other case: each access is atomic on the memory word.
+other case, because each access is atomic on the memory word. The
+reset cases are given in the section AXI4-Lite slave above.
