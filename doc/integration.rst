@@ -28,8 +28,8 @@ view       contents                                                     corners 
 =========  ===========================================================  =====================================
 GDS        layout of the block, top cell ``canastero_dsm``, with the     one
            kit's cells and empty cells for the three SRAM macros
-LEF        abstract: outline, signal pins on M5 and M6, VDD and VSS      one
-           pins on M7, obstructions
+LEF        abstract with the outline, the signal pins on M5 and M6,     one
+           the VDD and VSS pins on M7 and the obstructions
 Liberty    timing model of the block at its ports                       SS (0.63 V, 100 C) and FF (0.77 V,
                                                                         0 C), for rate_a and for rate_b
 netlist    final Verilog netlist, with the scan chains and their        one

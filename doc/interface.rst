@@ -178,7 +178,7 @@ address     name              access  reset        fields
 0x0014      GAIN              RW      0x8000       15:0 input gain, unsigned Q1.15
 0x0018      R2                RW      0x3FFC       15:0 pole radius squared, Q2.14
 0x001C      YLIMIT            RW      0x80000      23:0 saturation limit of abs(Y), 17 fraction bits
-0x0020      SWITCH            RW      0            0 target rate; a write starts a switch
+0x0020      SWITCH            RW      0            0 target rate, and a write starts a switch
 0x0024      PLAN              RW      0            3:0 plan at rate A, 7:4 plan at rate B
 0x0028      BAND_EN           RW      all ones     NUM_BANDS-1:0 band enables
 0x002C      SAT_COUNT         RO      0            15:0 saturation events, saturating
@@ -268,12 +268,13 @@ Memory windows
 ===============  ======  ======================================================
 address          access  contents
 ===============  ======  ======================================================
-0x2000-0x6FFF    RW      coefficient tables: ``0x2000 + 0x1000 b + 0x800 bank
-                         + 8 word + 4 half``; half 0 is bits 31:0 of the word
-0x8000-0xBFFF    RO      capture buffer: ``0x8000 + 16 entry + 4 lane``; lane 0
-                         is bits 31:0 of the entry
-0xC000-0xCFFF    RO      snapshot memories: ``0xC000 + 0x800 rate + 32 word + 4
-                         lane``; lane 0 is bits 31:0 of the 256-bit word
+0x2000-0x6FFF    RW      coefficient tables at ``0x2000 + 0x1000 b + 0x800
+                         bank + 8 word + 4 half``, half 0 being bits 31:0 of
+                         the word
+0x8000-0xBFFF    RO      capture buffer at ``0x8000 + 16 entry + 4 lane``, lane
+                         0 being bits 31:0 of the entry
+0xC000-0xCFFF    RO      snapshot memories at ``0xC000 + 0x800 rate + 32 word +
+                         4 lane``, lane 0 being bits 31:0 of the 256-bit word
 ===============  ======  ======================================================
 
 A write of half 0 of a coefficient word goes to a holding register. A write

@@ -568,8 +568,8 @@ core reset into the AXI slave      core_rst changes at the core clock after
                                    core clocks after clk_ctl restarts, at a
                                    falling edge of clk_ctl
 status levels, counters,           copied on clk_core at the core clocks at
-SLOT_VALID, events towards         which clk_ctl does not rise; the slave
-``axi_csr``, memory acknowledges   reads the copies
+SLOT_VALID, events towards         which clk_ctl does not rise, and read by
+``axi_csr``, memory acknowledges   the slave from the copies
 memory read data                   loaded with its acknowledge and held until
                                    the request falls, so it is stable at
                                    every edge at which the slave takes it
