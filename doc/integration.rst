@@ -252,8 +252,9 @@ Bring-up:
    this write takes effect, and starts cold. STATUS.RUNNING (0x0008, bit 0)
    rises, ``smp_ready`` rises and ``ser_valid`` follows.
 #. Do not write CARRIER until STATUS.RUNNING reads 1. A CARRIER write while
-   the loop is starting is kept in the register but never reaches the
-   loop, which runs on the positions it took at the start.
+   the loop is starting is kept in the register, but the loop runs on the
+   positions it took at the start until the next CARRIER write, switch or
+   start.
 
 Retune a band while the loop runs:
 
@@ -432,7 +433,7 @@ resets                      a port budget for core_rst_n, axi_aresetn and fab_rs
 shift exceptions            the three dropped hold checks of shift mode, which the own
                             check ``check-shift-exceptions`` proves (passed on the final
                             layout of run N15)
-power domains               UPF and leakage, since the block has one domain
+power domains               UPF, since the block has one supply domain
 ==========================  ================================================================
 
 The own checks of the block also read clk_core's insertion delay in
