@@ -133,7 +133,7 @@ of its own. The longest pause of clk_smp_out in the clock mux runs was
 
 The AXI4-Lite master must be clocked by clk_ctl_out, which is clk_core
 divided by two. clk_ctl is timed with clk_core in both directions, with no
-exception, so the AXI registers and the core share one timing domain.
+exception, so the AXI registers and the core are timed as one domain.
 clk_ctl_out stops low during a core reset and pauses with clk_core during
 a rate switch.
 
@@ -162,7 +162,7 @@ Port budgets
 ------------
 
 The budgets are the specification's and stand in the constraints of each
-mode. The outside of the block may take the share of the period that the
+mode. The outside of the block may take the part of the period that the
 table gives. Every minimum delay is zero, so an input may change right at
 the clock edge and an output is held by the block alone. Each input is
 driven by a BUFx2_ASAP7_75t_R and each output drives 4 fF.

@@ -279,7 +279,7 @@ address          access  contents
 
 A write of half 0 of a coefficient word goes to a holding register. A write
 of half 1 writes the memory word with half 1 and the holding register. The
-holding register is shared by every table, so half 1 joins whatever half 0
+holding register is common to every table, so half 1 joins whatever half 0
 was written last to any table. A read of either half reads the memory
 word. Tables of bands at or above NUM_BANDS are outside the map, so at two
 bands the tables end at 0x3FFF.
