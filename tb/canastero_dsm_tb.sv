@@ -440,6 +440,7 @@ module canastero_dsm_tb;
   bit [3:0] expected_word[$];
   longint expected_edge[$];
   bit expected_first[$];
+  int expected_rate[$];
   bit [3:0] stream[$];
   longint words_checked = 0;
   longint last_valid_ser_edge = -1;
@@ -466,6 +467,7 @@ module canastero_dsm_tb;
     expected_word.delete();
     expected_edge.delete();
     expected_first.delete();
+    expected_rate.delete();
   endfunction
 
   // Check that a retune request falls far enough from a period boundary to count in a known period
@@ -554,6 +556,7 @@ module canastero_dsm_tb;
         expected_word.push_back(word);
         expected_edge.push_back(core_edges);
         expected_first.push_back(first_after_switch);
+        expected_rate.push_back(rate);
         first_after_switch = 1'b0;
         blocks_taken++;
         if (transfer) begin
@@ -563,6 +566,23 @@ module canastero_dsm_tb;
       end
     end
   end
+
+  // Latency of the checked words at each rate, in core clocks after the accepting edge
+  longint latency_words[2] = '{0, 0};
+  longint latency_shortest[2] = '{0, 0};
+  longint latency_longest[2] = '{0, 0};
+
+  function automatic void count_latency(int word_rate, longint clocks);
+    if (latency_words[word_rate] == 0 || clocks < latency_shortest[word_rate]) latency_shortest[word_rate] = clocks;
+    if (latency_words[word_rate] == 0 || clocks > latency_longest[word_rate]) latency_longest[word_rate] = clocks;
+    latency_words[word_rate]++;
+  endfunction
+
+  function automatic string latency_text(int word_rate);
+    if (latency_words[word_rate] == 0) return "no words";
+    return $sformatf("%0d words, %0d to %0d core clocks", latency_words[word_rate], latency_shortest[word_rate],
+                     latency_longest[word_rate]);
+  endfunction
 
   // Serializer port: compare every valid word with the model, in order
   always @(negedge clk_ser_out) begin : serializer_port
@@ -575,9 +595,12 @@ module canastero_dsm_tb;
           bit [3:0] word;
           longint accepted;
           bit first;
+          int word_rate;
           word = expected_word.pop_front();
           accepted = expected_edge.pop_front();
           first = expected_first.pop_front();
+          word_rate = expected_rate.pop_front();
+          count_latency(word_rate, core_edges - accepted - 1);
           if (ser_data !== word) begin
             fail($sformatf("word %0d: ser_data %b, model %b", words_checked, ser_data, word));
           end
@@ -603,6 +626,7 @@ module canastero_dsm_tb;
           void'(expected_word.pop_front());
           void'(expected_edge.pop_front());
           void'(expected_first.pop_front());
+          void'(expected_rate.pop_front());
         end
       end
     end
@@ -2460,6 +2484,7 @@ module canastero_dsm_tb;
     $display("FIGURE cycles %0d", core_edges);
     note($sformatf("%0d words checked against the model, %0d blocks taken, %0d events, %0d restarts",
                    words_checked, blocks_taken, model.event_blocks, model.restart_count));
+    note($sformatf("latency after the accepting edge: rate A %s, rate B %s", latency_text(0), latency_text(1)));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", error_count);
     $finish;
