@@ -249,6 +249,7 @@ module system_tb;
   realtime longest_gap = 0.0;
   longint core_edges = 0;
   longint ser_edges = 0;
+  realtime ser_rise_time = 0.0;
   longint ctl_edges = 0;
 
   function automatic int width_ps(realtime from_time);
@@ -310,7 +311,10 @@ module system_tb;
   end
 
   always @(posedge clk_smp_out) core_edges++;
-  always @(posedge clk_ser_out) ser_edges++;
+  always @(posedge clk_ser_out) begin
+    ser_edges++;
+    ser_rise_time = $realtime;
+  end
   always @(posedge clk_ctl_out) ctl_edges++;
 
   // Detect a stopped clk_core
@@ -772,6 +776,7 @@ module system_tb;
   int switch_target = 0;
   int switch_old_plan = 0;
   int switch_new_plan = 0;
+  realtime switch_write_time = 0.0;
   bit switch_expect_resume = 1'b0;
   bit first_after_switch = 1'b0;
   bit [3:0] expected_word[$];
@@ -864,7 +869,8 @@ module system_tb;
           if (first && last_valid_edge >= 0) begin
             int gap;
             gap = int'(ser_edges - last_valid_edge);
-            note($sformatf("valid output again %0d core clocks after the last word at the old rate", gap));
+            note($sformatf("valid output again %0d core clocks after the last word at the old rate, %0.3f ns after the SWITCH write was taken",
+                           gap, ser_rise_time - switch_write_time));
             if (gap > worst_gap) worst_gap = gap;
             if (gap > gap_limit) fail("gap", $sformatf("switch gap of %0d core clocks, limit %0d", gap, gap_limit));
             switches_checked++;
@@ -982,6 +988,7 @@ module system_tb;
     note($sformatf("switch to rate %s", target ? "B" : "A"));
     if (wait_response) reg_write(AddrSwitch, 32'(target));
     else axi_write(AddrSwitch, 32'(target), 1'b0, response);
+    switch_write_time = write_taken_time;
   endtask
 
   task automatic wait_switch(input real limit, input string what);
