@@ -116,5 +116,7 @@ decided something are in this folder:
 - ``mutants.rst``: the mutant survivors at two bands and their tests.
 - ``two_band_checks.rst``: the system simulations, latency and pole radius
   at two bands.
+- ``release_results.rst``: the rate switch, latency, reset and scan-shift
+  results of release 1.0.
 - ``r1_pole_radius.rst``, ``r2_retune.rst`` and ``noise_transfer.rst``:
   the model studies.
