@@ -126,5 +126,7 @@ The records that decided something are in this folder:
   tests.
 - "Checks at two bands" gives the system simulations, latency and pole
   radius at two bands.
+- "Release 1.0 results" gives the rate switch, latency, reset and scan-shift
+  results of release 1.0.
 - "Pole radius and chain difference", "Retune residue" and "Noise
   transfer and in-band noise" are the model studies.
