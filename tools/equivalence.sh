@@ -18,8 +18,8 @@ for input in "$netlist" "$stages"; do
   fi
 done
 
-# Lay out the inputs one folder below the job
-# eqcheck refuses paths through links and inputs in its working folder.
+# Copy the inputs one folder below the job, since eqcheck refuses paths
+# through links and inputs in its working folder.
 rm -rf "$work"
 mkdir -p "$work/in"
 cp -r "$(realpath "$stages")" "$work/in/stages"
@@ -42,7 +42,7 @@ lib_flags=$(for lib in $libs $macros; do printf -- "--lib %s " "$lib"; done)
 gatesyn ref --top canastero_dsm $lib_flags --remove-port scan_out -o "$work/in/ref.v" \
   --findings "$work/in/findings.txt" $rtl_files > "$work/ref.log" 2>&1
 
-# Let an open value of the RTL take any value, as the reference's notes ask
+# Let an open value of the RTL take any value, as the reference's notes ask.
 # A read past the end of an array is x in the RTL and any value in the netlist.
 open_values=$(grep -c -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" || true)
 golden_x=free

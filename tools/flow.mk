@@ -4,8 +4,8 @@ SYNTHESIS := /usr/local/bin/gatesyn
 LAYOUT := /usr/local/bin/laypnr
 FLOW_THREADS := 8
 
-# Timing repair: the price of period in area and the effort
-# (tools/repair_settings.tcl)
+# Timing repair settings
+# The area allowed for 1% of the period, and the effort (tools/repair_settings.tcl)
 LAYOUT_AREA_PER_PERIOD ?= 15
 LAYOUT_EFFORT ?= high
 REPAIR_SETTINGS := $(abspath tools/repair_settings.tcl)

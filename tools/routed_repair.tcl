@@ -1,8 +1,9 @@
-# Setup and hold repair of the routed database by laypnr, sourced by
-# flow/eco.tcl once the routed metal is extracted and the flow constraints are
-# read. repair_routed_timing times on extracted parasitics, sizes and buffers,
-# routes the changed nets, extracts again and undoes a round that did not pay,
-# so that each round is judged on the metal that sign-off reads. The earlier
+# Routed timing repair
+
+# Repair setup and hold on the extracted metal, once flow/eco.tcl has read
+# the flow constraints. repair_routed_timing sizes and buffers, routes the
+# changed nets, extracts again and undoes a round that brought no gain, so
+# that each round is judged on the metal that sign-off reads. The earlier
 # setup repair of the ECO timed on estimates and could not tell a bad round.
 #
 # The flow constraints are rate_a's with scan_en free; rate_b's paths are the
