@@ -49,10 +49,10 @@ FINAL_ROUTE ?= skew
 # hold slack at their D pins both exceed SKEW_ROOM ps; a buffer whose registers'
 # clock then arrives after SKEW_LATEST_ARRIVAL ps in the flow's estimate is made
 # larger (SKEW_LARGER_BUFFERS) or taken out again, so that the insertion stays
-# within its 380 ps limit, less 2.8 ps more in rate_b, 7 ps of estimate and a
-# margin
+# within its 380 ps limit, less 11.5 ps more in rate_b (run N15), 7 ps of
+# estimate and a margin
 SKEW_SETUP_BELOW ?= 10
-SKEW_LATEST_ARRIVAL ?= 366
+SKEW_LATEST_ARRIVAL ?= 357
 SKEW_LARGER_BUFFERS ?= BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 SKEW_ROOM ?= 30
 SKEW_BUFFER ?= BUFx4f_ASAP7_75t_L
