@@ -42,7 +42,7 @@ set_input_delay -clock clk_ctl_out -min 0 [get_ports axi_aresetn]
 set_input_delay -clock clk_fab -max [expr {0.30 * $fab_period}] [get_ports fab_rst_n]
 set_input_delay -clock clk_fab -min 0 [get_ports fab_rst_n]
 
-# The resets are asynchronous: bound each to one period of its synchronizer's clock, whose first stage resolves
+# Bound each asynchronous reset to one period of its synchronizer's clock, whose first stage resolves
 # metastability, and drop the hold check, which has no meaning there.
 set core_reset_sync [get_pins {u_clock_reset.u_sync_core_rst.stage1*/D}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync

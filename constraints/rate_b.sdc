@@ -24,7 +24,7 @@ create_clock -name clk_a -period 678.17 [get_ports clk_a]
 set_clock_uncertainty -setup 20 [get_clocks clk_a]
 set_clock_uncertainty -hold 8 [get_clocks clk_a]
 # The settled mux holds the clk_a gate closed, so its gated clock stays low. The case analysis goes on the
-# gate's output: on its enable it also held u_sync_core's input wherever one net fed both, and hid that crossing.
+# gate's output. On its enable it also held u_sync_core's input wherever one net fed both, and hid that crossing.
 # The open clk_b gate stays free, because a gate held open by case analysis passes no clock edge in the timer.
 set_case_analysis 0 [get_pins {u_clock_reset.u_clock_mux.u_gate_a.u_icg/GCLK}]
 

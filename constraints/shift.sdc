@@ -47,7 +47,7 @@ set_output_delay {*}$scan_reference -max [expr {0.30 * $scan_period}] $shift_out
 set_output_delay {*}$scan_reference -min 0 $shift_outputs
 
 # Clock mux handshake into its synchronizers
-# It carries no data in shift: scan_en, held high, makes each first stage take its scan input. Its hold is
+# It carries no data in shift, since scan_en, held high, makes each first stage take its scan input. Its hold is
 # dropped as in the functional modes. Timed here, it put a chain of 14 hold buffers on the handshake from
 # clk_b's synchronizer to clk_a's, which then missed its one-period bound in rate_b by 29 ps (run N8).
 set shift_mux_select [get_cells {u_clock_reset.u_clock_mux.select*}]
@@ -61,7 +61,7 @@ set_false_path -hold -from [concat $shift_enable_a $shift_enable_b] \
   -to [get_pins {u_clock_reset.u_clock_mux.u_sync_core.stage1*/D}]
 
 # Reset inputs into their synchronizers
-# They carry no data in shift either: each first stage takes its scan input, as above, and the functional modes
+# They carry no data in shift either, since each first stage takes its scan input, as above. The functional modes
 # drop the same hold. Timed here, the AXI reset's hold put four hold buffers on its input, which then missed
 # its one-period bound in rate_a by 30.0 ps at sign-off (run N12). As in the functional modes, each is bounded
 # to one period of its synchronizer's clock, here scan_clk.

@@ -1,10 +1,11 @@
 # Clock tree and routing settings
 
-# Clock trees: the hooks hang the SRAMs, the clk_ctl divider and the port
-# registers around the builder, and repair timing once the constraints are read again
+# Clock trees
+# The hooks connect the SRAMs, the clk_ctl divider and the port registers
+# around the builder, and repair timing once the constraints are read again.
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_finish.tcl
-# The builder copies no gate: cts_prepare.tcl has already split the clock gates
+# The builder copies no gate, since cts_prepare.tcl has already split the clock gates
 # by their registers, and copies of the test clock selects carried scan_clk and
 # test_mode across the die and gave the clk_b port a second load.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 60 -no_gate_clones

@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each SRAM clock pin on the tree after it is built, behind a buffer of its
+# Connect each SRAM clock pin to the tree after it is built, behind a buffer of its
 # own beside the pin. The buffer takes the net above the leaf of the nearest
 # register of the SRAM's tree, so that it stands in for a leaf buffer. Hung on a
 # leaf net itself, the SRAM's wire slowed the leaf to 180 ps of slew at its
@@ -102,11 +102,11 @@ foreach item $::sram_clock_pins {
   incr hung
 }
 global_connect
-puts "Clock finish: $hung of [llength $::sram_clock_pins] SRAM clock pins hung on the register tree, each behind a buffer"
+puts "Clock finish: $hung of [llength $::sram_clock_pins] SRAM clock pins connected to the register tree, each behind a buffer"
 estimate_parasitics -placement
 
 # Put each clock mux source gate straight on its test select's output. The
-# builder hung the clk_b gate on two buffers of clk_b's own tree, which also
+# builder put the clk_b gate behind two buffers of clk_b's own tree, which also
 # clocks the clk_b synchronizer, so in rate_b clk_core came about 38 ps after
 # rate_a in run N12.
 foreach {gate select} {

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Take the SRAM clock pins off the tree, so that the tree builder balances
-# registers alone; cts_finish.tcl hangs them on the register tree
+# registers alone. cts_finish.tcl connects them to the register tree.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -186,7 +186,7 @@ puts [format "Clock prepare: divider [plain_name $::ctl_divider] and %d cells of
 
 # Keep repair off the nets from the divider to the select. The divider's output is
 # also data for the AXI block's clk_ctl registers, and a hold buffer that the repair
-# put on the shared net added 32 ps to clk_ctl; on the other branches it costs nothing.
+# put on that net added 32 ps to clk_ctl. On the other branches it costs nothing.
 set ctl_clock_nets [list [[$::ctl_divider findITerm QN] getNet]]
 foreach inst $between {
   lappend ctl_clock_nets [[$inst findITerm Y] getNet]

@@ -1,4 +1,4 @@
-# Netlist queries shared by the scan and clock scripts
+# Netlist queries of the scan and clock scripts
 
 proc plain_name {inst} {
   return [string map {\\ ""} [$inst getName]]

@@ -127,7 +127,7 @@ proc is_first_stage {item} {
 }
 
 # Cut the flops of the other trees into pieces of at most 80% of a chain, never
-# after a synchronizer's first stage. Each piece rides inside one chain between
+# after a synchronizer's first stage. Each piece goes inside one chain between
 # clk_core flops, because the scan ports are timed on clk_core in the
 # functional modes.
 set length [expr {double($flop_count) / $chain_count}]

@@ -1,5 +1,5 @@
 # Useful skew on the routed database
-#
+
 # After the routed repair, the paths that still miss setup end on registers
 # whose own outgoing paths and incoming hold checks have room to spare: on run
 # N4 the band's output rows missed by up to 11.1 ps with 38 to 477 ps of setup
@@ -139,8 +139,8 @@ proc group_arrival {items} {
 }
 
 # Give a buffer whose registers' clock now arrives after the bound a larger
-# size, and take it out if that is still too late, hanging its registers on
-# their clock net again. The routed wires of run N5's skew nets arrived about
+# size, and take it out if that is still too late, returning its registers to
+# their clock net. The routed wires of run N5's skew nets arrived about
 # 5 ps after these estimates.
 set undone 0
 set resized 0
@@ -228,10 +228,9 @@ if {[worst_slack -max] < 0} {
 }
 write_db $::env(SKEW_OUTPUT)
 
-# Time the result in the flow constraints. Shift is not timed here: read after
-# the routed repair in the same session, shift read -3,534 ps of setup where
-# the final stage's own report, in a session of its own, read 4,477 ps. The
-# final report times every mode.
+# Time the result in the flow constraints only. Read after the routed repair in
+# the same run, shift read -3,534 ps of setup, where the final stage's report,
+# which reads shift alone, read 4,477 ps. The final report times every mode.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set after [slacks]
 puts "Skew: after, $after"

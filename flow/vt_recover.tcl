@@ -1,5 +1,5 @@
-# Threshold recovery: SLVT cells with setup slack to spare go back to LVT
-#
+# Threshold recovery
+
 # The timing repair sizes all cells together, and much of what it turns to SLVT
 # lies on paths that meet with room. The SLVT share then varies from run to run
 # (18.5% after the tree in run N12, 40.1% in run N13 from the same placement)
