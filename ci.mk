@@ -80,8 +80,9 @@ ci-slack: ci-flow
 
 # Run the project's checks
 ci-checks: ci-flow
-	$(MAKE) --no-print-directory check-latency check-cell-mix check-shift-exceptions check-clock-tree MIX_DEF=$(FLOW_OUT)/$(DESIGN).route.def \
-	  TREE_DEF=$(FLOW_OUT)/$(DESIGN).route.def TREE_SPEF=$(FLOW_OUT)/reports/route.spef
+	$(MAKE) --no-print-directory check-latency check-cell-mix check-shift-exceptions check-clock-tree check-power-sources \
+	  MIX_DEF=$(FLOW_OUT)/$(DESIGN).route.def TREE_DEF=$(FLOW_OUT)/$(DESIGN).route.def TREE_SPEF=$(FLOW_OUT)/reports/route.spef \
+	  POWER_DEF=$(FLOW_OUT)/$(DESIGN).route.def
 
 # Check constraints and taps
 ci-early: ci-flow

@@ -7,8 +7,9 @@ TREE_MODES ?= rate_a rate_b
 MIX_DEF ?= $(FLOW_OUT)/$(DESIGN).place.def
 SCAN_NETLIST ?= $(FLOW_OUT)/handoff/$(DESIGN).v
 SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
+POWER_DEF ?= $(FLOW_OUT)/$(DESIGN).final.def
 
-CHECKS := check-clock-tree check-cell-mix check-latency check-scan-shift check-shift-exceptions
+CHECKS := check-clock-tree check-cell-mix check-latency check-scan-shift check-shift-exceptions check-power-sources
 
 .PHONY: checks $(CHECKS) check-scripts-fail
 
@@ -55,6 +56,10 @@ check-scan-shift:
 # input while scan_en is held at 1
 check-shift-exceptions:
 	python3 scripts/check_shift_exceptions.py --sdc $(SHIFT_SDC) $(MIX_DEF)
+
+# Supply feed points of the drop check against the final layout's straps
+check-power-sources:
+	python3 scripts/check_power_sources.py --config signoff/canastero_dsm.toml $(POWER_DEF)
 
 # See each check fail on a bad input
 check-scripts-fail:
