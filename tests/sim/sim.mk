@@ -55,7 +55,8 @@ SIM_NEGATIVE_TARGETS := sim-fail-forced-mux sim-fail-unguarded-mux sim-fail-stal
   sim-fail-model sim-fail-gap sim-fail-same-rate sim-fail-slot sim-fail-rate sim-fail-switch \
   sim-fail-short-reset sim-fail-unknown sim-fail-hold sim-fail-reset-ports sim-fail-after-reset \
   sim-fail-control sim-fail-memory sim-fail-stray sim-fail-obs sim-fail-loop sim-fail-watchdog \
-  sim-fail-clock-x sim-fail-axi sim-fail-bench
+  sim-fail-clock-x sim-fail-axi sim-fail-bench sim-fail-sweep sim-fail-reset-length \
+  sim-fail-axi-reset-ports sim-fail-pair sim-fail-obs-first sim-fail-reset-sample
 
 .PHONY: sim sim-negative sim-verilator $(SIM_TARGETS) $(SIM_NEGATIVE_TARGETS)
 
@@ -174,6 +175,27 @@ sim-fail-bench:
 
 sim-fail-watchdog:
 	@$(call sim_negative,fail_watchdog,$(SIM_GOOD_MUX),watchdog,$(call SIM_RANDOM_START,1) +test=switch +seed=1 +watchdog_ns=300)
+
+# Negative runs: the reset cases of the release
+sim-fail-sweep:
+	@$(call sim_negative,fail_sweep,$(SIM_GOOD_MUX),sweep,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +break=sweep)
+
+sim-fail-reset-length:
+	@$(call sim_negative,fail_reset_length,$(SIM_GOOD_MUX),reset_length,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +reset_set=axi +break=reset_length)
+
+# An AXI reset left out: the read presented in its first cycle is taken
+sim-fail-axi-reset-ports:
+	@$(call sim_negative,fail_axi_reset_ports,$(SIM_GOOD_MUX),axi_reset_ports,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +reset_set=axi +axi_reset_ns=0)
+
+# A pair in which the observation reset is left out: the core reset must not hide it
+sim-fail-pair:
+	@$(call sim_negative,fail_pair,$(SIM_GOOD_MUX),obs,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +reset_set=core_fab +fab_reset_ns=0)
+
+sim-fail-obs-first:
+	@$(call sim_negative,fail_obs_first,$(SIM_GOOD_MUX),obs_first,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +reset_set=fab +break=obs_first)
+
+sim-fail-reset-sample:
+	@$(call sim_negative,fail_reset_sample,$(SIM_GOOD_MUX),reset_sample,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +reset_set=core +break=reset_sample)
 
 # Negative runs: a core reset shorter than one core clock, which its synchronizer can miss
 sim-fail-short-reset:

@@ -40,6 +40,12 @@ module system_tb;
   localparam int FabResetCycles = 4;
   localparam int NumBands = 2;
 
+  // Sets of resets: bit 0 core_rst_n, bit 1 axi_aresetn, bit 2 fab_rst_n
+  localparam int SetCore = 1;
+  localparam int SetAxi = 2;
+  localparam int SetFab = 4;
+  localparam int SetAll = 7;
+
   // A gap this long in clk_core counts as a stopped clock.
   // A complete handshake takes at most three edges of each source, about 4.5 ns.
   localparam real StopLimit = 10.0;
@@ -144,6 +150,8 @@ module system_tb;
   int trials = 0;
   real watchdog_ns = 200000.0;
   real core_reset_length = CoreResetMin;
+  real axi_reset_length = -1.0;
+  real fab_reset_length = -1.0;
   int error_count = 0;
   bit [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
 
@@ -317,6 +325,33 @@ module system_tb;
   end
   always @(posedge clk_ctl_out) ctl_edges++;
 
+  // Core clock period, and the rate that it gives
+  realtime core_rise_time = -1.0;
+  real core_period_seen = 0.0;
+
+  always @(posedge clk_smp_out) begin : core_period
+    if (core_rise_time >= 0.0 && $realtime - core_rise_time < 1.0) core_period_seen = $realtime - core_rise_time;
+    core_rise_time = $realtime;
+  end
+
+  function automatic real core_period_nominal();
+    if (core_period_seen > 0.5 * (PeriodA + PeriodB)) return PeriodB;
+    return PeriodA;
+  endfunction
+
+  // Rising edges of clk_ctl_out from a known low, for the AXI reset length
+  event ctl_clean_rise;
+  longint ctl_clean_edges = 0;
+  logic ctl_last = 1'bx;
+
+  always @(clk_ctl_out) begin : control_edges
+    if (clk_ctl_out === 1'b1 && ctl_last === 1'b0) begin
+      ctl_clean_edges++;
+      ->ctl_clean_rise;
+    end
+    ctl_last = clk_ctl_out;
+  end
+
   // Detect a stopped clk_core
   always #0.5 begin : core_stop
     if (clock_check && $realtime - smp_change > StopLimit) begin
@@ -357,6 +392,8 @@ module system_tb;
   bit core_in_reset = 1'b0;
   longint ctl_edges_at_axi_fall = 0;
   bit axi_in_reset = 1'b0;
+  longint ctl_clean_at_axi_fall = 0;
+  longint ctl_clean_at_axi_rise = -100;
 
   // Core reset: the block takes it after its synchronizer and one register, by the fifth core clock
   longint core_edges_at_fall = 0;
@@ -414,11 +451,34 @@ module system_tb;
       pre_rdata = axi_rdata;
       pre_rresp = axi_rresp;
     end
+    axi_reset_outputs();
   end
+
+  // AXI reset: the third rising edge of clk_ctl_out that samples axi_aresetn low is the last at which a
+  // transfer can complete, and the fifth that samples it high is the first again, so every ready and
+  // valid output must be low at the edges between
+  bit axi_ports_reported = 1'b0;
+
+  function automatic void axi_reset_outputs();
+    longint next_edge;
+    bit quiet;
+    next_edge = ctl_clean_edges + 1;
+    quiet = (axi_in_reset && next_edge - ctl_clean_at_axi_fall >= 4)
+            || (!axi_in_reset && next_edge - ctl_clean_at_axi_rise <= 4);
+    if (quiet && !axi_ports_reported
+        && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0) begin
+      fail("axi_reset_ports", $sformatf("at clk_ctl_out edge %0d after axi_aresetn %s: awready %b wready %b arready %b bvalid %b rvalid %b",
+                                        axi_in_reset ? next_edge - ctl_clean_at_axi_fall : next_edge - ctl_clean_at_axi_rise,
+                                        axi_in_reset ? "fell" : "rose",
+                                        axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      axi_ports_reported = 1'b1;
+    end
+  endfunction
 
   // Transfers at the AXI port
   int reads_open = 0;
   int writes_open = 0;
+  int responses_seen = 0;
   int hold_edges = 8;
   bit address_taken = 1'b0;
   bit data_taken = 1'b0;
@@ -462,6 +522,7 @@ module system_tb;
     if (pre_rvalid === 1'b1 && axi_rready === 1'b1) begin
       if (reads_open == 0) fail("stray_response", "read data with no read open");
       else reads_open--;
+      responses_seen++;
       read_response_seen = 1'b1;
       read_response_data = pre_rdata;
       read_response_code = pre_rresp;
@@ -469,6 +530,7 @@ module system_tb;
     if (pre_bvalid === 1'b1 && axi_bready === 1'b1) begin
       if (writes_open == 0) fail("stray_response", "a write response with no write open");
       else writes_open--;
+      responses_seen++;
       write_response_seen = 1'b1;
       write_response_code = pre_bresp;
     end
@@ -811,11 +873,36 @@ module system_tb;
     switch_applied = 1'b1;
   endfunction
 
+  // Blocks offered across a core reset
+  bit offer_in_reset = 1'b0;
+  bit offer_after_reset = 1'b0;
+  bit offer_waiting = 1'b0;
+  bit [63:0] offered_block;
+  int offers_taken = 0;
+  bit sample_port_reported = 1'b0;
+
   // Sample port: drive at the falling edge, the block is taken at the next rising edge
   always @(negedge clk_smp_out) begin : sample_port
     bit [3:0] word;
     smp_valid = source_on;
     smp_data = source_on ? source_block(source_index) : {random_word(), random_word()};
+
+    // Check that no block is taken while the loop is in reset or idle
+    if (smp_valid && smp_ready !== 1'b0 && !sample_port_reported
+        && (loop_phase inside {LoopReset, LoopIdle} || (broken("reset_sample") && loop_phase == LoopStarting))) begin
+      fail("reset_sample", $sformatf("smp_ready is %b with a block offered and the loop %s", smp_ready,
+                                     loop_phase == LoopReset ? "in reset" : "idle"));
+      sample_port_reported = 1'b1;
+    end
+    if (source_on && core_in_reset) begin
+      offered_block = smp_data;
+      offer_in_reset = 1'b1;
+      offer_waiting = 1'b1;
+    end else if (source_on && offer_waiting && !offer_after_reset) begin
+      offer_after_reset = 1'b1;
+      if (smp_data !== offered_block) fail("reset_sample", "the block offered in the reset was not held after it");
+    end
+
     if (model_check) begin
       case (loop_phase)
         LoopStarting: begin
@@ -840,6 +927,13 @@ module system_tb;
         end
       endcase
       if (smp_ready === 1'b1 && loop_phase inside {LoopRunning, LoopSwitching, LoopStopping}) begin
+        if (offer_waiting) begin
+          if (smp_data !== offered_block || !smp_valid) begin
+            fail("reset_sample", "the first block taken after the reset is not the one offered in it");
+          end
+          offer_waiting = 1'b0;
+          offers_taken++;
+        end
         word = model.process_block(smp_valid, smp_data);
         expected_word.push_back(word);
         expected_first.push_back(first_after_switch);
@@ -886,8 +980,11 @@ module system_tb;
   // Around a reset, with F and R the edges before fab_rst_n falls and rises, the output may still carry
   // its word after edges F+1 and F+2, must be low from edge F+3 through edge R+3, and carries the word
   // taken at edge R+3 after edge R+4.
-  bit obs_on = 1'b0;
+  bit obs_on = 1'b1;
   bit obs_check = 1'b0;
+  longint obs_check_from = 0;
+  int fab_resets = 0;
+  int obs_first_words = 0;
   bit obs_valid_history[4];
   logic [511:0] obs_data_history[4];
   longint obs_words = 0;
@@ -895,7 +992,12 @@ module system_tb;
   longint fab_fall_edge = -100;
   longint fab_rise_edge = -100;
 
-  always @(posedge clk_fab) fab_edges++;
+  realtime fab_rise_time = 0.0;
+
+  always @(posedge clk_fab) begin
+    fab_edges++;
+    fab_rise_time = $realtime;
+  end
 
   always @(negedge clk_fab) begin : observation_port
     longint e;
@@ -908,7 +1010,7 @@ module system_tb;
     word_data = obs_data_history[(e + 3) % 4];
     quiet = e >= fab_fall_edge + 3 && (fab_rst_n === 1'b0 || e <= fab_rise_edge + (broken("obs") ? 6 : 3));
     loose = e >= fab_fall_edge + 1 && e <= fab_fall_edge + 2;
-    if (obs_check) begin
+    if (obs_check && e >= obs_check_from) begin
       if ($isunknown(obs_out_valid)) fail("unknown", "obs_out_valid is unknown");
       if (quiet && obs_out_valid !== 1'b0) begin
         fail("obs", $sformatf("obs_out_valid is high after clk_fab edge %0d, in or right after fab_rst_n (edges %0d to %0d)",
@@ -921,10 +1023,25 @@ module system_tb;
         else if (obs_out_data !== word_data) fail("obs", "obs_out_data is not the word taken two edges before");
         else obs_words++;
       end
+
+      // The word presented at edge R+3 is the first to pass, and it is always valid
+      if (e == fab_rise_edge + 4 && fab_rise_edge >= fab_fall_edge) begin
+        if (obs_out_valid !== 1'b1 || obs_out_data !== word_data) begin
+          fail("obs_first", $sformatf("obs_out_valid %b after clk_fab edge %0d: the valid word presented at edge %0d, the third after fab_rst_n rose, did not pass%s",
+                                      obs_out_valid, e, e - 1, obs_out_valid === 1'b1 ? " with its data" : ""));
+        end else begin
+          obs_first_words++;
+        end
+      end
     end
 
     // Drive the word for edge e+1
+    // Every word from the fall of fab_rst_n through edge R+4 is valid, so that the words that must be dropped
+    // and the first word that must pass are all valid ones.
     obs_in_valid = obs_on && random_below(4) != 0;
+    if (obs_on && (fab_rst_n === 1'b0 || (fab_rise_edge >= fab_fall_edge && e + 1 <= fab_rise_edge + 4))) begin
+      obs_in_valid = !(broken("obs_first") && e + 1 == fab_rise_edge + 3);
+    end
     for (int i = 0; i < 16; i++) obs_in_data[32 * i +: 32] = random_word();
     obs_valid_history[(e + 1) % 4] = obs_in_valid;
     obs_data_history[(e + 1) % 4] = obs_in_data;
@@ -1039,6 +1156,10 @@ module system_tb;
     core_edges_at_fall = core_edges;
     core_in_reset = 1'b1;
     reset_ports_reported = '0;
+    offer_in_reset = 1'b0;
+    offer_after_reset = 1'b0;
+    offer_waiting = 1'b0;
+    sample_port_reported = 1'b0;
   endtask
 
   task automatic release_core_reset();
@@ -1053,12 +1174,155 @@ module system_tb;
     axi_aresetn = 1'b0;
     axi_in_reset = 1'b1;
     ctl_edges_at_axi_fall = ctl_edges;
+    ctl_clean_at_axi_fall = ctl_clean_edges;
+    axi_ports_reported = 1'b0;
   endtask
 
   task automatic release_axi_reset();
     axi_aresetn = 1'b1;
     axi_in_reset = 1'b0;
+    ctl_clean_at_axi_rise = ctl_clean_edges;
     drop_open_transfers();
+  endtask
+
+  // The first fab_rst_n also starts the observation checks, from the first edge at which the bus must be quiet
+  task automatic assert_fab_reset();
+    fab_rst_n = 1'b0;
+    fab_fall_edge = fab_edges;
+    if (!obs_check) begin
+      obs_check = 1'b1;
+      obs_check_from = fab_fall_edge + 3;
+    end
+  endtask
+
+  task automatic release_fab_reset();
+    fab_rst_n = 1'b1;
+    fab_rise_edge = fab_edges;
+    fab_resets++;
+  endtask
+
+  // Report a reset that was not held at its minimum length, and keep the range of lengths
+  real held_shortest[string];
+  real held_longest[string];
+
+  function automatic void check_length(string name, real length, real minimum, int edges, int cycles,
+                                       bit judge_time);
+    if (!held_shortest.exists(name) || length < held_shortest[name]) held_shortest[name] = length;
+    if (!held_longest.exists(name) || length > held_longest[name]) held_longest[name] = length;
+    if (edges != cycles) begin
+      fail("reset_length", $sformatf("%s was sampled low by %0d rising edges of its clock, not %0d (%0.3f ns)", name,
+                                     edges, cycles, length));
+    end else if (judge_time && (length < minimum - 0.002 || length > minimum + 0.002)) begin
+      fail("reset_length", $sformatf("%s was held %0.3f ns, not its minimum of %0.3f ns", name, length, minimum));
+    end
+  endfunction
+
+  // Hold core_rst_n for its length
+  // The source offers a block from two core clocks before the release on, and holds it until the loop takes
+  // it, so that a block waits at the port in the last cycle of the reset and in every cycle after it.
+  int core_resets = 0;
+
+  task automatic hold_core_reset();
+    realtime fall;
+    real lead;
+    fall = $realtime;
+    lead = core_reset_length > 8.0 * PeriodA ? 2.0 * PeriodA : 0.0;
+    #(core_reset_length - lead);
+    source_on = 1'b1;
+    #(fall + core_reset_length - $realtime);
+    release_core_reset();
+    core_resets++;
+    check_length("core_rst_n", $realtime - fall, CoreResetMin, 0, 0, 1'b1);
+  endtask
+
+  // Hold axi_aresetn for exactly four periods of a running clk_ctl
+  // A core reset stops clk_ctl, and the slave counts only the periods that run, so count rising edges of
+  // clk_ctl_out and release at the phase of the period in which the reset fell. Without a pause that is exactly
+  // four periods.
+  task automatic hold_axi_reset();
+    realtime fall;
+    realtime first_edge;
+    realtime last_edge;
+    real longest;
+    real period;
+    real phase;
+    real rest;
+    longint edges_at_fall;
+    longint seen;
+    int cycles;
+    fall = $realtime;
+    edges_at_fall = ctl_clean_edges;
+    seen = edges_at_fall;
+    first_edge = -1.0;
+    last_edge = fall;
+    longest = 0.0;
+    phase = 0.0;
+    period = 2.0 * PeriodA;
+    if (axi_reset_length >= 0.0) begin
+      #(axi_reset_length);
+    end else begin
+      cycles = AxiResetCycles + int'(broken("reset_length"));
+      while (ctl_clean_edges - edges_at_fall < cycles && $realtime - fall < core_reset_length + 200.0) begin
+        @(ctl_clean_rise or posedge axi_timeout);
+        if (ctl_clean_edges != seen) begin
+          seen = ctl_clean_edges;
+          if (first_edge < 0.0) first_edge = $realtime;
+          else if ($realtime - last_edge > longest) longest = $realtime - last_edge;
+          last_edge = $realtime;
+        end
+      end
+      period = 2.0 * core_period_nominal();
+      phase = first_edge - fall;
+      rest = (phase < period) ? period - phase : period / 2.0;
+      if (rest < 0.02) rest = 0.02;
+      if (rest > period - 0.02) rest = period - 0.02;
+      #(rest);
+    end
+    release_axi_reset();
+    check_length("axi_aresetn", $realtime - fall, AxiResetCycles * period, int'(ctl_clean_edges - edges_at_fall),
+                 AxiResetCycles, first_edge >= 0.0 && phase < period && longest < 1.5 * period);
+  endtask
+
+  task automatic hold_fab_reset();
+    realtime fall;
+    longint edges_at_fall;
+    fall = $realtime;
+    edges_at_fall = fab_edges;
+    #(fab_reset_length >= 0.0 ? fab_reset_length : FabResetCycles * PeriodFab);
+    release_fab_reset();
+    check_length("fab_rst_n", $realtime - fall, FabResetCycles * PeriodFab, int'(fab_edges - edges_at_fall),
+                 FabResetCycles, 1'b1);
+  endtask
+
+  // Keep a fall of fab_rst_n 20 ps or more from a rising edge of clk_fab, so that the bench and the
+  // synchronizer count the same edges
+  task automatic clear_of_fab_edge();
+    while ($realtime - fab_rise_time < 0.02 || fab_rise_time + PeriodFab - $realtime < 0.02) #0.01;
+  endtask
+
+  // Apply a set of resets together, each at its minimum length, starting now
+  task automatic apply_reset(input int set);
+    if ((set & SetFab) != 0 && $realtime > 0.0) clear_of_fab_edge();
+    if ((set & SetCore) != 0) begin
+      model_check = 1'b0;
+      loop_phase = LoopReset;
+      source_on = 1'b0;
+      assert_core_reset();
+    end
+    if ((set & SetAxi) != 0) assert_axi_reset();
+    if ((set & SetFab) != 0) assert_fab_reset();
+    fork
+      if ((set & SetCore) != 0) hold_core_reset();
+      if ((set & SetAxi) != 0) hold_axi_reset();
+      if ((set & SetFab) != 0) hold_fab_reset();
+    join
+    if ((set & SetCore) != 0) begin
+      reset_mirror();
+      model.clear_slots();
+      expected_word.delete();
+      expected_first.delete();
+      loop_phase = LoopIdle;
+    end
   endtask
 
   // Hold core_rst_n low for its length, with the loop model stopped
@@ -1077,8 +1341,8 @@ module system_tb;
     loop_phase = LoopIdle;
   endtask
 
-  // Read ID in the first clk_ctl cycle after a core reset: accepted only when the hold ends
-  task automatic access_after_core_reset(input string what);
+  // Read ID in the first clk_ctl cycle after a reset: accepted only when the slave leaves reset
+  task automatic access_after_reset(input string what);
     realtime start;
     longint edge_at_release;
     start = $realtime;
@@ -1092,7 +1356,7 @@ module system_tb;
       ctl_edge(is_edge);
       if (is_edge && pre_arready === 1'b1) axi_arvalid = 1'b0;
       if ($realtime - start > 200.0) begin
-        fail("after_reset", $sformatf("%s: no read was accepted after the core reset", what));
+        fail("after_reset", $sformatf("%s: no read was accepted after the reset", what));
         axi_arvalid = 1'b0;
         return;
       end
@@ -1117,16 +1381,9 @@ module system_tb;
     end
   endtask
 
-  // Power-up: every reset together at its minimum length
+  // Power-up: every reset together at its minimum length, from time zero
   task automatic power_up();
     clock_check = 1'b0;
-    core_rst_n = 1'b0;
-    axi_aresetn = 1'b0;
-    fab_rst_n = 1'b0;
-    core_fall = 0.0;
-    core_in_reset = 1'b1;
-    axi_in_reset = 1'b1;
-    fab_fall_edge = 0;
 
     // Judge the clock once the enable chains have had a few edges of each source to settle
     // A four-state run judges it only after the reset, since X is expected before.
@@ -1136,32 +1393,35 @@ module system_tb;
         if (!clock_seen_unknown) clock_check = 1'b1;
       end
     join_none
-    #(core_reset_length);
-    release_core_reset();
-    release_axi_reset();
-    fab_rst_n = 1'b1;
-    fab_rise_edge = fab_edges;
-    reset_mirror();
+    apply_reset(SetAll);
+  endtask
+
+  // Access the block in the first cycle after a power-up reset, and check the outputs once the core hold has ended
+  task automatic after_power_up(input int set, input string what);
+    if ((set & SetCore) != 0) begin
+      fork
+        access_after_reset(what);
+        begin
+          if (!outputs_known()) #(20.0 * PeriodB);
+          check_known(50.0, {"after the ", what, " reset"});
+          if (!outputs_known()) begin
+            fail("unknown", "control outputs stay unknown after reset, the run stops");
+            finish_run();
+          end
+        end
+      join
+    end else if ((set & SetAxi) != 0) begin
+      access_after_reset(what);
+    end
+    if ((set & SetFab) != 0) wait (fab_edges >= fab_rise_edge + 6);
   endtask
 
   // Bring the block up from power-up and enable the checks
   task automatic bring_up();
-    power_up();
-
-    // Read in the first cycle after the reset, and check the outputs once the core hold has ended
-    fork
-      access_after_core_reset("power-up");
-      begin
-        if (!outputs_known()) #(20.0 * PeriodB);
-        check_known(50.0, "after the power-up reset");
-        if (!outputs_known()) begin
-          fail("unknown", "control outputs stay unknown after reset, the run stops");
-          finish_run();
-        end
-      end
-    join
-    clock_check = 1'b1;
     model = new(NumBands);
+    power_up();
+    after_power_up(SetAll, "power-up");
+    clock_check = 1'b1;
     obs_check = 1'b1;
   endtask
 
@@ -1226,7 +1486,7 @@ module system_tb;
             core_reset_pulse(core_reset_length);
           end
         join
-        access_after_core_reset($sformatf("reset %0.3f ns into a switch to rate %s", offset, target ? "B" : "A"));
+        access_after_reset($sformatf("reset %0.3f ns into a switch to rate %s", offset, target ? "B" : "A"));
         check_known(2.0, "after a reset inside a switch");
         reg_check(AddrStatus, 32'h0, "reset_values", "STATUS after a reset inside a switch");
         check_core_rate(0, "rate", $sformatf("reset %0.3f ns into a switch to rate %s", offset, target ? "B" : "A"));
@@ -1242,7 +1502,7 @@ module system_tb;
       repeat (3 + random_below(5)) @(negedge clk_smp_out);
       #(random_real(PeriodB));
       core_reset_pulse(core_reset_length);
-      access_after_core_reset("reset at rate B");
+      access_after_reset("reset at rate B");
       check_known(2.0, "after a reset at rate B");
       check_core_rate(0, "rate", "after a reset at rate B");
       tested++;
@@ -1274,7 +1534,7 @@ module system_tb;
           core_reset_pulse(core_reset_length);
         end
       join
-      access_after_core_reset("reset inside a switch with the loop running");
+      access_after_reset("reset inside a switch with the loop running");
       check_known(2.0, "after a reset inside a switch with the loop running");
       check_core_rate(0, "rate", stop_offset < 0 ? "reset in the preparation of a switch"
                                                  : $sformatf("reset %0d core clocks after smp_ready fell for a switch", stop_offset));
@@ -1363,7 +1623,7 @@ module system_tb;
       repeat (offset) @(negedge clk_smp_out);
       #(random_real(PeriodA));
       core_reset_pulse(core_reset_length);
-      access_after_core_reset("core reset during a save");
+      access_after_reset("core reset during a save");
       reg_check(AddrSlotValid, 32'h0, "slot", "SLOT_VALID after a core reset during a save");
       reg_check(AddrStatus, 32'h0, "reset_values", "STATUS after a core reset during a save");
       check_core_rate(0, "rate", "after a core reset during a save");
@@ -1386,73 +1646,44 @@ module system_tb;
   endtask
 
   // 3. Resets at their minimum length
-  typedef enum int {
-    ResetCore,
-    ResetAxi,
-    ResetFab,
-    ResetAll
-  } reset_kind_t;
-
-  function automatic string kind_name(reset_kind_t kind);
-    case (kind)
-      ResetCore: return "core_rst_n";
-      ResetAxi: return "axi_aresetn";
-      ResetFab: return "fab_rst_n";
+  function automatic string set_name(int set);
+    case (set)
+      SetCore: return "core_rst_n";
+      SetAxi: return "axi_aresetn";
+      SetFab: return "fab_rst_n";
+      SetCore | SetAxi: return "core_rst_n and axi_aresetn";
+      SetCore | SetFab: return "core_rst_n and fab_rst_n";
+      SetAxi | SetFab: return "axi_aresetn and fab_rst_n";
       default: return "all resets";
     endcase
   endfunction
 
-  // Apply one kind of reset at its minimum length, starting now
-  task automatic apply_reset(input reset_kind_t kind);
-    if (kind == ResetCore || kind == ResetAll) begin
-      model_check = 1'b0;
-      loop_phase = LoopReset;
-      source_on = 1'b0;
-      assert_core_reset();
-    end
-    if (kind == ResetAxi || kind == ResetAll) assert_axi_reset();
-    if (kind == ResetFab || kind == ResetAll) begin
-      fab_rst_n = 1'b0;
-      fab_fall_edge = fab_edges;
-    end
-    fork
-      if (kind == ResetCore || kind == ResetAll) begin
-        #(core_reset_length);
-        release_core_reset();
-      end
-      if (kind == ResetAxi || kind == ResetAll) begin
-        int counted;
-        counted = 0;
-        // Count one edge more than the length, since the reset falls at any point of a clk_ctl period
-        while (counted < AxiResetCycles + 1) begin
-          bit is_edge;
-          ctl_edge(is_edge);
-          if (is_edge) counted++;
-        end
-        @(negedge clk_smp_out);
-        release_axi_reset();
-      end
-      if (kind == ResetFab || kind == ResetAll) begin
-        #(FabResetCycles * PeriodFab + 0.01);
-        fab_rst_n = 1'b1;
-        fab_rise_edge = fab_edges;
-      end
-    join
-    if (kind == ResetCore || kind == ResetAll) begin
-      reset_mirror();
-      model.clear_slots();
-      expected_word.delete();
-      expected_first.delete();
-      loop_phase = LoopIdle;
-    end
-  endtask
+  function automatic int set_code(string name);
+    case (name)
+      "core": return SetCore;
+      "axi": return SetAxi;
+      "fab": return SetFab;
+      "core_axi": return SetCore | SetAxi;
+      "core_fab": return SetCore | SetFab;
+      "axi_fab": return SetAxi | SetFab;
+      "all": return SetAll;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic string transfer_name(int transfer);
+    return transfer == 0 ? "coefficient read" : transfer == 1 ? "snapshot read" : "coefficient write";
+  endfunction
 
   int first_cycle_reads = 0;
   int first_cycle_taken = 0;
+  int trials_made = 0;
+  int trials_inside = 0;
+  bit trial_made[8][3][64];
 
   // One reset trial in mid-traffic: a transfer between clocks is open, the reset falls at an offset
   // in core clocks from the transfer's address, and an access waits in the first cycle of the reset
-  task automatic reset_trial(input reset_kind_t kind, input int offset, input int transfer);
+  task automatic reset_trial(input int set, input int offset, input int transfer);
     bit [63:0] old_word;
     bit [63:0] after;
     bit [63:0] written;
@@ -1462,16 +1693,23 @@ module system_tb;
     int word;
     string what;
     logic [1:0] response;
+    longint address_edge;
+    int responses_at_address;
+    bit has_core;
+    bit has_axi;
+    bit has_fab;
+    has_core = (set & SetCore) != 0;
+    has_axi = (set & SetAxi) != 0;
+    has_fab = (set & SetFab) != 0;
     band = random_below(NumBands);
     word = 128 + random_below(64);
     old_word = table_word[band][0][word];
     written = {random_word(), random_word()};
     snapshot_address = 16'(32'hC000 + 32'h800 * random_below(2) + 32 * random_below(64) + 4 * random_below(8));
-    what = $sformatf("%s %0d core clocks into a %s", kind_name(kind), offset,
-                     transfer == 0 ? "coefficient read" : transfer == 1 ? "snapshot read" : "coefficient write");
+    what = $sformatf("%s %0d core clocks into a %s", set_name(set), offset, transfer_name(transfer));
     if (transfer == 1) reg_read(snapshot_address, snapshot_old);
 
-    // Open the transfer and the reset
+    // Open the transfer, and let the reset fall 20 to 280 ps after the core clock edge of its offset
     fork
       begin
         if (transfer == 2) begin
@@ -1490,17 +1728,27 @@ module system_tb;
       begin
         wait (axi_arvalid === 1'b1 || (axi_awvalid === 1'b1 && axi_awaddr[2] === 1'b1));
         wait (axi_arvalid === 1'b0 && axi_awvalid === 1'b0 && axi_wvalid === 1'b0);
+        address_edge = core_edges;
+        responses_at_address = responses_seen;
         repeat (offset) @(posedge clk_smp_out);
-        #(random_real(0.3));
+        #(0.02 + random_real(0.26));
       end
     join
+
+    // Record the offset at which the reset falls, and whether the transfer's response is still to come
+    if (core_edges - address_edge != offset) begin
+      fail("sweep", $sformatf("%s: the reset fell %0d core clocks after the address", what, core_edges - address_edge));
+    end
+    trial_made[set][transfer][offset] = 1'b1;
+    trials_made++;
+    if (responses_seen == responses_at_address) trials_inside++;
 
     // Present a read in the first clk_ctl cycle of the reset
     // A master in reset withdraws its request, so the read is withdrawn after one edge unless the reset
     // leaves the AXI side alone.
     fork
-      apply_reset(kind);
-      if (kind == ResetFab) begin
+      apply_reset(set);
+      if (!has_core && !has_axi) begin
         logic [31:0] data;
         while (reads_open != 0 || writes_open != 0) ctl_point();
         axi_read(AddrGain, data, response);
@@ -1524,11 +1772,11 @@ module system_tb;
     axi_rready = 1'b1;
 
     // Access in the first cycle after the reset
-    if (kind == ResetCore || kind == ResetAll) begin
-      access_after_core_reset(what);
+    if (has_core) begin
+      access_after_reset(what);
       check_known(2.0, {"after ", what});
       check_reset_values(what);
-    end else if (kind == ResetAxi) begin
+    end else if (has_axi) begin
       logic [31:0] data;
       axi_read(AddrGain, data, response);
       if (response !== 2'b00 || data !== {16'h0, reg_gain}) begin
@@ -1544,6 +1792,7 @@ module system_tb;
       end
       repeat (8) @(negedge clk_fab);
     end
+    if (has_fab) wait (fab_edges >= fab_rise_edge + 6);
 
     // The snapshot word is unchanged
     if (transfer == 1) begin
@@ -1567,11 +1816,16 @@ module system_tb;
       fail("memory", $sformatf("%s: table word %h, expected %h", what, after, old_word));
     end
 
-    // Restart the loop after a core reset
-    if (kind == ResetCore || kind == ResetAll) begin
+    // Restart the loop after a core reset: the block that waited from the reset on is the first it takes
+    if (has_core) begin
       write_carriers();
       start_loop();
       wait_blocks(12);
+      if (!offer_in_reset || !offer_after_reset || offer_waiting) begin
+        fail("reset_sample", $sformatf("%s: a block was%s offered in the last cycle of the reset, was%s offered after it, and was%s taken when the loop started",
+                                       what, offer_in_reset ? "" : " not", offer_after_reset ? "" : " not",
+                                       offer_waiting ? " not" : ""));
+      end
     end else begin
       wait_blocks(8);
       if (loop_phase != LoopRunning) fail("loop", $sformatf("%s disturbed the loop", what));
@@ -1580,9 +1834,11 @@ module system_tb;
 
   task automatic run_resets();
     logic [31:0] data;
-    int offsets;
+    int length;
+    int span;
+    int sets[$];
+    string set_text;
     check_reset_values("power-up");
-    offsets = (trials > 0) ? trials : 14;
 
     // Fill the tables at the words that the trials use
     load_tables();
@@ -1592,11 +1848,12 @@ module system_tb;
     reg_write(AddrGain, 32'h7000);
     reg_gain = 16'h7000;
     write_carriers();
-    obs_on = 1'b1;
     start_loop();
     wait_blocks(30);
 
-    // Measure each transfer from its address to its response, so that the offsets span it
+    // Measure each transfer from its address to its response, so that the offsets span the longest and four
+    // clocks more
+    span = 14;
     for (int transfer = 0; transfer < 3; transfer++) begin
       longint first;
       logic [1:0] response;
@@ -1605,29 +1862,71 @@ module system_tb;
       if (transfer == 0) axi_read(coefficient_address(0, 0, 130, 0), data, response);
       else if (transfer == 1) axi_read(16'hC000, data, response);
       else axi_write(coefficient_address(0, 0, 130, 0), data, 1'b1, response);
-      note($sformatf("a %s takes %0d core clocks from its address to its response",
-                     transfer == 0 ? "coefficient read" : transfer == 1 ? "snapshot read" : "coefficient write",
-                     core_edges - first));
-      if (trials == 0 && core_edges - first + 4 > offsets) offsets = int'(core_edges - first) + 4;
+      length = int'(core_edges - first);
+      note($sformatf("a %s takes %0d core clocks from its address to its response", transfer_name(transfer), length));
+      if (length + 4 > span) span = length + 4;
+    end
+    if (trials > 0) span = trials;
+
+    // Each reset alone, each pair and all three, or the one set that +reset_set names
+    if ($value$plusargs("reset_set=%s", set_text)) begin
+      sets.push_back(set_code(set_text));
+      if (sets[0] == 0) fail("bench", $sformatf("unknown set of resets %s", set_text));
+    end else begin
+      sets = '{SetCore, SetAxi, SetFab, SetCore | SetAxi, SetCore | SetFab, SetAxi | SetFab, SetAll};
     end
 
-    // Each reset alone, then all together, in each cycle of a transfer between clocks
-    for (int kind = 0; kind < 4; kind++) begin
-      note($sformatf("%s at the minimum length, %0d offsets", kind_name(reset_kind_t'(kind)), offsets));
-      for (int offset = 0; offset < offsets; offset++) begin
-        reset_trial(reset_kind_t'(kind), offset, offset % 3);
-        if (kind != ResetCore && kind != ResetAll) begin
-          reg_write(AddrGain, 32'h7000 ^ offset);
-          reg_gain = 16'(32'h7000 ^ offset);
+    // Every set in each cycle of each transfer between clocks
+    foreach (sets[i]) begin
+      note($sformatf("%s at the minimum length, %0d offsets of each transfer", set_name(sets[i]), span));
+      for (int transfer = 0; transfer < 3; transfer++) begin
+        for (int offset = 0; offset < span; offset++) begin
+          if (broken("sweep") && i == 0 && transfer == 2 && offset == span - 1) continue;
+          reset_trial(sets[i], offset, transfer);
+          if ((sets[i] & SetCore) == 0) begin
+            reg_write(AddrGain, 32'h7000 ^ offset);
+            reg_gain = 16'(32'h7000 ^ offset);
+          end
+        end
+      end
+    end
+
+    // Check that every set met every transfer at every offset
+    foreach (sets[i]) begin
+      for (int transfer = 0; transfer < 3; transfer++) begin
+        for (int offset = 0; offset < span; offset++) begin
+          if (!trial_made[sets[i]][transfer][offset]) begin
+            fail("sweep", $sformatf("no trial of %s %0d core clocks into a %s", set_name(sets[i]), offset,
+                                    transfer_name(transfer)));
+          end
         end
       end
     end
 
     if (obs_words == 0) fail("obs", "no observation word was checked");
     stop_loop();
+    check_reset_counts();
+    note($sformatf("%0d trials, %0d of them with the transfer's response still to come when the reset fell",
+                   trials_made, trials_inside));
     note($sformatf("%0d words equal the model, %0d observation words checked", words_checked, obs_words));
     note($sformatf("%0d reads presented in the first cycle of a core or AXI reset, %0d of them taken before the reset acted",
                    first_cycle_reads, first_cycle_taken));
+  endtask
+
+  // Every fab_rst_n let its first valid word pass, and every core reset's waiting block was taken
+  task automatic check_reset_counts();
+    if (obs_first_words != fab_resets) begin
+      fail("obs_first", $sformatf("%0d of %0d observation resets let their first word pass", obs_first_words, fab_resets));
+    end
+    if (offers_taken != core_resets) begin
+      fail("reset_sample", $sformatf("%0d of %0d blocks offered across a core reset were taken when the loop started",
+                                     offers_taken, core_resets));
+    end
+    note($sformatf("%0d core resets, each with a block offered in its last cycle and after it, refused until the loop ran and then taken first; %0d observation resets, each passing its first word",
+                   core_resets, fab_resets));
+    foreach (held_shortest[name]) begin
+      note($sformatf("%s held %0.3f to %0.3f ns", name, held_shortest[name], held_longest[name]));
+    end
   endtask
 
   // Four-state power-up: every control output known after the reset
@@ -1641,6 +1940,7 @@ module system_tb;
     check_known(40.0 * PeriodA, "with the loop running");
     wait_blocks(20);
     stop_loop();
+    check_reset_counts();
   endtask
 
   // End the run with one line
@@ -1659,9 +1959,13 @@ module system_tb;
     void'($value$plusargs("break=%s", break_check));
     void'($value$plusargs("trials=%d", trials));
     void'($value$plusargs("core_reset_ns=%f", core_reset_length));
+    void'($value$plusargs("axi_reset_ns=%f", axi_reset_length));
+    void'($value$plusargs("fab_reset_ns=%f", fab_reset_length));
     seed = plusarg_seed();
     random_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
-    note($sformatf("seed %0d, core reset %0.3f ns%s", seed, core_reset_length,
+    note($sformatf("seed %0d, core reset %0.3f ns%s%s%s", seed, core_reset_length,
+                   axi_reset_length >= 0.0 ? $sformatf(", AXI reset %0.3f ns", axi_reset_length) : "",
+                   fab_reset_length >= 0.0 ? $sformatf(", observation reset %0.3f ns", fab_reset_length) : "",
                    break_check != "" ? {", broken check ", break_check} : ""));
     bring_up();
     case (test_name)
@@ -1675,7 +1979,12 @@ module system_tb;
   end
 
   initial begin : watchdog
-    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    string name;
+
+    // Give the reset run time for its 400 and more trials
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns) && $value$plusargs("test=%s", name) && name == "resets") begin
+      watchdog_ns = 1000000.0;
+    end
     #(watchdog_ns);
     fail("watchdog", $sformatf("the run did not end within %0.0f ns", watchdog_ns));
     finish_run();
