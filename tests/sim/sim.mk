@@ -23,6 +23,8 @@ SIM_RTL := $(filter-out $(SIM_SOURCE)/rtl/clock_mux.sv,$(sort $(wildcard $(SIM_S
 SIM_SEEDS ?= 1 2
 SIM_MUX_SEEDS ?= 1 2 3 4
 SIM_START_SEEDS ?= $(shell seq 1 16)
+SIM_FIRST_SETS ?= core axi fab core_axi core_fab axi_fab
+SIM_FIRST_SEEDS ?= $(shell seq 1 8)
 
 # Write the file list of a run: $(1) list, $(2) clock mux source
 define sim_files
@@ -55,7 +57,7 @@ SIM_NEGATIVE_TARGETS := sim-fail-forced-mux sim-fail-unguarded-mux sim-fail-stal
   sim-fail-model sim-fail-gap sim-fail-same-rate sim-fail-slot sim-fail-rate sim-fail-switch \
   sim-fail-short-reset sim-fail-unknown sim-fail-hold sim-fail-reset-ports sim-fail-after-reset \
   sim-fail-control sim-fail-memory sim-fail-stray sim-fail-obs sim-fail-loop sim-fail-watchdog \
-  sim-fail-clock-x sim-fail-axi sim-fail-bench sim-fail-sweep sim-fail-reset-length \
+  sim-fail-clock-x sim-fail-axi sim-fail-bench sim-fail-first-reset sim-fail-sweep sim-fail-reset-length \
   sim-fail-axi-reset-ports sim-fail-pair sim-fail-obs-first sim-fail-reset-sample
 
 .PHONY: sim sim-negative sim-verilator $(SIM_TARGETS) $(SIM_NEGATIVE_TARGETS)
@@ -107,9 +109,11 @@ sim-powerup:
 sim-powerup-mux:
 	@$(foreach seed,$(SIM_SEEDS),$(call sim_bench,powerup_mux_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_MUX,$(seed)) +test=powerup +seed=$(seed))$(sim_newline))
 
-# Power-up reset at its minimum length from many random starts
+# Power-up reset at its minimum length from many random starts, then each reset alone and each pair first,
+# the others after them
 sim-powerup-random:
 	@$(foreach seed,$(SIM_START_SEEDS),$(call sim_bench,powerup_random_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=powerup +seed=$(seed))$(sim_newline))
+	$(foreach set,$(SIM_FIRST_SETS),$(foreach seed,$(SIM_FIRST_SEEDS),$(call sim_bench,powerup_random_$(set)_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=powerup +seed=$(seed) +first_resets=$(set))$(sim_newline)))
 
 # Negative runs: broken clock muxes
 sim-fail-forced-mux:
@@ -177,6 +181,11 @@ sim-fail-watchdog:
 	@$(call sim_negative,fail_watchdog,$(SIM_GOOD_MUX),watchdog,$(call SIM_RANDOM_START,1) +test=switch +seed=1 +watchdog_ns=300)
 
 # Negative runs: the reset cases of the release
+# The AXI reset left out at power-up: the random start's ready and valid outputs must not stay up. Any of five
+# random outputs high shows it, so nearly every start fails, and start 1 does.
+sim-fail-first-reset:
+	@$(call sim_negative,fail_first_reset,$(SIM_GOOD_MUX),axi_reset_ports,$(call SIM_RANDOM_START,1) +test=powerup +seed=1 +first_resets=axi +axi_reset_ns=0)
+
 sim-fail-sweep:
 	@$(call sim_negative,fail_sweep,$(SIM_GOOD_MUX),sweep,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +break=sweep)
 

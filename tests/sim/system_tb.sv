@@ -1381,9 +1381,14 @@ module system_tb;
     end
   endtask
 
-  // Power-up: every reset together at its minimum length, from time zero
+  // Power-up: the first set of resets at its minimum length from time zero, the others high
+  int first_set = SetAll;
+
   task automatic power_up();
     clock_check = 1'b0;
+    if ((first_set & SetCore) == 0) core_rst_n = 1'b1;
+    if ((first_set & SetAxi) == 0) axi_aresetn = 1'b1;
+    if ((first_set & SetFab) == 0) fab_rst_n = 1'b1;
 
     // Judge the clock once the enable chains have had a few edges of each source to settle
     // A four-state run judges it only after the reset, since X is expected before.
@@ -1393,7 +1398,7 @@ module system_tb;
         if (!clock_seen_unknown) clock_check = 1'b1;
       end
     join_none
-    apply_reset(SetAll);
+    apply_reset(first_set);
   endtask
 
   // Access the block in the first cycle after a power-up reset, and check the outputs once the core hold has ended
@@ -1417,10 +1422,16 @@ module system_tb;
   endtask
 
   // Bring the block up from power-up and enable the checks
+  // A first set other than all three resets acts alone on the random start, and the other resets follow it.
   task automatic bring_up();
     model = new(NumBands);
+    if (first_set != SetAll) note($sformatf("power-up with only %s, then the other resets", set_name(first_set)));
     power_up();
-    after_power_up(SetAll, "power-up");
+    after_power_up(first_set, "power-up");
+    if (first_set != SetAll) begin
+      apply_reset(SetAll & ~first_set);
+      after_power_up(SetAll & ~first_set, $sformatf("power-up after %s", set_name(first_set)));
+    end
     clock_check = 1'b1;
     obs_check = 1'b1;
   endtask
@@ -1955,18 +1966,24 @@ module system_tb;
   endfunction
 
   initial begin : main
+    string first_text;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("break=%s", break_check));
     void'($value$plusargs("trials=%d", trials));
     void'($value$plusargs("core_reset_ns=%f", core_reset_length));
     void'($value$plusargs("axi_reset_ns=%f", axi_reset_length));
     void'($value$plusargs("fab_reset_ns=%f", fab_reset_length));
+    if ($value$plusargs("first_resets=%s", first_text)) first_set = set_code(first_text);
     seed = plusarg_seed();
     random_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
     note($sformatf("seed %0d, core reset %0.3f ns%s%s%s", seed, core_reset_length,
                    axi_reset_length >= 0.0 ? $sformatf(", AXI reset %0.3f ns", axi_reset_length) : "",
                    fab_reset_length >= 0.0 ? $sformatf(", observation reset %0.3f ns", fab_reset_length) : "",
                    break_check != "" ? {", broken check ", break_check} : ""));
+    if (first_set == 0) begin
+      fail("bench", $sformatf("unknown set of resets %s", first_text));
+      finish_run();
+    end
     bring_up();
     case (test_name)
       "clock_mux": run_clock_mux();
