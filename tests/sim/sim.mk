@@ -192,9 +192,9 @@ sim-fail-sweep:
 sim-fail-reset-length:
 	@$(call sim_negative,fail_reset_length,$(SIM_GOOD_MUX),reset_length,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +reset_set=axi +break=reset_length)
 
-# An AXI reset left out: the read presented in its first cycle is taken
+# An AXI reset that the bench counts but leaves off the port: the open transfer goes on and must show
 sim-fail-axi-reset-ports:
-	@$(call sim_negative,fail_axi_reset_ports,$(SIM_GOOD_MUX),axi_reset_ports,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +reset_set=axi +axi_reset_ns=0)
+	@$(call sim_negative,fail_axi_reset_ports,$(SIM_GOOD_MUX),axi_reset_ports,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +reset_set=axi +break=axi_reset_ports)
 
 # A pair in which the observation reset is left out: the core reset must not hide it
 sim-fail-pair:

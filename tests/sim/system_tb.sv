@@ -1171,7 +1171,7 @@ module system_tb;
   endtask
 
   task automatic assert_axi_reset();
-    axi_aresetn = 1'b0;
+    axi_aresetn = broken("axi_reset_ports");
     axi_in_reset = 1'b1;
     ctl_edges_at_axi_fall = ctl_edges;
     ctl_clean_at_axi_fall = ctl_clean_edges;
