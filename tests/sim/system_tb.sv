@@ -1224,10 +1224,10 @@ module system_tb;
 
   task automatic hold_core_reset();
     realtime fall;
-    real lead;
+    real offer_ahead;
     fall = $realtime;
-    lead = core_reset_length > 8.0 * PeriodA ? 2.0 * PeriodA : 0.0;
-    #(core_reset_length - lead);
+    offer_ahead = core_reset_length > 8.0 * PeriodA ? 2.0 * PeriodA : 0.0;
+    #(core_reset_length - offer_ahead);
     source_on = 1'b1;
     #(fall + core_reset_length - $realtime);
     release_core_reset();
