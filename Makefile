@@ -85,7 +85,7 @@ ODB_FILE=$(abspath $(ORFS_RESULTS))/$(1).odb DEF_FILE=$(abspath $(FLOW_OUT))/$(D
   $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def_$(2)
 endef
 
-.PHONY: synth floorplan place-layout place cts grt route eco skew final handoff signoff clean
+.PHONY: synth floorplan place-layout place cts grt route eco skew final handoff views signoff clean
 
 synth:
 	$(call check_stage,synth,$(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl tools/flow.mk,$(NUM_BANDS) $(RTL_FILES) $(FLOW_SDC) $(MACRO_NAMES) $(FLOW_DONT_USE),$(ORFS_RESULTS)/1_synth.odb)
@@ -205,32 +205,78 @@ final: $(FINAL_ROUTE)
 	$(call report_stage,final,6_final,$(abspath $(ORFS_RESULTS))/6_final.spef)
 	$(call close_stage,final)
 
+# Hand-off views of the final database: GDS, netlist, SPEF and Liberty at
+# each corner, the abstract LEF and the SDC of each mode. The kit has one set
+# of extraction rules (the platform's rcx_patterns.rules), so the SS and FF
+# SPEF files hold the same extraction of the flow, and only the cells'
+# Liberty differs between the corners. The stage fails on a view that names
+# a tool of the version table in tools/README.rst, and records the checksums
+# of the views that are not committed.
+HANDOFF_CORNERS := slow:ss fast:ff
+HANDOFF_ORFS_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
+
+# Run one step of flow/handoff.tcl
+define handoff_step
+HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_ODB=$(abspath $(ORFS_RESULTS))/6_final.odb \
+  HANDOFF_DATABASE=$(ORFS_RESULTS)/6_final.odb HANDOFF_KEY=$$(cat $(STAMPS)/final) $(1) \
+  $(ORFS) $(2) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$(3)
+endef
+
 handoff: final
-	$(call check_stage,handoff,$(STAMPS)/final flow/handoff.tcl $(CONSTRAINT_FILES),$(STAGE_MODE_SDCS),$(HANDOFF)/$(DESIGN).gds)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
+	$(call check_stage,handoff,$(STAMPS)/final Makefile flow/handoff.tcl tools/README.rst $(CONSTRAINT_FILES),$(STAGE_MODE_SDCS) $(MODE_SDCS) $(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN).gds)
+	rm -rf $(HANDOFF) $(HANDOFF_ORFS_LOGS)/handoff_* $(FLOW_OUT)/reports/handoff.txt
+	mkdir -p $(HANDOFF) $(FLOW_OUT)/reports
 	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN).spef
+	$(call handoff_step,HANDOFF_STEP=copy HANDOFF_SOURCE=$(abspath $(ORFS_RESULTS))/6_final.v \
+	  HANDOFF_TARGET=$(abspath $(HANDOFF))/$(DESIGN).v HANDOFF_OPEN=// HANDOFF_CLOSE=,,netlist)
+	for corner in $(HANDOFF_CORNERS); do
+	  $(call handoff_step,HANDOFF_STEP=copy HANDOFF_SOURCE=$(abspath $(ORFS_RESULTS))/6_final.spef \
+	    HANDOFF_TARGET=$(abspath $(HANDOFF))/$(DESIGN)_$${corner#*:}.spef HANDOFF_OPEN=// HANDOFF_CLOSE=,,spef_$${corner#*:})
+	done
 	for mode in $(STAGE_MODE_SDCS); do
-	  HANDOFF_STEP=sdc HANDOFF_MODE=$${mode%%:*} HANDOFF_SDC=$(abspath $${mode#*:}) HANDOFF_DIR=$(abspath $(HANDOFF)) \
-	    HANDOFF_ODB=$(abspath $(ORFS_RESULTS))/6_final.odb \
-	    $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_sdc_$${mode%%:*}
+	  $(call handoff_step,HANDOFF_STEP=sdc HANDOFF_MODE=$${mode%%:*} HANDOFF_SDC=$(abspath $${mode#*:}),,sdc_$${mode%%:*})
 	done
-	for corner in slow fast; do
-	  HANDOFF_STEP=views HANDOFF_MODE=rate_a HANDOFF_DIR=$(abspath $(HANDOFF)) \
-	    HANDOFF_ODB=$(abspath $(ORFS_RESULTS))/6_final.odb HANDOFF_SPEF=$(abspath $(HANDOFF))/$(DESIGN).spef \
-	    $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_views_$$corner
+	abstract=1
+	for mode in $(MODE_SDCS); do
+	  for corner in $(HANDOFF_CORNERS); do
+	    $(call handoff_step,HANDOFF_STEP=views HANDOFF_MODE=$${mode%%:*} HANDOFF_CORNER_NAME=$${corner#*:} \
+	      HANDOFF_SPEF=$(abspath $(HANDOFF))/$(DESIGN)_$${corner#*:}.spef HANDOFF_ABSTRACT=$$abstract,CORNERS=$${corner%%:*},views_$${mode%%:*}_$${corner#*:})
+	    abstract=0
+	  done
 	done
-	ls -l $(HANDOFF) | tee $(FLOW_OUT)/reports/handoff.txt
+	tools=$$(sed -n '/^Versions/,/^Steps/p' tools/README.rst | awk '/^=+ / {rule++; next} rule == 2 && NF {print $$1}')
+	test $$(echo $$tools | wc -w) -ge 4
+	found=$$(grep -l -a -i -E "$$(echo $$tools | tr ' ' '|')" $(HANDOFF)/$(DESIGN)* || true)
+	if [ -n "$$found" ]; then
+	  echo "handoff: FAIL views name a tool: $$found"
+	  exit 1
+	fi
+	echo "handoff: no view names a tool of tools/README.rst"
+	(cd $(HANDOFF) && sha256sum $(DESIGN).gds $(DESIGN).v $(DESIGN)_*.spef) > $(FLOW_OUT)/reports/handoff.txt
+	echo >> $(FLOW_OUT)/reports/handoff.txt
+	(cd $(HANDOFF) && ls -l $(DESIGN)*) >> $(FLOW_OUT)/reports/handoff.txt
+	cat $(FLOW_OUT)/reports/handoff.txt
 	$(call close_stage,handoff)
+
+# Copy the committed kinds of view into views/: the abstract, the Liberty of
+# each functional mode and corner, and the SDC of each mode
+VIEW_FILES := $(DESIGN).lef \
+  $(foreach mode,$(MODE_SDCS),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(firstword $(subst :, ,$(mode)))_$(lastword $(subst :, ,$(corner))).lib)) \
+  $(foreach mode,$(STAGE_MODE_SDCS),$(DESIGN).$(firstword $(subst :, ,$(mode))).sdc)
+
+views: handoff
+	mkdir -p views
+	for view in $(VIEW_FILES); do
+	  cp $(HANDOFF)/$$view views/$$view
+	done
+	ls -l $(addprefix views/,$(VIEW_FILES))
 
 # Run the whole sign-off and the own checks on the hand-off views
 signoff: handoff
 	status=0
 	signoff run signoff/canastero_dsm.toml || status=$$?
 	$(MAKE) --no-print-directory checks MIX_DEF=$(FLOW_OUT)/$(DESIGN).final.def \
-	  TREE_DEF=$(FLOW_OUT)/$(DESIGN).final.def TREE_SPEF=$(HANDOFF)/$(DESIGN).spef || status=1
+	  TREE_DEF=$(FLOW_OUT)/$(DESIGN).final.def TREE_SPEF=$(HANDOFF)/$(DESIGN)_ss.spef || status=1
 	exit $$status
 
 clean:
