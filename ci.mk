@@ -79,9 +79,10 @@ ci-slack: ci-flow
 	  scripts/listed_miss.sh routed_slack $$status
 	fi
 
-# Run the own checks on this flow's databases
+# Run the own checks on this flow's databases, and read back the committed views
 ci-checks: ci-flow
-	$(MAKE) --no-print-directory check-latency check-cell-mix check-shift-exceptions check-clock-tree MIX_DEF=$(FLOW_OUT)/$(DESIGN).route.def \
+	$(MAKE) --no-print-directory check-latency check-cell-mix check-shift-exceptions check-clock-tree check-handoff-consumer \
+	  MIX_DEF=$(FLOW_OUT)/$(DESIGN).route.def \
 	  TREE_DEF=$(FLOW_OUT)/$(DESIGN).route.def TREE_SPEF=$(FLOW_OUT)/reports/route.spef
 
 # Check constraints and taps on the placed design

@@ -8,7 +8,8 @@ MIX_DEF ?= $(FLOW_OUT)/$(DESIGN).place.def
 SCAN_NETLIST ?= $(FLOW_OUT)/handoff/$(DESIGN).v
 SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 
-CHECKS := check-clock-tree check-cell-mix check-latency check-scan-shift check-shift-exceptions
+CHECKS := check-clock-tree check-cell-mix check-latency check-scan-shift check-shift-exceptions \
+  check-handoff-consumer
 
 .PHONY: checks $(CHECKS) check-scripts-fail
 
@@ -55,6 +56,14 @@ check-scan-shift:
 # input while scan_en is held at 1
 check-shift-exceptions:
 	python3 scripts/check_shift_exceptions.py --sdc $(SHIFT_SDC) $(MIX_DEF)
+
+# Place and time a consumer top from the committed views against the port budgets
+check-handoff-consumer:
+	status=0
+	python3 scripts/check_handoff_consumer.py --views views --out $(CHECKS_OUT)/handoff_consumer || status=$$?
+	if [ $$status -ne 0 ]; then
+	  scripts/listed_miss.sh handoff_consumer $$status
+	fi
 
 # See each check fail on a bad input
 check-scripts-fail:
