@@ -9,7 +9,7 @@ SCAN_NETLIST ?= $(FLOW_OUT)/handoff/$(DESIGN).v
 SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 
 CHECKS := check-clock-tree check-cell-mix check-latency check-scan-shift check-shift-exceptions \
-  check-handoff-consumer
+  check-handoff-consumer check-handoff-arcs
 
 .PHONY: checks $(CHECKS) check-scripts-fail
 
@@ -63,6 +63,14 @@ check-handoff-consumer:
 	python3 scripts/check_handoff_consumer.py --views views --out $(CHECKS_OUT)/handoff_consumer || status=$$?
 	if [ $$status -ne 0 ]; then
 	  scripts/listed_miss.sh handoff_consumer $$status
+	fi
+
+# Compare port arcs of the built timing views with flat timing of the final layout
+check-handoff-arcs:
+	status=0
+	python3 scripts/check_handoff_arcs.py --handoff $(FLOW_OUT)/handoff --out $(CHECKS_OUT)/handoff_arcs || status=$$?
+	if [ $$status -ne 0 ]; then
+	  scripts/listed_miss.sh handoff_arcs $$status
 	fi
 
 # See each check fail on a bad input
