@@ -7,6 +7,7 @@ placed_def=${MIX_DEF:-build/flow/canastero_dsm.place.def}
 tree_def=${TREE_DEF:-build/flow/canastero_dsm.cts.def}
 scan_netlist=${SCAN_NETLIST:-build/flow/handoff/canastero_dsm.v}
 scan_chains=${SCAN_CHAINS:-build/flow/scan_chains.txt}
+handoff_dir=${HANDOFF_DIR:-build/flow/handoff}
 passed=0
 failed=0
 skipped=0
@@ -182,6 +183,87 @@ sed 's/^hold worst slack 2.0 ps.*/hold slack unknown/' "$work/slack_negative.txt
 expect slack_garbled 2 "not understood" $slack "$work/slack_garbled.txt"
 head -6 "$work/slack_negative.txt" > "$work/slack_no_shift.txt"
 expect slack_no_shift 2 "no figure for shift setup, shift hold" $slack "$work/slack_no_shift.txt"
+
+# Hand-off consumer: views with a pin taken out of the LEF, a pin moved to the other edge, a pin taken out of
+# a Liberty view, an output arc 1.3 times as slow, and a missing view
+consumer="python3 scripts/check_handoff_consumer.py"
+rm -rf "$work/views_pin" "$work/views_moved" "$work/views_lib_pin" "$work/views_slow" "$work/views_none"
+for case in pin moved lib_pin slow none; do
+  cp -r views "$work/views_$case"
+done
+python3 - "$work" <<'PATCH'
+import re
+import sys
+work = sys.argv[1]
+lef = "canastero_dsm.lef"
+text = open(f"views/{lef}").read()
+pin = re.search(r"^  PIN smp_data\[5\]\n.*?^  END smp_data\[5\]\n", text, flags=re.S | re.M)
+open(f"{work}/views_pin/{lef}", "w").write(text.replace(pin.group(0), ""))
+pin = re.search(r"^  PIN obs_in_data\[3\]\n.*?^  END obs_in_data\[3\]\n", text, flags=re.S | re.M)
+width = float(re.search(r"SIZE ([\d.]+) BY", text).group(1))
+rect = re.search(r"RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;", pin.group(0))
+x1, y1, x2, y2 = map(float, rect.groups())
+moved = pin.group(0).replace(rect.group(0), f"RECT  {width - (x2 - x1):.3f} {y1:.3f} {width:.3f} {y2:.3f} ;")
+open(f"{work}/views_moved/{lef}", "w").write(text.replace(pin.group(0), moved))
+lib = "canastero_dsm_rate_b_ff.lib"
+text = open(f"views/{lib}").read()
+start = text.index('\n    pin("ser_data[2]") {')
+end = text.index('\n    pin("', start + 1)
+open(f"{work}/views_lib_pin/{lib}", "w").write(text[:start] + text[end:])
+lib = "canastero_dsm_rate_a_ss.lib"
+text = open(f"views/{lib}").read()
+start = text.index('\n    pin("smp_ready") {')
+end = text.index('\n    pin("', start + 1)
+def scale(match):
+    return ",".join(f"{1.3 * float(value):.2f}" for value in match.group(0).split(","))
+body = re.sub(r"(cell_(rise|fall)\(\w+\) \{\s*values\()([^;]*)\);",
+              lambda match: match.group(1) + re.sub(r"-?[\d.]+(,-?[\d.]+)*", scale, match.group(3)) + ");",
+              text[start:end])
+open(f"{work}/views_slow/{lib}", "w").write(text[:start] + body + text[end:])
+PATCH
+rm "$work/views_none/canastero_dsm_rate_b_ss.lib"
+expect consumer_lef_pin 1 "canastero_dsm.lef has no pin smp_data\[5\]" \
+  $consumer --views "$work/views_pin" --out "$work/consumer_pin"
+expect consumer_lef_moved 1 "pin obs_in_data\[3\] is on M6 east, the pin plan puts it on M6 west" \
+  $consumer --views "$work/views_moved" --out "$work/consumer_moved"
+expect consumer_lib_pin 1 "canastero_dsm_rate_b_ff.lib has no pin ser_data\[2\], which the LEF has" \
+  $consumer --views "$work/views_lib_pin" --out "$work/consumer_lib_pin"
+expect consumer_slow_arc 1 "rate_a SS: pin smp_ready misses its budget" \
+  $consumer --views "$work/views_slow" --out "$work/consumer_slow"
+expect consumer_missing 2 "check_handoff_consumer: FAIL cannot run" \
+  $consumer --views "$work/views_none" --out "$work/consumer_none"
+
+# Hand-off arcs: a built view whose serializer output arc is 1.3 times as slow, and a missing SPEF
+arcs="python3 scripts/check_handoff_arcs.py"
+if [ -f "$handoff_dir/canastero_dsm.v" ] && [ -f "$handoff_dir/canastero_dsm_ss.spef" ]; then
+  rm -rf "$work/handoff_slow" "$work/handoff_none"
+  mkdir -p "$work/handoff_slow" "$work/handoff_none"
+  for file in canastero_dsm.v canastero_dsm_ss.spef canastero_dsm_ff.spef canastero_dsm.rate_a.sdc canastero_dsm.rate_b.sdc \
+    canastero_dsm_rate_a_ss.lib canastero_dsm_rate_a_ff.lib canastero_dsm_rate_b_ss.lib canastero_dsm_rate_b_ff.lib; do
+    ln -s "$(realpath "$handoff_dir/$file")" "$work/handoff_slow/$file"
+    ln -s "$(realpath "$handoff_dir/$file")" "$work/handoff_none/$file"
+  done
+  rm "$work/handoff_slow/canastero_dsm_rate_a_ss.lib" "$work/handoff_none/canastero_dsm_ss.spef"
+  python3 - "$handoff_dir/canastero_dsm_rate_a_ss.lib" "$work/handoff_slow/canastero_dsm_rate_a_ss.lib" <<'PATCH'
+import re
+import sys
+text = open(sys.argv[1]).read()
+start = text.index('\n    pin("ser_data[0]") {')
+end = text.index('\n    pin("', start + 1)
+def scale(match):
+    return ",".join(f"{1.3 * float(value):.2f}" for value in match.group(0).split(","))
+body = re.sub(r"(cell_(rise|fall)\(\w+\) \{\s*values\()([^;]*)\);",
+              lambda match: match.group(1) + re.sub(r"-?[\d.]+(,-?[\d.]+)*", scale, match.group(3)) + ");",
+              text[start:end])
+open(sys.argv[2], "w").write(text[:start] + body + text[end:])
+PATCH
+  expect arcs_slow 1 "ser_data\[0\] .* MISS" \
+    $arcs --handoff "$work/handoff_slow" --modes rate_a --corners ss --out "$work/arcs_slow"
+  expect arcs_missing 2 "check_handoff_arcs: FAIL cannot run" \
+    $arcs --handoff "$work/handoff_none" --modes rate_a --corners ss --out "$work/arcs_none"
+else
+  skip arcs_slow "no final netlist and SPEF in $handoff_dir"
+fi
 
 echo "$passed passed, $failed failed, $skipped not run"
 [ "$failed" -eq 0 ]
