@@ -9,7 +9,8 @@ SCAN_NETLIST ?= $(FLOW_OUT)/handoff/$(DESIGN).v
 SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 POWER_DEF ?= $(FLOW_OUT)/$(DESIGN).final.def
 
-CHECKS := check-clock-tree check-cell-mix check-latency check-scan-shift check-shift-exceptions check-power-sources
+CHECKS := check-clock-tree check-cell-mix check-latency check-scan-shift check-shift-exceptions \
+  check-power-sources check-handoff-consumer check-handoff-arcs
 
 .PHONY: checks $(CHECKS) check-scripts-fail
 
@@ -60,6 +61,22 @@ check-shift-exceptions:
 # Supply feed points of the drop check against the final layout's straps
 check-power-sources:
 	python3 scripts/check_power_sources.py --config signoff/canastero_dsm.toml $(POWER_DEF)
+
+# Place and time a consumer top from the committed views against the port budgets
+check-handoff-consumer:
+	status=0
+	python3 scripts/check_handoff_consumer.py --views views --out $(CHECKS_OUT)/handoff_consumer || status=$$?
+	if [ $$status -ne 0 ]; then
+	  scripts/listed_miss.sh handoff_consumer $$status
+	fi
+
+# Compare port arcs of the built timing views with flat timing of the final layout
+check-handoff-arcs:
+	status=0
+	python3 scripts/check_handoff_arcs.py --handoff $(FLOW_OUT)/handoff --out $(CHECKS_OUT)/handoff_arcs || status=$$?
+	if [ $$status -ne 0 ]; then
+	  scripts/listed_miss.sh handoff_arcs $$status
+	fi
 
 # See each check fail on a bad input
 check-scripts-fail:
