@@ -43,14 +43,14 @@ HANDOFF := $(FLOW_OUT)/handoff
 GRT_OVERFLOW_ALLOWED ?= 0
 FINAL_ROUTE ?= skew
 
-# Useful skew on the routed database (flow/skew.tcl): registers whose setup
-# slack is under SKEW_SETUP_BELOW ps get a later clock from one buffer
-# (SKEW_BUFFER) for each clock net, where their outgoing setup slack and the
-# hold slack at their D pins both exceed SKEW_ROOM ps; a buffer whose registers'
-# clock then arrives after SKEW_LATEST_ARRIVAL ps in the flow's estimate is made
-# larger (SKEW_LARGER_BUFFERS) or taken out again, so that the insertion stays
-# within its 380 ps limit, less 11.5 ps more in rate_b (run N15), 7 ps of
-# estimate and a margin
+# Useful skew on the routed database
+# flow/skew.tcl gives registers whose setup slack is under SKEW_SETUP_BELOW ps a
+# later clock from one buffer (SKEW_BUFFER) for each clock net, where their
+# outgoing setup slack and the hold slack at their D pins both exceed SKEW_ROOM
+# ps. A buffer whose registers' clock then arrives after SKEW_LATEST_ARRIVAL ps
+# in the flow's estimate is made larger (SKEW_LARGER_BUFFERS) or taken out
+# again. The bound keeps the insertion within its 380 ps limit, less the 11.5 ps
+# by which rate_b came after rate_a in run N15, 7 ps of estimate and a margin.
 SKEW_SETUP_BELOW ?= 10
 SKEW_LATEST_ARRIVAL ?= 357
 SKEW_LARGER_BUFFERS ?= BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -271,10 +271,12 @@ views: handoff
 	done
 	ls -l $(addprefix views/,$(VIEW_FILES))
 
-# Run the whole sign-off and the own checks on the hand-off views
+# Run the whole sign-off and the project's checks on the hand-off views
+# SIGNOFF_FLAGS passes options to the sign-off run, such as --release or --record.
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	status=0
-	signoff run signoff/canastero_dsm.toml || status=$$?
+	signoff run signoff/canastero_dsm.toml $(SIGNOFF_FLAGS) || status=$$?
 	$(MAKE) --no-print-directory checks MIX_DEF=$(FLOW_OUT)/$(DESIGN).final.def \
 	  TREE_DEF=$(FLOW_OUT)/$(DESIGN).final.def TREE_SPEF=$(HANDOFF)/$(DESIGN)_ss.spef || status=1
 	exit $$status

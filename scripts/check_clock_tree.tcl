@@ -186,7 +186,7 @@ proc divider_clock_pins {} {
   return $found
 }
 
-# Gather the arrivals at every register clock pin; macros, clock gates and dividers are no sinks
+# Gather the arrivals at every register clock pin, leaving out macros, clock gates and dividers
 proc sink_arrivals {} {
   set ::clock_edges {}
   foreach clock [all_clocks] {

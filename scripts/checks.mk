@@ -1,4 +1,4 @@
-# Own sign-off checks
+# Project checks
 
 CHECKS_OUT := build/scripts
 TREE_DEF ?= $(FLOW_OUT)/$(DESIGN).cts.def
@@ -14,7 +14,7 @@ CHECKS := check-clock-tree check-cell-mix check-latency check-scan-shift check-s
 
 .PHONY: checks $(CHECKS) check-scripts-fail
 
-# Run every own check, and fail on a miss that signoff/pending does not list
+# Run every project check, and fail on a miss that signoff/pending does not list
 checks: $(CHECKS)
 
 # Skew, insertion and port register arrivals after the clock tree
@@ -53,7 +53,7 @@ check-scan-shift:
 	  scripts/listed_miss.sh scan_shift $$status
 	fi
 
-# Prove the shift mode's dropped hold checks: each flop they end on takes its scan
+# Prove the shift mode's dropped hold checks, since each flop they end on takes its scan
 # input while scan_en is held at 1
 check-shift-exceptions:
 	python3 scripts/check_shift_exceptions.py --sdc $(SHIFT_SDC) $(MIX_DEF)
