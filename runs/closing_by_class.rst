@@ -590,6 +590,79 @@ change. clk_core's rate_b insertion misses by 3.4 ps because the
 useful-skew stage's latest-arrival bound still allows for rate_b 2.8 ps
 behind rate_a, where it is now 11.5 ps behind.
 
+Runs N16 to N18
+---------------
+
+N15 left two items in the flow. The useful-skew stage's bound on the
+registers' latest clock arrival (``SKEW_LATEST_ARRIVAL``, 366 ps in the
+flow's rate_a estimate) allowed for rate_b 2.8 ps behind rate_a, and
+rate_b now came 11.5 ps behind, so its buffers took clk_core's rate_b
+insertion to 383.4 ps. And the worst paths, the decisions into the band
+rows, seemed to lose 57 ps between two gated clock branches.
+
+Reading N15's final database with its SPEF shows that the second item is
+not skew. At the worst endpoint the launching register's clock arrives at
+348.7 ps late and the capturing register's at 352.2 ps late, because the
+useful-skew stage had already delayed the capturing rows. The 57 ps of the
+earlier record compared the launch's late arrival with the capture's early
+one, which differ by the 5% derates on the branches that the two paths do
+not share (21.8 ps after reconvergence pessimism is removed). The data
+path itself takes 669 ps of the 678 ps period from the launching clock
+pin: 63 ps of clock-to-output, an inverter and a buffer that spread the
+decision over the row's terms, six XOR stages of the term, a full adder
+and 15 cells of the row's carry and sum, all SLVT. With 20 ps of uncertainty and the derates on top,
+it misses by 51 ps. No change of the clock trees closes that.
+
+N16 (commit 389c080) lowers the bound to 357 ps, which allows for the
+11.5 ps, the flow's 7 ps estimate and a margin. Only the useful-skew stage
+and what follows ran again on N15's ECO database. The stage now kept one
+buffer of the 300 it tried, and the clock check on the final DEF and SPEF
+passed every figure in both rates. Setup and hold stayed where they were.
+
+N17 (commit a622600) took up rate_b's lag at its cause instead. The
+clk_b test select drove its source gate and the root buffer of clk_b's
+own tree, 7.5 fF against 2.7 fF at the clk_a select. cts_finish.tcl put
+the other loads of each test select behind a small buffer beside it.
+From N15's placement, the routed clock check then read clk_core at 361.0
+ps in rate_a and 359.0 ps in rate_b, so the lag was gone. But the repair
+after the tree ended elsewhere (-85.4 ps, TNS -75.4 ns, against -88.9 ps
+and -35.9 ns), and routing read -85.9 ps (TNS -57.1 ns), so N17 was
+stopped in its useful-skew stage and not taken.
+
+N18 is ``make final`` from synthesis at commit 13c6b2d, which holds N16's
+bound and comment-only changes of the flow, constraints and tool scripts.
+Its clock tree DEF and its final DEF equal N16's byte for byte. ``make
+views`` at commit f55d41d wrote the hand-off views from it.
+
+====================================  ===========  ===========  ===========
+figure                                N15          N17          N16 = N18
+====================================  ===========  ===========  ===========
+setup rate_a after the clock tree     -88.9 ps     -85.4 ps     -88.9 ps
+TNS rate_a after the clock tree       -35.9 ns     -75.4 ns     -35.9 ns
+setup rate_a routed                   -62.2 ps     -85.9 ps     -62.2 ps
+TNS rate_a routed                     -21.4 ns     -57.1 ns     -21.4 ns
+setup rate_a after the ECO            -50.9 ps     -85.6 ps     -50.9 ps
+setup rate_a final                    -51.2 ps     stopped      -51.2 ps
+TNS rate_a final                      -18.5 ns     stopped      -21.5 ns
+setup rate_b final                    +80.4 ps     stopped      +80.5 ps
+clk_core insertion, rate_a / rate_b   371.9/383.4  361.0/359.0  361.6/373.1
+clk_core skew                         39.5 ps      26.7 ps      29.0 ps
+SLVT share, final                     27.6%        stopped      27.6%
+logic cells, final                    247,356      stopped      247,115
+====================================  ===========  ===========  ===========
+
+N17's clock figures are routed, the others final. The clock check on
+N18's final DEF and SPEF equals N16's, since the two layouts are one.
+With the flow's ECO and useful-skew stages the setup miss in rate_a stays
+at about 51 ps in the flow's final report. The attempts at it on two bands
+were the pair sums of N8 and N9 (not taken, larger by 12,000 cells), the
+mask copies of N10 and N11, the clock mux and routed repair of N12, the
+threshold recovery of N14, and the clock trees of N13, N16 and N17. The
+look-ahead of three clocks, which the design review accepted with a gate,
+is the change that gives the loop's logic a second clock. It changes the
+specification, the model, the testbench and the RTL together, and it was
+not made for release 1.0.
+
 What was not run
 ----------------
 

@@ -45,6 +45,9 @@ N13    route       2          193,287     -70.3           -21,122      -4.1     
 N14    route       2          193,287     -62.2           -21,409      -4.9      0          0                 218.538 x 304.290
 N14    final       2          247,356     -51.2           -18,469      -4.9      0          0                 218.538 x 304.290
 N15    final       2          247,356     -51.2           -18,469      -4.9      0          0                 218.538 x 304.290
+N16    final       2          247,115     -51.2           -21,459      -4.9      0          0                 218.538 x 304.290
+N17    route       2          193,287     -85.9           -57,053      -6.5      0          0                 218.538 x 304.290
+N18    final       2          247,115     -51.2           -21,459      -4.9      0          0                 218.538 x 304.290
 =====  ==========  =========  ==========  ==============  ===========  ========  =========  ================  ===============
 
 Cells are those of synthesis (all standard cells, SRAMs aside), and for
@@ -96,7 +99,14 @@ N15). N13, at commit 0dc77f6, has the clock mux gathered by the clock
 ports and the reset hold dropped in shift, and was stopped in its
 useful-skew stage. N14, at commit edaea50, adds the threshold recovery
 after the tree. N15, at commit d479eb9, has a final DEF that equals N14's
-byte for byte.
+byte for byte. N16 to N18 are in the same record, section Runs N16 to N18.
+N16, at commit 389c080, is N15's ECO database through the useful-skew
+stage with a lower bound on the latest clock arrival. N17, at commit
+a622600, is N15's placement from the clock tree on with the clock test
+selects unloaded, and was stopped in its useful-skew stage. N18 is ``make
+final`` from synthesis at commit 13c6b2d, with the views written at commit
+f55d41d, and its final DEF equals N16's byte for byte. It is the layout of
+release 1.0.
 
 The records that decided something are in this folder:
 
@@ -121,7 +131,8 @@ The records that decided something are in this folder:
   the machine, and how the two-band block is closed.
 - "Closing by class at two bands" gives the crossings fix, the trials on
   the clock trees and band regions, run N7, its sign-off timing, the
-  changes after it, runs N8 to N15 and the whole sign-off run on N15.
+  changes after it, runs N8 to N18 and the whole sign-off runs on N15
+  and N18.
 - "Mutant survivors" gives the mutant survivors at two bands and their
   tests.
 - "Checks at two bands" gives the system simulations, latency and pole
