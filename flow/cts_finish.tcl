@@ -141,6 +141,46 @@ foreach {gate select} {
 }
 estimate_parasitics -placement
 
+# Put the rest of each test select's loads behind one small buffer beside it,
+# so that the select drives its source gate and little else. In run N15 the
+# clk_b select also drove the root buffer of clk_b's own tree, 7.5 fF in all
+# against 2.7 fF at the clk_a select, and clk_core came 11.5 ps later in
+# rate_b than in rate_a.
+set select_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+foreach {gate select} {
+  u_clock_reset.u_clock_mux.u_gate_a.u_icg u_clock_reset.u_test_select_a.u_cell
+  u_clock_reset.u_clock_mux.u_gate_b.u_icg u_clock_reset.u_test_select_b.u_cell
+} {
+  set select_inst [$block findInst $select]
+  set select_net [[$select_inst findITerm Y] getNet]
+  set others {}
+  foreach iterm [$select_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] != $gate} {
+      lappend others $iterm
+    }
+  }
+  if {[llength $others] == 0} {
+    continue
+  }
+  set name [string map {. _} $select]_loads
+  set buffer [odb::dbInst_create $block $select_buffer_master ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $select_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [centre_of $select_inst] x y
+  $buffer setLocation [expr {$x - [$select_buffer_master getWidth] / 2}] [expr {$y - [$select_buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  puts "Clock finish: [llength $others] other loads of [plain_name $select_inst] put behind [$buffer getName]"
+}
+global_connect
+estimate_parasitics -placement
+
 # Feed the clk_ctl divider by a trunk of its own: strong buffers at most 80 um
 # apart on the way from the clk_core root cell to the divider by the AXI block.
 # Fed from the clk_core tree, the divider's clock came 226 ps after the port and
