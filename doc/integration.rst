@@ -9,60 +9,116 @@ tell you what the block needs from the chip around it. The ports and
 registers are in the interface specification, and the function, the
 floorplan and the clock trees are in the specification.
 
-Release 1.0 is the layout of run N15 (``make handoff`` at commit
-d479eb9). It is not signed off. The whole sign-off run on run N15 reads
+Release 1.0 is the layout of run N18 (``make final`` from synthesis at
+commit 13c6b2d), and its views were written by ``make views`` at commit
+f55d41d. It is not signed off. N18 repeats the layout of run N15 up to the
+ECO after routing, and differs from it only in the useful-skew stage and
+the steps after it (run record "Closing by class at two bands", section
+Runs N16 to N18). The last whole sign-off run was made on run N15. It reads
 SIGNOFF OPEN, because setup at SS in rate_a misses by 48.3 ps against the
-period of 678.17 ps, at 890 of 58,000 endpoints. Every other check of that
-run passes. The run record "Closing by class at two bands" gives the
-failing paths. Every figure in these notes names the run that gave it.
+period of 678.17 ps, at 890 of 58,000 endpoints, and every other check of
+that run passes. Section Known issues tells you what this miss and the
+other open items mean for the chip. Every figure in these notes names the
+run that gave it.
 
 Views
 -----
 
-``make handoff`` builds the hand-off views from the final layout under
-``build/flow/handoff``, and the views that the repository keeps are in
-``views/``.
+``make handoff`` builds the hand-off views from the final database of the
+layout under ``build/flow/handoff``, and ``make views`` copies the
+abstract, the timing views and the constraints into ``views/``, where the
+repository keeps them. The views of release 1.0 are those of run N18,
+written by ``make views`` at commit f55d41d. Each file begins with a header
+that names the database and its stage key.
 
-=========  ===========================================================  =====================================
-view       contents                                                     corners and modes
-=========  ===========================================================  =====================================
-GDS        layout of the block, top cell ``canastero_dsm``, with the     one
-           kit's cells and empty cells for the three SRAM macros
-LEF        abstract with the outline, the signal pins on M5 and M6,     one
-           the VDD and VSS pins on M7 and the obstructions
-Liberty    timing model of the block at its ports                       SS (0.63 V, 100 C) and FF (0.77 V,
-                                                                        0 C), for rate_a and for rate_b
-netlist    final Verilog netlist, with the scan chains and their        one
-           lockup latches
-SPEF       parasitics of the final layout                               each corner
-SDC        constraints of one mode, as the final layout resolves them   rate_a, rate_b and shift
-=========  ===========================================================  =====================================
+===============================  ======================  ============================================  ===============
+file                             folder                  contents                                      corner and mode
+===============================  ======================  ============================================  ===============
+``canastero_dsm.lef``            ``views``               abstract with the outline, the pins and the   all
+                                                         obstructions
+``canastero_dsm_rate_a_ss.lib``  ``views``               timing model of the block at its ports        SS, rate_a
+``canastero_dsm_rate_a_ff.lib``  ``views``               timing model of the block at its ports        FF, rate_a
+``canastero_dsm_rate_b_ss.lib``  ``views``               timing model of the block at its ports        SS, rate_b
+``canastero_dsm_rate_b_ff.lib``  ``views``               timing model of the block at its ports        FF, rate_b
+``canastero_dsm.rate_a.sdc``     ``views``               constraints of the mode, as the final layout  rate_a
+                                                         resolves them
+``canastero_dsm.rate_b.sdc``     ``views``               constraints of the mode, as the final layout  rate_b
+                                                         resolves them
+``canastero_dsm.shift.sdc``      ``views``               constraints of the mode, as the final layout  shift
+                                                         resolves them
+``canastero_dsm.gds``            ``build/flow/handoff``  layout of the block, top cell                 all
+                                                         ``canastero_dsm``, with the kit's cells and
+                                                         empty cells for the three SRAM macros
+``canastero_dsm.v``              ``build/flow/handoff``  final Verilog netlist, with the scan chains   all
+                                                         and their lockup latches
+``canastero_dsm_ss.spef``        ``build/flow/handoff``  parasitics of the final layout                SS
+``canastero_dsm_ff.spef``        ``build/flow/handoff``  parasitics of the final layout                FF
+===============================  ======================  ============================================  ===============
 
-Read the views as follows:
+SS is 0.63 V and 100 C, and FF is 0.77 V and 0 C. The GDS, the netlist and
+the SPEF files are too large for the repository. ``make handoff`` writes
+their SHA-256 sums to ``build/flow/reports/handoff.txt``, and for run N18
+they are:
 
-- Place the block by its LEF. The GDS holds the SRAMs as empty cells,
-  because the kit's SRAM models have no layout, so you must merge the
-  layout of the real memories into those cells (run N15, ``make handoff``
-  at commit d479eb9, GDS merge log).
-- Time the chip with the Liberty view of the mode and corner that you
-  time. Each view is written from its mode's SDC with the final SPEF, and
-  without the ports' driving cells, which the timing model would otherwise
-  count into every arc.
-- Time the block flat from the netlist, the kit's Liberty and the SRAMs'
-  Liberty, the SPEF of the corner and the SDC of the mode. The SDC gives
-  each port delay against a named register clock pin, the one nearest the
-  mean clock arrival of the final layout, so it holds for that layout only.
-- The SPEF of the slow and the fast corner carry the same parasitics,
-  because ASAP7 has one set of extraction rules. The whole sign-off run on
-  run N15 read 288.7 pF of wire capacitance at SS and at FF.
+==========================  ================================================================
+file                        SHA-256
+==========================  ================================================================
+``canastero_dsm.gds``       5dd9665d1d34075756182713d5183dcadcab2f70aa411d75ed610d0c220edf9b
+``canastero_dsm.v``         ef1049482f2f9b9654d4797e76021e09f8e48cad93569fd032b4d0fd607fd7e0
+``canastero_dsm_ss.spef``   ba82fff28640eaeb479179ec8cf208f94cef4f2166efedb8ed36903b03a31401
+``canastero_dsm_ff.spef``   ba82fff28640eaeb479179ec8cf208f94cef4f2166efedb8ed36903b03a31401
+==========================  ================================================================
+
+The two SPEF files are one extraction under two names, because ASAP7 has
+one set of extraction rules. The whole sign-off run on run N15 read 288.7 pF
+of wire capacitance at SS and at FF.
+
+Place the block by its LEF. The abstract blocks every routing layer that
+the block uses, M1 to M7, over the whole die, and gives every pin the shape
+that it has in the layout. The signal pins lie on the die edge, so your
+router can reach them only there, from outside the block. The supply pins
+are the M7 straps, which you feed from M8 (section Power). Pin access under
+the blocked layers was not tested by routing, since no top has been routed
+to the abstract.
+
+The GDS holds the SRAMs as empty cells, because the kit's SRAM models have
+no layout, so you must merge the layout of the real memories into those
+cells (run N18, GDS merge log).
+
+Each timing view is written with one corner loaded, from its mode's
+constraints without the ports' driving cells, which the timing model would
+otherwise count into every arc. Its arcs count from the selected source
+clock port (clk_a in rate_a, clk_b in rate_b) and from clk_fab. Note these
+three points when you time the chip with the views:
+
+- The delay arcs carry no derate for on-chip variation, while the setup
+  and hold checks already hold the block's own. Apply your cell delay
+  derate to the block's arcs and not to its checks. Sign-off times the
+  block with 0.95 early and 1.05 late.
+- clk_ctl_out gets an arc from the source clock port, measured on the
+  layout, because the model writer gives none to a divided clock. Define
+  clk_ctl_out as a clock divided by two from the source port at the
+  block's pin, and the arc gives its latency.
+- Every AXI check counts from a source clock edge, while the AXI slave runs
+  on every second one. Time the AXI ports with a setup multicycle of two
+  and a hold multicycle of one between clk_ctl_out and the source clock.
+
+``tests/handoff/consumer.v`` and ``tests/handoff/consumer.sdc`` show such a
+top, and ``make check-handoff-consumer`` times it against the port budgets
+below.
+
+To time the block flat, read the netlist, the kit's Liberty, the SRAMs'
+Liberty, the SPEF of the corner and the SDC of the mode. The SDC gives each
+port delay against a named register clock pin, the one nearest the mean
+clock arrival of the final layout, so it holds for that layout only.
 
 Pins
 ----
 
 Every signal pin sits on the die edge that faces the neighbour of its
-interface. The die is 218.538 x 304.290 um (run N15). Coordinates below
+interface. The die is 218.538 x 304.290 um (run N18). Coordinates below
 are pin centres in um from the die's south-west corner, read from the
-final DEF of run N15.
+final DEF of run N18.
 
 ====================================================  ======  =====  =====  ======================
 pins, in order from west to east or south to north    edge    layer  count  span (um)
@@ -118,18 +174,19 @@ handshake, whose crossings have two-flop synchronizers. In the clock mux
 runs the narrowest clk_core phase was 339 ps, the high phase of clk_a
 (``sim-clock-mux`` at commit 050bf56, run record "Checks at two bands").
 
-The front end and the serializer are clocked from the block. clk_smp_out
-on the north edge and clk_ser_out on the south edge carry clk_core. Launch
+The front end and the serializer are clocked from the block. clk_smp_out on
+the north edge and clk_ser_out on the south edge carry clk_core. Launch
 ``smp_valid`` and ``smp_data`` on the rising edge of clk_smp_out and sample
-``smp_ready`` on it, and sample ``ser_valid`` and ``ser_data`` on the rising
-edge of clk_ser_out. The port budgets count from the mean clock arrival at
-the block's port registers, and each forwarded clock is balanced to that
-mean. The own clock check on the final layout of run N15 put clk_smp_out
-9.8 ps and clk_ser_out 7.8 ps from the mean of their port registers, against
-the specification's 30 ps. During a rate switch both forwarded clocks
-pause and then continue at the new rate, so a neighbour needs no clock mux
-of its own. The longest pause of clk_smp_out in the clock mux runs was
-2.099 ns (``sim-clock-mux`` at commit 050bf56).
+``smp_ready`` on it, and sample ``ser_valid`` and ``ser_data`` on the
+rising edge of clk_ser_out. The port budgets count from the mean clock
+arrival at the block's port registers, and each forwarded clock is balanced
+to that mean. The project's clock check on the final layout of run N18 put
+clk_smp_out 9.8 ps and clk_ser_out 7.8 ps from the mean of their port
+registers, against the specification's 30 ps. That check ran on the final
+DEF and SPEF of run N16, which N18 repeats byte for byte. During a rate
+switch both forwarded clocks pause and then continue at the new rate, so a
+neighbour needs no clock mux of its own. The longest pause of clk_smp_out
+in the clock mux runs was 2.099 ns (``sim-clock-mux`` at commit 050bf56).
 
 The AXI4-Lite master must be clocked by clk_ctl_out, which is clk_core
 divided by two. clk_ctl is timed with clk_core in both directions, with no
@@ -297,7 +354,7 @@ Scan
 
 The block has 32 scan chains, stitched after placement by location and
 listed with each flop's place in ``scan_chains.txt`` of the flow. In run
-N15 (``make handoff`` at commit d479eb9) they hold 28,486 flops:
+N18 (``make final`` at commit 13c6b2d) they hold 28,486 flops:
 
 =====================================  ==============================
 chains                                 flops
@@ -310,7 +367,7 @@ the other 26                           890 each
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Of the flops,
 27,192 are on the clk_core tree, 1,028 on clk_fab, 262 on clk_ctl and two
-each on the clk_a and clk_b sides of the clock mux (run N15). Every chain
+each on the clk_a and clk_b sides of the clock mux (run N18). Every chain
 starts and ends on a clk_core flop. The flops of the other trees sit in
 chains 8 and 20, and a lockup latch (DLLx1, open while its clock is low)
 stands wherever a chain passes from one tree to another. No chain is cut
@@ -343,7 +400,7 @@ VDD     10.26 + 10.8 k, k = 0 to 19    5.4 + 21.6 k, k = 0 to 13         280
 VSS     4.86 + 10.8 k, k = 0 to 19     16.2 + 21.6 k, k = 0 to 13        280
 ======  =============================  ================================  =========
 
-The strap positions are those of the final DEF of run N15. Inside the
+The strap positions are those of the final DEF of run N18. Inside the
 block the M7 straps join M6 and M5 straps at 5.4 um, and the M1 and M2
 rails of every row. The grid is specified in the specification, section
 Power grid.
@@ -364,7 +421,7 @@ That run took the power of the testbench's workload on the final netlist,
 167.7 mW in rate_a at the typical corner, with the SRAMs at the figures of
 the section below, and ideal supplies at the feed points. It fed VSS at
 all 280 crossings and VDD at 266 of them, because the feed list of the
-sign-off configuration leaves out the VDD strap at x = 215.46 um. The
+sign-off configuration then left out the VDD strap at x = 215.46 um. The
 worst VDD drop lay at band 1's rate A table SRAM (207.992, 233.376 um),
 near that strap, and the worst VSS drop at a clock buffer (192.348, 78.84
 um). A chip grid that feeds all 280 VDD crossings can only lower the VDD
@@ -396,6 +453,79 @@ layout, so DRC and LVS saw only their LEF pins. When you put in the real
 memories, time the SRAM paths again with their views at each corner, and
 check the drop with their power.
 
+Known issues
+------------
+
+Release 1.0 has the four issues below, and none of them is fixed in it.
+The setup miss and the torn coefficient write stand in ``signoff/pending``
+with their figures. The other two are behaviours of the design that the
+interface specification states, which your software and your AXI master
+must allow for.
+
+Setup at SS in rate_a
+~~~~~~~~~~~~~~~~~~~~~
+
+The block misses setup at the slow corner in rate_a. The whole sign-off run
+on run N15 read a worst slack of -48.3 ps against the period of 678.17 ps,
+at 890 of 58,000 endpoints and -12.3 ns in all. The flow's final report on
+run N18 reads -51.2 ps, and -21.5 ns in all. The worst paths run from the
+decision registers into the band rows, where the logic of the decision loop
+takes nearly the whole period, so no change of the clock trees closes them.
+In the same sign-off run rate_b met setup by 83.3 ps, and hold met by 6.1 ps
+at FF in every mode. Rate A at 1,474.56 MHz is therefore not met at SS,
+0.63 V and 100 C. The change that closes the miss is a look-ahead of three
+clocks, which changes the specification, the model, the testbench and the
+RTL together, and it is not made in release 1.0.
+
+Torn coefficient write at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset that falls in the core clock in which the AXI slave takes the
+address of a write to half 1 of a coefficient word, or in the next core
+clock, tears that word. The table then holds the new half 1 over a half 0
+of zero, while the interface specification makes each access atomic on the
+memory word. The reset clears the slave's holding register of half 0, but
+the slave's request to the table stays high, because clk_ctl stops before
+the slave can lower it. The band then writes the word again in every core
+clock of the reset. The extended reset runs find the torn word at both of
+these core clocks in every set of resets that holds core_rst_n, in both
+seeds (``make sim-resets`` at commit 62d1b7c, record "Release 1.0 results",
+section Torn coefficient write). The fix belongs in the RTL, which is
+frozen for release 1.0.
+
+Avoid the torn word in one of two ways:
+
+- After a core reset that may have met a coefficient write, write the
+  coefficient tables again, both halves of every word, before you set
+  CTRL.RUN.
+- Hold off core_rst_n while a coefficient write is open, from the write of
+  half 0 until the response to the write of half 1.
+
+CARRIER write while the loop starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CARRIER write that takes effect while the loop starts, from the core
+clock at which the loop reads its settings until STATUS.RUNNING rises, is
+stored in the register but is not taken as a retune. The loop keeps the
+positions that it read at the start until the next CARRIER write, switch
+or start. Wait until STATUS.RUNNING reads 1 before you write CARRIER, or
+write CARRIER again once it does.
+
+AXI writes around an AXI reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A handshake can still complete at the first three rising edges of
+clk_ctl_out that sample axi_aresetn low. A write whose last handshake
+completes at the second or the third of them gets no response. At the
+second edge the write still takes effect with its retune, switch or
+capture command. At the third its register or the holding register is
+written, but the command is dropped. A write to a memory window that is
+still in progress at the third edge may or may not reach its memory. The
+master cannot tell from the missing response whether such a write took
+effect. Make your master drive no valid while axi_aresetn is low, or read
+back after the reset every register that an open write may have met. The
+interface specification, section AXI4-Lite slave, gives every case.
+
 What sign-off did not check
 ---------------------------
 
@@ -413,7 +543,7 @@ SRAMs                       their timing beyond the typical view with its 10% de
 scan                        equivalence with ``scan_en`` or ``test_mode`` high, the scan
                             outputs, crossings in shift mode, and timing of the capture
                             with ``test_mode`` high and ``scan_en`` low, which no mode
-                            times. The own scan shift simulation was not run on N13 to N15
+                            times
 crossings                   Gray coding, pulse widths, data stability, reconvergence and
                             reset-domain crossings, which are left to the testbench
 equivalence                 glitches, delays and the power-up state
@@ -430,13 +560,15 @@ electrical                  fanout, which neither Liberty nor the SDC limits
 parasitics                  corner spread, since one set of RC rules serves SS and FF
 resets                      a port budget for core_rst_n, axi_aresetn and fab_rst_n, which
                             are bounded by their maximum delay alone
-shift exceptions            the three dropped hold checks of shift mode, which the own
-                            check ``check-shift-exceptions`` proves (passed on the final
-                            layout of run N15)
+shift exceptions            the three dropped hold checks of shift mode, which the
+                            project's check ``check-shift-exceptions`` proves (passed on
+                            the final layout of run N15, not run on N18)
 power domains               UPF, since the block has one supply domain
 ==========================  ================================================================
 
-The own checks of the block also read clk_core's insertion delay in
-rate_b as 383.4 ps against the specification's 380 ps on the final layout
-of run N15, and every other clock figure within its limit. ``signoff/pending``
-lists each open item with its figure.
+The project's checks cover part of the rest. On run N18 the clock check
+passes all ten figures in both rates, with clk_core's insertion in rate_b at
+373.1 ps against the specification's 380 ps (the specification, section
+Clock trees). The scan shift simulation shifts all 32 chains correctly
+through the hand-off netlist of run N18, with 1,594 bits checked.
+``signoff/pending`` lists each open item with its figure.
