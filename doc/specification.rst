@@ -8,9 +8,10 @@ amplifier's serializer: 5.90 GS/s at rate A (clk_a, 1,474.56 MHz) and
 4.92 GS/s at rate B (clk_b, 1,228.80 MHz). The block is built on ASAP7
 and timed for sign-off at SS, 0.63 V and 100 C. It is implemented flat, as
 one level named ``canastero_dsm``, because the decision loop joins every
-band in every clock. Its released layout, run N15 (``make handoff`` at
-commit d479eb9), misses setup at SS in rate_a by 48.3 ps in its whole
-sign-off run, so the block is not signed off.
+band in every clock. Its released layout is run N18 (``make final`` from
+synthesis at commit 13c6b2d), which repeats the layout of run N15 up to the
+ECO after routing. The whole sign-off run on run N15 missed setup at SS in
+rate_a by 48.3 ps, so the block is not signed off.
 
 The number of bands is the parameter ``NUM_BANDS``. The band count is
 accepted from 2 to 5, and no value below that range is allowed, because a
@@ -19,18 +20,24 @@ block was planned at 4 bands in about 80,000 cells. Within the range it
 is built with NUM_BANDS 2, the count that comes nearest 80,000, and the
 measured count of the synthesized block corrects the plan's estimate. The
 plan's figures are those of four bands, and the built ones are those of
-run N15:
+run N18:
 
-=====================  ==============================  ===============================
-quantity               plan (NUM_BANDS 4, estimate)    built (NUM_BANDS 2, run N15)
-=====================  ==============================  ===============================
-cells at synthesis     about 80,000                    193,287, 10 of them SRAMs
-standard cells routed  not planned                     247,356
-SRAMs                  14                              10
-``sram_256x64``        8 (coefficient tables)          4 (coefficient tables)
-``sram_64x256``        2 (snapshot memories)           2 (snapshot memories)
-``sram_256x128``       4 (capture memories)            4 (capture memories)
-=====================  ==============================  ===============================
+=============================  ============================  ============================
+quantity                       plan (NUM_BANDS 4, estimate)  built (NUM_BANDS 2, run N18)
+=============================  ============================  ============================
+cells at synthesis             about 80,000                  193,287, 10 of them SRAMs
+logic cells, final layout      not planned                   247,115
+SLVT share of the logic cells  at most 32%                   27.6%
+utilization, final layout      62% at the floorplan          74.6%
+SRAMs                          14                            10
+``sram_256x64``                8 (coefficient tables)        4 (coefficient tables)
+``sram_64x256``                2 (snapshot memories)         2 (snapshot memories)
+``sram_256x128``               4 (capture memories)          4 (capture memories)
+=============================  ============================  ============================
+
+The logic cells leave out the fill, decap and tap cells, and the
+utilization counts the standard cells with their taps and the SRAMs over
+the core (``check-cell-mix`` on the final DEF of run N18).
 
 The sign-off size check passes up to 1.5 times the 160,000 planned cells
 of the specification's limits, so up to 240,000 synthesized cells. The
@@ -590,9 +597,9 @@ M7. Its core is sized once, at the floorplan, so that the standard cells
 and the SRAMs of the synthesized netlist cover 62% of it. The scripts find
 every SRAM, unit and port by its name in the netlist, so the same floorplan
 follows any band count. The figures in this section are those of the
-released layout, run N15 (``make handoff`` at commit d479eb9), whose
-synthesis gave 193,287 cells, 10 of them SRAMs, and they are read from its
-floorplan log and its final DEF.
+released layout, run N18 (``make final`` at commit 13c6b2d), whose
+synthesis gave 193,287 cells, 10 of them SRAMs. They are read from its
+logs and its final DEF, except where a figure names another run.
 
 Outline
 ~~~~~~~
@@ -604,7 +611,7 @@ rows (0.27 um). A margin of 2.16 um (eight rows) around the core holds the
 pins and the outer rails.
 
 =================================  ==========================================
-quantity                           run N15
+quantity                           run N18
 =================================  ==========================================
 standard cells                     193,277 cells, 28,286.3 um2
 SRAMs                              10, 11,539.1 um2
@@ -671,7 +678,7 @@ buffers do not join a region, and a unit's buffers must stand among its
 registers.
 
 ==================  ==============================  ===============================================
-region              box (x1 y1 x2 y2), run N15      contents
+region              box (x1 y1 x2 y2), run N18      contents
 ==================  ==============================  ===============================================
 obs_in              21.9 68.7 27.6 134.2            first observation stage, inside the west column
 obs_out             190.9 68.7 196.6 134.2          second observation stage, inside the east column
@@ -692,7 +699,7 @@ or east half below the north regions, and with four a quadrant, split at
 the decision unit's height. A band's region is what is left of its room
 once the SRAMs with a 3 um keep-out and the other regions are taken out,
 in boxes no narrower than 3 um, so it reaches down beside and between the
-capture SRAMs. In run N15 each band region holds its 10,770 um2 of cells
+capture SRAMs. In run N18 each band region holds its 10,770 um2 of cells
 at 69%.
 
 Pins
@@ -717,7 +724,7 @@ obs_in_valid, obs_in_data in bit order               west    M6     y = 101.43  
 obs_out_valid, obs_out_data in bit order             east    M6     y = 101.43    513
 ===================================================  ======  =====  ============  ============
 
-The centres are those of run N15. The sample row is centred at 0.36 of the
+The centres are those of run N18. The sample row is centred at 0.36 of the
 die width and the AXI row at 0.64, above the input stage and the AXI
 slave. The clock ports sit at the south edge's centre, beside the clock
 mux. The scan rows are centred at 0.3 and 0.7 of the width. The
@@ -728,7 +735,7 @@ Observation bus band
 
 The observation bus enters and leaves at one third of the die height, at
 the same height on both edges, so that it runs straight across the block
-on M6. Its 513 pins span y = 68.688 to 134.224 um on each edge in run N15,
+on M6. Its 513 pins span y = 68.688 to 134.224 um on each edge in run N18,
 a band of 1,024 M6 tracks. Most of its length runs over the capture SRAMs,
 whose obstructions end at M4, and over the packer.
 
@@ -753,11 +760,11 @@ with a skew bound of 40 ps. Before it is built, the flow prepares it:
   registers alone.
 - Each clock gate is copied for every 24 neighbouring registers and placed
   at their centre, so that the gates stand at the leaf level and the gated
-  registers arrive with the others. In run N15 23 gates became 928.
+  registers arrive with the others. In run N18 23 gates became 928.
 - The port registers of the sample and serializer interfaces get a branch
   of their own at each edge, in groups of at most 24 behind a buffer each,
   so that the tree balances them among themselves and against the rest.
-  In run N15 the north branch took 127 registers in 6 groups and the south
+  In run N18 the north branch took 127 registers in 6 groups and the south
   branch 6 registers.
 - The clk_ctl divider, the gates of its toggle loop and its select are
   moved to the middle of the clk_ctl registers beside the AXI block, and
@@ -771,7 +778,7 @@ register. Each source gate of the clock mux is put straight on its test
 select's output. The divider is fed by a trunk of its own from the
 clk_core root cell, of strong buffers at most 80 um apart, outside the
 leaf balancing, so that clk_ctl's leaves arrive with clk_core's. In run
-N15 the trunk had 4 buffers over 297.4 um. The forwarded clocks
+N18 the trunk had 4 buffers over 297.4 um. The forwarded clocks
 clk_smp_out and clk_ser_out are fed from the tree net whose arrival brings
 them to the mean of their port registers. clk_fab runs from its port to
 the two register columns of the observation bus.
@@ -779,33 +786,35 @@ the two register columns of the observation bus.
 After routing, the registers that end the paths still short of setup are
 clocked later on purpose (``flow/skew.tcl``). A register takes part only if
 its outgoing paths keep over 30 ps of setup slack and its D pin over 30 ps
-of hold slack. The registers of one clock net that take part get one
-buffer of their own beside them, and a buffer that would bring its
-registers' clock past 366 ps in the flow's estimate is made larger or
-taken out. In run N15 the stage found 2,164 registers under 10 ps, left
-962 of them as they were, and kept 78 buffers after it had taken 221 out
-again. The worst setup slack stayed at -51 ps and the total fell from
--21.4 ns to -18.3 ns (the stage's report).
+of hold slack. The registers of one clock net that take part get one buffer
+of their own beside them, and a buffer that would bring its registers'
+clock past 357 ps in the flow's estimate for rate_a is made larger or taken
+out. The bound allows for rate_b's clock, which comes about 11.5 ps after
+rate_a's, so that clk_core's insertion stays within 380 ps in both rates.
+In run N18 the stage found 2,164 registers under 10 ps, left 962 of them as
+they were, and kept 1 buffer after it had taken 298 out again. The worst
+setup slack stayed at -50.9 ps and the total went from -21.36 ns to -21.26
+ns (the stage's report).
 
-The own clock check measures these targets in each functional mode on the
-final DEF and SPEF. It leaves the dividers out of the registers of a tree,
-because a divider takes its clock from the trunk ahead of the leaves by
-design.
+The project's clock check measures these targets in each functional mode
+on the final DEF and SPEF. It leaves the dividers out of the registers of a
+tree, because a divider takes its clock from the trunk ahead of the leaves
+by design. For run N18 it ran on the final DEF and SPEF of run N16, which
+N18 repeats byte for byte, and every figure passes.
 
-==========================================  ===================  ===========================
-target                                      limit                run N15, rate_a / rate_b
-==========================================  ===================  ===========================
-clk_core skew, both rates                   60 ps                39.5 / 39.5 ps
-clk_core insertion from clk_a or clk_b      380 ps               371.9 / 383.4 ps, missed
-                                                                 in rate_b
-clk_ctl insertion                           450 ps               396.9 / 408.4 ps
-clk_fab skew                                60 ps                11.4 ps
-port registers of one interface             30 ps from their     12.9 ps (samples), 8.1 ps
-                                            mean                 (serializer), 6.2 ps
-                                                                 (observation)
-forwarded clock from its registers' mean    30 ps                9.8 ps (clk_smp_out), 7.8 ps
-                                                                 (clk_ser_out)
-==========================================  ===================  ===========================
+================================================  ======  ========================
+target                                            limit   run N18, rate_a / rate_b
+================================================  ======  ========================
+clk_core skew, both rates                         60 ps   29.0 / 29.0 ps
+clk_core insertion from clk_a or clk_b            380 ps  361.6 / 373.1 ps
+clk_ctl insertion                                 450 ps  396.9 / 408.4 ps
+clk_fab skew                                      60 ps   11.4 ps
+sample port registers from the clk_core mean      30 ps   13.2 ps
+serializer port registers from the clk_core mean  30 ps   7.8 ps
+observation port registers from the clk_fab mean  30 ps   6.2 ps
+clk_smp_out from its registers' mean              30 ps   9.8 ps
+clk_ser_out from its registers' mean              30 ps   7.8 ps
+================================================  ======  ========================
 
 Power grid
 ~~~~~~~~~~
@@ -826,7 +835,7 @@ M7     north-south  0.544       10.8 um    2.7 um     4.856 um    straps, the bl
 
 The pitch is that of one net. On M5 and M6 each VDD strap runs beside a
 VSS strap at the spacing given, and the pair repeats at the pitch. On M7
-the spacing puts the two nets half a pitch apart. In run N15 the VDD
+the spacing puts the two nets half a pitch apart. In run N18 the VDD
 straps stand at x = 10.26 + 10.8 k um and the VSS straps at x = 4.86 +
 10.8 k um, 20 of each (k = 0 to 19), from the bottom to the top of the
 core. The rails join the M5 straps through stacked vias, M5 joins M6, and
@@ -838,11 +847,11 @@ The chip feeds the block from its M8 straps, which run east-west across
 the M7 pins. The block expects the M8 straps of each net at a pitch of
 21.6 um, VDD at y = 5.4 + 21.6 k um and VSS at y = 16.2 + 21.6 k um, so
 each supply has a feed point wherever one of its M8 straps crosses one of
-its M7 straps. In run N15 that is 14 rows of 20 points for each supply,
+its M7 straps. In run N18 that is 14 rows of 20 points for each supply,
 280 each. ``scripts/power_sources.py`` lists the points from a routed DEF
 for the static drop analysis. The whole sign-off run on run N15 fed VSS at
 all 280 points and VDD at 266, because the feed list of the sign-off
-configuration leaves out the VDD strap at x = 215.46 um, and it read a
+configuration then left out the VDD strap at x = 215.46 um, and it read a
 static drop of 1.06% on VDD and 1.86% on VSS against the specification's
 3%. The integration notes, section Power, give what that leaves to the
 chip grid.
@@ -902,7 +911,7 @@ in the functional modes. The flops of the other trees (clk_ctl, clk_fab
 and the clock mux's synchronizers) are cut into pieces of at most 80% of
 a chain, and each piece rides inside one chain between clk_core flops. A
 lockup latch (DLLx1) stands wherever a chain passes from one tree to
-another. No chain is cut after a synchronizer's first stage. In run N15
+another. No chain is cut after a synchronizer's first stage. In run N18
 the 32 chains hold 890 or 891 flops, 28,486 in all, and the other trees'
 1,294 flops sit in two pieces, in chains 8 and 20, behind 7 lockup
 latches. Each scan flop shifts on its SI pin and drives the next from QN,
