@@ -334,3 +334,9 @@ capture arm while a capture runs                  ignored until CTRL.CAPTURE_ARM
 Order between the coefficient unit and AXI on one table is free in every
 other case, because each access is atomic on the memory word. The
 reset cases are given in the section AXI4-Lite slave above.
+
+Release 1.0 breaks that atomicity at a core reset that falls in the core
+clock in which the slave takes the address of a write to half 1 of a
+coefficient word, or in the next core clock. The word then holds the new
+half 1 over a half 0 of zero. The integration notes, section Known issues,
+give the cause and how to avoid it.
