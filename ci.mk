@@ -94,7 +94,7 @@ ci-slack: ci-flow
 # Run the project's checks, and read back the committed views
 ci-checks: ci-flow
 	$(MAKE) --no-print-directory check-latency check-cell-mix check-shift-exceptions check-clock-tree check-power-sources \
-	  check-handoff-consumer MIX_DEF=$(FLOW_OUT)/$(DESIGN).route.def TREE_DEF=$(FLOW_OUT)/$(DESIGN).route.def \
+	  check-handoff-consumer check-handoff-route MIX_DEF=$(FLOW_OUT)/$(DESIGN).route.def TREE_DEF=$(FLOW_OUT)/$(DESIGN).route.def \
 	  TREE_SPEF=$(FLOW_OUT)/reports/route.spef POWER_DEF=$(FLOW_OUT)/$(DESIGN).route.def
 
 # Check constraints and taps

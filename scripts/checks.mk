@@ -10,7 +10,7 @@ SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 POWER_DEF ?= $(FLOW_OUT)/$(DESIGN).final.def
 
 CHECKS := check-clock-tree check-cell-mix check-latency check-scan-shift check-shift-exceptions \
-  check-power-sources check-handoff-consumer check-handoff-arcs
+  check-power-sources check-handoff-consumer check-handoff-route check-handoff-arcs
 
 .PHONY: checks $(CHECKS) check-scripts-fail
 
@@ -68,6 +68,14 @@ check-handoff-consumer:
 	python3 scripts/check_handoff_consumer.py --views views --out $(CHECKS_OUT)/handoff_consumer || status=$$?
 	if [ $$status -ne 0 ]; then
 	  scripts/listed_miss.sh handoff_consumer $$status
+	fi
+
+# Route a consumer top to pins on every edge and layer of the committed abstract
+check-handoff-route:
+	status=0
+	python3 scripts/check_handoff_route.py --lef views/$(DESIGN).lef --out $(CHECKS_OUT)/handoff_route || status=$$?
+	if [ $$status -ne 0 ]; then
+	  scripts/listed_miss.sh handoff_route $$status
 	fi
 
 # Compare port arcs of the built timing views with flat timing of the final layout
