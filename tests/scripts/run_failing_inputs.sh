@@ -258,6 +258,29 @@ expect consumer_slow_arc 1 "rate_a SS: pin smp_ready misses its budget" \
 expect consumer_missing 2 "check_handoff_consumer: FAIL cannot run" \
   $consumer --views "$work/views_none" --out "$work/consumer_none"
 
+# Hand-off routing: an abstract with the shape of smp_valid moved 5 um into the die, under the obstruction,
+# one without clk_ser_out, and a missing abstract
+route="python3 scripts/check_handoff_route.py"
+python3 - "$work" <<'PATCH'
+import re
+import sys
+work = sys.argv[1]
+text = open("views/canastero_dsm.lef").read()
+pin = re.search(r"^  PIN smp_valid\n.*?^  END smp_valid\n", text, flags=re.S | re.M)
+rect = re.search(r"RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;", pin.group(0))
+x1, y1, x2, y2 = map(float, rect.groups())
+moved = pin.group(0).replace(rect.group(0), f"RECT  {x1:.3f} {y1 - 5:.3f} {x2:.3f} {y2 - 5:.3f} ;")
+open(f"{work}/route_inside.lef", "w").write(text.replace(pin.group(0), moved))
+pin = re.search(r"^  PIN clk_ser_out\n.*?^  END clk_ser_out\n", text, flags=re.S | re.M)
+open(f"{work}/route_pin.lef", "w").write(text.replace(pin.group(0), ""))
+PATCH
+expect route_inside 1 "smp_valid .*FAIL .*the router found no access point" \
+  $route --lef "$work/route_inside.lef" --out "$work/route_inside"
+expect route_pin 1 "clk_ser_out .*FAIL not wired, the abstract has no such pin" \
+  $route --lef "$work/route_pin.lef" --out "$work/route_pin"
+expect route_missing 2 "check_handoff_route: FAIL cannot run" \
+  $route --lef "$work/none.lef" --out "$work/route_missing"
+
 # Hand-off arcs: a built view whose serializer output arc is 1.3 times as slow, and a missing SPEF
 arcs="python3 scripts/check_handoff_arcs.py"
 if [ -f "$handoff_dir/canastero_dsm.v" ] && [ -f "$handoff_dir/canastero_dsm_ss.spef" ]; then
