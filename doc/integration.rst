@@ -77,9 +77,11 @@ Place the block by its LEF. The abstract blocks every routing layer that
 the block uses, M1 to M7, over the whole die, and gives every pin the shape
 that it has in the layout. The signal pins lie on the die edge, so your
 router can reach them only there, from outside the block. The supply pins
-are the M7 straps, which you feed from M8 (section Power). Pin access under
-the blocked layers was not tested by routing, since no top has been routed
-to the abstract.
+are the M7 straps, which you feed from M8 (section Power).
+``make check-handoff-route`` routes a small top to 14 signal pins of the
+abstract, on all four edges and on M5 and M6, and the router reaches each
+of them from outside the block without a violation. It does not route the
+supply straps, a whole dense bus or a mirrored copy of the block.
 
 The GDS holds the SRAMs as empty cells, because the kit's SRAM models have
 no layout, so you must merge the layout of the real memories into those
