@@ -663,6 +663,86 @@ is the change that gives the loop's logic a second clock. It changes the
 specification, the model, the testbench and the RTL together, and it was
 not made for release 1.0.
 
+The whole sign-off run on N18
+-----------------------------
+
+``signoff run signoff/canastero_dsm.toml --record -j 4`` ran on a clean
+checkout of commit 7ca718f, whose build was a copy of N18's (every stage
+up to date), under ``/usr/bin/time -v``, while a sampler read the
+machine's used memory every 5 s. The project's clock, cell mix, latency,
+scan-shift, shift-exception, feed-point and view checks ran beside it on
+up to 4 more cores, and CI's run on a clean clone of commit c921f7e ran in
+its last 35 minutes.
+
+It took 3 h 05 min on 4 cores and 9.7 hours of processor time (N15: 3 h
+24 min). The machine's used memory peaked at 38.4 GB of 47 GB with CI's
+flow beside it, and the largest single process held 18.2 GB. The verdict
+is SIGNOFF OPEN, 28 passed, with slack open on the item that
+``signoff/pending`` lists:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 5 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 86 s
+   PASS  placement    4 of 4 items passed, 112 s
+   PASS  design       14 of 14 items passed, 125 s
+   PASS  structure    7 of 7 items passed, 172 s
+   PASS  grid         7 of 7 items passed, 259 s
+   PASS  lvs          7 of 7 items passed, 742 s
+   PASS  crossings    10 of 10 items passed, 986 s
+   PASS  coverage     3 of 3 items passed, 1182 s
+   PASS  bench        17 of 17 items passed, 1608 s
+   PASS  macros       15 of 15 items passed, 2113 s
+   PASS  power        6 of 6 items passed, 2194 s
+   PASS  equiv        6 of 6 items passed, 2417 s
+   PASS  parasitics   3 of 3 items passed, 2821 s
+   PASS  electrical   19 of 19 items passed, 2821 s
+   OPEN  slack        53 of 54 items passed, 2833 s
+           fail setup/rate_a/SS: -0.048321 ns (at least 0), u_core.u_decision.band_decision[49]$_DFF_P_/QN
+           to u_core.g_band[1].u_band.g_output[0].u_row.value[15]$_DFF_P_/D; 1026 of 58000 endpoints miss, by 14.25 ns in all
+   PASS  corners      14 of 14 items passed, 2839 s
+   PASS  ir           2 of 2 items passed, 3662 s
+   PASS  gatesim      22 of 22 items passed, 3830 s
+   PASS  rtl          6 of 6 items passed, 3872 s
+   PASS  drc          3 of 3 items passed, 5593 s
+   PASS  mutants      2 of 2 items passed, 6050 s
+   PASS  routing      6 of 6 items passed, 8975 s
+   PASS  clocks       27 of 27 items passed, 11089 s
+   PASS  exceptions   3 of 3 items passed, 11089 s
+   PASS  constrained  26 of 26 items passed, 11090 s
+   PASS  sdc          32 of 32 items passed, 11091 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN canastero_dsm (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, levels, faults, record
+
+=======================================  ==================  ==================
+figure                                   N15 whole run       N18 whole run
+=======================================  ==================  ==================
+setup, rate_a at SS                      -48.3 ps            -48.3 ps
+endpoints that miss, in all              890, -12.3 ns       1,026, -14.3 ns
+setup, rate_b at SS                      +83.3 ps            +83.3 ps
+hold at FF, every mode                   +6.1 ps             +6.1 ps
+IR drop, VDD / VSS                       1.06% / 1.86%       1.05% / 1.86%
+VDD feed points                          266                 280
+power, workload                          167.7 mW            167.3 mW
+routed logic cells                       247,356             247,115
+=======================================  ==================  ==================
+
+The worst path is the same as N15's, from band_decision[49] into band 1's
+first output row. With fewer useful-skew buffers, 136 more endpoints
+miss, and the worst slack is unchanged. The views' rebuilt check passes
+8 of 8. On the same layout the project's checks pass every figure: the
+clock check (clk_core 361.6 / 373.1 ps, clk_ctl 396.9 / 408.4 ps, skew
+29.0 ps), SLVT 27.6%, latency 10 and 4, the shift exceptions on 7 flops,
+the scan-shift simulation on all 32 chains, 280 feed points per supply,
+the consumer top at SS and FF in both modes, and 240 view arcs within
+10 ps of flat timing (worst 5.74 ps).
+
 What was not run
 ----------------
 
@@ -672,7 +752,7 @@ review, section Review of the look-ahead of three clocks) was not run. The
 project's checks ran on N8's, N11's, N12's and N15's final DEF and SPEF,
 on N10's and N13's routed ones and, in CI, on the routed DEF of commit
 edaea50. N9 and N14 were not checked apart, since N14's final DEF is
-N15's. The scan-shift simulation was not run on N13 to N15. The trials of
+N15's. The scan-shift simulation was not run on N13 to N15, and it passes on N18. The trials of
 the clock tree ran on N7's placement and of the useful-skew setting on
 N8's, each as said in its table. The flow's final reports on N12 and N15
 read hold -14.9 and -4.9 ps at band rows' partial registers, but the
