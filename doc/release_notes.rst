@@ -105,7 +105,7 @@ Rebuilding the release
 ``make signoff`` on a clean checkout rebuilds every stage from the RTL,
 writes the views and runs the whole sign-off and the project's checks.
 Add ``SIGNOFF_FLAGS=--release`` for the release bars. The flow of run N18
-took about 30 minutes on 8 threads and the whole sign-off run 3 h 05 min
+took 30 minutes on 8 threads (1,811 s over its stages) and the whole sign-off run 3 h 05 min
 on 4 cores. A timed ``make signoff`` from a clean checkout has not been
-made yet, so its time is not recorded. The GDS differs from the one above
-only in its time stamp.
+made yet, so its time is not recorded. Since the GDS records the time it
+was written, a rebuilt GDS has another sum.
