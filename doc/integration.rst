@@ -14,10 +14,10 @@ commit 13c6b2d), and its views were written by ``make views`` at commit
 f55d41d. It is not signed off. N18 repeats the layout of run N15 up to the
 ECO after routing, and differs from it only in the useful-skew stage and
 the steps after it (run record "Closing by class at two bands", section
-Runs N16 to N18). The last whole sign-off run was made on run N15. It reads
-SIGNOFF OPEN, because setup at SS in rate_a misses by 48.3 ps against the
-period of 678.17 ps, at 890 of 58,000 endpoints, and every other check of
-that run passes. Section Known issues tells you what this miss and the
+Runs N16 to N18). The whole sign-off run on run N18 reads SIGNOFF OPEN,
+because setup at SS in rate_a misses by 48.3 ps against the period of
+678.17 ps, at 1,026 of 58,000 endpoints, and every other check of that run
+passes. Section Known issues tells you what this miss and the
 other open items mean for the chip. Every figure in these notes names the
 run that gave it.
 
@@ -70,7 +70,7 @@ file                        SHA-256
 ==========================  ================================================================
 
 The two SPEF files are one extraction under two names, because ASAP7 has
-one set of extraction rules. The whole sign-off run on run N15 read 288.7 pF
+one set of extraction rules. The whole sign-off run on run N18 read 288.6 pF
 of wire capacitance at SS and at FF.
 
 Place the block by its LEF. The abstract blocks every routing layer that
@@ -205,17 +205,17 @@ clk_fab ahead of every tree, the clock mux passes scan_clk, and the clk_ctl
 divider is bypassed, so every forwarded clock carries scan_clk.
 
 The mean clock arrival at the registers, counted from the clock port, was
-read by the whole sign-off run on run N15:
+read by the whole sign-off run on run N18:
 
 ==============  ===============  ===============  ===============  ===============
 clock           rate_a, SS       rate_a, FF       rate_b, SS       rate_b, FF
 ==============  ===============  ===============  ===============  ===============
-clk_core        319.2 ps         206.7 ps         331.1 ps         212.1 ps
+clk_core        318.9 ps         206.5 ps         330.8 ps         211.9 ps
 clk_ctl         369.3 ps         232.2 ps         381.1 ps         237.5 ps
 clk_fab         210.9 ps         136.2 ps         210.9 ps         136.2 ps
 ==============  ===============  ===============  ===============  ===============
 
-scan_clk arrives at 302.2 ps at SS and 188.2 ps at FF in shift (same run).
+scan_clk arrives at 301.9 ps at SS and 188.0 ps at FF in shift (same run).
 
 Port budgets
 ------------
@@ -251,13 +251,13 @@ lengths. ``test_mode`` and ``scan_en`` are static in each mode. In the
 functional modes the scan ports are timed on clk_core, because every chain
 starts and ends on a clk_core flop.
 
-The whole sign-off run on run N15 found the port registers of each clock
+The whole sign-off run on run N18 found the port registers of each clock
 close to their mean arrival at SS in rate_a:
 
 ==========  ====================  ==============================
 clock       port registers        farthest from their mean
 ==========  ====================  ==============================
-clk_core    261                   14.9 ps (limit 33.9 ps)
+clk_core    261                   15.2 ps (limit 33.9 ps)
 clk_ctl     95                    2.3 ps (limit 67.8 ps)
 clk_fab     1,026                 5.5 ps (limit 50.9 ps)
 ==========  ====================  ==============================
@@ -409,25 +409,21 @@ Power grid.
 
 The specification's limit on static IR drop is 3% of the supply on each
 rail. The drop of the block and the drop of your grid add, so your grid
-may use what the block leaves. The whole sign-off run on run N15 fed the
+may use what the block leaves. The whole sign-off run on run N18 fed the
 block at the crossings and read:
 
 ======  ====================  =================  ================================
 rail    block's static drop   limit              left for the chip grid
 ======  ====================  =================  ================================
-VDD     1.06% (7.41 mV)       3% (21 mV)         1.94% (13.6 mV)
+VDD     1.05% (7.32 mV)       3% (21 mV)         1.95% (13.7 mV)
 VSS     1.86% (12.99 mV)      3% (21 mV)         1.14% (8.0 mV)
 ======  ====================  =================  ================================
 
 That run took the power of the testbench's workload on the final netlist,
-167.7 mW in rate_a at the typical corner, with the SRAMs at the figures of
-the section below, and ideal supplies at the feed points. It fed VSS at
-all 280 crossings and VDD at 266 of them, because the feed list of the
-sign-off configuration then left out the VDD strap at x = 215.46 um. The
-worst VDD drop lay at band 1's rate A table SRAM (207.992, 233.376 um),
-near that strap, and the worst VSS drop at a clock buffer (192.348, 78.84
-um). A chip grid that feeds all 280 VDD crossings can only lower the VDD
-drop. Hold your grid's drop, from the supply to the feed points, within
+167.3 mW in rate_a at the typical corner, with the SRAMs at the figures of
+the section below, and ideal supplies at the feed points. It fed each
+supply at all 280 crossings. The worst VDD drop lay at a clock buffer
+(161.784, 99.63 um) and the worst VSS drop at another (192.348, 78.84 um). Hold your grid's drop, from the supply to the feed points, within
 the right-hand column at the block's power.
 
 SRAM views
@@ -468,8 +464,8 @@ Setup at SS in rate_a
 ~~~~~~~~~~~~~~~~~~~~~
 
 The block misses setup at the slow corner in rate_a. The whole sign-off run
-on run N15 read a worst slack of -48.3 ps against the period of 678.17 ps,
-at 890 of 58,000 endpoints and -12.3 ns in all. The flow's final report on
+on run N18 read a worst slack of -48.3 ps against the period of 678.17 ps,
+at 1,026 of 58,000 endpoints and -14.3 ns in all. The flow's final report on
 run N18 reads -51.2 ps, and -21.5 ns in all. The worst paths run from the
 decision registers into the band rows, where the logic of the decision loop
 takes nearly the whole period, so no change of the clock trees closes them.
@@ -531,7 +527,7 @@ interface specification, section AXI4-Lite slave, gives every case.
 What sign-off did not check
 ---------------------------
 
-Besides the open setup miss, the whole sign-off run on run N15 left the
+Besides the open setup miss, the whole sign-off run on run N18 left the
 items below unjudged, by its own notes and by the scope of its checks.
 Those that matter to you are:
 
@@ -551,7 +547,7 @@ crossings                   Gray coding, pulse widths, data stability, reconverg
 equivalence                 glitches, delays and the power-up state
 power and drop              glitch power, current density and dynamic drop. The drop is
                             static, with ideal supplies at the feed points
-DRC                         all but 137 of the die's 682 windows, and 85,391 markers of 14
+DRC                         all but 137 of the die's 682 windows, and 85,386 markers of 14
                             rules that stock ASAP7 blocks also break. ASAP7 has no sign-off
                             deck, so the flow's deck ran
 LVS                         devices, because ASAP7 has no LVS deck and only the GDS's metal
@@ -564,7 +560,7 @@ resets                      a port budget for core_rst_n, axi_aresetn and fab_rs
                             are bounded by their maximum delay alone
 shift exceptions            the three dropped hold checks of shift mode, which the
                             project's check ``check-shift-exceptions`` proves (passed on
-                            the final layout of run N15, not run on N18)
+                            the final layout of run N18)
 power domains               UPF, since the block has one supply domain
 ==========================  ================================================================
 

@@ -10,7 +10,7 @@ and timed for sign-off at SS, 0.63 V and 100 C. It is implemented flat, as
 one level named ``canastero_dsm``, because the decision loop joins every
 band in every clock. Its released layout is run N18 (``make final`` from
 synthesis at commit 13c6b2d), which repeats the layout of run N15 up to the
-ECO after routing. The whole sign-off run on run N15 missed setup at SS in
+ECO after routing. The whole sign-off run on run N18 missed setup at SS in
 rate_a by 48.3 ps, so the block is not signed off.
 
 The number of bands is the parameter ``NUM_BANDS``. The band count is
@@ -41,12 +41,12 @@ the core (``check-cell-mix`` on the final DEF of run N18).
 
 The sign-off size check passes up to 1.5 times the 160,000 planned cells
 of the specification's limits, so up to 240,000 synthesized cells. The
-whole sign-off run on run N15 passed it with 192,495 cells, buffers and
+whole sign-off run on run N18 passed it with 192,495 cells, buffers and
 ties aside. One sign-off level was estimated to fit this machine up to
 about 110,000 cells, which was not a measured bound. The whole sign-off
-run on run N15 took 3 h 24 min on 4 cores, and the machine's used memory
-peaked at 31.6 GB of its 47 GB (run record "Closing by class at two
-bands", section The whole sign-off run on N15).
+run on run N18 took 3 h 05 min on 4 cores, and its largest process held
+18.2 GB of the machine's 47 GB (run record "Closing by class at two
+bands", section The whole sign-off run on N18).
 
 Runs N1 to N5 were built with NUM_BANDS 1, below the accepted range, and
 a figure of this document that names one of them is of that one-band
@@ -849,11 +849,10 @@ the M7 pins. The block expects the M8 straps of each net at a pitch of
 each supply has a feed point wherever one of its M8 straps crosses one of
 its M7 straps. In run N18 that is 14 rows of 20 points for each supply,
 280 each. ``scripts/power_sources.py`` lists the points from a routed DEF
-for the static drop analysis. The whole sign-off run on run N15 fed VSS at
-all 280 points and VDD at 266, because the feed list of the sign-off
-configuration then left out the VDD strap at x = 215.46 um, and it read a
-static drop of 1.06% on VDD and 1.86% on VSS against the specification's
-3%. The integration notes, section Power, give what that leaves to the
+for the static drop analysis, and ``check-power-sources`` holds the
+sign-off configuration's list to the layout. The whole sign-off run on run
+N18 fed each supply at all 280 points and read a static drop of 1.05% on
+VDD and 1.86% on VSS against the specification's 3%. The integration notes, section Power, give what that leaves to the
 chip grid.
 
 Resets
