@@ -6,7 +6,6 @@ module axi_csr #(
   input  logic                    clk,
   input  logic                    clk_core,
   input  logic                    ctl_rise,
-  input  logic                    core_rst,
   input  logic                    ctl_rst,
   input  logic                    axi_rst,
 
@@ -100,6 +99,9 @@ module axi_csr #(
 
   state_t        state;
   logic          axi_hold;
+  logic          core_hold;
+  logic          core_cleared;
+  logic          core_reset_seen;
   logic          awready_reg;
   logic          wready_reg;
   logic          arready_reg;
@@ -184,11 +186,17 @@ module axi_csr #(
   end
 
   // Reset the slave one clock after its ready outputs
-  // A handshake that completes on the clock that first sees the reset is still taken, so the ready outputs,
-  // which come straight from registers, are low on every clock at which the slave is reset.
+  // A handshake that completes on the clock that first sees a reset is still taken, so the ready outputs,
+  // which come straight from registers, are low on every clock at which a reset clears what is behind them.
+  // axi_rst clears the channels and ctl_rst the registers, a clock after the ready outputs, so a transfer
+  // that met a core reset alone is answered after it.
   always_ff @(posedge clk) begin
     axi_hold <= axi_rst;
+    core_hold <= ctl_rst;
+    core_cleared <= core_hold;
   end
+
+  assign core_reset_seen = ctl_rst | core_hold;
 
   // Accept one transfer at a time, reads first
   always_ff @(posedge clk) begin
@@ -205,7 +213,9 @@ module axi_csr #(
         IDLE: begin
           aw_taken <= 1'b0;
           w_taken  <= 1'b0;
-          if (axi_arvalid) begin
+          if (core_reset_seen) begin
+            state <= IDLE;
+          end else if (axi_arvalid) begin
             arready_reg <= 1'b1;
             state       <= READ_ADDRESS;
           end else if (axi_awvalid || axi_wvalid) begin
@@ -230,21 +240,29 @@ module axi_csr #(
             wready_reg <= 1'b0;
             w_taken    <= 1'b1;
           end
-          if ((aw_taken || axi_awvalid) && (w_taken || axi_wvalid)) begin
+
+          // Raise a ready again that a core reset lowered
+          if (!core_reset_seen && !aw_taken && !awready_reg) begin
+            awready_reg <= 1'b1;
+          end
+          if (!core_reset_seen && !w_taken && !wready_reg) begin
+            wready_reg <= 1'b1;
+          end
+          if ((aw_taken || (axi_awvalid && awready_reg)) && (w_taken || (axi_wvalid && wready_reg))) begin
             is_write <= 1'b1;
             state    <= DECODE;
           end
         end
 
         DECODE: begin
-          if (access_error || register_access || holding_write)
+          if (access_error || register_access || holding_write || core_reset_seen)
             state <= is_write ? WRITE_RESPONSE : READ_RESPONSE;
           else if (!memory_ack)
             state <= MEMORY;
         end
 
         MEMORY: begin
-          if (memory_ack)
+          if (memory_ack || core_reset_seen)
             state <= RELEASE;
         end
 
@@ -268,7 +286,7 @@ module axi_csr #(
         end
       endcase
 
-      if (axi_rst) begin
+      if (axi_rst || core_reset_seen) begin
         awready_reg <= 1'b0;
         wready_reg  <= 1'b0;
         arready_reg <= 1'b0;
@@ -317,8 +335,9 @@ module axi_csr #(
   assign register_write  = (state == DECODE) & is_write & ~access_error & register_access;
 
   // Request the memory word with a four-phase handshake
+  // A core reset drops the request, since it also clears the acknowledge.
   always_ff @(posedge clk) begin
-    if (axi_hold) begin
+    if (axi_hold || core_reset_seen) begin
       tbl_req  <= '0;
       cap_req  <= 1'b0;
       snap_req <= 1'b0;
@@ -407,7 +426,7 @@ module axi_csr #(
       rvalid_reg <= 1'b0;
       axi_bresp  <= OKAY;
       axi_rresp  <= OKAY;
-    end else if (state == DECODE && (access_error || register_access || holding_write)) begin
+    end else if (state == DECODE && (access_error || register_access || holding_write || core_reset_seen)) begin
       bvalid_reg <= is_write;
       rvalid_reg <= ~is_write;
       axi_bresp  <= access_error ? SLVERR : OKAY;
@@ -425,13 +444,18 @@ module axi_csr #(
     end
   end
 
+  // Read zero from a memory that a core reset met
   always_ff @(posedge clk) begin
     if (state == DECODE && access_error)
       axi_rdata <= 32'd0;
     else if (state == DECODE && register_access)
       axi_rdata <= register_read_data;
+    else if (state == DECODE && core_reset_seen)
+      axi_rdata <= 32'd0;
     else if (state == MEMORY && memory_ack)
       axi_rdata <= memory_read_data;
+    else if (state == MEMORY && core_reset_seen)
+      axi_rdata <= 32'd0;
   end
 
   // Drive the handshakes straight from their registers
@@ -441,12 +465,12 @@ module axi_csr #(
   assign axi_bvalid  = bvalid_reg;
   assign axi_rvalid  = rvalid_reg;
 
-  // Report that every handshake output and irq is low
-  assign ports_clear = ~(awready_reg | wready_reg | arready_reg | bvalid_reg | rvalid_reg | irq);
+  // Report that a core reset has cleared the registers and that every ready output and irq is low
+  assign ports_clear = core_cleared & ~(awready_reg | wready_reg | arready_reg | irq);
 
   // Write the control registers
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (core_hold) begin
       ctrl_run      <= 1'b0;
       ctrl_dither   <= 1'b0;
       irq_enable    <= 5'd0;
@@ -499,7 +523,7 @@ module axi_csr #(
 
   // Keep half 0 of a coefficient word
   always_ff @(posedge clk) begin
-    if (core_rst)
+    if (core_hold)
       holding <= 32'd0;
     else if (state == DECODE && holding_write && !access_error)
       holding <= write_data;
@@ -508,7 +532,7 @@ module axi_csr #(
   // Hold RUN during a switch
   // A switch sees the loop either running or stopped, so RUN changes wait for its end.
   always_ff @(posedge clk) begin
-    if (core_rst)
+    if (core_hold)
       cfg_run <= 1'b0;
     else if (!switch_busy_seen)
       cfg_run <= ctrl_run;
@@ -516,7 +540,7 @@ module axi_csr #(
 
   // Take DITHER at each start of the loop
   always_ff @(posedge clk) begin
-    if (core_rst)
+    if (core_hold)
       cfg_dither <= 1'b0;
     else if (!switch_busy_seen && ctrl_run && !cfg_run)
       cfg_dither <= ctrl_dither;
@@ -524,7 +548,7 @@ module axi_csr #(
 
   // Arm a capture until it ends
   always_ff @(posedge clk) begin
-    if (core_rst)
+    if (core_hold)
       capture_arm <= 1'b0;
     else if (register_write && !is_carrier && register_index == 4'd1 && write_data[2])
       capture_arm <= 1'b1;
@@ -534,7 +558,7 @@ module axi_csr #(
 
   // Pulse the commands for one clock
   always_ff @(posedge clk) begin
-    if (axi_hold) begin
+    if (axi_hold || core_reset_seen) begin
       cmd_retune      <= '0;
       cmd_switch      <= 1'b0;
       cmd_capture_arm <= 1'b0;
@@ -550,7 +574,7 @@ module axi_csr #(
   assign irq_clear = (register_write && !is_carrier && register_index == 4'd3) ? write_data[4:0] : 5'd0;
 
   always_ff @(posedge clk) begin
-    if (core_rst)
+    if (core_hold)
       irq_status <= 5'd0;
     else
       irq_status <= (irq_status & ~irq_clear)
@@ -558,7 +582,7 @@ module axi_csr #(
   end
 
   always_ff @(posedge clk) begin
-    if (ctl_rst)
+    if (core_reset_seen)
       irq <= 1'b0;
     else
       irq <= |(irq_status & irq_enable);

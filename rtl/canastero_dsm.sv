@@ -57,6 +57,7 @@ module canastero_dsm #(
   logic                    ctl_rise;
   logic                    clk_fab_root;
   logic                    core_rst;
+  logic                    core_rst_next;
   logic                    ctl_rst;
   logic                    axi_ports_clear;
   logic                    axi_rst;
@@ -145,6 +146,7 @@ module canastero_dsm #(
     .ctl_rise        (ctl_rise),
     .clk_fab_root    (clk_fab_root),
     .core_rst        (core_rst),
+    .core_rst_next   (core_rst_next),
     .ctl_rst         (ctl_rst),
     .axi_rst         (axi_rst),
     .fab_rst         (fab_rst),
@@ -163,7 +165,6 @@ module canastero_dsm #(
     .clk             (clk_ctl),
     .clk_core        (clk_core),
     .ctl_rise        (ctl_rise),
-    .core_rst        (core_rst),
     .ctl_rst         (ctl_rst),
     .axi_rst         (axi_rst),
     .axi_awvalid     (axi_awvalid),
@@ -241,6 +242,7 @@ module canastero_dsm #(
   ) u_core (
     .clk                  (clk_core),
     .rst                  (core_rst),
+    .rst_next             (core_rst_next),
     .scan_en              (scan_en),
     .smp_valid            (smp_valid),
     .smp_ready            (smp_ready),

@@ -16,6 +16,7 @@ module clock_reset (
   output logic ctl_rise,
   output logic clk_fab_root,
   output logic core_rst,
+  output logic core_rst_next,
   output logic ctl_rst,
   output logic axi_rst,
   output logic fab_rst,
@@ -93,9 +94,10 @@ module clock_reset (
 
   // Divide the core clock by two, and stop it low in a core reset
   // The first reset clock clears the divider and the next one raises clk_ctl, at which the AXI slave sees the
-  // reset and clears its outputs. clk_ctl stops from the third clock, but only once those outputs are low, so
-  // that it also clears them from a random power-up state. The order of the tests lets four-state simulation,
-  // in which the reset age is unknown, take the same path from a cleared divider.
+  // reset and lowers its ready outputs. The following rising edge clears the slave's registers. clk_ctl stops
+  // after that, but only once the slave reports it and its ready outputs and irq are low, so that it also
+  // clears them from a random power-up state. The order of the tests lets four-state simulation, in which the
+  // reset age is unknown, take the same path from a cleared divider.
   always_comb begin
     if (reset_age[1] & axi_ports_clear)
       divider_next = 1'b0;
@@ -139,6 +141,9 @@ module clock_reset (
     core_rst <= reset_active | (hold_count != 4'd15);
   end
 
+  // Warn the ports one clock ahead of core_rst
+  assign core_rst_next = reset_active;
+
   // Synchronize the AXI reset
   sync_2ff u_sync_axi_rst (
     .clk (clk_ctl),
@@ -150,7 +155,10 @@ module clock_reset (
   // core_rst changes only at core clocks at which clk_ctl does not rise, so clk_ctl sees it at the same edge
   // in simulation and in silicon.
   assign ctl_rst = core_rst;
-  assign axi_rst = ctl_rst | ~axi_aresetn_sync;
+
+  // Reset the AXI channels from axi_aresetn alone
+  // A core reset leaves the channels as they are, so that a transfer that it meets is still answered.
+  assign axi_rst = ~axi_aresetn_sync;
 
   // Synchronize the observation reset
   sync_2ff u_sync_fab_rst (

@@ -5,6 +5,7 @@ module coef_sequencer #(
 ) (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                rst_next,
   input  logic                                scan_en,
 
   input  logic                                cfg_run,
@@ -285,6 +286,11 @@ module coef_sequencer #(
         end
       endcase
 
+      // Lower smp_ready a clock before a core reset clears the loop
+      if (rst_next) begin
+        accept <= 1'b0;
+      end
+
       // Take a switch preparation when no ramp is under way
       if (loop_state == LOOP_RUN && !stop_now && switch_prep_req && !switch_active
           && !switch_prep_done && !ramp_busy && set_state == SET_IDLE) begin
@@ -312,10 +318,16 @@ module coef_sequencer #(
   end
 
   // Shift the block pipes, which a stop of the loop empties at once
+  // The block that the packer takes at the stop's edge still reaches the monitor, so its event counts.
   always_ff @(posedge clk) begin
-    if (rst || stop_now) begin
+    if (rst) begin
       run_pipe <= '0;
       out_pipe <= '0;
+      restart_pipe <= '0;
+      tag_valid <= '0;
+    end else if (stop_now) begin
+      run_pipe <= '0;
+      out_pipe <= {out_pipe[8], 9'd0};
       restart_pipe <= '0;
       tag_valid <= '0;
     end else begin
@@ -327,7 +339,10 @@ module coef_sequencer #(
     tag_index <= {tag_index[5:0], port_index};
   end
 
-  assign restart_at6 = restart_pipe[2] | (monitor_restart & (loop_state == LOOP_RUN));
+  // Take the monitor's restart in a drain too, but only for a block that the loop accepted
+  assign restart_at6 = restart_pipe[2]
+                     | (monitor_restart & (loop_state == LOOP_RUN))
+                     | (monitor_restart & (loop_state == LOOP_DRAIN) & out_pipe[2]);
 
   // Replay the saved history: samples, states and forced decisions
   // Pad the history to eight entries so that any tag index reads a defined zero

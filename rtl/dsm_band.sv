@@ -55,7 +55,8 @@ module dsm_band (
   logic [63:0] read_word;
   logic [63:0] fetched;
 
-  assign axi_issue = tbl_req & ~tbl_ack & ~axi_pending & ~fetch;
+  // Issue no register access in a reset, in which the slave's request can stay up with clk_ctl stopped
+  assign axi_issue = tbl_req & ~tbl_ack & ~axi_pending & ~fetch & ~rst;
   assign access_bank = fetch ? fetch_bank : tbl_bank;
   assign access_write = ~fetch & tbl_write;
   assign access_address = fetch ? fetch_address : tbl_address;

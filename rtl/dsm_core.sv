@@ -5,6 +5,7 @@ module dsm_core #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   rst_next,
   input  logic                   scan_en,
   input  logic                   smp_valid,
   output logic                   smp_ready,
@@ -211,6 +212,7 @@ module dsm_core #(
   ) u_sequencer (
     .clk                  (clk),
     .rst                  (rst),
+    .rst_next             (rst_next),
     .scan_en              (scan_en),
     .cfg_run              (cfg_run),
     .cfg_gain             (cfg_gain),
