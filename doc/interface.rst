@@ -117,9 +117,8 @@ read-only register or window give SLVERR and leave every register
 unchanged. Every location that can be written can also be read.
 
 Every AXI output, ``irq`` included, comes straight from a register on
-clk_ctl. The slave drops its ready and valid outputs at the edge at which
-it first sees a reset, and resets itself at the next edge. A handshake
-that completes at that first edge is still taken.
+clk_ctl. The slave drops its ready outputs at the edge at which it first
+sees a reset, and a handshake that completes at that edge is still taken.
 
 When axi_aresetn falls, the edges below are the rising edges of
 clk_ctl_out that sample it low, counted from the first. A handshake of any
@@ -154,13 +153,21 @@ rising edge of clk_ctl_out that samples it high.
 A core reset reaches the slave at a rising edge of clk_ctl_out that comes
 with the fourth rising edge of clk_core after core_rst_n falls, or with
 the fifth when the fall comes too close to an edge to be synchronized at
-once. A handshake can still complete at that edge, and clk_ctl_out then
-stops low. A response that is waiting at that edge is withdrawn unless it
-is taken there. A transfer whose last handshake completed at that edge or
-at the edge before it gets no response, and a write among them takes no
-effect, because the core reset clears every register. After core_rst_n
-rises, clk_ctl_out starts again, and the first handshake can complete at
-its eleventh rising edge, about 24 core clocks after core_rst_n rises.
+once. ``smp_ready`` falls one core clock before that edge, at which the
+reset clears the loop. The slave lowers its ready outputs at that edge, and
+a handshake can still complete there. The next rising edge of
+clk_ctl_out, two core clocks later, clears the registers, and clk_ctl_out
+then stops low. The core reset leaves the AXI channels as they are, so a
+transfer whose handshakes completed is answered, during the reset or after
+it, and a response stays valid until it is taken. A write whose last
+handshake completed at the edge that the reset reaches or at the edge
+before it takes no effect. A write to a memory window accepted earlier may
+or may not reach its memory, so a core reset around a write to half 1 of
+a coefficient word leaves the old word or the new one, and the old one
+where the handshakes of half 1 complete at either of those two edges.
+After core_rst_n rises, clk_ctl_out starts again, and the first handshake
+can complete at its eleventh rising edge, about 25 core clocks after
+core_rst_n rises.
 
 Registers
 ~~~~~~~~~
@@ -176,7 +183,7 @@ address     name              access  reset        fields
                                                    3 RAMP_DONE, 4 UNDERRUN
 0x0010      IRQ_ENABLE        RW      0            same bits as IRQ_STATUS
 0x0014      GAIN              RW      0x8000       15:0 input gain, unsigned Q1.15
-0x0018      R2                RW      0x3FFC       15:0 pole radius squared, Q2.14
+0x0018      R2                RW      0x3FFC       15:0 pole radius squared, signed Q2.14
 0x001C      YLIMIT            RW      0x80000      23:0 saturation limit of abs(Y), 17 fraction bits
 0x0020      SWITCH            RW      0            0 target rate, and a write starts a switch
 0x0024      PLAN              RW      0            3:0 plan at rate A, 7:4 plan at rate B
@@ -194,14 +201,17 @@ NUM_BANDS 2, so ID reads 0x43440102. Bits that the table does not name
 read 0, and writes to them are ignored. Only a core reset sets the
 registers to the values of the table. axi_aresetn leaves them as they are.
 
-Every CTRL write sets RUN and DITHER from its bits 0 and 1. A 1 in bit 2
-arms a capture, and a 0 in bit 2 neither arms nor stops one. CAPTURE_ARM
-reads 1 from the arming write until the capture ends.
+Every CTRL write sets RUN and DITHER from its bits 0 and 1. CTRL reads
+back the RUN written at once, and only the loop's use of RUN is held
+during a switch. A 1 in bit 2 arms a capture, and a 0 in bit 2 neither
+arms nor stops one.
 
 A write to CARRIER[b] while the loop runs requests a retune of band ``b``
 to the position in the running rate's field. The whole word is written,
-so every such write counts. A SWITCH write stores its target even when it
-starts no switch, so SWITCH reads the last target written.
+so every such write counts. STATUS.RAMP_BUSY is high from a request, one
+that waits for a switch included, until its ramp ends. A SWITCH write
+stores its target even when it starts no switch, so SWITCH reads the last
+target written.
 
 IRQ_STATUS collects events. A write of 1 to a bit clears it, and an event
 in the same cycle sets it again. ``irq`` follows the OR of the bits that
@@ -226,7 +236,8 @@ The rules below count from the write's edge. The loop reads each setting
 at the points that the table gives, so a change at any other time waits
 for the next such point. The loop starts by reading its settings in the
 core clock that ends three core clocks after the edge of the write that
-sets CTRL.RUN, and it runs once STATUS.RUNNING reads 1.
+sets CTRL.RUN, and it runs once STATUS.RUNNING reads 1. STATUS.RUNNING
+rises one core clock before ``smp_ready``.
 
 ==================  ==========================================================
 setting             read by the loop
@@ -235,21 +246,27 @@ GAIN, R2, BAND_EN   at each start of the loop, and when a switch starts its
                     preparation (a few core clocks after the SWITCH write, or
                     when the ramp that holds the switch ends)
 CTRL.DITHER         at each start of the loop, from the write that sets RUN
-CARRIER[b]          at each start and at each switch (the target rate's
-                    positions), and at each write while the loop runs, which
-                    requests a retune (the specification, section Retune and
-                    ramp). A write while the loop starts is not read until the
-                    next start, switch or CARRIER write
+CARRIER[b]          at each start, when a switch starts its preparation (the
+                    target rate's positions and their table words), and at
+                    each write while the loop runs, which requests a retune
+                    (the specification, section Retune and ramp). A write
+                    while the loop starts is not read until the next start,
+                    switch or CARRIER write
 YLIMIT              in every block, the value in force one core clock before
                     the block's Y is compared
 PLAN                during a switch, when the slot is saved and when it is
-                    restored
+                    restored. A PLAN write from the SWITCH write until
+                    SWITCH_BUSY falls may or may not act on that switch
 CAP_LENGTH          when a capture starts
 ==================  ==========================================================
 
 Setting CTRL.RUN from 0 to 1 starts the loop with a cold start at block 0
 and with the enabled bands of BAND_EN. ``smp_ready`` rises once the
-coefficient sets are read and expanded.
+coefficient sets are read and expanded, at most 982 core clocks after the
+write's edge. A rate switch of a running loop prepares its sets in the
+same way, so ``smp_ready`` falls at most 983 core clocks after the SWITCH
+write's edge, or after STATUS.RAMP_BUSY falls when the switch waits for a
+ramp.
 
 Clearing CTRL.RUN stops the loop at once. ``smp_ready`` falls three core
 clocks after the write's edge and ``ser_valid`` one core clock later. The
@@ -258,9 +275,12 @@ nine blocks that the port accepted. A stop requested during a switch
 waits until the switch ends, as the contention table says.
 
 Setting CTRL.CAPTURE_ARM starts a capture. The capture begins with the
-first valid word that the serializer port gives after the first rising
-edge of clk_core that follows the write's edge. The bit clears itself when
-the capture ends.
+first valid word that the serializer port registers at or after the first
+rising edge of clk_core that follows the write's edge. CTRL.CAPTURE_ARM
+clears at the first rising edge of clk_ctl_out that comes three or more
+core clocks after the serializer port registers the capture's last word,
+so three or four core clocks after it. An arm whose write's edge comes
+after that edge starts a new capture.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -310,15 +330,20 @@ two CARRIER writes to one band during a ramp      the later target replaces the 
                                                   ramp goes on from the live coefficients
 CARRIER write while the loop starts               the position is stored, and the loop keeps the one it
                                                   read at the start
-CARRIER write during a rate switch of a running   the position is stored at once, and the retune starts
-loop                                              after the switch, to the new rate's position
-SWITCH write during a retune or ramp              the switch starts when the ramp ends
+CARRIER write from the start of a switch's        the position is stored at once, and the request counts
+preparation to the end of the switch              in the period in which the switch ends, with the new
+                                                  rate's position
+CARRIER write while a switch waits for a ramp     a request of its own, and the switch also waits for
+                                                  its ramp
+SWITCH write during a retune or ramp              the switch starts its preparation when the ramp ends
 SWITCH write during a switch                      ignored, though SWITCH keeps the value written and
                                                   STATUS.SWITCH_BUSY is high
 SWITCH write to the running rate                  nothing happens, and STATUS.SAME_RATE is set until the
                                                   next SWITCH write that is taken
 SWITCH write while the loop starts or stops       the switch waits until the loop runs or has stopped
 CTRL.RUN cleared during a switch                  the switch completes, then the loop stops
+CTRL.RUN cleared while a switch waits for a ramp  the ramp ends, the switch completes, then the loop
+                                                  stops
 CTRL.RUN set during a switch of a stopped loop    the switch completes, then the loop starts at the new
                                                   rate
 CTRL.RUN cleared during a ramp                    the loop stops and drops the ramp, and the next start
@@ -327,16 +352,13 @@ CTRL.RUN cleared while the loop starts            the loop finishes reading its 
 W1C write to IRQ_STATUS in the cycle a flag sets  the flag stays set
 saturation event and a ramp swap on one block     both act, so the swap takes effect and the loop
                                                   restarts 8 blocks later
-capture arm while a capture runs                  ignored until CTRL.CAPTURE_ARM reads 0, while the same
-                                                  write still sets RUN and DITHER
+capture arm whose write's edge comes before the   ignored, while the same write still sets RUN and
+edge at which CTRL.CAPTURE_ARM clears             DITHER
+capture arm whose write's edge is the edge at     CTRL.CAPTURE_ARM is set again without starting a
+which CTRL.CAPTURE_ARM clears                     capture, and every later arm is ignored until a core
+                                                  reset
 ================================================  ======================================================
 
 Order between the coefficient unit and AXI on one table is free in every
 other case, because each access is atomic on the memory word. The
 reset cases are given in the section AXI4-Lite slave above.
-
-Release 1.0 breaks that atomicity at a core reset that falls in the core
-clock in which the slave takes the address of a write to half 1 of a
-coefficient word, or in the next core clock. The word then holds the new
-half 1 over a half 0 of zero. The integration notes, section Known issues,
-give the cause and how to avoid it.

@@ -149,6 +149,18 @@ impulse response of ``L_b``. The summed response used by the decision
 unit is ``HS[l] = sum over enabled bands of HB_b[l]`` for ``l = 1..15``,
 kept exactly (21-bit signed, 17 fraction bits).
 
+The formats hold only for resonators away from DC and Nyquist. Near
+either end a resonator's impulse response grows by about one a sample, so
+``EV``, which reaches 19 samples, and then ``M`` pass the range of their
+format (-8 to 8) first. The model's expander (``dsm_model.expand``),
+with the reset R2 and both resonators at one frequency, clamps no value
+from 0.0247 to 0.4753 of the sample rate with gains of 0.025, and from
+0.0254 to 0.4746 with gains of 0.03. Both resonators of a word must lie between 0.026 and 0.474 of the
+sample rate (``c`` between -1.973 and 1.973, 32,328 in Q2.14). Outside
+that range ``EV`` or ``M`` clip, the loop can saturate, and the derived
+set is not specified. The reference tables, carriers 600 to 2,130 MHz,
+place their resonators between 0.10 and 0.44 of the sample rate.
+
 The expander computes the set with integer arithmetic that the reference
 model repeats exactly:
 
@@ -233,9 +245,17 @@ normally, and events in them start no further restart. An event in block
 ``k + 8`` itself starts a new restart. Every block with an event counts one
 in SAT_COUNT, whether or not it starts a restart, so blocks ``k+1`` to
 ``k+7`` count too. The count stops at 65,535 and is cleared by core reset
-and at each start of the loop. Each restart sets the saturation flag of
-IRQ_STATUS. A disabled band is not computed, holds the zero state and
+and at each start of the loop. Each event that starts a restart sets the
+saturation flag of IRQ_STATUS, also when a stop or a switch drops the
+restart. A disabled band is not computed, holds the zero state and
 raises no event.
+
+At a stop, the last block that gives its decisions counts its event like
+any other, and the blocks that the stop drops count no event. At a rate
+switch, a restart that falls due at the last block ``K`` or before it is
+applied, and one that falls due after ``K`` is dropped. Events in the
+blocks ``k+1`` to ``k+7``, counted across the switch, still start no
+restart.
 
 The monitor compares with its own copies of YLIMIT and of its negative,
 which it registers in every core clock, because the setting is
@@ -302,11 +322,16 @@ that is requested in period ``n`` expands its first step during period
 ``n+1`` and swaps it in at the first block of period ``n+2``. Each further
 step is expanded during one period and swapped in at the first block of
 the next. A request written within 16 blocks of the end of a period may be
-taken in that period or the next one. The ramp ends with the swap that
-makes the live coefficients equal to the target, and the ramp flag of
-IRQ_STATUS is set within the first 16 blocks of that period. A new request
-during a ramp replaces its target, and the ramp goes on from the live
-coefficients.
+taken in that period or the next one. The ramp ends, and a switch that
+waits for it starts its preparation, when the ramp flag of IRQ_STATUS is
+set, within the first 16 blocks of the period of its last swap. A CARRIER
+write before the ramp ends is a new request during the ramp. A request whose
+target equals the live coefficients swaps nothing, and ends with the ramp
+flag within the first 16 blocks of period ``n+1``.
+
+A new request during a ramp replaces the target from the step expanded in
+the period after the one in which it counts, and the ramp goes on from the
+live coefficients. The step being expanded keeps the old target.
 
 Requests are taken only while the loop runs. A CARRIER write while the
 loop is stopped needs none, because the next start reads the positions.
@@ -314,8 +339,10 @@ A CARRIER write while the loop starts, from the core clock at which it
 reads its settings until STATUS.RUNNING rises, is not taken as a request.
 The loop then keeps the positions that it read at the start, while CARRIER
 holds the new one, until the next CARRIER write, switch or start. A
-request during a rate switch waits for the switch to end and then reads
-the position of the new rate. Clearing CTRL.RUN drops a ramp in progress.
+request during a rate switch counts in the period in which the switch
+ends, and reads the position of the new rate. For these rules a switch
+begins when its preparation starts. Clearing CTRL.RUN drops a ramp in
+progress.
 
 A swap changes ``M`` in the middle of the two-block update that spans it.
 The update leaves a residue of about ``(A_new^4 - A_old^4) x`` in one
@@ -330,7 +357,8 @@ does nothing and sets SAME_RATE in STATUS. Otherwise the sequence is:
 
 #. The coefficient units expand the target rate's sets, from the target
    bank at the target rate's CARRIER positions, into the standby buffers
-   while the loop runs.
+   while the loop runs. The positions and their table words are read when
+   this preparation starts, with GAIN, R2 and BAND_EN.
 #. At a block boundary the input stage stops accepting samples
    (``smp_ready`` falls). The loop finishes the last accepted block ``K``
    and holds.
@@ -345,14 +373,18 @@ does nothing and sets SAME_RATE in STATUS. Otherwise the sequence is:
 #. The coefficient sets swap, and the loop starts again. The input stage
    accepts samples again.
 
-A switch request during a ramp waits until the ramp ends. A retune request
-during a switch is taken after the switch. A switch request during a
-switch is ignored. A switch waits until the loop runs or stops as CTRL.RUN
-asks, so a start or a stop in flight is finished first, and CTRL.RUN is
-held from the request to the end of the switch. When the loop is not
-running, a switch moves only the clock mux and the rate, and saves and
-restores nothing. Valid output returns within 64 core clocks, counted from
-the last valid output word at the old rate. The rate switch runs measured
+A switch request during a ramp waits until the ramp ends, and a retune
+request while it waits is a request of its own, whose ramp the switch also
+waits for. A switch request during a switch is ignored. A switch waits
+until the loop runs or stops as CTRL.RUN asks, so a start or a stop in
+flight is finished first. CTRL reads back the RUN written at once, and
+only the loop's use of RUN is held from the SWITCH write to the end of the
+switch. When the loop is not running, a switch moves only the clock mux
+and the rate, and saves and restores nothing.
+
+The switch ends, and STATUS.SWITCH_BUSY falls, 12 core clocks after
+``smp_ready`` rises again. Valid output returns within 64 core clocks,
+counted from the last valid output word at the old rate. The rate switch runs measured
 35 core clocks for a resumed slot and 30 for a cold start (``sim-switch`` at
 commit 050bf56, run record "Checks at two bands").
 
@@ -376,7 +408,10 @@ bits           contents
 
 Bands at or above NUM_BANDS and disabled bands hold zero. A decision
 that counts as zero (one from before a restart less than five blocks
-before the save) is saved as its bit and resumes as that decision. Slot ``p`` takes words ``4p`` to
+before the save) is saved as its bit and resumes as that decision. A state
+that counts as zero, such as ``x_b(K-1)`` after a restart at ``K``, is
+saved as zero. An input that counts as zero is saved as it was held, and
+resumes as that input, like a decision. Slot ``p`` takes words ``4p`` to
 ``4p+3`` of its memory, so each memory holds 16 plans. Each slot has a
 valid bit: core reset clears all 32, the first word of a save clears the
 slot's bit and the last word sets it. A resumed loop recomputes
@@ -866,8 +901,8 @@ reset           minimum      what it clears
 ==============  ===========  ==================================================
 core_rst_n      32 periods   every register of the clk_core and clk_ctl domains
                 of clk_b     that needs a reset: loop, control registers,
-                (26.04 ns)   interrupt status and enables, AXI slave, slot
-                             valid bits, clock mux select
+                (26.04 ns)   interrupt status and enables, slot valid bits,
+                             clock mux select, but not the AXI channels
 axi_aresetn     4 periods    the AXI4-Lite slave: channel handshakes and any
                 of clk_ctl   transfer in progress
 fab_rst_n       4 periods    the valid bits of both observation stages
@@ -886,18 +921,20 @@ axi_aresetn alone resets only the slave. A transfer in progress gets no
 response, and the control registers keep their values, except that a
 write whose last handshake completes just before the slave's reset still
 writes its register. The interface specification, section AXI4-Lite
-slave, gives the cycles. axi_aresetn counts while clk_ctl runs, and during
-a core reset the slave is held in reset anyway. fab_rst_n alone clears the
+slave, gives the cycles. axi_aresetn counts while clk_ctl runs. A core
+reset clears the slave's registers but not its AXI channels, so a transfer
+whose handshakes completed is answered. fab_rst_n alone clears the
 observation stages' valid bits.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``smp_ready``, the AXI ready outputs, ``ser_valid`` and ``obs_out_valid``
-are low then. Every AXI output comes straight from a register, so the
-slave drops its ready and valid outputs one clock ahead of its own reset.
-A reset, from core_rst_n or axi_aresetn, reaches the slave at a rising
-edge of clk_ctl. A handshake that completes on that edge is still taken,
-the ready and valid outputs are low from that edge on, and the next edge
-resets the slave, which drops the transfer without a response. The
+are low then, and ``smp_ready`` and the AXI ready outputs are low at every
+edge at which a reset clears the logic behind them. Every AXI output comes straight from a register, so the slave drops its
+ready outputs one clock ahead of the reset's action. A reset, from
+core_rst_n or axi_aresetn, reaches the slave at a rising edge of clk_ctl.
+A handshake that completes on that edge is still taken, the ready outputs
+are low from that edge on, and the next edge acts. axi_aresetn then drops
+the transfer without a response, and core_rst_n clears the registers. The
 interface specification gives the timing that you see at the ports.
 
 Scan
