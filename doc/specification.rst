@@ -574,20 +574,22 @@ clk_ctl divider
 ~~~~~~~~~~~~~~~
 
 The divider is one flop on clk_core that toggles. In the first core clock
-in which the synchronized core reset is active it is cleared, in the
-second it rises, and clk_ctl gives the rising edge at which the AXI slave
-sees the reset and clears its ready and valid outputs and ``irq``. From the
-third core clock on, the divider is held low once those outputs are all
-low. clk_ctl therefore stops low at the latest on the third rising edge of
-clk_core after the core reset's synchronizer asserts, and from a random
-power-up state it runs until the outputs are clear. clk_ctl and
-clk_ctl_out stay low during the core reset and start in a known phase: the
-first rising edge of clk_ctl comes with the third rising edge of clk_core
-after the synchronizer releases.
+in which the synchronized core reset is active it is cleared, and in the
+second it rises. clk_ctl then gives the rising edge at which the AXI slave
+sees the reset and lowers its ready outputs and ``irq``, and two core
+clocks later the rising edge that clears the slave's registers. From then
+on the divider is held low once the slave reports that clear and its
+ready outputs and ``irq`` are low. clk_ctl therefore stops low at the
+latest on the fifth rising edge of clk_core after the core reset's
+synchronizer asserts, and from a random power-up state it runs until the
+slave is clear. clk_ctl and clk_ctl_out stay low during the core reset and
+start in a known phase: the first rising edge of clk_ctl comes with the
+third rising edge of clk_core after the synchronizer releases.
 
 In four-state simulation with core_rst_n low from power-up, the divider is
 known from the third core clock, the rising edge of clk_ctl at the fourth
-core clock clears the AXI outputs, and clk_ctl stops low at the fifth.
+core clock lowers the AXI ready outputs, the one at the sixth clears the
+registers, and clk_ctl stops low at the seventh.
 
 Transfers between clk_core and clk_ctl
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -929,8 +931,9 @@ observation stages' valid bits.
 No port accepts a transfer while the logic behind it is in reset:
 ``smp_ready``, the AXI ready outputs, ``ser_valid`` and ``obs_out_valid``
 are low then, and ``smp_ready`` and the AXI ready outputs are low at every
-edge at which a reset clears the logic behind them. Every AXI output comes straight from a register, so the slave drops its
-ready outputs one clock ahead of the reset's action. A reset, from
+edge at which a reset clears the logic behind them. Every AXI output comes
+straight from a register, so the slave drops its ready outputs one clock
+ahead of the reset's action. A reset, from
 core_rst_n or axi_aresetn, reaches the slave at a rising edge of clk_ctl.
 A handshake that completes on that edge is still taken, the ready outputs
 are low from that edge on, and the next edge acts. axi_aresetn then drops
