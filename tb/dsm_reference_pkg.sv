@@ -485,7 +485,10 @@ package dsm_reference_pkg;
           vector[160 * b + 80 + 20 * i +: 20] = 20'(state_at(last, b, i));
         end
       end
-      for (int t = 0; t < 8; t++) vector[800 + 10 * t +: 10] = 10'(input_at(4 * (last - 1) + t));
+      // Save the inputs as held, also those of block K-1 when a restart on K counts them as zero.
+      for (int t = 0; t < 8; t++) begin
+        vector[800 + 10 * t +: 10] = (last - 1 + t / 4 >= 0) ? 10'(input_history[slot(last - 1 + t / 4)][t % 4]) : 10'(0);
+      end
       // Save the decisions as made, also those that a restart counts as zero.
       for (int i = 0; i < 5; i++) begin
         for (int j = 0; j < 4; j++) vector[880 + 4 * i + j] = (last - 4 + i >= 0) && (decision_history[slot(last - 4 + i)][j] > 0);

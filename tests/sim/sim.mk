@@ -52,7 +52,8 @@ endef
 
 SIM_GOOD_MUX := $(SIM_SOURCE)/rtl/clock_mux.sv
 
-SIM_TARGETS := sim-clock-mux sim-clock-mux-x sim-switch sim-resets sim-powerup sim-powerup-mux sim-powerup-random
+SIM_TARGETS := sim-clock-mux sim-clock-mux-x sim-switch sim-resets sim-powerup sim-powerup-mux sim-powerup-random \
+  sim-switch-restart sim-stop-event sim-core-reset-axi sim-torn-word
 SIM_NEGATIVE_TARGETS := sim-fail-forced-mux sim-fail-unguarded-mux sim-fail-stalled-mux \
   sim-fail-model sim-fail-gap sim-fail-same-rate sim-fail-slot sim-fail-rate sim-fail-switch \
   sim-fail-short-reset sim-fail-unknown sim-fail-hold sim-fail-reset-ports sim-fail-after-reset \
@@ -100,6 +101,22 @@ sim-switch:
 # Minimum-length resets
 sim-resets:
 	@$(foreach seed,$(SIM_SEEDS),$(call sim_bench,resets_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=resets +seed=$(seed))$(sim_newline))
+
+# Restarts due at the last three blocks before a rate switch
+sim-switch-restart:
+	@$(foreach seed,$(SIM_SEEDS),$(call sim_bench,switch_restart_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=switch_restart +seed=$(seed))$(sim_newline))
+
+# Saturation events of the last output blocks at a stop
+sim-stop-event:
+	@$(foreach seed,$(SIM_SEEDS),$(call sim_bench,stop_event_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=stop_event +seed=$(seed))$(sim_newline))
+
+# Core resets alone with AXI transfers and samples open
+sim-core-reset-axi:
+	@$(foreach seed,$(SIM_SEEDS),$(call sim_bench,core_reset_axi_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=core_reset_axi +seed=$(seed))$(sim_newline))
+
+# Core resets around the write of half 1 of a coefficient word
+sim-torn-word:
+	@$(foreach seed,$(SIM_SEEDS),$(call sim_bench,torn_word_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=torn_word +seed=$(seed))$(sim_newline))
 
 # Four states from power-up
 sim-powerup:

@@ -405,6 +405,36 @@ module system_tb;
   // Ports quiet in core reset
   bit [3:0] reset_ports_reported = '0;
 
+  // Sample port at the edges at which the core reset acts
+  // The synchronizer takes core_rst_n at the first rising edge of clk_core after its fall and the reset
+  // register follows two edges later, so the loop is cleared at the fourth edge and at every edge after it.
+  // smp_ready must already be low at those edges. The core reset tests and +reset_edge_check enable it.
+  localparam int ResetActsEdge = 4;
+  bit reset_edge_check = 1'b0;
+  longint edges_since_fall = 0;
+  realtime reset_act_time = -1.0;
+  bit reset_edge_reported = 1'b0;
+  logic pre_smp_ready;
+  logic pre_smp_valid;
+
+  always @(negedge clk_smp_out) begin : sample_port_sampler
+    pre_smp_ready = smp_ready;
+    pre_smp_valid = smp_valid;
+  end
+
+  always @(posedge clk_smp_out) begin : reset_edge_sample_port
+    if (core_in_reset) begin
+      edges_since_fall++;
+      if (edges_since_fall == ResetActsEdge) reset_act_time = $realtime;
+      if (reset_edge_check && edges_since_fall >= ResetActsEdge && pre_smp_ready !== 1'b0 && !reset_edge_reported) begin
+        fail("reset_edge", $sformatf("smp_ready is %b%s at rising edge %0d of clk_core after core_rst_n fell, at which the core reset clears the loop",
+                                     pre_smp_ready, pre_smp_valid === 1'b1 ? " with smp_valid high, so a block is taken" : "",
+                                     edges_since_fall));
+        reset_edge_reported = 1'b1;
+      end
+    end
+  end
+
   always @(negedge clk_smp_out) begin : core_reset_ports
     if (core_reset_acting()) begin
       if (smp_ready !== broken("reset_ports") && !reset_ports_reported[0]) begin
@@ -803,6 +833,18 @@ module system_tb;
   bit source_on = 1'b0;
   longint source_index = 0;
 
+  // Quiet source with one full-scale block
+  // While quiet_source is set the source gives zero samples, except the block that the model numbers
+  // spike_block, which is full scale. With loud_after_spike the workload follows that block.
+  localparam bit [63:0] FullScaleBlock = 64'h7FFF_7FFF_7FFF_7FFF;
+  bit quiet_source = 1'b0;
+  bit loud_after_spike = 1'b0;
+  longint spike_block = -1;
+
+  // Model YLIMIT from a given block on
+  longint ylimit_block = -1;
+  longint ylimit_next = 0;
+
   function automatic bit [63:0] source_block(longint block_index);
     bit [63:0] data;
     for (int lane = 0; lane < 4; lane++) begin
@@ -836,6 +878,9 @@ module system_tb;
   bit switch_stopped = 1'b0;
   bit switch_applied = 1'b0;
   int switch_target = 0;
+  longint switch_last_block = -1;
+  longint switch_last_restart = -1;
+  longint switch_pending_restart = -1;
   int switch_old_plan = 0;
   int switch_new_plan = 0;
   realtime switch_write_time = 0.0;
@@ -843,12 +888,25 @@ module system_tb;
   bit first_after_switch = 1'b0;
   bit [3:0] expected_word[$];
   bit expected_first[$];
+  longint expected_block[$];
+  bit expected_event[$];
+  bit expected_trigger[$];
+  longint last_output_block = -1;
+  longint output_events = 0;
+  longint output_triggers = 0;
+  longint last_restart_block = -1;
   longint words_checked = 0;
   longint blocks_taken = 0;
   longint last_valid_edge = -1;
   int gap_limit = 64;
   int worst_gap = 0;
   int switches_checked = 0;
+
+  function automatic void clear_block_records();
+    expected_block.delete();
+    expected_event.delete();
+    expected_trigger.delete();
+  endfunction
 
   function automatic void model_words(output bit [63:0] words[MaxBands], input int word_rate);
     for (int b = 0; b < MaxBands; b++) begin
@@ -884,8 +942,15 @@ module system_tb;
   // Sample port: drive at the falling edge, the block is taken at the next rising edge
   always @(negedge clk_smp_out) begin : sample_port
     bit [3:0] word;
+    longint events_before;
+    longint restarts_before;
+    longint trigger_before;
     smp_valid = source_on;
     smp_data = source_on ? source_block(source_index) : {random_word(), random_word()};
+    if (source_on && quiet_source && model_check && !offer_waiting) begin
+      if (spike_block >= 0 && model.index == spike_block) smp_data = FullScaleBlock;
+      else if (!(loud_after_spike && spike_block >= 0 && model.index > spike_block)) smp_data = '0;
+    end
 
     // Check that no block is taken while the loop is in reset or idle
     if (smp_valid && smp_ready !== 1'b0 && !sample_port_reported
@@ -913,6 +978,11 @@ module system_tb;
         end
         LoopSwitching: begin
           if (smp_ready !== 1'b1) begin
+            if (!switch_stopped) begin
+              switch_last_block = model.index - 1;
+              switch_last_restart = last_restart_block;
+              switch_pending_restart = model.restart_at;
+            end
             switch_stopped = 1'b1;
           end else if (switch_stopped && !switch_applied) begin
             apply_switch();
@@ -934,9 +1004,17 @@ module system_tb;
           offer_waiting = 1'b0;
           offers_taken++;
         end
+        if (model.index == ylimit_block) model.ylimit = ylimit_next;
+        events_before = model.event_blocks;
+        restarts_before = model.restart_count;
+        trigger_before = model.last_trigger;
         word = model.process_block(smp_valid, smp_data);
+        if (model.restart_count != restarts_before) last_restart_block = model.index - 1;
         expected_word.push_back(word);
         expected_first.push_back(first_after_switch);
+        expected_block.push_back(model.index - 1);
+        expected_event.push_back(model.event_blocks != events_before);
+        expected_trigger.push_back(model.last_trigger != trigger_before);
         first_after_switch = 1'b0;
         blocks_taken++;
         if (smp_valid) source_index++;
@@ -956,6 +1034,9 @@ module system_tb;
           bit first;
           word = expected_word.pop_front();
           first = expected_first.pop_front();
+          last_output_block = expected_block.pop_front();
+          if (expected_event.pop_front()) output_events++;
+          if (expected_trigger.pop_front()) output_triggers++;
           if (broken("model") && words_checked == 300) word = ~word;
           if (ser_data !== word) begin
             fail("model", $sformatf("word %0d: ser_data %b, model %b", words_checked, ser_data, word));
@@ -1053,8 +1134,13 @@ module system_tb;
     bit [63:0] words[MaxBands];
     expected_word.delete();
     expected_first.delete();
+    clear_block_records();
     model_words(words, rate);
     model.start(reg_gain, 1'b1, reg_band_enable, reg_r2, words);
+    last_output_block = -1;
+    output_events = 0;
+    output_triggers = 0;
+    last_restart_block = -1;
     source_on = 1'b1;
     model_check = 1'b1;
     loop_phase = LoopStarting;
@@ -1085,6 +1171,7 @@ module system_tb;
     if (expected_word.size() > 10) fail("model", $sformatf("%0d words never came out", expected_word.size()));
     expected_word.delete();
     expected_first.delete();
+    clear_block_records();
   endtask
 
   task automatic wait_blocks(input longint count);
@@ -1156,6 +1243,8 @@ module system_tb;
     core_fall = $realtime;
     core_edges_at_fall = core_edges;
     core_in_reset = 1'b1;
+    edges_since_fall = 0;
+    reset_edge_reported = 1'b0;
     reset_ports_reported = '0;
     offer_in_reset = 1'b0;
     offer_after_reset = 1'b0;
@@ -1163,12 +1252,16 @@ module system_tb;
     sample_port_reported = 1'b0;
   endtask
 
+  // A core reset alone leaves the AXI side running, so with keep_transfers set a transfer taken
+  // before it stays open until its response
+  bit keep_transfers = 1'b0;
+
   task automatic release_core_reset();
     core_rst_n = 1'b1;
     core_rise = $realtime;
     core_in_reset = 1'b0;
     ctl_edges_at_core_rise = ctl_edges;
-    drop_open_transfers();
+    if (!keep_transfers || !axi_aresetn) drop_open_transfers();
   endtask
 
   task automatic assert_axi_reset();
@@ -1322,6 +1415,7 @@ module system_tb;
       model.clear_slots();
       expected_word.delete();
       expected_first.delete();
+      clear_block_records();
       loop_phase = LoopIdle;
     end
   endtask
@@ -1339,6 +1433,7 @@ module system_tb;
     model.clear_slots();
     expected_word.delete();
     expected_first.delete();
+    clear_block_records();
     loop_phase = LoopIdle;
   endtask
 
@@ -1955,6 +2050,502 @@ module system_tb;
     check_reset_counts();
   endtask
 
+  // Saturation limit that passes a quiet loop and stops one full-scale block
+  // The model gives a peak |Y| of 0.37 for the quiet loop and at least 0.97 for the block at either rate.
+  localparam bit [23:0] QuietLimit = 24'h01_8000;
+
+  task automatic set_ylimit_stopped(input bit [23:0] limit);
+    reg_write(AddrYlimit, 32'(limit));
+    reg_ylimit = limit;
+    model.ylimit = longint'(limit);
+  endtask
+
+  // 5. Restarts due at the last blocks before a rate switch
+  // With YLIMIT 0 every block has an event, so the loop restarts every eight blocks. The chain starts at one
+  // full-scale block of a quiet loop, and YLIMIT 0 follows within the seven blocks after it, whose events
+  // start no restart, so the model may take the new limit at any of them. In the same way the largest YLIMIT
+  // follows the restart eight blocks before the last one, so that the last restart falls a chosen distance
+  // before the switch's last block K and the loop resumes with no event. Whether the seven blocks after a
+  // restart run on into the blocks after a resume is left open, and this keeps the test clear of it.
+  localparam bit [23:0] LargestLimit = 24'hFF_FFFF;
+  int restart_cases[2][8];
+
+  // One switch from a quiet loop, with the last restart distance blocks before K, or none if negative
+  task automatic restart_switch(input int distance, input longint last_block, output longint switch_block);
+    int target;
+    int old_rate;
+    int old_plan;
+    longint chain;
+    string what;
+    target = 1 - rate;
+    old_rate = rate;
+    old_plan = reg_plan[4 * rate +: 4];
+
+    // Start a quiet loop that has no event
+    set_ylimit_stopped(QuietLimit);
+    quiet_source = 1'b1;
+    loud_after_spike = 1'b1;
+    spike_block = -1;
+    ylimit_block = -1;
+    start_loop();
+    wait_blocks(16);
+    if (model.event_blocks != 0) fail("bench", "events in the quiet loop");
+
+    // Write SWITCH, then start the chain of restarts 32 blocks before the last one
+    start_switch(target, model.slot_valid[target][reg_plan[4 * target +: 4]]);
+    switch_block = model.index;
+    if (distance >= 0) begin
+      chain = switch_block + last_block - distance - 32;
+      spike_block = chain;
+      ylimit_block = spike_block + 4;
+      ylimit_next = 0;
+      while (model.index <= spike_block) @(negedge clk_smp_out);
+      if (model.first_event_block != spike_block || model.last_trigger != spike_block) begin
+        fail("bench", $sformatf("the full-scale block %0d started no restart in the model (first event %0d)",
+                                spike_block, model.first_event_block));
+      end
+      repeat (3) @(negedge clk_smp_out);
+      reg_write(AddrYlimit, 32'h0);
+      reg_ylimit = 24'h0;
+
+      // End the chain with the restart at K - distance
+      ylimit_block = chain + 28;
+      ylimit_next = longint'(LargestLimit);
+      while (model.index <= chain + 24) @(negedge clk_smp_out);
+      if (model.last_trigger != chain + 24) fail("bench", "the chain of restarts broke in the model");
+      repeat (3) @(negedge clk_smp_out);
+      reg_write(AddrYlimit, 32'(LargestLimit));
+      reg_ylimit = LargestLimit;
+    end
+
+    // Let the switch save the slot and resume at the other rate
+    wait_switch(3000.0, "switch after restarts");
+    what = $sformatf("switch to rate %s, K at block %0d", target ? "B" : "A", switch_last_block);
+    if (distance >= 0) begin
+      what = $sformatf("%s with its last restart at K-%0d", what, switch_last_block - switch_last_restart);
+      if (switch_last_block - switch_block != last_block) begin
+        fail("bench", $sformatf("%s: K came %0d blocks after the SWITCH write, not %0d", what,
+                                switch_last_block - switch_block, last_block));
+      end else if (switch_last_restart != switch_last_block - distance) begin
+        fail("bench", $sformatf("%s: the model's last restart is at block %0d, not K-%0d", what, switch_last_restart, distance));
+      end else begin
+        restart_cases[old_rate][distance]++;
+      end
+    end
+    note(what);
+    wait_blocks(40);
+    check_slot(old_rate, old_plan, what);
+    stop_loop();
+    quiet_source = 1'b0;
+    loud_after_spike = 1'b0;
+    spike_block = -1;
+    ylimit_block = -1;
+  endtask
+
+  task automatic run_switch_restart();
+    longint switch_block;
+    longint last_block[2];
+    int distances;
+    load_tables();
+    write_carriers();
+    write_plan(3, 6);
+
+    // Measure K from the SWITCH write in each direction
+    for (int direction = 0; direction < 2; direction++) begin
+      int old_rate;
+      old_rate = rate;
+      restart_switch(-1, 0, switch_block);
+      last_block[old_rate] = switch_last_block - switch_block;
+      note($sformatf("from rate %s the last block K comes %0d blocks after the SWITCH write", old_rate ? "B" : "A",
+                     last_block[old_rate]));
+    end
+
+    // Last restart at K to K-7 in each direction
+    distances = trials > 0 ? trials : 8;
+    for (int trial = 0; trial < 2 * distances; trial++) begin
+      restart_switch(trial / 2, last_block[rate], switch_block);
+    end
+
+    // Each direction met a restart at K, K-1 and K-2
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int distance = 0; distance < 3; distance++) begin
+        if (restart_cases[direction][distance] == 0) begin
+          fail("sweep", $sformatf("no switch from rate %s had its last restart at K-%0d", direction ? "B" : "A",
+                                  distance));
+        end
+      end
+    end
+    note($sformatf("%0d switches, %0d words equal the model", switches_checked, words_checked));
+  endtask
+
+  // 6. Saturation events of the last blocks before a stop
+  task automatic check_stop_counts(input string what);
+    logic [31:0] data;
+    longint expected;
+    expected = output_events > 65535 ? 65535 : output_events;
+    reg_read(AddrSatCount, data);
+    if (data !== 32'(expected)) begin
+      fail("stop_count", $sformatf("%s: SAT_COUNT reads %0d, but %0d blocks on ser_data carried events (the last was block %0d)",
+                                   what, data, expected, last_output_block));
+    end
+    reg_read(AddrIrqStatus, data);
+    if (data[0] !== (output_triggers != 0)) begin
+      fail("stop_count", $sformatf("%s: IRQ_STATUS.SATURATION reads %b, but %0d blocks on ser_data started a restart",
+                                   what, data[0], output_triggers));
+    end
+    reg_write(AddrIrqStatus, 32'h1);
+  endtask
+
+  // One quiet run stopped about ten core clocks after a reference block, with a full-scale block at
+  // reference + place, or none when place is negative, and the last output block's distance from the reference
+  task automatic quiet_stop(input int place, output longint distance);
+    longint reference;
+    spike_block = -1;
+    start_loop();
+    wait_blocks(20);
+    reg_write(AddrIrqStatus, 32'h1);
+    ctl_point();
+    reference = model.index;
+    if (place >= 0) spike_block = reference + place;
+    repeat (5) ctl_point();
+    stop_loop();
+    distance = last_output_block - reference;
+  endtask
+
+  task automatic run_stop_event();
+    longint distance;
+    longint last_distance;
+    load_tables();
+    write_carriers();
+
+    // Every block with an event, stopped at several points of the restart chain
+    set_ylimit_stopped(24'h0);
+    for (int trial = 0; trial < (trials > 0 ? trials : 4); trial++) begin
+      start_loop();
+      wait_blocks(300 + 37 * trial);
+      stop_loop();
+      note($sformatf("YLIMIT 0: %0d output words, %0d with events, the last block on ser_data %0d of %0d taken",
+                     words_checked, output_events, last_output_block, model.index));
+      check_stop_counts($sformatf("YLIMIT 0, stop after %0d blocks", last_output_block + 1));
+    end
+
+    // A quiet loop with one full-scale block around the last output block
+    set_ylimit_stopped(QuietLimit);
+    quiet_source = 1'b1;
+    loud_after_spike = 1'b0;
+    quiet_stop(-1, last_distance);
+    if (output_events != 0) fail("bench", "events in the quiet loop");
+    note($sformatf("the last block on ser_data is %0d blocks after the reference block", last_distance));
+    for (int place = -3; place <= 2; place++) begin
+      string what;
+      quiet_stop(int'(last_distance) + place, distance);
+      what = $sformatf("full-scale block %0d %s the last output block", place < 0 ? -place : place,
+                       place < 0 ? "blocks before" : "blocks after");
+      if (place == 0) what = "full-scale block as the last output block";
+      if (distance != last_distance) fail("bench", $sformatf("%s: the stop moved by %0d blocks", what, distance - last_distance));
+      if (model.first_event_block != spike_block) begin
+        fail("bench", $sformatf("%s: the model's first event is in block %0d", what, model.first_event_block));
+      end
+      note($sformatf("%s: %0d output blocks with events", what, output_events));
+      check_stop_counts(what);
+    end
+    quiet_source = 1'b0;
+    spike_block = -1;
+  endtask
+
+  // 7. A core reset alone with AXI transfers open
+  // The AXI side stays out of reset and the master keeps running, so every transfer whose handshakes
+  // completed must be answered after the reset, and a waiting response must stay offered until taken.
+  task automatic wait_responses(input string what, input bit judge);
+    realtime start;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    start = $realtime;
+    while ((reads_open != 0 || writes_open != 0 || address_taken || data_taken) && $realtime - start < 400.0) begin
+      #0.1;
+    end
+    if (reads_open != 0 || writes_open != 0) begin
+      if (judge) begin
+        fail("reset_response", $sformatf("%s: %0d writes and %0d reads whose handshakes completed got no response within 400 ns",
+                                         what, writes_open, reads_open));
+      end
+      drop_open_transfers();
+    end
+  endtask
+
+  // Hold the valids until their handshakes
+  task automatic finish_handshakes(input realtime start, input string what);
+    while (axi_awvalid || axi_wvalid || axi_arvalid) begin
+      bit is_edge;
+      ctl_edge(is_edge);
+      if (is_edge && pre_awready === 1'b1) axi_awvalid = 1'b0;
+      if (is_edge && pre_wready === 1'b1) axi_wvalid = 1'b0;
+      if (is_edge && pre_arready === 1'b1) axi_arvalid = 1'b0;
+      if ($realtime - start > 1000.0) begin
+        fail("axi", $sformatf("%s: the transfer was not accepted", what));
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_arvalid = 1'b0;
+      end
+    end
+  endtask
+
+  // Raise a GAIN write or read just after a rising edge of clk_ctl_out, and let core_rst_n fall delay ns
+  // after that edge
+  task automatic transfer_into_reset(input bit read, input logic [31:0] value, input real delay, input real length,
+                                     input string what);
+    realtime edge_time;
+    @(posedge clk_ctl_out);
+    edge_time = $realtime;
+    #0.001;
+    if (read) begin
+      axi_arvalid = 1'b1;
+      axi_araddr = AddrGain;
+      axi_rready = 1'b1;
+    end else begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = AddrGain;
+      axi_wvalid = 1'b1;
+      axi_wdata = value;
+      axi_wstrb = 4'hF;
+      axi_bready = 1'b1;
+    end
+    fork
+      begin
+        #(edge_time + delay - $realtime);
+        core_reset_pulse(length);
+      end
+      finish_handshakes(edge_time, what);
+    join
+  endtask
+
+  // Offer a response and keep its ready low while core_rst_n falls delay ns after a clk_ctl_out edge
+  task automatic held_response(input bit read, input real delay, input string what);
+    logic [31:0] gain_before;
+    realtime start;
+    realtime edge_time;
+    bit withdrawn;
+    gain_before = {16'h0, reg_gain};
+    ctl_point();
+    start = $realtime;
+    if (read) begin
+      read_response_seen = 1'b0;
+      axi_arvalid = 1'b1;
+      axi_araddr = AddrGain;
+      axi_rready = 1'b0;
+    end else begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = AddrGain;
+      axi_wvalid = 1'b1;
+      axi_wdata = 32'h6000;
+      axi_wstrb = 4'hF;
+      axi_bready = 1'b0;
+    end
+    finish_handshakes(start, what);
+    while ((read ? axi_rvalid : axi_bvalid) !== 1'b1 && $realtime - start < 200.0) #0.05;
+    if ((read ? axi_rvalid : axi_bvalid) !== 1'b1) begin
+      fail("axi", $sformatf("%s: no response offered", what));
+      return;
+    end
+    @(posedge clk_ctl_out);
+    edge_time = $realtime;
+    withdrawn = 1'b0;
+    fork
+      begin
+        #(edge_time + delay - $realtime);
+        core_reset_pulse(core_reset_length);
+        #60.0;
+        if (read) axi_rready = 1'b1;
+        else axi_bready = 1'b1;
+      end
+      while ((read ? axi_rready : axi_bready) !== 1'b1) begin
+        if (!withdrawn && (read ? axi_rvalid : axi_bvalid) !== 1'b1) begin
+          fail("response_held", $sformatf("%s: %s fell %0.3f ns after core_rst_n fell, without a handshake",
+                                          what, read ? "rvalid" : "bvalid", $realtime - core_fall));
+          withdrawn = 1'b1;
+        end
+        #0.05;
+      end
+    join
+    wait_responses(what, 1'b1);
+    if (read && read_response_seen && read_response_data !== gain_before) begin
+      fail("response_held", $sformatf("%s: the held read data is %h, GAIN was %h", what, read_response_data, gain_before));
+    end
+  endtask
+
+  task automatic run_core_reset_axi();
+    logic [31:0] data;
+    keep_transfers = 1'b1;
+    reset_edge_check = 1'b1;
+
+    // A GAIN write raised at a clk_ctl_out edge, with the fall from within the next core clock to a few later
+    note("GAIN write into a core reset, loop idle");
+    for (int step = 0; step < 12; step++) begin
+      real delay;
+      logic [31:0] value;
+      string what;
+      delay = 0.05 + step * PeriodA / 3.0;
+      value = 32'h1000 + step;
+      what = $sformatf("GAIN write with core_rst_n falling %0.3f ns after the valids", delay);
+      transfer_into_reset(1'b0, value, delay, CoreResetMin + 2.0, what);
+      wait_responses(what, 1'b1);
+      if (write_response_seen && write_response_code !== 2'b00 && write_response_code !== 2'b10) begin
+        fail("reset_response", $sformatf("%s: response %b", what, write_response_code));
+      end
+      reg_read(AddrGain, data);
+      if (data !== 32'h8000 && data !== value) begin
+        fail("reset_response", $sformatf("%s: GAIN reads %h, neither the reset value nor %h", what, data, value));
+      end
+    end
+
+    // A response waiting with its ready low when the reset falls, at each phase of clk_ctl
+    note("write and read responses waiting across a core reset");
+    for (int step = 0; step < 8; step++) begin
+      real delay;
+      delay = 0.05 + step * PeriodA / 2.0;
+      held_response(step % 2, delay, $sformatf("%s response waiting, core_rst_n falling %0.3f ns after a clk_ctl_out edge",
+                                               step % 2 ? "read" : "write", delay));
+    end
+
+    // Loop running with smp_valid high, and a transfer raised just before the reset, at each phase of clk_core
+    // and clk_ctl
+    note("core resets with the loop running and a transfer open");
+    load_tables();
+    for (int step = 0; step < 16; step++) begin
+      real delay;
+      string what;
+      delay = 0.05 + (step / 2) * PeriodA / 2.0;
+      what = $sformatf("%s with the loop running, core_rst_n falling %0.3f ns after the valid", step % 2 ? "GAIN read" : "GAIN write", delay);
+      write_carriers();
+      start_loop();
+      wait_blocks(10);
+      transfer_into_reset(step % 2, 32'h7000 + step, delay, core_reset_length, what);
+      wait_responses(what, 1'b1);
+    end
+    keep_transfers = 1'b0;
+  endtask
+
+  // 8. A core reset around the write of half 1 of a coefficient word
+  // The reset falls in each core clock from four before the handshakes to three after them. Where the
+  // slave's reset edge (the fourth rising edge of clk_core after the fall) is the clk_ctl edge after the
+  // handshakes, the write takes no effect. The word is never torn.
+  bit record_ctl_rises = 1'b0;
+  realtime ctl_rises[$];
+
+  always @(posedge clk_ctl_out) begin : control_rise_times
+    if (record_ctl_rises) ctl_rises.push_back($realtime);
+  end
+
+  task automatic run_torn_word();
+    bit [63:0] old_word;
+    bit [63:0] new_word;
+    bit [63:0] after;
+    realtime launch;
+    real delta;
+    real period;
+    logic [1:0] response;
+    int strict_trials;
+    int old_count;
+    int new_count;
+    keep_transfers = 1'b1;
+    period = PeriodA;
+    strict_trials = 0;
+    old_count = 0;
+    new_count = 0;
+
+    // Measure the time from the drive point to the handshakes of a half-1 write
+    coefficient_write(0, 0, 199, {random_word(), random_word()});
+    reg_write(coefficient_address(0, 0, 199, 0), 32'h1234_5678);
+    ctl_point();
+    launch = $realtime;
+    axi_awvalid = 1'b1;
+    axi_awaddr = coefficient_address(0, 0, 199, 1);
+    axi_wvalid = 1'b1;
+    axi_wdata = 32'h9ABC_DEF0;
+    axi_bready = 1'b1;
+    finish_handshakes(launch, "calibration write");
+    delta = write_taken_time - launch;
+    wait_responses("calibration write", 1'b1);
+    note($sformatf("the half-1 handshakes complete %0.3f ns after the drive point", delta));
+
+    for (int trial = 0; trial < 16; trial++) begin
+      int place;
+      real phase;
+      int word;
+      realtime predicted;
+      realtime fall_time;
+      bit strict;
+      string what;
+      place = trial / 2 - 4;
+      phase = (trial % 2) ? 0.75 : 0.25;
+      word = 200 + trial;
+      old_word = {random_word(), random_word()};
+      new_word = {random_word(), random_word()};
+      coefficient_write(0, 0, word, old_word);
+      reg_write(coefficient_address(0, 0, word, 0), new_word[31:0]);
+
+      // Drive half 1 three clk_ctl cycles on, so that the earliest fall still comes after this point
+      ctl_point();
+      predicted = $realtime + 6.0 * period + delta;
+      ctl_rises.delete();
+      record_ctl_rises = 1'b1;
+      reset_act_time = -1.0;
+      fork
+        begin
+          #(predicted + (place + phase) * period - $realtime);
+          fall_time = $realtime;
+          core_reset_pulse(core_reset_length);
+        end
+        begin
+          repeat (3) ctl_point();
+          launch = $realtime;
+          axi_awvalid = 1'b1;
+          axi_awaddr = coefficient_address(0, 0, word, 1);
+          axi_wvalid = 1'b1;
+          axi_wdata = new_word[63:32];
+          axi_bready = 1'b1;
+          finish_handshakes(launch, "half-1 write");
+        end
+      join
+      what = $sformatf("core_rst_n falling %0.2f core clocks %s the half-1 handshakes", place + phase < 0 ? -(place + phase) : place + phase,
+                       place < 0 ? "before" : "after");
+      record_ctl_rises = 1'b0;
+      if (write_taken_time > reset_act_time + 0.005) begin
+        fail("sweep", $sformatf("%s: the handshakes completed %0.3f ns after the slave's reset edge", what,
+                                write_taken_time - reset_act_time));
+      end
+
+      // Find the clk_ctl edge after the handshakes
+      strict = 1'b0;
+      foreach (ctl_rises[i]) begin
+        if (ctl_rises[i] > write_taken_time + 0.005) begin
+          strict = ctl_rises[i] > reset_act_time - 0.005 && ctl_rises[i] < reset_act_time + 0.005;
+          break;
+        end
+      end
+      wait_responses(what, 1'b0);
+      coefficient_read(0, 0, word, after);
+      table_word[0][0][word] = after;
+      if (after === old_word) old_count++;
+      if (after === new_word) new_count++;
+      if (strict) begin
+        strict_trials++;
+        if (after !== old_word) begin
+          fail("torn_word", $sformatf("%s, the slave's reset edge being the clk_ctl edge after them: table word %h, expected the old %h (new %h)",
+                                      what, after, old_word, new_word));
+        end
+      end else if (after !== old_word && after !== new_word) begin
+        fail("torn_word", $sformatf("%s: table word %h, neither the old %h nor the new %h", what, after, old_word, new_word));
+      end else begin
+        note($sformatf("%s: the %s word", what, after === old_word ? "old" : "new"));
+      end
+    end
+    if (strict_trials == 0) fail("sweep", "no reset edge fell at the clk_ctl edge after the handshakes");
+    note($sformatf("%0d trials, %0d with the reset edge at the clk_ctl edge after the handshakes; %0d words old, %0d new",
+                   16, strict_trials, old_count, new_count));
+    keep_transfers = 1'b0;
+  endtask
+
   // Print the verdict
   function automatic void finish_run();
     if (error_count == 0) begin
@@ -1974,6 +2565,7 @@ module system_tb;
     void'($value$plusargs("core_reset_ns=%f", core_reset_length));
     void'($value$plusargs("axi_reset_ns=%f", axi_reset_length));
     void'($value$plusargs("fab_reset_ns=%f", fab_reset_length));
+    if ($test$plusargs("reset_edge_check")) reset_edge_check = 1'b1;
     if ($value$plusargs("first_resets=%s", first_text)) first_set = set_code(first_text);
     seed = plusarg_seed();
     random_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
@@ -1991,6 +2583,10 @@ module system_tb;
       "switch": run_switch();
       "resets": run_resets();
       "powerup": run_powerup();
+      "switch_restart": run_switch_restart();
+      "stop_event": run_stop_event();
+      "core_reset_axi": run_core_reset_axi();
+      "torn_word": run_torn_word();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
