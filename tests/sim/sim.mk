@@ -58,7 +58,7 @@ SIM_NEGATIVE_TARGETS := sim-fail-forced-mux sim-fail-unguarded-mux sim-fail-stal
   sim-fail-short-reset sim-fail-unknown sim-fail-hold sim-fail-reset-ports sim-fail-after-reset \
   sim-fail-control sim-fail-memory sim-fail-stray sim-fail-obs sim-fail-loop sim-fail-watchdog \
   sim-fail-clock-x sim-fail-axi sim-fail-bench sim-fail-first-reset sim-fail-sweep sim-fail-reset-length \
-  sim-fail-axi-reset-ports sim-fail-pair sim-fail-obs-first sim-fail-reset-sample
+  sim-fail-axi-reset-ports sim-fail-pair sim-fail-obs-first sim-fail-reset-sample sim-fail-lost
 
 .PHONY: sim sim-negative sim-verilator $(SIM_TARGETS) $(SIM_NEGATIVE_TARGETS)
 
@@ -161,6 +161,10 @@ sim-fail-memory:
 
 sim-fail-stray:
 	@$(call sim_negative,fail_stray,$(SIM_GOOD_MUX),stray_response,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +break=stray)
+
+# A write that the bench counts open across a core reset, and that no response answers
+sim-fail-lost:
+	@$(call sim_negative,fail_lost,$(SIM_GOOD_MUX),lost_response,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +break=lost)
 
 sim-fail-obs:
 	@$(call sim_negative,fail_obs,$(SIM_GOOD_MUX),obs,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +break=obs)

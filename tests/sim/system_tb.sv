@@ -396,33 +396,60 @@ module system_tb;
   longint ctl_clean_at_axi_rise = -100;
 
   // Core reset inside the block
+  // Count the rising edges of clk_core after the fall. core_rst_n falls after the core registers have
+  // sampled it in its time step, so the edges that count are those after the fall's time.
   longint core_edges_at_fall = 0;
+  longint core_reset_edges = 0;
+  bit core_reset_at_start = 1'b0;
+  bit core_was_reset = 1'b0;
+  longint ctl_edge_at_slave_reset = -1;
+
+  always @(posedge clk_smp_out) begin : core_reset_count
+    if (core_in_reset && $realtime > core_fall) core_reset_edges++;
+  end
 
   function automatic bit core_reset_acting();
-    return core_in_reset && core_edges - core_edges_at_fall >= 5;
+    return core_in_reset && core_reset_edges >= 5;
   endfunction
 
-  // Ports quiet in core reset
-  bit [3:0] reset_ports_reported = '0;
+  // Ports in core reset
+  // smp_ready is low from the third core edge, the AXI ready outputs and irq from the fourth (R1).
+  // clk_ctl_out is low after the third, rises at the fourth and the sixth (R2, at which the registers
+  // clear) and stops low from the seventh. The first core reset starts from an unknown divider and reset
+  // age, so there the slave may see it one edge later and clk_ctl_out must be low only from the eighth.
+  bit [4:0] reset_ports_reported = '0;
 
   always @(negedge clk_smp_out) begin : core_reset_ports
-    if (core_reset_acting()) begin
+    longint edge_count;
+    longint slave_edge;
+    logic ctl_expected;
+    edge_count = core_reset_edges;
+    slave_edge = core_reset_at_start ? 5 : 4;
+    if (core_in_reset && edge_count >= 3) begin
+      if (core_reset_at_start) ctl_expected = edge_count >= 8 ? 1'b0 : 1'bx;
+      else ctl_expected = (edge_count == 4 || edge_count == 6);
       if (smp_ready !== broken("reset_ports") && !reset_ports_reported[0]) begin
-        fail("reset_ports", $sformatf("smp_ready is %b in core reset", smp_ready));
+        fail("reset_ports", $sformatf("smp_ready is %b in core reset, after core clock edge %0d", smp_ready, edge_count));
         reset_ports_reported[0] = 1'b1;
       end
-      if (ser_valid !== 1'b0 && !reset_ports_reported[1]) begin
+      if (edge_count >= 5 && ser_valid !== 1'b0 && !reset_ports_reported[1]) begin
         fail("reset_ports", $sformatf("ser_valid is %b in core reset", ser_valid));
         reset_ports_reported[1] = 1'b1;
       end
-      if (clk_ctl_out !== 1'b0 && !reset_ports_reported[2]) begin
-        fail("reset_ports", $sformatf("clk_ctl_out is %b, not stopped low, in core reset", clk_ctl_out));
+      if (ctl_expected !== 1'bx && clk_ctl_out !== ctl_expected && !reset_ports_reported[2]) begin
+        fail("reset_ports", $sformatf("clk_ctl_out is %b after core clock edge %0d of the core reset, expected %b",
+                                      clk_ctl_out, edge_count, ctl_expected));
         reset_ports_reported[2] = 1'b1;
       end
-      if ((axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) && !reset_ports_reported[3]) begin
-        fail("reset_ports", $sformatf("AXI ready outputs in core reset: awready %b wready %b arready %b, %0d core clocks after core_rst_n fell",
-                                      axi_awready, axi_wready, axi_arready, core_edges - core_edges_at_fall));
+      if (edge_count >= slave_edge && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+          && !reset_ports_reported[3]) begin
+        fail("reset_ports", $sformatf("AXI ready outputs in core reset: awready %b wready %b arready %b, after core clock edge %0d",
+                                      axi_awready, axi_wready, axi_arready, edge_count));
         reset_ports_reported[3] = 1'b1;
+      end
+      if (edge_count >= slave_edge && irq !== 1'b0 && !reset_ports_reported[4]) begin
+        fail("reset_ports", $sformatf("irq is %b in core reset, after core clock edge %0d", irq, edge_count));
+        reset_ports_reported[4] = 1'b1;
       end
     end
   end
@@ -476,6 +503,8 @@ module system_tb;
   endfunction
 
   // Transfers at the AXI port
+  // Responses come in order, one transfer at a time, so the n-th response of a channel belongs to its n-th
+  // transfer. A core reset alone leaves the open transfers open, and only an AXI reset ends them.
   int reads_open = 0;
   int writes_open = 0;
   int responses_seen = 0;
@@ -484,15 +513,30 @@ module system_tb;
   bit data_taken = 1'b0;
   realtime write_taken_time = 0.0;
   realtime read_taken_time = 0.0;
-  bit read_response_seen = 1'b0;
-  logic [31:0] read_response_data;
-  logic [1:0] read_response_code;
-  bit write_response_seen = 1'b0;
-  logic [1:0] write_response_code;
+  longint write_taken_edge = 0;
+  longint monitor_edge = 0;
+  int reads_taken = 0;
+  int reads_answered = 0;
+  int writes_taken = 0;
+  int writes_answered = 0;
+  logic [31:0] read_data_log[int];
+  logic [1:0] read_code_log[int];
+  logic [1:0] write_code_log[int];
+  longint read_edge_log[int];
+  bit write_waiting = 1'b0;
+  bit read_waiting = 1'b0;
+  logic [1:0] waiting_bresp;
+  logic [31:0] waiting_rdata;
+  logic [1:0] waiting_rresp;
 
   always @(posedge clk_ctl_out) begin : axi_monitor
     bit in_hold;
     bit in_axi_reset;
+    monitor_edge++;
+
+    // Record the edge at which the slave first sees a core reset (R1, the fourth core edge)
+    if (core_in_reset && !core_reset_at_start && core_reset_edges == 4) ctl_edge_at_slave_reset = monitor_edge;
+
     in_hold = core_reset_acting() || (ctl_edges - ctl_edges_at_core_rise <= longint'(broken("hold") ? hold_edges + 4 : hold_edges)
                                 && core_rise > core_fall);
     in_axi_reset = axi_in_reset && ctl_edges - ctl_edges_at_axi_fall > 3;
@@ -500,6 +544,7 @@ module system_tb;
       if (in_hold) fail("reset_accept", "a read address was accepted while the core reset holds the slave");
       if (in_axi_reset) fail("reset_accept", "a read address was accepted in AXI reset");
       reads_open++;
+      reads_taken++;
       read_taken_time = $realtime;
     end
     if (axi_awvalid === 1'b1 && pre_awready === 1'b1) begin
@@ -514,7 +559,9 @@ module system_tb;
     end
     if (address_taken && data_taken) begin
       writes_open++;
+      writes_taken++;
       write_taken_time = $realtime;
+      write_taken_edge = monitor_edge;
       address_taken = 1'b0;
       data_taken = 1'b0;
     end
@@ -523,25 +570,68 @@ module system_tb;
       if (reads_open == 0) fail("stray_response", "read data with no read open");
       else reads_open--;
       responses_seen++;
-      read_response_seen = 1'b1;
-      read_response_data = pre_rdata;
-      read_response_code = pre_rresp;
+      reads_answered++;
+      read_data_log[reads_answered] = pre_rdata;
+      read_code_log[reads_answered] = pre_rresp;
+      read_edge_log[reads_answered] = ctl_edges;
     end
     if (pre_bvalid === 1'b1 && axi_bready === 1'b1) begin
       if (writes_open == 0) fail("stray_response", "a write response with no write open");
       else writes_open--;
       responses_seen++;
-      write_response_seen = 1'b1;
-      write_response_code = pre_bresp;
+      writes_answered++;
+      write_code_log[writes_answered] = pre_bresp;
+    end
+
+    // Note the responses that wait at this edge
+    write_waiting = pre_bvalid === 1'b1 && axi_bready !== 1'b1;
+    waiting_bresp = pre_bresp;
+    read_waiting = pre_rvalid === 1'b1 && axi_rready !== 1'b1;
+    waiting_rdata = pre_rdata;
+    waiting_rresp = pre_rresp;
+  end
+
+  // A waiting response stays, unchanged, until it is taken, also across a core reset
+  // Judge it only after the first AXI reset, since the channels start from random contents.
+  bit [1:0] waiting_reported = '0;
+  bit channels_known = 1'b0;
+
+  always @(negedge clk_smp_out) begin : response_hold
+    if (axi_in_reset || axi_aresetn !== 1'b1 || !channels_known) begin
+      write_waiting = 1'b0;
+      read_waiting = 1'b0;
+    end
+    if (write_waiting && {axi_bvalid, axi_bresp} !== {1'b1, waiting_bresp} && !waiting_reported[0]) begin
+      fail("lost_response", $sformatf("a waiting write response changed before it was taken: bvalid %b bresp %b, was 1 %b",
+                                      axi_bvalid, axi_bresp, waiting_bresp));
+      waiting_reported[0] = 1'b1;
+    end
+    if (read_waiting && {axi_rvalid, axi_rdata, axi_rresp} !== {1'b1, waiting_rdata, waiting_rresp} && !waiting_reported[1]) begin
+      fail("lost_response", $sformatf("a waiting read response changed before it was taken: rvalid %b rdata %h rresp %b, was 1 %h %b",
+                                      axi_rvalid, axi_rdata, axi_rresp, waiting_rdata, waiting_rresp));
+      waiting_reported[1] = 1'b1;
     end
   end
 
-  // Drop transfers a reset ends
+  // Drop transfers an AXI reset ends
   function automatic void drop_open_transfers();
     reads_open = 0;
     writes_open = 0;
     address_taken = 1'b0;
     data_taken = 1'b0;
+    reads_answered = reads_taken;
+    writes_answered = writes_taken;
+  endfunction
+
+  // Require an answer to every transfer that a core reset met
+  // Called once the slave has answered a transfer taken after the reset, since it answers in order.
+  function automatic void check_answered(string what);
+    if (reads_open != 0 || writes_open != 0 || address_taken != data_taken) begin
+      fail("lost_response", $sformatf("%s: %0d reads and %0d writes got no response%s", what, reads_open, writes_open,
+                                      address_taken != data_taken ? ", and a write has only one handshake" : ""));
+      reads_open = 0;
+      writes_open = 0;
+    end
   endfunction
 
   // Wait for the drive point
@@ -560,21 +650,20 @@ module system_tb;
   endtask
 
   // AXI master
+  // Each valid stays high until its handshake, and each task takes the response of its own transfer.
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input bit wait_response,
                            output logic [1:0] response);
     realtime start;
-    longint opened;
+    int number;
     response = 2'bxx;
     start = $realtime;
     ctl_point();
-    write_response_seen = 1'b0;
     axi_awvalid = 1'b1;
     axi_awaddr = address;
     axi_wvalid = 1'b1;
     axi_wdata = data;
     axi_wstrb = 4'hF;
     axi_bready = 1'b1;
-    opened = writes_open;
     while (axi_awvalid || axi_wvalid) begin
       bit is_edge;
       ctl_edge(is_edge);
@@ -587,24 +676,27 @@ module system_tb;
         return;
       end
     end
+    number = writes_taken;
     if (!wait_response) return;
-    while (!write_response_seen) begin
+    while (writes_answered < number) begin
       ctl_point();
       if ($realtime - start > 1000.0) begin
         fail("axi", $sformatf("write to %h got no response", address));
+        writes_answered = writes_taken;
+        writes_open = 0;
         return;
       end
     end
-    response = write_response_code;
+    response = write_code_log[number];
   endtask
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
     realtime start;
+    int number;
     data = 'x;
     response = 2'bxx;
     start = $realtime;
     ctl_point();
-    read_response_seen = 1'b0;
     axi_arvalid = 1'b1;
     axi_araddr = address;
     axi_rready = 1'b1;
@@ -618,15 +710,20 @@ module system_tb;
         return;
       end
     end
-    while (!read_response_seen) begin
+    number = reads_taken;
+    while (reads_answered < number) begin
       ctl_point();
       if ($realtime - start > 1000.0) begin
         fail("axi", $sformatf("read of %h got no data", address));
+        reads_answered = reads_taken;
+        reads_open = 0;
         return;
       end
     end
-    data = read_response_data;
-    response = read_response_code;
+    if (read_data_log.exists(number)) begin
+      data = read_data_log[number];
+      response = read_code_log[number];
+    end
   endtask
 
   // Register access
@@ -1151,10 +1248,15 @@ module system_tb;
   endtask
 
   // Resets at the ports
+  // Lower core_rst_n after the block's registers have sampled it in this time step, so that the edge count
+  // of the ports check is exact
   task automatic assert_core_reset();
-    core_rst_n = 1'b0;
+    core_rst_n <= 1'b0;
     core_fall = $realtime;
     core_edges_at_fall = core_edges;
+    core_reset_edges = 0;
+    core_reset_at_start = !core_was_reset;
+    ctl_edge_at_slave_reset = -1;
     core_in_reset = 1'b1;
     reset_ports_reported = '0;
     offer_in_reset = 1'b0;
@@ -1167,8 +1269,11 @@ module system_tb;
     core_rst_n = 1'b1;
     core_rise = $realtime;
     core_in_reset = 1'b0;
+    core_was_reset = 1'b1;
     ctl_edges_at_core_rise = ctl_edges;
-    drop_open_transfers();
+
+    // Keep the open transfers, which a core reset alone answers, and count one more for the negative run
+    if (broken("lost")) writes_open++;
   endtask
 
   task automatic assert_axi_reset();
@@ -1183,6 +1288,7 @@ module system_tb;
     axi_aresetn = 1'b1;
     axi_in_reset = 1'b0;
     ctl_clean_at_axi_rise = ctl_clean_edges;
+    channels_known = 1'b1;
     drop_open_transfers();
   endtask
 
@@ -1346,9 +1452,11 @@ module system_tb;
   task automatic access_after_reset(input string what);
     realtime start;
     longint edge_at_release;
+    int number;
+    logic [31:0] data;
+    logic [1:0] response;
     start = $realtime;
     edge_at_release = ctl_edges;
-    read_response_seen = 1'b0;
     axi_arvalid = 1'b1;
     axi_araddr = AddrId;
     axi_rready = 1'b1;
@@ -1370,16 +1478,27 @@ module system_tb;
       note($sformatf("the read waiting from the end of the reset was accepted at clk_ctl edge %0d after it",
                      ctl_edges - edge_at_release));
     end
-    while (!read_response_seen) begin
+    number = reads_taken;
+    while (reads_answered < number) begin
       ctl_point();
       if ($realtime - start > 300.0) begin
-        fail("after_reset", $sformatf("%s: the first read got no data", what));
+        if (reads_taken - reads_answered > 1) begin
+          fail("lost_response", $sformatf("%s: %0d reads open before the reset got no response, so the first read after it gets none",
+                                          what, reads_taken - reads_answered - 1));
+        end else begin
+          fail("after_reset", $sformatf("%s: the first read got no data", what));
+        end
+        reads_answered = reads_taken;
+        reads_open = 0;
         return;
       end
     end
-    if (read_response_code !== 2'b00 || read_response_data !== ({24'h434401, 8'(NumBands)} ^ 32'(broken("after_reset")))) begin
-      fail("after_reset", $sformatf("%s: ID reads %h with response %b", what, read_response_data, read_response_code));
+    data = read_data_log.exists(number) ? read_data_log[number] : 'x;
+    response = read_code_log.exists(number) ? read_code_log[number] : 'x;
+    if (response !== 2'b00 || data !== ({24'h434401, 8'(NumBands)} ^ 32'(broken("after_reset")))) begin
+      fail("after_reset", $sformatf("%s: ID reads %h with response %b", what, data, response));
     end
+    check_answered(what);
   endtask
 
   // Power-up: the first set of resets at its minimum length from time zero, the others high
@@ -1706,6 +1825,8 @@ module system_tb;
     string what;
     logic [1:0] response;
     longint address_edge;
+    longint write_edge;
+    int read_number;
     int responses_at_address;
     bit has_core;
     bit has_axi;
@@ -1727,6 +1848,7 @@ module system_tb;
         if (transfer == 2) begin
           reg_write(coefficient_address(band, 0, word, 0), written[31:0]);
           axi_write(coefficient_address(band, 0, word, 1), written[63:32], 1'b0, response);
+          write_edge = write_taken_edge;
         end else begin
           ctl_point();
           axi_arvalid = 1'b1;
@@ -1735,6 +1857,7 @@ module system_tb;
           do @(posedge clk_ctl_out); while (pre_arready !== 1'b1);
           #0.001;
           axi_arvalid = 1'b0;
+          read_number = reads_taken;
         end
       end
       begin
@@ -1756,8 +1879,9 @@ module system_tb;
     if (responses_seen == responses_at_address) trials_inside++;
 
     // Present a read in the first clk_ctl cycle of the reset
-    // A master in reset withdraws its request, so the read is withdrawn after one edge unless the reset
-    // leaves the AXI side alone.
+    // A master in reset withdraws its request, so the read is withdrawn after one edge in an AXI reset. In a
+    // core reset alone the master keeps it until the slave takes it, and the read returns GAIN as it was at
+    // the read's decode: the old value when taken by R1, the reset value after the reset.
     fork
       apply_reset(set);
       if (!has_core && !has_axi) begin
@@ -1766,6 +1890,49 @@ module system_tb;
         axi_read(AddrGain, data, response);
         if (response !== 2'b00 || data !== {16'h0, reg_gain}) begin
           fail("after_reset", $sformatf("%s: GAIN read in the reset reads %h, response %b", what, data, response));
+        end
+      end else if (!has_axi) begin
+        bit [15:0] gain_before;
+        bit taken_in_reset;
+        int number;
+        realtime start;
+        gain_before = reg_gain;
+        start = $realtime;
+        @(negedge clk_smp_out);
+        if (!axi_arvalid && reads_open == 0) begin
+          axi_arvalid = 1'b1;
+          axi_araddr = AddrGain;
+          axi_rready = 1'b1;
+          first_cycle_reads++;
+          while (axi_arvalid) begin
+            bit is_edge;
+            ctl_edge(is_edge);
+            if (is_edge && pre_arready === 1'b1) begin
+              axi_arvalid = 1'b0;
+              taken_in_reset = core_in_reset;
+            end
+            if ($realtime - start > core_reset_length + 200.0) begin
+              fail("after_reset", $sformatf("%s: the read presented in the reset was never accepted", what));
+              axi_arvalid = 1'b0;
+              taken_in_reset = 1'b0;
+            end
+          end
+          if (taken_in_reset) first_cycle_taken++;
+          number = reads_taken;
+          while (reads_answered < number && $realtime - start < core_reset_length + 400.0) ctl_point();
+          if (reads_answered < number) begin
+            fail("lost_response", $sformatf("%s: the read presented in the reset and taken %s it got no response", what,
+                                            taken_in_reset ? "in" : "after"));
+            reads_answered = reads_taken;
+            reads_open = 0;
+          end else if (!read_data_log.exists(number) || read_code_log[number] !== 2'b00
+              || read_data_log[number] !== {16'h0, taken_in_reset ? gain_before : 16'h8000}) begin
+            fail("after_reset", $sformatf("%s: GAIN read presented in the reset and taken %s it reads %h, response %b, expected %h",
+                                          what, taken_in_reset ? "in" : "after",
+                                          read_data_log.exists(number) ? read_data_log[number] : 32'hx,
+                                          read_code_log.exists(number) ? read_code_log[number] : 2'bxx,
+                                          taken_in_reset ? gain_before : 16'h8000));
+          end
         end
       end else begin
         @(negedge clk_smp_out);
@@ -1806,6 +1973,21 @@ module system_tb;
     end
     if (has_fab) wait (fab_edges >= fab_rise_edge + 6);
 
+    // Check the data of the read that the reset met
+    // The read returns its word, or zero with OKAY when the response comes from R1 of a core reset alone on.
+    if (transfer != 2 && !has_axi) begin
+      logic [31:0] expected;
+      expected = transfer == 1 ? snapshot_old : (offset % 2 ? old_word[63:32] : old_word[31:0]);
+      if (!read_data_log.exists(read_number) || read_code_log[read_number] !== 2'b00
+          || (read_data_log[read_number] !== expected
+              && !(has_core && read_data_log[read_number] === 32'h0 && read_edge_log[read_number] >= ctl_edge_at_slave_reset))) begin
+        fail("memory", $sformatf("%s: the read that the reset met returned %h with response %b, expected %h%s", what,
+                                 read_data_log.exists(read_number) ? read_data_log[read_number] : 32'hx,
+                                 read_code_log.exists(read_number) ? read_code_log[read_number] : 2'bxx, expected,
+                                 has_core ? ", or zero from R1 on" : ""));
+      end
+    end
+
     // The snapshot word is unchanged
     if (transfer == 1) begin
       logic [31:0] snapshot_new;
@@ -1819,7 +2001,16 @@ module system_tb;
     // Check the coefficient word
     coefficient_read(band, 0, word, after);
     if (broken("memory")) after = ~after;
-    if (transfer == 2) begin
+    if (transfer == 2 && has_core && !has_axi) begin
+      bit [63:0] expected;
+      expected = (ctl_edge_at_slave_reset >= 0 && ctl_edge_at_slave_reset - write_edge <= 1) ? old_word : written;
+      if (after !== expected) begin
+        fail("memory", $sformatf("%s: table word %h, expected the %s word %h (old %h, new %h), the write's handshakes %0d clk_ctl edges before R1",
+                                 what, after, expected == old_word ? "old" : "new", expected, old_word, written,
+                                 ctl_edge_at_slave_reset - write_edge));
+      end
+      table_word[band][0][word] = after;
+    end else if (transfer == 2) begin
       if (after !== written && after !== old_word) begin
         fail("memory", $sformatf("%s: table word %h, neither the old %h nor the new %h", what, after, old_word, written));
       end
