@@ -1453,10 +1453,12 @@ module system_tb;
     realtime start;
     longint edge_at_release;
     int number;
+    int open_before;
     logic [31:0] data;
     logic [1:0] response;
     start = $realtime;
     edge_at_release = ctl_edges;
+    open_before = reads_open;
     axi_arvalid = 1'b1;
     axi_araddr = AddrId;
     axi_rready = 1'b1;
@@ -1482,9 +1484,9 @@ module system_tb;
     while (reads_answered < number) begin
       ctl_point();
       if ($realtime - start > 300.0) begin
-        if (reads_taken - reads_answered > 1) begin
-          fail("lost_response", $sformatf("%s: %0d reads open before the reset got no response, so the first read after it gets none",
-                                          what, reads_taken - reads_answered - 1));
+        if (open_before != 0) begin
+          fail("lost_response", $sformatf("%s: of %0d reads open from before the reset and the first read after it, one got no response",
+                                          what, open_before + 1));
         end else begin
           fail("after_reset", $sformatf("%s: the first read got no data", what));
         end
