@@ -1093,33 +1093,139 @@ module canastero_dsm_tb;
   longint fab_reset_fall_cycle = -100;
   longint fab_reset_rise_cycle = -100;
 
+  // Count core clock edges after the fall of core_rst_n
+  // core_rst_n falls after the block has sampled it in its time step, so the edges that count are those
+  // after the fall's time.
+  int core_reset_edges = 0;
+
+  always @(posedge clk_smp_out) begin : core_reset_count
+    if (core_reset_window && core_rst_n === 1'b0 && $realtime > core_reset_fall) core_reset_edges++;
+  end
+
+  // Check the ports in core reset
+  // smp_ready is low from edge 3, the AXI ready outputs and irq from edge 4 (R1). clk_ctl_out is low after
+  // edge 3, high after edges 4 and 6 (R2, at which the registers clear) and low from edge 7.
   always @(negedge clk_smp_out) begin : core_reset_checks
-    if (judging && core_rst_n === 1'b0 && $realtime - core_reset_fall > 4.0) begin
-      if (smp_ready !== 1'b0) fail("smp_ready is not low in core reset");
-      if (ser_valid !== 1'b0) fail("ser_valid is not low in core reset");
-      if (clk_ctl_out !== 1'b0) fail("clk_ctl_out is not stopped low in core reset");
-      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) fail("an AXI ready is high in core reset");
-      if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) fail("an AXI response is pending in core reset");
-      if (irq !== 1'b0) fail("irq is not low in core reset");
+    if (judging && core_rst_n === 1'b0 && core_reset_edges >= 3) begin
+      if (smp_ready !== 1'b0) fail($sformatf("smp_ready is not low in core reset, after core clock edge %0d", core_reset_edges));
+      if ($realtime - core_reset_fall > 4.0 && ser_valid !== 1'b0) fail("ser_valid is not low in core reset");
+      if (clk_ctl_out !== 1'(core_reset_edges == 4 || core_reset_edges == 6)) begin
+        fail($sformatf("clk_ctl_out is %b after core clock edge %0d of the core reset", clk_ctl_out, core_reset_edges));
+      end
+      if (core_reset_edges >= 4 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
+        fail($sformatf("an AXI ready is high in core reset, after core clock edge %0d", core_reset_edges));
+      end
+      if (core_reset_edges >= 4 && irq !== 1'b0) fail($sformatf("irq is not low in core reset, after core clock edge %0d", core_reset_edges));
     end
   end
+
+  // Keep a waiting response until it is taken
+  // A core reset alone leaves the channels alone, so only an AXI reset may withdraw a response.
+  bit write_waiting = 1'b0;
+  bit read_waiting = 1'b0;
+  logic [1:0] waiting_bresp;
+  logic [31:0] waiting_rdata;
+  logic [1:0] waiting_rresp;
+
+  always @(posedge clk_ctl_out) begin : response_waiting
+    write_waiting = pre_bvalid === 1'b1 && axi_bready !== 1'b1;
+    waiting_bresp = pre_bresp;
+    read_waiting = pre_rvalid === 1'b1 && axi_rready !== 1'b1;
+    waiting_rdata = pre_rdata;
+    waiting_rresp = pre_rresp;
+  end
+
+  always @(negedge clk_smp_out) begin : response_hold
+    if (axi_reset_window || axi_aresetn !== 1'b1) begin
+      write_waiting = 1'b0;
+      read_waiting = 1'b0;
+    end
+    if (judging && write_waiting && {axi_bvalid, axi_bresp} !== {1'b1, waiting_bresp}) begin
+      fail($sformatf("a waiting write response changed before it was taken: bvalid %b bresp %b", axi_bvalid, axi_bresp));
+      write_waiting = 1'b0;
+    end
+    if (judging && read_waiting && {axi_rvalid, axi_rdata, axi_rresp} !== {1'b1, waiting_rdata, waiting_rresp}) begin
+      fail($sformatf("a waiting read response changed before it was taken: rvalid %b rdata %h rresp %b", axi_rvalid,
+                     axi_rdata, axi_rresp));
+      read_waiting = 1'b0;
+    end
+  end
+
+  // Core reset with the AXI master running on
+  // The master keeps its open transfers: a write response that waits is taken four clk_ctl_out edges after
+  // the release, and a read response whenever it comes. The first read after the release runs beside them.
+  logic [31:0] answered_data;
+  logic [1:0] answered_response;
+  realtime answered_time;
+  bit first_read_taken = 1'b0;
 
   task automatic core_reset(input real length);
     note($sformatf("core reset for %0.3f ns", length));
     loop_phase = PhaseReset;
     core_reset_window = 1'b1;
     core_reset_fall = $realtime;
-    core_rst_n = 1'b0;
-    #(length);
-    core_rst_n = 1'b1;
-    core_reset_rise = $realtime;
-    flush_expected(1000);
-    reset_mirror();
-    model.clear_slots();
-    reg_ctrl = '0;
-    loop_phase = PhaseIdle;
-    after_core_reset_access();
+    core_reset_edges = 0;
+    first_read_taken = 1'b0;
+    core_rst_n <= 1'b0;
+    fork
+      begin
+        #(length);
+        core_rst_n = 1'b1;
+        core_reset_rise = $realtime;
+        flush_expected(1000);
+        reset_mirror();
+        model.clear_slots();
+        reg_ctrl = '0;
+        loop_phase = PhaseIdle;
+        after_core_reset_access();
+      end
+      if (write_outstanding) begin
+        wait (core_rst_n === 1'b1);
+        repeat (4) @(posedge clk_ctl_out);
+        @(negedge clk_ctl_out);
+        axi_bready <= 1'b1;
+        take_open_response(1'b1);
+        @(negedge clk_ctl_out);
+        axi_bready <= 1'b0;
+      end
+      if (read_outstanding && axi_rready === 1'b1) take_open_response(1'b0);
+    join
     core_reset_window = 1'b0;
+  endtask
+
+  // Take the response of a transfer that a core reset met
+  task automatic take_open_response(input bit is_write);
+    int edges_after;
+    edges_after = 0;
+    forever begin
+      @(posedge clk_ctl_out);
+
+      // Fail a read that is still open when the slave takes the next one, since it answers in order
+      if (!is_write && first_read_taken) begin
+        fail("the read that the core reset met got no response before the next read was taken");
+        return;
+      end
+      if (is_write ? pre_bvalid === 1'b1 : pre_rvalid === 1'b1) begin
+        answered_time = $realtime;
+        answered_data = pre_rdata;
+        answered_response = is_write ? pre_bresp : pre_rresp;
+        if (is_write) write_outstanding = 1'b0;
+        else read_outstanding = 1'b0;
+        note($sformatf("the %s that the core reset met is answered, %s %b", is_write ? "write" : "read",
+                       is_write ? "response" : $sformatf("data %h response", answered_data), answered_response));
+        if (answered_response !== Okay) begin
+          fail($sformatf("the %s that the core reset met was answered with %b", is_write ? "write" : "read", answered_response));
+        end
+        return;
+      end
+      if (core_rst_n === 1'b1) edges_after++;
+      if (edges_after > 12) begin
+        fail($sformatf("the %s that the core reset met got no response", is_write ? "write" : "read"));
+        if (is_write) write_outstanding = 1'b0;
+        else read_outstanding = 1'b0;
+        return;
+      end
+    end
   endtask
 
   // Read right after core reset
@@ -1140,6 +1246,7 @@ module canastero_dsm_tb;
       if ($realtime - core_reset_rise > 200.0) fatal("no AXI read was accepted after the core reset");
     end
     accepted = $realtime;
+    first_read_taken = 1'b1;
     read_outstanding = 1'b1;
     @(negedge clk_ctl_out);
     axi_arvalid <= 1'b0;
@@ -1951,16 +2058,9 @@ module canastero_dsm_tb;
     check_irq(1'b1, "underrun enabled before the core reset");
     axi_write(AddrYlimit, 32'h6_0000, 4'hF, 1'b0, response);
     wait_ctl(2);
-    fork
-      begin
-        #(0.001 * random_below(800));
-        core_reset(CoreResetLength);
-      end
-      begin
-        wait (core_rst_n === 1'b0);
-        write_outstanding = 1'b0;
-      end
-    join
+    #(0.001 * random_below(800));
+    core_reset(CoreResetLength);
+    if (write_outstanding) fail("the write response that waited across the core reset was not taken");
     bubble_percent = 0;
     check_reset_values();
 
@@ -1979,6 +2079,10 @@ module canastero_dsm_tb;
     wait_core(random_below(6));
     core_reset(CoreResetLength);
     axi_rready <= 1'b0;
+    if (answered_data !== table_word[num_bands - 1][0][plan_a[num_bands - 1]][63:32]
+        && !(answered_data === 32'h0 && answered_time > core_reset_fall)) begin
+      fail($sformatf("the coefficient read that the core reset met returned %h", answered_data));
+    end
     coefficient_check(num_bands - 1, 0, plan_a[num_bands - 1]);
     coefficient_check(0, 1, plan_b[0]);
 
