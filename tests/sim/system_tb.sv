@@ -396,22 +396,20 @@ module system_tb;
   longint ctl_clean_at_axi_rise = -100;
 
   // Core reset inside the block
+  // Count the rising edges of clk_core after the fall. core_rst_n falls after the core registers have
+  // sampled it in its time step, so the edges that count are those after the fall's time.
   longint core_edges_at_fall = 0;
-
-  function automatic bit core_reset_acting();
-    return core_in_reset && core_edges - core_edges_at_fall >= 5;
-  endfunction
-
-  // Ports quiet in core reset
-  bit [3:0] reset_ports_reported = '0;
+  longint core_reset_edges = 0;
+  bit core_reset_at_start = 1'b0;
+  bit core_was_reset = 1'b0;
+  longint ctl_edge_at_slave_reset = -1;
 
   // Sample port at the edges at which the core reset acts
-  // The synchronizer takes core_rst_n at the first rising edge of clk_core after its fall and the reset
-  // register follows two edges later, so the loop is cleared at the fourth edge and at every edge after it.
-  // smp_ready must already be low at those edges. The core reset tests and +reset_edge_check enable it.
+  // The synchronizer takes core_rst_n at the first edge after its fall and the reset register follows two
+  // edges later, so the loop is cleared at the fourth edge and at every edge after it. smp_ready must already
+  // be low at those edges. The core reset tests and +reset_edge_check enable the check.
   localparam int ResetActsEdge = 4;
   bit reset_edge_check = 1'b0;
-  longint edges_since_fall = 0;
   realtime reset_act_time = -1.0;
   bit reset_edge_reported = 1'b0;
   logic pre_smp_ready;
@@ -422,37 +420,61 @@ module system_tb;
     pre_smp_valid = smp_valid;
   end
 
-  always @(posedge clk_smp_out) begin : reset_edge_sample_port
-    if (core_in_reset) begin
-      edges_since_fall++;
-      if (edges_since_fall == ResetActsEdge) reset_act_time = $realtime;
-      if (reset_edge_check && edges_since_fall >= ResetActsEdge && pre_smp_ready !== 1'b0 && !reset_edge_reported) begin
+  always @(posedge clk_smp_out) begin : core_reset_count
+    if (core_in_reset && $realtime > core_fall) begin
+      core_reset_edges++;
+      if (core_reset_edges == (core_reset_at_start ? 5 : 4)) reset_act_time = $realtime;
+      if (reset_edge_check && core_reset_edges >= ResetActsEdge && pre_smp_ready !== 1'b0 && !reset_edge_reported) begin
         fail("reset_edge", $sformatf("smp_ready is %b%s at rising edge %0d of clk_core after core_rst_n fell, at which the core reset clears the loop",
                                      pre_smp_ready, pre_smp_valid === 1'b1 ? " with smp_valid high, so a block is taken" : "",
-                                     edges_since_fall));
+                                     core_reset_edges));
         reset_edge_reported = 1'b1;
       end
     end
   end
 
+  function automatic bit core_reset_acting();
+    return core_in_reset && core_reset_edges >= 5;
+  endfunction
+
+  // Ports in core reset
+  // smp_ready is low from the third core edge, the AXI ready outputs and irq from the fourth (R1).
+  // clk_ctl_out is low after the third, rises at the fourth and the sixth (R2, at which the registers
+  // clear) and stops low from the seventh. The first core reset starts from an unknown divider and reset
+  // age, so there the slave may see it one edge later and clk_ctl_out must be low only from the eighth.
+  bit [4:0] reset_ports_reported = '0;
+
   always @(negedge clk_smp_out) begin : core_reset_ports
-    if (core_reset_acting()) begin
+    longint edge_count;
+    longint slave_edge;
+    logic ctl_expected;
+    edge_count = core_reset_edges;
+    slave_edge = core_reset_at_start ? 5 : 4;
+    if (core_in_reset && edge_count >= 3) begin
+      if (core_reset_at_start) ctl_expected = edge_count >= 8 ? 1'b0 : 1'bx;
+      else ctl_expected = (edge_count == 4 || edge_count == 6);
       if (smp_ready !== broken("reset_ports") && !reset_ports_reported[0]) begin
-        fail("reset_ports", $sformatf("smp_ready is %b in core reset", smp_ready));
+        fail("reset_ports", $sformatf("smp_ready is %b in core reset, after core clock edge %0d", smp_ready, edge_count));
         reset_ports_reported[0] = 1'b1;
       end
-      if (ser_valid !== 1'b0 && !reset_ports_reported[1]) begin
+      if (edge_count >= 5 && ser_valid !== 1'b0 && !reset_ports_reported[1]) begin
         fail("reset_ports", $sformatf("ser_valid is %b in core reset", ser_valid));
         reset_ports_reported[1] = 1'b1;
       end
-      if (clk_ctl_out !== 1'b0 && !reset_ports_reported[2]) begin
-        fail("reset_ports", $sformatf("clk_ctl_out is %b, not stopped low, in core reset", clk_ctl_out));
+      if (ctl_expected !== 1'bx && clk_ctl_out !== ctl_expected && !reset_ports_reported[2]) begin
+        fail("reset_ports", $sformatf("clk_ctl_out is %b after core clock edge %0d of the core reset, expected %b",
+                                      clk_ctl_out, edge_count, ctl_expected));
         reset_ports_reported[2] = 1'b1;
       end
-      if ((axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0) && !reset_ports_reported[3]) begin
-        fail("reset_ports", $sformatf("AXI ready outputs in core reset: awready %b wready %b arready %b, %0d core clocks after core_rst_n fell",
-                                      axi_awready, axi_wready, axi_arready, core_edges - core_edges_at_fall));
+      if (edge_count >= slave_edge && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+          && !reset_ports_reported[3]) begin
+        fail("reset_ports", $sformatf("AXI ready outputs in core reset: awready %b wready %b arready %b, after core clock edge %0d",
+                                      axi_awready, axi_wready, axi_arready, edge_count));
         reset_ports_reported[3] = 1'b1;
+      end
+      if (edge_count >= slave_edge && irq !== 1'b0 && !reset_ports_reported[4]) begin
+        fail("reset_ports", $sformatf("irq is %b in core reset, after core clock edge %0d", irq, edge_count));
+        reset_ports_reported[4] = 1'b1;
       end
     end
   end
@@ -506,6 +528,8 @@ module system_tb;
   endfunction
 
   // Transfers at the AXI port
+  // Responses come in order, one transfer at a time, so the n-th response of a channel belongs to its n-th
+  // transfer. A core reset alone leaves the open transfers open, and only an AXI reset ends them.
   int reads_open = 0;
   int writes_open = 0;
   int responses_seen = 0;
@@ -514,15 +538,30 @@ module system_tb;
   bit data_taken = 1'b0;
   realtime write_taken_time = 0.0;
   realtime read_taken_time = 0.0;
-  bit read_response_seen = 1'b0;
-  logic [31:0] read_response_data;
-  logic [1:0] read_response_code;
-  bit write_response_seen = 1'b0;
-  logic [1:0] write_response_code;
+  longint write_taken_edge = 0;
+  longint monitor_edge = 0;
+  int reads_taken = 0;
+  int reads_answered = 0;
+  int writes_taken = 0;
+  int writes_answered = 0;
+  logic [31:0] read_data_log[int];
+  logic [1:0] read_code_log[int];
+  logic [1:0] write_code_log[int];
+  longint read_edge_log[int];
+  bit write_waiting = 1'b0;
+  bit read_waiting = 1'b0;
+  logic [1:0] waiting_bresp;
+  logic [31:0] waiting_rdata;
+  logic [1:0] waiting_rresp;
 
   always @(posedge clk_ctl_out) begin : axi_monitor
     bit in_hold;
     bit in_axi_reset;
+    monitor_edge++;
+
+    // Record the edge at which the slave first sees a core reset (R1, the fourth core edge)
+    if (core_in_reset && !core_reset_at_start && core_reset_edges == 4) ctl_edge_at_slave_reset = monitor_edge;
+
     in_hold = core_reset_acting() || (ctl_edges - ctl_edges_at_core_rise <= longint'(broken("hold") ? hold_edges + 4 : hold_edges)
                                 && core_rise > core_fall);
     in_axi_reset = axi_in_reset && ctl_edges - ctl_edges_at_axi_fall > 3;
@@ -530,6 +569,7 @@ module system_tb;
       if (in_hold) fail("reset_accept", "a read address was accepted while the core reset holds the slave");
       if (in_axi_reset) fail("reset_accept", "a read address was accepted in AXI reset");
       reads_open++;
+      reads_taken++;
       read_taken_time = $realtime;
     end
     if (axi_awvalid === 1'b1 && pre_awready === 1'b1) begin
@@ -544,7 +584,9 @@ module system_tb;
     end
     if (address_taken && data_taken) begin
       writes_open++;
+      writes_taken++;
       write_taken_time = $realtime;
+      write_taken_edge = monitor_edge;
       address_taken = 1'b0;
       data_taken = 1'b0;
     end
@@ -553,25 +595,68 @@ module system_tb;
       if (reads_open == 0) fail("stray_response", "read data with no read open");
       else reads_open--;
       responses_seen++;
-      read_response_seen = 1'b1;
-      read_response_data = pre_rdata;
-      read_response_code = pre_rresp;
+      reads_answered++;
+      read_data_log[reads_answered] = pre_rdata;
+      read_code_log[reads_answered] = pre_rresp;
+      read_edge_log[reads_answered] = ctl_edges;
     end
     if (pre_bvalid === 1'b1 && axi_bready === 1'b1) begin
       if (writes_open == 0) fail("stray_response", "a write response with no write open");
       else writes_open--;
       responses_seen++;
-      write_response_seen = 1'b1;
-      write_response_code = pre_bresp;
+      writes_answered++;
+      write_code_log[writes_answered] = pre_bresp;
+    end
+
+    // Note the responses that wait at this edge
+    write_waiting = pre_bvalid === 1'b1 && axi_bready !== 1'b1;
+    waiting_bresp = pre_bresp;
+    read_waiting = pre_rvalid === 1'b1 && axi_rready !== 1'b1;
+    waiting_rdata = pre_rdata;
+    waiting_rresp = pre_rresp;
+  end
+
+  // A waiting response stays, unchanged, until it is taken, also across a core reset
+  // Judge it only after the first AXI reset, since the channels start from random contents.
+  bit [1:0] waiting_reported = '0;
+  bit channels_known = 1'b0;
+
+  always @(negedge clk_smp_out) begin : response_hold
+    if (axi_in_reset || axi_aresetn !== 1'b1 || !channels_known) begin
+      write_waiting = 1'b0;
+      read_waiting = 1'b0;
+    end
+    if (write_waiting && {axi_bvalid, axi_bresp} !== {1'b1, waiting_bresp} && !waiting_reported[0]) begin
+      fail("lost_response", $sformatf("a waiting write response changed before it was taken: bvalid %b bresp %b, was 1 %b",
+                                      axi_bvalid, axi_bresp, waiting_bresp));
+      waiting_reported[0] = 1'b1;
+    end
+    if (read_waiting && {axi_rvalid, axi_rdata, axi_rresp} !== {1'b1, waiting_rdata, waiting_rresp} && !waiting_reported[1]) begin
+      fail("lost_response", $sformatf("a waiting read response changed before it was taken: rvalid %b rdata %h rresp %b, was 1 %h %b",
+                                      axi_rvalid, axi_rdata, axi_rresp, waiting_rdata, waiting_rresp));
+      waiting_reported[1] = 1'b1;
     end
   end
 
-  // Drop transfers a reset ends
+  // Drop transfers an AXI reset ends
   function automatic void drop_open_transfers();
     reads_open = 0;
     writes_open = 0;
     address_taken = 1'b0;
     data_taken = 1'b0;
+    reads_answered = reads_taken;
+    writes_answered = writes_taken;
+  endfunction
+
+  // Require an answer to every transfer that a core reset met
+  // Called once the slave has answered a transfer taken after the reset, since it answers in order.
+  function automatic void check_answered(string what);
+    if (reads_open != 0 || writes_open != 0 || address_taken != data_taken) begin
+      fail("lost_response", $sformatf("%s: %0d reads and %0d writes got no response%s", what, reads_open, writes_open,
+                                      address_taken != data_taken ? ", and a write has only one handshake" : ""));
+      reads_open = 0;
+      writes_open = 0;
+    end
   endfunction
 
   // Wait for the drive point
@@ -590,21 +675,20 @@ module system_tb;
   endtask
 
   // AXI master
+  // Each valid stays high until its handshake, and each task takes the response of its own transfer.
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input bit wait_response,
                            output logic [1:0] response);
     realtime start;
-    longint opened;
+    int number;
     response = 2'bxx;
     start = $realtime;
     ctl_point();
-    write_response_seen = 1'b0;
     axi_awvalid = 1'b1;
     axi_awaddr = address;
     axi_wvalid = 1'b1;
     axi_wdata = data;
     axi_wstrb = 4'hF;
     axi_bready = 1'b1;
-    opened = writes_open;
     while (axi_awvalid || axi_wvalid) begin
       bit is_edge;
       ctl_edge(is_edge);
@@ -617,24 +701,27 @@ module system_tb;
         return;
       end
     end
+    number = writes_taken;
     if (!wait_response) return;
-    while (!write_response_seen) begin
+    while (writes_answered < number) begin
       ctl_point();
       if ($realtime - start > 1000.0) begin
         fail("axi", $sformatf("write to %h got no response", address));
+        writes_answered = writes_taken;
+        writes_open = 0;
         return;
       end
     end
-    response = write_response_code;
+    response = write_code_log[number];
   endtask
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
     realtime start;
+    int number;
     data = 'x;
     response = 2'bxx;
     start = $realtime;
     ctl_point();
-    read_response_seen = 1'b0;
     axi_arvalid = 1'b1;
     axi_araddr = address;
     axi_rready = 1'b1;
@@ -648,15 +735,20 @@ module system_tb;
         return;
       end
     end
-    while (!read_response_seen) begin
+    number = reads_taken;
+    while (reads_answered < number) begin
       ctl_point();
       if ($realtime - start > 1000.0) begin
         fail("axi", $sformatf("read of %h got no data", address));
+        reads_answered = reads_taken;
+        reads_open = 0;
         return;
       end
     end
-    data = read_response_data;
-    response = read_response_code;
+    if (read_data_log.exists(number)) begin
+      data = read_data_log[number];
+      response = read_code_log[number];
+    end
   endtask
 
   // Register access
@@ -880,7 +972,6 @@ module system_tb;
   int switch_target = 0;
   longint switch_last_block = -1;
   longint switch_last_restart = -1;
-  longint switch_pending_restart = -1;
   int switch_old_plan = 0;
   int switch_new_plan = 0;
   realtime switch_write_time = 0.0;
@@ -981,7 +1072,6 @@ module system_tb;
             if (!switch_stopped) begin
               switch_last_block = model.index - 1;
               switch_last_restart = last_restart_block;
-              switch_pending_restart = model.restart_at;
             end
             switch_stopped = 1'b1;
           end else if (switch_stopped && !switch_applied) begin
@@ -1238,12 +1328,17 @@ module system_tb;
   endtask
 
   // Resets at the ports
+  // Lower core_rst_n after the block's registers have sampled it in this time step, so that the edge count
+  // of the ports check is exact
   task automatic assert_core_reset();
-    core_rst_n = 1'b0;
+    core_rst_n <= 1'b0;
     core_fall = $realtime;
     core_edges_at_fall = core_edges;
+    core_reset_edges = 0;
+    core_reset_at_start = !core_was_reset;
+    ctl_edge_at_slave_reset = -1;
     core_in_reset = 1'b1;
-    edges_since_fall = 0;
+    reset_act_time = -1.0;
     reset_edge_reported = 1'b0;
     reset_ports_reported = '0;
     offer_in_reset = 1'b0;
@@ -1252,16 +1347,15 @@ module system_tb;
     sample_port_reported = 1'b0;
   endtask
 
-  // A core reset alone leaves the AXI side running, so with keep_transfers set a transfer taken
-  // before it stays open until its response
-  bit keep_transfers = 1'b0;
-
   task automatic release_core_reset();
     core_rst_n = 1'b1;
     core_rise = $realtime;
     core_in_reset = 1'b0;
+    core_was_reset = 1'b1;
     ctl_edges_at_core_rise = ctl_edges;
-    if (!keep_transfers || !axi_aresetn) drop_open_transfers();
+
+    // Keep the open transfers, which a core reset alone answers, and count one more for the negative run
+    if (broken("lost")) writes_open++;
   endtask
 
   task automatic assert_axi_reset();
@@ -1276,6 +1370,7 @@ module system_tb;
     axi_aresetn = 1'b1;
     axi_in_reset = 1'b0;
     ctl_clean_at_axi_rise = ctl_clean_edges;
+    channels_known = 1'b1;
     drop_open_transfers();
   endtask
 
@@ -1441,9 +1536,13 @@ module system_tb;
   task automatic access_after_reset(input string what);
     realtime start;
     longint edge_at_release;
+    int number;
+    int open_before;
+    logic [31:0] data;
+    logic [1:0] response;
     start = $realtime;
     edge_at_release = ctl_edges;
-    read_response_seen = 1'b0;
+    open_before = reads_open;
     axi_arvalid = 1'b1;
     axi_araddr = AddrId;
     axi_rready = 1'b1;
@@ -1465,16 +1564,27 @@ module system_tb;
       note($sformatf("the read waiting from the end of the reset was accepted at clk_ctl edge %0d after it",
                      ctl_edges - edge_at_release));
     end
-    while (!read_response_seen) begin
+    number = reads_taken;
+    while (reads_answered < number) begin
       ctl_point();
       if ($realtime - start > 300.0) begin
-        fail("after_reset", $sformatf("%s: the first read got no data", what));
+        if (open_before != 0) begin
+          fail("lost_response", $sformatf("%s: of %0d reads open from before the reset and the first read after it, one got no response",
+                                          what, open_before + 1));
+        end else begin
+          fail("after_reset", $sformatf("%s: the first read got no data", what));
+        end
+        reads_answered = reads_taken;
+        reads_open = 0;
         return;
       end
     end
-    if (read_response_code !== 2'b00 || read_response_data !== ({24'h434401, 8'(NumBands)} ^ 32'(broken("after_reset")))) begin
-      fail("after_reset", $sformatf("%s: ID reads %h with response %b", what, read_response_data, read_response_code));
+    data = read_data_log.exists(number) ? read_data_log[number] : 'x;
+    response = read_code_log.exists(number) ? read_code_log[number] : 'x;
+    if (response !== 2'b00 || data !== ({24'h434401, 8'(NumBands)} ^ 32'(broken("after_reset")))) begin
+      fail("after_reset", $sformatf("%s: ID reads %h with response %b", what, data, response));
     end
+    check_answered(what);
   endtask
 
   // Power-up: the first set of resets at its minimum length from time zero, the others high
@@ -1801,6 +1911,8 @@ module system_tb;
     string what;
     logic [1:0] response;
     longint address_edge;
+    longint write_edge;
+    int read_number;
     int responses_at_address;
     bit has_core;
     bit has_axi;
@@ -1822,6 +1934,7 @@ module system_tb;
         if (transfer == 2) begin
           reg_write(coefficient_address(band, 0, word, 0), written[31:0]);
           axi_write(coefficient_address(band, 0, word, 1), written[63:32], 1'b0, response);
+          write_edge = write_taken_edge;
         end else begin
           ctl_point();
           axi_arvalid = 1'b1;
@@ -1830,6 +1943,7 @@ module system_tb;
           do @(posedge clk_ctl_out); while (pre_arready !== 1'b1);
           #0.001;
           axi_arvalid = 1'b0;
+          read_number = reads_taken;
         end
       end
       begin
@@ -1851,8 +1965,9 @@ module system_tb;
     if (responses_seen == responses_at_address) trials_inside++;
 
     // Present a read in the first clk_ctl cycle of the reset
-    // A master in reset withdraws its request, so the read is withdrawn after one edge unless the reset
-    // leaves the AXI side alone.
+    // A master in reset withdraws its request, so the read is withdrawn after one edge in an AXI reset. In a
+    // core reset alone the master keeps it until the slave takes it, and the read returns GAIN as it was at
+    // the read's decode: the old value when taken by R1, the reset value after the reset.
     fork
       apply_reset(set);
       if (!has_core && !has_axi) begin
@@ -1861,6 +1976,49 @@ module system_tb;
         axi_read(AddrGain, data, response);
         if (response !== 2'b00 || data !== {16'h0, reg_gain}) begin
           fail("after_reset", $sformatf("%s: GAIN read in the reset reads %h, response %b", what, data, response));
+        end
+      end else if (!has_axi) begin
+        bit [15:0] gain_before;
+        bit taken_in_reset;
+        int number;
+        realtime start;
+        gain_before = reg_gain;
+        start = $realtime;
+        @(negedge clk_smp_out);
+        if (!axi_arvalid && reads_open == 0) begin
+          axi_arvalid = 1'b1;
+          axi_araddr = AddrGain;
+          axi_rready = 1'b1;
+          first_cycle_reads++;
+          while (axi_arvalid) begin
+            bit is_edge;
+            ctl_edge(is_edge);
+            if (is_edge && pre_arready === 1'b1) begin
+              axi_arvalid = 1'b0;
+              taken_in_reset = core_in_reset;
+            end
+            if ($realtime - start > core_reset_length + 200.0) begin
+              fail("after_reset", $sformatf("%s: the read presented in the reset was never accepted", what));
+              axi_arvalid = 1'b0;
+              taken_in_reset = 1'b0;
+            end
+          end
+          if (taken_in_reset) first_cycle_taken++;
+          number = reads_taken;
+          while (reads_answered < number && $realtime - start < core_reset_length + 400.0) ctl_point();
+          if (reads_answered < number) begin
+            fail("lost_response", $sformatf("%s: the read presented in the reset and taken %s it got no response", what,
+                                            taken_in_reset ? "in" : "after"));
+            reads_answered = reads_taken;
+            reads_open = 0;
+          end else if (!read_data_log.exists(number) || read_code_log[number] !== 2'b00
+              || read_data_log[number] !== {16'h0, taken_in_reset ? gain_before : 16'h8000}) begin
+            fail("after_reset", $sformatf("%s: GAIN read presented in the reset and taken %s it reads %h, response %b, expected %h",
+                                          what, taken_in_reset ? "in" : "after",
+                                          read_data_log.exists(number) ? read_data_log[number] : 32'hx,
+                                          read_code_log.exists(number) ? read_code_log[number] : 2'bxx,
+                                          taken_in_reset ? gain_before : 16'h8000));
+          end
         end
       end else begin
         @(negedge clk_smp_out);
@@ -1901,6 +2059,21 @@ module system_tb;
     end
     if (has_fab) wait (fab_edges >= fab_rise_edge + 6);
 
+    // Check the data of the read that the reset met
+    // The read returns its word, or zero with OKAY when the response comes from R1 of a core reset alone on.
+    if (transfer != 2 && !has_axi) begin
+      logic [31:0] expected;
+      expected = transfer == 1 ? snapshot_old : (offset % 2 ? old_word[63:32] : old_word[31:0]);
+      if (!read_data_log.exists(read_number) || read_code_log[read_number] !== 2'b00
+          || (read_data_log[read_number] !== expected
+              && !(has_core && read_data_log[read_number] === 32'h0 && read_edge_log[read_number] >= ctl_edge_at_slave_reset))) begin
+        fail("memory", $sformatf("%s: the read that the reset met returned %h with response %b, expected %h%s", what,
+                                 read_data_log.exists(read_number) ? read_data_log[read_number] : 32'hx,
+                                 read_code_log.exists(read_number) ? read_code_log[read_number] : 2'bxx, expected,
+                                 has_core ? ", or zero from R1 on" : ""));
+      end
+    end
+
     // The snapshot word is unchanged
     if (transfer == 1) begin
       logic [31:0] snapshot_new;
@@ -1914,7 +2087,16 @@ module system_tb;
     // Check the coefficient word
     coefficient_read(band, 0, word, after);
     if (broken("memory")) after = ~after;
-    if (transfer == 2) begin
+    if (transfer == 2 && has_core && !has_axi) begin
+      bit [63:0] expected;
+      expected = (ctl_edge_at_slave_reset >= 0 && ctl_edge_at_slave_reset - write_edge <= 1) ? old_word : written;
+      if (after !== expected) begin
+        fail("memory", $sformatf("%s: table word %h, expected the %s word %h (old %h, new %h), the write's handshakes %0d clk_ctl edges before R1",
+                                 what, after, expected == old_word ? "old" : "new", expected, old_word, written,
+                                 ctl_edge_at_slave_reset - write_edge));
+      end
+      table_word[band][0][word] = after;
+    end else if (transfer == 2) begin
       if (after !== written && after !== old_word) begin
         fail("memory", $sformatf("%s: table word %h, neither the old %h nor the new %h", what, after, old_word, written));
       end
@@ -2325,11 +2507,11 @@ module system_tb;
     realtime start;
     realtime edge_time;
     bit withdrawn;
+    int number;
     gain_before = {16'h0, reg_gain};
     ctl_point();
     start = $realtime;
     if (read) begin
-      read_response_seen = 1'b0;
       axi_arvalid = 1'b1;
       axi_araddr = AddrGain;
       axi_rready = 1'b0;
@@ -2342,6 +2524,7 @@ module system_tb;
       axi_bready = 1'b0;
     end
     finish_handshakes(start, what);
+    number = read ? reads_taken : writes_taken;
     while ((read ? axi_rvalid : axi_bvalid) !== 1'b1 && $realtime - start < 200.0) #0.05;
     if ((read ? axi_rvalid : axi_bvalid) !== 1'b1) begin
       fail("axi", $sformatf("%s: no response offered", what));
@@ -2368,14 +2551,18 @@ module system_tb;
       end
     join
     wait_responses(what, 1'b1);
-    if (read && read_response_seen && read_response_data !== gain_before) begin
-      fail("response_held", $sformatf("%s: the held read data is %h, GAIN was %h", what, read_response_data, gain_before));
+    if (read && read_data_log.exists(number) && {read_data_log[number], read_code_log[number]} !== {gain_before, 2'b00}) begin
+      fail("response_held", $sformatf("%s: the held read gave %h with response %b, GAIN was %h", what, read_data_log[number],
+                                      read_code_log[number], gain_before));
+    end
+    if (!read && write_code_log.exists(number) && write_code_log[number] !== 2'b00) begin
+      fail("response_held", $sformatf("%s: the held write response is %b", what, write_code_log[number]));
     end
   endtask
 
   task automatic run_core_reset_axi();
     logic [31:0] data;
-    keep_transfers = 1'b1;
+    int number;
     reset_edge_check = 1'b1;
 
     // A GAIN write raised at a clk_ctl_out edge, with the fall from within the next core clock to a few later
@@ -2388,9 +2575,10 @@ module system_tb;
       value = 32'h1000 + step;
       what = $sformatf("GAIN write with core_rst_n falling %0.3f ns after the valids", delay);
       transfer_into_reset(1'b0, value, delay, CoreResetMin + 2.0, what);
+      number = writes_taken;
       wait_responses(what, 1'b1);
-      if (write_response_seen && write_response_code !== 2'b00 && write_response_code !== 2'b10) begin
-        fail("reset_response", $sformatf("%s: response %b", what, write_response_code));
+      if (write_code_log.exists(number) && write_code_log[number] !== 2'b00) begin
+        fail("reset_response", $sformatf("%s: response %b", what, write_code_log[number]));
       end
       reg_read(AddrGain, data);
       if (data !== 32'h8000 && data !== value) begin
@@ -2422,20 +2610,12 @@ module system_tb;
       transfer_into_reset(step % 2, 32'h7000 + step, delay, core_reset_length, what);
       wait_responses(what, 1'b1);
     end
-    keep_transfers = 1'b0;
   endtask
 
   // 8. A core reset around the write of half 1 of a coefficient word
-  // The reset falls in each core clock from four before the handshakes to three after them. Where the
-  // slave's reset edge (the fourth rising edge of clk_core after the fall) is the clk_ctl edge after the
-  // handshakes, the write takes no effect. The word is never torn.
-  bit record_ctl_rises = 1'b0;
-  realtime ctl_rises[$];
-
-  always @(posedge clk_ctl_out) begin : control_rise_times
-    if (record_ctl_rises) ctl_rises.push_back($realtime);
-  end
-
+  // The reset falls in each core clock from four before the handshakes to three after them. A write whose
+  // handshakes completed at the slave's reset edge R1 (the fourth rising edge of clk_core after the fall)
+  // or at the clk_ctl edge before it takes no effect, and an earlier one writes the whole new word.
   task automatic run_torn_word();
     bit [63:0] old_word;
     bit [63:0] new_word;
@@ -2447,7 +2627,6 @@ module system_tb;
     int strict_trials;
     int old_count;
     int new_count;
-    keep_transfers = 1'b1;
     period = PeriodA;
     strict_trials = 0;
     old_count = 0;
@@ -2474,7 +2653,9 @@ module system_tb;
       int word;
       realtime predicted;
       realtime fall_time;
-      bit strict;
+      longint write_edge;
+      longint gap;
+      bit [63:0] expected;
       string what;
       place = trial / 2 - 4;
       phase = (trial % 2) ? 0.75 : 0.25;
@@ -2487,9 +2668,6 @@ module system_tb;
       // Drive half 1 three clk_ctl cycles on, so that the earliest fall still comes after this point
       ctl_point();
       predicted = $realtime + 6.0 * period + delta;
-      ctl_rises.delete();
-      record_ctl_rises = 1'b1;
-      reset_act_time = -1.0;
       fork
         begin
           #(predicted + (place + phase) * period - $realtime);
@@ -2505,45 +2683,37 @@ module system_tb;
           axi_wdata = new_word[63:32];
           axi_bready = 1'b1;
           finish_handshakes(launch, "half-1 write");
+          write_edge = write_taken_edge;
         end
       join
       what = $sformatf("core_rst_n falling %0.2f core clocks %s the half-1 handshakes", place + phase < 0 ? -(place + phase) : place + phase,
                        place < 0 ? "before" : "after");
-      record_ctl_rises = 1'b0;
       if (write_taken_time > reset_act_time + 0.005) begin
         fail("sweep", $sformatf("%s: the handshakes completed %0.3f ns after the slave's reset edge", what,
                                 write_taken_time - reset_act_time));
       end
+      if (ctl_edge_at_slave_reset < 0) fail("sweep", $sformatf("%s: no clk_ctl_out edge at the slave's reset edge", what));
 
-      // Find the clk_ctl edge after the handshakes
-      strict = 1'b0;
-      foreach (ctl_rises[i]) begin
-        if (ctl_rises[i] > write_taken_time + 0.005) begin
-          strict = ctl_rises[i] > reset_act_time - 0.005 && ctl_rises[i] < reset_act_time + 0.005;
-          break;
-        end
-      end
-      wait_responses(what, 1'b0);
+      // Take the write's response, then compare the word with the one that the reset edge allows
+      gap = ctl_edge_at_slave_reset - write_edge;
+      expected = gap <= 1 ? old_word : new_word;
+      wait_responses(what, 1'b1);
       coefficient_read(0, 0, word, after);
       table_word[0][0][word] = after;
       if (after === old_word) old_count++;
       if (after === new_word) new_count++;
-      if (strict) begin
-        strict_trials++;
-        if (after !== old_word) begin
-          fail("torn_word", $sformatf("%s, the slave's reset edge being the clk_ctl edge after them: table word %h, expected the old %h (new %h)",
-                                      what, after, old_word, new_word));
-        end
-      end else if (after !== old_word && after !== new_word) begin
-        fail("torn_word", $sformatf("%s: table word %h, neither the old %h nor the new %h", what, after, old_word, new_word));
+      if (gap == 1) strict_trials++;
+      if (after !== expected) begin
+        fail("torn_word", $sformatf("%s, %0d clk_ctl edges before the slave's reset edge: table word %h, expected the %s %h (old %h, new %h)",
+                                    what, gap, after, gap <= 1 ? "old" : "new", expected, old_word, new_word));
       end else begin
-        note($sformatf("%s: the %s word", what, after === old_word ? "old" : "new"));
+        note($sformatf("%s, %0d clk_ctl edges before the slave's reset edge: the %s word", what, gap,
+                       after === old_word ? "old" : "new"));
       end
     end
     if (strict_trials == 0) fail("sweep", "no reset edge fell at the clk_ctl edge after the handshakes");
     note($sformatf("%0d trials, %0d with the reset edge at the clk_ctl edge after the handshakes; %0d words old, %0d new",
                    16, strict_trials, old_count, new_count));
-    keep_transfers = 1'b0;
   endtask
 
   // Print the verdict
