@@ -63,16 +63,9 @@ ci-sim:
 	$(MAKE) --no-print-directory $(CI_SIM_TARGETS) SIM_OUT=$(CI_OUT)/sim
 
 # Run the reset runs seed by seed
-# A failing seed passes only where signoff/pending lists sim_resets and every
-# error of its log is the listed torn coefficient write.
 ci-sim-resets:
 	for seed in $(SIM_SEEDS); do
-	  status=0
-	  $(MAKE) --no-print-directory sim-resets SIM_SEEDS=$$seed || status=$$?
-	  if [ $$status -ne 0 ]; then
-	    python3 scripts/check_listed_resets.py $(SIM_OUT)/resets_$$seed/run.log
-	    scripts/listed_miss.sh sim_resets 1
-	  fi
+	  $(MAKE) --no-print-directory sim-resets SIM_SEEDS=$$seed
 	done
 
 # Route the layout

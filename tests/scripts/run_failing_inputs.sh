@@ -197,18 +197,6 @@ else
 fi
 expect power_sources_missing 2 "check_power_sources: FAIL cannot run" $power_sources --config signoff/canastero_dsm.toml "$work/none.def"
 
-# Listed reset miss: a log with another error beside the torn write, one without its closing line
-listed_resets="python3 scripts/check_listed_resets.py"
-cat > "$work/resets_other.log" <<'LOG'
-FAIL 43689.868 ns resets [memory]: core_rst_n 0 core clocks into a coefficient write: table word 67aea1cf00000000, neither the old 2e44e715a059e9a3 nor the new 67aea1cf5c94d4ee
-FAIL 50000.000 ns resets [reset_values]: u_core loop state not cleared after core_rst_n
-SIM FAIL resets seed 1: 2 errors
-LOG
-expect listed_resets_other 1 "not the listed torn write" $listed_resets "$work/resets_other.log"
-head -1 "$work/resets_other.log" > "$work/resets_unfinished.log"
-expect listed_resets_unfinished 1 "no closing 'SIM FAIL resets' line" $listed_resets "$work/resets_unfinished.log"
-expect listed_resets_missing 2 "check_listed_resets: FAIL cannot run" $listed_resets "$work/none.log"
-
 # Hand-off consumer: views with a pin taken out of the LEF, a pin moved to the other edge, a pin taken out of
 # a Liberty view, an output arc 1.3 times as slow, and a missing view
 consumer="python3 scripts/check_handoff_consumer.py"
