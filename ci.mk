@@ -83,13 +83,11 @@ ci-floorplan: ci-flow
 	openroad -no_splash -exit -python scripts/check_floorplan.py $(FLOW_OUT)/$(DESIGN).place.def flow/config.mk
 	openroad -no_splash -exit -python scripts/check_floorplan.py $(FLOW_OUT)/$(DESIGN).route.def flow/config.mk
 
-# Check unlisted routed slack
+# Check routed slack against its listed miss
+# Only the mode and kind that the row routed_slack names may miss, and by no
+# more than its figure, so the key alone passes nothing.
 ci-slack: ci-flow
-	status=0
-	python3 scripts/check_stage_slack.py $(FLOW_OUT)/reports/route_summary.txt || status=$$?
-	if [ $$status -ne 0 ]; then
-	  scripts/listed_miss.sh routed_slack $$status
-	fi
+	python3 scripts/check_stage_slack.py --listed routed_slack $(FLOW_OUT)/reports/route_summary.txt
 
 # Run the project's checks, and read back the committed views
 ci-checks: ci-flow
