@@ -184,6 +184,36 @@ expect slack_garbled 2 "not understood" $slack "$work/slack_garbled.txt"
 head -6 "$work/slack_negative.txt" > "$work/slack_no_shift.txt"
 expect slack_no_shift 2 "no figure for shift setup, shift hold" $slack "$work/slack_no_shift.txt"
 
+# Stage slack against the listed routed miss: rate_a setup 1 ps within and 1 ps beyond the figure of the
+# committed row, rate_a setup met under the row, a rate_b setup miss, a rate_a hold miss, and a row that
+# does not open with its figure
+listed_figure=$(sed -nE 's/^routed_slack[[:space:]]+rate_a setup (-[0-9.]+) ps[,.].*/\1/p' signoff/pending)
+if [ -n "$listed_figure" ]; then
+  within=$(python3 -c "print(f'{$listed_figure + 1:.1f}')")
+  beyond=$(python3 -c "print(f'{$listed_figure - 1:.1f}')")
+  sed "s/^setup worst slack -12.5 ps/setup worst slack $within ps/" "$work/slack_negative.txt" > "$work/slack_within.txt"
+  expect slack_listed_within 0 "rate_a setup worst slack $within ps PASS listed miss" \
+    $slack --listed routed_slack "$work/slack_within.txt"
+  sed "s/^setup worst slack -12.5 ps/setup worst slack $beyond ps/" "$work/slack_negative.txt" > "$work/slack_beyond.txt"
+  expect slack_listed_beyond 1 "rate_a setup worst slack $beyond ps FAIL worse than the listed" \
+    $slack --listed routed_slack "$work/slack_beyond.txt"
+  sed "s/^setup worst slack -12.5 ps/setup worst slack 1.0 ps/" "$work/slack_negative.txt" > "$work/slack_met.txt"
+  expect slack_listed_met 1 "rate_a setup worst slack 1.0 ps FAIL met, yet routed_slack lists a miss" \
+    $slack --listed routed_slack "$work/slack_met.txt"
+  sed "s/^setup worst slack 1.0 ps/setup worst slack -3.0 ps/" "$work/slack_within.txt" > "$work/slack_rate_b.txt"
+  expect slack_listed_rate_b 1 "rate_b setup worst slack -3.0 ps FAIL$" \
+    $slack --listed routed_slack "$work/slack_rate_b.txt"
+  sed "s/^hold worst slack 3.0 ps/hold worst slack -0.5 ps/" "$work/slack_within.txt" > "$work/slack_hold.txt"
+  expect slack_listed_hold 1 "rate_a hold worst slack -0.5 ps FAIL$" \
+    $slack --listed routed_slack "$work/slack_hold.txt"
+else
+  echo "case slack_listed: failed, signoff/pending has no row routed_slack that opens with 'rate_a setup FIGURE ps'"
+  failed=$((failed + 1))
+fi
+sed -E 's/^(routed_slack[[:space:]]+)rate_a setup -?[0-9.]+ ps[,.]/\1Routed setup misses./' signoff/pending > "$work/pending_no_figure"
+expect slack_listed_no_figure 2 "does not open with its figure" \
+  $slack --listed routed_slack --pending "$work/pending_no_figure" "$work/slack_within.txt"
+
 # Power sources: a list without one VDD point, and one without its generator line
 power_def=${POWER_DEF:-build/flow/canastero_dsm.final.def}
 power_sources="python3 scripts/check_power_sources.py"
