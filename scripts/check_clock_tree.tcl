@@ -92,7 +92,7 @@ set clock_pins {}
 set net_buffered {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set master [get_property [$pin instance] ref_name]
-  if {[string match ICG* $master] || [string match fakeram* $master]} {
+  if {[string match ICG* $master]} {
     continue
   }
   lappend clock_pins $pin
@@ -106,9 +106,9 @@ if {[llength $clock_pins] == 0} {
   stop "the layout holds no register"
 }
 if {$buffered < [llength $clock_pins] / 2} {
-  stop "the layout has no clock tree: $buffered of [llength $clock_pins] registers take their clock from a tree cell"
+  stop "the layout has no clock tree: $buffered of [llength $clock_pins] register and SRAM clock pins take their clock from a tree cell"
 }
-puts "check_clock_tree: $buffered of [llength $clock_pins] registers behind tree cells"
+puts "check_clock_tree: $buffered of [llength $clock_pins] register and SRAM clock pins behind tree cells"
 
 # Annotate the wires
 source flow/parasitics.tcl
@@ -186,7 +186,7 @@ proc divider_clock_pins {} {
   return $found
 }
 
-# Gather the arrivals at every register clock pin, leaving out macros, clock gates and dividers
+# Gather the arrivals at every register and SRAM clock pin, leaving out clock gates and dividers
 proc sink_arrivals {} {
   set ::clock_edges {}
   foreach clock [all_clocks] {
@@ -205,19 +205,34 @@ proc sink_arrivals {} {
   }
   set found {}
   set skipped 0
+  set ::sram_pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [$pin instance]
     set master [get_property $cell ref_name]
-    if {[string match fakeram* $master] || [string match ICG* $master]
-        || [dict exists $dividers [get_full_name $pin]]} {
+    if {[string match ICG* $master] || [dict exists $dividers [get_full_name $pin]]} {
       incr skipped
       continue
     }
-    dict for {clock times} [clock_arrivals $pin] {
+    set arrivals [clock_arrivals $pin]
+    if {[string match fakeram* $master]} {
+      dict set ::sram_pins [get_full_name $pin] [get_full_name $cell]
+      if {![dict size $arrivals]} {
+        stop "the clock pin of SRAM [get_full_name $cell] takes no clock"
+      }
+    }
+    dict for {clock times} $arrivals {
       dict set found $clock [get_full_name $pin] $times
     }
   }
-  puts "check_clock_tree: arrivals gathered at [dict size $found] clocks' register pins, $skipped macros, gates and dividers left out"
+
+  # Stop where an SRAM has no clock pin among the sinks, rather than judge the tree without it
+  foreach cell [get_cells -quiet -filter "ref_name =~ fakeram*" *] {
+    if {[lsearch -exact [dict values $::sram_pins] [get_full_name $cell]] < 0} {
+      stop "SRAM [get_full_name $cell] has no clock pin among the sinks"
+    }
+  }
+  puts "check_clock_tree: arrivals gathered at [dict size $found] clocks' sinks, with [dict size $::sram_pins] SRAM clock\
+    pins, $skipped clock gates and dividers left out"
   return $found
 }
 
@@ -227,6 +242,22 @@ proc middle {times} {
 
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Return the skew of a set of arrivals, with its earliest and latest pin
+proc spread {arrivals} {
+  set earliest ""
+  set latest ""
+  dict for {name times} $arrivals {
+    set time [middle $times]
+    if {$earliest eq "" || $time < [middle [dict get $arrivals $earliest]]} {
+      set earliest $name
+    }
+    if {$latest eq "" || $time > [middle [dict get $arrivals $latest]]} {
+      set latest $name
+    }
+  }
+  list [expr {[middle [dict get $arrivals $latest]] - [middle [dict get $arrivals $earliest]]}] $earliest $latest
 }
 
 # Return the register clock pins next to a set of ports
@@ -299,13 +330,37 @@ foreach {clock arrivals limit} [list clk_core $core_arrivals $insertion_limit \
   check_tree $clock $arrivals
   set middles [lmap times [dict values $arrivals] {middle $times}]
   set lates [lmap times [dict values $arrivals] {lindex $times 1}]
-  set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
   set insertion [tcl::mathfunc::max {*}$lates]
   dict set means $clock [mean $middles]
+  set registers [dict filter $arrivals script {name times} {expr {![dict exists $sram_pins $name]}}]
+  set srams [expr {[dict size $arrivals] - [dict size $registers]}]
   if {$clock ne "clk_ctl"} {
-    result "skew $clock" $skew $skew_limit ps "over [dict size $arrivals] register clock pins, midway between early and late"
+    lassign [spread $arrivals] skew earliest latest
+    set text [format "over %d register and %d SRAM clock pins, midway between early and late, from %s at %.1f ps to %s at %.1f ps" \
+      [dict size $registers] $srams $earliest [middle [dict get $arrivals $earliest]] \
+      $latest [middle [dict get $arrivals $latest]]]
+    if {$srams} {
+      append text [format "; %.1f ps over the registers alone" [lindex [spread $registers] 0]]
+    }
+    result "skew $clock" $skew $skew_limit ps $text
   }
-  result "insertion $clock" $insertion $limit ps "latest arrival from the clock port, mean [format %.1f [dict get $means $clock]] ps"
+  set latest_pin [lindex [lsort -real -decreasing -stride 2 -index 1 \
+    [concat {*}[lmap {name times} $arrivals {list $name [lindex $times 1]}]]] 0]
+  set text [format "latest arrival from the clock port over %d sinks with %d SRAM clock pins, at %s, mean %.1f ps" \
+    [dict size $arrivals] $srams $latest_pin [dict get $means $clock]]
+  if {$srams} {
+    append text [format "; %.1f ps over the registers alone" \
+      [tcl::mathfunc::max {*}[lmap times [dict values $registers] {lindex $times 1}]]]
+  }
+  result "insertion $clock" $insertion $limit ps $text
+
+  # List the SRAM clock arrivals
+  dict for {name times} $arrivals {
+    if {[dict exists $sram_pins $name]} {
+      puts [format "check_clock_tree %s: %s SRAM clock pin %s at %.1f ps, early %.1f ps, late %.1f ps" \
+        $mode $clock $name [middle $times] {*}$times]
+    }
+  }
 }
 
 # Write the latency of every clk_ctl sink
