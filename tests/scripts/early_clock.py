@@ -1,17 +1,29 @@
-# Serializer registers moved onto the clock root
+# Clock pins moved onto the clock root
 
 import re
 import sys
 
 ROOT_PIN = "( u_clock_reset.u_clock_mux.u_output_select.u_cell Y )"
-MOVED = re.compile(r"\( (u_core\.u_packer\.ser_\S+) CLK \)")
+SERIALIZER = re.compile(r"\( (u_core\.u_packer\.ser_\S+) CLK \)")
+SRAM = re.compile(r"^\s*- (\S+) fakeram\S* ")
 
 
-def main(source, target):
+def main(source, target, group):
     with open(source) as stream:
         lines = stream.read().split("\n")
     start = next(number for number, line in enumerate(lines) if line.startswith("NETS "))
     end = next(number for number, line in enumerate(lines) if line.startswith("END NETS"))
+
+    # Choose the pins to move: every serializer register, or the first SRAM
+    if group == "serializer":
+        moved_pin = SERIALIZER
+    elif group == "sram":
+        srams = [found.group(1) for found in map(SRAM.match, lines[:start]) if found]
+        if not srams:
+            sys.exit("the layout has no SRAM")
+        moved_pin = re.compile(r"\( (" + re.escape(srams[0]) + r") clk \)")
+    else:
+        sys.exit(f"unknown group {group}, use serializer or sram")
 
     # Gather the net statements
     statements = []
@@ -22,19 +34,20 @@ def main(source, target):
             statements.append(current)
             current = []
 
-    # Move serializer clock pins
+    # Move the clock pins
     moved = []
     for statement in statements:
         text = "\n".join(statement)
         if ROOT_PIN in text:
             continue
-        found = MOVED.findall(text)
+        found = moved_pin.findall(text)
         if found:
             moved += found
-            statement[:] = MOVED.sub("", text).split("\n")
+            statement[:] = moved_pin.sub("", text).split("\n")
     if not moved:
-        sys.exit("no serializer register clock pin was found")
-    added = " ".join(f"( {name} CLK )" for name in moved)
+        sys.exit(f"no {group} clock pin was found")
+    pin_name = "CLK" if group == "serializer" else "clk"
+    added = " ".join(f"( {name} {pin_name} )" for name in moved)
     for statement in statements:
         text = "\n".join(statement)
         if ROOT_PIN in text:
@@ -45,8 +58,8 @@ def main(source, target):
     body = [line for statement in statements for line in statement]
     with open(target, "w") as stream:
         stream.write("\n".join(lines[:start + 1] + body + lines[end:]))
-    print(f"early_clock: moved {len(moved)} serializer register clock pins onto the clock root")
+    print(f"early_clock: moved {len(moved)} {group} clock pins onto the clock root: {' '.join(moved)}")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(sys.argv[1], sys.argv[2], sys.argv[3] if len(sys.argv) > 3 else "serializer")

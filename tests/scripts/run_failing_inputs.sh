@@ -58,11 +58,15 @@ else
   skip clock_tree_none "no placed layout at $placed_def"
 fi
 
-# Clock tree: a layout whose serializer registers take the clock ahead of the tree
+# Clock tree: a layout whose serializer registers take the clock ahead of the tree, and one whose
+# first SRAM does
 if [ -f "$tree_def" ]; then
   python3 tests/scripts/early_clock.py "$tree_def" "$work/early_clock.def"
   expect clock_tree_early 1 "FAIL port registers serializer" \
     env CHECK_MODE=rate_a CHECK_DEF="$work/early_clock.def" CHECK_OUT="$work/clock_tree" $tree
+  python3 tests/scripts/early_clock.py "$tree_def" "$work/early_sram.def" sram
+  expect clock_tree_early_sram 1 "FAIL skew clk_core .* SRAM clock pins" \
+    env CHECK_MODE=rate_a CHECK_DEF="$work/early_sram.def" CHECK_OUT="$work/clock_tree" $tree
 else
   skip clock_tree_early "no layout with a clock tree at $tree_def"
 fi
