@@ -797,10 +797,13 @@ setup slack stayed at -50.9 ps and the total went from -21.36 ns to -21.26
 ns (the stage's report).
 
 The project's clock check measures these targets in each functional mode
-on the final DEF and SPEF. It leaves the dividers out of the registers of a
-tree, because a divider takes its clock from the trunk ahead of the leaves
-by design. For run N18 it ran on the final DEF and SPEF of run N16, which
-N18 repeats byte for byte, and every figure passes.
+on the final DEF and SPEF, at the clock pin of every flip-flop and SRAM
+that a tree reaches. It leaves out the clk_ctl divider, because the divider
+takes its clock from the trunk ahead of the leaves by design. The clock
+gates and the scan lockup latches are not counted either, because they are
+not edge-triggered registers. For run N18 the check ran on the final DEF
+and SPEF of run N16, which N18 repeats byte for byte, with the SRAM clock
+pins also left out, and every figure passed. The table gives those figures.
 
 ================================================  ======  ========================
 target                                            limit   run N18, rate_a / rate_b
@@ -815,6 +818,13 @@ observation port registers from the clk_fab mean  30 ps   6.2 ps
 clk_smp_out from its registers' mean              30 ps   9.8 ps
 clk_ser_out from its registers' mean              30 ps   7.8 ps
 ================================================  ======  ========================
+
+The check with the SRAM clock pins was run on a rebuild of run N18 (make
+final at commit f8ed4f2), whose figures over the registers alone are those
+of the table. With the SRAM clock pins, clk_core's skew is 39.3 ps in both
+rates, from a decision unit register to u_snapshot.u_ram_a, and its
+insertion is 372.1 ps in rate_a and 383.6 ps in rate_b. The insertion in
+rate_b misses the 380 ps target at the clock pin of u_snapshot.u_ram_a.
 
 Power grid
 ~~~~~~~~~~
