@@ -21,10 +21,15 @@ checks: $(CHECKS)
 check-clock-tree:
 	for mode in $(TREE_MODES); do
 	  status=0
+	  mkdir -p $(CHECKS_OUT)/clock_tree
 	  CHECK_MODE=$$mode CHECK_DEF=$(TREE_DEF) CHECK_SPEF=$(TREE_SPEF) CHECK_OUT=$(CHECKS_OUT)/clock_tree \
-	    openroad -no_init -no_splash -threads 4 -exit scripts/check_clock_tree.tcl || status=$$?
-	  if [ $$status -ne 0 ]; then
-	    scripts/listed_miss.sh clock_tree $$status
+	    openroad -no_init -no_splash -threads 4 -exit scripts/check_clock_tree.tcl \
+	    | tee $(CHECKS_OUT)/clock_tree/$$mode.log || status=$$?
+	  if [ $$status -eq 1 ]; then
+	    python3 scripts/check_listed_figures.py clock_tree $(CHECKS_OUT)/clock_tree/$$mode.log
+	  elif [ $$status -ne 0 ]; then
+	    echo "check clock_tree could not run (status $$status)"
+	    exit 1
 	  fi
 	done
 

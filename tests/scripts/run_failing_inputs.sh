@@ -190,26 +190,37 @@ expect slack_no_shift 2 "no figure for shift setup, shift hold" $slack "$work/sl
 
 # Stage slack against the listed routed miss: rate_a setup 1 ps within and 1 ps beyond the figure of the
 # committed row, rate_a setup met under the row, a rate_b setup miss, a rate_a hold miss, and a row that
-# does not open with its figure
+# does not open with its figure. The cases read a copy of the row that lists rate_a setup alone, and one
+# more case holds a hold miss 1 ps beyond the committed row's rate_a hold figure.
 listed_figure=$(sed -nE 's/^routed_slack[[:space:]]+rate_a setup (-[0-9.]+) ps[,.].*/\1/p' signoff/pending)
+sed -E 's/^(routed_slack[[:space:]]+rate_a setup -?[0-9.]+ ps)(, [a-z_]+ [a-z]+ -?[0-9.]+ ps)*\./\1./' signoff/pending \
+  > "$work/pending_setup"
+slack_setup="$slack --pending $work/pending_setup"
 if [ -n "$listed_figure" ]; then
   within=$(python3 -c "print(f'{$listed_figure + 1:.1f}')")
   beyond=$(python3 -c "print(f'{$listed_figure - 1:.1f}')")
   sed "s/^setup worst slack -12.5 ps/setup worst slack $within ps/" "$work/slack_negative.txt" > "$work/slack_within.txt"
   expect slack_listed_within 0 "rate_a setup worst slack $within ps PASS listed miss" \
-    $slack --listed routed_slack "$work/slack_within.txt"
+    $slack_setup --listed routed_slack "$work/slack_within.txt"
   sed "s/^setup worst slack -12.5 ps/setup worst slack $beyond ps/" "$work/slack_negative.txt" > "$work/slack_beyond.txt"
   expect slack_listed_beyond 1 "rate_a setup worst slack $beyond ps FAIL worse than the listed" \
-    $slack --listed routed_slack "$work/slack_beyond.txt"
+    $slack_setup --listed routed_slack "$work/slack_beyond.txt"
   sed "s/^setup worst slack -12.5 ps/setup worst slack 1.0 ps/" "$work/slack_negative.txt" > "$work/slack_met.txt"
   expect slack_listed_met 1 "rate_a setup worst slack 1.0 ps FAIL met, yet routed_slack lists a miss" \
-    $slack --listed routed_slack "$work/slack_met.txt"
+    $slack_setup --listed routed_slack "$work/slack_met.txt"
   sed "s/^setup worst slack 1.0 ps/setup worst slack -3.0 ps/" "$work/slack_within.txt" > "$work/slack_rate_b.txt"
   expect slack_listed_rate_b 1 "rate_b setup worst slack -3.0 ps FAIL$" \
-    $slack --listed routed_slack "$work/slack_rate_b.txt"
+    $slack_setup --listed routed_slack "$work/slack_rate_b.txt"
   sed "s/^hold worst slack 3.0 ps/hold worst slack -0.5 ps/" "$work/slack_within.txt" > "$work/slack_hold.txt"
   expect slack_listed_hold 1 "rate_a hold worst slack -0.5 ps FAIL$" \
-    $slack --listed routed_slack "$work/slack_hold.txt"
+    $slack_setup --listed routed_slack "$work/slack_hold.txt"
+  hold_figure=$(sed -nE 's/^routed_slack[[:space:]].*rate_a hold (-[0-9.]+) ps[,.].*/\1/p' signoff/pending)
+  if [ -n "$hold_figure" ]; then
+    hold_beyond=$(python3 -c "print(f'{$hold_figure - 1:.1f}')")
+    sed "s/^hold worst slack 3.0 ps/hold worst slack $hold_beyond ps/" "$work/slack_within.txt" > "$work/slack_hold_beyond.txt"
+    expect slack_listed_hold_beyond 1 "rate_a hold worst slack $hold_beyond ps FAIL worse than the listed" \
+      $slack --listed routed_slack "$work/slack_hold_beyond.txt"
+  fi
 else
   echo "case slack_listed: failed, signoff/pending has no row routed_slack that opens with 'rate_a setup FIGURE ps'"
   failed=$((failed + 1))
@@ -230,6 +241,20 @@ else
   skip power_sources_short "no final layout at $power_def"
 fi
 expect power_sources_missing 2 "check_power_sources: FAIL cannot run" $power_sources --config signoff/canastero_dsm.toml "$work/none.def"
+
+# Listed clock figures: a listed figure worse than the row, a figure that the row does not list, and a log
+# with no failed figure
+listed_figures="python3 scripts/check_listed_figures.py clock_tree"
+cat > "$work/tree_worse.log" <<'LOG'
+check_clock_tree rate_b: PASS skew clk_core 41.0 ps (limit 60) over 27191 register and 10 SRAM clock pins
+check_clock_tree rate_b: FAIL insertion clk_core 395.0 ps (limit 380) latest arrival from the clock port
+check_clock_tree rate_b: FAIL 1 of 10 figures miss their limits
+LOG
+expect listed_figures_worse 1 "worse than the listed" $listed_figures "$work/tree_worse.log"
+sed -e 's/PASS skew clk_core 41.0/FAIL skew clk_core 61.0/' -e 's/395.0 ps/388.0 ps/' "$work/tree_worse.log" > "$work/tree_other.log"
+expect listed_figures_other 1 "is not listed in the row clock_tree" $listed_figures "$work/tree_other.log"
+head -1 "$work/tree_worse.log" > "$work/tree_none.log"
+expect listed_figures_none 2 "no failed figure found" $listed_figures "$work/tree_none.log"
 
 # Hand-off consumer: views with a pin taken out of the LEF, a pin moved to the other edge, a pin taken out of
 # a Liberty view, an output arc 1.3 times as slow, and a missing view
