@@ -59,7 +59,8 @@ SIM_NEGATIVE_TARGETS := sim-fail-forced-mux sim-fail-unguarded-mux sim-fail-stal
   sim-fail-short-reset sim-fail-unknown sim-fail-hold sim-fail-reset-ports sim-fail-after-reset \
   sim-fail-control sim-fail-memory sim-fail-stray sim-fail-obs sim-fail-loop sim-fail-watchdog \
   sim-fail-clock-x sim-fail-axi sim-fail-bench sim-fail-first-reset sim-fail-sweep sim-fail-reset-length \
-  sim-fail-axi-reset-ports sim-fail-pair sim-fail-obs-first sim-fail-reset-sample sim-fail-lost
+  sim-fail-axi-reset-ports sim-fail-pair sim-fail-obs-first sim-fail-reset-sample sim-fail-lost \
+  sim-fail-first-ctl
 
 .PHONY: sim sim-negative sim-verilator $(SIM_TARGETS) $(SIM_NEGATIVE_TARGETS)
 
@@ -206,6 +207,11 @@ sim-fail-watchdog:
 # random outputs high shows it, so nearly every start fails, and start 1 does.
 sim-fail-first-reset:
 	@$(call sim_negative,fail_first_reset,$(SIM_GOOD_MUX),axi_reset_ports,$(call SIM_RANDOM_START,1) +test=powerup +seed=1 +first_resets=axi +axi_reset_ns=0)
+
+# clk_ctl_out expected high in the first core reset once the slave must be clear: the random start's check
+# must judge it there
+sim-fail-first-ctl:
+	@$(call sim_negative,fail_first_ctl,$(SIM_GOOD_MUX),reset_ports,$(call SIM_RANDOM_START,1) +test=powerup +seed=1 +break=first_ctl)
 
 sim-fail-sweep:
 	@$(call sim_negative,fail_sweep,$(SIM_GOOD_MUX),sweep,$(call SIM_RANDOM_START,1) +test=resets +seed=1 +trials=1 +break=sweep)

@@ -198,11 +198,14 @@ module system_tb;
   // A phase step is made by lengthening one low phase, so the sources themselves never give a short pulse.
   real step_a = 0.0;
   real step_b = 0.0;
+  realtime rise_a_time = -1.0;
+  realtime rise_b_time = -1.0;
 
   initial begin : source_a
     real edge_time;
     edge_time = 0.001 * ((plusarg_seed() * 7919) % 678);
     forever begin
+      rise_a_time = edge_time;
       #(edge_time - $realtime);
       clk_a = 1'b1;
       edge_time += PeriodA / 2.0;
@@ -217,6 +220,7 @@ module system_tb;
     real edge_time;
     edge_time = 0.001 * ((plusarg_seed() * 104729) % 813);
     forever begin
+      rise_b_time = edge_time;
       #(edge_time - $realtime);
       clk_b = 1'b1;
       edge_time += PeriodB / 2.0;
@@ -440,19 +444,28 @@ module system_tb;
   // Ports in core reset
   // smp_ready is low from the third core edge, the AXI ready outputs and irq from the fourth (R1).
   // clk_ctl_out is low after the third, rises at the fourth and the sixth (R2, at which the registers
-  // clear) and stops low from the seventh. The first core reset starts from an unknown divider and reset
-  // age, so there the slave may see it one edge later and clk_ctl_out must be low only from the eighth.
+  // clear) and stops low from the seventh. The first core reset starts from a random or unknown divider,
+  // slave and reset age, so there the slave may see it one edge later, and clk_ctl_out may run in either
+  // phase, or not at all, until the slave is clear. It must then be low from the eighth edge on.
   bit [4:0] reset_ports_reported = '0;
 
   always @(negedge clk_smp_out) begin : core_reset_ports
     longint edge_count;
     longint slave_edge;
-    logic ctl_expected;
+    bit ctl_judged;
+    bit ctl_expected;
     edge_count = core_reset_edges;
     slave_edge = core_reset_at_start ? 5 : 4;
     if (core_in_reset && edge_count >= 3) begin
-      if (core_reset_at_start) ctl_expected = edge_count >= 8 ? 1'b0 : 1'bx;
-      else ctl_expected = (edge_count == 4 || edge_count == 6);
+      // Judge clk_ctl_out only from edge 8 in the first core reset
+      // A flag marks the edges left out, because a two-state simulator gives an X expectation a random value.
+      if (core_reset_at_start) begin
+        ctl_judged = edge_count >= 8;
+        ctl_expected = broken("first_ctl");
+      end else begin
+        ctl_judged = 1'b1;
+        ctl_expected = (edge_count == 4 || edge_count == 6);
+      end
       if (smp_ready !== broken("reset_ports") && !reset_ports_reported[0]) begin
         fail("reset_ports", $sformatf("smp_ready is %b in core reset, after core clock edge %0d", smp_ready, edge_count));
         reset_ports_reported[0] = 1'b1;
@@ -461,7 +474,7 @@ module system_tb;
         fail("reset_ports", $sformatf("ser_valid is %b in core reset", ser_valid));
         reset_ports_reported[1] = 1'b1;
       end
-      if (ctl_expected !== 1'bx && clk_ctl_out !== ctl_expected && !reset_ports_reported[2]) begin
+      if (ctl_judged && clk_ctl_out !== ctl_expected && !reset_ports_reported[2]) begin
         fail("reset_ports", $sformatf("clk_ctl_out is %b after core clock edge %0d of the core reset, expected %b",
                                       clk_ctl_out, edge_count, ctl_expected));
         reset_ports_reported[2] = 1'b1;
@@ -1327,10 +1340,20 @@ module system_tb;
     end
   endtask
 
+  // Keep the fall of core_rst_n off the rising edges of the source clocks
+  // In the time step of a clk_core edge the order of events decides whether the block takes the fall at that
+  // edge, and Verilator and the four-state simulator order them differently. The fall waits 2 ps past such an
+  // edge, so that the edge count of the ports check is the same in both.
+  task automatic clear_of_core_edge();
+    while (($realtime - rise_a_time < 0.0015 && rise_a_time - $realtime < 0.0015)
+           || ($realtime - rise_b_time < 0.0015 && rise_b_time - $realtime < 0.0015)) #0.002;
+  endtask
+
   // Resets at the ports
   // Lower core_rst_n after the block's registers have sampled it in this time step, so that the edge count
   // of the ports check is exact
   task automatic assert_core_reset();
+    if ($realtime > 0.0) clear_of_core_edge();
     core_rst_n <= 1'b0;
     core_fall = $realtime;
     core_edges_at_fall = core_edges;
