@@ -8,10 +8,10 @@ amplifier's serializer: 5.90 GS/s at rate A (clk_a, 1,474.56 MHz) and
 4.92 GS/s at rate B (clk_b, 1,228.80 MHz). The block is built on ASAP7
 and timed for sign-off at SS, 0.63 V and 100 C. It is implemented flat, as
 one level named ``canastero_dsm``, because the decision loop joins every
-band in every clock. Its released layout is run N18 (``make final`` from
-synthesis at commit 13c6b2d), which repeats the layout of run N15 up to the
-ECO after routing. The whole sign-off run on run N18 missed setup at SS in
-rate_a by 48.3 ps, so the block is not signed off.
+band in every clock. Its layout is run N19 (``make final`` from synthesis
+at commit 760b277), which is not signed off. The flow's final timing of run
+N19 misses setup at SS in rate_a by 14.1 ps, and the project's clock check
+finds clk_core's insertion in rate_b at 388.5 ps against 380 ps.
 
 The number of bands is the parameter ``NUM_BANDS``. The band count is
 accepted from 2 to 5, and no value below that range is allowed, because a
@@ -20,15 +20,15 @@ block was planned at 4 bands in about 80,000 cells. Within the range it
 is built with NUM_BANDS 2, the count that comes nearest 80,000, and the
 measured count of the synthesized block corrects the plan's estimate. The
 plan's figures are those of four bands, and the built ones are those of
-run N18:
+run N19:
 
 =============================  ============================  ============================
-quantity                       plan (NUM_BANDS 4, estimate)  built (NUM_BANDS 2, run N18)
+quantity                       plan (NUM_BANDS 4, estimate)  built (NUM_BANDS 2, run N19)
 =============================  ============================  ============================
-cells at synthesis             about 80,000                  193,287, 10 of them SRAMs
-logic cells, final layout      not planned                   247,115
-SLVT share of the logic cells  at most 32%                   27.6%
-utilization, final layout      62% at the floorplan          74.6%
+cells at synthesis             about 80,000                  193,859, 10 of them SRAMs
+logic cells, final layout      not planned                   250,499
+SLVT share of the logic cells  at most 32%                   22.7%
+utilization, final layout      62% at the floorplan          75.0%
 SRAMs                          14                            10
 ``sram_256x64``                8 (coefficient tables)        4 (coefficient tables)
 ``sram_64x256``                2 (snapshot memories)         2 (snapshot memories)
@@ -37,13 +37,14 @@ SRAMs                          14                            10
 
 The logic cells leave out the fill, decap and tap cells, and the
 utilization counts the standard cells with their taps and the SRAMs over
-the core (``check-cell-mix`` on the final DEF of run N18).
+the core (``check-cell-mix`` on the final DEF of run N19, ``make checks`` at
+commit ae6a545).
 
 The sign-off size check passes up to 1.5 times the 160,000 planned cells
 of the specification's limits, so up to 240,000 synthesized cells. The
-whole sign-off run on run N18 passed it with 192,495 cells, buffers and
-ties aside. One sign-off level was estimated to fit this machine up to
-about 110,000 cells, which was not a measured bound. The whole sign-off
+whole sign-off run on run N19 passed it. One sign-off level was estimated
+to fit this machine up to about 110,000 cells, which was not a measured
+bound. The whole sign-off
 run on run N18 took 3 h 05 min on 4 cores, and its largest process held
 18.2 GB of the machine's 47 GB (run record "Closing by class at two
 bands", section The whole sign-off run on N18).
@@ -634,8 +635,8 @@ M7. Its core is sized once, at the floorplan, so that the standard cells
 and the SRAMs of the synthesized netlist cover 62% of it. The scripts find
 every SRAM, unit and port by its name in the netlist, so the same floorplan
 follows any band count. The figures in this section are those of the
-released layout, run N18 (``make final`` at commit 13c6b2d), whose
-synthesis gave 193,287 cells, 10 of them SRAMs. They are read from its
+layout, run N19 (``make final`` from synthesis at commit 760b277), whose
+synthesis gave 193,859 cells, 10 of them SRAMs. They are read from its
 logs and its final DEF, except where a figure names another run.
 
 Outline
@@ -648,15 +649,15 @@ rows (0.27 um). A margin of 2.16 um (eight rows) around the core holds the
 pins and the outer rails.
 
 =================================  ==========================================
-quantity                           run N18
+quantity                           run N19
 =================================  ==========================================
-standard cells                     193,277 cells, 28,286.3 um2
+standard cells                     193,849 cells, 28,265.8 um2
 SRAMs                              10, 11,539.1 um2
-core area at 62%                   (28,286.3 + 11,539.1) / 0.62 = 64,234.5 um2
-core width, height                 sqrt(64,234.5 / 1.4) = 214.200 um, 299.881 um
-core, in whole sites and rows      214.218 x 299.970 um (3,967 sites, 1,111 rows)
-utilization of that core           61.98%
-die                                218.538 x 304.290 um (66,499 um2)
+core area at 62%                   (28,265.8 + 11,539.1) / 0.62 = 64,201.4 um2
+core width, height                 sqrt(64,201.4 / 1.4) = 214.145 um, 299.803 um
+core, in whole sites and rows      214.164 x 299.970 um (3,966 sites, 1,111 rows)
+utilization of that core           61.96%
+die                                218.484 x 304.290 um (66,482 um2)
 =================================  ==========================================
 
 The die's origin is its south-west corner, and every coordinate below is
@@ -676,13 +677,13 @@ SRAM                                   macro             orientation  origin (x,
 ``u_snapshot.u_ram_a``                 fakeram7_64x256   MY           2.160, 255.312     west
 ``u_core.g_band[0].u_band.u_table_a``  fakeram_256x64    MY           2.160, 212.208     west
 ``u_core.g_band[0].u_band.u_table_b``  fakeram_256x64    MY           2.160, 169.056     west
-``u_snapshot.u_ram_b``                 fakeram7_64x256   R0           183.120, 255.312   east
-``u_core.g_band[1].u_band.u_table_a``  fakeram_256x64    R0           199.632, 212.208   east
-``u_core.g_band[1].u_band.u_table_b``  fakeram_256x64    R0           199.632, 169.056   east
+``u_snapshot.u_ram_b``                 fakeram7_64x256   R0           183.072, 255.312   east
+``u_core.g_band[1].u_band.u_table_a``  fakeram_256x64    R0           199.584, 212.208   east
+``u_core.g_band[1].u_band.u_table_b``  fakeram_256x64    R0           199.584, 169.056   east
 ``u_capture.u_ram_0``                  fakeram_256x128   MY           28.848, 2.160      south pair
 ``u_capture.u_ram_1``                  fakeram_256x128   R0           53.568, 2.160      south pair
-``u_capture.u_ram_2``                  fakeram_256x128   MY           148.176, 2.160     south pair
-``u_capture.u_ram_3``                  fakeram_256x128   R0           172.896, 2.160     south pair
+``u_capture.u_ram_2``                  fakeram_256x128   MY           148.128, 2.160     south pair
+``u_capture.u_ram_3``                  fakeram_256x128   R0           172.848, 2.160     south pair
 =====================================  ================  ===========  =================  ===========
 
 Each side column is stacked from the top of the core down: the snapshot
@@ -715,18 +716,18 @@ buffers do not join a region, and a unit's buffers must stand among its
 registers.
 
 ==================  ==============================  ===============================================
-region              box (x1 y1 x2 y2), run N18      contents
+region              box (x1 y1 x2 y2), run N19      contents
 ==================  ==============================  ===============================================
 obs_in              21.9 68.7 27.6 134.2            first observation stage, inside the west column
 obs_out             190.9 68.7 196.6 134.2          second observation stage, inside the east column
-clock_mux           105.3 2.2 113.3 6.2             clock mux, at the south edge's centre
-packer              72.3 6.2 146.2 10.2             output packer and capture logic, between the pairs
-input               38.4 275.2 109.3 302.1          input stage, along the north edge
-axi                 109.3 275.2 180.1 302.1         AXI slave, along the north edge
-decision            61.9 133.4 156.6 228.0          decision unit, centred in the room of the bands
-(kept free)         61.9 228.0 156.6 260.0          cells of no region, above the decision unit
-band_0              west half, 15,681 um2 in all    band 0, beside its tables and the obs_in column
-band_1              east half, 15,678 um2 in all    band 1, the mirror of band_0
+clock_mux           105.2 2.2 113.2 6.2             clock mux, at the south edge's centre
+packer              72.3 6.2 146.1 10.2             output packer and capture logic, between the pairs
+input               38.4 275.5 109.2 302.1          input stage, along the north edge
+axi                 109.2 275.5 180.1 302.1         AXI slave, along the north edge
+decision            62.4 134.0 156.1 227.6          decision unit, centred in the room of the bands
+(kept free)         62.4 227.6 156.1 259.9          cells of no region, above the decision unit
+band_0              west half, 15,785 um2 in all    band 0, beside its tables and the obs_in column
+band_1              east half, 15,783 um2 in all    band 1, the mirror of band_0
 ==================  ==============================  ===============================================
 
 The decision unit is centred between the top of the capture SRAMs and the
@@ -736,7 +737,7 @@ or east half below the north regions, and with four a quadrant, split at
 the decision unit's height. A band's region is what is left of its room
 once the SRAMs with a 3 um keep-out and the other regions are taken out,
 in boxes no narrower than 3 um, so it reaches down beside and between the
-capture SRAMs. In run N18 each band region holds its 10,770 um2 of cells
+capture SRAMs. In run N19 each band region holds its 10,825 um2 of cells
 at 69%.
 
 Pins
@@ -751,17 +752,17 @@ of 0.128 um (two M6 tracks).
 ===================================================  ======  =====  ============  ============
 pins                                                 edge    layer  centre        pins
 ===================================================  ======  =====  ============  ============
-samples and clk_smp_out                              north   M5     x = 78.67     67
-AXI4-Lite, irq, axi_aresetn and clk_ctl_out          north   M5     x = 139.86    123
-clocks, resets, test_mode, scan_en, serializer and   south   M5     x = 109.27    14
+samples and clk_smp_out                              north   M5     x = 78.65     67
+AXI4-Lite, irq, axi_aresetn and clk_ctl_out          north   M5     x = 139.83    123
+clocks, resets, test_mode, scan_en, serializer and   south   M5     x = 109.24    14
 clk_ser_out
-scan_in                                              south   M5     x = 65.56     32
-scan_out                                             south   M5     x = 152.98    32
+scan_in                                              south   M5     x = 65.55     32
+scan_out                                             south   M5     x = 152.94    32
 obs_in_valid, obs_in_data in bit order               west    M6     y = 101.43    513
 obs_out_valid, obs_out_data in bit order             east    M6     y = 101.43    513
 ===================================================  ======  =====  ============  ============
 
-The centres are those of run N18. The sample row is centred at 0.36 of the
+The centres are those of run N19. The sample row is centred at 0.36 of the
 die width and the AXI row at 0.64, above the input stage and the AXI
 slave. The clock ports sit at the south edge's centre, beside the clock
 mux. The scan rows are centred at 0.3 and 0.7 of the width. The
@@ -772,7 +773,7 @@ Observation bus band
 
 The observation bus enters and leaves at one third of the die height, at
 the same height on both edges, so that it runs straight across the block
-on M6. Its 513 pins span y = 68.688 to 134.224 um on each edge in run N18,
+on M6. Its 513 pins span y = 68.688 to 134.224 um on each edge in run N19,
 a band of 1,024 M6 tracks. Most of its length runs over the capture SRAMs,
 whose obstructions end at M4, and over the packer.
 
