@@ -798,11 +798,11 @@ with a skew bound of 40 ps. Before it is built, the flow prepares it:
   registers alone.
 - Each clock gate is copied for every 24 neighbouring registers and placed
   at their centre, so that the gates stand at the leaf level and the gated
-  registers arrive with the others. In run N18 23 gates became 928.
+  registers arrive with the others. In run N19 23 gates became 928.
 - The port registers of the sample and serializer interfaces get a branch
   of their own at each edge, in groups of at most 24 behind a buffer each,
   so that the tree balances them among themselves and against the rest.
-  In run N18 the north branch took 127 registers in 6 groups and the south
+  In run N19 the north branch took 127 registers in 6 groups and the south
   branch 6 registers.
 - The clk_ctl divider, the gates of its toggle loop and its select are
   moved to the middle of the clk_ctl registers beside the AXI block, and
@@ -816,7 +816,7 @@ register. Each source gate of the clock mux is put straight on its test
 select's output. The divider is fed by a trunk of its own from the
 clk_core root cell, of strong buffers at most 80 um apart, outside the
 leaf balancing, so that clk_ctl's leaves arrive with clk_core's. In run
-N18 the trunk had 4 buffers over 297.4 um. The forwarded clocks
+N19 the trunk had 4 buffers over 302.5 um. The forwarded clocks
 clk_smp_out and clk_ser_out are fed from the tree net whose arrival brings
 them to the mean of their port registers. clk_fab runs from its port to
 the two register columns of the observation bus.
@@ -827,42 +827,44 @@ its outgoing paths keep over 30 ps of setup slack and its D pin over 30 ps
 of hold slack. The registers of one clock net that take part get one buffer
 of their own beside them, and a buffer that would bring its registers'
 clock past 357 ps in the flow's estimate for rate_a is made larger or taken
-out. The bound allows for rate_b's clock, which comes about 11.5 ps after
-rate_a's, so that clk_core's insertion stays within 380 ps in both rates.
-In run N18 the stage found 2,164 registers under 10 ps, left 962 of them as
-they were, and kept 1 buffer after it had taken 298 out again. The worst
-setup slack stayed at -50.9 ps and the total went from -21.36 ns to -21.26
-ns (the stage's report).
+out. The bound allows for rate_b's clock coming about 11.5 ps after
+rate_a's, so that clk_core's insertion would stay within 380 ps in both
+rates. In run N19 the stage found 1,955 registers under 10 ps, left 756 of
+them as they were, and kept 59 buffers after it had made 28 larger and
+taken 226 out again. The worst setup slack stayed at -14.1 ps and the total
+went from -4.73 ns to -4.36 ns (the stage's report).
 
 The project's clock check measures these targets in each functional mode
 on the final DEF and SPEF, at the clock pin of every flip-flop and SRAM
 that a tree reaches. It leaves out the clk_ctl divider, because the divider
 takes its clock from the trunk ahead of the leaves by design. The clock
 gates and the scan lockup latches are not counted either, because they are
-not edge-triggered registers. For run N18 the check ran on the final DEF
-and SPEF of run N16, which N18 repeats byte for byte, with the SRAM clock
-pins also left out, and every figure passed. The table gives those figures.
+not edge-triggered registers. On the final DEF and SPEF of run N19
+(``make checks`` at commit ae6a545) nine of its ten figures pass, and
+clk_core's insertion in rate_b misses:
 
 ================================================  ======  ========================
-target                                            limit   run N18, rate_a / rate_b
+target                                            limit   run N19, rate_a / rate_b
 ================================================  ======  ========================
-clk_core skew, both rates                         60 ps   29.0 / 29.0 ps
-clk_core insertion from clk_a or clk_b            380 ps  361.6 / 373.1 ps
-clk_ctl insertion                                 450 ps  396.9 / 408.4 ps
-clk_fab skew                                      60 ps   11.4 ps
-sample port registers from the clk_core mean      30 ps   13.2 ps
-serializer port registers from the clk_core mean  30 ps   7.8 ps
-observation port registers from the clk_fab mean  30 ps   6.2 ps
-clk_smp_out from its registers' mean              30 ps   9.8 ps
-clk_ser_out from its registers' mean              30 ps   7.8 ps
+clk_core skew, both rates                         60 ps   41.0 / 41.0 ps
+clk_core insertion from clk_a or clk_b            380 ps  373.5 / 388.5 ps
+clk_ctl insertion                                 450 ps  386.1 / 401.1 ps
+clk_fab skew                                      60 ps   4.2 ps
+clk_fab insertion                                 380 ps  256.0 ps
+sample port registers from the clk_core mean      30 ps   17.7 ps
+serializer port registers from the clk_core mean  30 ps   4.5 ps
+observation port registers from the clk_fab mean  30 ps   2.5 ps
+clk_smp_out from its registers' mean              30 ps   2.0 ps
+clk_ser_out from its registers' mean              30 ps   0.8 ps
 ================================================  ======  ========================
 
-The check with the SRAM clock pins was run on a rebuild of run N18 (make
-final at commit f8ed4f2), whose figures over the registers alone are those
-of the table. With the SRAM clock pins, clk_core's skew is 39.3 ps in both
-rates, from a decision unit register to u_snapshot.u_ram_a, and its
-insertion is 372.1 ps in rate_a and 383.6 ps in rate_b. The insertion in
-rate_b misses the 380 ps target at the clock pin of u_snapshot.u_ram_a.
+Over the registers alone, clk_core's skew is 38.4 ps and its insertion
+371.4 ps in rate_a and 386.4 ps in rate_b. The latest arrival is at the
+clock pin of u_snapshot.u_ram_a in both rates. Two things bring it past
+380 ps in rate_b. The rate_b clock comes 15.0 ps after the rate_a clock,
+more than the 11.5 ps that the useful-skew stage allows for, and the SRAM
+clock buffers (LVT) put the SRAM clock pins about 2 ps after the latest
+registers.
 
 Power grid
 ~~~~~~~~~~
@@ -883,7 +885,7 @@ M7     north-south  0.544       10.8 um    2.7 um     4.856 um    straps, the bl
 
 The pitch is that of one net. On M5 and M6 each VDD strap runs beside a
 VSS strap at the spacing given, and the pair repeats at the pitch. On M7
-the spacing puts the two nets half a pitch apart. In run N18 the VDD
+the spacing puts the two nets half a pitch apart. In run N19 the VDD
 straps stand at x = 10.26 + 10.8 k um and the VSS straps at x = 4.86 +
 10.8 k um, 20 of each (k = 0 to 19), from the bottom to the top of the
 core. The rails join the M5 straps through stacked vias, M5 joins M6, and
@@ -895,7 +897,7 @@ The chip feeds the block from its M8 straps, which run east-west across
 the M7 pins. The block expects the M8 straps of each net at a pitch of
 21.6 um, VDD at y = 5.4 + 21.6 k um and VSS at y = 16.2 + 21.6 k um, so
 each supply has a feed point wherever one of its M8 straps crosses one of
-its M7 straps. In run N18 that is 14 rows of 20 points for each supply,
+its M7 straps. In run N19 that is 14 rows of 20 points for each supply,
 280 each. ``scripts/power_sources.py`` lists the points from a routed DEF
 for the static drop analysis, and ``check-power-sources`` holds the
 sign-off configuration's list to the layout. The whole sign-off run on run
@@ -961,9 +963,9 @@ in the functional modes. The flops of the other trees (clk_ctl, clk_fab
 and the clock mux's synchronizers) are cut into pieces of at most 80% of
 a chain, and each piece rides inside one chain between clk_core flops. A
 lockup latch (DLLx1) stands wherever a chain passes from one tree to
-another. No chain is cut after a synchronizer's first stage. In run N18
-the 32 chains hold 890 or 891 flops, 28,486 in all, and the other trees'
-1,294 flops sit in two pieces, in chains 8 and 20, behind 7 lockup
+another. No chain is cut after a synchronizer's first stage. In run N19
+the 32 chains hold 890 or 891 flops, 28,488 in all, and the other trees'
+1,296 flops sit in two pieces, in chains 7 and 22, behind 7 lockup
 latches. Each scan flop shifts on its SI pin and drives the next from QN,
 so it inverts the bit, and a lockup latch passes it unchanged. A lockup latch drives
 only the scan input of the next flop, so the functional modes bound its
