@@ -9,17 +9,15 @@ tell you what the block needs from the chip around it. The ports and
 registers are in the interface specification, and the function, the
 floorplan and the clock trees are in the specification.
 
-Release 1.0 is the layout of run N18 (``make final`` from synthesis at
-commit 13c6b2d), and its views were written by ``make views`` at commit
-f55d41d. It is not signed off. N18 repeats the layout of run N15 up to the
-ECO after routing, and differs from it only in the useful-skew stage and
-the steps after it (run record "Closing by class at two bands", section
-Runs N16 to N18). The whole sign-off run on run N18 reads SIGNOFF OPEN,
-because setup at SS in rate_a misses by 48.3 ps against the period of
-678.17 ps, at 1,026 of 58,000 endpoints, and every other check of that run
-passes. Section Known issues tells you what this miss and the
-other open items mean for the chip. Every figure in these notes names the
-run that gave it.
+Release 1.0, the commit tagged ``release-1.0``, keeps the layout of run
+N18. The current layout is run N19 (``make final`` from synthesis at
+commit 760b277), and these notes describe it. It is not signed off. The
+flow's final timing of run N19 misses setup at SS in rate_a by 14.1 ps
+against the period of 678.17 ps, and the project's clock check finds
+clk_core's insertion in rate_b at 388.5 ps against the specification's
+380 ps. Section Known issues tells you what these misses and the other open
+items mean for the chip. Every figure in these notes names the run that
+gave it.
 
 Views
 -----
@@ -27,9 +25,9 @@ Views
 ``make handoff`` builds the hand-off views from the final database of the
 layout under ``build/flow/handoff``, and ``make views`` copies the
 abstract, the timing views and the constraints into ``views/``, where the
-repository keeps them. The views of release 1.0 are those of run N18,
-written by ``make views`` at commit f55d41d. Each file begins with a header
-that names the database and its stage key.
+repository keeps them. The views in ``views/`` are those of run N19
+(commit ae6a545). Each file begins with a header that names the database
+and its stage key.
 
 ===============================  ======================  ============================================  ===============
 file                             folder                  contents                                      corner and mode
@@ -57,20 +55,21 @@ file                             folder                  contents               
 
 SS is 0.63 V and 100 C, and FF is 0.77 V and 0 C. The GDS, the netlist and
 the SPEF files are too large for the repository. ``make handoff`` writes
-their SHA-256 sums to ``build/flow/reports/handoff.txt``, and for run N18
+their SHA-256 sums to ``build/flow/reports/handoff.txt``, and for run N19
 they are:
 
 ==========================  ================================================================
 file                        SHA-256
 ==========================  ================================================================
-``canastero_dsm.gds``       5dd9665d1d34075756182713d5183dcadcab2f70aa411d75ed610d0c220edf9b
-``canastero_dsm.v``         ef1049482f2f9b9654d4797e76021e09f8e48cad93569fd032b4d0fd607fd7e0
-``canastero_dsm_ss.spef``   ba82fff28640eaeb479179ec8cf208f94cef4f2166efedb8ed36903b03a31401
-``canastero_dsm_ff.spef``   ba82fff28640eaeb479179ec8cf208f94cef4f2166efedb8ed36903b03a31401
+``canastero_dsm.gds``       97bf680b0599891f1b4723032b2daa5a7ecf7c39bfdca1ad9d24259be5b8cc11
+``canastero_dsm.v``         4b5ca2d914f25ef31193af5712edaf00eb1bc0ecf6533d5dcdebb9f1e46c10bc
+``canastero_dsm_ss.spef``   71ebcc48163fe38a808bbbcfe8b887712c9f4631374f6e7512ec64c559b98773
+``canastero_dsm_ff.spef``   71ebcc48163fe38a808bbbcfe8b887712c9f4631374f6e7512ec64c559b98773
 ==========================  ================================================================
 
-The two SPEF files are one extraction under two names, because ASAP7 has
-one set of extraction rules. The whole sign-off run on run N18 read 288.6 pF
+The GDS records the time at which it was written, so a rebuilt GDS has
+another sum. The two SPEF files are one extraction under two names, because
+ASAP7 has one set of extraction rules. The whole sign-off run on run N18 read 288.6 pF
 of wire capacitance at SS and at FF.
 
 Place the block by its LEF. The abstract blocks every routing layer that
@@ -85,7 +84,7 @@ supply straps, a whole dense bus or a mirrored copy of the block.
 
 The GDS holds the SRAMs as empty cells, because the kit's SRAM models have
 no layout, so you must merge the layout of the real memories into those
-cells (run N18, GDS merge log).
+cells (run N19, GDS merge log).
 
 Each timing view is written with one corner loaded, from its mode's
 constraints without the ports' driving cells, which the timing model would
@@ -118,21 +117,21 @@ Pins
 ----
 
 Every signal pin sits on the die edge that faces the neighbour of its
-interface. The die is 218.538 x 304.290 um (run N18). Coordinates below
+interface. The die is 218.484 x 304.290 um (run N19). Coordinates below
 are pin centres in um from the die's south-west corner, read from the
-final DEF of run N18.
+final DEF of run N19.
 
 ====================================================  ======  =====  =====  ======================
 pins, in order from west to east or south to north    edge    layer  count  span (um)
 ====================================================  ======  =====  =====  ======================
-smp_valid, smp_ready, smp_data[30:0], clk_smp_out,    north   M5     67     x = 72.348 to 85.020
+smp_valid, smp_ready, smp_data[30:0], clk_smp_out,    north   M5     67     x = 72.300 to 84.972
 smp_data[63:31]
-AXI4-Lite, axi_aresetn, irq and clk_ctl_out           north   M5     123    x = 128.172 to 151.596
-scan_in[31:0]                                         south   M5     32     x = 62.604 to 68.556
+AXI4-Lite, axi_aresetn, irq and clk_ctl_out           north   M5     123    x = 128.124 to 151.548
+scan_in[31:0]                                         south   M5     32     x = 62.556 to 68.508
 core_rst_n, fab_rst_n, test_mode, scan_en, clk_a,     south   M5     14     x = 108.012 to 110.508
 clk_b, ser_valid, ser_data[3:0], clk_ser_out,
 scan_clk, clk_fab
-scan_out[31:0]                                        south   M5     32     x = 150.012 to 155.964
+scan_out[31:0]                                        south   M5     32     x = 149.964 to 155.916
 obs_in_valid, obs_in_data[511:0]                      west    M6     513    y = 68.688 to 134.224
 obs_out_valid, obs_out_data[511:0]                    east    M6     513    y = 68.688 to 134.224
 VDD                                                   core    M7     20     x = 10.26 to 215.46
@@ -182,10 +181,10 @@ the north edge and clk_ser_out on the south edge carry clk_core. Launch
 ``smp_ready`` on it, and sample ``ser_valid`` and ``ser_data`` on the
 rising edge of clk_ser_out. The port budgets count from the mean clock
 arrival at the block's port registers, and each forwarded clock is balanced
-to that mean. The project's clock check on the final layout of run N18 put
-clk_smp_out 9.8 ps and clk_ser_out 7.8 ps from the mean of their port
-registers, against the specification's 30 ps. That check ran on the final
-DEF and SPEF of run N16, which N18 repeats byte for byte. During a rate
+to that mean. The project's clock check on the final layout of run N19
+(``make checks`` at commit ae6a545) put clk_smp_out 2.0 ps and clk_ser_out
+0.8 ps from the mean of their port registers, against the specification's
+30 ps. During a rate
 switch both forwarded clocks pause and then continue at the new rate, so a
 neighbour needs no clock mux of its own. The longest pause of clk_smp_out
 in the clock mux runs was 2.099 ns (``sim-clock-mux`` at commit 050bf56).
@@ -356,22 +355,22 @@ Scan
 
 The block has 32 scan chains, stitched after placement by location and
 listed with each flop's place in ``scan_chains.txt`` of the flow. In run
-N18 (``make final`` at commit 13c6b2d) they hold 28,486 flops:
+N19 they hold 28,488 flops:
 
 =====================================  ==============================
 chains                                 flops
 =====================================  ==============================
-2, 7, 13, 18, 23 and 29                891 each
-the other 26                           890 each
-8                                      890 and 4 lockup latches
-20                                     890 and 3 lockup latches
+1, 5, 9, 13, 17, 21, 25 and 29         891 each
+the other 24                           890 each
+7                                      890 and 4 lockup latches
+22                                     890 and 3 lockup latches
 =====================================  ==============================
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Of the flops,
-27,192 are on the clk_core tree, 1,028 on clk_fab, 262 on clk_ctl and two
-each on the clk_a and clk_b sides of the clock mux (run N18). Every chain
+27,192 are on the clk_core tree, 1,028 on clk_fab, 264 on clk_ctl and two
+each on the clk_a and clk_b sides of the clock mux (run N19). Every chain
 starts and ends on a clk_core flop. The flops of the other trees sit in
-chains 8 and 20, and a lockup latch (DLLx1, open while its clock is low)
+chains 7 and 22, and a lockup latch (DLLx1, open while its clock is low)
 stands wherever a chain passes from one tree to another. No chain is cut
 after a synchronizer's first stage. Each scan flop shifts on its SI pin
 and drives the next flop from QN, so every flop inverts the bit and a
@@ -402,7 +401,7 @@ VDD     10.26 + 10.8 k, k = 0 to 19    5.4 + 21.6 k, k = 0 to 13         280
 VSS     4.86 + 10.8 k, k = 0 to 19     16.2 + 21.6 k, k = 0 to 13        280
 ======  =============================  ================================  =========
 
-The strap positions are those of the final DEF of run N18. Inside the
+The strap positions are those of the final DEF of run N19. Inside the
 block the M7 straps join M6 and M5 straps at 5.4 um, and the M1 and M2
 rails of every row. The grid is specified in the specification, section
 Power grid.
