@@ -69,8 +69,8 @@ file                        SHA-256
 
 The GDS records the time at which it was written, so a rebuilt GDS has
 another sum. The two SPEF files are one extraction under two names, because
-ASAP7 has one set of extraction rules. The whole sign-off run on run N18 read 288.6 pF
-of wire capacitance at SS and at FF.
+ASAP7 has one set of extraction rules. The whole sign-off run on run N18
+read 288.6 pF of wire capacitance at SS and at FF.
 
 Place the block by its LEF. The abstract blocks every routing layer that
 the block uses, M1 to M7, over the whole die, and gives every pin the shape
@@ -453,50 +453,40 @@ check the drop with their power.
 Known issues
 ------------
 
-Release 1.0 has the four issues below, and none of them is fixed in it.
-The setup miss and the torn coefficient write stand in ``signoff/pending``
-with their figures. The other two are behaviours of the design that the
-interface specification states, which your software and your AXI master
-must allow for.
+Run N19 has the five issues below. The setup miss and the insertion miss
+stand in ``signoff/pending`` with their figures. The other three are
+behaviours of the design that the interface specification states, which
+your software and your AXI master must allow for.
 
 Setup at SS in rate_a
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block misses setup at the slow corner in rate_a. The whole sign-off run
-on run N18 read a worst slack of -48.3 ps against the period of 678.17 ps,
-at 1,026 of 58,000 endpoints and -14.3 ns in all. The flow's final report on
-run N18 reads -51.2 ps, and -21.5 ns in all. The worst paths run from the
-decision registers into the band rows, where the logic of the decision loop
-takes nearly the whole period, so no change of the clock trees closes them.
-In the same sign-off run rate_b met setup by 83.3 ps, and hold met by 6.1 ps
-at FF in every mode. Rate A at 1,474.56 MHz is therefore not met at SS,
-0.63 V and 100 C. The change that closes the miss is a look-ahead of three
-clocks, which changes the specification, the model, the testbench and the
-RTL together, and it is not made in release 1.0.
+The block misses setup at the slow corner in rate_a. The flow's final
+report on run N19 reads a worst slack of -14.1 ps against the period of
+678.17 ps, and -4.4 ns in all, while rate_b meets setup by 77.2 ps. The
+worst endpoints are state registers of the band rows. Their outgoing
+paths keep less than the 30 ps of setup slack that the useful-skew stage
+needs to clock them later, and the logic of the decision loop takes nearly
+the whole period. Rate A at
+1,474.56 MHz is therefore not met at SS, 0.63 V and 100 C. The change that
+closes the miss is a look-ahead of three clocks, which changes the
+specification, the model, the testbench and the RTL together, and it is
+not made.
 
-Torn coefficient write at a core reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Insertion delay of clk_core in rate_b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset that falls in the core clock in which the AXI slave takes the
-address of a write to half 1 of a coefficient word, or in the next core
-clock, tears that word. The table then holds the new half 1 over a half 0
-of zero, while the interface specification makes each access atomic on the
-memory word. The reset clears the slave's holding register of half 0, but
-the slave's request to the table stays high, because clk_ctl stops before
-the slave can lower it. The band then writes the word again in every core
-clock of the reset. The extended reset runs find the torn word at both of
-these core clocks in every set of resets that holds core_rst_n, in both
-seeds (``make sim-resets`` at commit 62d1b7c, record "Release 1.0 results",
-section Torn coefficient write). The fix belongs in the RTL, which is
-frozen for release 1.0.
-
-Avoid the torn word in one of two ways:
-
-- After a core reset that may have met a coefficient write, write the
-  coefficient tables again, both halves of every word, before you set
-  CTRL.RUN.
-- Hold off core_rst_n while a coefficient write is open, from the write of
-  half 0 until the response to the write of half 1.
+clk_core's latest clock arrival in rate_b is 388.5 ps, at the clock pin of
+``u_snapshot.u_ram_a``, against the specification's 380 ps (the project's
+clock check on run N19, ``make checks`` at commit ae6a545). It is 373.5 ps
+in rate_a and 386.4 ps in rate_b over the registers alone, and the skew,
+41.0 ps in both rates, meets 60 ps. The useful-skew stage bounds the
+latest arrival in its rate_a estimate with room for the rate_b clock
+11.5 ps behind, and in run N19 it comes 15.0 ps behind. The SRAM clock
+buffers (LVT) put the SRAM clock pins about 2 ps after the latest
+registers. The port budgets count from the mean clock arrival at the port
+registers, or from clk_ctl_out at its pin, so the miss changes none of
+them.
 
 CARRIER write while the loop starts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -507,6 +497,18 @@ stored in the register but is not taken as a retune. The loop keeps the
 positions that it read at the start until the next CARRIER write, switch
 or start. Wait until STATUS.RUNNING reads 1 before you write CARRIER, or
 write CARRIER again once it does.
+
+Capture arm at the end of a capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If an arm's write's edge lands on the edge at which CTRL.CAPTURE_ARM
+clears, the bit is set again without starting a capture, and every later
+arm is ignored until a core reset (interface specification, section
+Contention). Before you arm again, wait for IRQ_STATUS.CAPTURE_DONE and
+read CTRL until CAPTURE_ARM reads 0, so that your arm's write comes after
+that edge. Write bit 2 of CTRL as 0 whenever you do not mean to arm,
+because a read-modify-write of CTRL during a capture copies the set bit
+and can land on that edge.
 
 AXI writes around an AXI reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,9 +565,9 @@ shift exceptions            the three dropped hold checks of shift mode, which t
 power domains               UPF, since the block has one supply domain
 ==========================  ================================================================
 
-The project's checks cover part of the rest. On run N18 the clock check
-passes all ten figures in both rates, with clk_core's insertion in rate_b at
-373.1 ps against the specification's 380 ps (the specification, section
+The project's checks cover part of the rest. On run N19 the clock check
+passes all ten figures in rate_a and nine in rate_b, where clk_core's
+insertion misses (section Known issues, and the specification, section
 Clock trees). The scan shift simulation shifts all 32 chains correctly
 through the hand-off netlist of run N18, with 1,594 bits checked.
 ``signoff/pending`` lists each open item with its figure.
