@@ -13,9 +13,9 @@ Release 1.0, the commit tagged ``release-1.0``, keeps the layout of run
 N18. The current layout is run N19 (``make final`` from synthesis at
 commit 760b277), and these notes describe it. It is not signed off. The
 flow's final timing of run N19 misses setup at SS in rate_a by 14.1 ps
-against the period of 678.17 ps, and the project's clock check finds
-clk_core's insertion in rate_b at 388.5 ps against the specification's
-380 ps. Section Known issues tells you what these misses and the other open
+against the period of 678.17 ps, and the project's clock check on it
+(``make checks`` at commit ae6a545) finds clk_core's insertion in rate_b at
+388.5 ps against the specification's 380 ps. Section Known issues tells you what these misses and the other open
 items mean for the chip. Every figure in these notes names the run that
 gave it.
 

@@ -11,7 +11,7 @@ one level named ``canastero_dsm``, because the decision loop joins every
 band in every clock. Its layout is run N19 (``make final`` from synthesis
 at commit 760b277), which is not signed off. The flow's final timing of run
 N19 misses setup at SS in rate_a by 14.1 ps, and the project's clock check
-finds clk_core's insertion in rate_b at 388.5 ps against 380 ps.
+on it finds clk_core's insertion in rate_b at 388.5 ps against 380 ps.
 
 The number of bands is the parameter ``NUM_BANDS``. The band count is
 accepted from 2 to 5, and no value below that range is allowed, because a
