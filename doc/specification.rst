@@ -44,10 +44,9 @@ The sign-off size check passes up to 1.5 times the 160,000 planned cells
 of the specification's limits, so up to 240,000 synthesized cells. The
 whole sign-off run on run N19 passed it. One sign-off level was estimated
 to fit this machine up to about 110,000 cells, which was not a measured
-bound. The whole sign-off
-run on run N18 took 3 h 05 min on 4 cores, and its largest process held
-18.2 GB of the machine's 47 GB (run record "Closing by class at two
-bands", section The whole sign-off run on N18).
+bound. The whole sign-off run on run N18 took 3 h 05 min on 4 cores, and
+its largest process held 18.2 GB of the machine's 47 GB (run record
+"Closing by class at two bands", section The whole sign-off run on N18).
 
 Runs N1 to N5 were built with NUM_BANDS 1, below the accepted range, and
 a figure of this document that names one of them is of that one-band
