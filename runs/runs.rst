@@ -48,6 +48,8 @@ N15    final       2          247,356     -51.2           -18,469      -4.9     
 N16    final       2          247,115     -51.2           -21,459      -4.9      0          0                 218.538 x 304.290
 N17    route       2          193,287     -85.9           -57,053      -6.5      0          0                 218.538 x 304.290
 N18    final       2          247,115     -51.2           -21,459      -4.9      0          0                 218.538 x 304.290
+N19    route       2          193,859     -51.7           -15,147      -2.6      0          0                 218.538 x 304.290
+N19    final       2          250,499     -14.1           -4,450       -3.4      0          0                 218.538 x 304.290
 =====  ==========  =========  ==========  ==============  ===========  ========  =========  ================  ===============
 
 Cells are those of synthesis (all standard cells, SRAMs aside), and for
@@ -106,7 +108,10 @@ a622600, is N15's placement from the clock tree on with the clock test
 selects unloaded, and was stopped in its useful-skew stage. N18 is ``make
 final`` from synthesis at commit 13c6b2d, with the views written at commit
 f55d41d, and its final DEF equals N16's byte for byte. It is the layout of
-release 1.0.
+release 1.0. N19 is ``make final`` from synthesis at commit 760b277, the
+RTL that mends the faults that the new system simulations found, with
+the views written by ``make views`` on it (record "Run N19, the mended
+RTL").
 
 The records that decided something are in this folder:
 
@@ -133,6 +138,8 @@ The records that decided something are in this folder:
   the clock trees and band regions, run N7, its sign-off timing, the
   changes after it, runs N8 to N18 and the whole sign-off runs on N15
   and N18.
+- "Run N19, the mended RTL" gives the RTL faults that the new system
+  simulations found, the mends, run N19 and the whole sign-off run on it.
 - "Mutant survivors" gives the mutant survivors at two bands and their
   tests.
 - "Checks at two bands" gives the system simulations, latency and pole

@@ -1,0 +1,138 @@
+Run N19, the mended RTL
+=======================
+
+Four new system simulations found four faults of the released RTL, and
+reading the slack and clock guards found two gaps in them. This record
+gives the failing lines, the causes and the mends, the layout of the
+mended RTL (run N19), the project's checks on it and the whole sign-off
+run on it.
+
+Faults and mends
+----------------
+
+Each new run is a target of ``tests/sim/sim.mk`` and runs in ``make sim``
+and in CI. On the RTL of release 1.0 (commit f8ed4f2) each failed, seed 1:
+
+=====================  ========================================================================
+run                    failing line on the released RTL
+=====================  ========================================================================
+sim-switch-restart     ``[slot] ... last restart at K-0: snapshot rate 0 plan 3 bits 0+:
+                       a870359a, model 00000000`` and ``[model] word 4301: ser_data 1010,
+                       model 1001``
+sim-stop-event         ``SAT_COUNT reads 301, but 302 blocks on ser_data carried events``, and
+                       ``IRQ_STATUS.SATURATION reads 0`` with the full-scale block last
+sim-core-reset-axi     ``[reset_response] ... 1 writes ... got no response within 400 ns``,
+                       ``[response_held] bvalid fell 2.700 ns after core_rst_n fell, without
+                       a handshake``, ``[reset_edge] smp_ready is 1 at rising edge 4 of
+                       clk_core after core_rst_n fell``
+sim-torn-word          ``table word 4e3f351300000000, expected the old fe7a624e877b930c``
+=====================  ========================================================================
+
+The causes, and the mends of commit 760b277:
+
+- A saturation restart due at block K-2, K-1 or K of a rate switch was
+  dropped, because the sequencer took the monitor's restart only while
+  the loop ran, and the loop drains from the edge after block K. It now
+  takes it in the drain too, for a block that the loop accepted.
+- At a stop the block pipes were cleared at the edge at which the packer
+  takes the last block, so that block never reached the monitor. Its bit
+  now reaches the monitor's stage.
+- A core reset cleared the AXI slave's channels, so a transfer taken at
+  the reset's edge got no response and a waiting response was withdrawn,
+  and ``smp_ready`` and the AXI readies were high at the edge at which
+  the reset cleared the logic behind them. ``smp_ready`` now falls a core
+  clock before the reset acts. The slave lowers its readies at the first
+  clk_ctl edge of the reset, clears its registers at the second, which
+  clk_ctl now gives before it stops, and keeps its channels, so every
+  transfer whose handshakes completed is answered.
+- During a core reset the slave's table request stayed up while clk_ctl
+  stopped, and the band wrote the half-1 word over a cleared half 0 in
+  every core clock. The band now issues no register access in a reset,
+  and the slave drops the request and keeps half 0 until its registers
+  clear.
+
+The benches' core reset checks and AXI master models were brought to the
+new outcome, which the interface specification gives clock by clock. On
+the merged tree (commit 2e67b57) ``make sim`` read ``42 passed, 0
+failed`` (every positive run SIM PASS, 31 negative runs each on its own
+check), and ``signoff run --only lock,design,bench`` read ``PASS bench
+17 of 17 items passed``. The old RTL fails the four new runs and also
+the updated ``reset_ports`` and ``lost_response`` checks.
+
+Guards
+------
+
+The row ``canastero_dsm:slack`` covered the whole slack check, so a hold
+miss or a rate_b setup miss would have left ``make signoff`` open and CI
+green. It is now keyed ``canastero_dsm:slack:setup/rate_a/SS``. The
+routed check passed any miss of the stage on the key ``routed_slack``. It
+now passes only the misses that the row opens with, each down to its
+figure. The clock check left out the SRAM clock pins. It now counts them
+among clk_core's sinks in skew and insertion, and a miss passes only
+where the row ``clock_tree`` lists that figure, down to its value.
+
+Run N19
+-------
+
+N19 is ``make final`` from synthesis at commit 760b277 on 8 threads, and
+``make views`` on it. Commit ae6a545 has the same flow inputs and the
+views. The synthesis netlist changed with the RTL (193,859 cells against
+193,287), and placement timed worse with ideal clocks (-282.2 ps against
+-131.9 ps, with the sequencer's history-sum chain and the decision paths
+leading). Repair after the tree left it better than N18, and the routed
+repair converged two rounds earlier at a smaller miss.
+
+=======================================  ================  ================
+figure                                   N18               N19
+=======================================  ================  ================
+setup rate_a after the clock tree        -88.9 ps          -46.4 ps
+TNS rate_a after the clock tree          -35.9 ns          -25.1 ns
+setup rate_a routed                      -62.2 ps          -51.7 ps
+TNS rate_a routed                        -21.4 ns          -15.1 ns
+hold routed                              -4.9 ps           -2.6 ps
+setup rate_a after the ECO               -50.9 ps          -14.0 ps
+setup rate_a final                       -51.2 ps          -14.1 ps
+TNS rate_a final                         -21.5 ns          -4.4 ns
+setup rate_b final                       +80.5 ps          +77.2 ps
+routed logic cells                       247,115           250,499
+SLVT share                               27.6%             22.7%
+utilization, final                       74.6%             75.0%
+=======================================  ================  ================
+
+The ECO's log ends its routed repair after round 2 (``Round 2 kept:
+setup slack -14.031``), since round 3 changed nothing. The worst
+endpoints of the final report are the registers of band 1's first state
+row.
+
+The project's checks ran on N19's final DEF and SPEF at commit ae6a545.
+clk_core's skew is 41.0 ps with the ten SRAM clock pins (38.4 ps over the
+registers alone), and every clock figure passes but one:
+
+.. code-block:: text
+
+   check_clock_tree rate_b: FAIL insertion clk_core 388.5 ps (limit 380) latest arrival from the
+     clock port over 27201 sinks with 10 SRAM clock pins, at u_snapshot.u_ram_a.u_macro/clk,
+     mean 333.5 ps; 386.4 ps over the registers alone
+
+rate_a reads 373.5 ps. The useful-skew stage bounds the latest arrival in
+the flow's rate_a estimate at 357 ps, with room for rate_b 11.5 ps behind
+rate_a as in N15, and in N19 rate_b comes 15.0 ps behind. The SRAM clock
+buffers are LVT and put the SRAM pins about 2 ps after the latest
+registers. On N18's final database, the same buffers as SLVT gave 362.5
+and 374.0 ps in the timer. Neither change was made, because the whole
+sign-off run on N19 was already under way. The miss stands in
+``signoff/pending``.
+
+The other checks pass: SLVT 22.7%, latency 10 and 4, and 280 feed points
+for each supply.
+
+What was not run
+----------------
+
+The new runs for the core reset run at rate A only, the torn-word run
+with the loop idle on band 0, and none of them covers a core reset whose
+fall is too close to an edge to be synchronized at once. With YLIMIT 0
+held through a switch, the RTL counts the blocks that start no new
+restart across the switch, where the reference model starts that count
+afresh after the resume, so the switch-restart run raises YLIMIT before
+block K.
