@@ -72,9 +72,8 @@ The switch, latency and reset results are in the run record "Release 1.0
 results" and the sign-off figures in the run record "Closing by class at
 two bands", section The whole sign-off run on N18.
 
-The reset runs' torn coefficient write is the one system simulation that
-fails. CI passes it only as the listed miss ``sim_resets``, and only while
-every error of its log is that write.
+In release 1.0 the reset runs' torn coefficient write is the one system
+simulation that fails, and its CI passed it only as a listed miss.
 
 Open items and known issues
 ---------------------------
@@ -87,10 +86,14 @@ Open items and known issues
   gate, gives the loop's logic a second clock and is not made.
 - A core reset that falls 0 or 1 core clocks after the AXI slave takes
   the address of a coefficient write's second half leaves the table word
-  as the new high half over a zero low half. ``sim-resets`` fails 8 memory
-  checks in each seed. Rewrite the coefficient tables after a core reset
-  that may have met a write, or hold ``core_rst_n`` off while a
-  coefficient write is open.
+  as the new high half over a zero low half. In release 1.0, rewrite the
+  coefficient tables after a core reset that may have met a write, or
+  hold ``core_rst_n`` off while a coefficient write is open. The RTL
+  mends this fault from commit 760b277 on, with three more that the
+  system simulations found after the release: a restart due just before
+  a rate switch, the last block's event at a stop, and the AXI slave's
+  responses and readies at a core reset (run record "Run N19, the mended
+  RTL"). No release holds the mends yet.
 - A CARRIER write during the loop's start is taken as no retune, and a
   write whose last handshake completes around ``axi_aresetn`` alone can
   be dropped without a response. The interface specification states both.
