@@ -70,9 +70,14 @@ check-power-sources:
 # Place and time a consumer top from the committed views against the port budgets
 check-handoff-consumer:
 	status=0
-	python3 scripts/check_handoff_consumer.py --views views --out $(CHECKS_OUT)/handoff_consumer || status=$$?
-	if [ $$status -ne 0 ]; then
-	  scripts/listed_miss.sh handoff_consumer $$status
+	mkdir -p $(CHECKS_OUT)/handoff_consumer
+	python3 scripts/check_handoff_consumer.py --views views --out $(CHECKS_OUT)/handoff_consumer \
+	  | tee $(CHECKS_OUT)/handoff_consumer/check.log || status=$$?
+	if [ $$status -eq 1 ]; then
+	  python3 scripts/check_listed_figures.py handoff_consumer $(CHECKS_OUT)/handoff_consumer/check.log
+	elif [ $$status -ne 0 ]; then
+	  echo "check handoff_consumer could not run (status $$status)"
+	  exit 1
 	fi
 
 # Route a consumer top to pins on every edge and layer of the committed abstract

@@ -256,6 +256,21 @@ expect listed_figures_other 1 "is not listed in the row clock_tree" $listed_figu
 head -1 "$work/tree_worse.log" > "$work/tree_none.log"
 expect listed_figures_none 2 "no failed figure found" $listed_figures "$work/tree_none.log"
 
+# Listed consumer misses: a hold miss worse than the row, a pin that the row does not list, and a pin fault
+listed_consumer="python3 scripts/check_listed_figures.py handoff_consumer"
+cat > "$work/consumer_worse.log" <<'LOG'
+check_handoff_consumer: rate_a FF: pin obs_in_valid misses its register path, setup 986.9 ps, hold -70.0 ps
+check_handoff_consumer: FAIL 1 pins miss, in 20 s
+LOG
+expect listed_consumer_worse 1 "worse than the listed" $listed_consumer "$work/consumer_worse.log"
+sed 's/pin obs_in_valid/pin smp_valid/' "$work/consumer_worse.log" > "$work/consumer_other.log"
+expect listed_consumer_other 1 "is not listed in the row handoff_consumer" $listed_consumer "$work/consumer_other.log"
+cat > "$work/consumer_fault.log" <<'LOG'
+check_handoff_consumer: canastero_dsm.lef has no pin smp_valid
+check_handoff_consumer: FAIL 1 pin faults in the views
+LOG
+expect listed_consumer_fault 1 "a miss that no row can list" $listed_consumer "$work/consumer_fault.log"
+
 # Hand-off consumer: views with a pin taken out of the LEF, a pin moved to the other edge, a pin taken out of
 # a Liberty view, an output arc 1.3 times as slow, and a missing view
 consumer="python3 scripts/check_handoff_consumer.py"
