@@ -9,14 +9,13 @@ tell you what the block needs from the chip around it. The ports and
 registers are in the interface specification, and the function, the
 floorplan and the clock trees are in the specification.
 
-Release 1.0, the commit tagged ``release-1.0``, keeps the layout of run
-N18. The current layout is run N19 (``make final`` from synthesis at
+Release 1.0 is commit f8ed4f2, with the layout of run N18. The current layout is run N19 (``make final`` from synthesis at
 commit 760b277), and these notes describe it. It is not signed off. The
 flow's final timing of run N19 misses setup at SS in rate_a by 14.1 ps
 against the period of 678.17 ps, and the project's clock check on it
 (``make checks`` at commit ae6a545) finds clk_core's insertion in rate_b at
-388.5 ps against the specification's 380 ps. Section Known issues tells you what these misses and the other open
-items mean for the chip. Every figure in these notes names the run that
+388.5 ps against the specification's 380 ps. Section Known issues tells
+you what these misses and the other open items mean for the chip. Every figure in these notes names the run that
 gave it.
 
 Views
@@ -267,8 +266,9 @@ Reset sequence
 ===========  ====================================  ================================================
 reset        minimum length                        clears
 ===========  ====================================  ================================================
-core_rst_n   32 periods of clk_b (26.04 ns)        the core, the control registers, the AXI slave,
-                                                   the snapshot slot valid bits and the mux select
+core_rst_n   32 periods of clk_b (26.04 ns)        the core, the control registers, the snapshot
+                                                   slot valid bits and the mux select, but not the
+                                                   AXI channels
 axi_aresetn  4 periods of clk_ctl_out              the AXI slave alone
 fab_rst_n    4 periods of clk_fab                  the observation bus valid bits
 ===========  ====================================  ================================================
@@ -281,7 +281,7 @@ core reset's synchronizer releases, and the block then holds its core and
 its AXI slave in reset for 8 more periods of clk_ctl_out. axi_aresetn can
 be released at any time during this sequence. The first AXI handshake can
 complete at the eleventh rising edge of clk_ctl_out after clk_ctl_out
-starts, about 24 core clocks after core_rst_n rises. The block leaves a
+starts, about 25 core clocks after core_rst_n rises. The block leaves a
 core reset idle at rate A.
 
 fab_rst_n is independent of the other two resets. A reset of one clock

@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of Canastero-DSM is the commit tagged ``release-1.0``. It is the
+Release 1.0 of Canastero-DSM is commit f8ed4f2. It is the
 two-band block (NUM_BANDS 2) on ASAP7, flat, with 10 SRAMs, laid out as
 run N18 and judged by the whole sign-off run on that layout. It is **not
 signed off**. The run reads:

@@ -53,11 +53,27 @@ The causes, and the mends of commit 760b277:
 
 The benches' core reset checks and AXI master models were brought to the
 new outcome, which the interface specification gives clock by clock. On
-the merged tree (commit 2e67b57) ``make sim`` read ``42 passed, 0
-failed`` (every positive run SIM PASS, 31 negative runs each on its own
-check), and ``signoff run --only lock,design,bench`` read ``PASS bench
-17 of 17 items passed``. The old RTL fails the four new runs and also
-the updated ``reset_ports`` and ``lost_response`` checks.
+the merged tree (commit 2e67b57) ``signoff run --only lock,design,bench``
+read ``PASS bench 17 of 17 items passed``. The old RTL fails the four new
+runs and also the updated ``reset_ports`` and ``lost_response`` checks.
+
+The two-state run of the system bench, ``make sim-verilator``, then
+failed at power-up:
+
+.. code-block:: text
+
+   FAIL 3.513 ns clock_mux [reset_ports]: clk_ctl_out is 0 after core clock edge 3 of the core reset, expected 1
+
+The bench marked the first core reset's free edges with an X, which
+Verilator turns into a fixed random bit, so it judged edges that the
+specification leaves free from a random start. A flag now marks the
+judged edges. A core reset that fell in the same time step as a clk_core
+edge was also taken one edge early in two states, so the bench now keeps
+the fall 2 ps off those edges. At commit e14ed98 ``make sim-verilator``
+gives SIM PASS for clock_mux, switch and resets at seeds 1 and 2, and
+``make sim`` reads ``43 passed, 0 failed`` (every positive run SIM PASS,
+32 negative runs each on its own check, with the new
+``sim-fail-first-ctl``).
 
 Guards
 ------
