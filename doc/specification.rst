@@ -155,8 +155,9 @@ either end a resonator's impulse response grows by about one a sample, so
 format (-8 to 8) first. The model's expander (``dsm_model.expand``),
 with the reset R2 and both resonators at one frequency, clamps no value
 from 0.0247 to 0.4753 of the sample rate with gains of 0.025, and from
-0.0254 to 0.4746 with gains of 0.03. Both resonators of a word must lie between 0.026 and 0.474 of the
-sample rate (``c`` between -1.973 and 1.973, 32,328 in Q2.14). Outside
+0.0254 to 0.4746 with gains of 0.03. Both resonators of a word must lie
+between 0.026 and 0.474 of the sample rate (``c`` between -1.973 and
+1.973, 32,328 in Q2.14). Outside
 that range ``EV`` or ``M`` clip, the loop can saturate, and the derived
 set is not specified. The reference tables, carriers 600 to 2,130 MHz,
 place their resonators between 0.10 and 0.44 of the sample rate.
