@@ -9,8 +9,9 @@ tell you what the block needs from the chip around it. The ports and
 registers are in the interface specification, and the function, the
 floorplan and the clock trees are in the specification.
 
-Release 1.0 is commit f8ed4f2, with the layout of run N18. The current layout is run N19 (``make final`` from synthesis at
-commit 760b277), and these notes describe it. It is not signed off. The
+Release 1.0 is commit f8ed4f2, with the layout of run N18. The current
+layout is run N19 (``make final`` from synthesis at commit 760b277), and
+these notes describe it. It is not signed off. The
 flow's final timing of run N19 misses setup at SS in rate_a by 14.1 ps
 against the period of 678.17 ps, and the project's clock check on it
 (``make checks`` at commit ae6a545) finds clk_core's insertion in rate_b at
@@ -453,8 +454,9 @@ check the drop with their power.
 Known issues
 ------------
 
-Run N19 has the five issues below. The setup miss and the insertion miss
-stand in ``signoff/pending`` with their figures. The other three are
+Run N19 has the six issues below. The setup miss, the insertion miss and
+the consumer top's hold misses stand in ``signoff/pending`` with their
+figures. The other three are
 behaviours of the design that the interface specification states, which
 your software and your AXI master must allow for.
 
@@ -487,6 +489,21 @@ buffers (LVT) put the SRAM clock pins about 2 ps after the latest
 registers. The port budgets count from the mean clock arrival at the port
 registers, or from clk_ctl_out at its pin, so the miss changes none of
 them.
+
+Hold at obs_in_valid in the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check-handoff-consumer`` times the committed views of run N19 in a
+consumer top whose own registers meet the port budgets. It misses hold on
+the path into ``obs_in_valid`` by 24.2 ps at SS and 59.5 ps at FF in both
+rates, and on the path out of ``axi_awready`` by 0.06 ps at FF in rate_b
+(``make checks`` at commit ae6a545). The views of run N18 gave +21.2 and
++8.0 ps there at FF. clk_fab's latest arrival in the block rose from
+227.3 ps to 255.3 ps at SS between the two layouts, and the rest of the
+change has not been analysed. When you time the chip with these views,
+give the neighbor's path to ``obs_in_valid`` at least 60 ps more hold
+margin at FF than the budget alone, or add that delay in front of the
+pin.
 
 CARRIER write while the loop starts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,7 +578,7 @@ resets                      a port budget for core_rst_n, axi_aresetn and fab_rs
                             are bounded by their maximum delay alone
 shift exceptions            the three dropped hold checks of shift mode, which the
                             project's check ``check-shift-exceptions`` proves (passed on
-                            the final layout of run N18)
+                            the final layout of run N19)
 power domains               UPF, since the block has one supply domain
 ==========================  ================================================================
 
@@ -569,5 +586,7 @@ The project's checks cover part of the rest. On run N19 the clock check
 passes all ten figures in rate_a and nine in rate_b, where clk_core's
 insertion misses (section Known issues, and the specification, section
 Clock trees). The scan shift simulation shifts all 32 chains correctly
-through the hand-off netlist of run N18, with 1,594 bits checked.
+through the hand-off netlist of run N19, with 1,592 bits checked, and
+the consumer top misses hold at ``obs_in_valid`` and, by 0.06 ps, at
+``axi_awready`` (section Known issues).
 ``signoff/pending`` lists each open item with its figure.
