@@ -1188,7 +1188,7 @@ module canastero_dsm_tb;
         @(negedge clk_ctl_out);
         axi_bready <= 1'b0;
       end
-      if (read_outstanding && axi_rready === 1'b1) take_open_response(1'b0);
+      if (read_outstanding) take_open_response(1'b0);
     join
     core_reset_window = 1'b0;
   endtask
@@ -1205,7 +1205,7 @@ module canastero_dsm_tb;
         fail("the read that the core reset met got no response before the next read was taken");
         return;
       end
-      if (is_write ? pre_bvalid === 1'b1 : pre_rvalid === 1'b1) begin
+      if (is_write ? pre_bvalid === 1'b1 : (pre_rvalid === 1'b1 && axi_rready === 1'b1)) begin
         answered_time = $realtime;
         answered_data = pre_rdata;
         answered_response = is_write ? pre_bresp : pre_rresp;
@@ -2085,6 +2085,29 @@ module canastero_dsm_tb;
     end
     coefficient_check(num_bands - 1, 0, plan_a[num_bands - 1]);
     coefficient_check(0, 1, plan_b[0]);
+
+    // Leave a register read waiting with rready low, since a core reset keeps the channels as they are
+    note("core reset with the data of a register read waiting");
+    reg_write(AddrGain, 32'h6A5C);
+    @(negedge clk_ctl_out);
+    axi_arvalid <= 1'b1;
+    axi_araddr <= AddrGain;
+    axi_rready <= 1'b0;
+    forever begin
+      @(posedge clk_ctl_out);
+      if (pre_arready === 1'b1) break;
+    end
+    read_outstanding = 1'b1;
+    @(negedge clk_ctl_out);
+    axi_arvalid <= 1'b0;
+    wait_ctl(2);
+    if (axi_rvalid !== 1'b1) fail("the GAIN read gave no axi_rvalid before the core reset");
+    core_reset(CoreResetLength);
+    axi_rready <= 1'b0;
+    if (answered_data !== 32'h6A5C) begin
+      fail($sformatf("the GAIN read that waited across the core reset returned %h, not the 6a5c of its decode",
+                     answered_data));
+    end
 
     note("restart after the core resets");
     load_plan(plan_a, plan_b);
