@@ -69,8 +69,8 @@ file                        SHA-256
 
 The GDS records the time at which it was written, so a rebuilt GDS has
 another sum. The two SPEF files are one extraction under two names, because
-ASAP7 has one set of extraction rules. The whole sign-off run on run N18
-read 288.6 pF of wire capacitance at SS and at FF.
+ASAP7 has one set of extraction rules. The whole sign-off run on run N19
+read 1,748 mm of wire.
 
 Place the block by its LEF. The abstract blocks every routing layer that
 the block uses, M1 to M7, over the whole die, and gives every pin the shape
@@ -203,18 +203,17 @@ In shift mode (``test_mode`` high) scan_clk replaces clk_a, clk_b and
 clk_fab ahead of every tree, the clock mux passes scan_clk, and the clk_ctl
 divider is bypassed, so every forwarded clock carries scan_clk.
 
-The mean clock arrival at the registers, counted from the clock port, was
-read by the whole sign-off run on run N18:
+The mean clock arrival at the registers and SRAM clock pins, counted from
+the clock port, was read at SS by the project's clock check on run N19
+(``make checks`` at commit ae6a545):
 
-==============  ===============  ===============  ===============  ===============
-clock           rate_a, SS       rate_a, FF       rate_b, SS       rate_b, FF
-==============  ===============  ===============  ===============  ===============
-clk_core        318.9 ps         206.5 ps         330.8 ps         211.9 ps
-clk_ctl         369.3 ps         232.2 ps         381.1 ps         237.5 ps
-clk_fab         210.9 ps         136.2 ps         210.9 ps         136.2 ps
-==============  ===============  ===============  ===============  ===============
-
-scan_clk arrives at 301.9 ps at SS and 188.0 ps at FF in shift (same run).
+==============  ===============  ===============
+clock           rate_a, SS       rate_b, SS
+==============  ===============  ===============
+clk_core        319.2 ps         333.5 ps
+clk_ctl         348.4 ps         362.7 ps
+clk_fab         236.2 ps         236.2 ps
+==============  ===============  ===============
 
 Port budgets
 ------------
@@ -250,16 +249,19 @@ lengths. ``test_mode`` and ``scan_en`` are static in each mode. In the
 functional modes the scan ports are timed on clk_core, because every chain
 starts and ends on a clk_core flop.
 
-The whole sign-off run on run N18 found the port registers of each clock
-close to their mean arrival at SS in rate_a:
+The project's clock check on run N19 found the port registers of each
+clock close to their mean arrival at SS, in rate_a and rate_b alike:
 
-==========  ====================  ==============================
-clock       port registers        farthest from their mean
-==========  ====================  ==============================
-clk_core    261                   15.2 ps (limit 33.9 ps)
-clk_ctl     95                    2.3 ps (limit 67.8 ps)
-clk_fab     1,026                 5.5 ps (limit 50.9 ps)
-==========  ====================  ==============================
+===============================  ==============================
+port registers                   farthest from their mean
+===============================  ==============================
+samples, 192 on clk_core         17.7 ps (limit 30 ps)
+serializer, 5 on clk_core        4.5 ps (limit 30 ps)
+observation, 1,026 on clk_fab    2.5 ps (limit 30 ps)
+===============================  ==============================
+
+The whole sign-off run on run N19 passed its own port register check
+(clocks, 27 of 27 items).
 
 Reset sequence
 --------------
@@ -409,21 +411,22 @@ Power grid.
 
 The specification's limit on static IR drop is 3% of the supply on each
 rail. The drop of the block and the drop of your grid add, so your grid
-may use what the block leaves. The whole sign-off run on run N18 fed the
+may use what the block leaves. The whole sign-off run on run N19 fed the
 block at the crossings and read:
 
 ======  ====================  =================  ================================
 rail    block's static drop   limit              left for the chip grid
 ======  ====================  =================  ================================
-VDD     1.05% (7.32 mV)       3% (21 mV)         1.95% (13.7 mV)
-VSS     1.86% (12.99 mV)      3% (21 mV)         1.14% (8.0 mV)
+VDD     1.60% (11.2 mV)       3% (21 mV)         1.40% (9.8 mV)
+VSS     2.42% (16.9 mV)       3% (21 mV)         0.58% (4.1 mV)
 ======  ====================  =================  ================================
 
 That run took the power of the testbench's workload on the final netlist,
-167.3 mW in rate_a at the typical corner, with the SRAMs at the figures of
-the section below, and ideal supplies at the feed points. It fed each
+166.4 mW in rate_a at the typical corner, with the SRAMs at the figures
+of the section below, and ideal supplies at the feed points. It fed each
 supply at all 280 crossings. The worst VDD drop lay at a clock buffer
-(161.784, 99.63 um) and the worst VSS drop at another (192.348, 78.84 um). Hold your grid's drop, from the supply to the feed points, within
+(192.186, 74.79 um) and the worst VSS drop at another beside it
+(191.916, 75.06 um). Hold your grid's drop, from the supply to the feed points, within
 the right-hand column at the block's power.
 
 SRAM views
@@ -463,13 +466,14 @@ your software and your AXI master must allow for.
 Setup at SS in rate_a
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block misses setup at the slow corner in rate_a. The flow's final
-report on run N19 reads a worst slack of -14.1 ps against the period of
-678.17 ps, and -4.4 ns in all, while rate_b meets setup by 77.2 ps. The
-worst endpoints are state registers of the band rows. Their outgoing
-paths keep less than the 30 ps of setup slack that the useful-skew stage
-needs to clock them later, and the logic of the decision loop takes nearly
-the whole period. Rate A at
+The block misses setup at the slow corner in rate_a. The whole sign-off
+run on run N19 read a worst slack of -10.5 ps against the period of
+678.17 ps, at 305 of 58,004 endpoints and -0.73 ns in all. The flow's
+final report on the same layout reads -14.1 ps and -4.4 ns. In the same
+sign-off run rate_b met setup by 108.0 ps, and hold met by 6.1 ps at FF
+in every mode. The worst path runs from a decision register into a band's
+output row, with 594 ps of logic from the launching clock pin, all SLVT,
+so the logic of the decision loop takes nearly the whole period. Rate A at
 1,474.56 MHz is therefore not met at SS, 0.63 V and 100 C. The change that
 closes the miss is a look-ahead of three clocks, which changes the
 specification, the model, the testbench and the RTL together, and it is
@@ -545,7 +549,7 @@ interface specification, section AXI4-Lite slave, gives every case.
 What sign-off did not check
 ---------------------------
 
-Besides the open setup miss, the whole sign-off run on run N18 left the
+Besides the open setup miss, the whole sign-off run on run N19 left the
 items below unjudged, by its own notes and by the scope of its checks.
 Those that matter to you are:
 
@@ -565,7 +569,7 @@ crossings                   Gray coding, pulse widths, data stability, reconverg
 equivalence                 glitches, delays and the power-up state
 power and drop              glitch power, current density and dynamic drop. The drop is
                             static, with ideal supplies at the feed points
-DRC                         all but 137 of the die's 682 windows, and 85,386 markers of 14
+DRC                         all but 137 of the die's 682 windows, and 90,148 markers of 14
                             rules that stock ASAP7 blocks also break. ASAP7 has no sign-off
                             deck, so the flow's deck ran
 LVS                         devices, because ASAP7 has no LVS deck and only the GDS's metal

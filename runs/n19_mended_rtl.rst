@@ -142,6 +142,104 @@ sign-off run on N19 was already under way. The miss stands in
 The other checks pass: SLVT 22.7%, latency 10 and 4, and 280 feed points
 for each supply.
 
+The whole sign-off run on N19
+-----------------------------
+
+``signoff run signoff/canastero_dsm.toml --record -j 4`` ran on a clean
+checkout of commit ae6a545, whose build was a copy of N19's (every stage
+up to date), under ``/usr/bin/time -v``, with the project's checks and
+CI's run on a clean clone of commit 0bd4f8d beside it. It took 3 h 30 min on 4 cores
+and 10.6 hours of processor time (N18: 3 h 05 min). The largest process
+held 18.9 GB, and the machine's used memory peaked at 44.1 GB of 47 GB
+with CI's flow and the checks beside it. The shift mode's audit of the
+port paths ran for about 70 minutes on one thread, and the clocks,
+exceptions, constrained and sdc checks reported right after it. The verdict is SIGNOFF OPEN,
+28 passed, with slack open on the one item that ``signoff/pending``
+lists:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 9 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 86 s
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  structure    7 of 7 items passed, 214 s
+   PASS  placement    4 of 4 items passed, 380 s
+   PASS  grid         7 of 7 items passed, 499 s
+   PASS  crossings    10 of 10 items passed, 644 s
+   PASS  lvs          7 of 7 items passed, 1341 s
+   PASS  bench        17 of 17 items passed, 1456 s
+   PASS  coverage     3 of 3 items passed, 2399 s
+   PASS  equiv        6 of 6 items passed, 2548 s
+   PASS  macros       15 of 15 items passed, 2574 s
+   PASS  electrical   19 of 19 items passed, 3299 s
+   PASS  parasitics   3 of 3 items passed, 3304 s
+   PASS  rtl          6 of 6 items passed, 3307 s
+   OPEN  slack        53 of 54 items passed, 3314 s
+           fail setup/rate_a/SS: -0.010531 ns (at least 0), u_core.u_decision.band_decision[29]$_DFF_P_/QN
+           to u_core.g_band[0].u_band.g_output[3].u_row.value[12]$_DFF_P_/D; 305 of 58004 endpoints miss, by 0.7334 ns in all
+   PASS  corners      14 of 14 items passed, 3321 s
+   PASS  power        6 of 6 items passed, 3531 s
+   PASS  gatesim      22 of 22 items passed, 3723 s
+   PASS  ir           2 of 2 items passed, 4286 s
+   PASS  drc          3 of 3 items passed, 5844 s
+   PASS  mutants      2 of 2 items passed, 6262 s
+   PASS  routing      6 of 6 items passed, 9962 s
+   PASS  exceptions   3 of 3 items passed, 12577 s
+   PASS  clocks       27 of 27 items passed, 12578 s
+   PASS  constrained  26 of 26 items passed, 12579 s
+   PASS  sdc          32 of 32 items passed, 12580 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN canastero_dsm (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, levels, faults, record
+
+=======================================  ==================  ==================
+figure                                   N18 whole run       N19 whole run
+=======================================  ==================  ==================
+setup, rate_a at SS                      -48.3 ps            -10.5 ps
+endpoints that miss, in all              1,026, -14.3 ns     305, -0.73 ns
+setup, rate_b at SS                      +83.3 ps            +108.0 ps
+hold at FF, every mode                   +6.1 ps             +6.1 ps
+IR drop, VDD / VSS                       1.05% / 1.86%       1.60% / 2.42%
+power, workload                          167.3 mW            166.4 mW
+=======================================  ==================  ==================
+
+The worst path runs from ``u_core.u_decision.band_decision[29]`` into
+band 0's output row 3, with 594 ps of logic from the launching clock pin
+against N18's 669 ps. Its launching register's clock arrives at 355.1 ps
+late and its capturing register's at 288.6 ps early, on two gated
+branches, and 20.4 ps of that comes back as reconvergence pessimism.
+
+Mutants
+-------
+
+The whole sign-off run's mutant check passed with two survivors in the
+control logic:
+
+.. code-block:: text
+
+   note: survivor 99 (control): rtl/coef_sequencer.sv:296: 'set_state == SET_IDLE' stuck at 1, in the logic of u_core.u_sequencer.switch_active
+   note: survivor 101 (control): rtl/axi_csr.sv:457: 'state == MEMORY' stuck at 1 in 'state == MEMORY && core_reset_seen', in the logic of u_axi.axi_rdata
+
+The resets run of the sign-off bench now holds a register read's data
+waiting across a core reset (commit 8f2bf6d). On a copy of the RTL with
+mutant 101 it fails with ``a waiting read response changed before it was
+taken: rvalid 1 rdata 00000000``. Mutant 99 changes the design only where
+a switch preparation is requested while the loop runs, no ramp is busy
+and the set machine is not idle. A start's set is idle again in the clock
+in which the request can first rise, a ramp ends only after its last
+step has swapped, and no set request lands during a switch, so no input
+reaches that state. A probe on all 11 bench runs and on SWITCH writes 1
+to 300 clk_ctl cycles after RUN never saw the condition. ``signoff run
+--only lock,design,bench,coverage,mutants`` on the new bench read
+``PASS mutants`` with 30 of 30 caught overall, 19 of 20 in control logic,
+and 99 as the one survivor; coverage read 99.111% of lines and 98.282% of
+branches.
+
 What was not run
 ----------------
 
