@@ -102,6 +102,8 @@ module axi_csr #(
   logic          core_hold;
   logic          core_cleared;
   logic          core_reset_seen;
+  logic          channels_settled;
+  logic          arm_capture;
   logic          awready_reg;
   logic          wready_reg;
   logic          arready_reg;
@@ -465,8 +467,13 @@ module axi_csr #(
   assign axi_bvalid  = bvalid_reg;
   assign axi_rvalid  = rvalid_reg;
 
-  // Report that a core reset has cleared the registers and that every ready output and irq is low
-  assign ports_clear = core_cleared & ~(awready_reg | wready_reg | arready_reg | irq);
+  // Report that a core reset has cleared the registers, that every ready output and irq is low, and that an
+  // AXI reset that the synchronizer has passed on has cleared the channels
+  // clk_ctl stops in a core reset on this report, and the synchronizer on clk_ctl sees axi_aresetn only while
+  // clk_ctl runs. So an AXI reset that has reached axi_rst keeps clk_ctl running until the state, bvalid and
+  // rvalid have taken their reset values, and a release that axi_hold still holds keeps it until axi_hold falls.
+  assign channels_settled = axi_rst ? (axi_hold & (state == IDLE) & ~bvalid_reg & ~rvalid_reg) : ~axi_hold;
+  assign ports_clear      = core_cleared & ~(awready_reg | wready_reg | arready_reg | irq) & channels_settled;
 
   // Write the control registers
   always_ff @(posedge clk) begin
@@ -547,10 +554,16 @@ module axi_csr #(
   end
 
   // Arm a capture until it ends
+  // CAPTURE_ARM is set exactly when the arm command goes to the capture buffer: by an arm while no capture is
+  // armed, or at the clock at which the armed capture ends, and not while a reset holds the commands. A set bit
+  // therefore always has a capture behind it that clears it.
+  assign arm_capture = register_write & ~is_carrier & (register_index == 4'd1) & write_data[2]
+                     & (~capture_arm | ev_capture_done_seen) & ~axi_hold & ~core_reset_seen;
+
   always_ff @(posedge clk) begin
     if (core_hold)
       capture_arm <= 1'b0;
-    else if (register_write && !is_carrier && register_index == 4'd1 && write_data[2])
+    else if (arm_capture)
       capture_arm <= 1'b1;
     else if (ev_capture_done_seen)
       capture_arm <= 1'b0;
@@ -566,7 +579,7 @@ module axi_csr #(
       for (int b = 0; b < NUM_BANDS; b++)
         cmd_retune[b] <= register_write & is_carrier & (register_index == 4'(b));
       cmd_switch      <= register_write & ~is_carrier & (register_index == 4'd8);
-      cmd_capture_arm <= register_write & ~is_carrier & (register_index == 4'd1) & write_data[2] & ~capture_arm;
+      cmd_capture_arm <= arm_capture;
     end
   end
 

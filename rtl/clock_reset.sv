@@ -95,8 +95,9 @@ module clock_reset (
   // Divide the core clock by two, and stop it low in a core reset
   // The first reset clock clears the divider and the next one raises clk_ctl, at which the AXI slave sees the
   // reset and lowers its ready outputs. The following rising edge clears the slave's registers. clk_ctl stops
-  // after that, but only once the slave reports it and its ready outputs and irq are low, so that it also
-  // clears them from a random power-up state. The order of the tests lets four-state simulation, in which the
+  // after that, but only once the slave reports it, its ready outputs and irq low, and the AXI channels
+  // cleared by an AXI reset that its synchronizer has passed on, so that it also clears them from a random
+  // power-up state. The order of the tests lets four-state simulation, in which the
   // reset age is unknown, take the same path from a cleared divider.
   always_comb begin
     if (reset_age[1] & axi_ports_clear)
