@@ -49,10 +49,11 @@ FINAL_ROUTE ?= skew
 # outgoing setup slack and the hold slack at their D pins both exceed SKEW_ROOM
 # ps. A buffer whose registers' clock then arrives after SKEW_LATEST_ARRIVAL ps
 # in the flow's estimate is made larger (SKEW_LARGER_BUFFERS) or taken out
-# again. The bound keeps the insertion within its 380 ps limit, less the 11.5 ps
-# by which rate_b came after rate_a in run N15, 7 ps of estimate and a margin.
+# again. The bound keeps the insertion within its 380 ps limit, less the 15.0 ps
+# by which rate_b came after rate_a in run N19 and the 16.5 ps by which N19's
+# final rate_a insertion exceeded the bound.
 SKEW_SETUP_BELOW ?= 10
-SKEW_LATEST_ARRIVAL ?= 357
+SKEW_LATEST_ARRIVAL ?= 348
 SKEW_LARGER_BUFFERS ?= BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 SKEW_ROOM ?= 30
 SKEW_BUFFER ?= BUFx4f_ASAP7_75t_L

@@ -59,7 +59,8 @@ foreach inst [$block getInsts] {
 # register of the SRAM's tree, so that it stands in for a leaf buffer. Hung on a
 # leaf net itself, the SRAM's wire slowed the leaf to 180 ps of slew at its
 # registers. Port branches are passed by, and an SRAM whose net fed no register
-# goes back on that net.
+# goes back on that net. The buffer is SLVT: as LVT it put the SRAM clock pins
+# about 2 ps after the latest register and set clk_core's insertion in run N19.
 set hung 0
 foreach item $::sram_clock_pins {
   lassign $item pin net
@@ -90,7 +91,7 @@ foreach item $::sram_clock_pins {
   if {[regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
     set feed [[$leaf_buffer findITerm A] getNet]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] sram_clock_${hung}_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] sram_clock_${hung}_buffer]
   set sram_net [odb::dbNet_create $block sram_clock_$hung]
   $sram_net setSigType CLOCK
   $pin connect $sram_net
