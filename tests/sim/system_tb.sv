@@ -348,9 +348,12 @@ module system_tb;
   longint ctl_clean_edges = 0;
   logic ctl_last = 1'bx;
 
+  realtime axi_low_edge_time = -1000.0;
+
   always @(clk_ctl_out) begin : control_edges
     if (clk_ctl_out === 1'b1 && ctl_last === 1'b0) begin
       ctl_clean_edges++;
+      if (axi_aresetn !== 1'b1) axi_low_edge_time = $realtime;
       ->ctl_clean_rise;
     end
     ctl_last = clk_ctl_out;
@@ -447,6 +450,10 @@ module system_tb;
   // clear) and stops low from the seventh. The first core reset starts from a random or unknown divider,
   // slave and reset age, so there the slave may see it one edge later, and clk_ctl_out may run in either
   // phase, or not at all, until the slave is clear. It must then be low from the eighth edge on.
+  // clk_ctl_out also runs on while an AXI reset that the slave's synchronizer has passed on clears the
+  // channels. If axi_aresetn was low at a rising edge of clk_ctl_out within three clk_ctl periods before the
+  // core reset or during it, clk_ctl_out is judged only from the fifteenth edge (seventeenth in the first
+  // core reset), by which the longest such run, a release just before R4, has ended.
   bit [4:0] reset_ports_reported = '0;
 
   always @(negedge clk_smp_out) begin : core_reset_ports
@@ -454,14 +461,19 @@ module system_tb;
     longint slave_edge;
     bit ctl_judged;
     bit ctl_expected;
+    bit axi_reset_near;
     edge_count = core_reset_edges;
     slave_edge = core_reset_at_start ? 5 : 4;
+    axi_reset_near = axi_low_edge_time >= core_fall - 6.0 * core_period_nominal();
     if (core_in_reset && edge_count >= 3) begin
       // Judge clk_ctl_out only from edge 8 in the first core reset
       // A flag marks the edges left out, because a two-state simulator gives an X expectation a random value.
       if (core_reset_at_start) begin
-        ctl_judged = edge_count >= 8;
+        ctl_judged = edge_count >= (axi_reset_near ? 17 : 8);
         ctl_expected = broken("first_ctl");
+      end else if (axi_reset_near && edge_count >= 7) begin
+        ctl_judged = edge_count >= 15;
+        ctl_expected = 1'b0;
       end else begin
         ctl_judged = 1'b1;
         ctl_expected = (edge_count == 4 || edge_count == 6);
@@ -1449,8 +1461,8 @@ module system_tb;
 
   // Hold axi_aresetn for exactly four periods of a running clk_ctl
   // A core reset stops clk_ctl, and the slave counts only the periods that run, so count rising edges of
-  // clk_ctl_out and release at the phase of the period in which the reset fell. Without a pause that is exactly
-  // four periods.
+  // clk_ctl_out and release at the phase of the period in which the reset fell. Without a pause or a core
+  // reset, in which the core clock can change its rate, that is exactly four periods.
   task automatic hold_axi_reset();
     realtime fall;
     realtime first_edge;
@@ -1462,7 +1474,9 @@ module system_tb;
     longint edges_at_fall;
     longint seen;
     int cycles;
+    bit overlapped;
     fall = $realtime;
+    overlapped = core_in_reset;
     edges_at_fall = ctl_clean_edges;
     seen = edges_at_fall;
     first_edge = -1.0;
@@ -1476,6 +1490,7 @@ module system_tb;
       cycles = AxiResetCycles + int'(broken("reset_length"));
       while (ctl_clean_edges - edges_at_fall < cycles && $realtime - fall < core_reset_length + 200.0) begin
         @(ctl_clean_rise or posedge axi_timeout);
+        overlapped |= core_in_reset;
         if (ctl_clean_edges != seen) begin
           seen = ctl_clean_edges;
           if (first_edge < 0.0) first_edge = $realtime;
@@ -1492,7 +1507,7 @@ module system_tb;
     end
     release_axi_reset();
     check_length("axi_aresetn", $realtime - fall, AxiResetCycles * period, int'(ctl_clean_edges - edges_at_fall),
-                 AxiResetCycles, first_edge >= 0.0 && phase < period && longest < 1.5 * period);
+                 AxiResetCycles, first_edge >= 0.0 && phase < period && longest < 1.5 * period && !overlapped);
   endtask
 
   task automatic hold_fab_reset();
