@@ -300,9 +300,10 @@ address          access  contents
 A write of half 0 of a coefficient word goes to a holding register. A write
 of half 1 writes the memory word with half 1 and the holding register. The
 holding register is common to every table, so half 1 joins whatever half 0
-was written last to any table. A read of either half reads the memory
-word. Tables of bands at or above NUM_BANDS are outside the map, so at two
-bands the tables end at 0x3FFF.
+was written last to any table. A core reset clears the holding register to
+0 at the rising edge of clk_ctl_out at which it clears the registers. A
+read of either half reads the memory word. Tables of bands at or above
+NUM_BANDS are outside the map, so at two bands the tables end at 0x3FFF.
 
 No memory is cleared at reset. The tables must be written before the loop
 starts, and capture entries beyond CAP_COUNT and snapshot slots whose bit

@@ -326,9 +326,10 @@ the next. A request written within 16 blocks of the end of a period may be
 taken in that period or the next one. The ramp ends, and a switch that
 waits for it starts its preparation, when the ramp flag of IRQ_STATUS is
 set, within the first 16 blocks of the period of its last swap. A CARRIER
-write before the ramp ends is a new request during the ramp. A request whose
-target equals the live coefficients swaps nothing, and ends with the ramp
-flag within the first 16 blocks of period ``n+1``.
+write before the ramp ends is a new request during the ramp. A request
+with no ramp under way whose target equals the live coefficients swaps
+nothing, and ends with the ramp flag within the first 16 blocks of period
+``n+1``.
 
 A new request during a ramp replaces the target from the step expanded in
 the period after the one in which it counts, and the ramp goes on from the
