@@ -272,7 +272,7 @@ reset        minimum length                        clears
 core_rst_n   32 periods of clk_b (26.04 ns)        the core, the control registers, the snapshot
                                                    slot valid bits and the mux select, but not the
                                                    AXI channels
-axi_aresetn  4 periods of clk_ctl_out              the AXI slave alone
+axi_aresetn  4 rising edges of clk_ctl_out         the AXI slave alone
 fab_rst_n    4 periods of clk_fab                  the observation bus valid bits
 ===========  ====================================  ================================================
 
@@ -281,11 +281,16 @@ running, and fab_rst_n low with clk_fab running. Keep ``test_mode`` low.
 Release core_rst_n after at least 32 periods of clk_b. The first rising
 edge of clk_ctl_out comes with the third rising edge of clk_core after the
 core reset's synchronizer releases, and the block then holds its core and
-its AXI slave in reset for 8 more periods of clk_ctl_out. axi_aresetn can
-be released at any time during this sequence. The first AXI handshake can
-complete at the eleventh rising edge of clk_ctl_out after clk_ctl_out
-starts, about 25 core clocks after core_rst_n rises. The block leaves a
-core reset idle at rate A.
+its AXI slave in reset for 8 more periods of clk_ctl_out. The block
+leaves a core reset idle at rate A.
+
+clk_ctl_out can stop in the core reset before it has given axi_aresetn the
+four rising edges of its minimum length, and from a random power-up state
+it can give none. Keep axi_aresetn low through the fourth rising edge of
+clk_ctl_out after clk_ctl_out starts, which always meets that minimum. The
+block then leaves power-up with no AXI response pending, and the first AXI
+handshake can complete at the eleventh rising edge of clk_ctl_out after
+clk_ctl_out starts, about 25 core clocks after core_rst_n rises.
 
 fab_rst_n is independent of the other two resets. A reset of one clock
 domain alone, and the cycles in which a port still completes a transfer
@@ -457,9 +462,9 @@ check the drop with their power.
 Known issues
 ------------
 
-Run N19 has the six issues below. The setup miss, the insertion miss and
+Run N19 has the five issues below. The setup miss, the insertion miss and
 the consumer top's hold misses stand in ``signoff/pending`` with their
-figures. The other three are
+figures. The other two are
 behaviours of the design that the interface specification states, which
 your software and your AXI master must allow for.
 
@@ -518,18 +523,6 @@ stored in the register but is not taken as a retune. The loop keeps the
 positions that it read at the start until the next CARRIER write, switch
 or start. Wait until STATUS.RUNNING reads 1 before you write CARRIER, or
 write CARRIER again once it does.
-
-Capture arm at the end of a capture
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-If an arm's write's edge lands on the edge at which CTRL.CAPTURE_ARM
-clears, the bit is set again without starting a capture, and every later
-arm is ignored until a core reset (interface specification, section
-Contention). Before you arm again, wait for IRQ_STATUS.CAPTURE_DONE and
-read CTRL until CAPTURE_ARM reads 0, so that your arm's write comes after
-that edge. Write bit 2 of CTRL as 0 whenever you do not mean to arm,
-because a read-modify-write of CTRL during a capture copies the set bit
-and can land on that edge.
 
 AXI writes around an AXI reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

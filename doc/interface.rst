@@ -124,9 +124,11 @@ When axi_aresetn falls, the edges below are the rising edges of
 clk_ctl_out that sample it low, counted from the first. A handshake of any
 channel can still complete at the third edge, and none completes after
 it. A response that is waiting at the third edge is withdrawn there unless
-it is taken at that edge, and a transfer whose last handshake completes at
-the second or third edge gets no response. The registers keep their
-values, except for register writes that were already accepted:
+it is taken at that edge, and ``axi_bvalid`` and ``axi_rvalid`` stay low
+from that edge while axi_aresetn is low, also in a core reset that stops
+clk_ctl_out. A transfer whose last handshake completes at the second or
+third edge gets no response. The registers keep their values, except for
+register writes that were already accepted:
 
 =============================  =================================================================
 last handshake of the write    outcome
@@ -142,32 +144,32 @@ at the third edge              the register or the holding register is written, 
 A write to a memory window that is still in progress at the third edge
 gets no response and may or may not reach its memory, and one accepted at
 the third edge does not reach it. A CTRL write with CAPTURE_ARM whose last
-handshake completes at the third edge sets CTRL.CAPTURE_ARM without
-starting a capture, and every later arm is then ignored until a core
-reset. A master that drives no valid while axi_aresetn is low never meets
-these cases.
+handshake completes at the third edge writes RUN and DITHER, but neither
+sets CTRL.CAPTURE_ARM nor starts a capture. A master that drives no valid
+while axi_aresetn is low never meets these cases.
 
 After axi_aresetn rises, the first handshake can complete at the fifth
 rising edge of clk_ctl_out that samples it high.
 
 A core reset reaches the slave at a rising edge of clk_ctl_out that comes
-with the fourth rising edge of clk_core after core_rst_n falls, or with
-the fifth when the fall comes too close to an edge to be synchronized at
-once. ``smp_ready`` falls one core clock before that edge, at which the
-reset clears the loop. The slave lowers its ready outputs at that edge, and
-a handshake can still complete there. The next rising edge of
-clk_ctl_out, two core clocks later, clears the registers, and clk_ctl_out
-then stops low. The core reset leaves the AXI channels as they are, so a
-transfer whose handshakes completed is answered, during the reset or after
-it, and a response stays valid until it is taken. A write whose last
-handshake completed at the edge that the reset reaches or at the edge
-before it takes no effect. A write to a memory window accepted earlier may
-or may not reach its memory, so a core reset around a write to half 1 of
-a coefficient word leaves the old word or the new one, and the old one
-where the handshakes of half 1 complete at either of those two edges.
-After core_rst_n rises, clk_ctl_out starts again, and the first handshake
-can complete at its eleventh rising edge, about 25 core clocks after
-core_rst_n rises.
+with the fourth rising edge of clk_core after core_rst_n falls, or with the
+fifth when the fall comes too close to an edge to be synchronized at once.
+``smp_ready`` falls one core clock before that edge, at which the reset
+clears the loop. The slave lowers its ready outputs at that edge, and a
+handshake can still complete there. The next rising edge of clk_ctl_out,
+two core clocks later, clears the registers, and clk_ctl_out then stops
+low, or later while an AXI reset clears the channels (the specification,
+section clk_ctl divider). The core reset alone leaves the AXI channels as
+they are, so a transfer whose handshakes completed is answered, during the
+reset or after it, and a response stays valid until it is taken. A write
+whose last handshake completed at the edge that the reset reaches or at the
+edge before it takes no effect. A write to a memory window accepted earlier
+may or may not reach its memory, so a core reset around a write to half 1
+of a coefficient word leaves the old word or the new one, and the old one
+where the handshakes of half 1 complete at either of those two edges. After
+core_rst_n rises, clk_ctl_out starts again, and the first handshake can
+complete at its eleventh rising edge, about 25 core clocks after core_rst_n
+rises.
 
 Registers
 ~~~~~~~~~
@@ -280,7 +282,8 @@ rising edge of clk_core that follows the write's edge. CTRL.CAPTURE_ARM
 clears at the first rising edge of clk_ctl_out that comes three or more
 core clocks after the serializer port registers the capture's last word,
 so three or four core clocks after it. An arm whose write's edge comes
-after that edge starts a new capture.
+after that edge starts a new capture. A write sets CTRL.CAPTURE_ARM only
+when its arm starts a capture.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -355,9 +358,8 @@ saturation event and a ramp swap on one block     both act, so the swap takes ef
                                                   restarts 8 blocks later
 capture arm whose write's edge comes before the   ignored, while the same write still sets RUN and
 edge at which CTRL.CAPTURE_ARM clears             DITHER
-capture arm whose write's edge is the edge at     CTRL.CAPTURE_ARM is set again without starting a
-which CTRL.CAPTURE_ARM clears                     capture, and every later arm is ignored until a core
-                                                  reset
+capture arm whose write's edge is the edge at     starts a new capture at once, and CTRL.CAPTURE_ARM
+which CTRL.CAPTURE_ARM clears                     stays set until that capture ends
 ================================================  ======================================================
 
 Order between the coefficient unit and AXI on one table is free in every

@@ -581,17 +581,21 @@ second it rises. clk_ctl then gives the rising edge at which the AXI slave
 sees the reset and lowers its ready outputs and ``irq``, and two core
 clocks later the rising edge that clears the slave's registers. From then
 on the divider is held low once the slave reports that clear and its
-ready outputs and ``irq`` are low. clk_ctl therefore stops low at the
-latest on the fifth rising edge of clk_core after the core reset's
-synchronizer asserts, and from a random power-up state it runs until the
-slave is clear. clk_ctl and clk_ctl_out stay low during the core reset and
-start in a known phase: the first rising edge of clk_ctl comes with the
-third rising edge of clk_core after the synchronizer releases.
+ready outputs and ``irq`` are low. Unless the slave's synchronizer has
+passed on an AXI reset, clk_ctl stops low at the latest on the fifth
+rising edge of clk_core after the core reset's synchronizer asserts, and
+from a random power-up state it runs until the slave is clear. Such
+an AXI reset keeps clk_ctl running past that edge until it has cleared
+the AXI channels (the slave's state, ``axi_bvalid`` and ``axi_rvalid``).
+clk_ctl and clk_ctl_out stay low during the core reset and start in a
+known phase: the first rising edge of clk_ctl comes with the third rising
+edge of clk_core after the synchronizer releases.
 
-In four-state simulation with core_rst_n low from power-up, the divider is
-known from the third core clock, the rising edge of clk_ctl at the fourth
-core clock lowers the AXI ready outputs, the one at the sixth clears the
-registers, and clk_ctl stops low at the seventh.
+In four-state simulation with core_rst_n and axi_aresetn low from
+power-up, the divider is known from the third core clock, the rising edge
+of clk_ctl at the fourth core clock lowers the AXI ready outputs, the one
+at the sixth clears the registers, and clk_ctl stops low later, once the
+AXI reset has cleared the channels.
 
 Transfers between clk_core and clk_ctl
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -919,8 +923,9 @@ core_rst_n      32 periods   every register of the clk_core and clk_ctl domains
                 of clk_b     that needs a reset: loop, control registers,
                 (26.04 ns)   interrupt status and enables, slot valid bits,
                              clock mux select, but not the AXI channels
-axi_aresetn     4 periods    the AXI4-Lite slave: channel handshakes and any
-                of clk_ctl   transfer in progress
+axi_aresetn     4 rising     the AXI4-Lite slave: channel handshakes and any
+                edges of     transfer in progress
+                clk_ctl_out
 fab_rst_n       4 periods    the valid bits of both observation stages
                 of clk_fab
 ==============  ===========  ==================================================
@@ -937,10 +942,12 @@ axi_aresetn alone resets only the slave. A transfer in progress gets no
 response, and the control registers keep their values, except that a
 write whose last handshake completes just before the slave's reset still
 writes its register. The interface specification, section AXI4-Lite
-slave, gives the cycles. axi_aresetn counts while clk_ctl runs. A core
-reset clears the slave's registers but not its AXI channels, so a transfer
-whose handshakes completed is answered. fab_rst_n alone clears the
-observation stages' valid bits.
+slave, gives the cycles. The synchronizer of axi_aresetn is clocked by
+clk_ctl, so axi_aresetn counts only at rising edges of clk_ctl_out, which
+stops in a core reset (section clk_ctl divider). A core reset alone clears
+the slave's registers but not its AXI channels, so a transfer whose
+handshakes completed is answered. fab_rst_n alone clears the observation
+stages' valid bits.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``smp_ready``, the AXI ready outputs, ``ser_valid`` and ``obs_out_valid``
