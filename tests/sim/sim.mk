@@ -25,6 +25,8 @@ SIM_MUX_SEEDS ?= 1 2 3 4
 SIM_START_SEEDS ?= $(shell seq 1 16)
 SIM_FIRST_SETS ?= core axi fab core_axi core_fab axi_fab
 SIM_FIRST_SEEDS ?= $(shell seq 1 8)
+SIM_AXI_EARLY_SEEDS ?= $(shell seq 1 24)
+SIM_AXI_HELD_SEEDS ?= $(shell seq 25 32)
 
 # Write the file list $(1) of a run with clock mux source $(2)
 define sim_files
@@ -53,7 +55,7 @@ endef
 SIM_GOOD_MUX := $(SIM_SOURCE)/rtl/clock_mux.sv
 
 SIM_TARGETS := sim-clock-mux sim-clock-mux-x sim-switch sim-resets sim-powerup sim-powerup-mux sim-powerup-random \
-  sim-switch-restart sim-stop-event sim-core-reset-axi sim-torn-word
+  sim-switch-restart sim-stop-event sim-core-reset-axi sim-torn-word sim-powerup-axi
 SIM_NEGATIVE_TARGETS := sim-fail-forced-mux sim-fail-unguarded-mux sim-fail-stalled-mux \
   sim-fail-model sim-fail-gap sim-fail-same-rate sim-fail-slot sim-fail-rate sim-fail-switch \
   sim-fail-short-reset sim-fail-unknown sim-fail-hold sim-fail-reset-ports sim-fail-after-reset \
@@ -132,6 +134,13 @@ sim-powerup-mux:
 sim-powerup-random:
 	@$(foreach seed,$(SIM_START_SEEDS),$(call sim_bench,powerup_random_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=powerup +seed=$(seed))$(sim_newline))
 	$(foreach set,$(SIM_FIRST_SETS),$(foreach seed,$(SIM_FIRST_SEEDS),$(call sim_bench,powerup_random_$(set)_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=powerup +seed=$(seed) +first_resets=$(set))$(sim_newline)))
+
+# AXI reset at power-up, released early in the core reset or held past its end, in four states and from
+# random starts
+sim-powerup-axi:
+	@$(foreach release,early held,$(call sim_bench,powerup_axi_$(release),$(SIM_GOOD_MUX),+test=powerup_axi +axi_release=$(release) +seed=1)$(sim_newline))
+	$(foreach seed,$(SIM_AXI_EARLY_SEEDS),$(call sim_bench,powerup_axi_early_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=powerup_axi +axi_release=early +seed=$(seed))$(sim_newline))
+	$(foreach seed,$(SIM_AXI_HELD_SEEDS),$(call sim_bench,powerup_axi_held_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=powerup_axi +axi_release=held +seed=$(seed))$(sim_newline))
 
 # Broken clock muxes
 sim-fail-forced-mux:

@@ -2739,6 +2739,203 @@ module system_tb;
                    16, strict_trials, old_count, new_count));
   endtask
 
+  // 9. AXI channels from a random power-up
+  // core_rst_n and axi_aresetn are low from time zero. In the early case axi_aresetn rises 8 to 16 clk_b periods
+  // in, in the held case after the fourth rising edge of clk_ctl_out once it runs again after the core reset.
+  // The master stays in reset, with every valid and ready low, until both resets have ended and clk_ctl_out
+  // runs again.
+  bit powerup_watch = 1'b0;
+  int axi_low_edges = 0;
+  int edges_from_axi_low = 0;
+  int last_response_edge = 0;
+  bit response_at_start = 1'b0;
+  string response_trace = "";
+  realtime ctl_rise_seen = -1.0;
+  longint ctl_fall_core_edge = -1;
+  int ctl_rises_in_core_reset = 0;
+  bit [1:0] powerup_reported = '0;
+  bit response_outside = 1'b0;
+
+  function automatic bit transfer_made();
+    return reads_taken != 0 || writes_taken != 0 || address_taken || data_taken;
+  endfunction
+
+  // Count the edges that sample axi_aresetn low, and the responses registered from the first of them on
+  always @(posedge clk_ctl_out) begin : powerup_response_edges
+    if (powerup_watch) begin
+      ctl_rise_seen = $realtime;
+      if (core_rst_n === 1'b0) ctl_rises_in_core_reset++;
+      if (axi_aresetn === 1'b0) axi_low_edges++;
+      if (axi_low_edges > 0) edges_from_axi_low++;
+      #0.05;
+      if (axi_low_edges > 0 && !transfer_made()) begin
+        if (edges_from_axi_low <= 12) response_trace = {response_trace, $sformatf(" %b%b", axi_bvalid, axi_rvalid)};
+        if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) last_response_edge = edges_from_axi_low;
+      end
+    end
+  end
+
+  // Note the core clock of each fall of clk_ctl_out in the core reset
+  always @(negedge clk_ctl_out) begin : powerup_ctl_stop
+    if (powerup_watch && core_rst_n === 1'b0) begin
+      #0.001;
+      ctl_fall_core_edge = core_edges;
+    end
+  end
+
+  function automatic bit ctl_stopped_in_core_reset();
+    return core_rst_n === 1'b0 && clk_ctl_out === 1'b0 && $realtime - ctl_change > 1.0;
+  endfunction
+
+  // Judge bvalid and rvalid at every rising edge of clk_b until the master's first transfer
+  // From the third edge that samples axi_aresetn low they must be low, and so must they once axi_aresetn has
+  // risen after at least one such edge and clk_ctl_out has stopped in the core reset or the core reset has
+  // ended. Samples right after a rising edge of clk_ctl_out are skipped, since the outputs move there.
+  always @(posedge clk_b) begin : powerup_response_check
+    bit after_third;
+    bit after_power_up;
+    #0.01;
+    if (powerup_watch && !transfer_made() && $realtime - ctl_rise_seen > 0.1) begin
+      after_third = axi_low_edges >= 3;
+      after_power_up = axi_aresetn === 1'b1 && (ctl_stopped_in_core_reset() || core_rst_n === 1'b1);
+      if (after_power_up && axi_low_edges == 0 && (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)) response_outside = 1'b1;
+      if (after_third || (after_power_up && axi_low_edges > 0)) begin
+        if (axi_bvalid !== 1'b0 && !powerup_reported[0]) begin
+          fail("powerup_response", $sformatf("axi_bvalid is %b with no transfer made, %s; axi_aresetn was sampled low by %0d rising edges of clk_ctl_out",
+                                             axi_bvalid, after_third ? "after the third of them" : "after power-up", axi_low_edges));
+          powerup_reported[0] = 1'b1;
+        end
+        if (axi_rvalid !== 1'b0 && !powerup_reported[1]) begin
+          fail("powerup_response", $sformatf("axi_rvalid is %b with no transfer made, %s; axi_aresetn was sampled low by %0d rising edges of clk_ctl_out",
+                                             axi_rvalid, after_third ? "after the third of them" : "after power-up", axi_low_edges));
+          powerup_reported[1] = 1'b1;
+        end
+      end
+    end
+  end
+
+  task automatic run_powerup_axi();
+    string release_text;
+    bit held;
+    real release_periods;
+    real core_length;
+    realtime start;
+    longint restart_base;
+    longint stop_edge;
+    int edges_before_rise;
+    int handshake_edge;
+    int number;
+    logic [31:0] data;
+    logic [1:0] response;
+    string low_text;
+    held = $value$plusargs("axi_release=%s", release_text) && release_text == "held";
+    model = new(NumBands);
+    core_reset_at_start = 1'b1;
+    core_fall = 0.0;
+    response_at_start = 1'b0;
+    powerup_watch = 1'b1;
+    fork
+      begin
+        #(0.005);
+        response_at_start = axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0;
+        #(10.0 - $realtime);
+        if (!clock_seen_unknown) clock_check = 1'b1;
+      end
+      begin
+        assert_fab_reset();
+        hold_fab_reset();
+      end
+    join_none
+
+    // Release axi_aresetn early, then core_rst_n after 32 clk_b periods or a few more
+    core_length = CoreResetMin + random_real(8.0 * PeriodB);
+    release_periods = 8.0 + random_real(8.0);
+    edges_before_rise = -1;
+    note($sformatf("%s case: core_rst_n low for %0.3f ns, axi_aresetn %s", held ? "held" : "early", core_length,
+                   held ? "low until the fourth rising edge of clk_ctl_out after the restart"
+                        : $sformatf("low for %0.2f clk_b periods", release_periods)));
+    if (!held) begin
+      #(release_periods * PeriodB);
+      clear_of_core_edge();
+      axi_aresetn = 1'b1;
+      edges_before_rise = axi_low_edges;
+      note($sformatf("axi_aresetn rises after %0d rising edges of clk_ctl_out", edges_before_rise));
+    end
+    #(core_length - $realtime);
+    stop_edge = ctl_fall_core_edge;
+    note($sformatf("clk_ctl_out gave %0d rising edges in the core reset and stopped low at rising edge %0d of clk_core",
+                   ctl_rises_in_core_reset, stop_edge));
+    core_rst_n = 1'b1;
+    core_rise = $realtime;
+    core_was_reset = 1'b1;
+    ctl_edges_at_core_rise = ctl_edges;
+
+    // Number the rising edges of clk_ctl_out from its restart
+    start = $realtime;
+    while (ctl_edges == ctl_edges_at_core_rise && $realtime - start < 100.0) @(posedge clk_ctl_out or posedge axi_timeout);
+    if (ctl_edges == ctl_edges_at_core_rise) begin
+      fail("after_reset", "clk_ctl_out did not start again after core_rst_n rose");
+      finish_run();
+    end
+    restart_base = ctl_edges - 1;
+    if (held) begin
+      wait (ctl_edges - restart_base >= 4);
+      #(0.05 + random_real(1.2));
+      axi_aresetn = 1'b1;
+      edges_before_rise = axi_low_edges;
+      note($sformatf("axi_aresetn rises after rising edge %0d of clk_ctl_out from its restart, %0d rising edges sampled it low",
+                     ctl_edges - restart_base, edges_before_rise));
+    end
+
+    // Read ID from the first drive point at which both resets have ended
+    // The master leaves reset there and raises bready and rready with its first valid.
+    ctl_point();
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    axi_arvalid = 1'b1;
+    axi_araddr = AddrId;
+    handshake_edge = -1;
+    while (axi_arvalid) begin
+      bit is_edge;
+      ctl_edge(is_edge);
+      if (is_edge && pre_arready === 1'b1) begin
+        axi_arvalid = 1'b0;
+        handshake_edge = int'(ctl_edges - restart_base);
+      end
+      if ($realtime - start > 200.0) begin
+        fail("after_reset", "the ID read was not accepted");
+        axi_arvalid = 1'b0;
+      end
+    end
+    number = reads_taken;
+    while (reads_answered < number && $realtime - start < 300.0) ctl_point();
+    data = read_data_log.exists(number) ? read_data_log[number] : 'x;
+    response = read_code_log.exists(number) ? read_code_log[number] : 'x;
+    if (data !== {24'h434401, 8'(NumBands)} || response !== 2'b00) begin
+      fail("after_reset", $sformatf("ID reads %h with response %b", data, response));
+    end
+    if (handshake_edge != 11) begin
+      fail("after_reset", $sformatf("the first read handshake completed at rising edge %0d of clk_ctl_out after its restart, not the eleventh",
+                                    handshake_edge));
+    end
+
+    // Report the figures of this start
+    note($sformatf("the first handshake completed at rising edge %0d of clk_ctl_out after its restart", handshake_edge));
+    note($sformatf("bvalid and rvalid from the start: %0s; registered at the edges from the first that sampled axi_aresetn low:%0s",
+                   response_at_start ? "a response was offered" : "both low", response_trace));
+    if (axi_low_edges > 0) begin
+      low_text = (response_at_start || last_response_edge > 0) ? $sformatf("responses low from edge %0d", last_response_edge + 1)
+                                                                 : "no response offered";
+      note($sformatf("figures of the %s case: %0d edges sampled axi_aresetn low, %s, clk_ctl_out stopped at core clock %0d, first handshake at edge %0d",
+                     held ? "held" : "early", axi_low_edges, low_text, stop_edge, handshake_edge));
+    end else begin
+      note($sformatf("figures of the early case, outside the documented sequence: axi_aresetn rose before any rising edge of clk_ctl_out, %s",
+                     response_outside ? "and a response was offered after power-up" : "and no response was offered after power-up"));
+    end
+    powerup_watch = 1'b0;
+    check_known(10.0, "after the power-up");
+  endtask
+
   // Print the verdict
   function automatic void finish_run();
     if (error_count == 0) begin
@@ -2768,6 +2965,10 @@ module system_tb;
                    break_check != "" ? {", broken check ", break_check} : ""));
     if (first_set == 0) begin
       fail("bench", $sformatf("unknown set of resets %s", first_text));
+      finish_run();
+    end
+    if (test_name == "powerup_axi") begin
+      run_powerup_axi();
       finish_run();
     end
     bring_up();
