@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/canastero_dsm.toml
 CI_STEPS := ci-model ci-bench ci-sim ci-flow ci-floorplan ci-slack ci-early ci-checks ci-equivalence
 CI_SIM_TARGETS := sim-clock-mux sim-clock-mux-x sim-switch ci-sim-resets sim-powerup sim-powerup-mux \
   sim-switch-restart sim-stop-event sim-core-reset-axi sim-torn-word \
-  sim-powerup-random sim-powerup-axi sim-negative
+  sim-powerup-random sim-powerup-axi sim-capture-rearm sim-negative
 
 .PHONY: ci $(CI_STEPS)
 

@@ -55,7 +55,7 @@ endef
 SIM_GOOD_MUX := $(SIM_SOURCE)/rtl/clock_mux.sv
 
 SIM_TARGETS := sim-clock-mux sim-clock-mux-x sim-switch sim-resets sim-powerup sim-powerup-mux sim-powerup-random \
-  sim-switch-restart sim-stop-event sim-core-reset-axi sim-torn-word sim-powerup-axi
+  sim-switch-restart sim-stop-event sim-core-reset-axi sim-torn-word sim-powerup-axi sim-capture-rearm
 SIM_NEGATIVE_TARGETS := sim-fail-forced-mux sim-fail-unguarded-mux sim-fail-stalled-mux \
   sim-fail-model sim-fail-gap sim-fail-same-rate sim-fail-slot sim-fail-rate sim-fail-switch \
   sim-fail-short-reset sim-fail-unknown sim-fail-hold sim-fail-reset-ports sim-fail-after-reset \
@@ -141,6 +141,10 @@ sim-powerup-axi:
 	@$(foreach release,early held,$(call sim_bench,powerup_axi_$(release),$(SIM_GOOD_MUX),+test=powerup_axi +axi_release=$(release) +seed=1)$(sim_newline))
 	$(foreach seed,$(SIM_AXI_EARLY_SEEDS),$(call sim_bench,powerup_axi_early_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=powerup_axi +axi_release=early +seed=$(seed))$(sim_newline))
 	$(foreach seed,$(SIM_AXI_HELD_SEEDS),$(call sim_bench,powerup_axi_held_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=powerup_axi +axi_release=held +seed=$(seed))$(sim_newline))
+
+# A second capture arm around the edge at which CAPTURE_ARM clears, and an arm at the third edge of an AXI reset
+sim-capture-rearm:
+	@$(foreach seed,$(SIM_SEEDS),$(call sim_bench,capture_rearm_$(seed),$(SIM_GOOD_MUX),$(call SIM_RANDOM_START,$(seed)) +test=capture_rearm +seed=$(seed))$(sim_newline))
 
 # Broken clock muxes
 sim-fail-forced-mux:

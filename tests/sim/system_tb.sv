@@ -2936,6 +2936,285 @@ module system_tb;
     check_known(10.0, "after the power-up");
   endtask
 
+  // 10. A capture armed again around the edge at which CAPTURE_ARM clears
+  localparam logic [15:0] AddrCapture = 16'h8000;
+  localparam int StatusCaptureBusy = 5;
+  localparam int CaptureWords = 32;
+
+  // Log the serializer words and the core clock of each rising edge of clk_ctl_out
+  bit capture_log = 1'b0;
+  bit [3:0] ser_log[longint];
+  longint ctl_core_edge[longint];
+
+  always @(negedge clk_smp_out) begin : serializer_log
+    if (capture_log && ser_valid === 1'b1) ser_log[core_edges] = ser_data;
+  end
+
+  always @(posedge clk_ctl_out) begin : control_edge_log
+    if (capture_log) begin
+      #0.001;
+      ctl_core_edge[ctl_edges] = core_edges;
+    end
+  end
+
+  // Write's edge of the last write, numbered as ctl_edges
+  // The monitor numbers the edges from its own start, which a random start can put one edge apart.
+  function automatic longint last_write_edge();
+    return write_taken_edge + (ctl_edges - monitor_edge) + 1;
+  endfunction
+
+  // Entry of a capture whose write's edge is rising edge write_edge of clk_ctl_out, from the logged words
+  // The capture takes the valid words that the serializer port registers from the first core clock after the
+  // write's edge on, and CAPTURE_ARM clears at the first edge of clk_ctl_out three or more core clocks after
+  // the last of them.
+  function automatic bit capture_entry(longint write_edge, output bit [127:0] entry, output longint clear_edge);
+    longint edge_number;
+    longint last_word;
+    int count;
+    entry = '0;
+    clear_edge = -1;
+    if (!ctl_core_edge.exists(write_edge)) return 1'b0;
+    edge_number = ctl_core_edge[write_edge] + 1;
+    count = 0;
+    while (count < CaptureWords && edge_number <= core_edges) begin
+      if (ser_log.exists(edge_number)) begin
+        entry[4 * count +: 4] = ser_log[edge_number];
+        last_word = edge_number;
+        count++;
+      end
+      edge_number++;
+    end
+    if (count < CaptureWords) return 1'b0;
+    for (longint e = write_edge + 1; ctl_core_edge.exists(e); e++) begin
+      if (ctl_core_edge[e] >= last_word + 3) begin
+        clear_edge = e;
+        break;
+      end
+    end
+    return clear_edge >= 0;
+  endfunction
+
+  task automatic read_capture_entry(output logic [127:0] entry);
+    logic [31:0] data;
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_read(16'(AddrCapture + 4 * lane), data);
+      entry[32 * lane +: 32] = data;
+    end
+  endtask
+
+  // Write CTRL so that the write's edge is rising edge write_edge of clk_ctl_out
+  // The slave sees the valids at the edge two before, raises its ready outputs, and takes both at the next.
+  task automatic ctrl_write_at(input longint write_edge, input logic [31:0] value, input string what);
+    realtime start;
+    wait (ctl_edges >= write_edge - 3);
+    ctl_point();
+    if (ctl_edges != write_edge - 3) fail("bench", $sformatf("%s: the write was driven after edge %0d, not %0d", what, ctl_edges, write_edge - 3));
+    start = $realtime;
+    axi_awvalid = 1'b1;
+    axi_awaddr = AddrCtrl;
+    axi_wvalid = 1'b1;
+    axi_wdata = value;
+    axi_wstrb = 4'hF;
+    axi_bready = 1'b1;
+    finish_handshakes(start, what);
+    if (last_write_edge() != write_edge) begin
+      fail("bench", $sformatf("%s: the write's edge is %0d, not %0d", what, last_write_edge(), write_edge));
+    end
+    wait_responses(what, 1'b1);
+  endtask
+
+  // Require STATUS.CAPTURE_BUSY right after an arm, then a whole capture from its write's edge
+  task automatic check_new_capture(input longint write_edge, input logic [31:0] busy_status, input string what);
+    bit [127:0] expected;
+    logic [127:0] entry;
+    longint clear_edge;
+    if (busy_status[StatusCaptureBusy] !== 1'b1) begin
+      fail("capture", $sformatf("%s: STATUS reads %h right after the arm, CAPTURE_BUSY is not set", what, busy_status));
+    end
+    wait (core_edges >= ctl_core_edge[write_edge] + 300);
+    if (!capture_entry(write_edge, expected, clear_edge)) begin
+      fail("bench", $sformatf("%s: fewer than 32 output words after the arm", what));
+      return;
+    end
+    reg_check(AddrCtrl, 32'h1, "capture", {what, ": CTRL 300 core clocks after the arm"});
+    reg_check(AddrCapCount, 32'h1, "capture", {what, ": CAP_COUNT 300 core clocks after the arm"});
+    reg_check_bit(AddrStatus, StatusCaptureBusy, 1'b0, "capture", {what, ": STATUS.CAPTURE_BUSY 300 core clocks after the arm"});
+    read_capture_entry(entry);
+    if (entry !== expected) begin
+      fail("capture", $sformatf("%s: entry 0 holds %h, the 32 words from the arm's write's edge are %h", what, entry, expected));
+    end
+  endtask
+
+  // Arm a capture and require it to run
+  task automatic arm_capture_after(input string what);
+    logic [31:0] status;
+    longint write_edge;
+    int errors_before;
+    errors_before = error_count;
+    reg_write(AddrCtrl, 32'h5);
+    write_edge = last_write_edge();
+    reg_read(AddrStatus, status);
+    check_new_capture(write_edge, status, what);
+    if (error_count == errors_before) note($sformatf("%s: the capture from edge %0d ran and CAPTURE_ARM cleared", what, write_edge));
+  endtask
+
+  // Start the loop on a fresh core reset with one entry to capture
+  task automatic capture_setup(input bit reset_first);
+    if (reset_first) apply_reset(SetCore);
+    write_carriers();
+    reg_write(AddrCapLength, 32'h0);
+    start_loop();
+    wait_blocks(40);
+  endtask
+
+  // One second arm whose write's edge is offset edges of clk_ctl_out from the edge at which CAPTURE_ARM clears
+  int rearm_outcome[int];
+
+  task automatic rearm_position(input int offset);
+    logic [31:0] status;
+    logic [31:0] control;
+    logic [31:0] count;
+    logic [127:0] entry;
+    bit [127:0] first_words;
+    bit [127:0] second_words;
+    longint first_edge;
+    longint second_edge;
+    longint predicted_clear;
+    longint clear_edge;
+    longint unused_clear;
+    string what;
+    what = $sformatf("second arm with its write's edge at clearing edge %s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+    note(what);
+
+    // First arm, and the clearing edge with one valid word in every core clock
+    reg_write(AddrCtrl, 32'h5);
+    first_edge = last_write_edge();
+    predicted_clear = first_edge + (CaptureWords + 3 + 1) / 2;
+    second_edge = predicted_clear + offset;
+    ctrl_write_at(second_edge, 32'h5, what);
+    reg_read(AddrStatus, status);
+
+    // Check the placement against the logged words
+    wait (core_edges >= ctl_core_edge[second_edge] + 300);
+    if (!capture_entry(first_edge, first_words, clear_edge) || clear_edge != predicted_clear) begin
+      fail("bench", $sformatf("%s: CAPTURE_ARM clears at edge %0d, not at the edge %0d that the write was placed for", what,
+                              clear_edge, predicted_clear));
+    end
+
+    // Either a new capture from the second arm or an ignored arm, and CAPTURE_ARM low after both
+    // STATUS read right after the arm tells them apart, because the first capture has ended by then.
+    reg_read(AddrCtrl, control);
+    reg_read(AddrCapCount, count);
+    if (status[StatusCaptureBusy] === 1'b1) begin
+      rearm_outcome[offset] = 1;
+      check_new_capture(second_edge, status, what);
+      note($sformatf("%s: a new capture, CTRL %h, CAP_COUNT %0d", what, control, count));
+      if (capture_entry(second_edge, second_words, unused_clear) && second_words == first_words) begin
+        note($sformatf("%s: the two captures' words are equal, so only STATUS tells them apart", what));
+      end
+    end else begin
+      rearm_outcome[offset] = control[2] === 1'b1 ? 2 : 0;
+      if (control !== 32'h1) begin
+        fail("rearm", $sformatf("%s: 300 core clocks later CTRL reads %h, CAP_COUNT %0d, and no capture runs (STATUS %h right after the arm)",
+                                what, control, count, status));
+      end else begin
+        read_capture_entry(entry);
+        if (count !== 32'h1 || entry !== first_words) begin
+          fail("capture", $sformatf("%s: the arm was ignored, but CAP_COUNT reads %0d and entry 0 %h, the first capture's words %h",
+                                    what, count, entry, first_words));
+        end
+        note($sformatf("%s: ignored, CTRL %h, CAP_COUNT %0d", what, control, count));
+      end
+    end
+
+    // Require the outcome of the contention table away from the clearing edge
+    // An arm before it is ignored and one after it starts a new capture. On the edge itself either is taken.
+    if (offset < 0 && rearm_outcome[offset] == 1) begin
+      fail("rearm", $sformatf("%s: the arm started a capture, but its write's edge comes before the clearing edge", what));
+    end
+    if (offset > 0 && rearm_outcome[offset] != 1) begin
+      fail("rearm", $sformatf("%s: the arm started no capture, but its write's edge comes after the clearing edge", what));
+    end
+
+    // A later arm starts a capture
+    arm_capture_after({what, ", later arm"});
+  endtask
+
+  // A CTRL write with CAPTURE_ARM whose last handshake completes at the third edge of an AXI reset
+  task automatic arm_in_axi_reset();
+    logic [31:0] control;
+    logic [31:0] status;
+    logic [31:0] count;
+    longint fall_edge;
+    string what;
+    what = "arm with its handshakes at the third edge of an AXI reset";
+    note(what);
+
+    // Lower axi_aresetn before one edge and raise the valids before the next
+    ctl_point();
+    fall_edge = ctl_edges;
+    fork
+      begin
+        assert_axi_reset();
+        hold_axi_reset();
+        release_axi_reset();
+      end
+      begin
+        realtime start;
+        ctl_point();
+        start = $realtime;
+        axi_awvalid = 1'b1;
+        axi_awaddr = AddrCtrl;
+        axi_wvalid = 1'b1;
+        axi_wdata = 32'h5;
+        axi_wstrb = 4'hF;
+        axi_bready = 1'b1;
+        finish_handshakes(start, what);
+        if (last_write_edge() - 1 != fall_edge + 3) begin
+          fail("bench", $sformatf("%s: the handshakes completed at edge %0d of the AXI reset, not the third",
+                                  what, last_write_edge() - 1 - fall_edge));
+        end
+      end
+    join
+
+    // Either CAPTURE_ARM reads 0 or a capture runs
+    reg_read(AddrCtrl, control);
+    reg_read(AddrStatus, status);
+    note($sformatf("%s: after the reset CTRL reads %h, STATUS %h", what, control, status));
+    if (control[2] === 1'b1 && status[StatusCaptureBusy] !== 1'b1) begin
+      repeat (150) ctl_point();
+      reg_read(AddrCtrl, control);
+      reg_read(AddrCapCount, count);
+      if (control[2] !== 1'b0) begin
+        fail("rearm", $sformatf("%s: 300 core clocks later CTRL reads %h, CAP_COUNT %0d, and no capture runs", what, control, count));
+      end
+    end
+    arm_capture_after({what, ", later arm"});
+  endtask
+
+  task automatic run_capture_rearm();
+    int first;
+    int last;
+    string outcome;
+    if (!$value$plusargs("rearm_first=%d", first)) first = -3;
+    if (!$value$plusargs("rearm_last=%d", last)) last = 3;
+    load_tables();
+    capture_log = 1'b1;
+    for (int offset = first; offset <= last; offset++) begin
+      capture_setup(offset != first);
+      rearm_position(offset);
+    end
+    capture_setup(1'b1);
+    arm_in_axi_reset();
+    stop_loop();
+    outcome = "";
+    foreach (rearm_outcome[offset]) begin
+      outcome = {outcome, $sformatf(" %s%0d %s", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
+                                    rearm_outcome[offset] == 1 ? "new" : rearm_outcome[offset] == 2 ? "locked" : "ignored")};
+    end
+    note($sformatf("second arm by its write's edge from the clearing edge:%s", outcome));
+  endtask
+
   // Print the verdict
   function automatic void finish_run();
     if (error_count == 0) begin
@@ -2981,6 +3260,7 @@ module system_tb;
       "stop_event": run_stop_event();
       "core_reset_axi": run_core_reset_axi();
       "torn_word": run_torn_word();
+      "capture_rearm": run_capture_rearm();
       default: fail("bench", $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
