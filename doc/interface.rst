@@ -283,7 +283,9 @@ clears at the first rising edge of clk_ctl_out that comes three or more
 core clocks after the serializer port registers the capture's last word,
 so three or four core clocks after it. An arm whose write's edge comes
 after that edge starts a new capture. A write sets CTRL.CAPTURE_ARM only
-when its arm starts a capture.
+when its arm starts a capture. A read-modify-write of CTRL copies a set
+CAPTURE_ARM and can then start another capture, so write bit 2 as 0 unless
+you mean to arm.
 
 Memory windows
 ~~~~~~~~~~~~~~

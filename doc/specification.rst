@@ -594,8 +594,9 @@ edge of clk_core after the synchronizer releases.
 In four-state simulation with core_rst_n and axi_aresetn low from
 power-up, the divider is known from the third core clock, the rising edge
 of clk_ctl at the fourth core clock lowers the AXI ready outputs, the one
-at the sixth clears the registers, and clk_ctl stops low later, once the
-AXI reset has cleared the channels.
+at the sixth clears the registers, and clk_ctl gives one more rising edge
+at the eighth and stops low at the ninth, once the AXI reset has cleared
+the channels.
 
 Transfers between clk_core and clk_ctl
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
