@@ -3043,10 +3043,15 @@ module system_tb;
     bit [127:0] expected;
     logic [127:0] entry;
     longint clear_edge;
+    longint settled_edge;
     if (busy_status[StatusCaptureBusy] !== 1'b1) begin
       fail("capture", $sformatf("%s: STATUS reads %h right after the arm, CAPTURE_BUSY is not set", what, busy_status));
     end
-    wait (core_edges >= ctl_core_edge[write_edge] + 300);
+
+    // Read the logged core clock before the wait, because Verilator cannot build a wait on an associative array
+    // element. The write's edge has passed, so the entry no longer changes.
+    settled_edge = ctl_core_edge[write_edge] + 300;
+    wait (core_edges >= settled_edge);
     if (!capture_entry(write_edge, expected, clear_edge)) begin
       fail("bench", $sformatf("%s: fewer than 32 output words after the arm", what));
       return;
@@ -3097,6 +3102,7 @@ module system_tb;
     longint predicted_clear;
     longint clear_edge;
     longint unused_clear;
+    longint settled_edge;
     string what;
     what = $sformatf("second arm with its write's edge at clearing edge %s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
     note(what);
@@ -3110,7 +3116,8 @@ module system_tb;
     reg_read(AddrStatus, status);
 
     // Check the placement against the logged words
-    wait (core_edges >= ctl_core_edge[second_edge] + 300);
+    settled_edge = ctl_core_edge[second_edge] + 300;
+    wait (core_edges >= settled_edge);
     if (!capture_entry(first_edge, first_words, clear_edge) || clear_edge != predicted_clear) begin
       fail("bench", $sformatf("%s: CAPTURE_ARM clears at edge %0d, not at the edge %0d that the write was placed for", what,
                               clear_edge, predicted_clear));
