@@ -54,6 +54,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Tell whether a clock net hangs below a kept buffer, such as a port branch's,
+# on its way up through buffers and inverters. The tree builder puts leaf
+# buffers below a port branch too, and on the first layout of commit 65b5cd0
+# the snapshot SRAM that hung on such a leaf came 15 ps after the latest
+# register.
+proc on_kept_branch {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [driver_of $net]
+    if {$driver == "NULL" || ![regexp {^(BUF|INV|HB|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    if {[[$driver getInst] isDoNotTouch]} {
+      return 1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # Connect each SRAM clock pin to the tree after it is built, behind a buffer of its
 # own beside the pin. The buffer takes the net above the leaf of the nearest
 # register of the SRAM's tree, so that it stands in for a leaf buffer. Hung on a
@@ -71,7 +90,7 @@ foreach item $::sram_clock_pins {
     foreach register [dict get $registers_by_source [$net getId]] {
       lassign $register inst leaf
       set leaf_driver [driver_of $leaf]
-      if {$leaf_driver == "NULL" || [[$leaf_driver getInst] isDoNotTouch]} {
+      if {$leaf_driver == "NULL" || [on_kept_branch $leaf]} {
         continue
       }
       lassign [centre_of $inst] rx ry
