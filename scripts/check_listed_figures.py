@@ -63,12 +63,18 @@ def failed_figures(key, lines):
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in ROWS:
-        print(f"listed figures: FAIL cannot run, usage: check_listed_figures.py {{{','.join(ROWS)}}} CHECK_LOG")
+    arguments = sys.argv[1:]
+    pending = "signoff/pending"
+    if len(arguments) == 4 and arguments[0] == "--pending":
+        pending = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 2 or arguments[0] not in ROWS:
+        print(f"listed figures: FAIL cannot run, usage: check_listed_figures.py [--pending FILE] "
+              f"{{{','.join(ROWS)}}} CHECK_LOG")
         return 2
-    key, log = sys.argv[1:]
+    key, log = arguments
     try:
-        listed = listed_misses("signoff/pending", key)
+        listed = listed_misses(pending, key)
         lines = open(log).read().splitlines()
     except OSError as error:
         print(f"listed figures: FAIL cannot run, {error}")

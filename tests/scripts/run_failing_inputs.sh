@@ -243,8 +243,11 @@ fi
 expect power_sources_missing 2 "check_power_sources: FAIL cannot run" $power_sources --config signoff/canastero_dsm.toml "$work/none.def"
 
 # Listed clock figures: a listed figure worse than the row, a figure that the row does not list, and a log
-# with no failed figure
-listed_figures="python3 scripts/check_listed_figures.py clock_tree"
+# with no failed figure, against a copy of the pending rows with a clock_tree row of its own, and a miss
+# with no clock_tree row at all
+grep -v '^clock_tree ' signoff/pending > "$work/pending_tree"
+echo "clock_tree  rate_b insertion clk_core 388.6 ps. A row for these cases only." >> "$work/pending_tree"
+listed_figures="python3 scripts/check_listed_figures.py --pending $work/pending_tree clock_tree"
 cat > "$work/tree_worse.log" <<'LOG'
 check_clock_tree rate_b: PASS skew clk_core 41.0 ps (limit 60) over 27191 register and 10 SRAM clock pins
 check_clock_tree rate_b: FAIL insertion clk_core 395.0 ps (limit 380) latest arrival from the clock port
@@ -255,6 +258,9 @@ sed -e 's/PASS skew clk_core 41.0/FAIL skew clk_core 61.0/' -e 's/395.0 ps/388.0
 expect listed_figures_other 1 "is not listed in the row clock_tree" $listed_figures "$work/tree_other.log"
 head -1 "$work/tree_worse.log" > "$work/tree_none.log"
 expect listed_figures_none 2 "no failed figure found" $listed_figures "$work/tree_none.log"
+grep -v '^clock_tree ' signoff/pending > "$work/pending_no_tree"
+expect listed_figures_no_row 2 "has 0 rows clock_tree" \
+  python3 scripts/check_listed_figures.py --pending "$work/pending_no_tree" clock_tree "$work/tree_worse.log"
 
 # Listed consumer misses: a hold miss worse than the row, a pin that the row does not list, and a pin fault
 listed_consumer="python3 scripts/check_listed_figures.py handoff_consumer"
