@@ -442,6 +442,7 @@ module canastero_dsm_tb;
   bit expected_first[$];
   int expected_rate[$];
   bit [3:0] stream[$];
+  longint stream_edge[$];
   longint words_checked = 0;
   longint last_valid_ser_edge = -1;
   int worst_switch_gap = 0;
@@ -618,6 +619,7 @@ module canastero_dsm_tb;
           words_checked++;
         end
         stream.push_back(ser_data);
+        stream_edge.push_back(core_edges);
         last_valid_ser_edge = ser_edges;
       end
       if (loop_phase inside {PhaseRunning, PhaseSwitching} && expected_edge.size() > 0) begin
@@ -1921,6 +1923,64 @@ module canastero_dsm_tb;
     return -1;
   endfunction
 
+  // Write CTRL and give the write's edge in core clocks
+  // The write starts after the clk_ctl_out edge at core clock start_edge, or at once for a negative start_edge.
+  // A handshake shows at the falling core edge that follows the clk_ctl_out edge that takes it.
+  task automatic timed_ctrl_write(input logic [31:0] data, input longint start_edge, output longint write_edge);
+    bit address_taken;
+    bit data_taken;
+    if (start_edge >= 0) begin
+      while (core_edges < start_edge || clk_ctl_out !== 1'b1) @(negedge clk_smp_out);
+      if (core_edges != start_edge) fail($sformatf("CTRL write started after core clock %0d, planned %0d", core_edges, start_edge));
+    end
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    write_edge = -1;
+    fork
+      reg_write(AddrCtrl, data);
+      while (!(address_taken && data_taken)) begin
+        @(negedge clk_smp_out);
+        if (clk_ctl_out === 1'b1) begin
+          if (axi_awvalid === 1'b1 && pre_awready === 1'b1) address_taken = 1'b1;
+          if (axi_wvalid === 1'b1 && pre_wready === 1'b1) data_taken = 1'b1;
+          if (address_taken && data_taken) write_edge = core_edges + 2;
+        end
+      end
+    join
+  endtask
+
+  // Collect the serializer words from the first core clock after a write's edge
+  function automatic bit words_after(longint write_edge, int count, output bit [3:0] words[$], output longint last_edge);
+    words.delete();
+    last_edge = -1;
+    foreach (stream_edge[i]) begin
+      if (stream_edge[i] > write_edge && words.size() < count) begin
+        words.push_back(stream[i]);
+        last_edge = stream_edge[i];
+      end
+    end
+    return words.size() == count;
+  endfunction
+
+  // Compare a capture with the words from its arm
+  task automatic check_capture_words(input longint write_edge, input string what);
+    bit [3:0] expected[$];
+    bit [3:0] captured[$];
+    longint last_edge;
+    if (!words_after(write_edge, 64, expected, last_edge)) begin
+      fail($sformatf("%s: fewer than 64 serializer words after the write's edge", what));
+      return;
+    end
+    read_capture(2, captured);
+    foreach (captured[i]) begin
+      if (captured[i] !== expected[i]) begin
+        fail($sformatf("%s: capture word %0d is %h, serializer word %0d after the write's edge is %h", what, i, captured[i],
+                       i, expected[i]));
+        return;
+      end
+    end
+  endtask
+
   task automatic run_capture();
     logic [31:0] data;
     bit [3:0] first_words[$];
@@ -1928,6 +1988,12 @@ module canastero_dsm_tb;
     bit [3:0] entry_zero[$];
     int armed_at;
     int offset;
+    longint first_edge;
+    longint second_edge;
+    longint third_edge;
+    longint last_word;
+    longint clear_edge;
+    longint observed_last;
     standard_setup(0.4);
     source_on = 1'b1;
     bubble_percent = 5;
@@ -1976,6 +2042,49 @@ module canastero_dsm_tb;
     second_words = second_words[0:31];
     offset = find_capture(second_words, armed_at);
     if (offset < 0) fail("the one-entry capture does not hold the serializer words from the arm");
+
+    note("arm again one clk_ctl_out edge before CAPTURE_ARM clears");
+    reg_write(AddrIrqStatus, 32'h1 << FlagCaptureDone);
+    reg_write(AddrCapLength, 32'h1);
+    timed_ctrl_write(32'h7, -1, first_edge);
+
+    // Place the second arm's write's edge one clk_ctl_out edge before the clearing edge
+    // The running loop gives a valid word in every core clock. The capture buffer is idle from the last word on,
+    // so an arm there that is not ignored would start a capture at once.
+    last_word = first_edge + 64;
+    clear_edge = last_word + 3 + (last_word + 3 - first_edge) % 2;
+    timed_ctrl_write(32'h7, clear_edge - 8, second_edge);
+    if (second_edge != clear_edge - 2) begin
+      fail($sformatf("second arm's write's edge at core clock %0d, planned %0d", second_edge, clear_edge - 2));
+    end
+
+    // Check that the second arm was ignored
+    reg_check_bit(AddrStatus, StatusCaptureBusy, 1'b0, "STATUS.CAPTURE_BUSY after an arm before the clearing edge");
+    reg_check(AddrCapCount, 32'h2, "CAP_COUNT after an arm before the clearing edge");
+    reg_check(AddrCtrl, 32'h3, "CTRL after an arm before the clearing edge");
+    reg_check_bit(AddrIrqStatus, FlagCaptureDone, 1'b1, "IRQ_STATUS.CAPTURE_DONE of the first capture");
+    if (pre_irq !== 1'b1) fail("irq is low after the first capture ended");
+    reg_write(AddrIrqStatus, 32'h1 << FlagCaptureDone);
+    while (core_edges < second_edge + 120) @(negedge clk_smp_out);
+    reg_check_bit(AddrIrqStatus, FlagCaptureDone, 1'b0, "IRQ_STATUS.CAPTURE_DONE after the ignored arm");
+    check_irq(1'b0, "one capture done for two arms");
+    reg_check(AddrCapCount, 32'h2, "CAP_COUNT after the ignored arm");
+    if (words_after(first_edge, 64, first_words, observed_last) && observed_last != last_word) begin
+      fail($sformatf("capture's last word at core clock %0d, planned %0d", observed_last, last_word));
+    end
+    check_capture_words(first_edge, "capture with an ignored second arm");
+
+    note("arm after CAPTURE_ARM cleared");
+    timed_ctrl_write(32'h7, -1, third_edge);
+    reg_check_bit(AddrCtrl, CtrlCaptureArm, 1'b1, "CTRL.CAPTURE_ARM after an arm past the clearing edge");
+    wait_status(StatusCaptureBusy, 1'b0, 1000.0, "the end of the capture armed past the clearing edge");
+    reg_check(AddrCtrl, 32'h3, "CTRL after the capture armed past the clearing edge");
+    reg_check(AddrCapCount, 32'h2, "CAP_COUNT of the capture armed past the clearing edge");
+    reg_check_bit(AddrIrqStatus, FlagCaptureDone, 1'b1, "IRQ_STATUS.CAPTURE_DONE of the capture armed past the clearing edge");
+    check_irq(1'b1, "capture done after the later arm");
+    check_capture_words(third_edge, "capture armed past the clearing edge");
+    note($sformatf("arms at core clocks %0d, %0d (ignored, clearing edge %0d) and %0d", first_edge, second_edge, clear_edge,
+                   third_edge));
     reg_write_error(16'h8000, 32'h0, 4'hF);
     stop_loop();
   endtask
