@@ -50,6 +50,8 @@ N17    route       2          193,287     -85.9           -57,053      -6.5     
 N18    final       2          247,115     -51.2           -21,459      -4.9      0          0                 218.538 x 304.290
 N19    route       2          193,859     -51.7           -15,147      -2.6      0          0                 218.538 x 304.290
 N19    final       2          250,499     -14.1           -4,450       -3.4      0          0                 218.538 x 304.290
+N20    route       2          193,770     -54.1           -35,494      -0.9      0          0                 218.484 x 304.290
+N20    final       2          256,513     -29.2           -24,366      2.1       0          0                 218.484 x 304.290
 =====  ==========  =========  ==========  ==============  ===========  ========  =========  ================  ===============
 
 Cells are those of synthesis (all standard cells, SRAMs aside), and for
@@ -111,7 +113,12 @@ f55d41d, and its final DEF equals N16's byte for byte. It is the layout of
 release 1.0. N19 is ``make final`` from synthesis at commit 760b277, the
 RTL that mends the faults that the new system simulations found, with
 the views written by ``make views`` on it (record "Run N19, the mended
-RTL").
+RTL"). N20 is ``make final`` at commit 44e2099, the RTL that mends two
+faults of the AXI slave, with SLVT buffers at the SRAM clock pins, none of
+them below a port branch, and a useful-skew bound of 348 ps. Its stages up
+to placement come from a first run of commit 65b5cd0, whose inputs to them
+are the same. Its views were written by ``make views`` at commit a0d8f3e
+(record "Run N20, the AXI reset at power-up and the capture arm").
 
 The records that decided something are in this folder:
 
@@ -140,6 +147,9 @@ The records that decided something are in this folder:
   and N18.
 - "Run N19, the mended RTL" gives the RTL faults that the new system
   simulations found, the mends, run N19 and the whole sign-off run on it.
+- "Run N20, the AXI reset at power-up and the capture arm" gives the two
+  faults of the AXI slave that the next system simulations found, the
+  mends, the changes to the clock tree and run N20.
 - "Mutant survivors" gives the mutant survivors at two bands and their
   tests.
 - "Checks at two bands" gives the system simulations, latency and pole
