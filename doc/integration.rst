@@ -10,14 +10,12 @@ registers are in the interface specification, and the function, the
 floorplan and the clock trees are in the specification.
 
 Release 1.0 is commit f8ed4f2, with the layout of run N18. The current
-layout is run N19 (``make final`` from synthesis at commit 760b277), and
-these notes describe it. It is not signed off. The
-flow's final timing of run N19 misses setup at SS in rate_a by 14.1 ps
-against the period of 678.17 ps, and the project's clock check on it
-(``make checks`` at commit ae6a545) finds clk_core's insertion in rate_b at
-388.5 ps against the specification's 380 ps. Section Known issues tells
-you what these misses and the other open items mean for the chip. Every figure in these notes names the run that
-gave it.
+layout is run N20 (``make final`` at commit 44e2099), and these notes
+describe it. It is not signed off. The flow's final timing of run N20
+misses setup at SS in rate_a by 29.2 ps against the period of 678.17 ps.
+Section Known issues tells you what this miss and the other open items
+mean for the chip. Every figure in these notes names the run that gave
+it.
 
 Views
 -----
@@ -25,8 +23,8 @@ Views
 ``make handoff`` builds the hand-off views from the final database of the
 layout under ``build/flow/handoff``, and ``make views`` copies the
 abstract, the timing views and the constraints into ``views/``, where the
-repository keeps them. The views in ``views/`` are those of run N19
-(commit ae6a545). Each file begins with a header that names the database
+repository keeps them. The views in ``views/`` are those of run N20
+(commit a0d8f3e). Each file begins with a header that names the database
 and its stage key.
 
 ===============================  ======================  ============================================  ===============
@@ -55,16 +53,16 @@ file                             folder                  contents               
 
 SS is 0.63 V and 100 C, and FF is 0.77 V and 0 C. The GDS, the netlist and
 the SPEF files are too large for the repository. ``make handoff`` writes
-their SHA-256 sums to ``build/flow/reports/handoff.txt``, and for run N19
+their SHA-256 sums to ``build/flow/reports/handoff.txt``, and for run N20
 they are:
 
 ==========================  ================================================================
 file                        SHA-256
 ==========================  ================================================================
-``canastero_dsm.gds``       97bf680b0599891f1b4723032b2daa5a7ecf7c39bfdca1ad9d24259be5b8cc11
-``canastero_dsm.v``         4b5ca2d914f25ef31193af5712edaf00eb1bc0ecf6533d5dcdebb9f1e46c10bc
-``canastero_dsm_ss.spef``   71ebcc48163fe38a808bbbcfe8b887712c9f4631374f6e7512ec64c559b98773
-``canastero_dsm_ff.spef``   71ebcc48163fe38a808bbbcfe8b887712c9f4631374f6e7512ec64c559b98773
+``canastero_dsm.gds``       bbaee1718bd85943edca180f8ccfaf895709ab41b692f6a2815b3ac04172d11c
+``canastero_dsm.v``         94feaa4229da446c42ea332d2c27515349d3c5ac2a0ac32c6ebcd9027a33621a
+``canastero_dsm_ss.spef``   d35bf260c0aa6a585f2a3178948e7bae7132d21e14fd293c90c461d2c4b25bf7
+``canastero_dsm_ff.spef``   d35bf260c0aa6a585f2a3178948e7bae7132d21e14fd293c90c461d2c4b25bf7
 ==========================  ================================================================
 
 The GDS records the time at which it was written, so a rebuilt GDS has
@@ -84,7 +82,7 @@ supply straps, a whole dense bus or a mirrored copy of the block.
 
 The GDS holds the SRAMs as empty cells, because the kit's SRAM models have
 no layout, so you must merge the layout of the real memories into those
-cells (run N19, GDS merge log).
+cells (run N20, GDS merge log).
 
 Each timing view is written with one corner loaded, from its mode's
 constraints without the ports' driving cells, which the timing model would
@@ -117,9 +115,9 @@ Pins
 ----
 
 Every signal pin sits on the die edge that faces the neighbour of its
-interface. The die is 218.484 x 304.290 um (run N19). Coordinates below
+interface. The die is 218.484 x 304.290 um (run N20). Coordinates below
 are pin centres in um from the die's south-west corner, read from the
-final DEF of run N19.
+final DEF of run N20.
 
 ====================================================  ======  =====  =====  ======================
 pins, in order from west to east or south to north    edge    layer  count  span (um)
@@ -181,10 +179,10 @@ the north edge and clk_ser_out on the south edge carry clk_core. Launch
 ``smp_ready`` on it, and sample ``ser_valid`` and ``ser_data`` on the
 rising edge of clk_ser_out. The port budgets count from the mean clock
 arrival at the block's port registers, and each forwarded clock is balanced
-to that mean. The project's clock check on the final layout of run N19
-(``make checks`` at commit ae6a545) put clk_smp_out 2.0 ps and clk_ser_out
-0.8 ps from the mean of their port registers, against the specification's
-30 ps. During a rate
+to that mean. The project's clock check on the final layout of run N20
+(``make checks`` at commit a0d8f3e) put clk_smp_out 12.5 ps and
+clk_ser_out 4.2 ps from the mean of their port registers, against the
+specification's 30 ps. During a rate
 switch both forwarded clocks pause and then continue at the new rate, so a
 neighbour needs no clock mux of its own. The longest pause of clk_smp_out
 in the clock mux runs was 2.099 ns (``sim-clock-mux`` at commit 050bf56).
@@ -204,15 +202,15 @@ clk_fab ahead of every tree, the clock mux passes scan_clk, and the clk_ctl
 divider is bypassed, so every forwarded clock carries scan_clk.
 
 The mean clock arrival at the registers and SRAM clock pins, counted from
-the clock port, was read at SS by the project's clock check on run N19
-(``make checks`` at commit ae6a545):
+the clock port, was read at SS by the project's clock check on run N20
+(``make checks`` at commit a0d8f3e):
 
 ==============  ===============  ===============
 clock           rate_a, SS       rate_b, SS
 ==============  ===============  ===============
-clk_core        319.2 ps         333.5 ps
-clk_ctl         348.4 ps         362.7 ps
-clk_fab         236.2 ps         236.2 ps
+clk_core        314.1 ps         325.7 ps
+clk_ctl         349.8 ps         361.5 ps
+clk_fab         216.3 ps         216.3 ps
 ==============  ===============  ===============
 
 Port budgets
@@ -249,15 +247,15 @@ lengths. ``test_mode`` and ``scan_en`` are static in each mode. In the
 functional modes the scan ports are timed on clk_core, because every chain
 starts and ends on a clk_core flop.
 
-The project's clock check on run N19 found the port registers of each
+The project's clock check on run N20 found the port registers of each
 clock close to their mean arrival at SS, in rate_a and rate_b alike:
 
 ===============================  ==============================
 port registers                   farthest from their mean
 ===============================  ==============================
-samples, 192 on clk_core         17.7 ps (limit 30 ps)
-serializer, 5 on clk_core        4.5 ps (limit 30 ps)
-observation, 1,026 on clk_fab    2.5 ps (limit 30 ps)
+samples, 192 on clk_core         7.9 ps (limit 30 ps)
+serializer, 5 on clk_core        10.4 ps (limit 30 ps)
+observation, 1,026 on clk_fab    5.4 ps (limit 30 ps)
 ===============================  ==============================
 
 The whole sign-off run on run N19 passed its own port register check
@@ -363,22 +361,22 @@ Scan
 
 The block has 32 scan chains, stitched after placement by location and
 listed with each flop's place in ``scan_chains.txt`` of the flow. In run
-N19 they hold 28,488 flops:
+N20 they hold 28,488 flops:
 
 =====================================  ==============================
 chains                                 flops
 =====================================  ==============================
 1, 5, 9, 13, 17, 21, 25 and 29         891 each
 the other 24                           890 each
-7                                      890 and 4 lockup latches
-22                                     890 and 3 lockup latches
+4                                      890 and 4 lockup latches
+29                                     891 and 3 lockup latches
 =====================================  ==============================
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Of the flops,
 27,192 are on the clk_core tree, 1,028 on clk_fab, 264 on clk_ctl and two
-each on the clk_a and clk_b sides of the clock mux (run N19). Every chain
+each on the clk_a and clk_b sides of the clock mux (run N20). Every chain
 starts and ends on a clk_core flop. The flops of the other trees sit in
-chains 7 and 22, and a lockup latch (DLLx1, open while its clock is low)
+chains 4 and 29, and a lockup latch (DLLx1, open while its clock is low)
 stands wherever a chain passes from one tree to another. No chain is cut
 after a synchronizer's first stage. Each scan flop shifts on its SI pin
 and drives the next flop from QN, so every flop inverts the bit and a
@@ -409,7 +407,7 @@ VDD     10.26 + 10.8 k, k = 0 to 19    5.4 + 21.6 k, k = 0 to 13         280
 VSS     4.86 + 10.8 k, k = 0 to 19     16.2 + 21.6 k, k = 0 to 13        280
 ======  =============================  ================================  =========
 
-The strap positions are those of the final DEF of run N19. Inside the
+The strap positions are those of the final DEF of run N20. Inside the
 block the M7 straps join M6 and M5 straps at 5.4 um, and the M1 and M2
 rails of every row. The grid is specified in the specification, section
 Power grid.
@@ -462,11 +460,10 @@ check the drop with their power.
 Known issues
 ------------
 
-Run N19 has the five issues below. The setup miss, the insertion miss and
-the consumer top's hold misses stand in ``signoff/pending`` with their
-figures. The other two are
-behaviours of the design that the interface specification states, which
-your software and your AXI master must allow for.
+Run N20 has the four issues below. The setup miss and the consumer top's
+hold misses are open. The other two are behaviours of the design that the
+interface specification states, which your software and your AXI master
+must allow for.
 
 Setup at SS in rate_a
 ~~~~~~~~~~~~~~~~~~~~~
@@ -474,45 +471,49 @@ Setup at SS in rate_a
 The block misses setup at the slow corner in rate_a. The whole sign-off
 run on run N19 read a worst slack of -10.5 ps against the period of
 678.17 ps, at 305 of 58,004 endpoints and -0.73 ns in all. The flow's
-final report on the same layout reads -14.1 ps and -4.4 ns. In the same
-sign-off run rate_b met setup by 108.0 ps, and hold met by 6.1 ps at FF
-in every mode. The worst path runs from a decision register into a band's
-output row, with 594 ps of logic from the launching clock pin, all SLVT,
-so the logic of the decision loop takes nearly the whole period. Rate A at
+final report on run N20 reads -29.2 ps and -24.4 ns, at the registers of
+band 1's state rows. In the whole sign-off run on run N19 rate_b met
+setup by 108.0 ps, and hold met by 6.1 ps at FF in every mode. The worst
+path of that run runs from a decision register into a band's output row,
+with 594 ps of logic from the launching clock pin, all SLVT, so the logic
+of the decision loop takes nearly the whole period. Rate A at
 1,474.56 MHz is therefore not met at SS, 0.63 V and 100 C. The change that
 closes the miss is a look-ahead of three clocks, which changes the
 specification, the model, the testbench and the RTL together, and it is
 not made.
 
-Insertion delay of clk_core in rate_b
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hold at the observation inputs in the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-clk_core's latest clock arrival in rate_b is 388.5 ps, at the clock pin of
-``u_snapshot.u_ram_a``, against the specification's 380 ps (the project's
-clock check on run N19, ``make checks`` at commit ae6a545). It is 373.5 ps
-in rate_a and 386.4 ps in rate_b over the registers alone, and the skew,
-41.0 ps in both rates, meets 60 ps. The useful-skew stage bounds the
-latest arrival in its rate_a estimate with room for the rate_b clock
-11.5 ps behind, and in run N19 it comes 15.0 ps behind. The SRAM clock
-buffers (LVT) put the SRAM clock pins about 2 ps after the latest
-registers. The port budgets count from the mean clock arrival at the port
-registers, or from clk_ctl_out at its pin, so the miss changes none of
-them.
+``check-handoff-consumer`` times the committed views of run N20 in a
+consumer top whose own registers meet the port budgets (``make checks``
+at commit a0d8f3e). At FF in both rates it misses hold on the path into
+``obs_in_valid`` by 42.0 ps, and on the paths into five ``obs_in_data``
+pins by at most 0.9 ps (bits 251, 412, 425, 427 and 437). Every other
+pin meets its budget at SS and FF, ``axi_awready`` included.
 
-Hold at obs_in_valid in the views
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The consumer top launches ``obs_in_valid`` from a register on clk_fab at
+the port, with no clock latency. On the views of run N19 that put its edge
+at the pin about 75 ps before the mean clk_fab arrival from which the
+specification's budget for the observation bus counts (560 ps outside,
+minimum 0), while ``obs_in_data`` is launched at that mean arrival. The
+views of runs N19 and N20 also hold ``obs_in_valid`` to a larger hold
+check than those of run N18 (114.9 and 88.6 ps at FF, against 40.5 ps),
+because the path from the pin to its register in the block is shorter.
+Inside the block ``obs_in_valid`` meets hold against the block's own
+constraints (+18.7 ps at FF on run N19).
 
-``check-handoff-consumer`` times the committed views of run N19 in a
-consumer top whose own registers meet the port budgets. It misses hold on
-the path into ``obs_in_valid`` by 24.2 ps at SS and 59.5 ps at FF in both
-rates, and on the path out of ``axi_awready`` by 0.06 ps at FF in rate_b
-(``make checks`` at commit ae6a545). The views of run N18 gave +21.2 and
-+8.0 ps there at FF. clk_fab's latest arrival in the block rose from
-227.3 ps to 255.3 ps at SS between the two layouts, and the rest of the
-change has not been analysed. When you time the chip with these views,
-give the neighbor's path to ``obs_in_valid`` at least 60 ps more hold
-margin at FF than the budget alone, or add that delay in front of the
-pin.
+The consumer top takes the mean clk_fab arrival as the middle of the
+view's earliest and latest clk_fab tree paths, which is 122.2 ps at FF on
+run N20 against 136.5 ps on run N19, while the hold checks at the five
+``obs_in_data`` pins rose by 1 to 3 ps. These pins therefore lost 16 to
+19 ps (``obs_in_data[437]`` +14.9 ps on N19's views, -0.9 ps on N20's).
+The flow's final report of run N20 puts the mean arrival at the port
+registers at 139.6 ps at FF, and inside the block every observation
+register meets hold (worst +6.2 ps). When you time the chip with these
+views, launch ``obs_in_valid`` with the clock latency of the data bits,
+or give its path at least 42 ps more hold margin at FF than the budget
+alone.
 
 CARRIER write while the loop starts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,15 +576,15 @@ resets                      a port budget for core_rst_n, axi_aresetn and fab_rs
                             are bounded by their maximum delay alone
 shift exceptions            the three dropped hold checks of shift mode, which the
                             project's check ``check-shift-exceptions`` proves (passed on
-                            the final layout of run N19)
+                            the final layout of run N20)
 power domains               UPF, since the block has one supply domain
 ==========================  ================================================================
 
-The project's checks cover part of the rest. On run N19 the clock check
-passes all ten figures in rate_a and nine in rate_b, where clk_core's
-insertion misses (section Known issues, and the specification, section
-Clock trees). The scan shift simulation shifts all 32 chains correctly
-through the hand-off netlist of run N19, with 1,592 bits checked, and
-the consumer top misses hold at ``obs_in_valid`` and, by 0.06 ps, at
-``axi_awready`` (section Known issues).
-``signoff/pending`` lists each open item with its figure.
+The project's checks cover part of the rest (``make checks`` at commit
+a0d8f3e). On run N20 the clock check passes all ten figures in both rates
+(specification, section Clock trees). The scan shift simulation shifts
+all 32 chains correctly through the hand-off netlist of run N20, with
+1,592 bits checked, and the consumer top misses hold at ``obs_in_valid``
+and five ``obs_in_data`` pins (section Known issues). ``signoff/pending``
+lists the open items with their figures, but not the misses at the
+``obs_in_data`` pins, so ``make checks`` fails on them.

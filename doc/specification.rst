@@ -8,10 +8,9 @@ amplifier's serializer: 5.90 GS/s at rate A (clk_a, 1,474.56 MHz) and
 4.92 GS/s at rate B (clk_b, 1,228.80 MHz). The block is built on ASAP7
 and timed for sign-off at SS, 0.63 V and 100 C. It is implemented flat, as
 one level named ``canastero_dsm``, because the decision loop joins every
-band in every clock. Its layout is run N19 (``make final`` from synthesis
-at commit 760b277), which is not signed off. The flow's final timing of run
-N19 misses setup at SS in rate_a by 14.1 ps, and the project's clock check
-on it finds clk_core's insertion in rate_b at 388.5 ps against 380 ps.
+band in every clock. Its layout is run N20 (``make final`` at commit
+44e2099), which is not signed off. The flow's final timing of run N20
+misses setup at SS in rate_a by 29.2 ps.
 
 The number of bands is the parameter ``NUM_BANDS``. The band count is
 accepted from 2 to 5, and no value below that range is allowed, because a
@@ -20,15 +19,15 @@ block was planned at 4 bands in about 80,000 cells. Within the range it
 is built with NUM_BANDS 2, the count that comes nearest 80,000, and the
 measured count of the synthesized block corrects the plan's estimate. The
 plan's figures are those of four bands, and the built ones are those of
-run N19:
+run N20:
 
 =============================  ============================  ============================
-quantity                       plan (NUM_BANDS 4, estimate)  built (NUM_BANDS 2, run N19)
+quantity                       plan (NUM_BANDS 4, estimate)  built (NUM_BANDS 2, run N20)
 =============================  ============================  ============================
-cells at synthesis             about 80,000                  193,859, 10 of them SRAMs
-logic cells, final layout      not planned                   250,499
-SLVT share of the logic cells  at most 32%                   22.7%
-utilization, final layout      62% at the floorplan          75.0%
+cells at synthesis             about 80,000                  193,770, 10 of them SRAMs
+logic cells, final layout      not planned                   256,513
+SLVT share of the logic cells  at most 32%                   26.3%
+utilization, final layout      62% at the floorplan          75.7%
 SRAMs                          14                            10
 ``sram_256x64``                8 (coefficient tables)        4 (coefficient tables)
 ``sram_64x256``                2 (snapshot memories)         2 (snapshot memories)
@@ -37,8 +36,8 @@ SRAMs                          14                            10
 
 The logic cells leave out the fill, decap and tap cells, and the
 utilization counts the standard cells with their taps and the SRAMs over
-the core (``check-cell-mix`` on the final DEF of run N19, ``make checks`` at
-commit ae6a545).
+the core (``check-cell-mix`` on the final DEF of run N20, ``make checks`` at
+commit a0d8f3e).
 
 The sign-off size check passes up to 1.5 times the 160,000 planned cells
 of the specification's limits, so up to 240,000 synthesized cells. The
@@ -641,8 +640,8 @@ M7. Its core is sized once, at the floorplan, so that the standard cells
 and the SRAMs of the synthesized netlist cover 62% of it. The scripts find
 every SRAM, unit and port by its name in the netlist, so the same floorplan
 follows any band count. The figures in this section are those of the
-layout, run N19 (``make final`` from synthesis at commit 760b277), whose
-synthesis gave 193,859 cells, 10 of them SRAMs. They are read from its
+layout, run N20 (``make final`` at commit 44e2099), whose synthesis gave
+193,770 cells, 10 of them SRAMs. They are read from its
 logs and its final DEF, except where a figure names another run.
 
 Outline
@@ -655,12 +654,12 @@ rows (0.27 um). A margin of 2.16 um (eight rows) around the core holds the
 pins and the outer rails.
 
 =================================  ==========================================
-quantity                           run N19
+quantity                           run N20
 =================================  ==========================================
-standard cells                     193,849 cells, 28,265.8 um2
+standard cells                     193,760 cells, 28,266.6 um2
 SRAMs                              10, 11,539.1 um2
-core area at 62%                   (28,265.8 + 11,539.1) / 0.62 = 64,201.4 um2
-core width, height                 sqrt(64,201.4 / 1.4) = 214.145 um, 299.803 um
+core area at 62%                   (28,266.6 + 11,539.1) / 0.62 = 64,202.7 um2
+core width, height                 sqrt(64,202.7 / 1.4) = 214.147 um, 299.806 um
 core, in whole sites and rows      214.164 x 299.970 um (3,966 sites, 1,111 rows)
 utilization of that core           61.96%
 die                                218.484 x 304.290 um (66,482 um2)
@@ -722,18 +721,18 @@ buffers do not join a region, and a unit's buffers must stand among its
 registers.
 
 ==================  ==============================  ===============================================
-region              box (x1 y1 x2 y2), run N19      contents
+region              box (x1 y1 x2 y2), run N20      contents
 ==================  ==============================  ===============================================
 obs_in              21.9 68.7 27.6 134.2            first observation stage, inside the west column
 obs_out             190.9 68.7 196.6 134.2          second observation stage, inside the east column
 clock_mux           105.2 2.2 113.2 6.2             clock mux, at the south edge's centre
 packer              72.3 6.2 146.1 10.2             output packer and capture logic, between the pairs
-input               38.4 275.5 109.2 302.1          input stage, along the north edge
-axi                 109.2 275.5 180.1 302.1         AXI slave, along the north edge
-decision            62.4 134.0 156.1 227.6          decision unit, centred in the room of the bands
-(kept free)         62.4 227.6 156.1 259.9          cells of no region, above the decision unit
-band_0              west half, 15,785 um2 in all    band 0, beside its tables and the obs_in column
-band_1              east half, 15,783 um2 in all    band 1, the mirror of band_0
+input               38.4 275.2 109.2 302.1          input stage, along the north edge
+axi                 109.2 275.2 180.1 302.1         AXI slave, along the north edge
+decision            62.4 133.9 156.0 227.5          decision unit, centred in the room of the bands
+(kept free)         62.4 227.5 156.0 259.9          cells of no region, above the decision unit
+band_0              west half, 15,772 um2 in all    band 0, beside its tables and the obs_in column
+band_1              east half, 15,769 um2 in all    band 1, the mirror of band_0
 ==================  ==============================  ===============================================
 
 The decision unit is centred between the top of the capture SRAMs and the
@@ -743,7 +742,7 @@ or east half below the north regions, and with four a quadrant, split at
 the decision unit's height. A band's region is what is left of its room
 once the SRAMs with a 3 um keep-out and the other regions are taken out,
 in boxes no narrower than 3 um, so it reaches down beside and between the
-capture SRAMs. In run N19 each band region holds its 10,825 um2 of cells
+capture SRAMs. In run N20 each band region holds its 10,825 um2 of cells
 at 69%.
 
 Pins
@@ -768,7 +767,7 @@ obs_in_valid, obs_in_data in bit order               west    M6     y = 101.43  
 obs_out_valid, obs_out_data in bit order             east    M6     y = 101.43    513
 ===================================================  ======  =====  ============  ============
 
-The centres are those of run N19. The sample row is centred at 0.36 of the
+The centres are those of run N20. The sample row is centred at 0.36 of the
 die width and the AXI row at 0.64, above the input stage and the AXI
 slave. The clock ports sit at the south edge's centre, beside the clock
 mux. The scan rows are centred at 0.3 and 0.7 of the width. The
@@ -779,7 +778,7 @@ Observation bus band
 
 The observation bus enters and leaves at one third of the die height, at
 the same height on both edges, so that it runs straight across the block
-on M6. Its 513 pins span y = 68.688 to 134.224 um on each edge in run N19,
+on M6. Its 513 pins span y = 68.688 to 134.224 um on each edge in run N20,
 a band of 1,024 M6 tracks. Most of its length runs over the capture SRAMs,
 whose obstructions end at M4, and over the packer.
 
@@ -804,11 +803,11 @@ with a skew bound of 40 ps. Before it is built, the flow prepares it:
   registers alone.
 - Each clock gate is copied for every 24 neighbouring registers and placed
   at their centre, so that the gates stand at the leaf level and the gated
-  registers arrive with the others. In run N19 23 gates became 928.
+  registers arrive with the others. In run N20 23 gates became 929.
 - The port registers of the sample and serializer interfaces get a branch
   of their own at each edge, in groups of at most 24 behind a buffer each,
   so that the tree balances them among themselves and against the rest.
-  In run N19 the north branch took 127 registers in 6 groups and the south
+  In run N20 the north branch took 127 registers in 6 groups and the south
   branch 6 registers.
 - The clk_ctl divider, the gates of its toggle loop and its select are
   moved to the middle of the clk_ctl registers beside the AXI block, and
@@ -816,61 +815,61 @@ with a skew bound of 40 ps. Before it is built, the flow prepares it:
   SLVT cells. Repair is kept off the nets from the divider to the select,
   because the divider's output is also data for the AXI registers.
 
-Once the tree is built, each SRAM clock pin is hung on it behind a buffer
-of its own beside the pin, on the net above the leaf of the nearest
-register. Each source gate of the clock mux is put straight on its test
-select's output. The divider is fed by a trunk of its own from the
-clk_core root cell, of strong buffers at most 80 um apart, outside the
-leaf balancing, so that clk_ctl's leaves arrive with clk_core's. In run
-N19 the trunk had 4 buffers over 302.5 um. The forwarded clocks
-clk_smp_out and clk_ser_out are fed from the tree net whose arrival brings
-them to the mean of their port registers. clk_fab runs from its port to
-the two register columns of the observation bus.
+Once the tree is built, each SRAM clock pin is hung on it behind an SLVT
+buffer of its own beside the pin, on the net above the leaf of the nearest
+register. A register whose clock passes a port branch is not taken as the
+nearest, because the branch's buffers would add their delay to the SRAM's
+clock. Each source gate of the clock mux is put straight on its test
+select's output. The divider is fed by a trunk of its own from the clk_core
+root cell, of strong buffers at most 80 um apart, outside the leaf
+balancing, so that clk_ctl's leaves arrive with clk_core's. In run N20 the
+trunk had 4 buffers over 298.6 um. The forwarded clocks clk_smp_out and
+clk_ser_out are fed from the tree net whose arrival brings them to the mean
+of their port registers. clk_fab runs from its port to the two register
+columns of the observation bus.
 
 After routing, the registers that end the paths still short of setup are
 clocked later on purpose (``flow/skew.tcl``). A register takes part only if
 its outgoing paths keep over 30 ps of setup slack and its D pin over 30 ps
 of hold slack. The registers of one clock net that take part get one buffer
 of their own beside them, and a buffer that would bring its registers'
-clock past 357 ps in the flow's estimate for rate_a is made larger or taken
-out. The bound allows for rate_b's clock coming about 11.5 ps after
-rate_a's, so that clk_core's insertion would stay within 380 ps in both
-rates. In run N19 the stage found 1,955 registers under 10 ps, left 756 of
-them as they were, and kept 59 buffers after it had made 28 larger and
-taken 226 out again. The worst setup slack stayed at -14.1 ps and the total
-went from -4.73 ns to -4.36 ns (the stage's report).
+clock past 348 ps in the flow's estimate for rate_a is made larger or taken
+out. The bound is the 380 ps limit less two allowances taken from run N19,
+rounded down: 15.0 ps for rate_b's clock, which came that much after
+rate_a's, and 16.5 ps by which the final rate_a insertion came out above
+that run's bound of 357 ps. In run N20 the stage found 2,807 registers
+under 10 ps and left 1,213 of them as they were. Each of the 339 buffers
+that it placed for the others would have clocked its registers past the
+bound, so it took every one out again and kept none. The worst setup slack
+stayed at -29.1 ps and the total went from -24.15 ns to -24.17 ns (the
+stage's report).
 
 The project's clock check measures these targets in each functional mode
 on the final DEF and SPEF, at the clock pin of every flip-flop and SRAM
 that a tree reaches. It leaves out the clk_ctl divider, because the divider
 takes its clock from the trunk ahead of the leaves by design. The clock
 gates and the scan lockup latches are not counted either, because they are
-not edge-triggered registers. On the final DEF and SPEF of run N19
-(``make checks`` at commit ae6a545) nine of its ten figures pass, and
-clk_core's insertion in rate_b misses:
+not edge-triggered registers. On the final DEF and SPEF of run N20
+(``make checks`` at commit a0d8f3e) all ten figures pass in both rates:
 
 ================================================  ======  ========================
-target                                            limit   run N19, rate_a / rate_b
+target                                            limit   run N20, rate_a / rate_b
 ================================================  ======  ========================
-clk_core skew, both rates                         60 ps   41.0 / 41.0 ps
-clk_core insertion from clk_a or clk_b            380 ps  373.5 / 388.5 ps
-clk_ctl insertion                                 450 ps  386.1 / 401.1 ps
-clk_fab skew                                      60 ps   4.2 ps
-clk_fab insertion                                 380 ps  256.0 ps
-sample port registers from the clk_core mean      30 ps   17.7 ps
-serializer port registers from the clk_core mean  30 ps   4.5 ps
-observation port registers from the clk_fab mean  30 ps   2.5 ps
-clk_smp_out from its registers' mean              30 ps   2.0 ps
-clk_ser_out from its registers' mean              30 ps   0.8 ps
+clk_core skew, both rates                         60 ps   29.9 / 29.9 ps
+clk_core insertion from clk_a or clk_b            380 ps  359.9 / 372.0 ps
+clk_ctl insertion                                 450 ps  380.1 / 392.3 ps
+clk_fab skew                                      60 ps   10.0 ps
+clk_fab insertion                                 380 ps  237.6 ps
+sample port registers from the clk_core mean      30 ps   7.9 ps
+serializer port registers from the clk_core mean  30 ps   10.4 ps
+observation port registers from the clk_fab mean  30 ps   5.4 ps
+clk_smp_out from its registers' mean              30 ps   12.5 ps
+clk_ser_out from its registers' mean              30 ps   4.2 ps
 ================================================  ======  ========================
 
-Over the registers alone, clk_core's skew is 38.4 ps and its insertion
-371.4 ps in rate_a and 386.4 ps in rate_b. The latest arrival is at the
-clock pin of u_snapshot.u_ram_a in both rates. Two things bring it past
-380 ps in rate_b. The rate_b clock comes 15.0 ps after the rate_a clock,
-more than the 11.5 ps that the useful-skew stage allows for, and the SRAM
-clock buffers (LVT) put the SRAM clock pins about 2 ps after the latest
-registers.
+Over the registers alone, clk_core's skew is 21.9 ps and its insertion
+353.1 ps in rate_a and 365.3 ps in rate_b. The latest arrival is at the
+clock pin of u_snapshot.u_ram_a in both rates.
 
 Power grid
 ~~~~~~~~~~
@@ -891,7 +890,7 @@ M7     north-south  0.544       10.8 um    2.7 um     4.856 um    straps, the bl
 
 The pitch is that of one net. On M5 and M6 each VDD strap runs beside a
 VSS strap at the spacing given, and the pair repeats at the pitch. On M7
-the spacing puts the two nets half a pitch apart. In run N19 the VDD
+the spacing puts the two nets half a pitch apart. In run N20 the VDD
 straps stand at x = 10.26 + 10.8 k um and the VSS straps at x = 4.86 +
 10.8 k um, 20 of each (k = 0 to 19), from the bottom to the top of the
 core. The rails join the M5 straps through stacked vias, M5 joins M6, and
@@ -903,7 +902,7 @@ The chip feeds the block from its M8 straps, which run east-west across
 the M7 pins. The block expects the M8 straps of each net at a pitch of
 21.6 um, VDD at y = 5.4 + 21.6 k um and VSS at y = 16.2 + 21.6 k um, so
 each supply has a feed point wherever one of its M8 straps crosses one of
-its M7 straps. In run N19 that is 14 rows of 20 points for each supply,
+its M7 straps. In run N20 that is 14 rows of 20 points for each supply,
 280 each. ``scripts/power_sources.py`` lists the points from a routed DEF
 for the static drop analysis, and ``check-power-sources`` holds the
 sign-off configuration's list to the layout. The whole sign-off run on run
@@ -972,9 +971,9 @@ in the functional modes. The flops of the other trees (clk_ctl, clk_fab
 and the clock mux's synchronizers) are cut into pieces of at most 80% of
 a chain, and each piece rides inside one chain between clk_core flops. A
 lockup latch (DLLx1) stands wherever a chain passes from one tree to
-another. No chain is cut after a synchronizer's first stage. In run N19
+another. No chain is cut after a synchronizer's first stage. In run N20
 the 32 chains hold 890 or 891 flops, 28,488 in all, and the other trees'
-1,296 flops sit in two pieces, in chains 7 and 22, behind 7 lockup
+1,296 flops sit in two pieces, in chains 4 and 29, behind 7 lockup
 latches. Each scan flop shifts on its SI pin and drives the next from QN,
 so it inverts the bit, and a lockup latch passes it unchanged. A lockup latch drives
 only the scan input of the next flop, so the functional modes bound its
