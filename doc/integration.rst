@@ -586,5 +586,4 @@ a0d8f3e). On run N20 the clock check passes all ten figures in both rates
 all 32 chains correctly through the hand-off netlist of run N20, with
 1,592 bits checked, and the consumer top misses hold at ``obs_in_valid``
 and five ``obs_in_data`` pins (section Known issues). ``signoff/pending``
-lists the open items with their figures, but not the misses at the
-``obs_in_data`` pins, so ``make checks`` fails on them.
+lists each of these misses with its figure.

@@ -81,6 +81,16 @@ at 1. sim-capture-rearm fails on a copy of the RTL with that mutant:
    FAIL 3839.920 ns capture_rearm [rearm]: second arm with its write's edge at clearing edge -1:
      the arm started a capture, but its write's edge comes before the clearing edge
 
+An arm in the middle of a capture cannot show it, because the capture
+buffer ignores an arm while it is busy. The sign-off bench's capture run
+now arms a two-entry capture and writes CTRL again so that the write's
+edge is the clk_ctl_out edge just before the clearing edge, checks that
+this arm is ignored (CAPTURE_BUSY 0, CAP_COUNT 2, CTRL 0x3, one done flag,
+both entries from the first arm), and then that a later arm captures
+(commit b6dfcbd). ``signoff run --only lock,design,bench,coverage,mutants``
+then reads ``109,control,caught,"test=capture,seed=6"``, with 19 of 20
+control mutants caught and mutant 99 the one survivor, as on run N19.
+
 The system bench's core reset check expected clk_ctl_out low from the
 seventh core clock of a core reset, whatever axi_aresetn did, and failed
 on the mended RTL in sim-resets, sim-powerup, sim-powerup-mux and
