@@ -148,12 +148,13 @@ flop = "u_clock_reset.u_sync_axi_rst.stage1$_DFF_P_"
 se_pin = f"( {flop} SE )"
 lines = open(source).read().split("\n")
 moved = 0
+# A net's pins can go on over several lines, so look at every line of the nets
 for number, line in enumerate(lines):
-    if se_pin in line and line.lstrip().startswith("- "):
+    if se_pin in line:
         lines[number] = line.replace(se_pin + " ", "").replace(se_pin, "")
         moved += 1
 for number, line in enumerate(lines):
-    if f"( {flop} QN )" in line and line.lstrip().startswith("- "):
+    if f"( {flop} QN )" in line:
         lines[number] = line.replace(f"( {flop} QN )", f"( {flop} QN ) {se_pin}")
         moved += 1
 if moved != 2:
