@@ -94,6 +94,13 @@ Open items and known issues
   a rate switch, the last block's event at a stop, and the AXI slave's
   responses and readies at a core reset (run record "Run N19, the mended
   RTL"). No release holds the mends yet.
+- A capture arm whose write's edge is the edge at which CTRL.CAPTURE_ARM
+  clears sets the bit again without starting a capture, and every later
+  arm is ignored until a core reset. In release 1.0, write bit 2 of CTRL
+  as 0 unless you mean to arm, and arm again only once CTRL.CAPTURE_ARM
+  reads 0. The RTL mends this from commit b13acb4 on (run record "Run
+  N20, the AXI reset at power-up and the capture arm"), and no release
+  holds the mend yet.
 - A CARRIER write during the loop's start is taken as no retune, and a
   write whose last handshake completes around ``axi_aresetn`` alone can
   be dropped without a response. The interface specification states both.

@@ -258,7 +258,9 @@ new on N20's views, at five ``obs_in_data`` pins:
    listed figures: FAIL rate_a FF obs_in_data[437] hold -0.9 ps is not listed in the row handoff_consumer
 
 The integration notes, section Known issues, give the causes of both.
-Because ``signoff/pending`` does not list the ``obs_in_data`` misses,
-``make checks`` stopped at the consumer check with status 2, so
-``check-handoff-route`` and ``check-handoff-arcs`` did not run on N20's
-views.
+The first ``make checks`` stopped there, since ``signoff/pending`` did
+not yet list the ``obs_in_data`` misses. Commit 5643682 lists each miss
+with its figure, and the consumer, route and arc checks then ran again:
+the consumer check passes on the listed misses, the router reaches all 14
+block pins with no open and no violation, and the 240 arcs of the views
+lie within 10 ps of flat timing (worst 2.46 ps).
