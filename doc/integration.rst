@@ -67,8 +67,8 @@ file                        SHA-256
 
 The GDS records the time at which it was written, so a rebuilt GDS has
 another sum. The two SPEF files are one extraction under two names, because
-ASAP7 has one set of extraction rules. The whole sign-off run on run N19
-read 1,748 mm of wire.
+ASAP7 has one set of extraction rules. The whole sign-off run on run N20
+read 1,756 mm of wire.
 
 Place the block by its LEF. The abstract blocks every routing layer that
 the block uses, M1 to M7, over the whole die, and gives every pin the shape
@@ -258,7 +258,7 @@ serializer, 5 on clk_core        10.4 ps (limit 30 ps)
 observation, 1,026 on clk_fab    5.4 ps (limit 30 ps)
 ===============================  ==============================
 
-The whole sign-off run on run N19 passed its own port register check
+The whole sign-off run on run N20 passed its own port register check
 (clocks, 27 of 27 items).
 
 Reset sequence
@@ -414,22 +414,22 @@ Power grid.
 
 The specification's limit on static IR drop is 3% of the supply on each
 rail. The drop of the block and the drop of your grid add, so your grid
-may use what the block leaves. The whole sign-off run on run N19 fed the
+may use what the block leaves. The whole sign-off run on run N20 fed the
 block at the crossings and read:
 
 ======  ====================  =================  ================================
 rail    block's static drop   limit              left for the chip grid
 ======  ====================  =================  ================================
-VDD     1.60% (11.2 mV)       3% (21 mV)         1.40% (9.8 mV)
-VSS     2.42% (16.9 mV)       3% (21 mV)         0.58% (4.1 mV)
+VDD     1.04% (7.2 mV)        3% (21 mV)         1.96% (13.8 mV)
+VSS     1.19% (8.3 mV)        3% (21 mV)         1.81% (12.7 mV)
 ======  ====================  =================  ================================
 
 That run took the power of the testbench's workload on the final netlist,
-166.4 mW in rate_a at the typical corner, with the SRAMs at the figures
+167.8 mW in rate_a at the typical corner, with the SRAMs at the figures
 of the section below, and ideal supplies at the feed points. It fed each
-supply at all 280 crossings. The worst VDD drop lay at a clock buffer
-(192.186, 74.79 um) and the worst VSS drop at another beside it
-(191.916, 75.06 um). Hold your grid's drop, from the supply to the feed points, within
+supply at all 280 crossings. The worst VDD drop lay at
+``u_core.g_band[0].u_band.u_table_a.u_macro`` (10.52, 233.376 um) and the worst VSS drop
+at ``clkbuf_leaf_21__1955_`` (192.078, 71.82 um). Hold your grid's drop, from the supply to the feed points, within
 the right-hand column at the block's power.
 
 SRAM views
@@ -469,13 +469,13 @@ Setup at SS in rate_a
 ~~~~~~~~~~~~~~~~~~~~~
 
 The block misses setup at the slow corner in rate_a. The whole sign-off
-run on run N19 read a worst slack of -10.5 ps against the period of
-678.17 ps, at 305 of 58,004 endpoints and -0.73 ns in all. The flow's
+run on run N20 read a worst slack of -25.7 ps against the period of
+678.17 ps, at 1,520 of 58,005 endpoints and -14.03 ns in all. The flow's
 final report on run N20 reads -29.2 ps and -24.4 ns, at the registers of
-band 1's state rows. In the whole sign-off run on run N19 rate_b met
-setup by 108.0 ps, and hold met by 6.1 ps at FF in every mode. The worst
-path of that run runs from a decision register into a band's output row,
-with 594 ps of logic from the launching clock pin, all SLVT, so the logic
+band 1's state rows. In the same run rate_b met setup by 106.0 ps,
+and hold met by 6.2 ps at FF in every mode. The worst path of
+that run runs from a decision register into a band's state row, with
+616 ps of logic from the launching clock pin, all SLVT, so the logic
 of the decision loop takes nearly the whole period. Rate A at
 1,474.56 MHz is therefore not met at SS, 0.63 V and 100 C. The change that
 closes the miss is a look-ahead of three clocks, which changes the
@@ -543,7 +543,7 @@ interface specification, section AXI4-Lite slave, gives every case.
 What sign-off did not check
 ---------------------------
 
-Besides the open setup miss, the whole sign-off run on run N19 left the
+Besides the open setup miss, the whole sign-off run on run N20 left the
 items below unjudged, by its own notes and by the scope of its checks.
 Those that matter to you are:
 
@@ -563,7 +563,7 @@ crossings                   Gray coding, pulse widths, data stability, reconverg
 equivalence                 glitches, delays and the power-up state
 power and drop              glitch power, current density and dynamic drop. The drop is
                             static, with ideal supplies at the feed points
-DRC                         all but 137 of the die's 682 windows, and 90,148 markers of 14
+DRC                         all but 137 of the die's 682 windows, and 89,089 markers of 14
                             rules that stock ASAP7 blocks also break. ASAP7 has no sign-off
                             deck, so the flow's deck ran
 LVS                         devices, because ASAP7 has no LVS deck and only the GDS's metal

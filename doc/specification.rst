@@ -41,11 +41,11 @@ commit a0d8f3e).
 
 The sign-off size check passes up to 1.5 times the 160,000 planned cells
 of the specification's limits, so up to 240,000 synthesized cells. The
-whole sign-off run on run N19 passed it. One sign-off level was estimated
+whole sign-off run on run N20 passed it. One sign-off level was estimated
 to fit this machine up to about 110,000 cells, which was not a measured
-bound. The whole sign-off run on run N19 took 3 h 30 min on 4 cores, and
-its largest process held 18.9 GB of the machine's 47 GB (run record "Run
-N19, the mended RTL").
+bound. The whole sign-off run on run N20 took 3 h 56 min on 4 cores, and
+its largest process held 17.2 GB of the machine's 47 GB (run record "Run
+N20, the AXI reset at power-up and the capture arm").
 
 Runs N1 to N5 were built with NUM_BANDS 1, below the accepted range, and
 a figure of this document that names one of them is of that one-band
@@ -906,8 +906,8 @@ its M7 straps. In run N20 that is 14 rows of 20 points for each supply,
 280 each. ``scripts/power_sources.py`` lists the points from a routed DEF
 for the static drop analysis, and ``check-power-sources`` holds the
 sign-off configuration's list to the layout. The whole sign-off run on run
-N19 fed each supply at all 280 points and read a static drop of 1.60% on
-VDD and 2.42% on VSS against the specification's 3%. The integration
+N20 fed each supply at all 280 points and read a static drop of 1.04% on
+VDD and 1.19% on VSS against the specification's 3%. The integration
 notes, section Power, give what that leaves to the chip grid.
 
 Resets

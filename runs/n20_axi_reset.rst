@@ -264,3 +264,91 @@ with its figure, and the consumer, route and arc checks then ran again:
 the consumer check passes on the listed misses, the router reaches all 14
 block pins with no open and no violation, and the 240 arcs of the views
 lie within 10 ps of flat timing (worst 2.46 ps).
+
+The whole sign-off run on N20
+-----------------------------
+
+``signoff run signoff/canastero_dsm.toml --record -j 4`` ran on a clean
+checkout of commit 7db3388, whose build was a copy of N20's (every stage
+up to date), under ``/usr/bin/time -v``, with CI's runs on clean clones
+of commits 8e1c6ad, 257ce33 and 08d140e beside it. It took
+3 h 56 min on 4 cores and 11.6 hours of processor time (N19:
+3 h 30 min), and its largest process held 17.2 GB. The verdict is
+SIGNOFF OPEN, 28 passed, with slack open on the one item that
+``signoff/pending`` lists:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      8 of 8 items passed, 6 s
+   PASS  design       14 of 14 items passed, 67 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 71 s
+   PASS  placement    4 of 4 items passed, 151 s
+   PASS  structure    7 of 7 items passed, 212 s
+   PASS  grid         7 of 7 items passed, 237 s
+   PASS  lvs          7 of 7 items passed, 989 s
+   PASS  bench        17 of 17 items passed, 1878 s
+   PASS  coverage     3 of 3 items passed, 1885 s
+   PASS  crossings    10 of 10 items passed, 2576 s
+   PASS  equiv        6 of 6 items passed, 2652 s
+   PASS  macros       15 of 15 items passed, 2775 s
+   PASS  rtl          6 of 6 items passed, 2815 s
+   PASS  power        6 of 6 items passed, 3379 s
+   PASS  electrical   19 of 19 items passed, 3640 s
+   PASS  parasitics   3 of 3 items passed, 3646 s
+   OPEN  slack        53 of 54 items passed, 3657 s
+           fail setup/rate_a/SS: -0.025657 ns (at least 0), u_core.u_decision.band_decision[40]$_DFF_P_/QN
+           to u_core.g_band[1].u_band.g_state[2].u_row.value_copy[3]$_DFF_P_/D; 1520 of 58005 endpoints miss, by 14.03 ns in all
+   PASS  corners      14 of 14 items passed, 3665 s
+   PASS  ir           2 of 2 items passed, 4685 s
+   PASS  gatesim      22 of 22 items passed, 4954 s
+   PASS  drc          3 of 3 items passed, 6559 s
+   PASS  mutants      2 of 2 items passed, 6977 s
+   PASS  routing      6 of 6 items passed, 11163 s
+   PASS  exceptions   3 of 3 items passed, 14167 s
+   PASS  constrained  26 of 26 items passed, 14168 s
+   PASS  clocks       27 of 27 items passed, 14168 s
+   PASS  sdc          32 of 32 items passed, 14170 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN canastero_dsm (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, levels, faults, record
+
+=======================================  ======================  ======================
+figure                                   N19 whole run           N20 whole run
+=======================================  ======================  ======================
+setup, rate_a at SS                      -10.5 ps                -25.7 ps
+endpoints that miss, in all              305, -0.73 ns           1,520, -14.03 ns
+setup, rate_b at SS                      +108.0 ps               +106.0 ps
+hold at FF, every mode                   +6.1 ps                 +6.2 ps
+setup / hold in shift                    +4,520.3 / +6.1 ps      +4,484.8 / +6.2 ps
+IR drop, VDD / VSS                       1.60% / 2.42%           1.04% / 1.19%
+power, workload                          166.4 mW                167.8 mW
+mutants, all / control                   30 of 30 / 18 of 20     30 of 30 / 19 of 20
+wire length                              1,748 mm                1,756 mm
+=======================================  ======================  ======================
+
+The worst path runs from ``u_core.u_decision.band_decision[40]`` into
+band 1's state row 2, with 616 ps of logic from the launching clock pin
+against N19's 594 ps. Its launching register's clock arrives at 353.9 ps
+late and its capturing register's at 288.8 ps early, on two gated
+branches, and 21.1 ps of that comes back as reconvergence pessimism. The
+sign-off slack follows the flow's final -29.2 ps, 3.5 ps better.
+
+The mutant check caught mutant 109 of the new arm term with the
+capture run's new check, and left mutant 99 as the one survivor, as on
+N19. Coverage read 99.112% of lines and 98.288% of branches.
+
+What was not run
+----------------
+
+The new power-up and capture runs cover rate A only. sim-powerup-axi
+reports, without judging it, a start in which axi_aresetn rises before
+any rising edge of clk_ctl_out, which lies outside the power-up sequence;
+none of its 114 starts gave one. The sign-off bench tests the capture arm
+one clk_ctl_out edge before the clearing edge only; the system
+simulation covers the others. The system simulations' two new runs do
+not run in the two-state build.

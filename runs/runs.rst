@@ -149,7 +149,8 @@ The records that decided something are in this folder:
   simulations found, the mends, run N19 and the whole sign-off run on it.
 - "Run N20, the AXI reset at power-up and the capture arm" gives the two
   faults of the AXI slave that the next system simulations found, the
-  mends, the changes to the clock tree and run N20.
+  mends, the changes to the clock tree, run N20 and the whole sign-off run
+  on it.
 - "Mutant survivors" gives the mutant survivors at two bands and their
   tests.
 - "Checks at two bands" gives the system simulations, latency and pole
