@@ -326,13 +326,14 @@ taken in that period or the next one. The ramp ends, and a switch that
 waits for it starts its preparation, when the ramp flag of IRQ_STATUS is
 set, within the first 16 blocks of the period of its last swap. A CARRIER
 write before the ramp ends is a new request during the ramp. A request
-with no ramp under way whose target equals the live coefficients swaps
-nothing, and ends with the ramp flag within the first 16 blocks of period
-``n+1``.
+whose target equals the live coefficients, with no ramp under way or in
+the period in which the ramp under way was requested, swaps nothing, and
+ends with the ramp flag within the first 16 blocks of period ``n+1``.
 
-A new request during a ramp replaces the target from the step expanded in
-the period after the one in which it counts, and the ramp goes on from the
-live coefficients. The step being expanded keeps the old target.
+Any other new request during a ramp replaces the target from the step
+expanded in the period after the one in which it counts, and the ramp goes
+on from the live coefficients. The step being expanded keeps the old
+target.
 
 Requests are taken only while the loop runs. A CARRIER write while the
 loop is stopped needs none, because the next start reads the positions.
